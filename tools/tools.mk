@@ -1,0 +1,22 @@
+# Tool commands
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD_GUI ?= openroad
+
+# Threads for one job; the machine is shared, so stay at 8 or below
+THREADS ?= 4
+
+# Versions, folded into the content keys so that a new tool redoes its stages
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
+
+# Synthesis: script, top, output netlist, stage folder, then VAR=value words
+SYNTH_CMD = $(GATESYN) tools/synth.tcl
+
+# Layout: one Tcl script a stage, run from the project's root
+PNR_CMD = $(LAYPNR) -no_splash -exit -threads $(THREADS)
+
+# Pictures come from the open tool, since the layout tool draws none
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -no_splash -no_init -gui -exit
