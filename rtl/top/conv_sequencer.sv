@@ -1,0 +1,194 @@
+// Convolution sequencer
+
+module conv_sequencer (
+  input  logic        core_clk,
+  input  logic        reset_n,
+
+  input  logic        start,
+  input  logic        stop,
+  input  logic [7:0]  block_width,
+  input  logic [7:0]  block_pixels,
+  input  logic [7:0]  row_words,
+  input  logic [1:0]  taps_x,
+  input  logic [1:0]  taps_y,
+  input  logic        two_groups,
+  input  logic [15:0] fill_count,
+  input  logic [15:0] block_count,
+
+  input  logic [1:0]  act_full,
+  output logic [1:0]  act_release,
+  input  logic        weights_ready,
+  input  logic        drain_read_done,
+
+  output logic        beat_valid,
+  output logic        beat_bank,
+  output logic [7:0]  beat_address,
+  output logic        beat_swap,
+  output logic        beat_write_only,
+  output logic [6:0]  beat_psum_address,
+  output logic        beat_block_first,
+  output logic        beat_block_last
+);
+
+  logic        active;
+  logic        bank;
+  logic [15:0] block_index;
+  logic [15:0] fill_index;
+  logic        group;
+  logic [1:0]  tap_y;
+  logic [1:0]  tap_x;
+  logic [7:0]  tap_y_base;
+  logic [7:0]  row_base;
+  logic [7:0]  column;
+  logic [6:0]  pixel;
+  logic [1:0]  since_pass_start;
+  logic        drain_clear;
+
+  logic        first_pixel;
+  logic        last_pixel;
+  logic        last_column;
+  logic        last_tap_x;
+  logic        last_tap_y;
+  logic        last_group;
+  logic        last_pass_of_fill;
+  logic        last_fill;
+  logic        last_block;
+  logic        first_pass_of_block;
+  logic        pass_may_start;
+  logic        issue;
+  logic [7:0]  next_tap_y_base;
+  logic [1:0]  next_tap_x;
+
+  assign first_pixel = pixel == 7'd0;
+  assign last_pixel = 8'(pixel) == block_pixels - 8'd1;
+  assign last_column = column == block_width - 8'd1;
+  assign last_tap_x = tap_x == taps_x - 2'd1;
+  assign last_tap_y = tap_y == taps_y - 2'd1;
+  assign last_group = group == two_groups;
+  assign last_pass_of_fill = last_tap_x & last_tap_y & last_group;
+  assign last_fill = fill_index == fill_count - 16'd1;
+  assign last_block = block_index == block_count - 16'd1;
+  assign first_pass_of_block = (fill_index == 16'd0) & (tap_x == 2'd0) & (tap_y == 2'd0) & ~group;
+
+  // Start a pass only when its words and weights are in place. Passes start
+  // at least 4 cycles apart, so that no bank read meets the write of the
+  // same pixel by the pass before, which is still in the read-modify-write
+  // pipeline.
+  assign pass_may_start = act_full[bank]
+                        & weights_ready
+                        & (since_pass_start == 2'd3)
+                        & (drain_clear | ~first_pass_of_block);
+  assign issue = active & ~stop & (first_pixel ? pass_may_start : 1'b1);
+
+  // Step to the next pass in the order g, ty, tx
+  always_comb begin
+    next_tap_x = tap_x + 2'd1;
+    next_tap_y_base = tap_y_base;
+    if (last_tap_x) begin
+      next_tap_x = 2'd0;
+      next_tap_y_base = last_tap_y ? 8'd0 : tap_y_base + row_words;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+      bank <= 1'b0;
+      block_index <= 16'd0;
+      fill_index <= 16'd0;
+      group <= 1'b0;
+      tap_y <= 2'd0;
+      tap_x <= 2'd0;
+      tap_y_base <= 8'd0;
+      row_base <= 8'd0;
+      column <= 8'd0;
+      pixel <= 7'd0;
+      since_pass_start <= 2'd3;
+      drain_clear <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+      bank <= 1'b0;
+      block_index <= 16'd0;
+      fill_index <= 16'd0;
+      group <= 1'b0;
+      tap_y <= 2'd0;
+      tap_x <= 2'd0;
+      tap_y_base <= 8'd0;
+      row_base <= 8'd0;
+      column <= 8'd0;
+      pixel <= 7'd0;
+      since_pass_start <= 2'd3;
+      drain_clear <= 1'b1;
+    end else begin
+      if (drain_read_done) begin
+        drain_clear <= 1'b1;
+      end
+      if (issue & first_pixel) begin
+        since_pass_start <= 2'd0;
+      end else if (since_pass_start != 2'd3) begin
+        since_pass_start <= since_pass_start + 2'd1;
+      end
+      if (issue) begin
+        if (last_pixel) begin
+          pixel <= 7'd0;
+          column <= 8'd0;
+          tap_x <= next_tap_x;
+          tap_y_base <= next_tap_y_base;
+          row_base <= next_tap_y_base + 8'(next_tap_x);
+          if (last_tap_x) begin
+            tap_y <= last_tap_y ? 2'd0 : tap_y + 2'd1;
+            if (last_tap_y) begin
+              group <= ~last_group;
+            end
+          end
+          if (last_pass_of_fill) begin
+            bank <= ~bank;
+            fill_index <= last_fill ? 16'd0 : fill_index + 16'd1;
+            if (last_fill) begin
+              block_index <= block_index + 16'd1;
+              drain_clear <= 1'b0;
+              if (last_block) begin
+                active <= 1'b0;
+              end
+            end
+          end
+        end else begin
+          pixel <= pixel + 7'd1;
+          if (last_column) begin
+            column <= 8'd0;
+            row_base <= row_base + row_words;
+          end else begin
+            column <= column + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Register the beat at the bank pins
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      act_release <= 2'd0;
+    end else begin
+      beat_valid <= issue;
+      act_release <= 2'd0;
+      if (issue & last_pixel & last_pass_of_fill) begin
+        act_release[bank] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue) begin
+      beat_bank <= bank;
+      beat_address <= row_base + column;
+      beat_swap <= first_pixel;
+      beat_write_only <= (fill_index == 16'd0) & (tap_x == 2'd0) & (tap_y == 2'd0);
+      beat_psum_address <= (group ? block_pixels[6:0] : 7'd0) + pixel;
+      beat_block_first <= first_pass_of_block & first_pixel;
+      beat_block_last <= last_fill & last_pass_of_fill & last_pixel;
+    end
+  end
+
+endmodule

@@ -1,0 +1,207 @@
+// Weight feeder
+
+module weight_feeder (
+  input  logic         core_clk,
+  input  logic         reset_n,
+  input  logic         test_enable,
+
+  input  logic         start,
+  input  logic         stop,
+  input  logic [15:0]  fill_count,
+  input  logic [15:0]  block_count,
+  input  logic [3:0]   pass_count,
+
+  input  logic [1:0]   wt_full,
+  output logic [1:0]   wt_release,
+  input  logic         swap_issued,
+  output logic         weights_ready,
+
+  input  logic [1:0]   write_enable,
+  input  logic [7:0]   write_address,
+  output logic [1:0]   bank_enable,
+  output logic [1:0]   bank_write,
+  output logic [15:0]  bank_address,
+  input  logic [127:0] bank_read_data,
+
+  output logic [7:0]   tile_wt_valid,
+  output logic [1:0]   tile_wt_addr,
+  output logic [63:0]  tile_wt_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    LOAD,
+    LOADED
+  } state_t;
+
+  state_t      state;
+  logic        bank;
+  logic [2:0]  pass_index;
+  logic [15:0] fill_index;
+  logic [15:0] block_index;
+  logic [4:0]  word;
+  logic        more_passes;
+  logic        read;
+  logic        last_word;
+  logic        last_pass_of_fill;
+  logic        last_fill;
+  logic        last_block;
+
+  logic        read_valid;
+  logic        read_bank;
+  logic [7:0]  read_address;
+  logic [4:0]  read_word;
+  logic        fetch_valid;
+  logic        fetch_bank;
+  logic [4:0]  fetch_word;
+  logic        pin_valid;
+  logic        pin_bank;
+  logic [4:0]  pin_word;
+  logic [1:0]  pin_clock;
+  logic        hub_clock;
+
+  assign last_word = word == 5'd31;
+  assign last_pass_of_fill = 4'(pass_index) == pass_count - 4'd1;
+  assign last_fill = fill_index == fill_count - 16'd1;
+  assign last_block = block_index == block_count - 16'd1;
+  assign read = (state == LOAD) & ~stop & wt_full[bank];
+  assign weights_ready = (state == LOADED) & ~swap_issued;
+
+  // Load the next pass into every tile's shadow set. A load starts in the
+  // cycle after the swap beat leaves the sequencer, so its first beat reaches
+  // the tiles two cycles after the swap beat, as the tile requires.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      bank <= 1'b0;
+      pass_index <= 3'd0;
+      fill_index <= 16'd0;
+      block_index <= 16'd0;
+      word <= 5'd0;
+      more_passes <= 1'b0;
+    end else if (start) begin
+      state <= LOAD;
+      bank <= 1'b0;
+      pass_index <= 3'd0;
+      fill_index <= 16'd0;
+      block_index <= 16'd0;
+      word <= 5'd0;
+      more_passes <= 1'b1;
+    end else begin
+      case (state)
+        LOAD: begin
+          if (read) begin
+            word <= word + 5'd1;
+            if (last_word) begin
+              state <= LOADED;
+              pass_index <= last_pass_of_fill ? 3'd0 : pass_index + 3'd1;
+              if (last_pass_of_fill) begin
+                bank <= ~bank;
+                fill_index <= last_fill ? 16'd0 : fill_index + 16'd1;
+                if (last_fill) begin
+                  block_index <= block_index + 16'd1;
+                  more_passes <= ~last_block;
+                end
+              end
+            end
+          end
+        end
+        LOADED: begin
+          if (swap_issued) begin
+            state <= more_passes ? LOAD : IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Register the read at the bank pins
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+      wt_release <= 2'd0;
+    end else begin
+      read_valid <= read;
+      wt_release <= 2'd0;
+      if (read & last_word & last_pass_of_fill) begin
+        wt_release[bank] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read) begin
+      read_bank <= bank;
+      read_address <= {pass_index, word};
+      read_word <= word;
+    end
+  end
+
+  // Share each bank's port between the load engine's writes and the reads
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      bank_write[index] = write_enable[index];
+      bank_enable[index] = write_enable[index] | (read_valid & (read_bank == 1'(index)));
+      bank_address[8*index +: 8] = write_enable[index] ? write_address : read_address;
+    end
+  end
+
+  // Follow the read to the bank outputs
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      fetch_valid <= 1'b0;
+      pin_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_valid;
+      pin_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    fetch_bank <= read_bank;
+    fetch_word <= read_word;
+    pin_bank <= fetch_bank;
+    pin_word <= fetch_word;
+  end
+
+  // Capture the read data at the bank pins
+  for (genvar index = 0; index < 2; index++) begin : g_pin
+    clock_gate u_pin_gate (
+      .clock      (core_clk),
+      .enable     (fetch_valid & (fetch_bank == 1'(index))),
+      .test_enable(test_enable),
+      .gated_clock(pin_clock[index])
+    );
+
+    logic [63:0] data;
+
+    always_ff @(posedge pin_clock[index]) begin
+      data <= bank_read_data[64*index +: 64];
+    end
+  end
+
+  // Drive the tiles from a register at the hub
+  clock_gate u_hub_gate (
+    .clock      (core_clk),
+    .enable     (pin_valid),
+    .test_enable(test_enable),
+    .gated_clock(hub_clock)
+  );
+
+  always_ff @(posedge hub_clock) begin
+    tile_wt_data <= pin_bank ? g_pin[1].data : g_pin[0].data;
+    tile_wt_addr <= pin_word[1:0];
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      tile_wt_valid <= 8'd0;
+    end else begin
+      tile_wt_valid <= pin_valid ? (8'd1 << pin_word[4:2]) : 8'd0;
+    end
+  end
+
+endmodule
