@@ -1,0 +1,90 @@
+// Column merge and saturation
+
+module mac_column #(
+  parameter int ROWS = 16,
+  parameter int SUM_WIDTH = 34
+) (
+  input  logic                      core_clk,
+  input  logic                      test_enable,
+  input  logic                      merge_enable,
+  input  logic                      result_enable,
+  input  logic [3:0][SUM_WIDTH-1:0] quadrant_sum,
+  input  logic [3:0][SUM_WIDTH-1:0] quadrant_carry,
+  output logic [31:0]               result
+);
+
+  // Remove the product bias
+  // Every product carries 2^16 shifted with it, and the free slot counts
+  // add the other four of the weights 2^(16 + 4k). Subtracting ROWS times
+  // all five weights leaves the plain sum of the aligned products.
+  localparam logic [SUM_WIDTH-1:0] SLOT_WEIGHTS = 34'h1_1111_0000;
+  localparam logic [SUM_WIDTH-1:0] BIAS_CORRECTION = SUM_WIDTH'(0) - SUM_WIDTH'(ROWS) * SLOT_WEIGHTS;
+
+  // Gate the merge and result registers
+  logic merge_clock;
+  logic result_clock;
+
+  clock_gate u_merge_gate (
+    .clock      (core_clk),
+    .enable     (merge_enable),
+    .test_enable(test_enable),
+    .gated_clock(merge_clock)
+  );
+
+  clock_gate u_result_gate (
+    .clock      (core_clk),
+    .enable     (result_enable),
+    .test_enable(test_enable),
+    .gated_clock(result_clock)
+  );
+
+  // Merge the quadrant sums
+  logic [8:0][SUM_WIDTH-1:0] operands;
+  logic [SUM_WIDTH-1:0]      reduced_sum;
+  logic [SUM_WIDTH-1:0]      reduced_carry;
+
+  for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_operand
+    assign operands[2*quadrant] = quadrant_sum[quadrant];
+    assign operands[2*quadrant+1] = quadrant_carry[quadrant];
+  end
+  assign operands[8] = BIAS_CORRECTION;
+
+  carry_save_tree #(
+    .COUNT(9),
+    .WIDTH(SUM_WIDTH)
+  ) u_tree (
+    .operands(operands),
+    .sum     (reduced_sum),
+    .carry   (reduced_carry)
+  );
+
+  logic [SUM_WIDTH-1:0] merged_sum;
+  logic [SUM_WIDTH-1:0] merged_carry;
+
+  // Register the merged vectors
+  // As in the quadrant tree, bits 1 and 0 of the carry are always 0.
+  always_ff @(posedge merge_clock) begin
+    merged_sum <= reduced_sum;
+    merged_carry[SUM_WIDTH-1:2] <= reduced_carry[SUM_WIDTH-1:2];
+  end
+
+  assign merged_carry[1:0] = 2'b00;
+
+  always_comb begin
+    assert (reduced_carry[1:0] == 2'b00);
+  end
+
+  // Add the two vectors and saturate to INT32
+  logic [SUM_WIDTH-1:0] total;
+  logic                 overflow;
+  logic [31:0]          saturated;
+
+  assign total = merged_sum + merged_carry;
+  assign overflow = (total[SUM_WIDTH-1:31] != '0) && (total[SUM_WIDTH-1:31] != '1);
+  assign saturated = overflow ? {total[SUM_WIDTH-1], {31{~total[SUM_WIDTH-1]}}} : total[31:0];
+
+  always_ff @(posedge result_clock) begin
+    result <= saturated;
+  end
+
+endmodule
