@@ -1,0 +1,60 @@
+# Stage helpers
+
+# Load the previous stage's database with its constraints and wire values
+proc stage_open {odb sdc} {
+    read_db $odb
+    read_sdc $sdc
+    source $::platform_dir/setRC.tcl
+}
+
+# Save the database, and a DEF for the open tools and sign-off
+proc stage_save {dir} {
+    file mkdir $dir
+    write_db $dir/$::flow_design.odb
+    write_def $dir/$::flow_design.def
+}
+
+# Write the timing and area figures of a stage
+proc stage_report {dir stage} {
+    file mkdir $dir
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        incr cells
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set line [format "%s: cells %d, cell area %.1f um2, utilization %.1f%%, worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" \
+        $stage $cells $cell_area [expr {100.0 * $cell_area / $core_area}] $setup $tns $hold]
+    puts $line
+    set channel [open $dir/summary.txt w]
+    puts $channel $line
+    close $channel
+    report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $dir/setup.txt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $dir/hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.txt
+}
+
+# Stop on an unconstrained endpoint, an unclocked register or a cell off the supply
+proc stage_check {dir} {
+    sta::worst_slack_cmd max
+    check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -verbose > $dir/check_setup.txt
+    set channel [open $dir/check_setup.txt]
+    set findings [string trim [read $channel]]
+    close $channel
+    if {$findings ne ""} { error "stage_check: the constraints leave gaps, see $dir/check_setup.txt" }
+    set open_supplies 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_supplies }
+        }
+    }
+    if {$open_supplies} { error "stage_check: $open_supplies supply pins are on no net" }
+}

@@ -1,0 +1,48 @@
+# Tile settings
+
+set flow_design mac_tile
+set flow_sdc constraints/mac_tile.sdc
+
+# Libraries
+set flow_vt_list {L R}
+set flow_corners {ss ff}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Floorplan
+# The core is sized for the synthesized cells with their flops already at scan size.
+set floorplan_utilization 0.54
+set floorplan_aspect 1.0
+set floorplan_margin 1.08
+set floorplan_site asap7sc7p5t
+set floorplan_tap TAPCELL_ASAP7_75t_L
+set floorplan_tap_distance 25
+
+# Pins
+# South pins on M5 and east pins on M4, four tracks apart, starting 2 um from the south-east corner.
+set pins_south_layer M5
+set pins_east_layer M4
+set pins_pitch 0.192
+set pins_corner_offset 2.0
+set pins_south {core_clk core_rst_n test_mode scan_en scan_in* scan_out* psum_valid psum_data* wt_valid wt_addr* wt_data*}
+set pins_east {act_valid act_int13 act_hp8 wt_swap act_data*}
+
+# Routing layers
+set routing_signal M2-M6
+set routing_clock M4-M6
+set routing_top_layer M6
+
+# Scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+# Row r of the tile is one slice, the slice r mod 4 of quadrant r / 4. Its registers are found by this
+# regular expression, on names without the escapes of the netlist.
+set place_slice_pattern {^g_quadrant\[%d\]\.u_quadrant\.g_slice\[%d\]\.u_slice\.}
+set place_slice_rows 16
+set place_density 0.60
+set place_fence_density 0.70
+
