@@ -2,7 +2,7 @@
 
 foreach {name value} $argv { set $name $value }
 foreach name {top rtl sdc netlist stages report_dir} {
-    if {![info exists $name]} { error "synth.tcl: give $name=VALUE" }
+    if {![info exists $name]} { error "synth.tcl: give the words $name VALUE" }
 }
 if {![info exists threads]} { set threads 4 }
 if {![info exists parameters]} { set parameters {} }
