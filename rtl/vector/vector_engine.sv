@@ -46,14 +46,14 @@ module vector_engine
 
   assign test_enable = scan_en | test_mode;
 
-  // Layer settings
+  // Layer settings, registered because the descriptor is held for the layer
   logic        function_on;
   logic        function_gelu;
   logic [15:0] reduction_length;
   logic [15:0] reduction_count;
-  logic [7:0]  drain_words;
   logic [16:0] padded_length;
   logic [13:0] reduction_words;
+  logic [7:0]  drain_words;
   logic [5:0]  fill_count;
   logic [8:0]  last_fill_words;
 
@@ -61,11 +61,14 @@ module vector_engine
   assign function_gelu = (function_sel == 2'd2);
   assign reduction_length = vector_shape[15:0];
   assign reduction_count = vector_shape[31:16];
-  assign drain_words = two_groups ? {block_pixels[6:0], 1'b0} : block_pixels;
   assign padded_length = act_int13 ? 17'(reduction_length) + 17'd7 : 17'(reduction_length) + 17'd15;
   assign reduction_words = act_int13 ? padded_length[16:3] : 14'(padded_length[16:4]);
-  assign fill_count = 6'((15'(reduction_words) + 15'd255) >> 8);
-  assign last_fill_words = (reduction_words[7:0] == 8'd0) ? 9'd256 : {1'b0, reduction_words[7:0]};
+
+  always_ff @(posedge core_clk) begin
+    drain_words <= two_groups ? {block_pixels[6:0], 1'b0} : block_pixels;
+    fill_count <= 6'((15'(reduction_words) + 15'd255) >> 8);
+    last_fill_words <= (reduction_words[7:0] == 8'd0) ? 9'd256 : {1'b0, reduction_words[7:0]};
+  end
 
   // Bank reads and the word buffer
   logic         word_pop;
@@ -103,15 +106,17 @@ module vector_engine
   logic                advance;
   logic                constants_ready;
   logic                constants_taken;
-  logic [8:0]          valid;
-  logic [8:0][3:0]     mask;
-  logic [8:0][2:0]     op;
-  logic [8:0]          first;
-  logic [8:0]          last;
-  logic [8:0]          final_group;
-  logic [3:0][31:0]    operand;
-  logic [3:0][15:0]    scale;
-  logic [3:0][5:0]     shift;
+  logic [10:0]         valid;
+  logic [10:0][3:0]    mask;
+  logic [10:0][2:0]    op;
+  logic [10:0]         first;
+  logic [10:0]         last;
+  logic [10:0]         final_group;
+  logic [3:0][31:0]    multiplicand;
+  logic [3:0][15:0]    multiplier;
+  logic [3:0][5:0]     early_shift;
+  logic [30:0]         norm_gain;
+  logic [5:0]          norm_shift;
   logic                unpack_busy;
 
   vector_unpack u_unpack (
@@ -130,6 +135,10 @@ module vector_engine
     .reduction_length(reduction_length),
     .reduction_count (reduction_count),
     .channel_param   (channel_param),
+    .softmax_scale   (vector_param[15:0]),
+    .softmax_scale_shift(vector_param[20:16]),
+    .norm_gain       (norm_gain),
+    .norm_shift      (norm_shift),
     .constants_ready (constants_ready),
     .constants_taken (constants_taken),
     .word_valid      (word_valid),
@@ -141,16 +150,16 @@ module vector_engine
     .first_0         (first[0]),
     .last_0          (last[0]),
     .final_0         (final_group[0]),
-    .operand_0       (operand),
-    .scale_0         (scale),
-    .shift_0         (shift),
+    .multiplicand_0  (multiplicand),
+    .multiplier_0    (multiplier),
+    .shift_0         (early_shift),
     .busy            (unpack_busy)
   );
 
   // Group tags travel with the lanes; only the valid bits are reset
-  logic [8:1] stage_clock;
+  logic [10:1] stage_clock;
 
-  for (genvar stage = 1; stage <= 8; stage++) begin : g_stage
+  for (genvar stage = 1; stage <= 10; stage++) begin : g_stage
     clock_gate u_stage_gate (
       .clock      (core_clk),
       .enable     (advance & valid[stage-1]),
@@ -191,9 +200,7 @@ module vector_engine
   logic signed [13:0] softmax_exponent;
   logic [15:0]        softmax_reciprocal;
   logic [5:0]         softmax_shift_base;
-  logic [30:0]        norm_gain;
-  logic signed [44:0] norm_offset;
-  logic [5:0]         norm_shift;
+  logic signed [47:0] norm_bias;
   logic [3:0][13:0]   lane_exponent;
   logic [3:0][29:0]   lane_sum;
   logic [3:0][27:0]   lane_norm_sum;
@@ -203,9 +210,9 @@ module vector_engine
 
   // Four lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [7:0] lane_valid;
+    logic [9:0] lane_valid;
 
-    for (genvar stage = 0; stage < 8; stage++) begin : g_valid
+    for (genvar stage = 0; stage < 10; stage++) begin : g_valid
       assign lane_valid[stage] = valid[stage] & mask[stage][lane];
     end
 
@@ -218,21 +225,17 @@ module vector_engine
       .function_gelu        (function_gelu),
       .input_frac           (vector_param[3:0]),
       .output_shift         (vector_param[7:4]),
-      .softmax_scale        (vector_param[15:0]),
-      .softmax_scale_shift  (vector_param[20:16]),
-      .norm_gain            (norm_gain),
-      .norm_offset          (norm_offset),
-      .norm_shift           (norm_shift),
+      .norm_bias            (norm_bias),
       .softmax_exponent     (softmax_exponent),
       .softmax_reciprocal   (softmax_reciprocal),
       .softmax_shift_base   (softmax_shift_base),
-      .stage_op             (op[7:0]),
+      .stage_op             (op[9:0]),
       .stage_valid          (lane_valid),
-      .stage_active         (valid[7:0]),
-      .stage_first          (first[7:0]),
-      .operand              (operand[lane]),
-      .scale                (scale[lane]),
-      .shift                (shift[lane]),
+      .stage_active         (valid[9:0]),
+      .stage_first          (first[9:0]),
+      .multiplicand         (multiplicand[lane]),
+      .multiplier           (multiplier[lane]),
+      .early_shift          (early_shift[lane]),
       .early_result         (early_result[lane]),
       .late_result          (late_result[lane]),
       .softmax_lane_exponent(lane_exponent[lane]),
@@ -252,8 +255,8 @@ module vector_engine
       softmax_start <= 1'b0;
       norm_start <= 1'b0;
     end else begin
-      softmax_start <= advance & valid[6] & last[6] & (op[6] == OP_SOFTMAX_STATS);
-      norm_start <= advance & valid[1] & last[1] & (op[1] == OP_NORM_STATS);
+      softmax_start <= advance & valid[7] & last[7] & (op[7] == OP_SOFTMAX_STATS);
+      norm_start <= advance & valid[2] & last[2] & (op[2] == OP_NORM_STATS);
     end
   end
 
@@ -275,7 +278,7 @@ module vector_engine
     .softmax_reciprocal(softmax_reciprocal),
     .softmax_shift_base(softmax_shift_base),
     .norm_gain         (norm_gain),
-    .norm_offset       (norm_offset),
+    .norm_bias         (norm_bias),
     .norm_shift        (norm_shift),
     .busy              (scalar_busy)
   );
@@ -290,13 +293,13 @@ module vector_engine
   logic group_final;
   logic store_busy;
 
-  assign early_output = valid[3] & (((op[3] == OP_DRAIN) & ~function_on) | (op[3] == OP_NORM_OUT));
-  assign late_output = valid[8] & (((op[8] == OP_DRAIN) & function_on) | (op[8] == OP_SOFTMAX_OUT));
+  assign early_output = valid[4] & (((op[4] == OP_DRAIN) & ~function_on) | (op[4] == OP_NORM_OUT));
+  assign late_output = valid[10] & (((op[10] == OP_DRAIN) & function_on) | (op[10] == OP_SOFTMAX_OUT));
   assign group_valid = advance & (early_output | late_output);
-  assign group_mask = late_output ? mask[8] : mask[3];
+  assign group_mask = late_output ? mask[10] : mask[4];
   assign group_result = late_output ? late_result : early_result;
-  assign group_last = late_output ? last[8] : last[3];
-  assign group_final = late_output ? final_group[8] : final_group[3];
+  assign group_last = late_output ? last[10] : last[4];
+  assign group_final = late_output ? final_group[10] : final_group[4];
 
   vector_store u_store (
     .core_clk    (core_clk),

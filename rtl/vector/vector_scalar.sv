@@ -23,7 +23,7 @@ module vector_scalar
   output logic [15:0]              softmax_reciprocal,
   output logic [5:0]               softmax_shift_base,
   output logic [30:0]              norm_gain,
-  output logic signed [44:0]       norm_offset,
+  output logic signed [47:0]       norm_bias,
   output logic [5:0]               norm_shift,
   output logic                     busy
 );
@@ -295,7 +295,7 @@ module vector_scalar
         if (last_step) begin
           norm_gain <= partial_sum[30:0];
           accumulator <= 66'sd0;
-          multiplicand <= 66'(norm_sum);
+          multiplicand <= -66'(norm_sum);
           multiplier <= 28'(inverse_root);
           steps <= 5'd15;
         end
@@ -306,7 +306,7 @@ module vector_scalar
         multiplier <= multiplier >> 1;
         steps <= steps - 5'd1;
         if (last_step) begin
-          norm_offset <= partial_sum[44:0];
+          norm_bias <= partial_sum[47:0];
           norm_shift <= root_shift[6] ? 6'd0 : root_shift[5:0];
         end
       end

@@ -19,6 +19,10 @@ module vector_unpack
   input  logic [15:0]           reduction_length,
   input  logic [15:0]           reduction_count,
   input  logic [32*22-1:0]      channel_param,
+  input  logic [15:0]           softmax_scale,
+  input  logic [4:0]            softmax_scale_shift,
+  input  logic [30:0]           norm_gain,
+  input  logic [5:0]            norm_shift,
 
   input  logic                  constants_ready,
   output logic                  constants_taken,
@@ -33,43 +37,55 @@ module vector_unpack
   output logic                  first_0,
   output logic                  last_0,
   output logic                  final_0,
-  output logic [3:0][31:0]      operand_0,
-  output logic [3:0][15:0]      scale_0,
+  output logic [3:0][31:0]      multiplicand_0,
+  output logic [3:0][15:0]      multiplier_0,
   output logic [3:0][5:0]       shift_0,
   output logic                  busy
 );
 
-  // Drain groups: two banks, four channels a cycle
+  // Drain groups: two banks, four channels a cycle. The next block's start
+  // can come while the words of this one still wait in the buffer, so it is
+  // held until this block's last group has left.
   logic        draining;
+  logic        drain_pending;
   logic [6:0]  drain_address;
   logic [1:0]  drain_pair;
   logic [15:0] block_index;
   logic        drain_emit;
   logic        drain_last;
   logic        drain_group;
+  logic        drain_begin;
 
   assign drain_emit = draining & word_valid & advance;
   assign drain_last = (8'(drain_address) == drain_words - 8'd1) & (drain_pair == 2'd3);
   assign drain_group = two_groups & (8'(drain_address) >= block_pixels);
+  assign drain_begin = (drain_start | drain_pending) & (~draining | (drain_emit & drain_last));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       draining <= 1'b0;
+      drain_pending <= 1'b0;
       drain_address <= 7'd0;
       drain_pair <= 2'd0;
       block_index <= 16'd0;
     end else begin
-      if (drain_start) begin
+      if (drain_begin) begin
         draining <= 1'b1;
+        drain_pending <= 1'b0;
         drain_address <= 7'd0;
         drain_pair <= 2'd0;
-      end else if (drain_emit) begin
-        drain_pair <= drain_pair + 2'd1;
-        if (drain_pair == 2'd3) begin
-          drain_address <= drain_address + 7'd1;
+      end else begin
+        if (drain_start) begin
+          drain_pending <= 1'b1;
         end
-        if (drain_last) begin
-          draining <= 1'b0;
+        if (drain_emit) begin
+          drain_pair <= drain_pair + 2'd1;
+          if (drain_pair == 2'd3) begin
+            drain_address <= drain_address + 7'd1;
+          end
+          if (drain_last) begin
+            draining <= 1'b0;
+          end
         end
       end
       if (vector_start) begin
@@ -132,7 +148,7 @@ module vector_unpack
 
   assign constants_taken = vector_emit & sweep & ~sweep_open;
   assign word_pop = (drain_emit) | (vector_emit & word_end);
-  assign busy = draining | streaming;
+  assign busy = draining | drain_pending | streaming;
 
   // Group tags
   logic [3:0] vector_mask;
@@ -206,13 +222,25 @@ module vector_unpack
 
     always_ff @(posedge data_clock) begin
       if (drain_emit) begin
-        operand_0[lane] <= word_data[32*lane +: 32];
-        scale_0[lane] <= parameters[15:0];
+        multiplicand_0[lane] <= word_data[32*lane +: 32];
+        multiplier_0[lane] <= parameters[15:0];
         shift_0[lane] <= parameters[21:16];
       end else begin
-        operand_0[lane] <= element;
-        scale_0[lane] <= 16'd0;
-        shift_0[lane] <= 6'd0;
+        multiplier_0[lane] <= element[15:0];
+        case (vector_op)
+          OP_SOFTMAX_STATS, OP_SOFTMAX_OUT: begin
+            multiplicand_0[lane] <= {16'd0, softmax_scale};
+            shift_0[lane] <= {1'b0, softmax_scale_shift};
+          end
+          OP_NORM_OUT: begin
+            multiplicand_0[lane] <= {1'b0, norm_gain};
+            shift_0[lane] <= norm_shift;
+          end
+          default: begin
+            multiplicand_0[lane] <= element;
+            shift_0[lane] <= 6'd0;
+          end
+        endcase
       end
     end
   end
