@@ -360,16 +360,24 @@ Port                        Dir  Width    Use
 ==========================  ===  =======  ==========================================================
 
 The drain owns the read ports of the banks from ``drain_start`` until
-``drain_read_done``, and every sum of the block has been read once the pulse
-is seen, whatever the store link did. ``drain_read_done`` comes after the
-data of the last read has been taken into the engine, so the banks may be
-written from the next cycle. The engine counts its own drains and sets
-``store_last`` on the last beat of drain number ``BLOCKS``. ``store_valid``
-and ``store_data`` follow the link's rule: once valid, the beat stays until it
-is taken.
+``drain_read_done``. The pulse comes in the cycle in which the data of the
+last read arrives, so every sum of the block has been read once it is seen,
+whatever the store link did, and the banks may be written from the next
+cycle. The next block's ``drain_start`` may follow in that next cycle, while
+outputs of the previous block are still in the engine. The engine counts its
+own drains and sets ``store_last`` on the last beat of drain number
+``BLOCKS``. ``store_valid`` and ``store_data`` follow the link's rule: once
+valid, the beat stays until it is taken.
 
 A vector layer reads a fill only while its bank is full, and releases it
-after its last read: a fill of a reduction loaded once after the second
-sweep, and each fill of a reduction loaded twice after the reads of its own
-sweep. ``vector_done`` is asserted once, in the cycle after the store path
-takes the last beat of the layer.
+after the data of its last read has arrived: a fill of a reduction loaded
+once after the second sweep, and each fill of a reduction loaded twice after
+the reads of its own sweep. After a release the engine reads that bank again
+only once ``act_bank_full`` has been 0 for at least one cycle and is 1 again.
+It takes the size of each fill from ``LENGTH`` and does not use
+``act_fill_words``. ``vector_done`` is asserted once, in the cycle after the
+store path takes the last beat of the layer.
+
+Start a vector layer, or the first drain of a convolution layer, only while
+``busy`` is 0. ``busy`` stays 1 until the last beat of the work in progress
+has been taken by the store path.
