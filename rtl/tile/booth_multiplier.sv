@@ -52,13 +52,18 @@ module booth_multiplier (
 
   // Reduce the matrix to a sum and a carry vector
   // The sum of the rows stays below 2^17, so no carry leaves the top bit.
+  logic [1:0][16:0] reduced;
+
   carry_save_tree #(
-    .COUNT(6),
-    .WIDTH(17)
+    .COUNT  (6),
+    .WIDTH  (17),
+    .RESULTS(2)
   ) u_tree (
     .operands(rows),
-    .sum     (sum),
-    .carry   (carry)
+    .results (reduced)
   );
+
+  assign sum = reduced[0];
+  assign carry = reduced[1];
 
 endmodule

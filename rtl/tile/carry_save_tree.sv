@@ -2,23 +2,25 @@
 
 module carry_save_tree #(
   parameter int COUNT = 3,
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int RESULTS = 2
 ) (
-  input  logic [COUNT-1:0][WIDTH-1:0] operands,
-  output logic [WIDTH-1:0]            sum,
-  output logic [WIDTH-1:0]            carry
+  input  logic [COUNT-1:0][WIDTH-1:0]   operands,
+  output logic [RESULTS-1:0][WIDTH-1:0] results
 );
 
   localparam int GROUPS = COUNT / 3;
   localparam int REST = COUNT % 3;
   localparam int NEXT = 2 * GROUPS + REST;
 
-  if (COUNT == 1) begin : g_single
-    assign sum = operands[0];
-    assign carry = '0;
-  end else if (COUNT == 2) begin : g_pair
-    assign sum = operands[0];
-    assign carry = operands[1];
+  if (COUNT <= RESULTS) begin : g_done
+    for (genvar index = 0; index < RESULTS; index++) begin : g_result
+      if (index < COUNT) begin : g_operand
+        assign results[index] = operands[index];
+      end else begin : g_zero
+        assign results[index] = '0;
+      end
+    end
   end else begin : g_level
     logic [NEXT-1:0][WIDTH-1:0] reduced;
 
@@ -42,12 +44,12 @@ module carry_save_tree #(
     end
 
     carry_save_tree #(
-      .COUNT(NEXT),
-      .WIDTH(WIDTH)
+      .COUNT  (NEXT),
+      .WIDTH  (WIDTH),
+      .RESULTS(RESULTS)
     ) u_next (
       .operands(reduced),
-      .sum     (sum),
-      .carry   (carry)
+      .results (results)
     );
   end
 

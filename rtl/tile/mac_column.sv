@@ -8,8 +8,7 @@ module mac_column #(
   input  logic                      test_enable,
   input  logic                      merge_enable,
   input  logic                      result_enable,
-  input  logic [3:0][SUM_WIDTH-1:0] quadrant_sum,
-  input  logic [3:0][SUM_WIDTH-1:0] quadrant_carry,
+  input  logic [3:0][2:0][SUM_WIDTH-1:0] quadrant_partial,
   output logic [31:0]               result
 );
 
@@ -38,40 +37,37 @@ module mac_column #(
     .gated_clock(result_clock)
   );
 
-  // Merge the quadrant sums
-  logic [8:0][SUM_WIDTH-1:0] operands;
-  logic [SUM_WIDTH-1:0]      reduced_sum;
-  logic [SUM_WIDTH-1:0]      reduced_carry;
+  // Merge the quadrant vectors
+  logic [12:0][SUM_WIDTH-1:0] operands;
+  logic [1:0][SUM_WIDTH-1:0]  reduced;
 
-  for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_operand
-    assign operands[2*quadrant] = quadrant_sum[quadrant];
-    assign operands[2*quadrant+1] = quadrant_carry[quadrant];
-  end
-  assign operands[8] = BIAS_CORRECTION;
+  assign operands[11:0] = quadrant_partial;
+  assign operands[12] = BIAS_CORRECTION;
 
   carry_save_tree #(
-    .COUNT(9),
-    .WIDTH(SUM_WIDTH)
+    .COUNT  (13),
+    .WIDTH  (SUM_WIDTH),
+    .RESULTS(2)
   ) u_tree (
     .operands(operands),
-    .sum     (reduced_sum),
-    .carry   (reduced_carry)
+    .results (reduced)
   );
 
   logic [SUM_WIDTH-1:0] merged_sum;
   logic [SUM_WIDTH-1:0] merged_carry;
 
   // Register the merged vectors
-  // As in the quadrant tree, bits 1 and 0 of the carry are always 0.
+  // Bits 1 and 0 of the carry are always 0, because the last level adds two
+  // carry vectors, so they are not stored.
   always_ff @(posedge merge_clock) begin
-    merged_sum <= reduced_sum;
-    merged_carry[SUM_WIDTH-1:2] <= reduced_carry[SUM_WIDTH-1:2];
+    merged_sum <= reduced[0];
+    merged_carry[SUM_WIDTH-1:2] <= reduced[1][SUM_WIDTH-1:2];
   end
 
   assign merged_carry[1:0] = 2'b00;
 
   always_comb begin
-    assert (reduced_carry[1:0] == 2'b00);
+    assert (reduced[1][1:0] == 2'b00);
   end
 
   // Add the two vectors and saturate to INT32

@@ -16,8 +16,7 @@ module mac_quadrant #(
   input  logic                      act_int13,
   input  logic                      act_hp8,
   input  logic [8*ROW_COUNT-1:0]    act_data,
-  output logic [1:0][SUM_WIDTH-1:0] sum,
-  output logic [1:0][SUM_WIDTH-1:0] carry
+  output logic [1:0][2:0][SUM_WIDTH-1:0] partial
 );
 
   // Gate the operand and sum registers
@@ -83,38 +82,42 @@ module mac_quadrant #(
 
     assign slot_count = {count[4][1:0], 1'b0, count[3], 1'b0, count[2], 1'b0, count[1], 1'b0, count[0], 16'h0000};
 
-    // Reduce the products and the slot count
+    // Reduce the products and the slot count to three vectors
+    // The last 3:2 level of the quadrant is left to the column merge, which
+    // has time to spare, so that the multiplier stage keeps its budget.
     logic [2*ROW_COUNT:0][SUM_WIDTH-1:0] operands;
-    logic [SUM_WIDTH-1:0]                reduced_sum;
-    logic [SUM_WIDTH-1:0]                reduced_carry;
+    logic [2:0][SUM_WIDTH-1:0]           reduced;
 
     for (genvar slice = 0; slice < ROW_COUNT; slice++) begin : g_operand
       assign operands[2*slice] = product_sum[slice][column];
       assign operands[2*slice+1] = product_carry[slice][column];
     end
-    assign operands[2*ROW_COUNT] = slot_count[SUM_WIDTH-1:0];
+    assign operands[2*ROW_COUNT] = slot_count;
 
     carry_save_tree #(
-      .COUNT(2 * ROW_COUNT + 1),
-      .WIDTH(SUM_WIDTH)
+      .COUNT  (2 * ROW_COUNT + 1),
+      .WIDTH  (SUM_WIDTH),
+      .RESULTS(3)
     ) u_tree (
       .operands(operands),
-      .sum     (reduced_sum),
-      .carry   (reduced_carry)
+      .results (reduced)
     );
 
-    // Register the reduced vectors
-    // Bits 1 and 0 of the carry are always 0, because the last level of a
-    // tree of nine operands adds two carry vectors, so they are not stored.
+    // Register the three vectors
+    // Bit 0 of the second vector and bits 1 and 0 of the third are always 0,
+    // because the second is a carry vector and the third a carry of two
+    // carry vectors, so they are not stored.
     always_ff @(posedge sum_clock) begin
-      sum[column] <= reduced_sum;
-      carry[column][SUM_WIDTH-1:2] <= reduced_carry[SUM_WIDTH-1:2];
+      partial[column][0] <= reduced[0];
+      partial[column][1][SUM_WIDTH-1:1] <= reduced[1][SUM_WIDTH-1:1];
+      partial[column][2][SUM_WIDTH-1:2] <= reduced[2][SUM_WIDTH-1:2];
     end
 
-    assign carry[column][1:0] = 2'b00;
+    assign partial[column][1][0] = 1'b0;
+    assign partial[column][2][1:0] = 2'b00;
 
     always_comb begin
-      assert (reduced_carry[1:0] == 2'b00);
+      assert ({reduced[2][1:0], reduced[1][0]} == 3'b000);
     end
   end
 

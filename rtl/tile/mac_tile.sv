@@ -117,8 +117,7 @@ module mac_tile #(
   end
 
   // Place the four quadrants
-  logic [3:0][1:0][SUM_WIDTH-1:0] quadrant_sum;
-  logic [3:0][1:0][SUM_WIDTH-1:0] quadrant_carry;
+  logic [3:0][1:0][2:0][SUM_WIDTH-1:0] quadrant_partial;
 
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
     localparam int FIRST = quadrant * ROWS / 4;
@@ -142,8 +141,7 @@ module mac_tile #(
       .act_int13   (int13_q),
       .act_hp8     (hp8_q),
       .act_data    (act_data_q[8*FIRST +: 8*COUNT]),
-      .sum         (quadrant_sum[quadrant]),
-      .carry       (quadrant_carry[quadrant])
+      .partial     (quadrant_partial[quadrant])
     );
   end
 
@@ -151,12 +149,10 @@ module mac_tile #(
   logic [1:0][31:0] column_result;
 
   for (genvar column = 0; column < 2; column++) begin : g_column
-    logic [3:0][SUM_WIDTH-1:0] column_sum;
-    logic [3:0][SUM_WIDTH-1:0] column_carry;
+    logic [3:0][2:0][SUM_WIDTH-1:0] column_partial;
 
     for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quadrant
-      assign column_sum[quadrant] = quadrant_sum[quadrant][column];
-      assign column_carry[quadrant] = quadrant_carry[quadrant][column];
+      assign column_partial[quadrant] = quadrant_partial[quadrant][column];
     end
 
     mac_column #(
@@ -167,8 +163,7 @@ module mac_tile #(
       .test_enable   (test_enable),
       .merge_enable  (stage_enable[4]),
       .result_enable (stage_enable[5]),
-      .quadrant_sum  (column_sum),
-      .quadrant_carry(column_carry),
+      .quadrant_partial(column_partial),
       .result        (column_result[column])
     );
   end
