@@ -46,29 +46,58 @@ module vector_engine
 
   assign test_enable = scan_en | test_mode;
 
-  // Layer settings, registered because the descriptor is held for the layer
+  // Register the layer settings and the starts together, so that the
+  // settings seen at a start are those of the start cycle
+  logic [1:0]  kind;
+  logic        int13_out;
+  logic        int13_in;
   logic        function_on;
   logic        function_gelu;
+  logic        groups;
+  logic [7:0]  pixels;
+  logic [15:0] blocks;
   logic [15:0] reduction_length;
   logic [15:0] reduction_count;
+  logic [31:0] parameter_word;
+  logic        drain_begin;
+  logic        vector_begin;
+
+  always_ff @(posedge core_clk) begin
+    kind <= layer_kind;
+    int13_out <= out_int13;
+    int13_in <= act_int13;
+    function_on <= (function_sel == 2'd1) | (function_sel == 2'd2);
+    function_gelu <= (function_sel == 2'd2);
+    groups <= two_groups;
+    pixels <= block_pixels;
+    blocks <= block_count;
+    reduction_length <= vector_shape[15:0];
+    reduction_count <= vector_shape[31:16];
+    parameter_word <= vector_param;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      drain_begin <= 1'b0;
+      vector_begin <= 1'b0;
+    end else begin
+      drain_begin <= drain_start;
+      vector_begin <= vector_start;
+    end
+  end
+
+  // Derived sizes
   logic [16:0] padded_length;
   logic [13:0] reduction_words;
   logic [7:0]  drain_words;
   logic [5:0]  fill_count;
   logic [8:0]  last_fill_words;
 
-  assign function_on = (function_sel == 2'd1) | (function_sel == 2'd2);
-  assign function_gelu = (function_sel == 2'd2);
-  assign reduction_length = vector_shape[15:0];
-  assign reduction_count = vector_shape[31:16];
-  assign padded_length = act_int13 ? 17'(reduction_length) + 17'd7 : 17'(reduction_length) + 17'd15;
-  assign reduction_words = act_int13 ? padded_length[16:3] : 14'(padded_length[16:4]);
-
-  always_ff @(posedge core_clk) begin
-    drain_words <= two_groups ? {block_pixels[6:0], 1'b0} : block_pixels;
-    fill_count <= 6'((15'(reduction_words) + 15'd255) >> 8);
-    last_fill_words <= (reduction_words[7:0] == 8'd0) ? 9'd256 : {1'b0, reduction_words[7:0]};
-  end
+  assign padded_length = int13_in ? 17'(reduction_length) + 17'd7 : 17'(reduction_length) + 17'd15;
+  assign reduction_words = int13_in ? padded_length[16:3] : 14'(padded_length[16:4]);
+  assign drain_words = groups ? {pixels[6:0], 1'b0} : pixels;
+  assign fill_count = 6'((15'(reduction_words) + 15'd255) >> 8);
+  assign last_fill_words = (reduction_words[7:0] == 8'd0) ? 9'd256 : {1'b0, reduction_words[7:0]};
 
   // Bank reads and the word buffer
   logic         word_pop;
@@ -80,8 +109,8 @@ module vector_engine
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .test_enable     (test_enable),
-    .drain_start     (drain_start),
-    .vector_start    (vector_start),
+    .drain_start     (drain_begin),
+    .vector_start    (vector_begin),
     .drain_words     (drain_words),
     .reduction_count (reduction_count),
     .fill_count      (fill_count),
@@ -124,19 +153,19 @@ module vector_engine
     .rst_n           (rst_n),
     .test_enable     (test_enable),
     .advance         (advance),
-    .drain_start     (drain_start),
-    .vector_start    (vector_start),
-    .layer_kind      (layer_kind),
-    .act_int13       (act_int13),
-    .two_groups      (two_groups),
-    .block_pixels    (block_pixels),
+    .drain_start     (drain_begin),
+    .vector_start    (vector_begin),
+    .layer_kind      (kind),
+    .act_int13       (int13_in),
+    .two_groups      (groups),
+    .block_pixels    (pixels),
     .drain_words     (drain_words),
-    .block_count     (block_count),
+    .block_count     (blocks),
     .reduction_length(reduction_length),
     .reduction_count (reduction_count),
     .channel_param   (channel_param),
-    .softmax_scale   (vector_param[15:0]),
-    .softmax_scale_shift(vector_param[20:16]),
+    .softmax_scale   (parameter_word[15:0]),
+    .softmax_scale_shift(parameter_word[20:16]),
     .norm_gain       (norm_gain),
     .norm_shift      (norm_shift),
     .constants_ready (constants_ready),
@@ -220,11 +249,11 @@ module vector_engine
       .core_clk             (core_clk),
       .stage_clock          (stage_clock),
       .advance              (advance),
-      .out_int13            (out_int13),
+      .out_int13            (int13_out),
       .function_on          (function_on),
       .function_gelu        (function_gelu),
-      .input_frac           (vector_param[3:0]),
-      .output_shift         (vector_param[7:4]),
+      .input_frac           (parameter_word[3:0]),
+      .output_shift         (parameter_word[7:4]),
       .norm_bias            (norm_bias),
       .softmax_exponent     (softmax_exponent),
       .softmax_reciprocal   (softmax_reciprocal),
@@ -267,8 +296,8 @@ module vector_engine
     .norm_start        (norm_start),
     .constants_taken   (constants_taken),
     .reduction_length  (reduction_length),
-    .epsilon           (vector_param[11:0]),
-    .output_frac       (vector_param[27:24]),
+    .epsilon           (parameter_word[11:0]),
+    .output_frac       (parameter_word[27:24]),
     .lane_exponent     (lane_exponent),
     .lane_sum          (lane_sum),
     .lane_norm_sum     (lane_norm_sum),
@@ -305,8 +334,8 @@ module vector_engine
     .core_clk    (core_clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .out_int13   (out_int13),
-    .vector_layer(layer_kind != 2'd0),
+    .out_int13   (int13_out),
+    .vector_layer(kind != 2'd0),
     .group_valid (group_valid),
     .group_mask  (group_mask),
     .group_result(group_result),
