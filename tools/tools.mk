@@ -19,4 +19,4 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl
 PNR_CMD = $(LAYPNR) -no_splash -exit -threads $(THREADS)
 
 # Pictures come from the open tool, since the layout tool draws none
-PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -no_splash -no_init -gui -exit
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -no_splash -no_init -exit
