@@ -9,10 +9,10 @@ read_def $::env(PICTURE_DEF)
 # The picture is drawn in a hidden window, because save_image in a plain -gui session writes nothing.
 proc picture_view {file} {
     gui::set_display_controls "Layers/*" visible true
-    foreach layer {M1 M2 V1 V2 M3 V3 M4 V4} { gui::set_display_controls "Layers/$layer" visible false }
+    foreach layer {M1 M2 M3 V1 V2 V3} { gui::set_display_controls "Layers/$layer" visible false }
     gui::set_display_controls "Tracks/*" visible false
     gui::set_display_controls "Misc/Regions" visible true
     gui::fit
-    save_image -resolution 0.05 $file
+    save_image -resolution 0.09 $file
 }
 gui::show [list picture_view $::env(PICTURE_PNG)] false
