@@ -7,20 +7,23 @@ module mac_column #(
   input  logic                      core_clk,
   input  logic                      test_enable,
   input  logic                      merge_enable,
+  input  logic                      total_enable,
   input  logic                      result_enable,
   input  logic [3:0][2:0][SUM_WIDTH-1:0] quadrant_partial,
   output logic [31:0]               result
 );
 
   // Remove the product bias
-  // Every product carries 2^16 shifted with it, and the free slot counts
-  // add the other four of the weights 2^(16 + 4k). Subtracting ROWS times
-  // all five weights leaves the plain sum of the aligned products.
+  // A product at shift slot k brings its bias as 2^(16 + 4k), and its free
+  // slots bring the other weights 2^(16 + 4k) for k up to 4, so every row
+  // adds all five weights modulo 2^34. Subtracting ROWS times their sum
+  // leaves the plain sum of the aligned products.
   localparam logic [SUM_WIDTH-1:0] SLOT_WEIGHTS = 34'h1_1111_0000;
   localparam logic [SUM_WIDTH-1:0] BIAS_CORRECTION = SUM_WIDTH'(0) - SUM_WIDTH'(ROWS) * SLOT_WEIGHTS;
 
-  // Gate the merge and result registers
+  // Gate the merge, total and result registers
   logic merge_clock;
+  logic total_clock;
   logic result_clock;
 
   clock_gate u_merge_gate (
@@ -28,6 +31,13 @@ module mac_column #(
     .enable     (merge_enable),
     .test_enable(test_enable),
     .gated_clock(merge_clock)
+  );
+
+  clock_gate u_total_gate (
+    .clock      (core_clk),
+    .enable     (total_enable),
+    .test_enable(test_enable),
+    .gated_clock(total_clock)
   );
 
   clock_gate u_result_gate (
@@ -70,12 +80,19 @@ module mac_column #(
     assert (reduced[1][1:0] == 2'b00);
   end
 
-  // Add the two vectors and saturate to INT32
+  // Add the two vectors
   logic [SUM_WIDTH-1:0] total;
-  logic                 overflow;
-  logic [31:0]          saturated;
 
-  assign total = merged_sum + merged_carry;
+  always_ff @(posedge total_clock) begin
+    total <= merged_sum + merged_carry;
+  end
+
+  // Saturate the sum to INT32
+  // Saturation takes the stage after the adder, which the fixed latency
+  // leaves nearly empty.
+  logic        overflow;
+  logic [31:0] saturated;
+
   assign overflow = (total[SUM_WIDTH-1:31] != '0) && (total[SUM_WIDTH-1:31] != '1);
   assign saturated = overflow ? {total[SUM_WIDTH-1], {31{~total[SUM_WIDTH-1]}}} : total[31:0];
 

@@ -162,28 +162,26 @@ module mac_tile #(
       .core_clk      (core_clk),
       .test_enable   (test_enable),
       .merge_enable  (stage_enable[4]),
-      .result_enable (stage_enable[5]),
+      .total_enable  (stage_enable[5]),
+      .result_enable (stage_enable[6]),
       .quadrant_partial(column_partial),
       .result        (column_result[column])
     );
   end
 
   // Delay the results to the output registers
-  // The two ranks only make up the fixed latency of 8 cycles, and sit where
+  // This rank only makes up the fixed latency of 8 cycles, and sits where
   // the data is narrowest.
-  logic [7:6] delay_clock;
-  logic       output_clock;
-  logic [63:0] delayed_6;
-  logic [63:0] delayed_7;
+  logic        delay_clock;
+  logic        output_clock;
+  logic [63:0] delayed;
 
-  for (genvar stage = 6; stage <= 7; stage++) begin : g_delay_gate
-    clock_gate u_delay_gate (
-      .clock      (core_clk),
-      .enable     (stage_enable[stage]),
-      .test_enable(test_enable),
-      .gated_clock(delay_clock[stage])
-    );
-  end
+  clock_gate u_delay_gate (
+    .clock      (core_clk),
+    .enable     (stage_enable[7]),
+    .test_enable(test_enable),
+    .gated_clock(delay_clock)
+  );
 
   clock_gate u_output_gate (
     .clock      (core_clk),
@@ -192,16 +190,12 @@ module mac_tile #(
     .gated_clock(output_clock)
   );
 
-  always_ff @(posedge delay_clock[6]) begin
-    delayed_6 <= column_result;
-  end
-
-  always_ff @(posedge delay_clock[7]) begin
-    delayed_7 <= delayed_6;
+  always_ff @(posedge delay_clock) begin
+    delayed <= column_result;
   end
 
   always_ff @(posedge output_clock) begin
-    psum_data <= delayed_7;
+    psum_data <= delayed;
   end
 
 endmodule
