@@ -6,6 +6,10 @@ foreach name {top rtl sdc netlist stages report_dir} {
 }
 if {![info exists threads]} { set threads 4 }
 if {![info exists parameters]} { set parameters {} }
+if {![info exists macro_libs]} { set macro_libs {} }
+if {![info exists blackboxes]} { set blackboxes {} }
+if {![info exists allow]} { set allow {} }
+if {![info exists path_names]} { set path_names 0 }
 
 # Read the SS libraries, LVT first for the time unit
 set vt_list {L R}
@@ -18,6 +22,9 @@ foreach vt $vt_list {
     }
 }
 
+# Read the macros' timing views after the cells, which set the time unit
+foreach file $macro_libs { read_liberty $file }
+
 # Read the cell views for pin access and wires
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -27,9 +34,13 @@ foreach vt $vt_list { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop must map to DFFHQN for the scan swap.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
 
+# Free the barred cells that a level needs, such as the flop with clear of its reset synchronizers
+if {[llength $allow]} { unset_dont_use $allow }
+
 # Read the design
 set rtl_options {}
 foreach {name value} $parameters { lappend rtl_options -parameter $name=$value }
+foreach module $blackboxes { lappend rtl_options -blackbox $module }
 read_rtl -top $top {*}$rtl_options {*}$rtl
 
 # Keep every register of the RTL under its own name and polarity
@@ -37,6 +48,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_thread_count $threads
+
+# Group the cells by module, so that every cell's name begins with its module's path
+if {$path_names} { set_keep_hierarchy -all -across }
 
 # Constrain and build
 read_sdc -read_dir /opt/signoff $sdc
@@ -49,4 +63,4 @@ report_cell_usage > $report_dir/cells.txt
 report_design_area > $report_dir/area.txt
 report_estimate -path_count 4 > $report_dir/estimate.txt
 report_checks -path_count 10 -group_path_count 10 > $report_dir/checks.txt
-write_netlist $netlist
+write_netlist {*}[expr {$path_names ? {-flat -paths} : {}}] $netlist
