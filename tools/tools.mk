@@ -20,3 +20,6 @@ PNR_CMD = $(LAYPNR) -no_splash -exit -threads $(THREADS)
 
 # Pictures come from the open tool, since the layout tool draws none
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -no_splash -no_init -exit
+
+# Equivalence: top, netlist, stage folder, out folder, RTL files, inputs held at 0
+EQUIV_CMD = tools/equiv.sh
