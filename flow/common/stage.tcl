@@ -7,11 +7,12 @@ proc stage_open {odb sdc} {
     source $::platform_dir/setRC.tcl
 }
 
-# Save the database, and a DEF for the open tools and sign-off
+# Save the database, a DEF for the open tools and sign-off, and the netlist for equivalence
 proc stage_save {dir} {
     file mkdir $dir
     write_db $dir/$::flow_design.odb
     write_def $dir/$::flow_design.def
+    write_verilog -remove_cells [list $::floorplan_tap] $dir/$::flow_design.v
 }
 
 # Write the timing and area figures of a stage

@@ -55,3 +55,9 @@ mac_tile: mac_tile-place mac_tile-check-floorplan mac_tile-early
 
 .PHONY: mac_tile mac_tile-synth mac_tile-floorplan mac_tile-place mac_tile-picture
 .PHONY: mac_tile-check-floorplan mac_tile-check-floorplan-bad mac_tile-early
+
+# Equivalence of the placed netlist with the RTL, scan held off
+mac_tile-equiv: $(MAC_TILE)/place/mac_tile.odb
+	THREADS=$(THREADS) $(EQUIV_CMD) mac_tile $(MAC_TILE)/place/mac_tile.v $(MAC_TILE)/synth/stages $(MAC_TILE)/equiv "$(MAC_TILE_RTL)" scan_en
+
+.PHONY: mac_tile-equiv
