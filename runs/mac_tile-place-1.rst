@@ -64,6 +64,11 @@ kept. They cost 14% more wire than no guide, with no overflow and no loss of
 slack at this stage. Whether they pay after the clock tree and routing is not
 known yet.
 
+The fences are lifted once global placement ends, because the buffers of the
+repairs and of the clock tree join no fence and could otherwise go only to the
+channels. Rerun so, the tile gave +22.9 ps and 136,782 um of global wire, and
+the slices kept their places.
+
 Worst path
 ----------
 

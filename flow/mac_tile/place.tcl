@@ -111,6 +111,10 @@ close $channel
 
 # Place for timing and routes
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Lift the fences once the slices stand
+# Buffers of the repairs and the clock tree join no fence, so they could only go to the channels.
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 estimate_parasitics -placement
 buffer_ports
 repair_design
