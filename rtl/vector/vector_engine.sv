@@ -135,12 +135,12 @@ module vector_engine
   logic                advance;
   logic                constants_ready;
   logic                constants_taken;
-  logic [10:0]         valid;
-  logic [10:0][3:0]    mask;
-  logic [10:0][2:0]    op;
-  logic [10:0]         first;
-  logic [10:0]         last;
-  logic [10:0]         final_group;
+  logic [12:0]         valid;
+  logic [12:0][3:0]    mask;
+  logic [12:0][2:0]    op;
+  logic [12:0]         first;
+  logic [12:0]         last;
+  logic [12:0]         final_group;
   logic [3:0][31:0]    multiplicand;
   logic [3:0][15:0]    multiplier;
   logic [3:0][5:0]     early_shift;
@@ -186,9 +186,9 @@ module vector_engine
   );
 
   // Group tags travel with the lanes; only the valid bits are reset
-  logic [10:1] stage_clock;
+  logic [12:1] stage_clock;
 
-  for (genvar stage = 1; stage <= 10; stage++) begin : g_stage
+  for (genvar stage = 1; stage <= 12; stage++) begin : g_stage
     clock_gate u_stage_gate (
       .clock      (core_clk),
       .enable     (advance & valid[stage-1]),
@@ -239,9 +239,9 @@ module vector_engine
 
   // Four lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [9:0] lane_valid;
+    logic [11:0] lane_valid;
 
-    for (genvar stage = 0; stage < 10; stage++) begin : g_valid
+    for (genvar stage = 0; stage < 12; stage++) begin : g_valid
       assign lane_valid[stage] = valid[stage] & mask[stage][lane];
     end
 
@@ -249,6 +249,7 @@ module vector_engine
       .core_clk             (core_clk),
       .stage_clock          (stage_clock),
       .advance              (advance),
+      .test_enable          (test_enable),
       .out_int13            (int13_out),
       .function_on          (function_on),
       .function_gelu        (function_gelu),
@@ -258,10 +259,10 @@ module vector_engine
       .softmax_exponent     (softmax_exponent),
       .softmax_reciprocal   (softmax_reciprocal),
       .softmax_shift_base   (softmax_shift_base),
-      .stage_op             (op[9:0]),
+      .stage_op             (op[11:0]),
       .stage_valid          (lane_valid),
-      .stage_active         (valid[9:0]),
-      .stage_first          (first[9:0]),
+      .stage_active         (valid[11:0]),
+      .stage_first          (first[11:0]),
       .multiplicand         (multiplicand[lane]),
       .multiplier           (multiplier[lane]),
       .early_shift          (early_shift[lane]),
@@ -284,7 +285,7 @@ module vector_engine
       softmax_start <= 1'b0;
       norm_start <= 1'b0;
     end else begin
-      softmax_start <= advance & valid[7] & last[7] & (op[7] == OP_SOFTMAX_STATS);
+      softmax_start <= advance & valid[8] & last[8] & (op[8] == OP_SOFTMAX_STATS);
       norm_start <= advance & valid[2] & last[2] & (op[2] == OP_NORM_STATS);
     end
   end
@@ -323,12 +324,12 @@ module vector_engine
   logic store_busy;
 
   assign early_output = valid[4] & (((op[4] == OP_DRAIN) & ~function_on) | (op[4] == OP_NORM_OUT));
-  assign late_output = valid[10] & (((op[10] == OP_DRAIN) & function_on) | (op[10] == OP_SOFTMAX_OUT));
+  assign late_output = valid[12] & (((op[12] == OP_DRAIN) & function_on) | (op[12] == OP_SOFTMAX_OUT));
   assign group_valid = advance & (early_output | late_output);
-  assign group_mask = late_output ? mask[10] : mask[4];
+  assign group_mask = late_output ? mask[12] : mask[4];
   assign group_result = late_output ? late_result : early_result;
-  assign group_last = late_output ? last[10] : last[4];
-  assign group_final = late_output ? final_group[10] : final_group[4];
+  assign group_last = late_output ? last[12] : last[4];
+  assign group_final = late_output ? final_group[12] : final_group[4];
 
   vector_store u_store (
     .core_clk    (core_clk),

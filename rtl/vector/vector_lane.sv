@@ -5,8 +5,9 @@ module vector_lane
   import pwl_tables_pkg::*;
 (
   input  logic                      core_clk,
-  input  logic [10:1]               stage_clock,
+  input  logic [12:1]               stage_clock,
   input  logic                      advance,
+  input  logic                      test_enable,
 
   input  logic                      out_int13,
   input  logic                      function_on,
@@ -19,10 +20,10 @@ module vector_lane
   input  logic [15:0]               softmax_reciprocal,
   input  logic [5:0]                softmax_shift_base,
 
-  input  logic [9:0][2:0]           stage_op,
-  input  logic [9:0]                stage_valid,
-  input  logic [9:0]                stage_active,
-  input  logic [9:0]                stage_first,
+  input  logic [11:0][2:0]          stage_op,
+  input  logic [11:0]               stage_valid,
+  input  logic [11:0]               stage_active,
+  input  logic [11:0]               stage_first,
 
   input  logic signed [31:0]        multiplicand,
   input  logic signed [15:0]        multiplier,
@@ -96,18 +97,28 @@ module vector_lane
 
   // Accumulate the norm statistics in the same stage; the first group of a
   // reduction clears every lane, also one that gets no element.
-  always_ff @(posedge core_clk) begin
-    if (advance & stage_active[2] & (stage_op[2] == OP_NORM_STATS)) begin
-      if (stage_first[2] & ~stage_valid[2]) begin
-        norm_lane_sum <= 28'd0;
-        norm_lane_squares <= 39'd0;
-      end else if (stage_first[2]) begin
-        norm_lane_sum <= 28'(element_2);
-        norm_lane_squares <= product_2[38:0];
-      end else if (stage_valid[2]) begin
-        norm_lane_sum <= norm_lane_sum + 28'(element_2);
-        norm_lane_squares <= norm_lane_squares + product_2[38:0];
-      end
+  logic norm_update;
+  logic norm_clock;
+
+  assign norm_update = advance & stage_active[2] & (stage_op[2] == OP_NORM_STATS) & (stage_first[2] | stage_valid[2]);
+
+  clock_gate u_norm_gate (
+    .clock      (core_clk),
+    .enable     (norm_update),
+    .test_enable(test_enable),
+    .gated_clock(norm_clock)
+  );
+
+  always_ff @(posedge norm_clock) begin
+    if (~stage_valid[2]) begin
+      norm_lane_sum <= 28'd0;
+      norm_lane_squares <= 39'd0;
+    end else if (stage_first[2]) begin
+      norm_lane_sum <= 28'(element_2);
+      norm_lane_squares <= product_2[38:0];
+    end else begin
+      norm_lane_sum <= norm_lane_sum + 28'(element_2);
+      norm_lane_squares <= norm_lane_squares + product_2[38:0];
     end
   end
 
@@ -154,15 +165,25 @@ module vector_lane
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (advance & stage_active[3] & ~stage_valid[3] & stage_first[3] & (stage_op[3] == OP_SOFTMAX_STATS)) begin
+  logic exponent_update;
+  logic exponent_clock;
+
+  assign exponent_update = advance & stage_active[3] & (stage_op[3] == OP_SOFTMAX_STATS) & (stage_first[3] | stage_valid[3]);
+
+  clock_gate u_exponent_gate (
+    .clock      (core_clk),
+    .enable     (exponent_update),
+    .test_enable(test_enable),
+    .gated_clock(exponent_clock)
+  );
+
+  always_ff @(posedge exponent_clock) begin
+    if (~stage_valid[3]) begin
       softmax_lane_exponent <= -14'sd8192;
-    end else if (advance & stage_valid[3] & (stage_op[3] == OP_SOFTMAX_STATS)) begin
-      if (exponent_step > 15'sd0) begin
-        softmax_lane_exponent <= exponent;
-      end else begin
-        softmax_lane_exponent <= running_exponent;
-      end
+    end else if (exponent_step > 15'sd0) begin
+      softmax_lane_exponent <= exponent;
+    end else begin
+      softmax_lane_exponent <= running_exponent;
     end
   end
 
@@ -210,7 +231,7 @@ module vector_lane
     second_shift_5 <= second_shift_4;
   end
 
-  // Stage 6: table lookup and slope product
+  // Stage 6: table lookup
   logic [4:0]         segment;
   logic signed [10:0] remainder;
   logic [15:0]        base;
@@ -233,107 +254,148 @@ module vector_lane
   end
 
   logic [15:0]        base_6;
-  logic signed [23:0] slope_product_6;
+  logic signed [13:0] slope_6;
+  logic signed [10:0] remainder_6;
   logic [14:0]        positive_6;
   logic [5:0]         first_shift_6;
   logic [4:0]         second_shift_6;
 
   always_ff @(posedge stage_clock[6]) begin
     base_6 <= base;
-    slope_product_6 <= slope * remainder;
+    slope_6 <= slope;
+    remainder_6 <= remainder;
     positive_6 <= positive_5;
     first_shift_6 <= first_shift_5;
     second_shift_6 <= second_shift_5;
   end
 
-  // Stage 7: interpolate, and subtract the residue for SiLU and GELU
-  logic signed [16:0] interpolated;
-  logic signed [31:0] lifted;
-  logic [4:0]         lift_shift;
-
-  assign interpolated = 17'(base_6) + 17'(slope_product_6 >>> 10);
-  assign lift_shift = 5'd16 - 5'(input_frac);
-  assign lifted = 32'(positive_6) << lift_shift;
-
-  logic signed [31:0] value_7;
+  // Stage 7: slope product
+  logic [15:0]        base_7;
+  logic signed [23:0] slope_product_7;
+  logic [14:0]        positive_7;
   logic [5:0]         first_shift_7;
   logic [4:0]         second_shift_7;
 
   always_ff @(posedge stage_clock[7]) begin
-    if (stage_op[6] == OP_DRAIN) begin
-      value_7 <= lifted - 32'(interpolated);
-    end else begin
-      value_7 <= 32'(interpolated);
-    end
+    base_7 <= base_6;
+    slope_product_7 <= slope_6 * remainder_6;
+    positive_7 <= positive_6;
     first_shift_7 <= first_shift_6;
     second_shift_7 <= second_shift_6;
   end
 
-  // Stage 8: softmax running sum, or scale by the reciprocal
-  logic [29:0] previous_sum;
-  logic [29:0] term;
+  // Stage 8: interpolate, and subtract the residue for SiLU and GELU
+  logic signed [16:0] interpolated;
+  logic signed [31:0] lifted;
+  logic [4:0]         lift_shift;
 
-  assign previous_sum = stage_first[7] ? 30'd0 : softmax_lane_sum;
-  assign term = 30'(value_7[15:0] >> second_shift_7);
+  assign interpolated = 17'(base_7) + 17'(slope_product_7 >>> 10);
+  assign lift_shift = 5'd16 - 5'(input_frac);
+  assign lifted = 32'(positive_7) << lift_shift;
 
-  always_ff @(posedge core_clk) begin
-    if (advance & stage_active[7] & ~stage_valid[7] & stage_first[7] & (stage_op[7] == OP_SOFTMAX_STATS)) begin
-      softmax_lane_sum <= 30'd0;
-    end else if (advance & stage_valid[7] & (stage_op[7] == OP_SOFTMAX_STATS)) begin
-      softmax_lane_sum <= (previous_sum >> first_shift_7) + term;
-    end
-  end
-
-  logic [31:0]        reciprocal_product;
   logic signed [31:0] value_8;
-  logic [5:0]         late_shift_8;
-
-  assign reciprocal_product = value_7[15:0] * softmax_reciprocal;
+  logic [5:0]         first_shift_8;
+  logic [4:0]         second_shift_8;
 
   always_ff @(posedge stage_clock[8]) begin
-    if (stage_op[7] == OP_SOFTMAX_OUT) begin
-      value_8 <= reciprocal_product;
-      late_shift_8 <= first_shift_7;
+    if (stage_op[7] == OP_DRAIN) begin
+      value_8 <= lifted - 32'(interpolated);
     end else begin
-      value_8 <= value_7;
-      late_shift_8 <= 6'd16 - 6'(input_frac) + 6'(output_shift);
+      value_8 <= 32'(interpolated);
+    end
+    first_shift_8 <= first_shift_7;
+    second_shift_8 <= second_shift_7;
+  end
+
+  // Stage 9: softmax running sum, or partial products with the reciprocal
+  logic [29:0] previous_sum;
+  logic [29:0] term;
+  logic        sum_update;
+  logic        sum_clock;
+
+  assign previous_sum = stage_first[8] ? 30'd0 : softmax_lane_sum;
+  assign term = 30'(value_8[15:0] >> second_shift_8);
+  assign sum_update = advance & stage_active[8] & (stage_op[8] == OP_SOFTMAX_STATS) & (stage_first[8] | stage_valid[8]);
+
+  clock_gate u_sum_gate (
+    .clock      (core_clk),
+    .enable     (sum_update),
+    .test_enable(test_enable),
+    .gated_clock(sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (~stage_valid[8]) begin
+      softmax_lane_sum <= 30'd0;
+    end else begin
+      softmax_lane_sum <= (previous_sum >> first_shift_8) + term;
     end
   end
 
-  // Stage 9: shift the function or softmax output for rounding
+  logic [23:0]        reciprocal_low;
+  logic [23:0]        reciprocal_high;
+  logic signed [31:0] value_9;
+  logic [23:0]        reciprocal_high_9;
+  logic [5:0]         late_shift_9;
+
+  assign reciprocal_low = value_8[15:0] * softmax_reciprocal[7:0];
+  assign reciprocal_high = value_8[15:0] * softmax_reciprocal[15:8];
+
+  always_ff @(posedge stage_clock[9]) begin
+    if (stage_op[8] == OP_SOFTMAX_OUT) begin
+      value_9 <= 32'(reciprocal_low);
+      reciprocal_high_9 <= reciprocal_high;
+      late_shift_9 <= first_shift_8;
+    end else begin
+      value_9 <= value_8;
+      reciprocal_high_9 <= 24'd0;
+      late_shift_9 <= 6'd16 - 6'(input_frac) + 6'(output_shift);
+    end
+  end
+
+  // Stage 10: add the reciprocal partial products
+  logic signed [31:0] value_10;
+  logic [5:0]         late_shift_10;
+
+  always_ff @(posedge stage_clock[10]) begin
+    value_10 <= value_9 + 32'({reciprocal_high_9, 8'd0});
+    late_shift_10 <= late_shift_9;
+  end
+
+  // Stage 11: shift the function or softmax output for rounding
   logic signed [31:0] late_shifted;
   logic               late_round_up;
 
   vector_round #(
     .WIDTH(32)
   ) u_late_round (
-    .value   (value_8),
-    .shift   (late_shift_8),
+    .value   (value_10),
+    .shift   (late_shift_10),
     .shifted (late_shifted),
     .round_up(late_round_up)
   );
 
-  logic signed [31:0] late_shifted_9;
-  logic               late_round_up_9;
+  logic signed [31:0] late_shifted_11;
+  logic               late_round_up_11;
 
-  always_ff @(posedge stage_clock[9]) begin
-    late_shifted_9 <= late_shifted;
-    late_round_up_9 <= late_round_up;
+  always_ff @(posedge stage_clock[11]) begin
+    late_shifted_11 <= late_shifted;
+    late_round_up_11 <= late_round_up;
   end
 
-  // Stage 10: saturate
+  // Stage 12: saturate
   logic signed [15:0] late_saturated;
 
   vector_saturate #(
     .WIDTH(32)
   ) u_late_saturate (
-    .value   (late_shifted_9),
-    .round_up(late_round_up_9),
+    .value   (late_shifted_11),
+    .round_up(late_round_up_11),
     .format  (out_format),
     .result  (late_saturated)
   );
 
-  always_ff @(posedge stage_clock[10]) begin
+  always_ff @(posedge stage_clock[12]) begin
     late_result <= late_saturated;
   end
 
