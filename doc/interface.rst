@@ -48,7 +48,9 @@ The tile holds two weight sets of ``ROWS`` x 2 bytes. The active set feeds the
 multipliers and the shadow set is written by weight beats. Weight w(r, c) of
 row r and column c is byte 2r + c of the set, and beat a carries bytes 8a to
 8a + 7 (``wt_data`` bits 8k+7 to 8k hold byte 8a + k). A set of 16 rows takes 4
-beats, and a set of 12 rows takes 3 (``wt_addr`` 0 to 2).
+beats, and a set of 12 rows takes 3 (``wt_addr`` 0 to 2). With 13 to 15 rows
+the unused bytes of beat 3 are ignored, and a beat whose ``wt_addr`` lies
+beyond the set is ignored.
 
 A beat with ``wt_swap`` at 1 at the pins in cycle n makes the shadow set
 active before its own multiplication, so every beat of the new pass uses the
@@ -92,8 +94,9 @@ A beat at the pins in cycle n gives ``psum_valid`` at 1 and its two sums on
 ``psum_data`` in cycle n + 8, in every mode. ``psum_data`` holds its last
 value in a cycle with ``psum_valid`` at 0 and carries no meaning then.
 
-The tile registers ``core_rst_n`` at its pin. A beat is accepted only in a
-cycle in which ``core_rst_n`` is 1 at the pins. If ``core_rst_n`` is 0 at the
+The tile registers ``core_rst_n`` at its pin. An activation beat or a weight
+beat is accepted only in a cycle in which ``core_rst_n`` is 1 at the pins, so
+a beat in the first cycle after a reset is accepted, swap included. If ``core_rst_n`` is 0 at the
 pins in cycle n, every beat in the pipeline is dropped and ``psum_valid`` is 0
 from cycle n + 2 on until beats accepted after the reset come out. One cycle
 of reset at the pins is enough. A reset also makes set 0 active.
