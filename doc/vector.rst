@@ -319,9 +319,12 @@ Engine boundary
 ---------------
 
 The engine ``vector_engine`` sits in the cluster top on ``core_clk``. Its
-synchronous reset ``rst_n`` clears its control state and ends any drain or
-vector layer at once. The sequencer starts a drain with ``drain_start`` and a
-vector layer with ``vector_start``.
+synchronous reset ``rst_n`` clears its control state at the end of the first
+cycle in which it is 0, so one cycle is enough, and ends any drain or vector
+layer. Read enables can still be 1 in that first cycle. The sequencer starts
+a drain with ``drain_start`` and a vector layer with ``vector_start``. The
+engine registers both pulses together with the descriptor inputs, so its
+first bank read comes two cycles after a start.
 
 ==========================  ===  =======  ==========================================================
 Port                        Dir  Width    Use
