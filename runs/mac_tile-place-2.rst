@@ -39,6 +39,16 @@ placed netlist was proved equivalent to the RTL with ``scan_en`` held at 0.
 The repair resized 9,589 cells, 7,827 of them to another flavour, and added
 136 buffers besides the port buffers.
 
+Trial of the next stages
+------------------------
+
+A script outside the flow built a clock tree on the placed database (BUFx4 to
+BUFx12, clock wires valued as M5), repaired setup and then hold with a 5 ps
+margin, and routed globally. It gave a latency of 182 to 191 ps with 9 ps of
+skew at the registers, +12.5 ps of setup slack and +5.9 ps of hold slack on
+global-route parasitics, with 216 hold buffers and 58% utilization. These
+figures are from the trial alone and are no part of the flow yet.
+
 Not checked
 -----------
 
