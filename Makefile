@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 help:
 	@echo "Targets by level and stage:"
 	@echo "  mac_tile-synth mac_tile-floorplan mac_tile-place mac_tile-picture"
-	@echo "  mac_tile-check-floorplan mac_tile-check-floorplan-bad mac_tile-early mac_tile"
+	@echo "  mac_tile-check-floorplan mac_tile-check-floorplan-bad mac_tile-equiv mac_tile-early mac_tile"
 
 # Content keys
 # $(call content_key,NAME,FILES,WORDS) names a file under build/keys whose time moves only when the
@@ -26,5 +26,6 @@ logged = mkdir -p $(dir $(1)) && echo "$(2)" > $(1) && ( $(2) ) >> $(1) 2>&1 || 
 
 include tools/tools.mk
 include flow/mac_tile/mac_tile.mk
+include flow/npu_cluster/npu_cluster.mk
 
 .PHONY: help
