@@ -1,9 +1,29 @@
 # Stage helpers
 
+# Read constraints, stopping at any query that matches nothing
+# The timer only warns of such a query and drops the constraint, so each query is wrapped for the read.
+proc stage_read_sdc {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename $query ::stage_unchecked_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::stage_unchecked_QUERY {*}$args]
+            if {![llength $found]} { error "QUERY $args matches nothing" }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::stage_unchecked_$query ::$query
+    }
+    if {$failed} { error "stage_read_sdc: $message" }
+}
+
 # Load the previous stage's database with its constraints and wire values
 proc stage_open {odb sdc} {
     read_db $odb
-    read_sdc $sdc
+    stage_read_sdc $sdc
     source $::platform_dir/setRC.tcl
 }
 

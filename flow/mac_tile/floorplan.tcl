@@ -11,7 +11,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $flow_vt_list { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_verilog $::env(STAGE_IN)
 link_design $flow_design
-read_sdc $flow_sdc
+stage_read_sdc $flow_sdc
 source $platform_dir/setRC.tcl
 
 # Sum the cell area, with each flop at the size of its scan twin
