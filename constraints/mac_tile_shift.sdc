@@ -15,9 +15,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
+set test_inputs [get_ports {scan_en test_mode}]
 # Shift holds scan_en and test_mode at 1 for the whole mode, which selects the scan inputs of every
 # flop and opens every clock gate.
-set test_inputs [get_ports {scan_en test_mode}]
 set_case_analysis 1 $test_inputs
 
 # Port drivers and loads
