@@ -1,0 +1,180 @@
+# Cluster top floorplan
+
+source flow/npu_cluster/settings.tcl
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/npu_cluster/views.tcl
+set out_dir $::env(STAGE_OUT)
+
+# Read the views and the netlist
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $flow_vt_list { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach sram $macro_srams { read_lef $lef_dir/$sram.lef }
+read_lef $macro_tile_lef
+read_verilog $::env(STAGE_IN)
+link_design $flow_design
+read_sdc $flow_sdc
+source $platform_dir/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# Size the die from the tile
+# With a tile of side T the die is 3 T + 2 x 10 + 40 um on a side (294 um at T = 78 um). The larger
+# side of the tile sets the die, so a tile that is not quite square leaves the band a little wider.
+# The core keeps a margin for the pins on the south and west edges only, since the tiles fill the
+# north and east edges, and it ends on whole rows and sites at the die's north-east corner. The die
+# is rounded up to that step (0.27 um), which leaves the band 0.03 um wider at T = 78 um.
+set tile_master [$db findMaster $macro_tile]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set tile_side [expr {max($tile_width, $tile_height)}]
+set site NULL
+foreach lib [$db getLibs] { if {[$lib findSite $floorplan_site] ne "NULL"} { set site [$lib findSite $floorplan_site] } }
+set row_step [um [$site getHeight]]
+set die [expr {3 * $tile_side + 2 * $floorplan_channel + $floorplan_band}]
+set die [expr {$floorplan_margin + ceil(($die - $floorplan_margin) / $row_step - 1e-6) * $row_step}]
+puts [format "floorplan: tile %.3f x %.3f um, die %.3f um square" $tile_width $tile_height $die]
+initialize_floorplan -site $floorplan_site \
+    -die_area [list 0 0 $die $die] \
+    -core_area [list $floorplan_margin $floorplan_margin $die $die]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_signal -clock $routing_clock
+
+source flow/npu_cluster/geometry.tcl
+
+# Place the tiles
+# Each copy is mirrored so that its pin corner, south-east at R0, faces the hub: copies east of the
+# hub are flipped about the y axis, and copies south of it about the x axis.
+set tiles [macro_instances $macro_tile]
+if {[llength $tiles] != [llength $tile_slots]} {
+    error "floorplan: [llength $tiles] instances of $macro_tile for [llength $tile_slots] slots"
+}
+foreach inst $tiles slot $tile_slots {
+    lassign $slot column row
+    set orient [dict get {00 R0 10 MY 01 MX 11 R180} [expr {$column > 1}][expr {$row < 1}]]
+    set x [expr {$array_x + $column * ($tile_width + $floorplan_channel)}]
+    set y [expr {$array_y + $row * ($tile_height + $floorplan_channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    puts [format "floorplan: %s in slot %d %d at %.3f %.3f, %s" [$inst getName] $column $row $x $y $orient]
+}
+
+# Place the partial-sum banks in the hub
+# Each row is two back-to-back pairs with equal gaps around them. The west bank of a pair is R0 with
+# its pins west, the east one MY with its pins east.
+lassign $hub_box hub_x hub_y
+set bank_master [$db findMaster $floorplan_bank]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+set bank_gap [expr {($tile_width - 4 * $bank_width) / 3}]
+set banks [macro_instances $floorplan_bank]
+if {[llength $banks] != [llength $bank_places]} {
+    error "floorplan: [llength $banks] instances of $floorplan_bank for [llength $bank_places] places"
+}
+foreach inst $banks place $bank_places {
+    lassign $place side position
+    set pair [expr {$position / 2}]
+    set x [expr {$hub_x + $bank_gap + $pair * (2 * $bank_width + $bank_gap) + ($position % 2) * $bank_width}]
+    set y [expr {$side eq "south" ? $hub_y : $hub_y + $tile_height - $bank_height}]
+    set orient [expr {$position % 2 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    puts [format "floorplan: %s in the hub at %.3f %.3f, %s" [$inst getName] $x $y $orient]
+}
+
+# Stack the large SRAMs in the west band
+# The weight banks sit lowest, next to the load link's pins, and the activation banks above them, level
+# with the hub. All four are MY, so their pins face the band's logic to the east.
+set sram_y $floorplan_margin
+foreach master_name [lsort -unique $floorplan_sram_order] { set sram_queue($master_name) [macro_instances $master_name] }
+foreach master_name $floorplan_sram_order {
+    if {![llength $sram_queue($master_name)]} { error "floorplan: too few instances of $master_name" }
+    set inst [lindex $sram_queue($master_name) 0]
+    set sram_queue($master_name) [lrange $sram_queue($master_name) 1 end]
+    place_macro -macro_name [$inst getName] -location [list $floorplan_margin $sram_y] -orientation MY -exact
+    puts [format "floorplan: %s in the west band at %.3f %.3f, MY" [$inst getName] $floorplan_margin $sram_y]
+    set sram_y [expr {$sram_y + [um [[$inst getMaster] getHeight]] + $floorplan_sram_gap}]
+}
+foreach master_name [array names sram_queue] {
+    if {[llength $sram_queue($master_name)]} { error "floorplan: [llength $sram_queue($master_name)] instances of $master_name left over" }
+}
+set sram_top [expr {$sram_y - $floorplan_sram_gap}]
+
+# Fix every macro and check that none overlaps another or leaves the die
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![$inst isPlaced]} { error "floorplan: macro [$inst getName] was not placed" }
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [dbu $die] || [$box yMax] > [dbu $die]} {
+        error "floorplan: macro [$inst getName] leaves the die"
+    }
+    foreach {other other_box} $macro_boxes {
+        if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+            [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+            error "floorplan: macros [$inst getName] and $other overlap"
+        }
+    }
+    lappend macro_boxes [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Keep the channels for wires and repeaters
+# Soft blockages keep the placer's own cells out, and leave room for the buffers of timing repair.
+foreach box $channel_boxes { create_blockage -region $box -soft }
+
+# Cut the rows around the macros, and place taps and end caps
+tapcell -distance $floorplan_tap_distance -tapcell_master $floorplan_tap -endcap_master $floorplan_tap \
+    -halo_width_x $floorplan_row_halo -halo_width_y $floorplan_row_halo
+
+# Build the power grid
+source flow/npu_cluster/pdn.tcl
+
+# Place the pins
+# The load link's pins run along the south edge from the east face of the SRAM column to near the
+# middle, the clock and the core reset sit just west of the middle, and the store link's pins run on
+# to the east. The west pins share the edge above the SRAM column.
+proc pin_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched {}
+        foreach port [get_ports $pattern] { lappend matched [get_full_name $port] }
+        set names [concat $names [lsort -dictionary $matched]]
+    }
+    return $names
+}
+set south_load [list [expr {$floorplan_margin + [um [[$db findMaster fakeram_256x128] getWidth]] + $floorplan_row_halo}] \
+    [expr {$die / 2 - 10}]]
+set south_clock [list [expr {$die / 2 - 8}] [expr {$die / 2}]]
+set south_store [list [expr {$die / 2 + 2}] [expr {$die - 4}]]
+set west_apb_count [llength [pin_names $pins_apb]]
+set west_test_count [llength [pin_names $pins_test]]
+set west_low [expr {$sram_top + $floorplan_row_halo}]
+set west_high [expr {$die - 4}]
+set west_split [expr {$west_low + ($west_high - $west_low) * $west_apb_count / ($west_apb_count + $west_test_count)}]
+foreach {patterns edge span} [list \
+        $pins_load bottom $south_load \
+        $pins_clock bottom $south_clock \
+        $pins_store bottom $south_store \
+        $pins_apb left [list $west_low $west_split] \
+        $pins_test left [list $west_split $west_high]] {
+    set names [pin_names $patterns]
+    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge {*}$span]
+    set_io_pin_constraint -pin_names $names -group -order
+    puts [format "floorplan: %d pins on %s from %.3f to %.3f um" [llength $names] $edge {*}$span]
+}
+place_pins -hor_layers $pins_west_layer -ver_layers $pins_south_layer -min_distance $pins_min_tracks -min_distance_in_tracks
+
+# Swap the flops for scan flops
+scan_swap_flops $scan_swap $scan_enable
+
+# Join the supplies and check that no supply pin is left open
+global_connect
+check_supplies floorplan
+
+# Save
+stage_save $out_dir
+stage_report $out_dir floorplan

@@ -1,0 +1,78 @@
+# Cluster top flow
+
+NPU_CLUSTER := $(BUILD)/npu_cluster
+NPU_CLUSTER_SDC := constraints/npu_cluster.sdc
+NPU_CLUSTER_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/npu_cluster.json"))["files"]))' 2>/dev/null || \
+	echo $(wildcard rtl/vector/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv rtl/vector/*.sv)))
+
+# The tile enters as a hardened block, by its abstract and its timing views from the tile's own run
+NPU_CLUSTER_TILE_LEF ?= $(BUILD)/mac_tile/views/mac_tile.lef
+NPU_CLUSTER_TILE_LIB_SS ?= $(BUILD)/mac_tile/views/mac_tile_ss.lib
+NPU_CLUSTER_TILE_LIB_FF ?= $(BUILD)/mac_tile/views/mac_tile_ff.lib
+NPU_CLUSTER_TILE_VIEWS := TILE_LEF=$(NPU_CLUSTER_TILE_LEF) TILE_LIB_SS=$(NPU_CLUSTER_TILE_LIB_SS) TILE_LIB_FF=$(NPU_CLUSTER_TILE_LIB_FF)
+NPU_CLUSTER_MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeregfile_128x64.lib) \
+	$(NPU_CLUSTER_TILE_LIB_SS)
+
+NPU_CLUSTER_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl \
+	flow/npu_cluster/settings.tcl flow/npu_cluster/views.tcl flow/npu_cluster/geometry.tcl $(NPU_CLUSTER_SDC)
+NPU_CLUSTER_VIEWS_KEY := $(NPU_CLUSTER_TILE_LEF) $(NPU_CLUSTER_TILE_LIB_SS) $(NPU_CLUSTER_TILE_LIB_FF)
+
+NPU_CLUSTER_SYNTH_KEY := $(call content_key,npu_cluster-synth,$(NPU_CLUSTER_RTL) tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS),$(TOOL_VERSIONS) $(NPU_CLUSTER_RTL))
+NPU_CLUSTER_FLOORPLAN_KEY := $(call content_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_VIEWS_KEY) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_VIEWS_KEY) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl,$(TOOL_VERSIONS))
+
+# Synthesis, with the tile as a black box under its timing view
+# The reset synchronizers need the kit's flop with clear, which synthesis otherwise bars.
+$(NPU_CLUSTER)/synth/npu_cluster.v: $(NPU_CLUSTER_SYNTH_KEY)
+	@rm -rf $(@D)/stages
+	@$(call logged,$(@D)/synth.log,$(SYNTH_CMD) top npu_cluster rtl "$(NPU_CLUSTER_RTL)" sdc $(NPU_CLUSTER_SDC) netlist $@ \
+		stages $(@D)/stages report_dir $(@D)/reports threads $(THREADS) macro_libs "$(NPU_CLUSTER_MACRO_LIBS)" \
+		blackboxes mac_tile allow DFFASRHQNx1_ASAP7_75t_L path_names 1)
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Floorplan, power grid, pins and scan flops
+$(NPU_CLUSTER)/floorplan/npu_cluster.odb: $(NPU_CLUSTER)/synth/npu_cluster.v $(NPU_CLUSTER_FLOORPLAN_KEY)
+	@$(call logged,$(@D)/floorplan.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$< STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/floorplan.tcl)
+	@cat $(@D)/summary.txt
+
+# Placement, scan chains and timing repair
+$(NPU_CLUSTER)/place/npu_cluster.odb: $(NPU_CLUSTER)/floorplan/npu_cluster.odb $(NPU_CLUSTER_PLACE_KEY)
+	@$(call logged,$(@D)/place.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$< STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/place.tcl)
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
+
+$(NPU_CLUSTER)/place/npu_cluster.png: $(NPU_CLUSTER)/place/npu_cluster.odb flow/npu_cluster/picture.tcl
+	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
+
+# Feed points of the bumps for the drop analysis, from the placed grid
+npu_cluster-bumps: $(NPU_CLUSTER)/place/npu_cluster.odb
+	@$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(NPU_CLUSTER)/place/npu_cluster.def BUMPS_OUT=$(NPU_CLUSTER)/place/bumps.toml \
+		$(OPENROAD) -no_splash -no_init -exit flow/npu_cluster/bumps.tcl | grep "^bumps:"
+	@python3 flow/npu_cluster/bumps_to_toml.py $(NPU_CLUSTER)/place/bumps.toml signoff/npu_cluster.toml
+
+# Floorplan check, and its run on a copy with a tile turned away from the hub, which must fail
+NPU_CLUSTER_CHECK = $(NPU_CLUSTER_TILE_VIEWS) $(OPENROAD) -no_splash -no_init -exit scripts/check_top_floorplan.tcl
+
+npu_cluster-check-floorplan: $(NPU_CLUSTER)/place/npu_cluster.odb
+	@CHECK_DEF=$(NPU_CLUSTER)/place/npu_cluster.def $(NPU_CLUSTER_CHECK) | grep -v "^\[INFO\|^read "
+
+npu_cluster-check-floorplan-bad: $(NPU_CLUSTER)/place/npu_cluster.odb
+	@mkdir -p $(NPU_CLUSTER)/check
+	@$(NPU_CLUSTER_TILE_VIEWS) CASE_DEF=$(NPU_CLUSTER)/place/npu_cluster.def CASE_OUT=$(NPU_CLUSTER)/check/tile_turned.def \
+		$(OPENROAD) -no_splash -no_init -exit tests/cases/check_top_floorplan_tile_turned.tcl > $(NPU_CLUSTER)/check/tile_turned.log 2>&1
+	@if CHECK_DEF=$(NPU_CLUSTER)/check/tile_turned.def $(NPU_CLUSTER_CHECK) > $(NPU_CLUSTER)/check/tile_turned_check.log 2>&1; then \
+		echo "check_top_floorplan passed a tile turned away from the hub"; exit 1; fi
+	@grep "FAIL\|^check:" $(NPU_CLUSTER)/check/tile_turned_check.log
+	@echo "check_top_floorplan refused a tile turned away from the hub, as it must"
+
+# Early sign-off on the placed top
+npu_cluster-early: $(NPU_CLUSTER)/place/npu_cluster.odb
+	$(SIGNOFF) run signoff/npu_cluster.toml --early $(NPU_CLUSTER)/place/npu_cluster.def --out $(NPU_CLUSTER)/so_early
+
+npu_cluster-synth: $(NPU_CLUSTER)/synth/npu_cluster.v
+npu_cluster-floorplan: $(NPU_CLUSTER)/floorplan/npu_cluster.odb
+npu_cluster-place: $(NPU_CLUSTER)/place/npu_cluster.odb
+npu_cluster-picture: $(NPU_CLUSTER)/place/npu_cluster.png
+npu_cluster: npu_cluster-place npu_cluster-check-floorplan npu_cluster-early
+
+.PHONY: npu_cluster npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps
+.PHONY: npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-early

@@ -1,0 +1,26 @@
+# Cluster top picture
+
+source flow/npu_cluster/settings.tcl
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+# Read the views and the layout
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt $flow_vt_list { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+foreach sram $macro_srams { read_lef $lef_dir/$sram.lef }
+read_lef $macro_tile_lef
+read_def $::env(STAGE_IN)
+
+# Show cells, macros, regions and the M8 and M9 mesh, without signal wires and the lower grid
+# The picture is drawn in a hidden window, because save_image writes nothing from a plain -gui session.
+proc picture_view {file} {
+    gui::set_display_controls "Layers/*" visible true
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7} { gui::set_display_controls "Layers/$layer" visible false }
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    gui::set_display_controls "Tracks/*" visible false
+    gui::set_display_controls "Misc/Regions" visible true
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::fit
+    save_image -resolution 0.25 $file
+}
+gui::show [list picture_view $::env(PICTURE)] false

@@ -1,0 +1,126 @@
+# Cluster top placement
+
+source flow/npu_cluster/settings.tcl
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/npu_cluster/views.tcl
+source flow/npu_cluster/scan.tcl
+set out_dir $::env(STAGE_OUT)
+stage_open $::env(STAGE_IN) $flow_sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set tile_width [expr {double([[$db findMaster $macro_tile] getWidth]) / $dbu}]
+set tile_height [expr {double([[$db findMaster $macro_tile] getHeight]) / $dbu}]
+source flow/npu_cluster/geometry.tcl
+
+# Sort the top's own cells into the hub and the band
+# Cells take their unit from their names. A cell whose name carries no unit (the inverters and glue of
+# the top module) joins the side that most of its neighbours are on, and the band otherwise.
+set side {}
+set loose {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set hub 0
+    foreach pattern $place_hub_patterns { if {[regexp $pattern $name]} { set hub 1 } }
+    if {$hub} {
+        dict set side $inst hub
+    } elseif {[regexp {\.} $name]} {
+        dict set side $inst band
+    } else {
+        lappend loose $inst
+    }
+}
+foreach pass {1 2 3} {
+    set still {}
+    foreach inst $loose {
+        set votes {hub 0 band 0}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {[dict exists $side $neighbour]} { dict incr votes [dict get $side $neighbour] }
+            }
+        }
+        if {[dict get $votes hub] + [dict get $votes band] == 0} { lappend still $inst; continue }
+        dict set side $inst [expr {[dict get $votes hub] > [dict get $votes band] ? "hub" : "band"}]
+    }
+    set loose $still
+}
+foreach inst $loose { dict set side $inst band }
+
+# Guide each side into its boxes
+# The regions hold for the first global placement only. A region shuts out every cell that it does not
+# hold, so the buffers of timing-driven placement and of repair would find no rows; the second
+# placement goes on from the first one's places without them.
+set regions {}
+foreach {name boxes} [list hub [list $hub_box] band $band_boxes] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    dict set regions $name [list $region $group]
+}
+dict for {inst name} $side { [lindex [dict get $regions $name] 1] addInst $inst }
+foreach name {hub band} {
+    puts "place: [llength [[lindex [dict get $regions $name] 1] getInsts]] cells guided into the $name"
+}
+
+# Place once for the scan order
+global_placement -density $place_density -skip_io
+dict for {name pair} $regions {
+    odb::dbGroup_destroy [lindex $pair 1]
+    odb::dbRegion_destroy [lindex $pair 0]
+}
+scan_stitch_top $block $out_dir/scan_chains.txt
+
+# Move the cells that must start at a pin next to it
+foreach {pattern port} $place_at_pins {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+            $inst setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + $moved * $row_height}]
+            incr moved
+        }
+    }
+    if {!$moved} { error "place: no instance matches $pattern" }
+    puts "place: $moved cells of $pattern start at $port"
+}
+
+# Place for timing and routes
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# Repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# Join the supplies and check that no supply pin is left open
+global_connect
+check_supplies place
+
+# Save
+estimate_parasitics -placement
+stage_save $out_dir
+stage_report $out_dir place
+
+# Report as sign-off sees the functional mode, with scan_en and test_mode held at 0
+set ::SIGNOFF_MODE func
+read_sdc $flow_sdc
+stage_report $out_dir/signoff place_func

@@ -1,0 +1,100 @@
+# Cluster top settings
+
+set flow_design npu_cluster
+set flow_sdc constraints/npu_cluster.sdc
+
+# Libraries
+set flow_vt_list {L R}
+set flow_corners {ss ff}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# Macros
+# The SRAMs have a typical view only, which serves both corners. The tile's views come from its own
+# run, named by the make variables.
+set macro_srams {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set macro_tile mac_tile
+set macro_tile_lef $::env(TILE_LEF)
+set macro_tile_libs [dict create ss $::env(TILE_LIB_SS) ff $::env(TILE_LIB_FF)]
+
+# Floorplan
+# The die side is 3 T + 2 x channel + band for a tile of side T. The core keeps 1.08 um (four rows)
+# from the south and west edges for the pins.
+set floorplan_channel 10.0
+set floorplan_band 40.0
+set floorplan_margin 1.08
+set floorplan_site asap7sc7p5t
+set floorplan_tap TAPCELL_ASAP7_75t_L
+set floorplan_tap_distance 25
+set floorplan_row_halo 2.0
+set floorplan_sram_gap 1.08
+set floorplan_sram_order {fakeram_256x64 fakeram_256x64 fakeram_256x128 fakeram_256x128}
+set floorplan_bank fakeregfile_128x64
+
+# Tiles
+# Slots are named by column and row of the 3 x 3 array from the south-west corner. The hub is slot
+# 1 1. Tile copies take the slots in the order of their sorted instance names.
+set tile_slots {{0 0} {1 0} {2 0} {0 1} {2 1} {0 2} {1 2} {2 2}}
+
+# Partial-sum banks
+# Two rows of four banks fill the hub's north and south edges, as back-to-back pairs with their pins
+# facing the gaps that hold the read-modify-write logic. Bank copies take the places in the order of
+# their sorted instance names, so that bank t lands on the hub's side toward tile t.
+set bank_places {{south 1} {south 2} {south 3} {south 0} {north 3} {north 0} {north 1} {north 2}}
+
+# Pins
+# South pins on M5 and west pins on M4, four tracks apart at least, in the order given here and each
+# bus in bit order. The core reset sits between dma_ld_ready and dma_st_valid, which it takes low
+# through its synchronizer's clear within one period from the pin.
+set pins_south_layer M5
+set pins_west_layer M4
+set pins_min_tracks 4
+set pins_load {dma_ld_data* dma_ld_last dma_ld_valid dma_ld_ready}
+set pins_clock {core_clk core_rst_n}
+set pins_store {dma_st_valid dma_st_ready dma_st_last dma_st_data*}
+set pins_apb {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr irq}
+set pins_test {test_mode scan_en scan_in* scan_out*}
+
+# Routing layers
+set routing_signal M2-M7
+set routing_clock M4-M7
+set routing_top_layer M7
+set routing_supply_layers {M8 M9}
+
+# Power grid
+# Bump sites of the SoC lie over the cluster on a 25 um grid centred on the die. VDD takes the sites
+# of even column and even row, VSS those of odd column and odd row, so each rail repeats every 50 um
+# and the two rails are staggered by 25 um. Each bump has a 24 um pad, and its current enters the
+# M9 straps of its rail under that pad.
+set grid_bump_pitch 25.0
+set grid_bump_pad 24.0
+set grid_mesh_pitch 10.0
+set grid_mesh_width 1.6
+set grid_m7_pitch 20.0
+set grid_m7_width 0.544
+
+# Scan
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_tile_chains 4
+set scan_core_chains 8
+set scan_apb_chain 8
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+# Regions guide the top's own cells by instance name during global placement. The hub takes the
+# read-modify-write units, the partial-sum schedule and the bank wrappers' ties, the feeders' last
+# registers toward the tiles with their clock gates, and the tiles' reset registers. Every other unit
+# of the top goes to the band.
+set place_hub_patterns {
+    {^g_rmw\[}
+    {^u_psum_schedule\.}
+    {^u_psum_bank_[0-9]+\.}
+    {^u_(act|wt)_feeder\.(tile_|hub_|u_hub_gate)}
+    {^tile_reset_n\[}
+}
+set place_density 0.55
+
+# The core reset synchronizer starts next to its pin before the timing-driven placement, so that the
+# clear from core_rst_n reaches dma_ld_ready and dma_st_valid within their 518 ps.
+set place_at_pins {{^u_core_reset_sync\.} core_rst_n}
