@@ -1,0 +1,32 @@
+# Landing checks
+
+CI := $(BUILD)/ci
+
+# Run the function checks of one level: lock, design and bench
+# $(call function_checks,LEVEL,CHECKS)
+function_checks = $(SIGNOFF) run signoff/$(1).toml --only $(2) --out $(CI)/$(1)-$(subst $(comma),-,$(2))
+comma := ,
+
+ci-bench-mac_tile:
+	$(call function_checks,mac_tile,lock$(comma)design$(comma)bench)
+
+ci-bench-npu_cluster:
+	$(call function_checks,npu_cluster,lock$(comma)design$(comma)bench)
+
+ci-mutants-mac_tile:
+	$(call function_checks,mac_tile,mutants)
+
+ci-mutants-npu_cluster:
+	$(call function_checks,npu_cluster,mutants)
+
+# Place the tile, hold it to its floorplan targets, see the check refuse a bad tile,
+# prove the placed netlist equal to the RTL, and run early sign-off on the placed DEF
+ci-tile-flow: mac_tile mac_tile-check-floorplan-bad mac_tile-equiv
+
+# Synthesize the top and run early sign-off on its netlist
+ci-top-early: npu_cluster-early
+
+test: ci-bench-mac_tile ci-bench-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
+	@echo "all landing checks passed"
+
+.PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
