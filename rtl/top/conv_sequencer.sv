@@ -32,14 +32,17 @@ module conv_sequencer (
 
   logic        active;
   logic        bank;
-  logic [15:0] block_index;
-  logic [15:0] fill_index;
+  logic [15:0] fills_left;
+  logic [15:0] blocks_left;
+  logic        first_fill;
   logic        group;
   logic [1:0]  tap_y;
   logic [1:0]  tap_x;
   logic [7:0]  tap_y_base;
   logic [7:0]  row_base;
-  logic [7:0]  column;
+  logic [7:0]  address;
+  logic [7:0]  columns_left;
+  logic [6:0]  pixels_left;
   logic [6:0]  pixel;
   logic [1:0]  since_pass_start;
   logic        drain_clear;
@@ -50,35 +53,36 @@ module conv_sequencer (
   logic        last_tap_x;
   logic        last_tap_y;
   logic        last_group;
+  logic        first_pass;
   logic        last_pass_of_fill;
   logic        last_fill;
   logic        last_block;
-  logic        first_pass_of_block;
   logic        pass_may_start;
   logic        issue;
   logic [7:0]  next_tap_y_base;
   logic [1:0]  next_tap_x;
 
   assign first_pixel = pixel == 7'd0;
-  assign last_pixel = 8'(pixel) == block_pixels - 8'd1;
-  assign last_column = column == block_width - 8'd1;
+  assign last_pixel = pixels_left == 7'd0;
+  assign last_column = columns_left == 8'd0;
   assign last_tap_x = tap_x == taps_x - 2'd1;
   assign last_tap_y = tap_y == taps_y - 2'd1;
   assign last_group = group == two_groups;
+  assign first_pass = (tap_x == 2'd0) & (tap_y == 2'd0) & ~group;
   assign last_pass_of_fill = last_tap_x & last_tap_y & last_group;
-  assign last_fill = fill_index == fill_count - 16'd1;
-  assign last_block = block_index == block_count - 16'd1;
-  assign first_pass_of_block = (fill_index == 16'd0) & (tap_x == 2'd0) & (tap_y == 2'd0) & ~group;
+  assign last_fill = fills_left == 16'd0;
+  assign last_block = blocks_left == 16'd0;
 
   // Start a pass only when its words and weights are in place. Passes start
   // at least 4 cycles apart, so that no bank read meets the write of the
   // same pixel by the pass before, which is still in the read-modify-write
-  // pipeline.
+  // pipeline. The first pass of a block also waits for the drain of the
+  // block before.
   assign pass_may_start = act_full[bank]
                         & weights_ready
                         & (since_pass_start == 2'd3)
-                        & (drain_clear | ~first_pass_of_block);
-  assign issue = active & ~stop & (first_pixel ? pass_may_start : 1'b1);
+                        & (drain_clear | ~(first_fill & first_pass));
+  assign issue = active & ~stop & (~first_pixel | pass_may_start);
 
   // Step to the next pass in the order g, ty, tx
   always_comb begin
@@ -94,28 +98,34 @@ module conv_sequencer (
     if (!reset_n) begin
       active <= 1'b0;
       bank <= 1'b0;
-      block_index <= 16'd0;
-      fill_index <= 16'd0;
+      fills_left <= 16'd0;
+      blocks_left <= 16'd0;
+      first_fill <= 1'b1;
       group <= 1'b0;
       tap_y <= 2'd0;
       tap_x <= 2'd0;
       tap_y_base <= 8'd0;
       row_base <= 8'd0;
-      column <= 8'd0;
+      address <= 8'd0;
+      columns_left <= 8'd0;
+      pixels_left <= 7'd0;
       pixel <= 7'd0;
       since_pass_start <= 2'd3;
       drain_clear <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       bank <= 1'b0;
-      block_index <= 16'd0;
-      fill_index <= 16'd0;
+      fills_left <= fill_count - 16'd1;
+      blocks_left <= block_count - 16'd1;
+      first_fill <= 1'b1;
       group <= 1'b0;
       tap_y <= 2'd0;
       tap_x <= 2'd0;
       tap_y_base <= 8'd0;
       row_base <= 8'd0;
-      column <= 8'd0;
+      address <= 8'd0;
+      columns_left <= block_width - 8'd1;
+      pixels_left <= 7'(block_pixels - 8'd1);
       pixel <= 7'd0;
       since_pass_start <= 2'd3;
       drain_clear <= 1'b1;
@@ -131,10 +141,12 @@ module conv_sequencer (
       if (issue) begin
         if (last_pixel) begin
           pixel <= 7'd0;
-          column <= 8'd0;
+          pixels_left <= 7'(block_pixels - 8'd1);
+          columns_left <= block_width - 8'd1;
           tap_x <= next_tap_x;
           tap_y_base <= next_tap_y_base;
           row_base <= next_tap_y_base + 8'(next_tap_x);
+          address <= next_tap_y_base + 8'(next_tap_x);
           if (last_tap_x) begin
             tap_y <= last_tap_y ? 2'd0 : tap_y + 2'd1;
             if (last_tap_y) begin
@@ -143,9 +155,10 @@ module conv_sequencer (
           end
           if (last_pass_of_fill) begin
             bank <= ~bank;
-            fill_index <= last_fill ? 16'd0 : fill_index + 16'd1;
+            first_fill <= last_fill;
+            fills_left <= last_fill ? fill_count - 16'd1 : fills_left - 16'd1;
             if (last_fill) begin
-              block_index <= block_index + 16'd1;
+              blocks_left <= blocks_left - 16'd1;
               drain_clear <= 1'b0;
               if (last_block) begin
                 active <= 1'b0;
@@ -154,11 +167,14 @@ module conv_sequencer (
           end
         end else begin
           pixel <= pixel + 7'd1;
+          pixels_left <= pixels_left - 7'd1;
           if (last_column) begin
-            column <= 8'd0;
+            columns_left <= block_width - 8'd1;
             row_base <= row_base + row_words;
+            address <= row_base + row_words;
           end else begin
-            column <= column + 8'd1;
+            columns_left <= columns_left - 8'd1;
+            address <= address + 8'd1;
           end
         end
       end
@@ -182,11 +198,11 @@ module conv_sequencer (
   always_ff @(posedge core_clk) begin
     if (issue) begin
       beat_bank <= bank;
-      beat_address <= row_base + column;
+      beat_address <= address;
       beat_swap <= first_pixel;
-      beat_write_only <= (fill_index == 16'd0) & (tap_x == 2'd0) & (tap_y == 2'd0);
+      beat_write_only <= first_fill & (tap_x == 2'd0) & (tap_y == 2'd0);
       beat_psum_address <= (group ? block_pixels[6:0] : 7'd0) + pixel;
-      beat_block_first <= first_pass_of_block & first_pixel;
+      beat_block_first <= first_fill & first_pass & first_pixel;
       beat_block_last <= last_fill & last_pass_of_fill & last_pixel;
     end
   end

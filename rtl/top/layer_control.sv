@@ -59,6 +59,7 @@ module layer_control (
 
   typedef enum logic [2:0] {
     IDLE,
+    CHECK_SIDES,
     CHECK_PRODUCTS,
     CHECK_LIMITS,
     RUN,
@@ -75,6 +76,8 @@ module layer_control (
   logic [19:0] block_shape;
   logic [31:0] block_count_field;
   logic [7:0]  block_height;
+  logic [8:0]  fill_rows;
+  logic [8:0]  fill_columns;
   logic [15:0] pixel_product;
   logic [16:0] fill_product;
   logic [4:0]  pass_product;
@@ -123,15 +126,20 @@ module layer_control (
   assign block_count = block_count_field[31:16];
   assign conv_layer = layer_kind == 2'd0;
 
-  // Form the block sizes in the first check cycle
+  // Form the block sizes over two cycles
   always_ff @(posedge core_clk) begin
+    if (state == CHECK_SIDES) begin
+      fill_rows <= 9'(block_height) + 9'(taps_y) - 9'd1;
+      fill_columns <= 9'(block_width) + 9'(taps_x) - 9'd1;
+      pass_product <= (5'(taps_x) * 5'(taps_y)) << two_groups;
+    end
     if (state == CHECK_PRODUCTS) begin
       pixel_product <= 16'(block_width) * 16'(block_height);
-      fill_product <= (17'(block_height) + 17'(taps_y) - 17'd1) * (17'(block_width) + 17'(taps_x) - 17'd1);
-      pass_product <= (5'(taps_x) * 5'(taps_y)) << two_groups;
-      row_words <= block_width + 8'(taps_x) - 8'd1;
+      fill_product <= 17'(fill_rows) * 17'(fill_columns);
     end
   end
+
+  assign row_words = fill_columns[7:0];
 
   assign block_pixels = pixel_product[7:0];
   assign fill_words = fill_product[8:0];
@@ -177,11 +185,14 @@ module layer_control (
       case (state)
         IDLE: begin
           if (take) begin
-            state <= CHECK_PRODUCTS;
+            state <= CHECK_SIDES;
             request_seen_low <= 1'b0;
             busy <= 1'b1;
             outputs_done <= 1'b0;
           end
+        end
+        CHECK_SIDES: begin
+          state <= CHECK_PRODUCTS;
         end
         CHECK_PRODUCTS: begin
           state <= CHECK_LIMITS;

@@ -39,96 +39,94 @@ module load_engine (
   output logic [1:0]    error_code
 );
 
+  // Sizes of the layer's program
+  logic [12:0]  reduction_words;
+  logic [5:0]   reduction_fills_less_1;
+  logic [8:0]   last_fill_words;
+  logic         loaded_twice;
+  logic [7:0]   act_phase_beats_less_1;
+  logic [7:0]   last_fill_beats_less_1;
+  logic [7:0]   wt_phase_beats_less_1;
+  logic         act_phase_odd;
+  logic         last_fill_odd;
+
+  // Place of the head beat in the program
   logic         running;
   logic         failed;
   logic         bank;
   logic [1:0]   part;
   logic         weight_phase;
-  logic [7:0]   beat_index;
-  logic [15:0]  block_index;
-  logic [15:0]  fill_index;
-  logic [15:0]  reduction_index;
+  logic [7:0]   beats_left;
+  logic [15:0]  fills_left;
+  logic [15:0]  blocks_left;
   logic         sweep;
   logic [8:0]   act_word;
   logic [7:0]   wt_word;
 
-  logic [12:0]  reduction_words;
-  logic [5:0]   reduction_fills;
-  logic [8:0]   last_fill_words;
-  logic         loaded_twice;
-
-  logic [8:0]   beat_words;
-  logic [8:0]   current_fill_words;
-  logic [7:0]   beats_in_phase;
+  logic         weight_beat;
   logic         last_beat_of_phase;
-  logic         last_fill_of_reduction;
-  logic         last_fill_of_block;
+  logic         last_fill;
+  logic         last_block;
+  logic         fill_end;
   logic         program_last;
+  logic         odd_phase;
+  logic         beat_has_one_word;
+  logic         last_part;
   logic         bank_free;
   logic         dispatch;
-  logic         first_part;
   logic         mismatch;
-  logic         last_part;
+  logic         write;
   logic         act_fill_end;
   logic         wt_fill_end;
   logic         act_write_last;
   logic         wt_write_last;
+  logic         next_fill_last;
 
-  // Size the reductions of a vector layer once per layer
+  // Size the reductions. The descriptor is stable from the cycle after the
+  // start request is taken, two cycles before the start pulse.
   always_ff @(posedge core_clk) begin
-    if (start) begin
-      reduction_words <= act_int13 ? 13'((17'(vector_shape[15:0]) + 17'd7) >> 3) : 13'((17'(vector_shape[15:0]) + 17'd15) >> 4);
-    end
+    reduction_words <= act_int13 ? 13'((17'(vector_shape[15:0]) + 17'd7) >> 3) : 13'((17'(vector_shape[15:0]) + 17'd15) >> 4);
   end
 
-  assign reduction_fills = 6'((14'(reduction_words) + 14'd255) >> 8);
+  assign reduction_fills_less_1 = 6'((reduction_words - 13'd1) >> 8);
   assign last_fill_words = 9'(8'(reduction_words - 13'd1)) + 9'd1;
+  assign loaded_twice = reduction_fills_less_1 != 6'd0;
+  assign act_phase_beats_less_1 = 8'((fill_words - 9'd1) >> 1);
+  assign last_fill_beats_less_1 = 8'((last_fill_words - 9'd1) >> 1);
+  assign wt_phase_beats_less_1 = {1'b0, pass_count, 3'd0} - 8'd1;
+  assign act_phase_odd = fill_words[0];
+  assign last_fill_odd = last_fill_words[0];
 
-  assign loaded_twice = reduction_words > 13'd256;
-
-  // Find the place of the head beat in the program
-  assign last_fill_of_reduction = fill_index[5:0] == reduction_fills - 6'd1;
-  assign last_fill_of_block = fill_index == fill_count - 16'd1;
-  assign current_fill_words = conv_layer ? fill_words : (last_fill_of_reduction ? last_fill_words : 9'd256);
-
-  always_comb begin
-    if (conv_layer & weight_phase) begin
-      beats_in_phase = {1'b0, pass_count, 3'd0};
-    end else begin
-      beats_in_phase = 8'((10'(current_fill_words) + 10'd1) >> 1);
-    end
-  end
-
-  assign last_beat_of_phase = beat_index == beats_in_phase - 8'd1;
+  // Decode the place of the head beat
+  assign weight_beat = conv_layer & weight_phase;
+  assign last_beat_of_phase = beats_left == 8'd0;
+  assign last_fill = fills_left == 16'd0;
+  assign last_block = blocks_left == 16'd0;
+  assign fill_end = last_beat_of_phase & (weight_phase | ~conv_layer);
 
   always_comb begin
     if (conv_layer) begin
-      program_last = weight_phase & last_beat_of_phase & last_fill_of_block & (block_index == block_count - 16'd1);
+      program_last = weight_phase & last_beat_of_phase & last_fill & last_block;
     end else begin
-      program_last = last_beat_of_phase & last_fill_of_reduction & (sweep | ~loaded_twice) & (reduction_index == vector_shape[31:16] - 16'd1);
+      program_last = last_beat_of_phase & last_fill & (sweep | ~loaded_twice) & last_block;
     end
   end
 
-  // Count the words that the head beat carries into its bank
-  assign beat_words = (last_beat_of_phase & current_fill_words[0]) ? 9'd1 : 9'd2;
+  // Only the last beat of an odd fill carries a single word
+  assign odd_phase = conv_layer ? act_phase_odd : (last_fill & last_fill_odd);
+  assign beat_has_one_word = last_beat_of_phase & odd_phase;
+  assign last_part = weight_beat ? (part == 2'd3) : (part[0] | beat_has_one_word);
 
-  // Dispatch the head beat once its bank is free
-  assign bank_free = (conv_layer & weight_phase) ? ~wt_full[bank] : ~act_full[bank];
+  // Dispatch the head beat once its bank is free, and check its last flag
+  // against the program in the beat's first cycle
+  assign bank_free = weight_beat ? ~wt_full[bank] : ~act_full[bank];
   assign dispatch = running & ~failed & ~stop & head_valid & bank_free;
-  assign first_part = part == 2'd0;
-  assign mismatch = dispatch & first_part & (head_last != program_last);
-
-  always_comb begin
-    if (conv_layer & weight_phase) begin
-      last_part = part == 2'd3;
-    end else begin
-      last_part = 9'(part) == beat_words - 9'd1;
-    end
-  end
-
-  assign head_pop = dispatch & ~mismatch & last_part;
-  assign act_fill_end = head_pop & ~(conv_layer & weight_phase) & last_beat_of_phase;
-  assign wt_fill_end = head_pop & conv_layer & weight_phase & last_beat_of_phase;
+  assign mismatch = dispatch & (part == 2'd0) & (head_last != program_last);
+  assign write = dispatch & ~mismatch;
+  assign head_pop = write & last_part;
+  assign act_fill_end = head_pop & ~weight_beat & last_beat_of_phase;
+  assign wt_fill_end = head_pop & weight_beat & last_beat_of_phase;
+  assign next_fill_last = last_fill ? (reduction_fills_less_1 == 6'd0) : (fills_left == 16'd1);
 
   // Walk the program
   always_ff @(posedge core_clk) begin
@@ -140,10 +138,9 @@ module load_engine (
       bank <= 1'b0;
       part <= 2'd0;
       weight_phase <= 1'b0;
-      beat_index <= 8'd0;
-      block_index <= 16'd0;
-      fill_index <= 16'd0;
-      reduction_index <= 16'd0;
+      beats_left <= 8'd0;
+      fills_left <= 16'd0;
+      blocks_left <= 16'd0;
       sweep <= 1'b0;
       act_word <= 9'd0;
       wt_word <= 8'd0;
@@ -159,45 +156,52 @@ module load_engine (
         bank <= 1'b0;
         part <= 2'd0;
         weight_phase <= 1'b0;
-        beat_index <= 8'd0;
-        block_index <= 16'd0;
-        fill_index <= 16'd0;
-        reduction_index <= 16'd0;
         sweep <= 1'b0;
         act_word <= 9'd0;
         wt_word <= 8'd0;
-      end else if (dispatch & ~mismatch) begin
+        if (conv_layer) begin
+          beats_left <= 8'((fill_words - 9'd1) >> 1);
+          fills_left <= fill_count - 16'd1;
+          blocks_left <= block_count - 16'd1;
+        end else begin
+          fills_left <= 16'(reduction_fills_less_1);
+          beats_left <= (reduction_fills_less_1 == 6'd0) ? last_fill_beats_less_1 : 8'd127;
+          blocks_left <= vector_shape[31:16] - 16'd1;
+        end
+      end else if (write) begin
         part <= last_part ? 2'd0 : part + 2'd1;
-        if (conv_layer & weight_phase) begin
+        if (weight_beat) begin
           wt_word <= wt_word + 8'd1;
         end else begin
           act_word <= act_word + 9'd1;
         end
         if (head_pop) begin
-          beat_index <= last_beat_of_phase ? 8'd0 : beat_index + 8'd1;
+          beats_left <= beats_left - 8'd1;
           if (program_last) begin
             running <= 1'b0;
           end
-          if (last_beat_of_phase) begin
-            if (conv_layer & ~weight_phase) begin
-              weight_phase <= 1'b1;
+          if (last_beat_of_phase & conv_layer & ~weight_phase) begin
+            weight_phase <= 1'b1;
+            beats_left <= wt_phase_beats_less_1;
+          end
+          if (fill_end) begin
+            weight_phase <= 1'b0;
+            bank <= ~bank;
+            act_word <= 9'd0;
+            wt_word <= 8'd0;
+            if (conv_layer) begin
+              beats_left <= act_phase_beats_less_1;
+              fills_left <= last_fill ? fill_count - 16'd1 : fills_left - 16'd1;
+              if (last_fill) begin
+                blocks_left <= blocks_left - 16'd1;
+              end
             end else begin
-              weight_phase <= 1'b0;
-              bank <= ~bank;
-              act_word <= 9'd0;
-              wt_word <= 8'd0;
-              if (conv_layer) begin
-                fill_index <= last_fill_of_block ? 16'd0 : fill_index + 16'd1;
-                if (last_fill_of_block) begin
-                  block_index <= block_index + 16'd1;
-                end
-              end else begin
-                fill_index <= last_fill_of_reduction ? 16'd0 : fill_index + 16'd1;
-                if (last_fill_of_reduction) begin
-                  sweep <= ~sweep & loaded_twice;
-                  if (sweep | ~loaded_twice) begin
-                    reduction_index <= reduction_index + 16'd1;
-                  end
+              beats_left <= next_fill_last ? last_fill_beats_less_1 : 8'd127;
+              fills_left <= last_fill ? 16'(reduction_fills_less_1) : fills_left - 16'd1;
+              if (last_fill) begin
+                sweep <= ~sweep & loaded_twice;
+                if (sweep | ~loaded_twice) begin
+                  blocks_left <= blocks_left - 16'd1;
                 end
               end
             end
@@ -228,8 +232,8 @@ module load_engine (
     end else begin
       act_write_enable <= 2'd0;
       wt_write_enable <= 2'd0;
-      if (dispatch & ~mismatch) begin
-        if (conv_layer & weight_phase) begin
+      if (write) begin
+        if (weight_beat) begin
           wt_write_enable[bank] <= 1'b1;
         end else begin
           act_write_enable[bank] <= 1'b1;
@@ -271,10 +275,10 @@ module load_engine (
     end
   end
 
-  // Record each fill's size for the vector engine
+  // Record each fill's size
   always_ff @(posedge core_clk) begin
     if (act_fill_end) begin
-      act_fill_words[9*bank +: 9] <= current_fill_words;
+      act_fill_words[9*bank +: 9] <= conv_layer ? fill_words : (last_fill ? last_fill_words : 9'd256);
     end
   end
 

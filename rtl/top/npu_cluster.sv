@@ -39,24 +39,30 @@ module npu_cluster (
 
   // Synchronize the resets
   logic core_reset_sync_n;
+  logic core_port_enable;
   logic core_reset_stage_n;
   logic core_reset_n;
   logic apb_reset_n;
   logic [7:0] tile_reset_n;
 
   reset_synchronizer u_core_reset_sync (
-    .clock      (core_clk),
-    .reset_n_in (core_rst_n),
-    .test_mode  (test_mode),
-    .reset_n_out(core_reset_sync_n)
+    .clock         (core_clk),
+    .reset_n_in    (core_rst_n),
+    .test_mode     (test_mode),
+    .reset_n_out   (core_reset_sync_n),
+    .synchronized_n(core_port_enable)
   );
 
+  // The APB side gates no port, so the plain second stage stays open
+  // verilator lint_off PINCONNECTEMPTY
   reset_synchronizer u_apb_reset_sync (
-    .clock      (apb_clk),
-    .reset_n_in (apb_rst_n),
-    .test_mode  (test_mode),
-    .reset_n_out(apb_reset_n)
+    .clock         (apb_clk),
+    .reset_n_in    (apb_rst_n),
+    .test_mode     (test_mode),
+    .reset_n_out   (apb_reset_n),
+    .synchronized_n()
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Pipeline the core reset. The top's logic takes it from the second stage
   // and each tile from a register of its own one stage later, so that every
@@ -237,7 +243,7 @@ module npu_cluster (
     .clock    (core_clk),
     .reset_n  (core_reset_n),
     .flush    (1'b0),
-    .in_valid (dma_ld_valid & load_accepting & core_reset_sync_n),
+    .in_valid (dma_ld_valid & load_accepting & core_port_enable),
     .in_ready (load_skid_ready),
     .in_data  ({dma_ld_last, dma_ld_data}),
     .out_valid(load_head_valid),
@@ -247,7 +253,7 @@ module npu_cluster (
 
   // The asynchronously asserted synchronizer output takes ready down as
   // soon as the core reset is asserted.
-  assign dma_ld_ready = load_skid_ready & load_accepting & core_reset_sync_n;
+  assign dma_ld_ready = load_skid_ready & load_accepting & core_port_enable;
 
   // Load engine
   logic [1:0]    act_write_enable;
@@ -611,8 +617,8 @@ module npu_cluster (
   // Partial-sum banks and their read-modify-write units
   logic            psum_read_request;
   logic [6:0]      psum_read_address;
+  logic            psum_clear_stored;
   logic            psum_write_request;
-  logic            psum_write_only;
   logic [6:0]      psum_write_address;
   logic            drain_start;
   logic [7:0]      drain_read_enable;
@@ -633,8 +639,8 @@ module npu_cluster (
     .hub_block_last  (hub_block_last),
     .read_request    (psum_read_request),
     .read_address    (psum_read_address),
+    .clear_stored    (psum_clear_stored),
     .write_request   (psum_write_request),
-    .write_only      (psum_write_only),
     .write_address   (psum_write_address),
     .drain_start     (drain_start)
   );
@@ -645,8 +651,8 @@ module npu_cluster (
       .reset_n           (core_reset_n),
       .read_request      (psum_read_request),
       .read_address      (psum_read_address),
+      .clear_stored      (psum_clear_stored),
       .write_request     (psum_write_request),
-      .write_only        (psum_write_only),
       .write_address     (psum_write_address),
       .drain_read_enable (drain_read_enable[tile]),
       .drain_read_address(drain_read_address),
@@ -809,6 +815,6 @@ module npu_cluster (
 
   // The asynchronously asserted synchronizer output takes valid down as
   // soon as the core reset is asserted.
-  assign dma_st_valid = store_out_valid & core_reset_sync_n;
+  assign dma_st_valid = store_out_valid & core_port_enable;
 
 endmodule

@@ -6,8 +6,8 @@ module psum_rmw (
 
   input  logic        read_request,
   input  logic [6:0]  read_address,
+  input  logic        clear_stored,
   input  logic        write_request,
-  input  logic        write_only,
   input  logic [6:0]  write_address,
 
   input  logic        drain_read_enable,
@@ -48,34 +48,27 @@ module psum_rmw (
   assign bank_read_enable = read_enable | drain_read_enable;
   assign bank_read_address = drain_read_enable ? drain_read_address : read_address_q;
 
-  // Meet the stored sum with the tile's sum
+  // Meet the stored sum with the tile's sum. The first pass of a group
+  // adds to zero in place of the bank's word, which it did not read.
   always_ff @(posedge core_clk) begin
     psum <= tile_psum_data;
     psum_valid <= tile_psum_valid;
-    stored <= bank_read_data;
+    stored <= clear_stored ? 64'd0 : bank_read_data;
   end
 
-  // Add each 32-bit lane with saturation
+  // Add each 32-bit lane with saturation. An overflow shows as a sum whose
+  // sign differs from the equal signs of both operands.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic signed [31:0] addend;
-    logic signed [31:0] augend;
-    logic signed [32:0] total;
+    logic [31:0] addend;
+    logic [31:0] augend;
+    logic [31:0] total;
+    logic        overflow;
 
     assign addend = psum[32*lane +: 32];
     assign augend = stored[32*lane +: 32];
-    assign total = 33'(addend) + 33'(augend);
-
-    always_comb begin
-      if (write_only) begin
-        next_sum[32*lane +: 32] = addend;
-      end else if (total > 33'sh0_7FFF_FFFF) begin
-        next_sum[32*lane +: 32] = 32'h7FFF_FFFF;
-      end else if (total < -33'sh0_8000_0000) begin
-        next_sum[32*lane +: 32] = 32'h8000_0000;
-      end else begin
-        next_sum[32*lane +: 32] = total[31:0];
-      end
-    end
+    assign total = addend + augend;
+    assign overflow = (addend[31] == augend[31]) & (total[31] != addend[31]);
+    assign next_sum[32*lane +: 32] = overflow ? {addend[31], {31{~addend[31]}}} : total;
   end
 
   // Write the sum back 3 cycles after the read

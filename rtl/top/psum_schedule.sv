@@ -11,14 +11,15 @@ module psum_schedule (
 
   output logic       read_request,
   output logic [6:0] read_address,
+  output logic       clear_stored,
   output logic       write_request,
-  output logic       write_only,
   output logic [6:0] write_address,
   output logic       drain_start
 );
 
   // A beat is at the tile pins in stage 0 of this line, its sums leave the
-  // tiles in stage 8, the bank is read in stage 7 and written in stage 10.
+  // tiles in stage 8, the bank is read in stage 7, its data is taken in
+  // stage 8 and the sum is written in stage 10.
   localparam int READ_STAGE = 6;
   localparam int WRITE_STAGE = 9;
 
@@ -59,8 +60,8 @@ module psum_schedule (
 
   assign read_request = stage_valid[READ_STAGE] & ~stage_write_only[READ_STAGE];
   assign read_address = stage_address[READ_STAGE];
+  assign clear_stored = stage_write_only[READ_STAGE+2];
   assign write_request = stage_valid[WRITE_STAGE];
-  assign write_only = stage_write_only[WRITE_STAGE];
   assign write_address = stage_address[WRITE_STAGE];
 
 endmodule

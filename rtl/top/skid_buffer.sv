@@ -14,54 +14,61 @@ module skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             main_valid;
-  logic [WIDTH-1:0] main_data;
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
+  logic [WIDTH-1:0] entry [2];
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       count;
+  logic             full;
   logic             push;
   logic             pop;
+  logic [1:0]       next_count;
 
-  // in_ready leaves a register and never looks at in_valid
-  assign in_ready = ~spare_valid;
-  assign push = in_valid & in_ready;
-  assign pop = main_valid & out_ready;
-  assign out_valid = main_valid;
-  assign out_data = main_data;
+  // Both flags leave registers. The link's valid and ready steer only the
+  // pointers and the count, never the wide data enables, because they
+  // arrive late in the cycle.
+  assign in_ready = ~full;
+  assign push = in_valid & ~full & ~flush;
+  assign pop = out_valid & out_ready;
 
-  // Track occupancy
+  // A flush keeps only the beat at the head
+  always_comb begin
+    if (flush) begin
+      next_count = {1'b0, (count != 2'd0) & ~pop};
+    end else begin
+      next_count = count + 2'(push) - 2'(pop);
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      main_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+      full <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      if (pop) begin
-        main_valid <= (spare_valid & ~flush) | push;
+      if (flush & (count == 2'd2)) begin
+        write_pointer <= ~read_pointer;
       end else if (push) begin
-        main_valid <= 1'b1;
+        write_pointer <= ~write_pointer;
       end
-      if (flush) begin
-        spare_valid <= 1'b0;
-      end else if (push & main_valid & ~pop) begin
-        spare_valid <= 1'b1;
-      end else if (pop) begin
-        spare_valid <= 1'b0;
+      if (pop) begin
+        read_pointer <= ~read_pointer;
       end
+      count <= next_count;
+      full <= next_count == 2'd2;
+      out_valid <= next_count != 2'd0;
     end
   end
 
-  // Move data
+  // Load the free entry that the write pointer names in every cycle, so
+  // that a beat is already in place in the cycle it is pushed
   always_ff @(posedge clock) begin
-    if (pop & spare_valid) begin
-      main_data <= spare_data;
-    end else if (push & (pop | ~main_valid)) begin
-      main_data <= in_data;
+    if (!full) begin
+      entry[write_pointer] <= in_data;
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (push & main_valid & ~pop) begin
-      spare_data <= in_data;
-    end
-  end
+  assign out_data = entry[read_pointer];
 
 endmodule
