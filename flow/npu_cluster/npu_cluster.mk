@@ -43,11 +43,10 @@ $(NPU_CLUSTER)/place/npu_cluster.odb: $(NPU_CLUSTER)/floorplan/npu_cluster.odb $
 $(NPU_CLUSTER)/place/npu_cluster.png: $(NPU_CLUSTER)/place/npu_cluster.odb flow/npu_cluster/picture.tcl
 	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
 
-# Feed points of the bumps for the drop analysis, from the placed grid
+# Feed points of the bumps for the drop analysis, from the placed grid into the sign-off configuration
 npu_cluster-bumps: $(NPU_CLUSTER)/place/npu_cluster.odb
-	@$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(NPU_CLUSTER)/place/npu_cluster.def BUMPS_OUT=$(NPU_CLUSTER)/place/bumps.toml \
+	@$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(NPU_CLUSTER)/place/npu_cluster.def BUMPS_TOML=signoff/npu_cluster.toml \
 		$(OPENROAD) -no_splash -no_init -exit flow/npu_cluster/bumps.tcl | grep "^bumps:"
-	@python3 flow/npu_cluster/bumps_to_toml.py $(NPU_CLUSTER)/place/bumps.toml signoff/npu_cluster.toml
 
 # Floorplan check, and its run on a copy with a tile turned away from the hub, which must fail
 NPU_CLUSTER_CHECK = $(NPU_CLUSTER_TILE_VIEWS) $(OPENROAD) -no_splash -no_init -exit scripts/check_top_floorplan.tcl

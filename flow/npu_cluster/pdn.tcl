@@ -9,13 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Line the mesh up with the bump sites
 # The sites lie on a grid of grid_bump_pitch centred on the die, and the first site's column holds a
 # VDD bump. One M9 strap of a rail runs under the middle of each of its bumps, since the rails' bumps
-# are 2.5 mesh pitches apart. M8 repeats the pattern across, and M7 takes every other strap.
+# are 2.5 mesh pitches apart. M8 repeats the pattern across, and M7 takes every other strap. The
+# generator's offset places a strap's centre line.
 set bump_first [expr {$die / 2 - $grid_bump_pitch * (floor(($die / 2 - $grid_bump_pitch / 2) / $grid_bump_pitch) + 0.5)}]
-set mesh_offset [expr {fmod($bump_first - $grid_mesh_width / 2 - $floorplan_margin + 10 * $grid_mesh_pitch, $grid_mesh_pitch)}]
+set mesh_offset [expr {fmod($bump_first - $floorplan_margin + 10 * $grid_mesh_pitch, $grid_mesh_pitch)}]
 set mesh_spacing [expr {$grid_mesh_pitch / 2 - $grid_mesh_width}]
-set m7_offset [expr {fmod($bump_first - $grid_m7_width / 2 - $floorplan_margin + 10 * $grid_m7_pitch, $grid_m7_pitch)}]
+set m7_offset [expr {fmod($bump_first - $floorplan_margin + 10 * $grid_m7_pitch, $grid_m7_pitch)}]
 set m7_spacing [expr {$grid_mesh_pitch / 2 - $grid_m7_width}]
-puts [format "pdn: first bump site at %.3f um, M8 and M9 straps from %.3f um" $bump_first [expr {$floorplan_margin + $mesh_offset}]]
+puts [format "pdn: first bump site at %.3f um, first M8 and M9 straps centred at %.3f um" $bump_first [expr {$floorplan_margin + $mesh_offset}]]
 
 # Rails, the top's own M5 and M6 straps, and the M7 to M9 mesh
 # The M5 and M6 straps repeat those of the tile, at 5.4 um. The M9 straps are the cluster's supply pins.
