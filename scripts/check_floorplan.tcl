@@ -77,8 +77,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step in $paths && [[$decoder getLayer] getRoutingLevel] > $top_level} { incr high_wires }
     }
 }
 verdict [expr {$high_wires == 0}] "$high_wires signal wire shapes above $check_top_layer"

@@ -8,3 +8,6 @@ set check_aspect_max 1.10
 set check_pin_edges {bottom right}
 set check_top_layer M6
 set check_supply_layer M6
+
+# The specification's limit on SLVT cells
+set check_slvt_share_max 0.25
