@@ -11,6 +11,8 @@ help:
 	@echo "Targets by level and stage:"
 	@echo "  mac_tile-synth mac_tile-floorplan mac_tile-place mac_tile-picture"
 	@echo "  mac_tile-check-floorplan mac_tile-check-floorplan-bad mac_tile-equiv mac_tile-early mac_tile"
+	@echo "  mac_tile-cts mac_tile-grt mac_tile-route mac_tile-final mac_tile-final-picture mac_tile-views"
+	@echo "  mac_tile-checks mac_tile-checks-bad mac_tile-check-congestion-bad mac_tile-signoff"
 
 # Content keys
 # $(call content_key,NAME,FILES,WORDS) names a file under build/keys whose time moves only when the

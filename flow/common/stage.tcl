@@ -79,3 +79,35 @@ proc stage_check {dir} {
     }
     if {$open_supplies} { error "stage_check: $open_supplies supply pins are on no net" }
 }
+
+# Write the buffer tree behind an input port, level by level, and return its depth and largest fanout
+proc stage_fanout_tree {port file} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set depth 0
+    set widest 0
+    set buffers 0
+    set channel [open $file w]
+    while {[llength $nets]} {
+        set next {}
+        set loads 0
+        foreach net $nets {
+            set fanout 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr fanout
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { lappend next [[$inst findITerm Y] getNet]; incr buffers }
+            }
+            set widest [expr {max($widest, $fanout)}]
+            incr loads $fanout
+        }
+        puts $channel "level $depth: [llength $nets] nets, $loads loads"
+        set nets $next
+        incr depth
+    }
+    puts $channel "$port: $buffers buffers, depth $depth, largest fanout $widest"
+    close $channel
+    puts "$port: $buffers buffers, depth $depth, largest fanout $widest"
+    return [list $depth $widest]
+}

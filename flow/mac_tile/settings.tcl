@@ -46,3 +46,21 @@ set place_slice_rows 16
 set place_density 0.60
 set place_fence_density 0.70
 
+# Clock tree
+# LVT buffers on M5, skew bounded at 2% of the period, and sink slew at SS held well under the 60 ps
+# that the clock pins may see at TT.
+set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 20
+set cts_max_slew 45
+set cts_setup_margin 10
+set cts_hold_margin 10
+
+# The scan enable reaches all 2,551 flops, so its tree is held to 48 loads a net.
+set cts_enable_fanout 48
+
+# Global route
+set grt_setup_margin 5
+
+# Fill
+set final_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,24 @@
+# Tile fill and final database
+
+source flow/mac_tile/settings.tcl
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+set out_dir $::env(STAGE_OUT)
+set ::clock_tree_built 1
+stage_open $::env(STAGE_IN) $flow_sdc
+set_propagated_clock [all_clocks]
+file mkdir $out_dir
+
+# Fill every gap in the rows, keeping the taps
+# Plain fillers of both flavours only: the placer keeps each gap to the flavour of its neighbours, and
+# these carry nothing but the rails, so they cannot come near the routed wires.
+filler_placement $final_fillers
+global_connect
+check_placement
+
+# Save, then time on extracted wires
+stage_save $out_dir
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/mac_tile.spef
+read_spef $out_dir/mac_tile.spef
+stage_report $out_dir final
