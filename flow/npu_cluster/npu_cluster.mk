@@ -22,12 +22,13 @@ NPU_CLUSTER_FLOORPLAN_KEY := $(call content_key,npu_cluster-floorplan,$(NPU_CLUS
 NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_VIEWS_KEY) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl,$(TOOL_VERSIONS))
 
 # Synthesis, with the tile as a black box under its timing view
-# The reset synchronizers need the kit's flop with clear, which synthesis otherwise bars.
+# The reset synchronizers need the kit's flop with clear, which synthesis otherwise bars. SLVT joins
+# LVT and RVT, as in the layout flow.
 $(NPU_CLUSTER)/synth/npu_cluster.v: $(NPU_CLUSTER_SYNTH_KEY)
 	@rm -rf $(@D)/stages
 	@$(call logged,$(@D)/synth.log,$(SYNTH_CMD) top npu_cluster rtl "$(NPU_CLUSTER_RTL)" sdc $(NPU_CLUSTER_SDC) netlist $@ \
 		stages $(@D)/stages report_dir $(@D)/reports threads $(THREADS) macro_libs "$(NPU_CLUSTER_MACRO_LIBS)" \
-		blackboxes mac_tile allow DFFASRHQNx1_ASAP7_75t_L path_names 1)
+		blackboxes mac_tile allow DFFASRHQNx1_ASAP7_75t_L path_names 1 slvt 1)
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Floorplan, power grid, pins and scan flops

@@ -10,11 +10,10 @@ foreach sram $macro_srams { read_lef $lef_dir/$sram.lef }
 read_lef $macro_tile_lef
 read_def $::env(STAGE_IN)
 
-# Show cells, macros, regions and the M8 and M9 mesh, without signal wires and the lower grid
+# Show cells, macros, blockages and pins, without wires and the grid
 # The picture is drawn in a hidden window, because save_image writes nothing from a plain -gui session.
 proc picture_view {file} {
-    gui::set_display_controls "Layers/*" visible true
-    foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7} { gui::set_display_controls "Layers/$layer" visible false }
+    gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Nets/Signal" visible false
     gui::set_display_controls "Nets/Clock" visible false
     gui::set_display_controls "Tracks/*" visible false

@@ -4,7 +4,9 @@ set flow_design npu_cluster
 set flow_sdc constraints/npu_cluster.sdc
 
 # Libraries
-set flow_vt_list {L R}
+# SLVT joins LVT and RVT for the vector engine's one-stage multipliers, within the specification's
+# share of 25% of the cells.
+set flow_vt_list {L R SL}
 set flow_corners {ss ff}
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
@@ -93,7 +95,9 @@ set place_hub_patterns {
     {^u_(act|wt)_feeder\.(tile_|hub_|u_hub_gate)}
     {^tile_reset_n\[}
 }
-set place_density 0.55
+# A target density of 0.70 keeps each unit compact in the band. At 0.55 the vector engine spread over
+# the whole south band and its broadcast operands missed by 69 ps, against 5 ps at 0.70.
+set place_density 0.70
 
 # The core reset synchronizer starts next to its pin before the timing-driven placement, so that the
 # clear from core_rst_n reaches dma_ld_ready and dma_st_valid within their 518 ps.
