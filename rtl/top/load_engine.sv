@@ -32,8 +32,14 @@ module load_engine (
   output logic [1:0]    act_full,
   output logic [17:0]   act_fill_words,
   input  logic [1:0]    act_release,
-  output logic [1:0]    wt_full,
+  output logic [17:0]   wt_words_done,
   input  logic [1:0]    wt_release,
+  output logic          wt_dispatch,
+  output logic          wt_dispatch_bank,
+  output logic [7:0]    wt_dispatch_address,
+  input  logic          feeder_waiting,
+  input  logic          feeder_bank,
+  input  logic          feeder_read,
 
   output logic          error,
   output logic [1:0]    error_code
@@ -81,6 +87,8 @@ module load_engine (
   logic         act_write_last;
   logic         wt_write_last;
   logic         next_fill_last;
+  logic         hold;
+  logic [1:0]   wt_full;
 
   // Size the reductions. The descriptor is stable from the cycle after the
   // start request is taken, two cycles before the start pulse.
@@ -117,10 +125,18 @@ module load_engine (
   assign beat_has_one_word = last_beat_of_phase & odd_phase;
   assign last_part = weight_beat ? (part == 2'd3) : (part[0] | beat_has_one_word);
 
+  // Give way to the feeder's reads of the same weight bank. Also hold the
+  // first weight word of a fill while the feeder waits for a swap before it
+  // can load that fill's first pass, so that the feeder can pass the words
+  // on to the tiles as they are written.
+  assign hold = weight_beat
+              & (feeder_bank == bank)
+              & (feeder_read | (feeder_waiting & (wt_word == 8'd0)));
+
   // Dispatch the head beat once its bank is free, and check its last flag
   // against the program in the beat's first cycle
   assign bank_free = weight_beat ? ~wt_full[bank] : ~act_full[bank];
-  assign dispatch = running & ~failed & ~stop & head_valid & bank_free;
+  assign dispatch = running & ~failed & ~stop & head_valid & bank_free & ~hold;
   assign mismatch = dispatch & (part == 2'd0) & (head_last != program_last);
   assign write = dispatch & ~mismatch;
   assign head_pop = write & last_part;
@@ -253,12 +269,20 @@ module load_engine (
     end
   end
 
+  // Tell the feeder which weight word is written next
+  assign wt_dispatch = write & weight_beat;
+  assign wt_dispatch_bank = bank;
+  assign wt_dispatch_address = wt_word;
+
   // Mark a bank full at the end of its last write cycle, so that no read
-  // meets that write
+  // meets that write, and count the weight words in place. The feeder can
+  // release a weight bank in the cycle of its last write, when it has passed
+  // the last words on as they were written.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       act_full <= 2'd0;
       wt_full <= 2'd0;
+      wt_words_done <= 18'd0;
     end else begin
       for (int index = 0; index < 2; index++) begin
         if (act_write_last & act_write_enable[index]) begin
@@ -266,10 +290,14 @@ module load_engine (
         end else if (act_release[index]) begin
           act_full[index] <= 1'b0;
         end
-        if (wt_write_last & wt_write_enable[index]) begin
-          wt_full[index] <= 1'b1;
-        end else if (wt_release[index]) begin
+        if (wt_release[index] | start) begin
           wt_full[index] <= 1'b0;
+          wt_words_done[9*index +: 9] <= 9'd0;
+        end else if (wt_write_enable[index]) begin
+          wt_words_done[9*index +: 9] <= wt_words_done[9*index +: 9] + 9'd1;
+          if (wt_write_last) begin
+            wt_full[index] <= 1'b1;
+          end
         end
       end
     end

@@ -267,8 +267,14 @@ module npu_cluster (
   logic [1:0]    act_release;
   logic [1:0]    sequencer_act_release;
   logic [1:0]    vector_act_release;
-  logic [1:0]    wt_full;
+  logic [17:0]   wt_words_done;
   logic [1:0]    wt_release;
+  logic          wt_dispatch;
+  logic          wt_dispatch_bank;
+  logic [7:0]    wt_dispatch_address;
+  logic          feeder_waiting;
+  logic          feeder_bank;
+  logic          feeder_read;
 
   assign act_release = sequencer_act_release | vector_act_release;
 
@@ -299,8 +305,14 @@ module npu_cluster (
     .act_full         (act_full),
     .act_fill_words   (act_fill_words),
     .act_release      (act_release),
-    .wt_full          (wt_full),
-    .wt_release       (wt_release),
+    .wt_words_done      (wt_words_done),
+    .wt_release         (wt_release),
+    .wt_dispatch        (wt_dispatch),
+    .wt_dispatch_bank   (wt_dispatch_bank),
+    .wt_dispatch_address(wt_dispatch_address),
+    .feeder_waiting     (feeder_waiting),
+    .feeder_bank        (feeder_bank),
+    .feeder_read        (feeder_read),
     .error            (load_error),
     .error_code       (load_error_code)
   );
@@ -443,12 +455,19 @@ module npu_cluster (
     .fill_count    (fill_count),
     .block_count   (block_count),
     .pass_count    (pass_count),
-    .wt_full       (wt_full),
-    .wt_release    (wt_release),
+    .wt_words_done      (wt_words_done),
+    .wt_release         (wt_release),
+    .wt_dispatch        (wt_dispatch),
+    .wt_dispatch_bank   (wt_dispatch_bank),
+    .wt_dispatch_address(wt_dispatch_address),
+    .waiting            (feeder_waiting),
+    .target_bank        (feeder_bank),
+    .bank_read          (feeder_read),
     .swap_issued   (beat_valid & beat_swap),
     .weights_ready (weights_ready),
     .write_enable  (wt_write_enable),
     .write_address (wt_write_address),
+    .write_data    (wt_write_data),
     .bank_enable   (wt_bank_enable),
     .bank_write    (wt_bank_write),
     .bank_address  (wt_bank_address),

@@ -11,13 +11,20 @@ module weight_feeder (
   input  logic [15:0]  block_count,
   input  logic [3:0]   pass_count,
 
-  input  logic [1:0]   wt_full,
+  input  logic [17:0]  wt_words_done,
   output logic [1:0]   wt_release,
+  input  logic         wt_dispatch,
+  input  logic         wt_dispatch_bank,
+  input  logic [7:0]   wt_dispatch_address,
+  output logic         waiting,
+  output logic         target_bank,
+  output logic         bank_read,
   input  logic         swap_issued,
   output logic         weights_ready,
 
   input  logic [1:0]   write_enable,
   input  logic [7:0]   write_address,
+  input  logic [63:0]  write_data,
   output logic [1:0]   bank_enable,
   output logic [1:0]   bank_write,
   output logic [15:0]  bank_address,
@@ -41,6 +48,9 @@ module weight_feeder (
   logic [15:0] block_index;
   logic [4:0]  word;
   logic        more_passes;
+  logic [7:0]  target_address;
+  logic        in_bank;
+  logic        forward;
   logic        read;
   logic        last_word;
   logic        last_pass_of_fill;
@@ -48,10 +58,13 @@ module weight_feeder (
   logic        last_block;
 
   logic        read_valid;
+  logic        read_forward;
   logic        read_bank;
   logic [7:0]  read_address;
   logic [4:0]  read_word;
   logic        fetch_valid;
+  logic        fetch_forward;
+  logic [63:0] forward_data;
   logic        fetch_bank;
   logic [4:0]  fetch_word;
   logic        pin_valid;
@@ -68,8 +81,17 @@ module weight_feeder (
     last_fill <= fill_index == fill_count - 16'd1;
     last_block <= block_index == block_count - 16'd1;
   end
-  assign read = (state == LOAD) & ~stop & wt_full[bank];
+  // Take each word of the pass from the bank once it is written, or from
+  // the load engine's write in the cycle it is written. The load engine
+  // gives way to the bank reads.
+  assign target_address = {pass_index, word};
+  assign in_bank = wt_words_done[9*bank +: 9] > 9'(target_address);
+  assign forward = wt_dispatch & (wt_dispatch_bank == bank) & (wt_dispatch_address == target_address);
+  assign bank_read = (state == LOAD) & ~stop & in_bank;
+  assign read = bank_read | ((state == LOAD) & ~stop & forward);
   assign weights_ready = (state == LOADED) & ~swap_issued;
+  assign waiting = (state == LOADED) & (pass_index == 3'd0);
+  assign target_bank = bank;
 
   // Load the next pass into every tile's shadow set. A load starts in the
   // cycle after the swap beat leaves the sequencer, so its first beat reaches
@@ -138,8 +160,9 @@ module weight_feeder (
 
   always_ff @(posedge core_clk) begin
     if (read) begin
+      read_forward <= ~bank_read;
       read_bank <= bank;
-      read_address <= {pass_index, word};
+      read_address <= target_address;
       read_word <= word;
     end
   end
@@ -148,7 +171,7 @@ module weight_feeder (
   always_comb begin
     for (int index = 0; index < 2; index++) begin
       bank_write[index] = write_enable[index];
-      bank_enable[index] = write_enable[index] | (read_valid & (read_bank == 1'(index)));
+      bank_enable[index] = write_enable[index] | (read_valid & ~read_forward & (read_bank == 1'(index)));
       bank_address[8*index +: 8] = write_enable[index] ? write_address : read_address;
     end
   end
@@ -165,10 +188,16 @@ module weight_feeder (
   end
 
   always_ff @(posedge core_clk) begin
+    fetch_forward <= read_forward;
     fetch_bank <= read_bank;
     fetch_word <= read_word;
     pin_bank <= fetch_bank;
     pin_word <= fetch_word;
+  end
+
+  // Hold a passed-on word for the cycle in which the bank's data would come
+  always_ff @(posedge core_clk) begin
+    forward_data <= write_data;
   end
 
   // Capture the read data at the bank pins
@@ -183,7 +212,7 @@ module weight_feeder (
     logic [63:0] data;
 
     always_ff @(posedge pin_clock[index]) begin
-      data <= bank_read_data[64*index +: 64];
+      data <= fetch_forward ? forward_data : bank_read_data[64*index +: 64];
     end
   end
 
