@@ -90,6 +90,8 @@ package npu_cluster_model_pkg;
       ADDR_LAYER_MODE: return 32'h0000_00FF;
       ADDR_BLOCK_SHAPE: return 32'h000F_FFFF;
       ADDR_BLOCK_COUNT: return 32'hFFFF_FFFF;
+      ADDR_VECTOR_SHAPE: return 32'hFFFF_FFFF;
+      ADDR_VECTOR_PARAM: return 32'h0F1F_FFFF;
       default: return (word_address >= ADDR_CHANNEL) ? 32'h003F_FFFF : 32'hFFFF_FFFF;
     endcase
   endfunction
@@ -98,6 +100,7 @@ package npu_cluster_model_pkg;
 
   // Divide by 2^shift and round half to even
   function automatic longint round_shift_half_even(input longint value, input int shift);
+    /*verilator no_inline_task*/
     longint quotient;
     longint remainder;
     longint half;
@@ -132,6 +135,7 @@ package npu_cluster_model_pkg;
   endfunction
 
   function automatic int requantize(input logic [31:0] sum, input int scale, input int shift, input bit out_int13);
+    /*verilator no_inline_task*/
     longint product;
 
     product = longint'($signed(sum)) * longint'(scale);
@@ -140,6 +144,7 @@ package npu_cluster_model_pkg;
 
   // Running sum of the read-modify-write unit
   function automatic logic [31:0] accumulate(input logic [31:0] stored, input logic [31:0] column);
+    /*verilator no_inline_task*/
     return sat32(longint'($signed(stored)) + longint'($signed(column)));
   endfunction
 
@@ -158,6 +163,7 @@ package npu_cluster_model_pkg;
 
   // Complementary error function, by Simpson's rule over [z, z + 10]
   function automatic real erfc_real(input real z);
+    /*verilator no_inline_task*/
     localparam int STEPS = 8192;
     real step;
     real total;
@@ -189,6 +195,7 @@ package npu_cluster_model_pkg;
   endfunction
 
   function automatic real knot_function(input int table_id, input real x);
+    /*verilator no_inline_task*/
     case (table_id)
       TABLE_SILU: return x / (1.0 + $exp(x));
       TABLE_GELU: return x * erfc_real(x / $sqrt(2.0)) / 2.0;
@@ -225,7 +232,7 @@ package npu_cluster_model_pkg;
     int slope;
 
     if (!tables_built)
-      build_tables();
+      $fatal(1, "model: table lookup before build_tables");
     slope = table_knots[table_id][segment + 1] - table_knots[table_id][segment];
     return table_knots[table_id][segment] + ((slope * remainder) >>> 10);
   endfunction
@@ -576,6 +583,8 @@ package npu_cluster_model_pkg;
       logic [63:0] column_pair;
       logic [31:0] column;
 
+      if (!tables_built)
+        build_tables();
       for (int block = 0; block < descriptor.blocks; block++)
         for (int fill = 0; fill < descriptor.fills; fill++)
           for (int pass = 0; pass < descriptor.passes(); pass++) begin
@@ -726,6 +735,8 @@ package npu_cluster_model_pkg;
       int elements[];
       int results[];
 
+      if (!tables_built)
+        build_tables();
       elements = new[length()];
       for (int reduction = 0; reduction < reductions(); reduction++) begin
         foreach (elements[e])
