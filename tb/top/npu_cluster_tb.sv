@@ -1,0 +1,1519 @@
+// Cluster top testbench
+
+module npu_cluster_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mac_tile_model_pkg::*;
+  import npu_cluster_model_pkg::*;
+  import npu_cluster_tb_pkg::*;
+
+  localparam real APB_HALF_NS = 2.5;
+  localparam real APB_FIRST_EDGE_NS = 1.3;
+  localparam real RESET_MIN_NS = 20.0;
+  localparam real SETTLE_NS = 0.010;
+  localparam real QUIET_NS = 0.150;
+  localparam int APB_WAIT_LIMIT = 40;
+  localparam int STALL_LIMIT = 8000;
+  localparam int ERROR_WINDOW = 8;
+  localparam int STATUS_POLLS = 200;
+  localparam longint WATCHDOG_CYCLES = 1_500_000;
+
+  // Cluster pins
+  logic core_clk;
+  logic core_rst_n;
+  logic apb_clk;
+  logic apb_rst_n;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire irq;
+  logic dma_ld_valid;
+  wire dma_ld_ready;
+  logic [255:0] dma_ld_data;
+  logic dma_ld_last;
+  wire dma_st_valid;
+  logic dma_st_ready;
+  wire [127:0] dma_st_data;
+  wire dma_st_last;
+  logic test_mode;
+  logic scan_en;
+  logic [8:0] scan_in;
+  wire [8:0] scan_out;
+
+  npu_cluster dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .apb_clk      (apb_clk),
+    .apb_rst_n    (apb_rst_n),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .irq          (irq),
+    .dma_ld_valid (dma_ld_valid),
+    .dma_ld_ready (dma_ld_ready),
+    .dma_ld_data  (dma_ld_data),
+    .dma_ld_last  (dma_ld_last),
+    .dma_st_valid (dma_st_valid),
+    .dma_st_ready (dma_st_ready),
+    .dma_st_data  (dma_st_data),
+    .dma_st_last  (dma_st_last),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Run options
+  string test_name;
+  int seed;
+  real period_ns;
+  real high_ns;
+  int reset_cycles;
+  int rows;
+
+  random_source data_source;
+  random_source link_source;
+  layer_builder builder;
+  random_source filler_source;
+
+  // Results
+  int errors;
+  longint comparisons;
+  longint core_cycle;
+  bit fail_printed;
+  bit keep_going;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("[%0.3f ns] MISMATCH %s", $realtime, message);
+    if (!fail_printed)
+      $display("BENCH FAIL");
+    fail_printed = 1'b1;
+    if (!keep_going)
+      $error("%s", message);
+  endfunction
+
+  // Clocks
+  initial begin
+    core_clk = 1'b0;
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #(APB_FIRST_EDGE_NS) apb_clk = 1'b1;
+    forever #(APB_HALF_NS) apb_clk = ~apb_clk;
+  end
+
+  initial core_cycle = 0;
+  always @(posedge core_clk)
+    core_cycle = core_cycle + 1;
+
+  // Watchdog
+  initial begin
+    #1;
+    while (core_cycle < WATCHDOG_CYCLES)
+      @(posedge core_clk);
+    fail($sformatf("watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES));
+    $finish;
+  end
+
+  // A point away from both clocks' rising edges, where resets may change
+  function automatic bit quiet_point();
+    real phase;
+
+    phase = $realtime - APB_FIRST_EDGE_NS;
+    phase = phase - 2.0 * APB_HALF_NS * $floor(phase / (2.0 * APB_HALF_NS));
+    return phase >= QUIET_NS && phase <= 2.0 * APB_HALF_NS - QUIET_NS;
+  endfunction
+
+  task automatic wait_quiet_core_negedge();
+    do
+      @(negedge core_clk);
+    while (!quiet_point());
+  endtask
+
+  // Load link
+  logic [255:0] load_data_queue[$];
+  bit load_last_queue[$];
+  bit load_presenting;
+  int load_gap_percent;
+  longint loads_accepted;
+  longint load_accept_cycle[$];
+
+  // Store link
+  logic [127:0] store_expect_queue[$];
+  bit store_last_expect_queue[$];
+  string store_layer_name;
+  int store_ready_percent;
+  int store_stall_permille;
+  int store_stall_min;
+  int store_stall_max;
+  int store_stall_left;
+  longint stores_taken;
+  longint store_new_beats;
+  longint store_new_beat_cycle;
+  longint last_store_cycle;
+  bit store_last_seen;
+  bit previous_store_valid;
+  bit previous_store_taken;
+  logic [127:0] previous_store_data;
+  logic previous_store_last;
+
+  // Checks
+  bit links_armed;
+  bit apb_armed;
+  bit layer_active;
+  bit irq_low_watch;
+  longint last_progress_cycle;
+  longint error_stop_cycle;
+
+  // Reset the SoC's side of both links
+  function automatic void flush_links();
+    load_data_queue.delete();
+    load_last_queue.delete();
+    load_presenting = 1'b0;
+    dma_ld_valid = 1'b0;
+    store_expect_queue.delete();
+    store_last_expect_queue.delete();
+    previous_store_valid = 1'b0;
+  endfunction
+
+  function automatic void set_link_behaviour(input int gap_percent, input int ready_percent, input int stall_permille = 0,
+                                             input int stall_min = 0, input int stall_max = 0);
+    load_gap_percent = gap_percent;
+    store_ready_percent = ready_percent;
+    store_stall_permille = stall_permille;
+    store_stall_min = stall_min;
+    store_stall_max = stall_max;
+  endfunction
+
+  // Drive both links in the middle of each cycle, then sample them
+  always @(negedge core_clk) begin : links
+    bit ready_before;
+    bit valid_before;
+    bit store_ready_now;
+    bit store_held;
+
+    ready_before = dma_ld_ready;
+    valid_before = dma_st_valid;
+
+    // Present the next load beat
+    if (!load_presenting && load_data_queue.size() > 0)
+      load_presenting = !(load_gap_percent > 0 && link_source.chance(load_gap_percent));
+    if (load_presenting) begin
+      dma_ld_valid = 1'b1;
+      dma_ld_data = load_data_queue[0];
+      dma_ld_last = load_last_queue[0];
+    end else begin
+      dma_ld_valid = 1'b0;
+      dma_ld_data = {link_source.word(), link_source.word()};
+      dma_ld_last = link_source.chance(50);
+    end
+
+    // Choose the store ready
+    if (store_stall_left > 0) begin
+      store_stall_left--;
+      store_ready_now = 1'b0;
+    end else if (store_stall_permille > 0 && link_source.below(1000) < store_stall_permille) begin
+      store_stall_left = link_source.range(store_stall_min, store_stall_max);
+      store_ready_now = 1'b0;
+    end else begin
+      store_ready_now = store_ready_percent >= 100 || link_source.chance(store_ready_percent);
+    end
+    dma_st_ready = store_ready_now;
+
+    #(SETTLE_NS);
+
+    if (links_armed) begin
+      if ($isunknown(dma_ld_ready) || $isunknown(dma_st_valid))
+        fail("dma_ld_ready or dma_st_valid is unknown");
+      if (core_rst_n === 1'b0 && (dma_ld_ready !== 1'b0 || dma_st_valid !== 1'b0))
+        fail("dma_ld_ready or dma_st_valid is 1 during a core reset");
+      if (core_rst_n === 1'b1 && dma_ld_ready !== ready_before)
+        fail("dma_ld_ready changed with dma_ld_valid in the same cycle");
+      if (core_rst_n === 1'b1 && dma_st_valid !== valid_before)
+        fail("dma_st_valid changed with dma_st_ready in the same cycle");
+      if (dma_st_valid === 1'b1 && ($isunknown(dma_st_data) || $isunknown(dma_st_last)))
+        fail("store beat with unknown bits");
+      if (error_stop_cycle >= 0 && core_cycle > error_stop_cycle && dma_ld_ready === 1'b1)
+        fail("dma_ld_ready is 1 after a load link error");
+    end
+
+    // Load handshake
+    if (load_presenting && dma_ld_ready === 1'b1 && core_rst_n === 1'b1) begin
+      void'(load_data_queue.pop_front());
+      void'(load_last_queue.pop_front());
+      load_presenting = 1'b0;
+      loads_accepted++;
+      load_accept_cycle.push_back(core_cycle + 1);
+      last_progress_cycle = core_cycle;
+    end
+
+    // Store link rule: a beat stays, unchanged, until it moves
+    store_held = previous_store_valid && !previous_store_taken && core_rst_n === 1'b1;
+    if (links_armed && store_held)
+      if (dma_st_valid !== 1'b1 || dma_st_data !== previous_store_data || dma_st_last !== previous_store_last)
+        fail("store beat changed or was withdrawn before it moved");
+    if (links_armed && dma_st_valid === 1'b1 && !store_held) begin
+      store_new_beats++;
+      store_new_beat_cycle = core_cycle;
+      if (error_stop_cycle >= 0 && core_cycle > error_stop_cycle)
+        fail("a store beat started after a load link error");
+    end
+
+    // Store handshake and comparison
+    previous_store_taken = 1'b0;
+    if (links_armed && dma_st_valid === 1'b1 && store_ready_now && core_rst_n === 1'b1) begin
+      previous_store_taken = 1'b1;
+      stores_taken++;
+      last_progress_cycle = core_cycle;
+      if (store_expect_queue.size() == 0) begin
+        fail($sformatf("unexpected store beat %h last %b", dma_st_data, dma_st_last));
+      end else begin
+        comparisons++;
+        if (dma_st_data !== store_expect_queue[0] || dma_st_last !== store_last_expect_queue[0])
+          fail($sformatf("%s store beat %0d: got %h last %b, expected %h last %b", store_layer_name,
+                         stores_taken - 1, dma_st_data, dma_st_last, store_expect_queue[0],
+                         store_last_expect_queue[0]));
+        void'(store_expect_queue.pop_front());
+        void'(store_last_expect_queue.pop_front());
+      end
+      if (dma_st_last === 1'b1) begin
+        store_last_seen = 1'b1;
+        last_store_cycle = core_cycle + 1;
+      end
+    end
+    previous_store_valid = dma_st_valid === 1'b1 && core_rst_n === 1'b1;
+    previous_store_data = dma_st_data;
+    previous_store_last = dma_st_last;
+  end
+
+  // Progress watchdog
+  always @(posedge core_clk)
+    if (layer_active && core_cycle - last_progress_cycle > STALL_LIMIT + store_stall_max) begin
+      fail($sformatf("no beat moved on either link for %0d cycles", core_cycle - last_progress_cycle));
+      $finish;
+    end
+
+  // irq stays low while a layer runs with DONE cleared
+  always @(negedge apb_clk)
+    if (apb_armed && irq_low_watch && irq !== 1'b0)
+      fail("irq is 1 while the layer runs");
+
+  // APB master, one process that serves every access
+  bit apb_request = 1'b0;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  bit apb_request_strict;
+  logic [31:0] apb_response_data;
+  bit apb_response_error;
+  bit apb_response_completed;
+
+  always begin : apb_master
+    int waits;
+
+    wait (apb_request);
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = apb_request_write;
+    apb_paddr = apb_request_address;
+    apb_pwdata = apb_request_write ? apb_request_data : filler_source.next();
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waits = 0;
+    apb_response_completed = 1'b0;
+    apb_response_data = '0;
+    apb_response_error = 1'b0;
+    forever begin
+      #(SETTLE_NS);
+      if (apb_rst_n !== 1'b1)
+        break;
+      if ($isunknown(apb_pready)) begin
+        fail($sformatf("apb_pready is unknown in an access to %h", apb_request_address));
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        apb_response_completed = 1'b1;
+        break;
+      end
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("no APB response to an access to %h", apb_request_address));
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    if (apb_response_completed) begin
+      apb_response_data = apb_prdata;
+      apb_response_error = apb_pslverr;
+      if (apb_request_strict && waits != 1)
+        fail($sformatf("APB access to %h took %0d wait states", apb_request_address, waits));
+      if ($isunknown(apb_pslverr) || (!apb_request_write && !apb_pslverr && $isunknown(apb_prdata)))
+        fail($sformatf("APB response to %h has unknown bits", apb_request_address));
+    end
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_request = 1'b0;
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error_response, output bit completed,
+                            input bit strict = 1'b1);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = write_data;
+    apb_request_strict = strict;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    read_data = apb_response_data;
+    error_response = apb_response_error;
+    completed = apb_response_completed;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0,
+                                input bit strict = 1'b1);
+    logic [31:0] unused;
+    bit error_response;
+    bit completed;
+
+    apb_access(1'b1, address, data, unused, error_response, completed, strict);
+    if (completed && error_response !== expect_error)
+      fail($sformatf("write of %h to %h: pslverr %b, expected %b", data, address, error_response, expect_error));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0,
+                               input bit strict = 1'b1);
+    bit error_response;
+    bit completed;
+
+    apb_access(1'b0, address, '0, data, error_response, completed, strict);
+    if (completed && error_response !== expect_error)
+      fail($sformatf("read of %h: pslverr %b, expected %b", address, error_response, expect_error));
+  endtask
+
+  task automatic read_status(output logic [31:0] status, input bit strict = 1'b1);
+    read_register(ADDR_STATUS, status, 1'b0, strict);
+  endtask
+
+  function automatic string status_text(input logic [31:0] status);
+    return $sformatf("BUSY %b DONE %b ERROR %b code %0d CORE_RESET %b", status[STATUS_BUSY], status[STATUS_DONE],
+                     status[STATUS_ERROR], status[7:4], status[STATUS_CORE_RESET]);
+  endfunction
+
+  // Poll STATUS until the masked bits read as given
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what,
+                             output logic [31:0] status);
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      read_status(status);
+      if ((status & mask) == value)
+        return;
+    end
+    fail($sformatf("STATUS did not reach %s: %s", what, status_text(status)));
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+
+    wait_status((32'd1 << STATUS_BUSY) | (32'd1 << STATUS_CORE_RESET), 32'd0, what, status);
+    if (status[STATUS_ERROR] !== 1'b0 || status[7:4] !== 4'd0)
+      fail($sformatf("%s: error state after a core reset: %s", what, status_text(status)));
+  endtask
+
+  task automatic check_irq(input bit expected, input string what);
+    repeat (3)
+      @(negedge apb_clk);
+    if (irq !== expected)
+      fail($sformatf("%s: irq %b, expected %b", what, irq, expected));
+  endtask
+
+  // Layer programming
+
+  task automatic program_descriptor(input layer_descriptor d);
+    logic [11:0] addresses[$];
+    logic [31:0] words[$];
+
+    addresses = '{ADDR_LAYER_MODE, ADDR_BLOCK_SHAPE, ADDR_BLOCK_COUNT, ADDR_VECTOR_SHAPE, ADDR_VECTOR_PARAM};
+    words = '{d.layer_mode_word(), d.block_shape_word(), d.block_count_word(), d.vector_shape, d.vector_param};
+    if (d.kind == KIND_CONVOLUTION)
+      for (int k = 0; k < CHANNELS; k++) begin
+        addresses.push_back(ADDR_CHANNEL + 12'(4 * k));
+        words.push_back(d.channel_word(k));
+      end
+    foreach (addresses[i])
+      write_register(addresses[i], words[i]);
+  endtask
+
+  // Queue a layer's programs on both links
+  function automatic void queue_programs(input string name, ref logic [255:0] load_beats[$],
+                                         ref logic [127:0] store_beats[$], input bit mark_last = 1'b1);
+    foreach (load_beats[i]) begin
+      load_data_queue.push_back(load_beats[i]);
+      load_last_queue.push_back(mark_last && i == load_beats.size() - 1);
+    end
+    foreach (store_beats[i]) begin
+      store_expect_queue.push_back(store_beats[i]);
+      store_last_expect_queue.push_back(i == store_beats.size() - 1);
+    end
+    store_layer_name = name;
+    store_last_seen = 1'b0;
+  endfunction
+
+  function automatic void layer_programs(input layer_descriptor d, input convolution_layer conv, input vector_layer vec,
+                                         ref logic [255:0] load_beats[$], ref logic [127:0] store_beats[$]);
+    if (d.kind == KIND_CONVOLUTION) begin
+      conv.load_program(load_beats);
+      conv.store_program(store_beats);
+    end else begin
+      vec.load_program(load_beats);
+      vec.store_program(store_beats);
+    end
+  endfunction
+
+  task automatic start_layer(output longint start_cycle);
+    write_register(ADDR_CTRL, 32'd1);
+    start_cycle = core_cycle;
+    last_progress_cycle = core_cycle;
+    layer_active = 1'b1;
+  endtask
+
+  // Wait for the last store beat of the queued layer
+  task automatic wait_stores(input string name);
+    while (!(store_last_seen && store_expect_queue.size() == 0))
+      @(posedge core_clk);
+  endtask
+
+  // Layer results
+  longint layer_accum_cycles;
+  longint layer_array_beats;
+  longint layer_cycles;
+
+  // Run one layer to its end and check everything software sees
+  task automatic run_layer_body(input string name, input layer_descriptor d, input convolution_layer conv,
+                           input vector_layer vec, input int irq_enable = -1);
+    logic [255:0] load_beats[$];
+    logic [127:0] store_beats[$];
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start_cycle;
+    longint expected_beats;
+    int enable;
+
+    layer_programs(d, conv, vec, load_beats, store_beats);
+    enable = irq_enable < 0 ? data_source.below(4) : irq_enable;
+    $display("[%0.3f ns] %s: %0d load beats, %0d store beats, irq enable %0d", $realtime, name, load_beats.size(),
+             store_beats.size(), enable);
+
+    program_descriptor(d);
+    write_register(ADDR_IRQ_ENABLE, enable);
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_DONE] !== 1'b0 || status[STATUS_ERROR] !== 1'b0)
+      fail($sformatf("%s: STATUS before the start: %s", name, status_text(status)));
+    check_irq(1'b0, {name, " before the start"});
+    irq_low_watch = 1'b1;
+
+    queue_programs(name, load_beats, store_beats);
+    start_layer(start_cycle);
+
+    read_status(status);
+    if (!store_last_seen && status[STATUS_BUSY] !== 1'b1)
+      fail($sformatf("%s: BUSY is 0 while the layer runs: %s", name, status_text(status)));
+
+    wait_stores(name);
+    irq_low_watch = 1'b0;
+    layer_active = 1'b0;
+    layer_cycles = last_store_cycle - start_cycle;
+
+    wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", status);
+    if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0 || status[7:4] !== 4'd0)
+      fail($sformatf("%s: STATUS after the layer: %s", name, status_text(status)));
+    if (load_data_queue.size() != 0 || load_presenting)
+      fail($sformatf("%s: %0d load beats were not taken", name, load_data_queue.size()));
+    check_irq(enable[0], {name, " after the layer"});
+
+    read_register(ADDR_ACCUM_CYCLES, value);
+    layer_accum_cycles = value;
+    read_register(ADDR_ARRAY_BEATS, value);
+    layer_array_beats = value;
+    expected_beats = d.kind == KIND_CONVOLUTION ? d.array_beats() : 0;
+    if (layer_array_beats != expected_beats)
+      fail($sformatf("%s: ARRAY_BEATS %0d, expected %0d", name, layer_array_beats, expected_beats));
+    if (d.kind == KIND_CONVOLUTION && (layer_accum_cycles < layer_array_beats || layer_accum_cycles > layer_cycles))
+      fail($sformatf("%s: ACCUM_CYCLES %0d outside %0d to %0d", name, layer_accum_cycles, layer_array_beats,
+                     layer_cycles));
+    if (d.kind != KIND_CONVOLUTION && layer_accum_cycles != 0)
+      fail($sformatf("%s: ACCUM_CYCLES %0d after a vector layer", name, layer_accum_cycles));
+
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    check_irq(1'b0, {name, " after DONE was cleared"});
+    $display("[%0.3f ns] %s: passed, %0d cycles, ARRAY_BEATS %0d, ACCUM_CYCLES %0d", $realtime, name, layer_cycles,
+             layer_array_beats, layer_accum_cycles);
+  endtask
+
+  task automatic run_convolution(input string name, input convolution_layer layer, input int irq_enable = -1);
+    run_layer(name, layer.descriptor, layer, null, irq_enable);
+  endtask
+
+  task automatic run_vector(input string name, input vector_layer layer, input int irq_enable = -1);
+    run_layer(name, layer.descriptor, null, layer, irq_enable);
+  endtask
+
+  // Resets
+
+  // Hold both resets from power-up at exactly their minimum length
+  task automatic power_up_reset();
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    #2;
+    wait_quiet_core_negedge();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    reset_asserted_at = $realtime;
+    reset_cycles = $rtoi($ceil(RESET_MIN_NS / period_ns));
+    if (reset_cycles < 16)
+      reset_cycles = 16;
+    repeat (2)
+      @(negedge core_clk);
+    links_armed = 1'b1;
+    release_resets(1'b1, 1'b1);
+    apb_armed = 1'b1;
+  endtask
+
+  // Release the resets asserted at the current negedge: apb_rst_n after exactly 20 ns, core_rst_n after the
+  // first quiet negedge at or after reset_cycles cycles
+  real reset_asserted_at;
+
+  task automatic release_resets(input bit core, input bit apb);
+    fork
+      if (apb) begin
+        #(reset_asserted_at + RESET_MIN_NS - $realtime);
+        check_apb_outputs_cleared();
+        apb_rst_n = 1'b1;
+      end
+      if (core) begin
+        int held;
+
+        held = 0;
+        while (held < reset_cycles || !quiet_point() || $realtime - reset_asserted_at < RESET_MIN_NS) begin
+          @(negedge core_clk);
+          held++;
+        end
+        present_staged_programs();
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic check_apb_outputs_cleared();
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || irq !== 1'b0 || apb_prdata !== '0)
+      fail($sformatf("APB outputs during an APB reset: pready %b pslverr %b irq %b prdata %h", apb_pready, apb_pslverr,
+                     irq, apb_prdata));
+  endtask
+
+  // Assert core_rst_n at a quiet negedge, reset the SoC's DMA channels with it, and hold it at its minimum length
+  task automatic core_reset_body(input bit with_apb, input int extra_cycles);
+    wait_quiet_core_negedge();
+    core_rst_n = 1'b0;
+    if (with_apb)
+      apb_rst_n = 1'b0;
+    reset_asserted_at = $realtime;
+    flush_links();
+    layer_active = 1'b0;
+    error_stop_cycle = -1;
+    #(SETTLE_NS);
+    if (dma_ld_ready !== 1'b0 || dma_st_valid !== 1'b0)
+      fail($sformatf("dma_ld_ready %b and dma_st_valid %b at the assertion of core_rst_n", dma_ld_ready, dma_st_valid));
+    repeat (extra_cycles)
+      @(negedge core_clk);
+    release_resets(1'b1, with_apb);
+  endtask
+
+  // The next layer's programs wait for the end of a core reset, so that its first load beat is on the link in the
+  // first cycle after the release
+  logic [255:0] staged_load_beats[$];
+  logic [127:0] staged_store_beats[$];
+  string staged_name;
+  bit staged;
+
+  task automatic queue_after_reset(input string name, input layer_descriptor d, input convolution_layer conv,
+                                   input vector_layer vec);
+    layer_programs(d, conv, vec, staged_load_beats, staged_store_beats);
+    staged_name = name;
+    staged = 1'b1;
+  endtask
+
+  function automatic void present_staged_programs();
+    if (!staged)
+      return;
+    queue_programs(staged_name, staged_load_beats, staged_store_beats);
+    staged = 1'b0;
+    load_presenting = 1'b1;
+    dma_ld_valid = 1'b1;
+    dma_ld_data = load_data_queue[0];
+    dma_ld_last = load_last_queue[0];
+  endfunction
+
+  // Run a layer whose programs are already queued
+  task automatic run_queued_layer_body(input string name, input layer_descriptor d);
+    logic [31:0] status;
+    longint start_cycle;
+
+    program_descriptor(d);
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    start_layer(start_cycle);
+    wait_stores(name);
+    layer_active = 1'b0;
+    wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", status);
+    if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0)
+      fail($sformatf("%s: STATUS after the layer: %s", name, status_text(status)));
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    $display("[%0.3f ns] %s: passed after the reset, %0d cycles", $realtime, name, last_store_cycle - start_cycle);
+  endtask
+
+  // Start a layer and return once it runs, without waiting for its end
+  task automatic begin_layer_body(input string name, input layer_descriptor d, input convolution_layer conv,
+                             input vector_layer vec, output int load_total, output int store_total);
+    logic [255:0] load_beats[$];
+    logic [127:0] store_beats[$];
+    longint start_cycle;
+
+    layer_programs(d, conv, vec, load_beats, store_beats);
+    load_total = load_beats.size();
+    store_total = store_beats.size();
+    program_descriptor(d);
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    queue_programs(name, load_beats, store_beats);
+    loads_accepted = 0;
+    stores_taken = 0;
+    start_layer(start_cycle);
+  endtask
+
+  task automatic wait_loads(input longint count);
+    while (loads_accepted < count)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_store_beats(input longint count);
+    while (stores_taken < count)
+      @(negedge core_clk);
+  endtask
+
+  // Layer and reset procedures, each served by one process so that its body is built once
+
+  typedef enum int {LAYER_RUN, LAYER_BEGIN, LAYER_RUN_QUEUED, LAYER_EXPECT_ERROR} layer_procedure_t;
+
+  bit layer_request = 1'b0;
+  layer_procedure_t layer_request_procedure;
+  string layer_request_name;
+  layer_descriptor layer_request_descriptor;
+  convolution_layer layer_request_convolution;
+  vector_layer layer_request_vector;
+  int layer_request_irq_enable;
+  int layer_request_code;
+  int layer_request_bad_beat;
+  bit layer_request_missing_last;
+  int layer_result_loads;
+  int layer_result_stores;
+
+  always begin : layer_server
+    wait (layer_request);
+    case (layer_request_procedure)
+      LAYER_RUN:
+        run_layer_body(layer_request_name, layer_request_descriptor, layer_request_convolution, layer_request_vector,
+                       layer_request_irq_enable);
+      LAYER_BEGIN:
+        begin_layer_body(layer_request_name, layer_request_descriptor, layer_request_convolution, layer_request_vector,
+                         layer_result_loads, layer_result_stores);
+      LAYER_RUN_QUEUED:
+        run_queued_layer_body(layer_request_name, layer_request_descriptor);
+      default:
+        expect_error_body(layer_request_name, layer_request_code, layer_request_descriptor, layer_request_convolution,
+                          layer_request_bad_beat, layer_request_missing_last);
+    endcase
+    layer_request = 1'b0;
+  end
+
+  task automatic serve_layer(input layer_procedure_t procedure, input string name, input layer_descriptor d,
+                             input convolution_layer conv, input vector_layer vec);
+    layer_request_procedure = procedure;
+    layer_request_name = name;
+    layer_request_descriptor = d;
+    layer_request_convolution = conv;
+    layer_request_vector = vec;
+    layer_request = 1'b1;
+    wait (!layer_request);
+  endtask
+
+  task automatic run_layer(input string name, input layer_descriptor d, input convolution_layer conv,
+                           input vector_layer vec, input int irq_enable = -1);
+    layer_request_irq_enable = irq_enable;
+    serve_layer(LAYER_RUN, name, d, conv, vec);
+  endtask
+
+  task automatic begin_layer(input string name, input layer_descriptor d, input convolution_layer conv,
+                             input vector_layer vec, output int load_total, output int store_total);
+    serve_layer(LAYER_BEGIN, name, d, conv, vec);
+    load_total = layer_result_loads;
+    store_total = layer_result_stores;
+  endtask
+
+  task automatic run_queued_layer(input string name, input layer_descriptor d);
+    serve_layer(LAYER_RUN_QUEUED, name, d, null, null);
+  endtask
+
+  task automatic expect_error(input string name, input int code, input layer_descriptor d, input convolution_layer conv,
+                              input int bad_beat, input bit missing_last);
+    layer_request_code = code;
+    layer_request_bad_beat = bad_beat;
+    layer_request_missing_last = missing_last;
+    serve_layer(LAYER_EXPECT_ERROR, name, d, conv, null);
+  endtask
+
+  bit reset_request = 1'b0;
+  bit reset_request_with_apb;
+  int reset_request_extra;
+
+  always begin : reset_server
+    wait (reset_request);
+    core_reset_body(reset_request_with_apb, reset_request_extra);
+    reset_request = 1'b0;
+  end
+
+  task automatic core_reset(input bit with_apb = 1'b0, input int extra_cycles = 0);
+    reset_request_with_apb = with_apb;
+    reset_request_extra = extra_cycles;
+    reset_request = 1'b1;
+    wait (!reset_request);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    convolution_layer conv3x3;
+    convolution_layer conv1x1;
+    convolution_layer conv_int13;
+    layer_descriptor d;
+    real rate_3x3;
+    real rate_1x1;
+    real rate_int13;
+    real peak;
+    longint total_macs;
+    longint total_cycles;
+
+    set_link_behaviour(0, 100);
+    peak = 16.0 * rows;
+
+    d = builder.convolution_descriptor(16, 8, 3, 1, 1'b0, 6, 3);
+    conv3x3 = builder.build_convolution(d, STYLE_RANDOM);
+    run_convolution("workload 3x3 INT8", conv3x3, 1);
+    rate_3x3 = real'(layer_array_beats) * 16.0 * rows / real'(layer_accum_cycles);
+    total_macs = layer_array_beats * 16 * rows;
+    total_cycles = layer_cycles;
+
+    d = builder.convolution_descriptor(8, 8, 1, 1, 1'b1, 8, 2);
+    conv1x1 = builder.build_convolution(d, STYLE_RANDOM);
+    run_convolution("workload 1x1 INT8", conv1x1, 1);
+    rate_1x1 = real'(layer_array_beats) * 16.0 * rows / real'(layer_accum_cycles);
+    total_macs += layer_array_beats * 16 * rows;
+    total_cycles += layer_cycles;
+
+    d = builder.convolution_descriptor(16, 8, 3, 1, 1'b0, 3, 2);
+    d.act_int13 = 1'b1;
+    d.out_int13 = 1'b1;
+    conv_int13 = builder.build_convolution(d, STYLE_RANDOM);
+    run_convolution("workload 3x3 INT13", conv_int13, 1);
+    rate_int13 = real'(layer_array_beats) * 8.0 * rows / real'(layer_accum_cycles);
+    total_macs += layer_array_beats * 8 * rows;
+    total_cycles += layer_cycles;
+
+    $display("FIGURE macs_per_cycle_conv3x3 %0.2f", rate_3x3);
+    $display("FIGURE macs_per_cycle_conv1x1 %0.2f", rate_1x1);
+    $display("FIGURE macs_per_cycle %0.2f", rate_3x3 < rate_1x1 ? rate_3x3 : rate_1x1);
+    $display("FIGURE macs_per_cycle_int13 %0.2f", rate_int13);
+    $display("FIGURE peak_macs_per_cycle %0.0f", peak);
+    $display("FIGURE layer_macs_per_cycle %0.2f", real'(total_macs) / real'(total_cycles));
+    $display("FIGURE cycles %0d", total_cycles);
+  endtask
+
+  task automatic test_vector();
+    set_link_behaviour(0, 100);
+    run_vector("softmax over two banks", builder.build_vector(KIND_SOFTMAX, 5000, 2, 1'b0, 1'b0, softmax_param(0.3, 7),
+                                                      STYLE_RANDOM, 40));
+    run_vector("layer norm over two banks", builder.build_vector(KIND_LAYER_NORM, 3000, 2, 1'b1, 1'b0, norm_param(66, 5),
+                                                         STYLE_RANDOM, 3000));
+    set_link_behaviour(40, 60, 2, 50, 300);
+    run_vector("group norm over two banks", builder.build_vector(KIND_GROUP_NORM, 4097, 2, 1'b0, 1'b1, norm_param(4095, 10),
+                                                         STYLE_RANDOM, 90));
+    run_vector("group norm of one full bank", builder.build_vector(KIND_GROUP_NORM, 4096, 1, 1'b0, 1'b0, norm_param(0, 6),
+                                                           STYLE_RANDOM, 127));
+    run_vector("softmax in one bank", builder.build_vector(KIND_SOFTMAX, 37, 4, 1'b1, 1'b1, softmax_param(0.01, 12),
+                                                   STYLE_RANDOM, 600));
+    run_vector("softmax of INT13 over two banks", builder.build_vector(KIND_SOFTMAX, 2100, 1, 1'b1, 1'b0,
+                                                               softmax_param(0.005, 7), STYLE_RANDOM, 2000));
+    run_vector("layer norm in one bank", builder.build_vector(KIND_LAYER_NORM, 320, 3, 1'b0, 1'b0, norm_param(16, 5),
+                                                      STYLE_RANDOM, 60));
+    run_vector("layer norm of equal elements", builder.build_vector(KIND_LAYER_NORM, 40, 2, 1'b0, 1'b1, norm_param(0, 8),
+                                                            STYLE_SMALL, 0));
+    run_vector("layer norm of one element", builder.build_vector(KIND_LAYER_NORM, 1, 3, 1'b1, 1'b1, norm_param(7, 11),
+                                                         STYLE_RANDOM, 100));
+    run_vector("softmax of extremes", builder.build_vector(KIND_SOFTMAX, 130, 2, 1'b0, 1'b0, softmax_param(1.3, 7),
+                                                   STYLE_EXTREME, 0));
+    run_vector("group norm of extremes", builder.build_vector(KIND_GROUP_NORM, 77, 2, 1'b1, 1'b1, norm_param(1, 12),
+                                                      STYLE_EXTREME, 0));
+  endtask
+
+  task automatic test_reset_core();
+    convolution_layer layer;
+    convolution_layer next_layer;
+    logic [31:0] status;
+    int load_total;
+    int store_total;
+    int offset;
+    bit seen_in_reset;
+
+    // Core reset in mid-load
+    for (int round = 0; round < 3; round++) begin
+      set_link_behaviour(round * 20, 100);
+      layer = builder.build_convolution(builder.convolution_descriptor(8, 4, 3, 1, 1'b0, 3, 2), STYLE_RANDOM);
+      begin_layer("layer cut in mid-load", layer.descriptor, layer, null, load_total, store_total);
+      offset = data_source.range(1, load_total - 1);
+      wait_loads(offset);
+      $display("[%0.3f ns] core reset after %0d of %0d load beats", $realtime, loads_accepted, load_total);
+      next_layer = builder.random_convolution(2);
+      queue_after_reset("layer after a core reset", next_layer.descriptor, next_layer, null);
+      core_reset();
+      read_status(status);
+      wait_idle("after a core reset in mid-load");
+      run_queued_layer("layer after a core reset in mid-load", next_layer.descriptor);
+    end
+
+    // Core reset in mid-store, some while the store link stalls
+    for (int round = 0; round < 3; round++) begin
+      set_link_behaviour(0, round == 0 ? 100 : 30, round == 2 ? 20 : 0, 20, 80);
+      layer = builder.build_convolution(builder.convolution_descriptor(4, 4, 1, 1, 1'b1, 2, 2), STYLE_RANDOM);
+      begin_layer("layer cut in mid-store", layer.descriptor, layer, null, load_total, store_total);
+      offset = data_source.range(1, store_total - 1);
+      wait_store_beats(offset);
+      $display("[%0.3f ns] core reset after %0d of %0d store beats", $realtime, stores_taken, store_total);
+      next_layer = builder.random_convolution(2);
+      queue_after_reset("layer after a core reset", next_layer.descriptor, next_layer, null);
+      core_reset();
+      if (store_last_seen)
+        fail("the store packet cut by a core reset ended with dma_st_last");
+      read_status(status);
+      wait_idle("after a core reset in mid-store");
+      set_link_behaviour(10, 70);
+      run_queued_layer("layer after a core reset in mid-store", next_layer.descriptor);
+    end
+
+    // A long core reset shows in STATUS.CORE_RESET
+    set_link_behaviour(0, 100);
+    fork
+      core_reset(1'b0, 60);
+      begin
+        seen_in_reset = 1'b0;
+        wait (core_rst_n === 1'b0);
+        while (core_rst_n === 1'b0) begin
+          read_status(status);
+          if (core_rst_n === 1'b0 && status[STATUS_CORE_RESET] === 1'b1)
+            seen_in_reset = 1'b1;
+        end
+      end
+    join
+    if (!seen_in_reset)
+      fail("STATUS.CORE_RESET was never 1 during a long core reset");
+    wait_idle("after a long core reset");
+
+    // Core reset in each cycle of the start handshake: the layer must not restart
+    layer = builder.build_convolution(builder.convolution_descriptor(4, 2, 1, 1, 1'b0, 1, 1), STYLE_RANDOM);
+    program_descriptor(layer.descriptor);
+    for (int cycles = 0; cycles < 36; cycles++) begin
+      longint start_cycle;
+
+      loads_accepted = 0;
+      stores_taken = 0;
+      start_layer(start_cycle);
+      repeat (cycles)
+        @(negedge core_clk);
+      core_reset();
+      layer_active = 1'b0;
+      read_status(status);
+      wait_idle($sformatf("after a core reset %0d cycles into the handshake", cycles));
+      repeat (3) begin
+        repeat (20)
+          @(negedge apb_clk);
+        read_status(status);
+        if (status[STATUS_BUSY] !== 1'b0)
+          fail($sformatf("the layer aborted %0d cycles into the handshake restarted: %s", cycles,
+                         status_text(status)));
+      end
+      if (stores_taken != 0)
+        fail("store beats after an aborted start");
+    end
+    $display("[%0.3f ns] core reset at 36 points of the start handshake: no restart", $realtime);
+
+    set_link_behaviour(20, 70);
+    run_convolution("layer after the handshake resets", builder.random_convolution());
+  endtask
+
+  task automatic test_reset_apb();
+    convolution_layer layer;
+    logic [255:0] load_beats[$];
+    logic [127:0] store_beats[$];
+    logic [31:0] value;
+    logic [31:0] status;
+    longint start_cycle;
+    longint released_cycle;
+    int seen;
+    int withdrawn;
+    bit access_in_reset;
+
+    set_link_behaviour(0, 100);
+    layer = builder.build_convolution(builder.convolution_descriptor(16, 4, 3, 1, 1'b0, 2, 1), STYLE_RANDOM);
+    layer.load_program(load_beats);
+    layer.store_program(store_beats);
+    program_descriptor(layer.descriptor);
+    seen = 0;
+    withdrawn = 0;
+    for (int point = 0; point < 40; point++) begin
+      write_register(ADDR_IRQ_ENABLE, 32'd3);
+      queue_programs("layer under an APB reset", load_beats, store_beats);
+      loads_accepted = 0;
+      stores_taken = 0;
+      start_layer(start_cycle);
+
+      // Assert apb_rst_n the given number of core cycles after the start, away from apb_clk edges
+      repeat (point)
+        @(negedge core_clk);
+      if (!quiet_point())
+        #(0.25);
+      apb_rst_n = 1'b0;
+      reset_asserted_at = $realtime;
+      access_in_reset = point % 3 == 0;
+      fork
+        release_resets(1'b0, 1'b1);
+        if (access_in_reset) begin
+          @(negedge apb_clk);
+          apb_psel = 1'b1;
+          apb_paddr = ADDR_STATUS;
+          apb_pwrite = 1'b0;
+          @(negedge apb_clk);
+          apb_penable = 1'b1;
+          while (apb_rst_n === 1'b0) begin
+            @(negedge apb_clk);
+            if (apb_rst_n === 1'b0 && apb_pready !== 1'b0)
+              fail("an APB access got a response during an APB reset");
+          end
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end
+      join
+      released_cycle = core_cycle;
+
+      // Access in the first cycle after the reset
+      read_register(ADDR_IRQ_ENABLE, value, 1'b0, 1'b0);
+      if (value[1:0] !== 2'b00)
+        fail($sformatf("IRQ_ENABLE %h after an APB reset", value));
+      read_status(status);
+      if (!store_last_seen && status[STATUS_DONE] !== 1'b0)
+        fail($sformatf("DONE after an APB reset: %s", status_text(status)));
+      if (irq !== 1'b0)
+        fail("irq is 1 after an APB reset");
+
+      // The start either ran to its end with the programmed descriptor, or never reached the core
+      while (core_cycle - released_cycle < 300 && loads_accepted == 0)
+        @(negedge core_clk);
+      if (loads_accepted > 0) begin
+        seen++;
+        wait_stores("layer under an APB reset");
+      end else begin
+        withdrawn++;
+        flush_links();
+        if (stores_taken != 0)
+          fail("store beats from a start that never took a load beat");
+      end
+      layer_active = 1'b0;
+      wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset", status);
+      repeat (3) begin
+        repeat (20)
+          @(negedge apb_clk);
+        read_status(status);
+        if (status[STATUS_BUSY] !== 1'b0)
+          fail($sformatf("a request was raised after the APB reset %0d cycles after the start: %s", point,
+                         status_text(status)));
+      end
+      if (loads_accepted != 0 && loads_accepted != load_beats.size())
+        fail($sformatf("%0d of %0d load beats taken after an APB reset", loads_accepted, load_beats.size()));
+    end
+    $display("[%0.3f ns] APB reset at 40 points of the start handshake: %0d ran, %0d were withdrawn", $realtime, seen,
+             withdrawn);
+
+    set_link_behaviour(20, 70);
+    run_convolution("layer after the APB resets", builder.random_convolution(), 3);
+  endtask
+
+  task automatic test_reset_both();
+    convolution_layer layer;
+    convolution_layer next_layer;
+    logic [31:0] status;
+    logic [31:0] value;
+    int load_total;
+    int store_total;
+    int moment;
+
+    for (int round = 0; round < 6; round++) begin
+      set_link_behaviour(data_source.range(0, 50), data_source.range(40, 100));
+      layer = builder.random_convolution();
+      begin_layer("layer under both resets", layer.descriptor, layer, null, load_total, store_total);
+      moment = round % 3 == 0 ? data_source.range(0, 40) : data_source.range(40, 1500);
+      repeat (moment)
+        @(negedge core_clk);
+      $display("[%0.3f ns] both resets %0d cycles after the start, %0d load and %0d store beats moved", $realtime,
+               moment, loads_accepted, stores_taken);
+      next_layer = builder.random_convolution(2);
+      queue_after_reset("layer after both resets", next_layer.descriptor, next_layer, null);
+      core_reset(1'b1);
+      read_register(ADDR_IRQ_ENABLE, value, 1'b0, 1'b0);
+      if (value[1:0] !== 2'b00)
+        fail($sformatf("IRQ_ENABLE %h after both resets", value));
+      wait_idle("after both resets");
+      read_status(status);
+      if (status[STATUS_DONE] !== 1'b0)
+        fail($sformatf("DONE after both resets: %s", status_text(status)));
+      run_queued_layer("layer after both resets", next_layer.descriptor);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    set_link_behaviour(50, 50);
+    run_convolution("3x3 under random valid and ready", builder.build_convolution(builder.convolution_descriptor(8, 8, 3, 1, 1'b0, 2, 3),
+                                                                          STYLE_RANDOM));
+    set_link_behaviour(10, 90, 8, 200, 600);
+    run_convolution("1x1 with long store stalls", builder.build_convolution(builder.convolution_descriptor(8, 8, 1, 1, 1'b1, 2, 4),
+                                                                    STYLE_RANDOM));
+    set_link_behaviour(70, 20);
+    run_convolution("INT13 with sparse links", builder.build_convolution(builder.convolution_descriptor(4, 8, 3, 2, 1'b0, 1, 3),
+                                                                 STYLE_RANDOM));
+    set_link_behaviour(30, 60, 4, 100, 400);
+    repeat (3)
+      run_convolution("random layer under backpressure", builder.random_convolution(4));
+  endtask
+
+  // Start a layer that must end in the given error, and check its aftermath
+  task automatic expect_error_body(input string name, input int code, input layer_descriptor d,
+                              input convolution_layer conv, input int bad_beat, input bit missing_last);
+    logic [255:0] load_beats[$];
+    logic [127:0] store_beats[$];
+    logic [31:0] status;
+    longint start_cycle;
+    longint beats_before;
+    int stop_beat;
+
+    if (conv != null) begin
+      conv.load_program(load_beats);
+      conv.store_program(store_beats);
+    end
+    program_descriptor(d);
+    write_register(ADDR_IRQ_ENABLE, 32'd2);
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    queue_programs(name, load_beats, store_beats, !missing_last);
+    if (bad_beat >= 0)
+      load_last_queue[bad_beat] = 1'b1;
+    if (missing_last) begin
+      load_data_queue.push_back({data_source.word(), data_source.word()});
+      load_last_queue.push_back(1'b1);
+    end
+    loads_accepted = 0;
+    load_accept_cycle.delete();
+    beats_before = store_new_beats;
+    start_layer(start_cycle);
+    layer_active = 1'b0;
+
+    // Past a few cycles for the pin registers, the error stops both links
+    stop_beat = bad_beat >= 0 ? bad_beat : (missing_last ? load_beats.size() - 1 : -1);
+    if (stop_beat >= 0) begin
+      wait_loads(stop_beat + 1);
+      error_stop_cycle = load_accept_cycle[stop_beat] + ERROR_WINDOW;
+    end
+    wait_status(32'd1 << STATUS_ERROR, 32'd1 << STATUS_ERROR, {name, " error"}, status);
+    if (status[STATUS_BUSY] !== 1'b1 || status[7:4] !== 4'(code) || status[STATUS_DONE] !== 1'b0)
+      fail($sformatf("%s: STATUS %s, expected BUSY and error code %0d", name, status_text(status), code));
+    check_irq(1'b1, name);
+
+    // The error state holds until a core reset, also through an APB reset
+    repeat (100)
+      @(negedge apb_clk);
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_ERROR] !== 1'b1 || status[7:4] !== 4'(code))
+      fail($sformatf("%s: STATUS later %s", name, status_text(status)));
+    if (stop_beat >= 0 && loads_accepted > stop_beat + 1 + ERROR_WINDOW)
+      fail($sformatf("%s: %0d load beats taken after the error", name, loads_accepted - stop_beat - 1));
+    if (code == ERROR_DESCRIPTOR && store_new_beats != beats_before)
+      fail($sformatf("%s: store beats after a descriptor error", name));
+    if (data_source.chance(50)) begin
+      wait_quiet_core_negedge();
+      apb_rst_n = 1'b0;
+      reset_asserted_at = $realtime;
+      release_resets(1'b0, 1'b1);
+      read_status(status, 1'b0);
+      if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_ERROR] !== 1'b1 || status[7:4] !== 4'(code))
+        fail($sformatf("%s: an APB reset cleared the error state: %s", name, status_text(status)));
+      check_irq(1'b0, {name, " after an APB reset"});
+      write_register(ADDR_IRQ_ENABLE, 32'd2);
+      check_irq(1'b1, {name, " with the error enabled again"});
+    end
+    $display("[%0.3f ns] %s: error code %0d as specified", $realtime, name, code);
+
+    core_reset();
+    read_status(status);
+    wait_idle({name, ", after the core reset"});
+    check_irq(1'b0, {name, " after the core reset"});
+  endtask
+
+  task automatic test_errors();
+    convolution_layer layer;
+    layer_descriptor d;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [11:0] address;
+    logic [255:0] load_beats[$];
+    logic [127:0] store_beats[$];
+    int unmapped[];
+    int load_total;
+    int store_total;
+
+    // Reset values
+    read_status(value);
+    if (value[8:0] !== 9'd0)
+      fail($sformatf("STATUS after reset: %s", status_text(value)));
+    read_register(ADDR_IRQ_ENABLE, value);
+    if (value[1:0] !== 2'b00)
+      fail($sformatf("IRQ_ENABLE %h after reset", value));
+    read_register(ADDR_ACCUM_CYCLES, value);
+    if (value !== 32'd0)
+      fail($sformatf("ACCUM_CYCLES %0d after reset", value));
+    read_register(ADDR_ARRAY_BEATS, value);
+    if (value !== 32'd0)
+      fail($sformatf("ARRAY_BEATS %0d after reset", value));
+    read_register(ADDR_CTRL, value);
+    if (value[0] !== 1'b0)
+      fail($sformatf("CTRL reads %h", value));
+    read_register(ADDR_CONFIG | 12'h3, value);
+    if (value[7:0] != rows)
+      fail($sformatf("CONFIG through a byte address reads %h", value));
+
+    // Register fields read back
+    for (int k = 0; k < 12; k++) begin
+      address = k < 5 ? ADDR_LAYER_MODE + 12'(4 * k) : ADDR_CHANNEL + 12'(4 * data_source.below(CHANNELS));
+      written = data_source.next();
+      write_register(address, written);
+      read_register(address, value);
+      if ((value & defined_bits(address)) !== (written & defined_bits(address)))
+        fail($sformatf("register %h reads %h after a write of %h", address, value, written));
+    end
+    write_register(ADDR_IRQ_ENABLE, 32'hffff_fffe);
+    read_register(ADDR_IRQ_ENABLE, value);
+    if (value[1:0] !== 2'b10)
+      fail($sformatf("IRQ_ENABLE reads %h", value));
+    write_register(ADDR_IRQ_ENABLE, 32'd0);
+
+    // Unmapped addresses and read-only registers
+    unmapped = '{12'h018, 12'h01c, 12'h03c, 12'h054, 12'h07c, 12'h100, 12'h104, 12'h800, 12'hffc, 12'h02a};
+    foreach (unmapped[i]) begin
+      read_register(12'(unmapped[i]), value, 1'b1);
+      write_register(12'(unmapped[i]), data_source.next(), 1'b1);
+    end
+    foreach (unmapped[i]) begin
+      address = 12'(data_source.range(12'h100, 12'hfff));
+      if (!address_mapped(address)) begin
+        read_register(address, value, 1'b1);
+        write_register(address, data_source.next(), 1'b1);
+      end
+    end
+    write_register(ADDR_CONFIG, 32'h0000_00ff ^ rows, 1'b1);
+    write_register(ADDR_ACCUM_CYCLES, 32'h1234_5678, 1'b1);
+    write_register(ADDR_ARRAY_BEATS, 32'h1234_5678, 1'b1);
+    read_register(ADDR_CONFIG, value);
+    if (value[7:0] != rows)
+      fail("a write changed CONFIG");
+    read_register(ADDR_ACCUM_CYCLES, value);
+    if (value !== 32'd0)
+      fail("a write changed ACCUM_CYCLES");
+    read_register(ADDR_ARRAY_BEATS, value);
+    if (value !== 32'd0)
+      fail("a write changed ARRAY_BEATS");
+    $display("[%0.3f ns] register map and APB errors as specified", $realtime);
+
+    // Descriptor and CTRL writes while BUSY fail and change nothing
+    set_link_behaviour(0, 30, 5, 100, 200);
+    layer = builder.build_convolution(builder.convolution_descriptor(8, 4, 3, 1, 1'b0, 2, 2), STYLE_RANDOM);
+    begin_layer("layer with writes while busy", layer.descriptor, layer, null, load_total, store_total);
+    layer_active = 1'b1;
+    for (int k = 0; k < 5; k++)
+      write_register(ADDR_LAYER_MODE + 12'(4 * k), data_source.next(), 1'b1);
+    write_register(ADDR_CHANNEL + 12'(4 * data_source.below(16)), data_source.next(), 1'b1);
+    write_register(ADDR_CTRL, 32'd1, 1'b1);
+    wait_stores("layer with writes while busy");
+    layer_active = 1'b0;
+    wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", value);
+    repeat (3) begin
+      repeat (20)
+        @(negedge apb_clk);
+      read_status(value);
+      if (value[STATUS_BUSY] !== 1'b0)
+        fail("a START written while BUSY started a second layer");
+    end
+    read_register(ADDR_BLOCK_SHAPE, value);
+    if (value[19:0] !== layer.descriptor.block_shape_word()[19:0])
+      fail("a write while BUSY changed BLOCK_SHAPE");
+    read_register(ADDR_LAYER_MODE, value);
+    if (value[7:0] !== layer.descriptor.layer_mode_word()[7:0])
+      fail("a write while BUSY changed LAYER_MODE");
+    $display("[%0.3f ns] writes while busy were refused", $realtime);
+
+    // STATUS.DONE clears only by a write of 1
+    write_register(ADDR_STATUS, 32'hffff_fffd);
+    read_status(value);
+    if (value[STATUS_DONE] !== 1'b1)
+      fail("a write of 0 cleared DONE");
+    write_register(ADDR_IRQ_ENABLE, 32'd1);
+    check_irq(1'b1, "DONE enabled");
+    write_register(ADDR_IRQ_ENABLE, 32'd2);
+    check_irq(1'b0, "DONE with only the error enabled");
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    read_status(value);
+    if (value[STATUS_DONE] !== 1'b0)
+      fail("a write of 1 did not clear DONE");
+
+    // Descriptors out of their limits
+    set_link_behaviour(0, 100);
+    d = builder.convolution_descriptor(16, 9, 1, 1, 1'b0, 1, 1);
+    expect_error("block of 144 pixels", ERROR_DESCRIPTOR, d, null, -1, 1'b0);
+    d = builder.convolution_descriptor(8, 9, 1, 1, 1'b1, 1, 1);
+    expect_error("two groups of 72 pixels", ERROR_DESCRIPTOR, d, null, -1, 1'b0);
+    d = builder.convolution_descriptor(128, 1, 3, 2, 1'b0, 1, 1);
+    expect_error("fill of 260 words", ERROR_DESCRIPTOR, d, null, -1, 1'b0);
+    d = builder.convolution_descriptor(4, 4, 3, 3, 1'b0, 1, 1);
+    expect_error("nine passes", ERROR_DESCRIPTOR, d, null, -1, 1'b0);
+    d = builder.convolution_descriptor(4, 4, 3, 2, 1'b1, 1, 1);
+    expect_error("twelve passes", ERROR_DESCRIPTOR, d, null, -1, 1'b0);
+    d = new();
+    d.kind = KIND_SOFTMAX;
+    d.vector_shape = {16'd2, 16'd0};
+    expect_error("softmax of length 0", ERROR_DESCRIPTOR, d, null, -1, 1'b0);
+    d = new();
+    d.kind = KIND_LAYER_NORM;
+    d.vector_shape = {16'd0, 16'd10};
+    expect_error("layer norm of no reductions", ERROR_DESCRIPTOR, d, null, -1, 1'b0);
+
+    // dma_ld_last early and missing
+    for (int round = 0; round < 4; round++) begin
+      set_link_behaviour(round * 20, 100 - round * 20);
+      layer = builder.build_convolution(builder.convolution_descriptor(4, 4, 3, 1, 1'b0, 2, 2), STYLE_RANDOM);
+      layer.load_program(load_beats);
+      expect_error("early dma_ld_last", ERROR_EARLY_LAST, layer.descriptor, layer,
+                   round == 0 ? 0 : data_source.range(1, load_beats.size() - 2), 1'b0);
+    end
+    for (int round = 0; round < 2; round++) begin
+      set_link_behaviour(round * 30, 100);
+      layer = builder.build_convolution(builder.convolution_descriptor(4, 2, 1, 1, 1'b0, 2, 2), STYLE_RANDOM);
+      layer.load_program(load_beats);
+      expect_error("missing dma_ld_last", ERROR_MISSING_LAST, layer.descriptor, layer, -1, 1'b1);
+    end
+    error_stop_cycle = -1;
+
+    set_link_behaviour(10, 80);
+    run_convolution("layer after the errors", builder.random_convolution(), 3);
+  endtask
+
+  task automatic test_short_blocks();
+    set_link_behaviour(0, 100);
+    run_convolution("blocks of 16 pixels", builder.build_convolution(builder.convolution_descriptor(4, 4, 3, 2, 1'b0, 2, 3),
+                                                             STYLE_RANDOM));
+    run_convolution("blocks of 4 pixels", builder.build_convolution(builder.convolution_descriptor(2, 2, 3, 1, 1'b1, 3, 2),
+                                                            STYLE_RANDOM));
+    run_convolution("blocks of one pixel", builder.build_convolution(builder.convolution_descriptor(1, 1, 1, 1, 1'b1, 4, 3),
+                                                             STYLE_RANDOM));
+    set_link_behaviour(30, 60);
+    run_convolution("blocks of 8 pixels under backpressure",
+                    builder.build_convolution(builder.convolution_descriptor(8, 1, 3, 2, 1'b0, 2, 3), STYLE_RANDOM));
+    run_convolution("column block of 4 pixels", builder.build_convolution(builder.convolution_descriptor(1, 4, 2, 3, 1'b0, 2, 2),
+                                                                  STYLE_RANDOM));
+  endtask
+
+  task automatic test_formats();
+    layer_descriptor d;
+
+    set_link_behaviour(0, 100);
+
+    // INT13 extremes, with bits 15 to 13 set at random
+    d = builder.convolution_descriptor(8, 4, 3, 1, 1'b0, 2, 2);
+    d.act_int13 = 1'b1;
+    d.out_int13 = 1'b1;
+    run_convolution("INT13 extremes, INT8 weights", builder.build_convolution(d, STYLE_EXTREME));
+    d = builder.convolution_descriptor(8, 4, 3, 1, 1'b0, 2, 1);
+    d.act_int13 = 1'b1;
+    d.wt_hp8 = 1'b1;
+    run_convolution("INT13 extremes, HP8 weights", builder.build_convolution(d, STYLE_EXTREME));
+    d = builder.convolution_descriptor(4, 4, 3, 2, 1'b0, 3, 1);
+    d.act_int13 = 1'b1;
+    d.wt_hp8 = 1'b1;
+    d.out_int13 = 1'b1;
+    run_convolution("INT13 saturating sums", builder.build_convolution(d, STYLE_SATURATE));
+    d = builder.convolution_descriptor(8, 4, 2, 2, 1'b0, 3, 1);
+    d.wt_hp8 = 1'b1;
+    run_convolution("INT8 saturating sums", builder.build_convolution(d, STYLE_SATURATE));
+
+    // HP8 exponents that change between passes, with long and short passes
+    d = builder.convolution_descriptor(16, 8, 3, 1, 1'b0, 2, 1);
+    d.wt_hp8 = 1'b1;
+    run_convolution("HP8 exponents by pass, 128 pixels", builder.build_convolution(d, STYLE_RANDOM, 1'b1));
+    d = builder.convolution_descriptor(4, 2, 2, 2, 1'b1, 3, 2);
+    d.wt_hp8 = 1'b1;
+    d.out_int13 = 1'b1;
+    run_convolution("HP8 exponents by pass, 8 pixels", builder.build_convolution(d, STYLE_RANDOM, 1'b1));
+
+    // Drain functions
+    for (int selection = 1; selection <= 3; selection++) begin
+      d = builder.convolution_descriptor(8, 4, 3, 1, 1'b1, 1, 2);
+      d.function_select = selection;
+      d.out_int13 = selection == 2;
+      run_convolution($sformatf("drain with FUNCTION %0d", selection), builder.build_convolution(d, STYLE_RANDOM));
+      d = builder.convolution_descriptor(16, 2, 1, 2, 1'b0, 2, 1);
+      d.function_select = selection;
+      d.act_int13 = 1'b1;
+      d.out_int13 = selection != 2;
+      run_convolution($sformatf("INT13 drain with FUNCTION %0d", selection), builder.build_convolution(d, STYLE_RANDOM));
+    end
+
+    // Rounding ties
+    d = builder.convolution_descriptor(8, 8, 1, 1, 1'b1, 1, 1);
+    run_convolution("small sums and rounding ties", builder.build_convolution(d, STYLE_SMALL));
+  endtask
+
+  task automatic test_random();
+    int count;
+
+    count = 0;
+    repeat (6) begin
+      set_link_behaviour(data_source.pick('{0, 0, 20, 60}), data_source.pick('{100, 100, 70, 30}),
+                         data_source.chance(30) ? 5 : 0, 50, 300);
+      count++;
+      if (data_source.chance(25))
+        run_vector($sformatf("random vector layer %0d", count), builder.random_vector());
+      else
+        run_convolution($sformatf("random convolution layer %0d", count), builder.random_convolution());
+    end
+  endtask
+
+  // Main sequence
+  initial begin
+    errors = 0;
+    comparisons = 0;
+    fail_printed = 1'b0;
+    keep_going = $test$plusargs("keep_going");
+    links_armed = 1'b0;
+    apb_armed = 1'b0;
+    layer_active = 1'b0;
+    irq_low_watch = 1'b0;
+    error_stop_cycle = -1;
+    load_presenting = 1'b0;
+    loads_accepted = 0;
+    stores_taken = 0;
+    store_new_beats = 0;
+    store_stall_left = 0;
+    store_last_seen = 1'b0;
+    previous_store_valid = 1'b0;
+    previous_store_taken = 1'b0;
+    last_progress_cycle = 0;
+    set_link_behaviour(0, 100);
+
+    apb_request = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    dma_ld_valid = 1'b0;
+    dma_ld_data = '0;
+    dma_ld_last = 1'b0;
+    dma_st_ready = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    data_source = new(seed);
+    link_source = new(seed * 7919 + 13);
+    filler_source = new(seed * 104729 + 7);
+    power_up_reset();
+    $display("npu_cluster_tb: test %s, seed %0d, core_clk %0.3f ns, core reset %0d cycles", test_name, seed, period_ns,
+             reset_cycles);
+    wait_idle("after power-up");
+    begin
+      logic [31:0] config_word;
+
+      read_register(ADDR_CONFIG, config_word);
+      rows = int'(config_word[7:0]);
+    end
+    $display("CONFIG: ROWS %0d", rows);
+    if (rows < 12 || rows > 16) begin
+      fail($sformatf("CONFIG.ROWS %0d outside 12 to 16", rows));
+      rows = 16;
+    end
+    builder = new(data_source, rows);
+
+    case (test_name)
+      "workload": test_workload();
+      "vector": test_vector();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "short_blocks": test_short_blocks();
+      "formats": test_formats();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (10)
+      @(negedge core_clk);
+    if (store_expect_queue.size() != 0)
+      fail($sformatf("%0d expected store beats never came", store_expect_queue.size()));
+    $display("npu_cluster_tb: %0d store beats compared, %0d errors, %0d core cycles", comparisons, errors, core_cycle);
+    if (errors == 0 && comparisons > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      if (keep_going && errors > 0)
+        $error("%0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
