@@ -26,15 +26,18 @@ lef = "$tile_views/mac_tile.lef"
 gds = "$tile_final/mac_tile.gds"
 lib = { slow = "$tile_views/mac_tile_ss.lib", typical = "$tile_views/mac_tile_tt.lib", fast = "$tile_views/mac_tile_ff.lib" }
 
-# The kit's SRAMs
+# The kit's SRAMs, simulated by the project's models
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/macro_models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 
 # Scan inserted by the layout flow
 [[inserted]]
