@@ -136,7 +136,8 @@ source flow/npu_cluster/pdn.tcl
 # Place the pins
 # The load link's pins run along the south edge from the east face of the SRAM column to near the
 # middle, the clock and the core reset sit just west of the middle, and the store link's pins run on
-# to the east. The west pins share the edge above the SRAM column.
+# to the east. The west pins fill the north end of the west edge, next to the APB block, with half
+# as much room again as their spacing needs.
 proc pin_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -152,8 +153,9 @@ set south_clock [list [expr {$die / 2 - 8}] [expr {$die / 2}]]
 set south_store [list [expr {$die / 2 + 2}] [expr {$die - 4}]]
 set west_apb_count [llength [pin_names $pins_apb]]
 set west_test_count [llength [pin_names $pins_test]]
-set west_low [expr {$sram_top + $floorplan_row_halo}]
+set west_pitch [expr {$pins_min_tracks * [um [[[$db getTech] findLayer $pins_west_layer] getPitch]]}]
 set west_high [expr {$die - 4}]
+set west_low [expr {min($sram_top + $floorplan_row_halo, $west_high - 1.5 * $west_pitch * ($west_apb_count + $west_test_count))}]
 set west_split [expr {$west_low + ($west_high - $west_low) * $west_apb_count / ($west_apb_count + $west_test_count)}]
 foreach {patterns edge span} [list \
         $pins_load bottom $south_load \

@@ -44,11 +44,12 @@ set tile_slots {{0 0} {1 0} {2 0} {0 1} {2 1} {0 2} {1 2} {2 2}}
 set bank_places {{south 1} {south 2} {south 3} {south 0} {north 3} {north 0} {north 1} {north 2}}
 
 # Pins
-# South pins on M5 and west pins on M4, four tracks apart at least, in the order given here and each
-# bus in bit order. The core reset sits between dma_ld_ready and dma_st_valid, which it takes low
-# through its synchronizer's clear within one period from the pin.
+# South pins on M5, in the order given here and each bus in bit order. The core reset sits between
+# dma_ld_ready and dma_st_valid, which it takes low through its synchronizer's clear within one
+# period from the pin. West pins are on M6, which crosses the SRAM column, so they may lie beside
+# the SRAMs as well as above them.
 set pins_south_layer M5
-set pins_west_layer M4
+set pins_west_layer M6
 set pins_min_tracks 4
 set pins_load {dma_ld_data* dma_ld_last dma_ld_valid dma_ld_ready}
 set pins_clock {core_clk core_rst_n}
