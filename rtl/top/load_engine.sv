@@ -34,9 +34,6 @@ module load_engine (
   input  logic [1:0]    act_release,
   output logic [17:0]   wt_words_done,
   input  logic [1:0]    wt_release,
-  output logic          wt_dispatch,
-  output logic          wt_dispatch_bank,
-  output logic [7:0]    wt_dispatch_address,
   input  logic          feeder_waiting,
   input  logic          feeder_bank,
   input  logic          feeder_read,
@@ -61,6 +58,7 @@ module load_engine (
   logic         failed;
   logic         bank;
   logic [1:0]   part;
+  logic [1:0]   data_part;
   logic         weight_phase;
   logic [7:0]   beats_left;
   logic [15:0]  fills_left;
@@ -260,19 +258,26 @@ module load_engine (
     end
   end
 
+  // Keep a copy of the part count for the wide data multiplexers, so that
+  // their select load stays off the control paths
   always_ff @(posedge core_clk) begin
-    if (dispatch) begin
-      act_write_address <= act_word[7:0];
-      act_write_data <= part[0] ? head_data[255:128] : head_data[127:0];
-      wt_write_address <= wt_word;
-      wt_write_data <= head_data[64*part +: 64];
+    if (!reset_n) begin
+      data_part <= 2'd0;
+    end else if (start) begin
+      data_part <= 2'd0;
+    end else if (write) begin
+      data_part <= last_part ? 2'd0 : data_part + 2'd1;
     end
   end
 
-  // Tell the feeder which weight word is written next
-  assign wt_dispatch = write & weight_beat;
-  assign wt_dispatch_bank = bank;
-  assign wt_dispatch_address = wt_word;
+  always_ff @(posedge core_clk) begin
+    if (dispatch) begin
+      act_write_address <= act_word[7:0];
+      act_write_data <= data_part[0] ? head_data[255:128] : head_data[127:0];
+      wt_write_address <= wt_word;
+      wt_write_data <= head_data[64*data_part +: 64];
+    end
+  end
 
   // Mark a bank full at the end of its last write cycle, so that no read
   // meets that write, and count the weight words in place. The feeder can

@@ -237,12 +237,11 @@ module npu_cluster (
   logic [256:0]  load_head;
   logic          load_head_pop;
 
-  skid_buffer #(
+  input_skid_buffer #(
     .WIDTH(257)
   ) u_load_skid (
     .clock    (core_clk),
     .reset_n  (core_reset_n),
-    .flush    (1'b0),
     .in_valid (dma_ld_valid & load_accepting & core_port_enable),
     .in_ready (load_skid_ready),
     .in_data  ({dma_ld_last, dma_ld_data}),
@@ -269,9 +268,6 @@ module npu_cluster (
   logic [1:0]    vector_act_release;
   logic [17:0]   wt_words_done;
   logic [1:0]    wt_release;
-  logic          wt_dispatch;
-  logic          wt_dispatch_bank;
-  logic [7:0]    wt_dispatch_address;
   logic          feeder_waiting;
   logic          feeder_bank;
   logic          feeder_read;
@@ -307,9 +303,6 @@ module npu_cluster (
     .act_release      (act_release),
     .wt_words_done      (wt_words_done),
     .wt_release         (wt_release),
-    .wt_dispatch        (wt_dispatch),
-    .wt_dispatch_bank   (wt_dispatch_bank),
-    .wt_dispatch_address(wt_dispatch_address),
     .feeder_waiting     (feeder_waiting),
     .feeder_bank        (feeder_bank),
     .feeder_read        (feeder_read),
@@ -457,9 +450,6 @@ module npu_cluster (
     .pass_count    (pass_count),
     .wt_words_done      (wt_words_done),
     .wt_release         (wt_release),
-    .wt_dispatch        (wt_dispatch),
-    .wt_dispatch_bank   (wt_dispatch_bank),
-    .wt_dispatch_address(wt_dispatch_address),
     .waiting            (feeder_waiting),
     .target_bank        (feeder_bank),
     .bank_read          (feeder_read),
@@ -816,7 +806,7 @@ module npu_cluster (
   assign store_ready = store_skid_ready & ~stop;
   assign store_last_taken = store_valid & store_ready & store_last;
 
-  skid_buffer #(
+  output_skid_buffer #(
     .WIDTH(129)
   ) u_store_skid (
     .clock    (core_clk),

@@ -13,9 +13,6 @@ module weight_feeder (
 
   input  logic [17:0]  wt_words_done,
   output logic [1:0]   wt_release,
-  input  logic         wt_dispatch,
-  input  logic         wt_dispatch_bank,
-  input  logic [7:0]   wt_dispatch_address,
   output logic         waiting,
   output logic         target_bank,
   output logic         bank_read,
@@ -64,7 +61,7 @@ module weight_feeder (
   logic [4:0]  read_word;
   logic        fetch_valid;
   logic        fetch_forward;
-  logic [63:0] forward_data;
+  logic [63:0] forward_data [1:2];
   logic        fetch_bank;
   logic [4:0]  fetch_word;
   logic        pin_valid;
@@ -82,15 +79,15 @@ module weight_feeder (
     last_block <= block_index == block_count - 16'd1;
   end
   // Take each word of the pass from the bank once it is written, or from
-  // the load engine's write in the cycle it is written. The load engine
-  // gives way to the bank reads.
+  // the load engine's write register in the cycle it is written. The load
+  // engine gives way to the bank reads.
   assign target_address = {pass_index, word};
   assign in_bank = wt_words_done[9*bank +: 9] > 9'(target_address);
-  assign forward = wt_dispatch & (wt_dispatch_bank == bank) & (wt_dispatch_address == target_address);
+  assign forward = write_enable[bank] & (write_address == target_address);
   assign bank_read = (state == LOAD) & ~stop & in_bank;
   assign read = bank_read | ((state == LOAD) & ~stop & forward);
   assign weights_ready = (state == LOADED) & ~swap_issued;
-  assign waiting = (state == LOADED) & (pass_index == 3'd0);
+  assign waiting = (state == LOADED) & (pass_index == 3'd0) & ~swap_issued;
   assign target_bank = bank;
 
   // Load the next pass into every tile's shadow set. A load starts in the
@@ -195,9 +192,10 @@ module weight_feeder (
     pin_word <= fetch_word;
   end
 
-  // Hold a passed-on word for the cycle in which the bank's data would come
+  // Delay a passed-on word to the cycle in which the bank's data would come
   always_ff @(posedge core_clk) begin
-    forward_data <= write_data;
+    forward_data[1] <= write_data;
+    forward_data[2] <= forward_data[1];
   end
 
   // Capture the read data at the bank pins
@@ -212,7 +210,7 @@ module weight_feeder (
     logic [63:0] data;
 
     always_ff @(posedge pin_clock[index]) begin
-      data <= fetch_forward ? forward_data : bank_read_data[64*index +: 64];
+      data <= fetch_forward ? forward_data[2] : bank_read_data[64*index +: 64];
     end
   end
 

@@ -1,11 +1,10 @@
-// Two-entry skid buffer
+// Two-entry input skid buffer
 
-module skid_buffer #(
+module input_skid_buffer #(
   parameter int WIDTH = 8
 ) (
   input  logic             clock,
   input  logic             reset_n,
-  input  logic             flush,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -23,21 +22,13 @@ module skid_buffer #(
   logic             pop;
   logic [1:0]       next_count;
 
-  // Both flags leave registers. The link's valid and ready steer only the
-  // pointers and the count, never the wide data enables, because they
-  // arrive late in the cycle.
+  // Both flags leave registers. The link's valid steers only the pointer
+  // and the count, never the wide data enables, because it arrives late in
+  // the cycle.
   assign in_ready = ~full;
-  assign push = in_valid & ~full & ~flush;
+  assign push = in_valid & ~full;
   assign pop = out_valid & out_ready;
-
-  // A flush keeps only the beat at the head
-  always_comb begin
-    if (flush) begin
-      next_count = {1'b0, (count != 2'd0) & ~pop};
-    end else begin
-      next_count = count + 2'(push) - 2'(pop);
-    end
-  end
+  assign next_count = count + 2'(push) - 2'(pop);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -47,9 +38,7 @@ module skid_buffer #(
       full <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      if (flush & (count == 2'd2)) begin
-        write_pointer <= ~read_pointer;
-      end else if (push) begin
+      if (push) begin
         write_pointer <= ~write_pointer;
       end
       if (pop) begin
