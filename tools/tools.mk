@@ -15,8 +15,9 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version
 # Synthesis: script, top, output netlist, stage folder, then VAR=value words
 SYNTH_CMD = $(GATESYN) tools/synth.tcl
 
-# Layout: one Tcl script a stage, run from the project's root
-PNR_CMD = $(LAYPNR) -no_splash -exit -threads $(THREADS)
+# Layout: one Tcl script a stage, run from the project's root, with the router's own hooks
+PNR_HOOKS := tools/layout_hooks.tcl
+PNR_CMD = PNR_HOOKS=$(PNR_HOOKS) $(LAYPNR) -no_splash -exit -threads $(THREADS)
 
 # Pictures come from the open tool, since the layout tool draws none
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD_GUI) -no_splash -no_init -exit
