@@ -10,9 +10,10 @@ stage_open $::env(STAGE_IN) $flow_sdc
 # The platform's clock estimate is 51 ohm/um against 19 on M5, which would overbuild the tree.
 set_wire_rc -clock -layer M5
 
-# Build the tree
+# Build the tree within its skew and slew bounds
 # The skew bound keeps the builder from trading skew for slack, which the top cannot see in the views.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -max_slew $cts_max_slew
+source $::env(PNR_HOOKS)
+hook_clock_tree $cts_buffers $cts_root_buffer $cts_max_skew $cts_max_slew
 
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1

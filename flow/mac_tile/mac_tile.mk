@@ -8,7 +8,7 @@ MAC_TILE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/sc
 MAC_TILE_SYNTH_KEY := $(call content_key,mac_tile-synth,$(MAC_TILE_RTL) tools/synth.tcl tools/tools.mk $(MAC_TILE_SDC),$(TOOL_VERSIONS) $(MAC_TILE_RTL))
 MAC_TILE_FLOORPLAN_KEY := $(call content_key,mac_tile-floorplan,$(MAC_TILE_COMMON) flow/mac_tile/floorplan.tcl flow/mac_tile/pdn.tcl,$(TOOL_VERSIONS))
 MAC_TILE_PLACE_KEY := $(call content_key,mac_tile-place,$(MAC_TILE_COMMON) flow/mac_tile/place.tcl,$(TOOL_VERSIONS))
-MAC_TILE_CTS_KEY := $(call content_key,mac_tile-cts,$(MAC_TILE_COMMON) flow/mac_tile/cts.tcl,$(TOOL_VERSIONS))
+MAC_TILE_CTS_KEY := $(call content_key,mac_tile-cts,$(MAC_TILE_COMMON) flow/mac_tile/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 MAC_TILE_GRT_KEY := $(call content_key,mac_tile-grt,$(MAC_TILE_COMMON) flow/mac_tile/grt.tcl,$(TOOL_VERSIONS))
 MAC_TILE_ROUTE_KEY := $(call content_key,mac_tile-route,$(MAC_TILE_COMMON) flow/mac_tile/route.tcl,$(TOOL_VERSIONS))
 MAC_TILE_FINAL_KEY := $(call content_key,mac_tile-final,$(MAC_TILE_COMMON) flow/mac_tile/final.tcl,$(TOOL_VERSIONS))
@@ -22,6 +22,10 @@ $(MAC_TILE)/%/mac_tile.sum: $(MAC_TILE)/%/mac_tile.odb
 	@cd $(@D) && md5sum mac_tile.def mac_tile.v > mac_tile.sum.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(MAC_TILE)/synth/mac_tile.sum: $(MAC_TILE)/synth/mac_tile.v
+	@cd $(@D) && md5sum mac_tile.v > mac_tile.sum.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
 $(MAC_TILE)/synth/mac_tile.v: $(MAC_TILE_SYNTH_KEY)
 	@rm -rf $(@D)/stages
@@ -29,8 +33,8 @@ $(MAC_TILE)/synth/mac_tile.v: $(MAC_TILE_SYNTH_KEY)
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Floorplan, power grid and scan flops
-$(MAC_TILE)/floorplan/mac_tile.odb: $(MAC_TILE)/synth/mac_tile.v $(MAC_TILE_FLOORPLAN_KEY)
-	@$(call logged,$(@D)/floorplan.log,STAGE_IN=$< STAGE_OUT=$(@D) $(PNR_CMD) flow/mac_tile/floorplan.tcl)
+$(MAC_TILE)/floorplan/mac_tile.odb: $(MAC_TILE)/synth/mac_tile.sum $(MAC_TILE_FLOORPLAN_KEY)
+	@$(call logged,$(@D)/floorplan.log,STAGE_IN=$(<D)/mac_tile.v STAGE_OUT=$(@D) $(PNR_CMD) flow/mac_tile/floorplan.tcl)
 	@cat $(@D)/summary.txt
 
 # Placement, scan chains and timing repair
