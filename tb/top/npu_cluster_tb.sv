@@ -178,6 +178,7 @@ module npu_cluster_tb;
   logic previous_store_last;
 
   // Checks
+  real reset_asserted_at;
   bit links_armed;
   bit apb_armed;
   bit layer_active;
@@ -330,6 +331,7 @@ module npu_cluster_tb;
 
   always begin : apb_master
     int waits;
+    bit abandoned;
 
     wait (apb_request);
     @(negedge apb_clk);
@@ -341,13 +343,25 @@ module npu_cluster_tb;
     @(negedge apb_clk);
     apb_penable = 1'b1;
     waits = 0;
+    abandoned = 1'b0;
     apb_response_completed = 1'b0;
     apb_response_data = '0;
     apb_response_error = 1'b0;
     forever begin
       #(SETTLE_NS);
-      if (apb_rst_n !== 1'b1)
+
+      // An access during an APB reset gets no response, and the SoC drops it as the reset ends
+      if (apb_rst_n !== 1'b1) begin
+        while (apb_rst_n !== 1'b1) begin
+          if (apb_armed && apb_pready !== 1'b0)
+            fail($sformatf("an APB access to %h got pready during an APB reset", apb_request_address));
+          @(negedge apb_clk or posedge apb_rst_n);
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        abandoned = 1'b1;
         break;
+      end
       if ($isunknown(apb_pready)) begin
         fail($sformatf("apb_pready is unknown in an access to %h", apb_request_address));
         break;
@@ -371,9 +385,11 @@ module npu_cluster_tb;
       if ($isunknown(apb_pslverr) || (!apb_request_write && !apb_pslverr && $isunknown(apb_prdata)))
         fail($sformatf("APB response to %h has unknown bits", apb_request_address));
     end
-    @(negedge apb_clk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    if (!abandoned) begin
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
     apb_request = 1'b0;
   end
 
@@ -537,8 +553,8 @@ module npu_cluster_tb;
     start_layer(start_cycle);
 
     read_status(status);
-    if (!store_last_seen && status[STATUS_BUSY] !== 1'b1)
-      fail($sformatf("%s: BUSY is 0 while the layer runs: %s", name, status_text(status)));
+    if (!store_last_seen && (status[STATUS_BUSY] !== 1'b1 || status[STATUS_DONE] !== 1'b0))
+      fail($sformatf("%s: STATUS while the layer runs: %s", name, status_text(status)));
 
     wait_stores(name);
     irq_low_watch = 1'b0;
@@ -583,18 +599,14 @@ module npu_cluster_tb;
 
   // Hold both resets from power-up at exactly their minimum length
   task automatic power_up_reset();
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-    #2;
-    wait_quiet_core_negedge();
     core_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     reset_asserted_at = $realtime;
+    repeat (2)
+      @(negedge core_clk);
     reset_cycles = $rtoi($ceil(RESET_MIN_NS / period_ns));
     if (reset_cycles < 16)
       reset_cycles = 16;
-    repeat (2)
-      @(negedge core_clk);
     links_armed = 1'b1;
     release_resets(1'b1, 1'b1);
     apb_armed = 1'b1;
@@ -602,8 +614,6 @@ module npu_cluster_tb;
 
   // Release the resets asserted at the current negedge: apb_rst_n after exactly 20 ns, core_rst_n after the
   // first quiet negedge at or after reset_cycles cycles
-  real reset_asserted_at;
-
   task automatic release_resets(input bit core, input bit apb);
     fork
       if (apb) begin
@@ -879,6 +889,12 @@ module npu_cluster_tb;
                                                          STYLE_RANDOM, 100));
     run_vector("softmax of extremes", builder.build_vector(KIND_SOFTMAX, 130, 2, 1'b0, 1'b0, softmax_param(1.3, 7),
                                                    STYLE_EXTREME, 0));
+    run_vector("softmax of one element", builder.build_vector(KIND_SOFTMAX, 1, 3, 1'b0, 1'b0, softmax_param(0.7, 7),
+                                                              STYLE_RANDOM, 127));
+    run_vector("softmax with one peak", builder.build_vector(KIND_SOFTMAX, 45, 2, 1'b0, 1'b0, softmax_param(1.3, 7),
+                                                             STYLE_PEAK, 40));
+    run_vector("softmax of INT13 with one peak", builder.build_vector(KIND_SOFTMAX, 20, 2, 1'b1, 1'b1,
+                                                                      softmax_param(0.05, 12), STYLE_PEAK, 600));
     run_vector("group norm of extremes", builder.build_vector(KIND_GROUP_NORM, 77, 2, 1'b1, 1'b1, norm_param(1, 12),
                                                       STYLE_EXTREME, 0));
   endtask
@@ -987,7 +1003,7 @@ module npu_cluster_tb;
     longint released_cycle;
     int seen;
     int withdrawn;
-    bit access_in_reset;
+    bit start_completed;
 
     set_link_behaviour(0, 100);
     layer = builder.build_convolution(builder.convolution_descriptor(16, 4, 3, 1, 1'b0, 2, 1), STYLE_RANDOM);
@@ -996,39 +1012,36 @@ module npu_cluster_tb;
     program_descriptor(layer.descriptor);
     seen = 0;
     withdrawn = 0;
-    for (int point = 0; point < 40; point++) begin
+    for (int point = 0; point < 64; point++) begin
       write_register(ADDR_IRQ_ENABLE, 32'd3);
       queue_programs("layer under an APB reset", load_beats, store_beats);
       loads_accepted = 0;
       stores_taken = 0;
-      start_layer(start_cycle);
+      start_completed = 1'b0;
 
-      // Assert apb_rst_n the given number of core cycles after the start, away from apb_clk edges
-      repeat (point)
-        @(negedge core_clk);
-      if (!quiet_point())
-        #(0.25);
-      apb_rst_n = 1'b0;
-      reset_asserted_at = $realtime;
-      access_in_reset = point % 3 == 0;
+      // Assert apb_rst_n the given number of core cycles after the setup phase of the START write, away from
+      // apb_clk edges; the write itself may be cut
       fork
-        release_resets(1'b0, 1'b1);
-        if (access_in_reset) begin
-          @(negedge apb_clk);
-          apb_psel = 1'b1;
-          apb_paddr = ADDR_STATUS;
-          apb_pwrite = 1'b0;
-          @(negedge apb_clk);
-          apb_penable = 1'b1;
-          while (apb_rst_n === 1'b0) begin
-            @(negedge apb_clk);
-            if (apb_rst_n === 1'b0 && apb_pready !== 1'b0)
-              fail("an APB access got a response during an APB reset");
-          end
-          apb_psel = 1'b0;
-          apb_penable = 1'b0;
+        begin
+          start_layer(start_cycle);
+          start_completed = apb_response_completed;
+        end
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr == ADDR_CTRL);
+          repeat (point)
+            @(negedge core_clk);
+          if (!quiet_point())
+            #(0.25);
+          apb_rst_n = 1'b0;
+          reset_asserted_at = $realtime;
+          fork
+            release_resets(1'b0, 1'b1);
+            if (!apb_request && point % 3 == 0)
+              read_register(ADDR_STATUS, value, 1'b0, 1'b0);
+          join
         end
       join
+      wait (!apb_request);
       released_cycle = core_cycle;
 
       // Access in the first cycle after the reset
@@ -1060,13 +1073,21 @@ module npu_cluster_tb;
           @(negedge apb_clk);
         read_status(status);
         if (status[STATUS_BUSY] !== 1'b0)
-          fail($sformatf("a request was raised after the APB reset %0d cycles after the start: %s", point,
+          fail($sformatf("a request was raised after the APB reset %0d cycles into the start: %s", point,
                          status_text(status)));
       end
       if (loads_accepted != 0 && loads_accepted != load_beats.size())
         fail($sformatf("%0d of %0d load beats taken after an APB reset", loads_accepted, load_beats.size()));
+      if (loads_accepted > 0)
+        $display("[%0.3f ns] APB reset %0d cycles into the start: the layer ran", $realtime, point);
+      else
+        $display("[%0.3f ns] APB reset %0d cycles into the start: the start was withdrawn", $realtime, point);
+      if (point == 0 && loads_accepted > 0)
+        fail("a START write cut by an APB reset in its setup phase started the layer");
+      if (point == 63 && loads_accepted == 0)
+        fail("a start that the core had long seen did not run after an APB reset");
     end
-    $display("[%0.3f ns] APB reset at 40 points of the start handshake: %0d ran, %0d were withdrawn", $realtime, seen,
+    $display("[%0.3f ns] APB reset at 64 points of the start handshake: %0d ran, %0d were withdrawn", $realtime, seen,
              withdrawn);
 
     set_link_behaviour(20, 70);

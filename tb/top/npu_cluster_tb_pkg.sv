@@ -10,6 +10,7 @@ package npu_cluster_tb_pkg;
   localparam int STYLE_EXTREME = 1;
   localparam int STYLE_SMALL = 2;
   localparam int STYLE_SATURATE = 3;
+  localparam int STYLE_PEAK = 4;
 
   // xorshift64* source, so that every simulator draws the same data from a seed
   class random_source;
@@ -272,6 +273,7 @@ package npu_cluster_tb_pkg;
             case (style)
               STYLE_EXTREME: value = source.chance(50) ? limit : -limit - 1;
               STYLE_SMALL: value = base;
+              STYLE_PEAK: value = source.range(-limit - 1, limit - spread);
               default: value = base + source.range(-spread, spread);
             endcase
             if (value > limit)
@@ -283,6 +285,15 @@ package npu_cluster_tb_pkg;
             else
               layer.words[reduction * layer.reduction_words() + word][8*e +: 8] = 8'(value);
           end
+        end
+
+        // One element stands above the rest by at least the spread
+        if (style == STYLE_PEAK) begin
+          value = source.below(layer.length());
+          if (layer.descriptor.act_int13)
+            layer.words[reduction * layer.reduction_words() + value / 8][16*(value%8) +: 13] = 13'(limit);
+          else
+            layer.words[reduction * layer.reduction_words() + value / 16][8*(value%16) +: 8] = 8'(limit);
         end
       end
     endfunction
