@@ -26,12 +26,13 @@
     "rtl/top/activation_feeder.sv",
     "rtl/top/apb_registers.sv",
     "rtl/top/conv_sequencer.sv",
+    "rtl/top/input_skid_buffer.sv",
     "rtl/top/layer_control.sv",
     "rtl/top/load_engine.sv",
     "rtl/top/npu_cluster.sv",
+    "rtl/top/output_skid_buffer.sv",
     "rtl/top/psum_rmw.sv",
     "rtl/top/psum_schedule.sv",
-    "rtl/top/skid_buffer.sv",
     "rtl/top/weight_feeder.sv"
   ],
   "inc": [],
