@@ -881,17 +881,19 @@ module npu_cluster_tb;
                                                    STYLE_RANDOM, 600));
     run_vector("softmax of INT13 over two banks", builder.build_vector(KIND_SOFTMAX, 2100, 1, 1'b1, 1'b0,
                                                                softmax_param(0.005, 7), STYLE_RANDOM, 2000));
-    run_vector("layer norm in one bank", builder.build_vector(KIND_LAYER_NORM, 320, 3, 1'b0, 1'b0, norm_param(16, 5),
+    run_vector("layer norm in one bank", builder.build_vector(KIND_LAYER_NORM, 323, 3, 1'b0, 1'b0, norm_param(16, 5),
                                                       STYLE_RANDOM, 60));
     run_vector("layer norm of equal elements", builder.build_vector(KIND_LAYER_NORM, 40, 2, 1'b0, 1'b1, norm_param(0, 8),
                                                             STYLE_SMALL, 0));
     run_vector("layer norm of one element", builder.build_vector(KIND_LAYER_NORM, 1, 3, 1'b1, 1'b1, norm_param(7, 11),
                                                          STYLE_RANDOM, 100));
+    run_vector("group norm with a negative output shift", builder.build_vector(KIND_GROUP_NORM, 3, 2, 1'b0, 1'b1,
+                                                                              norm_param(3, 15), STYLE_SMALL, 0));
     run_vector("softmax of extremes", builder.build_vector(KIND_SOFTMAX, 130, 2, 1'b0, 1'b0, softmax_param(1.3, 7),
                                                    STYLE_EXTREME, 0));
     run_vector("softmax of one element", builder.build_vector(KIND_SOFTMAX, 1, 3, 1'b0, 1'b0, softmax_param(0.7, 7),
                                                               STYLE_RANDOM, 127));
-    run_vector("softmax with one peak", builder.build_vector(KIND_SOFTMAX, 45, 2, 1'b0, 1'b0, softmax_param(1.3, 7),
+    run_vector("softmax with one peak", builder.build_vector(KIND_SOFTMAX, 47, 2, 1'b0, 1'b0, softmax_param(1.3, 7),
                                                              STYLE_PEAK, 40));
     run_vector("softmax of INT13 with one peak", builder.build_vector(KIND_SOFTMAX, 20, 2, 1'b1, 1'b1,
                                                                       softmax_param(0.05, 12), STYLE_PEAK, 600));
@@ -1295,6 +1297,8 @@ module npu_cluster_tb;
       write_register(ADDR_LAYER_MODE + 12'(4 * k), data_source.next(), 1'b1);
     write_register(ADDR_CHANNEL + 12'(4 * data_source.below(16)), data_source.next(), 1'b1);
     write_register(ADDR_CTRL, 32'd1, 1'b1);
+    read_register(ADDR_ACCUM_CYCLES, value);
+    read_register(ADDR_ARRAY_BEATS, value);
     wait_stores("layer with writes while busy");
     layer_active = 1'b0;
     wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", value);
@@ -1379,6 +1383,9 @@ module npu_cluster_tb;
     set_link_behaviour(30, 60);
     run_convolution("blocks of 8 pixels under backpressure",
                     builder.build_convolution(builder.convolution_descriptor(8, 1, 3, 2, 1'b0, 2, 3), STYLE_RANDOM));
+    set_link_behaviour(0, 10, 30, 100, 300);
+    run_convolution("blocks of one pixel under store stalls",
+                    builder.build_convolution(builder.convolution_descriptor(1, 1, 1, 1, 1'b1, 1, 8), STYLE_RANDOM));
     run_convolution("column block of 4 pixels", builder.build_convolution(builder.convolution_descriptor(1, 4, 2, 3, 1'b0, 2, 2),
                                                                   STYLE_RANDOM));
   endtask
