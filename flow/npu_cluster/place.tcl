@@ -98,24 +98,35 @@ foreach {pattern port} $place_at_pins {
     puts "place: $moved cells of $pattern start at $port"
 }
 
+# Buffer every port, the test inputs too, since they switch in shift
+buffer_ports
+
+# Time the functional mode as sign-off does for placement and repair
+# scan_en and test_mode are held at 0 from here to the end of setup repair. Their own paths at 943 ps
+# are no requirement, since shift runs at 10 ns and test_mode is static, and they drew the repair away
+# from the real paths (-93 ps against +20 ps on one netlist). The flow SDC still leaves them free, so
+# hold repair after the clock tree sees the shift paths.
+set test_inputs [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_inputs
+
 # Place for timing and routes
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
 # Repair
 estimate_parasitics -placement
-buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+unset_case_analysis $test_inputs
 
 # Join the supplies and check that no supply pin is left open
 global_connect
 check_supplies place
 
-# Save
+# Save, and report with the test inputs free as the flow SDC leaves them
 estimate_parasitics -placement
 stage_save $out_dir
 stage_report $out_dir place

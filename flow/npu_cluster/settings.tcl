@@ -96,8 +96,9 @@ set place_hub_patterns {
     {^u_(act|wt)_feeder\.(tile_|hub_|u_hub_gate)}
     {^tile_reset_n\[}
 }
-# A target density of 0.70 keeps each unit compact in the band. At 0.55 the vector engine spread over
-# the whole south band and its broadcast operands missed by 69 ps, against 5 ps at 0.70.
+# A target density of 0.70 keeps each unit compact in the band, so that the vector engine's operand
+# registers, which the four lanes share, stay close to all of them. Targets from 0.55 to 0.70 met
+# setup at placement on one netlist, with run-to-run spread of some 30 ps.
 set place_density 0.70
 
 # The core reset synchronizer starts next to its pin before the timing-driven placement, so that the
