@@ -2,3 +2,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 mac_tile-place-1,mac_tile,place,22.8,0.0,10.7,0,-,2564.7
 mac_tile-place-2,mac_tile,place,38.6,0.0,11.4,0,-,2649.4
 mac_tile-route-1,mac_tile,route,28.4,0.0,10.0,0,0,2725.4
+npu_cluster-place-1,npu_cluster,place,31.2,0.0,-8.7,-,-,8830.4
