@@ -73,6 +73,14 @@ module activation_feeder (
     end
   end
 
+  // The ping-pong rule never lets a read meet a write of the same bank
+  always_ff @(posedge core_clk) begin
+    if (reset_n) begin
+      assert (!(write_enable[0] & read[0]));
+      assert (!(write_enable[1] & read[1]));
+    end
+  end
+
   // Follow the read to the bank outputs
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin

@@ -44,7 +44,6 @@ module conv_sequencer (
   logic [7:0]  columns_left;
   logic [6:0]  pixels_left;
   logic [6:0]  pixel;
-  logic [1:0]  since_pass_start;
   logic        drain_clear;
 
   logic        first_pixel;
@@ -73,14 +72,14 @@ module conv_sequencer (
   assign last_fill = fills_left == 16'd0;
   assign last_block = blocks_left == 16'd0;
 
-  // Start a pass only when its words and weights are in place. Passes start
-  // at least 4 cycles apart, so that no bank read meets the write of the
-  // same pixel by the pass before, which is still in the read-modify-write
-  // pipeline. The first pass of a block also waits for the drain of the
-  // block before.
+  // Start a pass only when its words and weights are in place, and the
+  // first pass of a block only after the drain of the block before. Each
+  // pass waits for a reload of 32 words that starts after the swap of the
+  // pass before, so passes start at least 34 cycles apart and no bank read
+  // can meet a write of the same pixel that is still in the
+  // read-modify-write pipeline, which needs 4.
   assign pass_may_start = act_full[bank]
                         & weights_ready
-                        & (since_pass_start == 2'd3)
                         & (drain_clear | ~(first_fill & first_pass));
   assign issue = active & ~stop & (~first_pixel | pass_may_start);
 
@@ -110,7 +109,6 @@ module conv_sequencer (
       columns_left <= 8'd0;
       pixels_left <= 7'd0;
       pixel <= 7'd0;
-      since_pass_start <= 2'd3;
       drain_clear <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
@@ -127,16 +125,10 @@ module conv_sequencer (
       columns_left <= block_width - 8'd1;
       pixels_left <= 7'(block_pixels - 8'd1);
       pixel <= 7'd0;
-      since_pass_start <= 2'd3;
       drain_clear <= 1'b1;
     end else begin
       if (drain_read_done) begin
         drain_clear <= 1'b1;
-      end
-      if (issue & first_pixel) begin
-        since_pass_start <= 2'd0;
-      end else if (since_pass_start != 2'd3) begin
-        since_pass_start <= since_pass_start + 2'd1;
       end
       if (issue) begin
         if (last_pixel) begin

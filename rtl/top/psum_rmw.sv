@@ -85,10 +85,12 @@ module psum_rmw (
     bank_write_data <= next_sum;
   end
 
-  // The tile must give a sum in exactly the cycle the schedule expects it
+  // The tile must give a sum in exactly the cycle the schedule expects it,
+  // and the drain and the sequencer never read the bank in one cycle
   always_ff @(posedge core_clk) begin
     if (reset_n) begin
       assert (psum_valid == write_request);
+      assert (!(read_enable & drain_read_enable));
     end
   end
 

@@ -58,6 +58,16 @@ module psum_schedule (
     end
   end
 
+  // No read may meet a write of the same word that is still in the
+  // pipeline, which the sequencer's spacing of passes ensures
+  always_ff @(posedge core_clk) begin
+    if (reset_n & read_request) begin
+      for (int stage = READ_STAGE + 1; stage <= WRITE_STAGE; stage++) begin
+        assert (!(stage_valid[stage] & (stage_address[stage] == read_address)));
+      end
+    end
+  end
+
   assign read_request = stage_valid[READ_STAGE] & ~stage_write_only[READ_STAGE];
   assign read_address = stage_address[READ_STAGE];
   assign clear_stored = stage_write_only[READ_STAGE+2];

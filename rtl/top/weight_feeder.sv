@@ -173,6 +173,13 @@ module weight_feeder (
     end
   end
 
+  // The load engine gives way to every bank read
+  always_ff @(posedge core_clk) begin
+    if (reset_n) begin
+      assert (!(write_enable[read_bank] & read_valid & ~read_forward));
+    end
+  end
+
   // Follow the read to the bank outputs
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
