@@ -130,8 +130,23 @@ foreach box $channel_boxes { create_blockage -region $box -soft }
 tapcell -distance $floorplan_tap_distance -tapcell_master $floorplan_tap -endcap_master $floorplan_tap \
     -halo_width_x $floorplan_row_halo -halo_width_y $floorplan_row_halo
 
+# Block the tile's layers over every copy
+# The tile's abstract obstructs M1 to M6 shape by shape, so the grid's M5 and M6 straps would run
+# into its gaps and drop vias onto its M6 pins from below. Obstructions over the whole outline keep
+# the grid and the top's wires off the tile. The M6 ones go once the grid is built, so that no
+# obstruction lies under the vias from the M7 straps to the tile's M6 pins.
+set tile_blocks {}
+foreach inst [macro_instances $macro_tile] {
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        set blockage [odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$layer eq "M6"} { lappend tile_blocks $blockage }
+    }
+}
+
 # Build the power grid
 source flow/npu_cluster/pdn.tcl
+foreach blockage $tile_blocks { odb::dbObstruction_destroy $blockage }
 
 # Place the pins
 # The load link's pins run along the south edge from the east face of the SRAM column to near the
