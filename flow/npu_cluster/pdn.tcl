@@ -33,9 +33,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Keep the cuts of V6 and V8 apart
-# The generator's default arrays put V6 cuts 34 nm apart, under the 45 nm that the rules want, and
-# crowd V8 the same way. A pitch of 78 nm for the 32 nm V6 cut and 114 nm for the 40 nm V8 cut
-# keeps both clear.
+# V6 cuts (32 nm) need 45 nm between them, which the generator's default arrays break at 34 nm, so
+# they go at a 78 nm pitch. V8 cuts (40 nm) go at 114 nm, well clear of the 57 nm spacing of the
+# technology LEF.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
