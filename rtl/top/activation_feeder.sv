@@ -88,7 +88,7 @@ module activation_feeder (
       fetch_valid <= 1'b0;
       pin_valid <= 1'b0;
     end else begin
-      fetch_read <= read & ~write_enable;
+      fetch_read <= read;
       fetch_valid <= beat_valid;
       pin_valid <= fetch_valid;
     end

@@ -72,12 +72,14 @@ module weight_feeder (
 
   assign last_word = word == 5'd31;
   assign last_pass_of_fill = 4'(pass_index) == pass_count - 4'd1;
+
   // The fill and block flags are needed only at the end of a load, at least
   // 32 cycles after the counts last changed, so they may lag by a cycle
   always_ff @(posedge core_clk) begin
     last_fill <= fill_index == fill_count - 16'd1;
     last_block <= block_index == block_count - 16'd1;
   end
+
   // Take each word of the pass from the bank once it is written, or from
   // the load engine's write register in the cycle it is written. The load
   // engine gives way to the bank reads.
