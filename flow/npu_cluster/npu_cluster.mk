@@ -5,26 +5,28 @@ NPU_CLUSTER_SDC := constraints/npu_cluster.sdc
 NPU_CLUSTER_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/npu_cluster.json"))["files"]))' 2>/dev/null || \
 	echo $(wildcard rtl/vector/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/tile/*.sv rtl/top/*.sv rtl/vector/*.sv)))
 
-# The tile enters as a hardened block, by its abstract and its timing views from the tile's own run
+# The tile enters as a hardened block, by its abstract and its timing views from the tile's own run.
+# These are prerequisites, so make builds the tile's views first where they are missing or stale.
 NPU_CLUSTER_TILE_LEF ?= $(BUILD)/mac_tile/views/mac_tile.lef
 NPU_CLUSTER_TILE_LIB_SS ?= $(BUILD)/mac_tile/views/mac_tile_ss.lib
+NPU_CLUSTER_TILE_LIB_TT ?= $(BUILD)/mac_tile/views/mac_tile_tt.lib
 NPU_CLUSTER_TILE_LIB_FF ?= $(BUILD)/mac_tile/views/mac_tile_ff.lib
+NPU_CLUSTER_TILE_FILES := $(NPU_CLUSTER_TILE_LEF) $(NPU_CLUSTER_TILE_LIB_SS) $(NPU_CLUSTER_TILE_LIB_FF)
 NPU_CLUSTER_TILE_VIEWS := TILE_LEF=$(NPU_CLUSTER_TILE_LEF) TILE_LIB_SS=$(NPU_CLUSTER_TILE_LIB_SS) TILE_LIB_FF=$(NPU_CLUSTER_TILE_LIB_FF)
 NPU_CLUSTER_MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib fakeregfile_128x64.lib) \
 	$(NPU_CLUSTER_TILE_LIB_SS)
 
 NPU_CLUSTER_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl \
 	flow/npu_cluster/settings.tcl flow/npu_cluster/views.tcl flow/npu_cluster/geometry.tcl $(NPU_CLUSTER_SDC)
-NPU_CLUSTER_VIEWS_KEY := $(NPU_CLUSTER_TILE_LEF) $(NPU_CLUSTER_TILE_LIB_SS) $(NPU_CLUSTER_TILE_LIB_FF)
 
 NPU_CLUSTER_SYNTH_KEY := $(call content_key,npu_cluster-synth,$(NPU_CLUSTER_RTL) tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS),$(TOOL_VERSIONS) $(NPU_CLUSTER_RTL))
-NPU_CLUSTER_FLOORPLAN_KEY := $(call content_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_VIEWS_KEY) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_VIEWS_KEY) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_FLOORPLAN_KEY := $(call content_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl,$(TOOL_VERSIONS))
 
 # Synthesis, with the tile as a black box under its timing view
 # The reset synchronizers need the kit's flop with clear, which synthesis otherwise bars. SLVT joins
 # LVT and RVT, as in the layout flow.
-$(NPU_CLUSTER)/synth/npu_cluster.v: $(NPU_CLUSTER_SYNTH_KEY)
+$(NPU_CLUSTER)/synth/npu_cluster.v: $(NPU_CLUSTER_SYNTH_KEY) $(NPU_CLUSTER_TILE_LIB_SS)
 	@rm -rf $(@D)/stages
 	@$(call logged,$(@D)/synth.log,$(SYNTH_CMD) top npu_cluster rtl "$(NPU_CLUSTER_RTL)" sdc $(NPU_CLUSTER_SDC) netlist $@ \
 		stages $(@D)/stages report_dir $(@D)/reports threads $(THREADS) macro_libs "$(NPU_CLUSTER_MACRO_LIBS)" \
@@ -32,12 +34,12 @@ $(NPU_CLUSTER)/synth/npu_cluster.v: $(NPU_CLUSTER_SYNTH_KEY)
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Floorplan, power grid, pins and scan flops
-$(NPU_CLUSTER)/floorplan/npu_cluster.odb: $(NPU_CLUSTER)/synth/npu_cluster.v $(NPU_CLUSTER_FLOORPLAN_KEY)
+$(NPU_CLUSTER)/floorplan/npu_cluster.odb: $(NPU_CLUSTER)/synth/npu_cluster.v $(NPU_CLUSTER_FLOORPLAN_KEY) $(NPU_CLUSTER_TILE_FILES)
 	@$(call logged,$(@D)/floorplan.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$< STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/floorplan.tcl)
 	@cat $(@D)/summary.txt
 
 # Placement, scan chains and timing repair
-$(NPU_CLUSTER)/place/npu_cluster.odb: $(NPU_CLUSTER)/floorplan/npu_cluster.odb $(NPU_CLUSTER_PLACE_KEY)
+$(NPU_CLUSTER)/place/npu_cluster.odb: $(NPU_CLUSTER)/floorplan/npu_cluster.odb $(NPU_CLUSTER_PLACE_KEY) $(NPU_CLUSTER_TILE_FILES)
 	@$(call logged,$(@D)/place.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$< STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/place.tcl)
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 
@@ -65,7 +67,7 @@ npu_cluster-check-floorplan-bad: $(NPU_CLUSTER)/place/npu_cluster.odb
 	@echo "check_top_floorplan refused a tile turned away from the hub, as it must"
 
 # Early sign-off on the placed top
-npu_cluster-early: $(NPU_CLUSTER)/place/npu_cluster.odb
+npu_cluster-early: $(NPU_CLUSTER)/place/npu_cluster.odb $(NPU_CLUSTER_TILE_LIB_TT)
 	$(SIGNOFF) run signoff/npu_cluster.toml --early $(NPU_CLUSTER)/place/npu_cluster.def --out $(NPU_CLUSTER)/so_early
 
 npu_cluster-synth: $(NPU_CLUSTER)/synth/npu_cluster.v
