@@ -45,9 +45,9 @@ set bank_places {{south 1} {south 2} {south 3} {south 0} {north 3} {north 0} {no
 
 # Pins
 # South pins on M5, in the order given here and each bus in bit order. The core reset sits between
-# dma_ld_ready and dma_st_valid, which it takes low through its synchronizer's clear within one
-# period from the pin. West pins are on M6, which crosses the SRAM column, so they may lie beside
-# the SRAMs as well as above them.
+# dma_ld_ready and dma_st_valid, which its synchronizer's clear takes low as soon as the reset is
+# asserted. West pins are on M6, which crosses the SRAM column, so they may lie beside the SRAMs as
+# well as above them.
 set pins_south_layer M5
 set pins_west_layer M6
 set pins_min_tracks 4
@@ -85,7 +85,7 @@ set scan_apb_chain 8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
-# Regions guide the top's own cells by instance name during global placement. The hub takes the
+# Regions guide the top's own cells by instance name in the first global placement. The hub takes the
 # read-modify-write units, the partial-sum schedule and the bank wrappers' ties, the feeders' last
 # registers toward the tiles with their clock gates, and the tiles' reset registers. Every other unit
 # of the top goes to the band.
@@ -102,5 +102,6 @@ set place_hub_patterns {
 set place_density 0.70
 
 # The core reset synchronizer starts next to its pin before the timing-driven placement, so that the
-# clear from core_rst_n reaches dma_ld_ready and dma_st_valid within their 518 ps.
+# way from core_rst_n through its clear to dma_ld_ready and dma_st_valid stays short. The timer does
+# not follow a flop's clear to its output, so only the placement keeps that way short.
 set place_at_pins {{^u_core_reset_sync\.} core_rst_n}
