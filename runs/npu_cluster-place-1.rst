@@ -28,7 +28,7 @@ Cell area                           8,830 um2, 32.7% of the 27,010 um2 of rows o
 SLVT share                          8.7% of the placed cells
 Worst setup slack at SS             +31.2 ps (functional mode as sign-off times it)
 TNS                                 0 ps
-Worst hold slack at SS              -8.7 ps (ideal clock, before hold repair)
+Worst hold slack at FF              -8.7 ps (ideal clock, before hold repair)
 Scan chains                         8 on core_clk with 1,125 to 1,132 top flops behind one tile each, 1 on apb_clk with 877
 Floorplan check                     0 failed; the case with a turned tile failed on that tile alone
 Early sign-off                      SIGNOFF PARTIAL: lock, placement, sdc, constrained and exceptions passed
@@ -57,8 +57,8 @@ control's fill product (+33.9 ps). With scan_en and test_mode left free, as
 the flow SDC has them, the worst slack is -858.2 ps, on scan_en into the scan
 enables at 943 ps, which no mode requires. Shift runs at 10 ns, and scan_en
 arrives at the farthest flop 1.7 ns after its edge, input delay included. The worst hold slacks are
-the write data of the partial-sum banks (-8.7 ps), which the hold repair after
-the clock tree is to mend.
+the write data of the partial-sum banks at FF (-8.7 ps against the banks' 60 ps
+hold requirement), which the hold repair after the clock tree is to mend.
 
 Cause and fix
 -------------

@@ -48,7 +48,7 @@ Cell area                           8,612 um2
 SLVT share                          8.8% of the placed cells
 Worst setup slack at SS             +30.9 ps (functional mode as sign-off times it)
 TNS                                 0 ps
-Worst hold slack at SS              -8.9 ps (ideal clock, before hold repair)
+Worst hold slack at FF              -8.9 ps (ideal clock, before hold repair)
 Scan chains                         8 on core_clk with 1,125 to 1,131 top flops, 1 on apb_clk with 877
 Floorplan check                     0 failed; the case with a turned tile failed on that tile alone
 Early sign-off                      SIGNOFF PARTIAL: lock, placement, sdc, constrained and exceptions passed
@@ -61,7 +61,7 @@ The worst path is again the slope multiplier of a vector lane::
       30.9   slack (MET)
 
 The worst hold slack is again the write data of a partial-sum bank
-(``g_rmw[4].u_rmw.bank_write_data[62]`` into ``u_psum_bank_4``, -8.9 ps). The
+(``g_rmw[4].u_rmw.bank_write_data[62]`` into ``u_psum_bank_4`` at FF, -8.9 ps). The
 picture of run 1 (``runs/npu_cluster-place-1.png``) still shows the
 arrangement.
 
