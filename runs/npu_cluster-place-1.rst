@@ -100,7 +100,7 @@ clear through to its output.
 Not checked
 -----------
 
-The clock tree, routing, global route overflow, hold at FF, extracted
+The clock tree, hold repair, routing, global route overflow, extracted
 parasitics, DRC and the static IR drop are not part of this run, and the slack
 uses an ideal clock. The SRAMs have a typical timing view only, derated by 10%,
 so slack figures on their paths are estimates. The power grid was built but

@@ -68,7 +68,7 @@ arrangement.
 Not checked
 -----------
 
-As in run 1, the clock tree, routing, global route overflow, hold at FF,
+As in run 1, the clock tree, hold repair, routing, global route overflow,
 extracted parasitics, DRC and the static IR drop are not part of this run, the
 slack uses an ideal clock, and the SRAMs' paths rest on a typical view derated
 by 10%.
