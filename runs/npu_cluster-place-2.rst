@@ -65,6 +65,21 @@ The worst hold slack is again the write data of a partial-sum bank
 picture of run 1 (``runs/npu_cluster-place-1.png``) still shows the
 arrangement.
 
+Trial of global routing
+-----------------------
+
+A script outside the flow routed the placed top globally on M2 to M7, with
+the test inputs held at 0 for timing. At the platform's 25% reduction of every
+layer's tracks, 777 track overflows remained, all on the horizontal layers M2,
+M4 and M6, and 93% of the congested gcell edges lie in the channel between
+``u_tile_0`` and ``u_tile_3`` (x 70 to 100 um, y 110 to 120 um). That stretch takes the pins of
+both tiles' hub-facing edges and the wires between the west band and the hub,
+which have no other horizontal layer, since M8 and M9 carry only supplies. At
+a 10% reduction the overflow was zero, with 17% of the tracks used overall and
++15.0 ps of setup slack on the global routes (+23.8 ps at 25%). These figures
+are from the trial alone; the clock tree and detailed routing, which decide
+whether the channel routes, are still to come.
+
 Not checked
 -----------
 
