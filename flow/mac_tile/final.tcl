@@ -16,8 +16,12 @@ filler_placement $final_fillers
 global_connect
 check_placement
 
-# Save, then time on extracted wires
-stage_save $out_dir
+# Save, with the hand-off netlist free of taps and fillers
+write_db $out_dir/mac_tile.odb
+write_def $out_dir/mac_tile.def
+write_verilog -remove_cells [concat [list $floorplan_tap] $final_fillers] $out_dir/mac_tile.v
+
+# Time on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/mac_tile.spef
 read_spef $out_dir/mac_tile.spef
