@@ -4,7 +4,7 @@ set odb_file $::env(CHECK_ODB)
 set layers [split $::env(CHECK_LAYERS) " "]
 set full [expr {double($::env(CHECK_FULL))}]
 set share_max [expr {double($::env(CHECK_SHARE))}]
-puts "check: $odb_file, layers $layers, gcells above [expr {100 * $full}]% of their tracks at most [expr {100 * $share_max}]%, no overflow"
+puts "check: $odb_file, layers $layers, gcells above [expr {100 * $full}]% of their free tracks at most [expr {100 * $share_max}]%, no overflow"
 
 # Read the routed design and its gcell grid
 read_db $odb_file
@@ -35,6 +35,10 @@ foreach name $layers {
 set_routing_layers -signal [lindex $layers 0]-[lindex $layers end]
 global_route -skip_large_fanout_nets 0 -allow_congestion -critical_nets_percentage 0
 set grid [$block getGCellGrid]
+if {[llength [$grid getGridX]] != $columns || [llength [$grid getGridY]] != $lines} {
+    puts "FAIL the reference route laid another gcell grid"
+    exit 1
+}
 
 # Count, for each layer, the gcells over the bound and the tracks over the free ones
 set failures 0
