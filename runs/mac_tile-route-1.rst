@@ -92,7 +92,11 @@ from the testbench, whose runs fail on the RTL itself in the working copy of
 that time, so bench, coverage, mutants and gatesim fail, power and ir have no
 workload, and the goal ``bench_latency_cycles`` has no figure. The record
 check has no row yet, since a run with ``--record`` is only useful once the
-configuration is complete.
+configuration is complete. Each of these items stands in the open items of
+``tb/pending``, which is the one list that sign-off reads.
+
+The drc check was run twice more on its own, with ``--seed 2`` and
+``--seed 3``, each on another draw of 36 windows, and passed both times.
 
 ===============================  ==========================================
 Figure (sign-off, stand-in run)  Value
@@ -123,8 +127,8 @@ Not checked
 -----------
 
 The power, the static drop and every function check are not judged yet. Flat
-timing with the top is not run. The drc check ran on 36 of the 64 windows of
-the die. No ECO was needed, since setup and hold are met at both corners.
+timing with the top is not run. Each drc run covers 36 of the 64 windows of
+the die, and the three draws were not checked for whether they cover all 64. No ECO was needed, since setup and hold are met at both corners.
 
 Picture
 -------
