@@ -5,6 +5,7 @@ module apb_registers #(
 ) (
   input  logic              apb_clk,
   input  logic              reset_n,
+  input  logic              port_enable,
   input  logic              test_enable,
 
   input  logic              psel,
@@ -50,6 +51,8 @@ module apb_registers #(
   logic        ack_synced;
   logic        busy_synced;
   logic        error_synced;
+  logic        error;
+  logic        ready;
   logic        alive_synced;
   logic        core_reset;
   logic        busy;
@@ -98,8 +101,10 @@ module apb_registers #(
   assign busy = start_request | ack_synced | busy_synced;
 
   // The code is stable while the core holds its error state, so it is taken
-  // only while the synchronized error flag is 1.
+  // only while the synchronized error flag is 1. The flag that STATUS shows
+  // is registered along with the code, so that both appear together.
   always_ff @(posedge apb_clk) begin
+    error <= error_synced;
     error_code <= error_synced ? core_error_code : 2'd0;
   end
 
@@ -111,7 +116,7 @@ module apb_registers #(
 
   assign byte_offset = paddr[1:0];
   assign index = paddr[11:2];
-  assign access = psel & penable & ~pready;
+  assign access = psel & penable & ~ready;
 
   always_comb begin
     known = 1'b0;
@@ -153,17 +158,21 @@ module apb_registers #(
   // Complete every access after one wait state
   always_ff @(posedge apb_clk) begin
     if (!reset_n) begin
-      pready <= 1'b0;
+      ready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;
     end else begin
-      pready <= access;
+      ready <= access;
       if (access) begin
         pslverr <= refused;
         prdata <= (pwrite | refused) ? 32'd0 : read_value;
       end
     end
   end
+
+  // The asynchronously asserted synchronizer output takes pready down as
+  // soon as the APB reset is asserted, so that no access completes in it
+  assign pready = ready & port_enable;
 
   // Hand the start over to the core
   always_ff @(posedge apb_clk) begin
@@ -193,7 +202,7 @@ module apb_registers #(
       if (write & (index == INDEX_IRQ_ENABLE)) begin
         irq_enable <= pwdata[1:0];
       end
-      irq <= (done & irq_enable[0]) | (error_synced & irq_enable[1]);
+      irq <= (done & irq_enable[0]) | (error & irq_enable[1]);
     end
   end
 
@@ -251,7 +260,7 @@ module apb_registers #(
   end
 
   // Select the read value
-  assign status_value = {23'd0, core_reset, 2'd0, error_code, 1'b0, error_synced, done, busy};
+  assign status_value = {23'd0, core_reset, 2'd0, error_code, 1'b0, error, done, busy};
 
   // The counters are read directly from the core. They are frozen while
   // BUSY is 0, and while it is 1 the read returns 0 so that no moving value

@@ -43,6 +43,7 @@ module npu_cluster (
   logic core_reset_stage_n;
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_port_enable;
   logic [7:0] tile_reset_n;
 
   reset_synchronizer u_core_reset_sync (
@@ -53,16 +54,13 @@ module npu_cluster (
     .synchronized_n(core_port_enable)
   );
 
-  // The APB side gates no port, so the plain second stage stays open
-  // verilator lint_off PINCONNECTEMPTY
   reset_synchronizer u_apb_reset_sync (
     .clock         (apb_clk),
     .reset_n_in    (apb_rst_n),
     .test_mode     (test_mode),
     .reset_n_out   (apb_reset_n),
-    .synchronized_n()
+    .synchronized_n(apb_port_enable)
   );
-  // verilator lint_on PINCONNECTEMPTY
 
   // Pipeline the core reset. The top's logic takes it from the second stage
   // and each tile from a register of its own one stage later, so that every
@@ -114,6 +112,7 @@ module npu_cluster (
   ) u_apb (
     .apb_clk        (apb_clk),
     .reset_n        (apb_reset_n),
+    .port_enable    (apb_port_enable),
     .test_enable    (test_enable),
     .psel           (apb_psel),
     .penable        (apb_penable),
