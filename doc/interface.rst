@@ -176,7 +176,10 @@ Address    Name              Access  Reset     Fields
 
 ``STATUS.BUSY`` is 1 from a write of ``START`` until the core has finished
 the layer and its acknowledge has returned, and while the core is in its error
-state. ``DONE`` is set when a layer ends without error. ``ERROR`` and
+state. ``DONE`` is set when a layer ends without error, which is once its last
+beat has left on the store link. A write of ``START`` while
+``STATUS.CORE_RESET`` is 1 raises no request and completes without an
+error. ``ERROR`` and
 ``ERROR_CODE`` show the core's error state and clear only with a core reset.
 ``CORE_RESET`` is 1 while the core is in reset, as seen through the
 synchronizer. ``irq`` is ``(DONE and IRQ_ENABLE[0]) or (ERROR and
@@ -188,7 +191,7 @@ the last beat of its last pass is sent, both included, summed over the blocks
 of the layer. ``ARRAY_BEATS`` counts the activation beats sent to the tiles.
 Both are cleared when the core takes a start and are frozen when the layer
 ends, and they can be read only while ``STATUS.BUSY`` is 0 (a read while it is
-1 returns an undefined value). A beat carries 16 x ``ROWS`` multiplications in
+1 returns 0). A beat carries 16 x ``ROWS`` multiplications in
 INT8 and 8 x ``ROWS`` in INT13.
 
 ============  =========================================================
@@ -219,8 +222,9 @@ Register         Bits      Field
                  31 to 16  ``BLOCKS`` NB, blocks in the layer, 1 or more
 ===============  ========  ===================================================
 
-``VECTOR_SHAPE`` and ``VECTOR_PARAM`` serve the vector layers and are given
-in the section on vector functions.
+``VECTOR_SHAPE`` and ``VECTOR_PARAM`` serve the vector layers and the SiLU
+and GELU drains, and are given in the vector engine guide (Vector functions).
+Unused bits of the descriptor registers are not stored and read as 0.
 
 Convolution layers
 ~~~~~~~~~~~~~~~~~~
@@ -228,8 +232,9 @@ Convolution layers
 A block is W x H output pixels of G output groups (G is 1 or 2) of 16
 channels. Pixel p = y W + x. Its limits are W H G of at most 128, R of at most
 256 and TX TY G of at most 8, where R = (H + TY - 1)(W + TX - 1) is the size of
-an activation fill in words. A descriptor out of these limits ends the layer
-at once with error code 3.
+an activation fill in words. W, H, TX, TY, NF and NB must be 1 or more, and a
+vector layer's ``LENGTH`` and ``COUNT`` too. A descriptor out of these limits
+ends the layer at once with error code 3.
 
 Each block is computed as NF fills. A fill loads R activation words into an
 activation bank and TX TY G passes of weights into a weight bank. The passes

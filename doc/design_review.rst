@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault that was shown with a failing case, the fix
+that the plan took, and the test or run that covers it. A second reading of
+the plan added the rows S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 16-pass block of 2,048 accumulators is drained by 4 lanes in 512
+       cycles while the banks' read ports are needed for accumulation, so the
+       layer runs at 80% of the array's rate. A throughput figure that stops at
+       the last accumulation write hides it.
+     - high
+     - The next block's first pass waits until the drain has read every sum.
+       ``macs_per_cycle`` measures accumulation, ``layer_macs_per_cycle`` the
+       whole layer, and the plan states the drain's cost.
+     - Top bench ``workload`` run (both figures, every stored value compared)
+   * - R2
+     - Group norm over 10 channels x 4,096 pixels, layer norm over 320
+       channels and softmax over 4,096 keys span many blocks, so per-block
+       statistics are wrong.
+     - high
+     - Softmax, layer norm and group norm are vector layers over a tensor
+       loaded in reduction order, in two sweeps.
+     - Top bench ``vector`` run, with reductions longer than a bank
+   * - R3
+     - With no activation reuse, activation refills and weight beats on one
+       write path stretch a 128-cycle pass to 160 cycles (80%).
+     - high
+     - Separate write paths for activation and weight beats, and blocks of 64
+       pixels x 2 groups.
+     - Top bench ``workload`` run, 1 x 1 layer
+   * - R4
+     - A reload right after a swap changes the exponent of products still in
+       the pipeline by 16^de.
+     - medium
+     - Weights are read only in the first multiplier stage, the sign and shift
+       travel with each product, and a released set is written from the
+       second cycle after its swap.
+     - Tile bench ``swap`` run (reload at the earliest cycle, exponents that
+       differ between passes)
+   * - R5
+     - An INT13 lane stored little-endian puts the low byte in the even row,
+       which the plan had taken as the high part.
+     - medium
+     - Row r takes byte r; the even row is the unsigned low byte, the odd row
+       the signed bits 12 to 8, and bits 15 to 13 are ignored.
+     - Tile bench ``int13`` run, top bench ``errors`` run (INT13 extremes)
+   * - R6
+     - No ASAP7 scan flop has an asynchronous reset, so asynchronously reset
+       registers stay out of every chain or a shifted 0 clears the chain.
+     - high
+     - Only synchronizer flops reset asynchronously; the synchronizers are
+       bypassed in ``test_mode`` and stay out of the chains.
+     - Scan shift simulation, four-state reset simulation
+   * - R7
+     - A core reset in mid-load desynchronizes the unframed load stream and
+       ends a store packet without ``dma_st_last``.
+     - high
+     - ``dma_ld_last`` marks the end of the load program and a mismatch is an
+       error; ready and valid fall at once on reset; the SoC resets both DMA
+       channels with the core.
+     - Top bench ``reset_core`` and ``errors`` runs
+   * - R8
+     - An APB reset during the start handshake clears the descriptor while the
+       core already holds the request.
+     - high
+     - Descriptor registers have no reset; no new request until the
+       synchronized acknowledge is low; a start that the core has seen runs as
+       programmed.
+     - Top bench ``reset_apb`` run (reset in each cycle of the crossing)
+   * - R9
+     - A 16-pixel pass is shorter than the 32-cycle reload, so a swap would
+       activate half-loaded weights.
+     - medium
+     - A swap waits until all eight shadow sets are loaded.
+     - Top bench ``short_blocks`` run (16 and 4 pixels)
+   * - R10
+     - The hub's 12 mW of banks and 5 mW of registers read about 2.2% of drop
+       against a 2% top share.
+     - high
+     - 0.5% inside the tile and 2.5% at the top; bumps as points over their
+       pads on the M9 straps.
+     - ir check at both levels
+   * - R11
+     - 800 ps per stage is about 50 ps too generous once scan flops and the
+       clock branches between levels are counted, and a stock tree clocked a
+       block's registers 85 ps late.
+     - medium
+     - 750 ps per stage; the top's tree clocks each tile pin early by the
+       tile's insertion delay.
+     - Placed timing at SS at both levels, flat timing script
+   * - S1
+     - Softmax over 256 rows of 256 scores spans 16 banks; loading the tensor
+       once for each sweep leaves one set of statistics for all rows.
+     - high
+     - Both sweeps of a reduction finish before the next starts; a reduction
+       that fits a bank is loaded once, a longer one twice in succession.
+     - Top bench ``vector`` run (several reductions, some longer than a bank)
+   * - S2
+     - A core reset while the acknowledge is still crossing to ``apb_clk``
+       leaves the request high, and the core restarts the aborted layer.
+     - high
+     - The core's reset state is synchronized into ``apb_clk``, which
+       withdraws the request; after reset the core needs the request low
+       before it takes one.
+     - Top bench ``reset_core`` run (reset during the handshake)
+   * - S3
+     - With store back-pressure the drain stops, while a next pass that
+       started at the planned overlap point overwrites undrained sums.
+     - high
+     - No overlap: the next block's first pass starts only after the drain's
+       last read.
+     - Top bench ``backpressure`` run (long store stalls during a drain)
+   * - S4
+     - A misplaced ``dma_ld_last`` had no defined outcome and could hang or
+       misalign the next layer.
+     - medium
+     - A mismatch stops the layer, holds load ready low, starts no further
+       store beat, and keeps busy and error set until a core reset.
+     - Top bench ``errors`` run

@@ -1,0 +1,225 @@
+Kamacite-NPU cluster plan
+=========================
+
+The Kamacite-NPU cluster is the convolution and attention engine of an edge
+imaging SoC. It multiplies INT8 or INT13 activations by INT8 or HP8 weights,
+accumulates exact 32-bit sums in partial-sum memories, and turns finished sums
+into INT8 or INT13 outputs in a four-lane vector engine. It runs at 1.06 GHz
+(943 ps) at the SS corner (0.63 V, 100 C) of ASAP7, with hold also checked at
+FF.
+
+The design has two hardened levels. The multiplier tile ``mac_tile`` is
+hardened once and placed eight times. The cluster top ``npu_cluster`` holds the
+eight tiles, twelve SRAM macros and every other unit. The ports, registers and
+programs that you see from outside are in the Kamacite-NPU interfaces guide,
+and the numerics of the vector functions are in the vector engine guide. This
+plan gives the structure, the sizes and the budgets behind them.
+
+Data flow
+---------
+
+A layer is described over APB and then streamed in over the 256-bit load
+link. The load engine writes activation words into one of two activation banks
+and weight beats into one of two weight banks. While one bank of each pair is
+written, the other is read. The activation feeder reads one 128-bit word per
+cycle and broadcasts it to all eight tiles. The weight feeder reads the next
+pass's weights, 64 bits a cycle, into the tiles' shadow weight sets, one tile
+at a time. Each tile returns two column sums per cycle, and its
+read-modify-write unit adds them into its own partial-sum bank. After the last
+pass of a block the vector engine drains the banks, requantizes the sums and
+sends them out over the 128-bit store link.
+
+Arithmetic
+----------
+
+Each multiplier forms a 9-bit signed by 8-bit signed product. An HP8 weight
+enters as plus or minus its 5-bit magnitude, and the shift-align tree shifts
+the product left by four times its exponent. In INT13 mode the odd row of a
+pair takes the signed high 5 bits and is shifted by a further 8, and the even
+row takes the unsigned low byte. No aligned product is wider than 30 bits.
+
+The order of saturation is part of the specification. A column sum of 16
+aligned products can need 34 bits, and the tile clamps it to INT32 at its
+output. The read-modify-write unit adds it to the stored sum and clamps the
+result to INT32 again. Results are exact whenever no column sum and no running
+sum leaves the INT32 range.
+
+Units
+-----
+
+Multiplier tile
+~~~~~~~~~~~~~~~
+
+The tile has ``ROWS`` rows by 2 columns of multipliers, with ``ROWS`` at 16.
+Its latency is exactly 8 cycles from input pins to output pins in every mode,
+because the read-modify-write schedule of the top counts on it. The inputs are
+registered at the pins, the weight registers are read only in the first
+multiplier stage, the products and the trees stay in carry-save form, one
+carry-propagate adder per column sits near the end, and the saturated sums
+leave from output registers. The mode bits, the swap and each product's sign
+and shift travel with their beat, so a mode change, a swap or a reload never
+mixes two passes.
+
+Feeders
+~~~~~~~
+
+The activation word is captured in a register at the SRAM's pins, because the
+218 ps read (240 ps with the 10% derate of a macro that has only a typical
+view) plus a long wire cannot reach a distant register in one cycle. It then
+passes a register at the hub before it reaches the tile pins. A full weight
+reload is 8 tiles x 4 beats = 32 reads. The first read reaches the tiles 2
+cycles after the swap beat, as the tile's swap rule allows, so a reload is
+hidden behind every pass of 34 cycles or more. A swap is issued only once all
+eight shadow sets hold the next pass, so shorter passes stall. A weight word
+that the load engine is still writing can be passed straight to the tiles, so
+a fill that arrives just in time costs no cycles.
+
+Partial sums
+~~~~~~~~~~~~
+
+Each tile has its own 128 x 64 register file of 128 pixels by 2 channels.
+Pixel p of group g is at address g P + p. The bank is read 7 cycles after the
+beat reaches the tile pins, so that the stored word meets the tile's sum at
+the hub, and the saturated sum is written back 3 cycles after the read. A
+read and a write of one address in the same cycle return the old word in the
+project's model of the register file, and the schedule never relies on it,
+because a word is written at least 4 cycles after it is read. The first pass
+of a group adds zero instead of reading. A
+block holds 128 pixels of one output group of 16 channels, or 64 pixels of
+two. With two groups each activation word serves two passes, which halves the
+refill rate that a layer with no activation reuse needs.
+
+Throughput
+----------
+
+The array performs 16 x ``ROWS`` = 256 INT8 multiplications per cycle, about
+271 G/s at 1.06 GHz, and half that in INT13.
+
+A 1 x 1 layer with no activation reuse is the hardest case for the load link.
+With two groups of 64 pixels a fill of 64 words serves two passes of 64 cycles
+each. The fill takes 32 activation beats, each written as two words in 2
+cycles, and 16 weight beats, each written over 4 cycles into the 64-bit weight
+bank on its own write path. The load engine thus needs about 124 of the 128
+cycles that the two passes take, and the array keeps its full rate.
+
+The drain of a full block reads 2,048 accumulators at 4 a cycle, which takes
+512 cycles, and the next block's first pass waits until the drain has read
+every sum. A block of 16 passes of 128 cycles therefore runs at about
+2,048 / (2,048 + 512) = 80% of the array's rate over the whole layer. The
+figure ``macs_per_cycle`` is the array's rate over accumulation, and
+``layer_macs_per_cycle`` includes the drains and stores.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (943 ps) drives every unit except the APB register block, which
+runs on ``apb_clk`` (5 ns). The clocks are asynchronous. Each crossing uses a
+two-flop synchronizer behind a wrapper. The layer start is a four-phase
+request and acknowledge handshake whose data (the descriptor registers) is
+held stable while the request is high.
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. Only the synchronizer flops have an asynchronous reset. Every
+other register uses a synchronous reset from the synchronizer output, because
+no ASAP7 scan flop has an asynchronous reset. The tiles get their reset
+through pipelined reset registers. What each reset does alone, and its
+minimum length, is stated in the interfaces guide.
+
+Scan and clock gating
+---------------------
+
+Clock gates are ASAP7 ICG cells behind a wrapper, with their test enable
+driven by ``scan_en`` or ``test_mode``. In ``test_mode`` each reset
+synchronizer is bypassed by its raw reset pin, and the synchronizer flops stay
+out of the scan chains. Both resets are held deasserted during shift and
+asserted while ``test_mode`` falls. Scan chains are stitched after placement.
+Each chain stays in one clock domain and never ends on the first stage of a
+synchronizer. The tile has 4 chains. The top has one ``core_clk`` chain per
+tile copy, which runs through the copy's 4 chains and a share of the top's own
+registers, and one ``apb_clk`` chain. In the ``shift`` mode both clocks run at
+100 MHz.
+
+Timing budgets
+--------------
+
+At SS the 943 ps period is spent as follows.
+
+==================================================  ========
+Item                                                ps
+==================================================  ========
+Setup uncertainty                                   30
+On-chip variation of the data path (5%)             about 40
+Unshared clock branches between the levels          about 20
+Clock-to-output and setup of a scan flop            about 105
+Logic and wire of one stage                         750
+==================================================  ========
+
+Every pipeline stage is planned at 750 ps of logic and wire. The top's clock
+tree clocks each tile's clock pin early by the insertion delay that the
+tile's Liberty gives at each corner, so that the tile's registers and the
+top's registers see the same clock. The DMA links' external delays are 425 ps
+on each side, so their inputs are captured and their outputs launched by
+registers at the pins. The APB delays are 2.5 ns on each side of a 5 ns
+period, so APB reads take one wait state and ``apb_prdata`` and
+``apb_pready`` leave registers.
+
+Memories
+--------
+
+==========================  ================================  =====  ==============  ===========
+Use                         Macro                             Count  Size (um)       IR power
+==========================  ================================  =====  ==============  ===========
+Activations, ping-pong      ``fakeram_256x128``               2      16.72 x 84.0    3.0 mW
+Weights, ping-pong          ``fakeram_256x64``                2      16.72 x 42.0    2.0 mW
+Partial sums, one per tile  ``fakeregfile_128x64`` (1R1W)     8      8.36 x 33.6     1.5 mW
+==========================  ================================  =====  ==============  ===========
+
+Every macro sits behind a wrapper module. The macros have only a typical
+timing view, so sign-off derates them by 10%.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is one near-square abstract at 54% utilization, routed on M1 to M6.
+Its 16 rows are placed as a 4 x 4 array of slices, so that each column tree
+gathers from short quadrant sub-trees that merge at the center. Its pins sit
+on the south and east edges, grouped toward the south-east corner, so that
+every mirrored copy faces the hub with them. Power is M1 and M2 rails with M5
+and M6 straps, and the supply pins are on M6.
+
+Top
+~~~
+
+The top is square and routed on M1 to M7, with M8 and M9 for power only. The
+tiles form a 3 x 3 array without its center, with plain channels of at most
+10 um between tiles that carry wires and repeaters only. The center slot is
+the hub, which holds the eight partial-sum banks, their read-modify-write
+units and the last broadcast registers. A 40 um L-shaped band runs along the
+west and south edges. The west band holds the four large SRAMs stacked
+upright with their pins facing east, the APB block and the sequencer near the
+APB pins. The south band holds the DMA interfaces at their pins, the vector
+engine and the store path. Each tile copy is placed R0, MX, MY or R180 so
+that its pin corner faces the hub. With a tile of side T the die is
+3T + 2 x 10 + 40 um on a side.
+
+================  ============================================================
+Edge              Ports
+================  ============================================================
+South             ``dma_ld_*``, ``dma_st_*``, ``core_clk``, ``core_rst_n``
+West              ``apb_*``, ``irq``, ``apb_clk``, ``apb_rst_n``, ``scan_*``, ``test_mode``
+================  ============================================================
+
+Macros are placed R0 or MY only.
+
+Power
+~~~~~
+
+The top's grid is an M8 and M9 mesh that reaches the tiles' M6 pins and the
+top's own M5 and M6 straps. The static IR limit of 3% per rail is shared out
+as 0.5% inside the tile and 2.5% at the top, because the hub's banks and
+registers make it the densest area of the top. The feed points are the SoC
+bump sites over the cluster at a 50 um pitch per rail, each given to
+sign-off as points spread over its pad on the M9 straps.
