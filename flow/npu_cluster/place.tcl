@@ -119,6 +119,38 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Clear the channels of all but repeaters
+# Their soft blockages bind only the first global placement, and the later steps leave some logic
+# there. Hard blockages for one more legalization, with the channels' buffers and inverters held in
+# place, move every other cell out. On one netlist that alone cost 136 ps of setup slack, so the
+# setup repair runs once more before the blockages go.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach channel $channel_boxes {
+        lassign [lmap value $channel { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+        break
+    }
+}
+set hard_blockages [lmap channel $channel_boxes {
+    odb::dbBlockage_create $block {*}[lmap value $channel { expr {round($value * $dbu)} }]
+}]
+detailed_placement
+
+# Repair again what the moved cells lost, while the channels stay closed to them
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+foreach blockage $hard_blockages { odb::dbBlockage_destroy $blockage }
+foreach inst $held { $inst setPlacementStatus PLACED }
+puts "place: [llength $held] repeaters stay in the channels"
 check_placement
 unset_case_analysis $test_inputs
 
