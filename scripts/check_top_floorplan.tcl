@@ -13,6 +13,7 @@ set target_signal_top M7
 set target_supply_layers {M8 M9}
 set target_chains 9
 set target_apb_chain 8
+set target_slvt_share 0.25
 
 source flow/npu_cluster/settings.tcl
 set def_file $::env(CHECK_DEF)
@@ -80,6 +81,45 @@ foreach {a b axis} {0,0 1,0 x 1,0 2,0 x 0,2 1,2 x 1,2 2,2 x 0,0 0,1 y 0,1 0,2 y 
     set widest [expr {max($widest, $gap)}]
     verdict [expr {$gap >= 0 && $gap <= $target_channel}] [format "channel %s to %s %.3f um (at most %.1f)" $a $b $gap $target_channel]
 }
+
+# Check that the channels hold only repeaters and taps
+set array_x0 [tcl::mathfunc::min {*}[lmap inst $tiles { [$inst getBBox] xMin }]]
+set array_y0 [tcl::mathfunc::min {*}[lmap inst $tiles { [$inst getBBox] yMin }]]
+set channels {}
+foreach {low high} {0 1 1 2} {
+    set x0 [tcl::mathfunc::max {*}[lmap key [dict keys $slot "$low,*"] { [[dict get $slot $key] getBBox] xMax }]]
+    set x1 [tcl::mathfunc::min {*}[lmap key [dict keys $slot "$high,*"] { [[dict get $slot $key] getBBox] xMin }]]
+    lappend channels [list $x0 $array_y0 $x1 [$die yMax]]
+    set y0 [tcl::mathfunc::max {*}[lmap key [dict keys $slot "*,$low"] { [[dict get $slot $key] getBBox] yMax }]]
+    set y1 [tcl::mathfunc::min {*}[lmap key [dict keys $slot "*,$high"] { [[dict get $slot $key] getBBox] yMin }]]
+    lappend channels [list $array_x0 $y0 [$die xMax] $y1]
+}
+set repeaters 0
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {[regexp {^(BUF|INV|TAPCELL)} [$master getName]]} { incr repeaters } else { lappend logic [$inst getName] }
+        break
+    }
+}
+verdict [expr {![llength $logic]}] "channels hold $repeaters repeaters and taps, and [llength $logic] other cells: [lrange $logic 0 4]"
+
+# Check the SLVT share of the placed cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+}
+set share [expr {$cells ? double($slvt) / $cells : 1.0}]
+verdict [expr {$share <= $target_slvt_share}] [format "SLVT %.1f%% of %d cells (at most %.0f%%)" [expr {100 * $share}] $cells [expr {100 * $target_slvt_share}]]
 
 # Check that each tile's pin corner faces the hub
 # The pins' centre comes from the abstract, so the check follows the tile's own pin plan.

@@ -51,20 +51,26 @@ npu_cluster-bumps: $(NPU_CLUSTER)/place/npu_cluster.odb
 	@$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(NPU_CLUSTER)/place/npu_cluster.def BUMPS_TOML=signoff/npu_cluster.toml \
 		$(OPENROAD) -no_splash -no_init -exit flow/npu_cluster/bumps.tcl | grep "^bumps:"
 
-# Floorplan check, and its run on a copy with a tile turned away from the hub, which must fail
+# Floorplan check, and its runs on copies with a tile turned away from the hub and with a flop in a
+# channel, which must both fail
 NPU_CLUSTER_CHECK = $(NPU_CLUSTER_TILE_VIEWS) $(OPENROAD) -no_splash -no_init -exit scripts/check_top_floorplan.tcl
+NPU_CLUSTER_BAD_CASES := tile_turned logic_in_channel
 
 npu_cluster-check-floorplan: $(NPU_CLUSTER)/place/npu_cluster.odb
-	@CHECK_DEF=$(NPU_CLUSTER)/place/npu_cluster.def $(NPU_CLUSTER_CHECK) | grep -v "^\[INFO\|^read "
+	@mkdir -p $(NPU_CLUSTER)/check
+	@CHECK_DEF=$(NPU_CLUSTER)/place/npu_cluster.def $(NPU_CLUSTER_CHECK) > $(NPU_CLUSTER)/check/placed.log 2>&1; \
+		status=$$?; grep -v "^\[INFO\|^read " $(NPU_CLUSTER)/check/placed.log; exit $$status
 
 npu_cluster-check-floorplan-bad: $(NPU_CLUSTER)/place/npu_cluster.odb
 	@mkdir -p $(NPU_CLUSTER)/check
-	@$(NPU_CLUSTER_TILE_VIEWS) CASE_DEF=$(NPU_CLUSTER)/place/npu_cluster.def CASE_OUT=$(NPU_CLUSTER)/check/tile_turned.def \
-		$(OPENROAD) -no_splash -no_init -exit tests/cases/check_top_floorplan_tile_turned.tcl > $(NPU_CLUSTER)/check/tile_turned.log 2>&1
-	@if CHECK_DEF=$(NPU_CLUSTER)/check/tile_turned.def $(NPU_CLUSTER_CHECK) > $(NPU_CLUSTER)/check/tile_turned_check.log 2>&1; then \
-		echo "check_top_floorplan passed a tile turned away from the hub"; exit 1; fi
-	@grep "FAIL\|^check:" $(NPU_CLUSTER)/check/tile_turned_check.log
-	@echo "check_top_floorplan refused a tile turned away from the hub, as it must"
+	@for case in $(NPU_CLUSTER_BAD_CASES); do \
+		$(NPU_CLUSTER_TILE_VIEWS) CASE_DEF=$(NPU_CLUSTER)/place/npu_cluster.def CASE_OUT=$(NPU_CLUSTER)/check/$$case.def \
+			$(OPENROAD) -no_splash -no_init -exit tests/cases/check_top_floorplan_$$case.tcl > $(NPU_CLUSTER)/check/$$case.log 2>&1 || exit 1; \
+		if CHECK_DEF=$(NPU_CLUSTER)/check/$$case.def $(NPU_CLUSTER_CHECK) > $(NPU_CLUSTER)/check/$${case}_check.log 2>&1; then \
+			echo "check_top_floorplan passed the case $$case"; exit 1; fi; \
+		grep "FAIL\|^check:" $(NPU_CLUSTER)/check/$${case}_check.log; \
+		echo "check_top_floorplan refused the case $$case, as it must"; \
+	done
 
 # Early sign-off on the placed top
 npu_cluster-early: $(NPU_CLUSTER)/place/npu_cluster.odb $(NPU_CLUSTER_TILE_LIB_TT)
