@@ -23,7 +23,7 @@ ci-mutants-npu_cluster:
 # prove the placed netlist equal to the RTL, and run early sign-off on the placed DEF
 ci-tile-flow: mac_tile mac_tile-check-floorplan-bad mac_tile-equiv
 
-# Synthesize the top and run early sign-off on its netlist
+# Place the top on the tile's views and run early sign-off on the placed DEF
 ci-top-early: npu_cluster-early
 
 test: ci-bench-mac_tile ci-bench-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
