@@ -92,8 +92,7 @@ from the testbench, whose runs fail on the RTL itself in the working copy of
 that time, so bench, coverage, mutants and gatesim fail, power and ir have no
 workload, and the goal ``bench_latency_cycles`` has no figure. The record
 check has no row yet, since a run with ``--record`` is only useful once the
-configuration is complete. Each of these items stands in the open items of
-``tb/pending``, which is the one list that sign-off reads.
+configuration is complete. Each of these items stands in ``signoff/pending``.
 
 The drc check was run twice more on its own, with ``--seed 2`` and
 ``--seed 3``, each on another draw of 36 windows, and passed both times.
