@@ -9,6 +9,15 @@ set hub_box [list [expr {$array_x + $tile_width + $floorplan_channel}] [expr {$a
                   [expr {$array_x + 2 * $tile_width + $floorplan_channel}] [expr {$array_y + 2 * $tile_height + $floorplan_channel}]]
 set band_boxes [list [list 0 0 $array_x $die] [list $array_x 0 $die $array_y]]
 
+# Split a strip under the hub off the south band for the vector engine's unpacker
+if {[info exists place_drain_height]} {
+    lassign $hub_box hub_x0 - hub_x1
+    set drain_y [expr {$array_y - $place_drain_height}]
+    set drain_box [list $hub_x0 $drain_y $hub_x1 $array_y]
+    set band_boxes [list [list 0 0 $array_x $die] [list $array_x 0 $hub_x0 $array_y] [list $hub_x1 0 $die $array_y] \
+        [list $hub_x0 0 $hub_x1 $drain_y]]
+}
+
 # Channel strips, two across the array and two along it
 set channel_boxes {}
 for {set gap 1} {$gap <= 2} {incr gap} {

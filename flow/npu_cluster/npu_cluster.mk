@@ -22,6 +22,17 @@ NPU_CLUSTER_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common
 NPU_CLUSTER_SYNTH_KEY := $(call content_key,npu_cluster-synth,$(NPU_CLUSTER_RTL) tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS),$(TOOL_VERSIONS) $(NPU_CLUSTER_RTL))
 NPU_CLUSTER_FLOORPLAN_KEY := $(call content_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_BACKEND := $(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/backend.tcl flow/npu_cluster/channels.tcl
+NPU_CLUSTER_CTS_KEY := $(call content_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
+NPU_CLUSTER_GRT_KEY := $(call content_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_ROUTE_KEY := $(call content_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/route.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_FINAL_KEY := $(call content_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/final.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_GDS_KEY := $(call content_key,npu_cluster-gds,flow/npu_cluster/gds.py $(BUILD)/mac_tile/final/mac_tile.gds,$(shell python3 -c "import klayout; print(klayout.__version__)" 2>&1))
+
+# Content sums of the stages' results, so that a stage run again to the same result redoes nothing after it
+$(NPU_CLUSTER)/%/npu_cluster.sum: $(NPU_CLUSTER)/%/npu_cluster.odb
+	@cd $(@D) && md5sum npu_cluster.def npu_cluster.v > npu_cluster.sum.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis, with the tile as a black box under its timing view
 # The reset synchronizers need the kit's flop with clear, which synthesis otherwise bars. SLVT joins
@@ -45,6 +56,41 @@ $(NPU_CLUSTER)/place/npu_cluster.odb: $(NPU_CLUSTER)/floorplan/npu_cluster.odb $
 
 $(NPU_CLUSTER)/place/npu_cluster.png: $(NPU_CLUSTER)/place/npu_cluster.odb flow/npu_cluster/picture.tcl
 	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
+
+# Clock tree, with setup and hold repair at both corners
+$(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_CLUSTER_CTS_KEY)
+	@$(call logged,$(@D)/cts.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/cts.tcl)
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
+	@tail -1 $(@D)/scan_enable_tree.txt
+
+# Global route and its repair, stopped by any overflow
+$(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLUSTER_GRT_KEY)
+	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
+	@grep -h "^grt:" $(@D)/grt.log
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
+
+# Detailed route, antenna check and extraction
+$(NPU_CLUSTER)/route/npu_cluster.odb: $(NPU_CLUSTER)/grt/npu_cluster.sum $(NPU_CLUSTER_ROUTE_KEY)
+	@$(call logged,$(@D)/route.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/route.tcl)
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
+
+# Fillers, and the final database, DEF and netlist for sign-off
+$(NPU_CLUSTER)/final/npu_cluster.odb: $(NPU_CLUSTER)/route/npu_cluster.sum $(NPU_CLUSTER_FINAL_KEY)
+	@$(call logged,$(@D)/final.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/final.tcl)
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
+
+# GDS merge with the cells' layouts and the tile's GDS; the SRAMs ship no layout and stay empty
+$(NPU_CLUSTER)/final/npu_cluster.gds: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_GDS_KEY) $(BUILD)/mac_tile/final/mac_tile.gds
+	@$(call logged,$(@D)/gds.log,$(NPU_CLUSTER_TILE_VIEWS) python3 flow/npu_cluster/gds.py $(@D)/npu_cluster.def $@ npu_cluster $(BUILD)/mac_tile/final/mac_tile.gds)
+	@tail -1 $(@D)/gds.log
+
+# Picture of the routed top, small enough for the run records
+$(NPU_CLUSTER)/final/npu_cluster.png: $(NPU_CLUSTER)/final/npu_cluster.sum flow/npu_cluster/picture.tcl
+	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ PICTURE_RESOLUTION=0.5 PICTURE_WIRES="M2 M3 M4 M5 M6 M7" $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
+
+# Whole sign-off of the final top
+npu_cluster-signoff: $(NPU_CLUSTER)/final/npu_cluster.odb $(NPU_CLUSTER)/final/npu_cluster.gds $(NPU_CLUSTER_TILE_LIB_TT)
+	$(SIGNOFF) run signoff/npu_cluster.toml --out $(NPU_CLUSTER)/so_full
 
 # Feed points of the bumps for the drop analysis, from the placed grid into the sign-off configuration
 npu_cluster-bumps: $(NPU_CLUSTER)/place/npu_cluster.odb
@@ -79,8 +125,14 @@ npu_cluster-early: $(NPU_CLUSTER)/place/npu_cluster.odb $(NPU_CLUSTER_TILE_LIB_T
 npu_cluster-synth: $(NPU_CLUSTER)/synth/npu_cluster.v
 npu_cluster-floorplan: $(NPU_CLUSTER)/floorplan/npu_cluster.odb
 npu_cluster-place: $(NPU_CLUSTER)/place/npu_cluster.odb
+npu_cluster-cts: $(NPU_CLUSTER)/cts/npu_cluster.odb
+npu_cluster-grt: $(NPU_CLUSTER)/grt/npu_cluster.odb
+npu_cluster-route: $(NPU_CLUSTER)/route/npu_cluster.odb
+npu_cluster-final: $(NPU_CLUSTER)/final/npu_cluster.odb $(NPU_CLUSTER)/final/npu_cluster.gds
+npu_cluster-final-picture: $(NPU_CLUSTER)/final/npu_cluster.png
 npu_cluster-picture: $(NPU_CLUSTER)/place/npu_cluster.png
 npu_cluster: npu_cluster-place npu_cluster-check-floorplan npu_cluster-early
 
 .PHONY: npu_cluster npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps
+.PHONY: npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-final npu_cluster-final-picture npu_cluster-signoff
 .PHONY: npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-early

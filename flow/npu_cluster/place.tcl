@@ -17,7 +17,7 @@ set tile_width [expr {double([[$db findMaster $macro_tile] getWidth]) / $dbu}]
 set tile_height [expr {double([[$db findMaster $macro_tile] getHeight]) / $dbu}]
 source flow/npu_cluster/geometry.tcl
 
-# Sort the top's own cells into the hub and the band
+# Sort the top's own cells into the hub, the band and the drain strip
 # Cells take their unit from their names. A cell whose name carries no unit (the inverters and glue of
 # the top module) joins the side that most of its neighbours are on, and the band otherwise.
 set side {}
@@ -28,8 +28,12 @@ foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     set hub 0
     foreach pattern $place_hub_patterns { if {[regexp $pattern $name]} { set hub 1 } }
+    set drain 0
+    foreach pattern $place_drain_patterns { if {[regexp $pattern $name]} { set drain 1 } }
     if {$hub} {
         dict set side $inst hub
+    } elseif {$drain} {
+        dict set side $inst drain
     } elseif {[regexp {\.} $name]} {
         dict set side $inst band
     } else {
@@ -45,7 +49,7 @@ foreach pass {1 2 3} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
-                if {[dict exists $side $neighbour]} { dict incr votes [dict get $side $neighbour] }
+                if {[dict exists $side $neighbour]} { dict incr votes [expr {[dict get $side $neighbour] eq "hub" ? "hub" : "band"}] }
             }
         }
         if {[dict get $votes hub] + [dict get $votes band] == 0} { lappend still $inst; continue }
@@ -60,7 +64,7 @@ foreach inst $loose { dict set side $inst band }
 # hold, so the buffers of timing-driven placement and of repair would find no rows; the second
 # placement goes on from the first one's places without them.
 set regions {}
-foreach {name boxes} [list hub [list $hub_box] band $band_boxes] {
+foreach {name boxes} [list hub [list $hub_box] band $band_boxes drain [list $drain_box]] {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
@@ -71,7 +75,7 @@ foreach {name boxes} [list hub [list $hub_box] band $band_boxes] {
     dict set regions $name [list $region $group]
 }
 dict for {inst name} $side { [lindex [dict get $regions $name] 1] addInst $inst }
-foreach name {hub band} {
+foreach name {hub band drain} {
     puts "place: [llength [[lindex [dict get $regions $name] 1] getInsts]] cells guided into the $name"
 }
 

@@ -95,7 +95,18 @@ set place_hub_patterns {
     {^u_psum_bank_[0-9]+\.}
     {^u_(act|wt)_feeder\.(tile_|hub_|u_hub_gate)}
     {^tile_reset_n\[}
+    {^u_vector\.u_reader\.}
 }
+
+# The vector engine's bank reader joins the hub, and its unpacker takes a strip of the south band
+# right under the hub. Left to the band, both sat in the west band level with the hub, so the reader's
+# 512-bit bank reads and the 128-bit words between the two crossed the channel between u_tile_0 and
+# u_tile_3, which the pins of both tiles fill already. From the strip the words reach the hub on M7
+# over the tile below it, and the unpacker's constants come along the band.
+set place_drain_patterns {
+    {^u_vector\.u_unpack\.}
+}
+set place_drain_height 12.0
 # A target density of 0.70 keeps each unit compact in the band, so that the vector engine's operand
 # registers, which the four lanes share, stay close to all of them. Targets from 0.55 to 0.70 met
 # setup at placement on one netlist, with run-to-run spread of some 30 ps.
