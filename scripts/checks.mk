@@ -1,0 +1,162 @@
+# Scan shift and reset checks
+
+include tools/sim.mk
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS := $(BUILD)/checks
+
+# Cell models
+# The platform's combinational models are rewritten for every flavour into the build folder, and the
+# sequential cells come from the project's own models.
+CHECKS_PLATFORM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v empty.v)
+CHECKS_CELLS := $(CHECKS)/cells/asap7_cells.v
+CHECKS_SEQUENTIAL := tests/models/asap7_sequential.sv
+CHECKS_MACROS := rtl/macro_models/fakeram_256x128.sv rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeregfile_128x64.sv
+CHECKS_GATE_MODELS := $(CHECKS_CELLS) $(CHECKS_SEQUENTIAL)
+
+$(CHECKS_CELLS): scripts/sim_cells.py $(CHECKS_PLATFORM_CELLS)
+	python3 scripts/sim_cells.py --out $@ $(CHECKS_PLATFORM_CELLS)
+
+# Report a group of runs: $(call checks_verdict,TARGET) after runs that clear status on a failure
+checks_verdict = if [ $$status = 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; fi; exit $$status
+
+# Scan shift
+# Each chain is traced in the netlist, compared with the stitching record and shifted in simulation.
+# The top's chains 0 to 7 run on core_clk and chain 8 on apb_clk (Kamacite-NPU interfaces, Cluster top, Ports).
+CHECKS_SCAN = python3 scripts/scan_shift.py --simulator "$(SIM_CMD)" $(addprefix --source ,$(CHECKS_GATE_MODELS)) \
+	--source tests/scan/scan_shifter.sv
+CHECKS_TILE_CHAINS ?= $(BUILD)/mac_tile/place/scan_chains.txt
+CHECKS_TOP_CHAINS ?= $(BUILD)/npu_cluster/place/scan_chains.txt
+CHECKS_SCAN_TILE_NETLISTS ?= $(BUILD)/mac_tile/place/mac_tile.v $(BUILD)/mac_tile/final/mac_tile.v
+CHECKS_SCAN_TOP_NETLISTS ?= $(BUILD)/npu_cluster/place/npu_cluster.v
+CHECKS_TOP_TILE_NETLIST ?= $(BUILD)/mac_tile/final/mac_tile.v
+CHECKS_TOP_CLOCKS := $(foreach chain,0 1 2 3 4 5 6 7,--clock $(chain)=core_clk) --clock 8=apb_clk
+
+scan_tile = $(CHECKS_SCAN) --name $(1) --top mac_tile --netlist $(2) --chains $(CHECKS_TILE_CHAINS) \
+	--clock '*=core_clk' --testbench tests/scan/mac_tile_scan_tb.sv --testbench-top mac_tile_scan_tb \
+	--out $(CHECKS)/scan/$(1)
+
+scan_top = $(CHECKS_SCAN) --name $(1) --top npu_cluster --netlist $(2) --chains $(CHECKS_TOP_CHAINS) \
+	--block mac_tile=$(CHECKS_TOP_TILE_NETLIST),$(CHECKS_TILE_CHAINS) $(CHECKS_TOP_CLOCKS) \
+	--shift-clocks core_clk,apb_clk $(addprefix --source ,$(CHECKS_MACROS)) \
+	--testbench tests/scan/npu_cluster_scan_tb.sv --testbench-top npu_cluster_scan_tb --out $(CHECKS)/scan/$(1)
+
+check-scan-tile: $(CHECKS_CELLS)
+	@status=0; \
+	for netlist in $(CHECKS_SCAN_TILE_NETLISTS); do \
+		stage=$$(basename $$(dirname $$netlist)); \
+		$(call scan_tile,mac_tile-$$stage,$$netlist) || status=1; \
+	done; \
+	$(call checks_verdict,$@)
+
+check-scan-top: $(CHECKS_CELLS)
+	@status=0; \
+	for netlist in $(CHECKS_SCAN_TOP_NETLISTS); do \
+		stage=$$(basename $$(dirname $$netlist)); \
+		$(call scan_top,npu_cluster-$$stage,$$netlist) || status=1; \
+	done; \
+	$(call checks_verdict,$@)
+
+# Broken chains
+# Each case must fail, and for the reason that it was made with, both in the trace and in simulation.
+CHECKS_SCAN_BAD := $(CHECKS)/scan-bad
+CHECKS_SCAN_BAD_SOURCE ?= $(BUILD)/mac_tile/place/mac_tile.v
+
+check-scan-bad: $(CHECKS_CELLS)
+	@status=0; \
+	for case in swap:1:"chain 1: order differs from the record" cut:2:"chain 2: cut:"; do \
+		mode=$${case%%:*}; rest=$${case#*:}; chain=$${rest%%:*}; reason=$${rest#*:}; \
+		echo "check-scan-bad: $$mode case on chain $$chain"; \
+		python3 tests/cases/scan_chain_break.py $$mode --chain $$chain --netlist $(CHECKS_SCAN_BAD_SOURCE) \
+			--chains $(CHECKS_TILE_CHAINS) --out $(CHECKS_SCAN_BAD)/$$mode/mac_tile.v || { status=1; continue; }; \
+		if $(call scan_tile,mac_tile-$$mode,$(CHECKS_SCAN_BAD)/$$mode/mac_tile.v) > $(CHECKS_SCAN_BAD)/$$mode.log 2>&1; then \
+			echo "check-scan-bad: the $$mode case passed"; status=1; \
+		elif ! grep -qF "$$reason" $(CHECKS_SCAN_BAD)/$$mode.log || \
+			! grep -qF "simulation: chains [$$chain] did not shift" $(CHECKS_SCAN_BAD)/$$mode.log; then \
+			echo "check-scan-bad: the $$mode case failed for another reason, see $(CHECKS_SCAN_BAD)/$$mode.log"; status=1; \
+		else \
+			grep -E "chain $$chain|FAIL" $(CHECKS_SCAN_BAD)/$$mode.log | sed 's/^/  /'; \
+			echo "check-scan-bad: the $$mode case failed as expected"; \
+		fi; \
+	done; \
+	$(call checks_verdict,$@)
+
+# Four-state reset
+# Both resets are held for the specification's minimum length (Kamacite-NPU interfaces, Resets): core_rst_n for
+# 4 apb_clk or 16 core_clk cycles, whichever is longer, and apb_rst_n for 4 apb_clk cycles. The tile takes
+# one cycle of reset at its pin (Kamacite-NPU interfaces, Multiplier tile, Latency and reset).
+CHECKS_RESET = python3 scripts/reset_xcheck.py --simulator "$(SIM_CMD)" --design designs/npu_cluster.json
+CHECKS_TOP_RESETS := --reset 'core_rst_n=4*apb_clk,16*core_clk' --reset 'apb_rst_n=4*apb_clk'
+CHECKS_TILE_RTL ?= rtl/common/clock_gate.sv $(wildcard rtl/tile/*.sv)
+CHECKS_RESET_TOP_NETLISTS ?= synth:$(BUILD)/npu_cluster/synth/npu_cluster.v:$(BUILD)/mac_tile/synth/mac_tile.v \
+	place:$(BUILD)/npu_cluster/place/npu_cluster.v:$(CHECKS_TOP_TILE_NETLIST)
+CHECKS_RESET_TILE_NETLISTS ?= synth:$(BUILD)/mac_tile/synth/mac_tile.v final:$(BUILD)/mac_tile/final/mac_tile.v
+
+reset_top = $(CHECKS_RESET) --name $(1) $(CHECKS_TOP_RESETS) --controls 15 \
+	--testbench tests/reset/reset_monitor.sv --testbench tests/reset/npu_cluster_reset_tb.sv \
+	--testbench-top npu_cluster_reset_tb --out $(CHECKS)/reset/$(1)
+
+reset_tile = $(CHECKS_RESET) --name $(1) --reset 'core_rst_n=1*core_clk' --controls 1 \
+	--testbench tests/reset/reset_monitor.sv --testbench tests/reset/mac_tile_reset_tb.sv \
+	--testbench-top mac_tile_reset_tb --out $(CHECKS)/reset/$(1)
+
+# Each design runs twice: from power-up with test off, and after shift with test_mode falling in the resets
+CHECKS_RESET_STARTS := power-up:no_test_mode from-test:from_test_mode
+
+check-reset-x: $(CHECKS_CELLS)
+	@status=0; \
+	for start in $(CHECKS_RESET_STARTS); do \
+		run=$${start%%:*}; plusarg=$${start#*:}; \
+		$(call reset_top,npu_cluster-rtl-$$run) --plusarg $$plusarg --design-files \
+			$(addprefix --file ,$(CHECKS_MACROS) $(CHECKS_SEQUENTIAL)) || status=1; \
+		$(call reset_tile,mac_tile-rtl-$$run) --plusarg $$plusarg \
+			$(addprefix --file ,$(CHECKS_TILE_RTL) $(CHECKS_SEQUENTIAL)) || status=1; \
+		for entry in $(CHECKS_RESET_TOP_NETLISTS); do \
+			stage=$${entry%%:*}; files=$${entry#*:}; top=$${files%%:*}; tile=$${files#*:}; \
+			$(call reset_top,npu_cluster-$$stage-$$run) --plusarg $$plusarg \
+				$(addprefix --file ,$(CHECKS_GATE_MODELS) $(CHECKS_MACROS)) --file $$tile --file $$top || status=1; \
+		done; \
+		for entry in $(CHECKS_RESET_TILE_NETLISTS); do \
+			stage=$${entry%%:*}; netlist=$${entry#*:}; \
+			$(call reset_tile,mac_tile-$$stage-$$run) --plusarg $$plusarg \
+				$(addprefix --file ,$(CHECKS_GATE_MODELS)) --file $$netlist || status=1; \
+		done; \
+	done; \
+	$(call checks_verdict,$@)
+
+# Dropped reset
+# The copy of the RTL loses the reset of apb_pslverr's register, so the check must name apb_pslverr.
+CHECKS_RESET_BAD := $(CHECKS)/reset-bad
+
+check-reset-x-bad:
+	@status=0; \
+	rm -rf $(CHECKS_RESET_BAD)/rtl; \
+	python3 tests/cases/reset_drop.py --design designs/npu_cluster.json --out $(CHECKS_RESET_BAD) --register pslverr || status=1; \
+	if [ $$status = 0 ]; then \
+		if $(call reset_top,npu_cluster-rtl-bad) --design-files --root $(CHECKS_RESET_BAD) \
+			$(addprefix --file ,$(CHECKS_MACROS) $(CHECKS_SEQUENTIAL)) > $(CHECKS_RESET_BAD)/check.log 2>&1; then \
+			echo "check-reset-x-bad: the copy without the reset passed"; status=1; \
+		elif ! grep -qF "apb_pslverr unknown at" $(CHECKS_RESET_BAD)/check.log; then \
+			echo "check-reset-x-bad: the copy failed for another reason, see $(CHECKS_RESET_BAD)/check.log"; status=1; \
+		else \
+			grep -E "apb_pslverr|FAIL" $(CHECKS_RESET_BAD)/check.log | sed 's/^/  /'; \
+			echo "check-reset-x-bad: the copy without the reset failed as expected"; \
+		fi; \
+	fi; \
+	$(call checks_verdict,$@)
+
+# All of them, each run to its end
+CHECKS_TARGETS := check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-x-bad
+
+checks:
+	@status=0; failed=""; \
+	for target in $(CHECKS_TARGETS); do \
+		echo "checks: $$target"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "checks: PASS"; else echo "checks: FAIL ($${failed# })"; fi; exit $$status
+
+.PHONY: checks $(CHECKS_TARGETS)
