@@ -12,5 +12,5 @@ top="$2"
 shift 2
 
 # Run the design at 1 ns / 1 ps where a file sets no timescale, without the cells' specify blocks
-exec "${POPPY:-poppy}" sim --threads "${SIM_THREADS:-4}" --seed 1 --timescale 1ns/1ps -nospecify \
+exec "${POPPY:-poppy}" sim --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" --seed 1 --timescale 1ns/1ps -nospecify \
     -f "${filelist}" --top "${top}" "$@"
