@@ -94,6 +94,25 @@ workload, and the goal ``bench_latency_cycles`` has no figure. The record
 check has no row yet, since a run with ``--record`` is only useful once the
 configuration is complete. Each of these items stands in ``signoff/pending``.
 
+Once the testbench's working copy passed its runs on the RTL, the stand-in
+configuration was run whole again on the same layout. Every check then passed
+but the record, and the rows listed for the testbench's failures were the
+only other items that failed, because nothing failed under them::
+
+    PASS  slack        30 of 30 items passed, 57 s
+    FAIL  power        3 of 4 items passed, 276 s
+            fail pending/*: nothing fails under the pending row mac_tile:power: remove the row
+    FAIL  ir           2 of 3 items passed, 296 s
+            fail pending/*: nothing fails under the pending row mac_tile:ir: remove the row
+    figures: bench_latency_cycles=8 ... power_mw=10.034 ... setup_slack_ns=0.028405 hold_slack_ns=0.009964
+
+That run gave 10.03 mW at TT on the workload, a static drop of 0.30% (2.13 mV)
+against the tile's 0.5%, 96.7% of all mutants and 85% of the control mutants
+caught, and the latency goal of 8 cycles met. The open items now list each
+check of the committed configuration, which all stop on the missing design
+file, with the figure that this run gave, and the committed configuration
+ends ``SIGNOFF OPEN``.
+
 The drc check was run twice more on its own, with ``--seed 2`` and
 ``--seed 3``, each on another draw of 36 windows, and passed both times.
 
@@ -125,7 +144,8 @@ clock edge is 114 to 154 ps at SS, 84 to 106 ps at TT and 68 to 81 ps at FF.
 Not checked
 -----------
 
-The power, the static drop and every function check are not judged yet. Flat
+The committed configuration judges nothing until its design file exists, and
+the stand-in's verdicts rest on a testbench that is not committed. Flat
 timing with the top is not run. Each drc run covers 36 of the 64 windows of
 the die, and the three draws were not checked for whether they cover all 64. No ECO was needed, since setup and hold are met at both corners.
 
