@@ -115,14 +115,14 @@ def main():
     design_errors = []
     asserted = None
     released = []
-    lines = log.splitlines()
-    for number, line in enumerate(lines):
+    for line in log.splitlines():
         text = line.strip()
+        error = re.fullmatch(r"sim-error: at (\d+|\?) ps: (.*)", text)
+        if error:
+            if "reset:" not in error.group(2):
+                design_errors.append((int(error.group(1)) if error.group(1) != "?" else None, error.group(2)))
+            continue
         if "reset:" not in text:
-            if text.startswith("ERROR:") and "reset_monitor" not in text:
-                following = lines[number + 1] if number + 1 < len(lines) else ""
-                stamp = re.search(r"Time: (\d+)", following)
-                design_errors.append((int(stamp.group(1)) if stamp else None, text))
             continue
         text = text[text.index("reset:"):]
         for kind, pattern in LINE_PATTERNS:
@@ -155,7 +155,7 @@ def main():
     early = [text for stamp, text in design_errors if stamp is not None and stamp < min(released)]
     design_errors = [text for stamp, text in design_errors if stamp is None or stamp >= min(released)]
     if early:
-        sources = sorted({re.sub(r"^ERROR: (\S+?):.*$", r"\1", text) for text in early})
+        sources = sorted({re.sub(r"^(\S+?):.*$", r"\1", text) for text in early})
         print(f"reset {arguments.name}: note: {len(early)} errors before the first reset was released, not judged "
               f"({', '.join(Path(source).name for source in sources)})", flush=True)
     for error in design_errors[:10]:
