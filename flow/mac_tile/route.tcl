@@ -32,3 +32,4 @@ read_spef $out_dir/mac_tile.spef
 stage_report $out_dir route
 stage_check $out_dir
 if {$violations} { error "route: $violations violations left, see $out_dir/route_drc.rpt" }
+if {$antenna_violations} { error "route: $antenna_violations antenna violations, see $out_dir/antenna.txt" }
