@@ -29,6 +29,7 @@ logged = mkdir -p $(dir $(1)) && echo "$(2)" > $(1) && ( $(2) ) >> $(1) 2>&1 || 
 include tools/tools.mk
 include flow/mac_tile/mac_tile.mk
 include flow/npu_cluster/npu_cluster.mk
+include scripts/checks.mk
 include ci.mk
 
 .PHONY: help

@@ -49,22 +49,24 @@ the plan added the rows S1 to S4.
      - Weights are read only in the first multiplier stage, the sign and shift
        travel with each product, and a released set is written from the
        second cycle after its swap.
-     - Tile bench ``swap`` run (reload at the earliest cycle, exponents that
-       differ between passes)
+     - Tile bench ``swaps`` run (reload at the earliest cycle, exponents that
+       differ between passes), top bench ``formats`` run
    * - R5
      - An INT13 lane stored little-endian puts the low byte in the even row,
        which the plan had taken as the high part.
      - medium
      - Row r takes byte r; the even row is the unsigned low byte, the odd row
        the signed bits 12 to 8, and bits 15 to 13 are ignored.
-     - Tile bench ``int13`` run, top bench ``errors`` run (INT13 extremes)
+     - Tile bench ``extremes`` run, top bench ``formats`` run (INT13 extremes,
+       bits 15 to 13 set)
    * - R6
      - No ASAP7 scan flop has an asynchronous reset, so asynchronously reset
        registers stay out of every chain or a shifted 0 clears the chain.
      - high
      - Only synchronizer flops reset asynchronously; the synchronizers are
        bypassed in ``test_mode`` and stay out of the chains.
-     - Scan shift simulation, four-state reset simulation
+     - Scan shift simulation through every chain, four-state reset
+       simulation
    * - R7
      - A core reset in mid-load desynchronizes the unframed load stream and
        ends a store packet without ``dma_st_last``.
@@ -86,7 +88,7 @@ the plan added the rows S1 to S4.
        activate half-loaded weights.
      - medium
      - A swap waits until all eight shadow sets are loaded.
-     - Top bench ``short_blocks`` run (16 and 4 pixels)
+     - Top bench ``short_blocks`` run (16, 8, 4 and 1 pixels)
    * - R10
      - The hub's 12 mW of banks and 5 mW of registers read about 2.2% of drop
        against a 2% top share.
