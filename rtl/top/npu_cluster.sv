@@ -801,6 +801,7 @@ module npu_cluster (
   // Store link. After an error the engine's next beat is refused and a beat
   // that waits behind the one on the link is dropped, so no beat is started.
   logic store_out_valid;
+  logic store_out_last;
 
   assign store_ready = store_skid_ready & ~stop;
   assign store_last_taken = store_valid & store_ready & store_last;
@@ -816,7 +817,7 @@ module npu_cluster (
     .in_data  ({store_last, store_data}),
     .out_valid(store_out_valid),
     .out_ready(dma_st_ready),
-    .out_data ({dma_st_last, dma_st_data})
+    .out_data ({store_out_last, dma_st_data})
   );
 
   assign store_empty = ~store_out_valid;
@@ -824,5 +825,9 @@ module npu_cluster (
   // The asynchronously asserted synchronizer output takes valid down as
   // soon as the core reset is asserted.
   assign dma_st_valid = store_out_valid & core_port_enable;
+
+  // Qualify last with valid, because the head's data register has no reset
+  // and last is a control output that must be known after reset.
+  assign dma_st_last = store_out_last & dma_st_valid;
 
 endmodule
