@@ -25,7 +25,7 @@ Port               Dir    Width        Use
 ``test_mode``      in     1            Test mode, held at 0 in functional use
 ``scan_en``        in     1            Scan shift enable
 ``scan_in``        in     4            Scan chain inputs
-``scan_out``       out    4            Scan chain outputs (0 until the chains are stitched)
+``scan_out``       out    4            Scan chain outputs, test data
 ``act_valid``      in     1            An activation beat is at the pins
 ``act_data``       in     8 x ROWS     Row r takes bits 8r+7 to 8r
 ``act_int13``      in     1            The beat holds INT13 activations
@@ -139,8 +139,12 @@ Port                  Dir    Width  Use
 ``test_mode``         in     1      Test mode (0 in functional use)
 ``scan_en``           in     1      Scan shift enable
 ``scan_in``           in     9      Chains 0 to 7 on ``core_clk``, chain 8 on ``apb_clk``
-``scan_out``          out    9      Chain outputs (0 until the chains are stitched)
+``scan_out``          out    9      Chain outputs, test data
 ====================  =====  =====  =====================================================
+
+In functional use ``scan_out`` shows the last register of each chain. It
+carries no meaning outside shift and can be unknown after a reset until the
+first shift, like the tile's ``scan_out``.
 
 A beat moves on a link in a cycle in which valid and ready are both 1. Valid,
 once 1, stays 1 with its data unchanged until the beat moves. No ready depends

@@ -95,7 +95,7 @@ CHECKS_RESET_TOP_NETLISTS ?= synth:$(BUILD)/npu_cluster/synth/npu_cluster.v:$(BU
 	place:$(BUILD)/npu_cluster/place/npu_cluster.v:$(CHECKS_TOP_TILE_NETLIST)
 CHECKS_RESET_TILE_NETLISTS ?= synth:$(BUILD)/mac_tile/synth/mac_tile.v final:$(BUILD)/mac_tile/final/mac_tile.v
 
-reset_top = $(CHECKS_RESET) --name $(1) $(CHECKS_TOP_RESETS) --controls 15 \
+reset_top = $(CHECKS_RESET) --name $(1) $(CHECKS_TOP_RESETS) --controls 6 \
 	--testbench tests/reset/reset_monitor.sv --testbench tests/reset/npu_cluster_reset_tb.sv \
 	--testbench-top npu_cluster_reset_tb --out $(CHECKS)/reset/$(1)
 
