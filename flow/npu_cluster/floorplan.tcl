@@ -57,8 +57,8 @@ if {[llength $tiles] != [llength $tile_slots]} {
 foreach inst $tiles slot $tile_slots {
     lassign $slot column row
     set orient [dict get {00 R0 10 MY 01 MX 11 R180} [expr {$column > 1}][expr {$row < 1}]]
-    set x [expr {$array_x + $column * ($tile_width + $floorplan_channel)}]
-    set y [expr {$array_y + $row * ($tile_height + $floorplan_channel)}]
+    set x [expr {$array_x + $column * ($tile_width + $channel)}]
+    set y [expr {$array_y + $row * ($tile_height + $channel)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     puts [format "floorplan: %s in slot %d %d at %.3f %.3f, %s" [$inst getName] $column $row $x $y $orient]
 }
@@ -103,6 +103,68 @@ foreach master_name [array names sram_queue] {
 }
 set sram_top [expr {$sram_y - $floorplan_sram_gap}]
 
+# Move every macro onto the routing tracks
+# The first signal pin on each of the track layers sets the move along that layer's tracks: M4 runs
+# across and sets y, M5 runs up and sets x. Each move is less than one pitch, toward the hub.
+proc track_move {position pitch offset toward} {
+    set residual [expr {fmod($position - $offset, $pitch)}]
+    if {$residual < 0} { set residual [expr {$residual + $pitch}] }
+    if {$residual < 1e-6 || $pitch - $residual < 1e-6} { return 0.0 }
+    expr {$toward > 0 ? $pitch - $residual : -$residual}
+}
+set hub_center [list [expr {([lindex $hub_box 0] + [lindex $hub_box 2]) / 2}] [expr {([lindex $hub_box 1] + [lindex $hub_box 3]) / 2}]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set center [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set move {0.0 0.0}
+    foreach layer_name $floorplan_track_layers {
+        set layer [[$db getTech] findLayer $layer_name]
+        set axis [expr {[$layer getDirection] eq "HORIZONTAL" ? 1 : 0}]
+        set grid [$block findTrackGrid $layer]
+        set pitch [um [expr {$axis ? [lindex [$grid getGridPatternY 0] 2] : [lindex [$grid getGridPatternX 0] 2]}]]
+        set offset [um [expr {$axis ? [lindex [$grid getGridPatternY 0] 0] : [lindex [$grid getGridPatternX 0] 0]}]]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin_box ""
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[[$geometry getTechLayer] getName] eq $layer_name} { set pin_box 1 }
+                }
+            }
+            if {$pin_box eq ""} continue
+            set pin [$iterm getBBox]
+            set position [um [expr {$axis ? ([$pin yMin] + [$pin yMax]) / 2 : ([$pin xMin] + [$pin xMax]) / 2}]]
+            set toward [expr {[lindex $hub_center $axis] >= [lindex $center $axis] ? 1 : -1}]
+            lset move $axis [track_move $position $pitch $offset $toward]
+            break
+        }
+    }
+    # Put the M4 pins of a macro without M5 pins midway between two M5 tracks
+    # The router reaches such pins planar on M4. A pin whose centre lay 9 nm from an M5 track drew an
+    # access via whose M4 landing came too close to the macro's own shapes (some 700 markers on two
+    # banks), while pins 16 nm and more from a track routed clean.
+    if {[lindex $move 0] == 0.0} {
+        set layer [[$db getTech] findLayer M5]
+        set grid [$block findTrackGrid $layer]
+        set pitch [um [lindex [$grid getGridPatternX 0] 2]]
+        set offset [um [lindex [$grid getGridPatternX 0] 0]]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin [$iterm getBBox]
+            set position [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+            lset move 0 [track_move [expr {$position - $pitch / 2}] $pitch $offset 1]
+            break
+        }
+    }
+    lassign $move dx dy
+    if {$dx != 0 || $dy != 0} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {[$box xMin] + [dbu $dx]}] [expr {[$box yMin] + [dbu $dy]}]
+        puts [format "floorplan: %s moved by %.3f %.3f um onto the tracks" [$inst getName] $dx $dy]
+    }
+}
+
 # Fix every macro and check that none overlaps another or leaves the die
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -130,23 +192,35 @@ foreach box $channel_boxes { create_blockage -region $box -soft }
 tapcell -distance $floorplan_tap_distance -tapcell_master $floorplan_tap -endcap_master $floorplan_tap \
     -halo_width_x $floorplan_row_halo -halo_width_y $floorplan_row_halo
 
-# Block the tile's layers over every copy
+# Block the tile's layers over every copy while the grid is built
 # The tile's abstract obstructs M1 to M6 shape by shape, so the grid's M5 and M6 straps would run
 # into its gaps and drop vias onto its M6 pins from below. Obstructions over the whole outline keep
-# the grid and the top's wires off the tile. The M6 ones go once the grid is built, so that no
-# obstruction lies under the vias from the M7 straps to the tile's M6 pins.
+# the grid off the tile, and go once it is built, so that no obstruction lies under the vias from the
+# M7 straps to the tile's M6 pins.
 set tile_blocks {}
 foreach inst [macro_instances $macro_tile] {
     set box [$inst getBBox]
     foreach layer {M1 M2 M3 M4 M5 M6} {
-        set blockage [odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        if {$layer eq "M6"} { lappend tile_blocks $blockage }
+        lappend tile_blocks [odb::dbObstruction_create $block [[$db getTech] findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 
 # Build the power grid
 source flow/npu_cluster/pdn.tcl
 foreach blockage $tile_blocks { odb::dbObstruction_destroy $blockage }
+
+# Keep the top's wires off the tiles, but for a ring along their edges
+# The tiles' pins reach 84 nm into the outline, so whole-outline obstructions on M1 to M5 would cover
+# them, and the router shorted every wire that reached a pin (1,500 shorts in the first detailed
+# route). Those obstructions stop short of the edges by floorplan_tile_inset.
+set inset [dbu $floorplan_tile_inset]
+foreach inst [macro_instances $macro_tile] {
+    set box [$inst getBBox]
+    foreach layer {M1 M2 M3 M4 M5} {
+        odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+            [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+    }
+}
 
 # Place the pins
 # The load link's pins run along the south edge from the east face of the SRAM column to near the

@@ -3,10 +3,11 @@
 # Derive the array, the hub and the band from the die and the tile
 # The array is flush with the north and east edges, so the band takes what the die leaves at the
 # south and west.
-set array_x [expr {$die - 3 * $tile_width - 2 * $floorplan_channel}]
-set array_y [expr {$die - 3 * $tile_height - 2 * $floorplan_channel}]
-set hub_box [list [expr {$array_x + $tile_width + $floorplan_channel}] [expr {$array_y + $tile_height + $floorplan_channel}] \
-                  [expr {$array_x + 2 * $tile_width + $floorplan_channel}] [expr {$array_y + 2 * $tile_height + $floorplan_channel}]]
+set channel [expr {[info exists floorplan_channel_placed] ? $floorplan_channel_placed : $floorplan_channel}]
+set array_x [expr {$die - 3 * $tile_width - 2 * $channel}]
+set array_y [expr {$die - 3 * $tile_height - 2 * $channel}]
+set hub_box [list [expr {$array_x + $tile_width + $channel}] [expr {$array_y + $tile_height + $channel}] \
+                  [expr {$array_x + 2 * $tile_width + $channel}] [expr {$array_y + 2 * $tile_height + $channel}]]
 set band_boxes [list [list 0 0 $array_x $die] [list $array_x 0 $die $array_y]]
 
 # Split a strip under the hub off the south band for the vector engine's unpacker
@@ -21,8 +22,8 @@ if {[info exists place_drain_height]} {
 # Channel strips, two across the array and two along it
 set channel_boxes {}
 for {set gap 1} {$gap <= 2} {incr gap} {
-    set x [expr {$array_x + $gap * $tile_width + ($gap - 1) * $floorplan_channel}]
-    set y [expr {$array_y + $gap * $tile_height + ($gap - 1) * $floorplan_channel}]
-    lappend channel_boxes [list $x $array_y [expr {$x + $floorplan_channel}] $die]
-    lappend channel_boxes [list $array_x $y $die [expr {$y + $floorplan_channel}]]
+    set x [expr {$array_x + $gap * $tile_width + ($gap - 1) * $channel}]
+    set y [expr {$array_y + $gap * $tile_height + ($gap - 1) * $channel}]
+    lappend channel_boxes [list $x $array_y [expr {$x + $channel}] $die]
+    lappend channel_boxes [list $array_x $y $die [expr {$y + $channel}]]
 }

@@ -77,4 +77,7 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 stage_report $out_dir/signoff grt_func
-if {$overflow} { error "grt: $overflow gcell edges over the reduced capacity, see $out_dir/congestion.rpt" }
+# Stop on any overflow, unless a run is asked to go on with a stated number (GRT_OVERFLOW_LIMIT)
+set overflow_limit [expr {[info exists ::env(GRT_OVERFLOW_LIMIT)] ? $::env(GRT_OVERFLOW_LIMIT) : 0}]
+if {$overflow > $overflow_limit} { error "grt: $overflow gcell edges over the reduced capacity, see $out_dir/congestion.rpt" }
+if {$overflow} { puts "grt: $overflow gcell edges over the reduced capacity, within the $overflow_limit that this run allows" }

@@ -63,9 +63,10 @@ $(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_C
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 	@tail -1 $(@D)/scan_enable_tree.txt
 
-# Global route and its repair, stopped by any overflow
+# Global route and its repair, stopped by any overflow unless GRT_OVERFLOW_LIMIT allows some
+GRT_OVERFLOW_LIMIT ?= 0
 $(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLUSTER_GRT_KEY)
-	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
+	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
 	@grep -h "^grt:" $(@D)/grt.log
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 

@@ -22,6 +22,12 @@ set macro_tile_libs [dict create ss $::env(TILE_LIB_SS) ff $::env(TILE_LIB_FF)]
 # The die side is 3 T + 2 x channel + band for a tile of side T. The core keeps 1.08 um (four rows)
 # from the south and west edges for the pins.
 set floorplan_channel 10.0
+# Macros move by up to one track after placement, so that their pins lie on the routing tracks, which
+# the detailed router needs to reach them. The tiles are placed two M5 tracks (96 nm) closer than the
+# channel, so that every channel stays within 10 um after the move.
+set floorplan_channel_placed 9.904
+set floorplan_track_layers {M4 M5}
+set floorplan_tile_inset 0.3
 set floorplan_band 40.0
 set floorplan_margin 1.08
 set floorplan_site asap7sc7p5t
