@@ -154,7 +154,14 @@ Clock-to-output and setup of a scan flop            about 105
 Logic and wire of one stage                         750
 ==================================================  ========
 
-Every pipeline stage is planned at 750 ps of logic and wire. The top's clock
+Every pipeline stage is planned at 750 ps of logic and wire.
+
+The tile's port budgets are the project's own. The top drives every tile
+input from a hub register and captures every tile output in a hub register,
+so a tile port path is a register's clock-to-output plus the wire between the
+hub and the farthest tile pin (about 250 ps) on the top's side. The top gets
+600 ps of each port path, and the tile keeps 313 ps after uncertainty, which
+is enough for its registers at the pins. The top's clock
 tree clocks each tile's clock pin early by the insertion delay that the
 tile's Liberty gives at each corner, so that the tile's registers and the
 top's registers see the same clock. The DMA links' external delays are 425 ps
@@ -176,6 +183,27 @@ Partial sums, one per tile  ``fakeregfile_128x64`` (1R1W)     8      8.36 x 33.6
 
 Every macro sits behind a wrapper module. The macros have only a typical
 timing view, so sign-off derates them by 10%.
+
+Sizes
+-----
+
+The first synthesis of the full tile gave 16,627 cells, and the tile as
+committed with its pipeline settled gives 15,451 (synthesis at SS, LVT with
+RVT). That is below the planning estimate of 26,000, so ``ROWS`` stays at 16,
+the largest value allowed, which comes nearest to it. With its scan flops,
+taps, clock tree and repair buffers the routed tile holds 17,587 cells.
+
+The first synthesis of the top gave 48,159 cells of its own against the
+planned 17,000, and 49,133 at the latest placement. The four-lane vector
+engine takes about 30,700 of them: each lane holds an exact 32 x 16 bit
+requantization product, a 16 x 16 bit table product, rounding and saturation
+units and five piecewise-linear tables, about 5,200 cells a lane. The count
+stays below the 51,000 cells (1.5 times the specification's 34,000) that
+synthesis may hold, with about 1,900 cells of room.
+
+The tile's core is sized at 54% utilization from its synthesized area, which
+gives a die of 70.308 x 70.740 um. The top's die side is 3 x 70.740 + 2 x 10
++ 40 um, rounded up to whole rows: 272.430 um.
 
 Floorplan
 ---------
