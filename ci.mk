@@ -27,6 +27,6 @@ ci-tile-flow: mac_tile mac_tile-check-floorplan-bad mac_tile-equiv
 ci-top-early: npu_cluster-early
 
 test: ci-bench-mac_tile ci-bench-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
-	@echo "all landing checks passed"
+	@echo "landing: 6 passed, 0 failed"
 
 .PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
