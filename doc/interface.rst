@@ -288,7 +288,10 @@ cycles, whichever is longer.
 outputs. The descriptor registers have no reset. A start that the core has
 already seen runs to its end with the descriptor as programmed. After the
 reset no new request is raised until the synchronized acknowledge is low. The
-minimum length of ``apb_rst_n`` is 4 ``apb_clk`` cycles.
+minimum length of ``apb_rst_n`` is 4 ``apb_clk`` cycles. The APB side leaves
+reset at the second rising edge of ``apb_clk`` after ``apb_rst_n`` rises and
+samples an access first at the third, so an access held in its access phase
+across the release completes at the fourth edge.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``dma_ld_ready`` is 0 and ``dma_st_valid`` is 0 during a core reset, and an
