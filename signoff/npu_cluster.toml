@@ -1,6 +1,9 @@
 include = "signoff/npu_cluster.limits.toml"
 design = "designs/npu_cluster.json"
 
+# A whole run of the top takes the tools far longer than a block's
+patience = 3
+
 [vars]
 tile_views = "build/mac_tile/views"
 tile_final = "build/mac_tile/final"
