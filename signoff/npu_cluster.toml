@@ -49,6 +49,61 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan, and the chains are stitched after the first global placement"
 
+# Crossings between apb_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.start_request", "u_control.ack", "u_control.busy", "u_control.error"]
+reason = "the start request and its acknowledge, and the core's busy and error levels, each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage_1", "u_apb_reset_sync.stage_2"]
+modes = ["func"]
+reason = "an outside pin, asserted asynchronously and released through the APB side's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.alive"]
+reason = "the core's reset state, which the APB side synchronizes to withdraw its request while the core is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["core_reset_stage_n"]
+reason = "the test-mode bypass of the core's reset synchronizer: in functional use test_mode is 0 and the multiplexer passes the synchronizer's output"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.layer_mode", "u_apb.block_shape", "u_apb.block_count", "u_apb.vector_shape", "u_apb.vector_param", "u_apb.g_channel[*].value"]
+gated_by = ["u_control.u_sync_request.stage_2"]
+reason = "the descriptor registers are held stable while the request is high, and the core copies them once its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.error_code"]
+gated_by = ["u_apb.u_sync_error.stage_2"]
+reason = "the error code is set before the error level and stays until a core reset, and the APB side loads it when the synchronized error level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.accum_cycles", "u_control.array_beats"]
+gated_by = ["u_apb.u_sync_busy.stage_2"]
+reason = "the counters are frozen while the core is not busy, and a read returns them only while the synchronized busy level is low"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word-aligned, so the byte address bits 1 to 0 are ignored (Kamacite-NPU interfaces, Cluster top, Ports)"
+
 # Bump feed points for the static drop
 # The SoC's bumps over the cluster sit on a 25 um grid centred on the die. VDD bumps take the sites of
 # even column and even row, VSS bumps those of odd column and odd row, so each rail repeats every
