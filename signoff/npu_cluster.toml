@@ -28,6 +28,7 @@ name = "mac_tile"
 lef = "$tile_views/mac_tile.lef"
 gds = "$tile_final/mac_tile.gds"
 lib = { slow = "$tile_views/mac_tile_ss.lib", typical = "$tile_views/mac_tile_tt.lib", fast = "$tile_views/mac_tile_ff.lib" }
+report = "build/mac_tile/so_full/report.json"
 
 # The kit's SRAMs, simulated by the project's models
 [[macro]]

@@ -9,11 +9,12 @@ top (`npu_cluster`) with two ping-pong activation SRAMs, two ping-pong weight
 SRAMs, the feeders, the read-modify-write units, a four-lane vector engine,
 the layer sequencer on APB3 and the 256-bit load and 128-bit store DMA links.
 
-![Placed cluster top](runs/npu_cluster-place-1.png)
+![Routed cluster top](runs/npu_cluster-route-1.png)
 
 The tile `mac_tile` is signed off (`SIGNOFF PASS`, run `mac_tile-signoff-1`
-at commit `2fa00fe`). The cluster top is not: it is placed and its back end
-is in progress, so the design as a whole is not signed off. The table below
+at commit `2fa00fe`). The cluster top is not: it is routed and has had one
+whole sign-off run, which failed (run `npu_cluster-route-1`), so the design as
+a whole is not signed off. What is open stands in `signoff/pending`. The table below
 gives each target against the figure last measured, with the run that made
 it; the records are in `runs/`.
 
@@ -30,12 +31,17 @@ it; the records are in `runs/`.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/mac_tile-signoff-1.rst |
 | SLVT share | at most 25% per level | tile 0%, top 9.1% (placed) | runs/mac_tile-route-1.rst, runs/npu_cluster-place-3.rst |
 | Top setup at SS, placed | within 5% of 943 ps | +44.1 ps with ideal clocks | runs/npu_cluster-place-3.rst |
+| Top setup and hold, routed | slack 0 or more in every mode | func +40.5 ps (SS), hold +9.1 ps (FF); shift -78.7 ps on 8 endpoints | runs/npu_cluster-route-1.rst |
+| Top global route | no overflow | 22 edges over the reduced capacity | runs/npu_cluster-route-1.rst |
+| Top routing markers | none | 91 | runs/npu_cluster-route-1.rst |
+| Top static IR drop | 2.5% per rail | VDD 2.93%, VSS 2.62% | runs/npu_cluster-route-1.rst |
 | Top own cells | 51,000 at most (17,000 planned) | 49,133 | runs/npu_cluster-place-3.rst |
 | Top outline | square, aspect at most 1.001 | 272.430 um square, channels of 10 um | runs/npu_cluster-place-3.rst |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | top bench, workload run |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | top bench, workload run |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | top bench, workload run |
-| Top routing, drop, DRC, LVS, sign-off | SIGNOFF PASS | not reached | runs/ |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | top bench `workload` run, commit `13a8140` |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | top bench `workload` run, commit `13a8140` |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | top bench `workload` run, commit `13a8140` |
+| Top DRC, LVS | clean | pass (DRC beyond the stock classes: none) | runs/npu_cluster-route-1.rst |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | runs/npu_cluster-route-1.rst |
 
 ## Documents
 
