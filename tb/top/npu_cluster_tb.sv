@@ -14,6 +14,7 @@ module npu_cluster_tb;
   localparam real SETTLE_NS = 0.010;
   localparam real QUIET_NS = 0.150;
   localparam int APB_WAIT_LIMIT = 40;
+  localparam real HELD_ACCESS_PHASES[4] = '{0.4, 1.9, 3.1, 4.6};
   localparam int STALL_LIMIT = 8000;
   localparam int ERROR_WINDOW = 8;
   localparam int STATUS_POLLS = 200;
@@ -641,6 +642,59 @@ module npu_cluster_tb;
                      irq, apb_prdata));
   endtask
 
+  // The load link stays closed until the core reset synchronizer has released, so no beat offered at the release is
+  // taken at the first or second core_clk edge after it
+  always @(posedge core_rst_n) begin : core_release_watch
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      #(SETTLE_NS);
+      if (links_armed && (dma_ld_ready !== 1'b0 || dma_st_valid !== 1'b0))
+        fail($sformatf("dma_ld_ready %b and dma_st_valid %b before core_clk edge %0d after the core reset",
+                       dma_ld_ready, dma_st_valid, edge_count));
+      @(posedge core_clk);
+      @(negedge core_clk);
+    end
+  end
+
+  // Hold a read of IRQ_ENABLE in its access phase across an APB reset released at the given point after an apb_clk
+  // edge, and check that it completes at exactly the fourth edge after the release
+  task automatic held_access_at_release(input real phase_ns);
+    wait (!apb_request);
+    @(posedge apb_clk);
+    #(phase_ns);
+    apb_rst_n = 1'b0;
+    reset_asserted_at = $realtime;
+
+    // Start the access inside the reset
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_IRQ_ENABLE;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    release_resets(1'b0, 1'b1);
+
+    // Count the apb_clk edges after the release
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge apb_clk);
+      @(negedge apb_clk);
+      #(SETTLE_NS);
+      if (apb_pready !== (edge_count == 3))
+        fail($sformatf("apb_pready %b after apb_clk edge %0d of the APB reset release at %0.2f ns past an edge",
+                       apb_pready, edge_count, phase_ns));
+    end
+    if (apb_pready === 1'b1 && (apb_pslverr !== 1'b0 || apb_prdata[1:0] !== 2'b00))
+      fail($sformatf("the access held across an APB reset returned pslverr %b and IRQ_ENABLE %h", apb_pslverr,
+                     apb_prdata));
+
+    // End the access after the fourth edge
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    $display("[%0.3f ns] APB access held across a release %0.2f ns past an edge: pready checked at edges 1 to 3",
+             $realtime, phase_ns);
+  endtask
+
   // Assert core_rst_n at a quiet negedge, reset the SoC's DMA channels with it, and hold it at its minimum length
   task automatic core_reset_body(input bit with_apb, input int extra_cycles);
     wait_quiet_core_negedge();
@@ -1091,6 +1145,10 @@ module npu_cluster_tb;
     end
     $display("[%0.3f ns] APB reset at 64 points of the start handshake: %0d ran, %0d were withdrawn", $realtime, seen,
              withdrawn);
+
+    // Access held across the release of apb_rst_n
+    foreach (HELD_ACCESS_PHASES[index])
+      held_access_at_release(HELD_ACCESS_PHASES[index]);
 
     set_link_behaviour(20, 70);
     run_convolution("layer after the APB resets", builder.random_convolution(), 3);
