@@ -282,7 +282,10 @@ must reset both DMA channels with it. The APB side sees ``STATUS.CORE_RESET``,
 withdraws a pending start, and raises no new request while it is 1. After the
 reset the core takes a request only once it has seen the request low. The
 minimum length of ``core_rst_n`` is 4 ``apb_clk`` cycles and 16 ``core_clk``
-cycles, whichever is longer.
+cycles, whichever is longer. The synchronizer's second stage rises at the
+second rising edge of ``core_clk`` after ``core_rst_n`` rises and gates
+``dma_ld_ready`` and ``dma_st_valid``, and two further register stages carry
+the reset to the core's logic, which leaves reset at the fourth edge.
 
 ``apb_rst_n`` alone clears ``STATUS.DONE``, ``IRQ_ENABLE`` and the APB
 outputs. The descriptor registers have no reset. A start that the core has
