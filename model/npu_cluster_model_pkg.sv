@@ -237,7 +237,7 @@ package npu_cluster_model_pkg;
     return table_knots[table_id][segment] + ((slope * remainder) >>> 10);
   endfunction
 
-  // Arithmetic helpers
+  // Arithmetic functions
 
   // floor(v / 2^n) for any n of 0 or more
   function automatic longint shift_floor(input longint value, input longint shift);

@@ -1,4 +1,4 @@
-# Stage helpers
+# Stage procedures
 
 # Read constraints, stopping at any query that matches nothing
 # The timer only warns of such a query and drops the constraint, so each query is wrapped for the read.
