@@ -105,7 +105,6 @@ module mac_tile_tb;
   int judge_from;
   int hold_from;
   int last_swap_cycle;
-  int last_reset_cycle;
   logic [63:0] last_psum_data;
 
   int errors;
@@ -120,7 +119,6 @@ module mac_tile_tb;
   bit latency_armed;
   int latency_start;
   int latency_cycles;
-  int outputs_seen;
   int rate_from_cycle;
   int rate_outputs;
 
@@ -166,7 +164,6 @@ module mac_tile_tb;
       if (psum_valid === 1'b1) begin
         if (latency_cycles < 0 && latency_start != NONE)
           latency_cycles = cycle - latency_start;
-        outputs_seen++;
         if (cycle >= rate_from_cycle)
           rate_outputs++;
       end
@@ -229,7 +226,6 @@ module mac_tile_tb;
         expect_valid[slot] = 1'b0;
       end
       hold_from = cycle + 3;
-      last_reset_cycle = cycle;
       resets_applied++;
     end
 
@@ -757,10 +753,10 @@ module mac_tile_tb;
     reload_gap = 6;
     wait_for_reload = 0;
     weight_kind = VALUES_EXTREME;
-    traffic(800);
+    traffic(1500);
     activation_kind = VALUES_EXTREME;
     weight_kind = VALUES_RANDOM;
-    traffic(800);
+    traffic(1500);
   endtask
 
   // Resets alone in mid-traffic, each followed by a beat in the first cycle after it
@@ -826,7 +822,7 @@ module mac_tile_tb;
     pass_max = 12;
     reset_permille = 15;
     reset_long_percent = 20;
-    traffic(1200);
+    traffic(2000);
   endtask
 
   // Reset from whatever state random inputs leave, with no judgement before it acts
@@ -860,7 +856,7 @@ module mac_tile_tb;
 
     $display("phase: random resets in traffic");
     reset_permille = 20;
-    traffic(500);
+    traffic(1000);
   endtask
 
   // Power workload: full rate, a reload and a swap every pass
@@ -895,13 +891,11 @@ module mac_tile_tb;
     latency_armed = 1'b0;
     latency_start = NONE;
     latency_cycles = -1;
-    outputs_seen = 0;
     rate_from_cycle = 1 << 30;
     rate_outputs = 0;
     judge_from = 1 << 30;
     hold_from = 1 << 30;
     last_swap_cycle = NONE;
-    last_reset_cycle = NONE;
     last_psum_data = '0;
     active_set = 0;
     previous_exponent = 0;
@@ -969,6 +963,12 @@ module mac_tile_tb;
       $display("FIGURE latency_cycles %0d", latency_cycles);
     else
       mismatch("no beat came out, so the latency was not measured");
+
+    // Confirm that the run reached the cases it is for
+    if (test_name == "extremes" && (saturated_high == 0 || saturated_low == 0))
+      mismatch("no sum saturated in one of the two directions");
+    if ((test_name == "reset" || test_name == "reset_start") && beats_dropped == 0)
+      mismatch("no reset dropped a beat in flight");
 
     if (errors == 0 && valid_checks > 0 && data_checks > 0) begin
       $display("BENCH PASS");
