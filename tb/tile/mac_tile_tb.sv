@@ -444,6 +444,7 @@ module mac_tile_tb;
   bit pass_hp8;
   int next_weight_cycle;
   bit force_beat;
+  bit force_swap;
   int queue_addr [$];
   logic [63:0] queue_data [$];
 
@@ -491,15 +492,16 @@ module mac_tile_tb;
     end
   endtask
 
-  // Reset in traffic, then a beat in the first cycle after it
+  // Reset in traffic, then a beat in the first cycle after it, half of them swaps
   task automatic traffic_reset();
     apply_reset(chance(reset_long_percent) ? pick(2, 16) : 1);
     queue_addr.delete();
     queue_data.delete();
     queue_reload();
-    pass_left = pick(pass_min, pass_max);
-    next_weight_cycle = cycle + 1;
     force_beat = 1'b1;
+    force_swap = chance(50);
+    pass_left = force_swap ? 0 : pick(pass_min, pass_max);
+    next_weight_cycle = cycle + 1;
   endtask
 
   task automatic traffic_step();
@@ -512,10 +514,11 @@ module mac_tile_tb;
 
     // Start a pass with a swap, unless its weights are still loading
     if (beat && pass_left == 0) begin
-      if (wait_for_reload && queue_addr.size() > 0) begin
+      if (wait_for_reload && queue_addr.size() > 0 && !force_swap) begin
         beat = 1'b0;
       end else begin
         in.swap = 1'b1;
+        force_swap = 1'b0;
         pass_left = pick(pass_min, pass_max);
         pass_int13 = chance(int13_percent);
         pass_hp8 = chance(hp8_percent);
@@ -770,7 +773,7 @@ module mac_tile_tb;
         send_beat(new_activations(VALUES_RANDOM, index % 2), index % 2, index / 3 % 2, index == 0);
       idle(position);
       apply_reset(1);
-      send_beat(clear_unknown_rows(new_activations(VALUES_RANDOM, 0), 0, 0), 0, 0, 0);
+      send_beat(clear_unknown_rows(new_activations(VALUES_RANDOM, 0), 0, position % 2), 0, 0, position % 2);
       for (int index = 0; index < position % 4; index++)
         send_beat(clear_unknown_rows(new_activations(VALUES_RANDOM, 1), 1, 0), 1, 0, 0);
       load_set(new_weights(VALUES_RANDOM));
@@ -904,6 +907,7 @@ module mac_tile_tb;
     pass_hp8 = 1'b0;
     next_weight_cycle = 0;
     force_beat = 1'b0;
+    force_swap = 1'b0;
     for (int set = 0; set < 2; set++) begin
       weight_sets[set] = '0;
       written[set] = '0;
