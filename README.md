@@ -16,7 +16,10 @@ at commit `2fa00fe`). The cluster top is not: it is routed and has had one
 whole sign-off run, which failed (run `npu_cluster-route-1`), so the design as
 a whole is not signed off. What is open stands in `signoff/pending`. The table below
 gives each target against the figure last measured, with the run that made
-it; the records are in `runs/`.
+it; the records are in `runs/`. The tile's figures come from its RTL at commit
+`e876dba` (layout run `mac_tile-route-1`, sign-off run `mac_tile-signoff-1` at
+commit `2fa00fe`), and the top's from its RTL at commit `13a8140` (run
+`npu_cluster-route-1`), unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
