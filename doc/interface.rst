@@ -59,8 +59,8 @@ that this swap activates. Weight beats from cycle n + 2 on write the set that
 the swap released. The top sends no weight beat in cycles n and n + 1. A pass
 may be as short as one beat.
 
-After a reset both sets hold unknown values, set 0 is active, and set 1 is the
-shadow set.
+After power-up both sets hold unknown values. A reset leaves the contents of
+both sets unchanged and makes set 0 active and set 1 the shadow set.
 
 Arithmetic
 ~~~~~~~~~~
@@ -92,13 +92,15 @@ Latency and reset
 
 A beat at the pins in cycle n gives ``psum_valid`` at 1 and its two sums on
 ``psum_data`` in cycle n + 8, in every mode. ``psum_data`` holds its last
-value in a cycle with ``psum_valid`` at 0 and carries no meaning then.
+value in a cycle with ``psum_valid`` at 0, across a reset too, and carries no
+meaning then.
 
 The tile registers ``core_rst_n`` at its pin. An activation beat or a weight
 beat is accepted only in a cycle in which ``core_rst_n`` is 1 at the pins, so
 a beat in the first cycle after a reset is accepted, swap included. If ``core_rst_n`` is 0 at the
 pins in cycle n, every beat in the pipeline is dropped and ``psum_valid`` is 0
-from cycle n + 2 on until beats accepted after the reset come out. One cycle
+from cycle n + 2 on until beats accepted after the reset come out. The beats
+that entered in cycles n - 8 and n - 7 still come out in cycles n and n + 1. One cycle
 of reset at the pins is enough. A reset also makes set 0 active.
 
 Cluster top
