@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Broken copy of a level's hand-off"""
+
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=["copied_corner", "renamed_corner", "empty_netlist", "missing_spef"])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    level = arguments.level
+    source = Path(arguments.source).resolve()
+    out = Path(arguments.out)
+
+    # Link every collected file into a fresh folder
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for path in sorted(source.iterdir()):
+        (out / path.name).symlink_to(path)
+
+    # Break the one file that the case names
+    if arguments.case == "copied_corner":
+        (out / f"{level}_ff.lib").unlink()
+        shutil.copyfile(source / f"{level}_ss.lib", out / f"{level}_ff.lib")
+    elif arguments.case == "renamed_corner":
+        (out / f"{level}_ff.lib").unlink()
+        text = (source / f"{level}_ss.lib").read_text()
+        (out / f"{level}_ff.lib").write_text(text.replace(f"library ({level}_ss)", f"library ({level}_ff)", 1))
+    elif arguments.case == "empty_netlist":
+        (out / f"{level}.v").unlink()
+        (out / f"{level}.v").touch()
+    else:
+        (out / f"{level}.spef").unlink()
+    print(f"handoff_break: {arguments.case} copy of {source} in {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
