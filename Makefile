@@ -6,6 +6,7 @@ OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
+.DEFAULT_GOAL := handoff
 
 help:
 	@echo "Targets by level and stage:"
@@ -13,6 +14,14 @@ help:
 	@echo "  mac_tile-check-floorplan mac_tile-check-floorplan-bad mac_tile-equiv mac_tile-early mac_tile"
 	@echo "  mac_tile-cts mac_tile-grt mac_tile-route mac_tile-final mac_tile-final-picture mac_tile-views"
 	@echo "  mac_tile-checks mac_tile-checks-bad mac_tile-check-congestion-bad mac_tile-signoff"
+	@echo "  npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps"
+	@echo "  npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-early npu_cluster"
+	@echo "  npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-final npu_cluster-final-picture npu_cluster-views"
+	@echo "  npu_cluster-signoff"
+	@echo "Hand-off views into build/handoff, the default goal:"
+	@echo "  mac_tile-handoff npu_cluster-handoff handoff handoff-check-bad"
+	@echo "Landing checks, sign-off and the project's own checks:"
+	@echo "  test signoff checks"
 
 # Content keys
 # $(call content_key,NAME,FILES,WORDS) names a file under build/keys whose time moves only when the
@@ -29,6 +38,7 @@ logged = mkdir -p $(dir $(1)) && echo "$(2)" > $(1) && ( $(2) ) >> $(1) 2>&1 || 
 include tools/tools.mk
 include flow/mac_tile/mac_tile.mk
 include flow/npu_cluster/npu_cluster.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk
 

@@ -1,0 +1,70 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := mac_tile npu_cluster
+HANDOFF_CORNERS := ss tt ff
+
+# Top abstract and timing views, each corner in its own session, on the final database and its SPEF
+# The tile's TT view is read only here, so it is an order-only prerequisite, and the key follows its content.
+NPU_CLUSTER_VIEWS_KEY := $(call content_key,npu_cluster-views,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) $(NPU_CLUSTER_TILE_LIB_TT) flow/npu_cluster/abstract.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_VIEWS := $(NPU_CLUSTER)/views/npu_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(NPU_CLUSTER)/views/npu_cluster_$(corner).lib)
+
+$(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_VIEWS_KEY) | $(NPU_CLUSTER_TILE_LIB_TT)
+	@$(call logged,$(@D)/views_$*.log,$(NPU_CLUSTER_TILE_VIEWS) TILE_LIB_TT=$(NPU_CLUSTER_TILE_LIB_TT) VIEW_CORNER=$* STAGE_IN=$(NPU_CLUSTER)/final/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/abstract.tcl)
+	@grep "^views:" $(@D)/views_$*.log
+
+$(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
+
+# Collect a level's files from its stage results
+# The netlist and SPEF come out of the final stage beside its database, so they follow its content sum.
+# $(call handoff_rules,LEVEL)
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/final/$(1).sum
+	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final/$$* $$@
+
+$(HANDOFF)/$(1)/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(1)_HANDOFF_FILES := $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+	$(1).v $(1).spef $(1).sdc $(1)_shift.sdc)
+
+# Check the collected files, which must all be there, not empty, and each Liberty of its own corner
+$(1)-handoff: $$($(1)_HANDOFF_FILES)
+	@python3 scripts/check_handoff.py --level $(1) --dir $(HANDOFF)/$(1) --corners "$(HANDOFF_CORNERS)"
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+npu_cluster-views: $(NPU_CLUSTER_VIEWS)
+handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS))
+
+# The check on copies of the tile's hand-off with the SS view in place of the FF one, once as it is and
+# once under the FF library's name, with an empty netlist and without the SPEF, each of which must fail
+# for its own reason
+HANDOFF_BAD := $(BUILD)/handoff-bad
+HANDOFF_BAD_CASES := copied_corner:"FAIL mac_tile_ff.lib: library mac_tile_ss, expected mac_tile_ff" \
+	renamed_corner:"FAIL mac_tile_ff.lib: 0.63 V and 100 C, expected 0.77 V and 0 C at ff" \
+	empty_netlist:"FAIL mac_tile.v: empty" missing_spef:"FAIL mac_tile.spef: missing"
+
+handoff-check-bad: mac_tile-handoff
+	@for entry in $(HANDOFF_BAD_CASES); do \
+		case=$${entry%%:*}; reason=$${entry#*:}; \
+		python3 tests/cases/handoff_break.py $$case --level mac_tile --source $(HANDOFF)/mac_tile --out $(HANDOFF_BAD)/$$case || exit 1; \
+		if python3 scripts/check_handoff.py --level mac_tile --dir $(HANDOFF_BAD)/$$case --corners "$(HANDOFF_CORNERS)" > $(HANDOFF_BAD)/$$case.log 2>&1; then \
+			echo "check_handoff passed the case $$case"; exit 1; fi; \
+		if ! grep -qF "$$reason" $(HANDOFF_BAD)/$$case.log; then \
+			echo "check_handoff failed the case $$case for another reason, see $(HANDOFF_BAD)/$$case.log"; exit 1; fi; \
+		grep "^FAIL" $(HANDOFF_BAD)/$$case.log; \
+		echo "check_handoff refused the case $$case, as it must"; \
+	done
+
+.PHONY: handoff handoff-check-bad npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
