@@ -8,18 +8,61 @@ registers and programs are in the Kamacite-NPU interfaces guide.
 Hand-off views
 --------------
 
-``make mac_tile-final mac_tile-views`` builds the tile's views under
-``build/mac_tile/``: the GDS, DEF, netlist (without taps and fillers) and SPEF
-of the final layout, the LEF abstract, and Liberty at SS, TT and FF. Each
-Liberty view is written in a session with that corner alone, from a
-constraint file without the driving cells of the ports, because a view written
-with several corners loaded carries the slow corner's clock-to-output into the
-fast view and hides hold misses above it. The SDC of each level is
-``constraints/LEVEL.sdc`` (functional) and ``constraints/LEVEL_shift.sdc``
-(scan shift).
+``make``, whose default goal is ``handoff``, collects the hand-off of both
+levels into ``build/handoff/mac_tile/`` and ``build/handoff/npu_cluster/``.
+``make mac_tile-handoff`` or ``make npu_cluster-handoff`` collects one level.
+Every file is a copy of a stage result, so these targets first build any
+stage that is missing or out of date. Each folder holds the files below, with
+``LEVEL`` standing for ``mac_tile`` or ``npu_cluster``.
 
-The top's final layout (``make npu_cluster-final``) is still being closed, so
-its views are not handed off yet.
+=====================  ================================================================
+File                   How it is made
+=====================  ================================================================
+``LEVEL.gds``          The final DEF merged with the cells' layouts. The top's also
+                       holds the tile's GDS. The SRAMs have no layout and stay empty.
+``LEVEL.lef``          The LEF abstract of the final database, written in the SS
+                       session below.
+``LEVEL_ss.lib``,      Liberty of the final database at SS (0.63 V, 100 C), TT
+``LEVEL_tt.lib``,      (0.70 V, 25 C) and FF (0.77 V, 0 C), one corner a session.
+``LEVEL_ff.lib``
+``LEVEL.v``            The final netlist, without taps and fillers.
+``LEVEL.spef``         The extraction of the final layout.
+``LEVEL.sdc``          A copy of ``constraints/LEVEL.sdc``, the functional mode.
+``LEVEL_shift.sdc``    A copy of ``constraints/LEVEL_shift.sdc``, scan shift.
+=====================  ================================================================
+
+Each Liberty view is written in a session that loads its corner alone,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output and hides hold misses above it. The constraints are read
+without the ports' driving cells, which the model would otherwise count into
+every arc. The clock pins of each view carry the clock tree's insertion delay
+(``max_clock_tree_path`` and ``min_clock_tree_path``), and your clock trees
+must clock the cluster's ``core_clk`` and ``apb_clk`` pins early by that
+delay, as the top does for its tiles. The area in each view is that of the
+cells, so take the outline from the LEF.
+
+The top's views time its own wires from the final SPEF, with ``scan_en`` and
+``test_mode`` held at 0 as in the functional mode, so they hold no scan shift
+arcs. Time shift at the cluster on ``npu_cluster.v`` and ``npu_cluster.spef``
+with the shift SDC. The tile's views are written with the test inputs free,
+as in its layout flow. Note that they are timed without the tile's extracted
+wires, because the session that writes them extracts the layout but does not
+read the result back. Until they are written again, expect the tile's
+clock-to-output and hold times to be longer than its views give.
+
+The SDCs of both levels take their port delays from the mean clock arrival at the port
+registers, through the procedures of ``/opt/signoff/sdc.tcl`` that they
+source. Read them where that file is installed.
+
+The hand-off targets then check every file. It fails if a file is missing or empty, if
+a Liberty view's library name, voltage or temperature is not its corner's, or
+if the GDS top cell, the LEF macro, the netlist module or the SPEF design is
+not the level. ``make handoff-check-bad`` runs the check on copies of the
+tile's hand-off with the SS view in place of the FF one, with an empty
+netlist and without the SPEF, and each of them must fail.
+
+The cluster top is not signed off. Its hand-off comes from its routed
+database, and what is still open stands in ``signoff/pending``.
 
 Clocks
 ------

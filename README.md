@@ -53,6 +53,8 @@ commit `2fa00fe`), and the top's from its RTL at commit `13a8140` (run
 - `doc/interface.rst`: ports, registers, descriptor and the load and store
   programs of both levels, with the outcome where requests meet.
 - `doc/vector.rst`: the numerics of the vector functions.
+- `doc/integration.rst`: what the SoC provides around the cluster, and the
+  hand-off files of both levels.
 - `doc/design_review.rst`: the review's failing cases, their fixes and the
   tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
@@ -67,10 +69,11 @@ counts as signed off.
 
 | Command | Does |
 |---|---|
+| `make` | The hand-off of both levels into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and SDCs, each file checked (the top's is not signed off) |
 | `make test` | The landing checks: lock, design and bench at both levels, mutants, the tile's flow through placement with its floorplan check, equivalence of the placed tile with the RTL, and early sign-off |
 | `make mac_tile-place` | The tile through synthesis, floorplan and placement |
 | `make mac_tile-final` | The tile through clock tree, routing, fill, GDS and its views |
 | `make npu_cluster-place` | The top through synthesis, floorplan and placement |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off |
 
 Results go to `build/`, which you can make a link to a cache folder.
