@@ -9,6 +9,9 @@ stage_open $::env(STAGE_IN) $flow_sdc
 set_propagated_clock [all_clocks]
 file mkdir $out_dir
 
+# Open the edge ring again
+foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
+
 # Fill every gap in the rows, keeping the taps
 # Plain fillers of both flavours only: the placer keeps each gap to the flavour of its neighbours, and
 # these carry nothing but the rails, so they cannot come near the routed wires.

@@ -73,8 +73,70 @@ set_io_pin_constraint -pin_names $south \
     -region [format "bottom:%.3f-%.3f" [expr {$die_width - $pins_corner_offset - $south_span}] [expr {$die_width - $pins_corner_offset}]]
 set_io_pin_constraint -pin_names $east \
     -region [format "right:%.3f-%.3f" $pins_corner_offset [expr {$pins_corner_offset + $east_span}]]
+set_pin_length -hor_length $pins_length -ver_length $pins_length
 place_pins -hor_layers $pins_east_layer -ver_layers $pins_south_layer \
     -min_distance [expr {round($pins_pitch / 0.048)}] -min_distance_in_tracks
+
+# Keep the tile's own wires out of a ring along the edges
+# Each pin's track stays open across the ring on the pin's layer, and the layers above and below stay
+# open over the pin itself for the vias onto it. The openings leave the wide-shape spacing of 72 nm
+# beside the pin, so that only the pin's own wire can use them. The final stage removes the ring
+# again, before the abstract is written, so that the top may route in it.
+set tech [$db getTech]
+set ring [expr {round($edge_ring_depth * $dbu)}]
+set clearance [expr {round($edge_ring_clearance * $dbu)}]
+set access_depth [expr {round(($pins_length + $edge_ring_clearance) * $dbu)}]
+set die_box [$block getDieArea]
+set die_box [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+proc ring_box {edge low high near far} {
+    lassign $::die_box x0 y0 x1 y1
+    switch $edge {
+        bottom { return [list $low [expr {$y0 + $near}] $high [expr {$y0 + $far}]] }
+        top { return [list $low [expr {$y1 - $far}] $high [expr {$y1 - $near}]] }
+        left { return [list [expr {$x0 + $near}] $low [expr {$x0 + $far}] $high] }
+        right { return [list [expr {$x1 - $far}] $low [expr {$x1 - $near}] $high] }
+    }
+}
+set ring_blocks 0
+foreach layer_name $edge_ring_layers {
+    set layer [$tech findLayer $layer_name]
+    set level [$layer getRoutingLevel]
+    foreach edge {bottom top left right} {
+        set along_x [expr {$edge in {bottom top}}]
+        set stop [lindex $die_box [expr {$along_x ? 2 : 3}]]
+        set windows {}
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach pin_box [$bpin getBoxes] {
+                    set pin_level [[$pin_box getTechLayer] getRoutingLevel]
+                    if {abs($pin_level - $level) > 1} continue
+                    lassign [ring_box $edge 0 $stop 0 $ring] bx0 by0 bx1 by1
+                    if {[$pin_box xMax] < $bx0 || [$pin_box xMin] > $bx1 || [$pin_box yMax] < $by0 || [$pin_box yMin] > $by1} continue
+                    set depth [expr {$pin_level == $level ? $ring : $access_depth}]
+                    if {$along_x} {
+                        lappend windows [list [expr {[$pin_box xMin] - $clearance}] [expr {[$pin_box xMax] + $clearance}] $depth]
+                    } else {
+                        lappend windows [list [expr {[$pin_box yMin] - $clearance}] [expr {[$pin_box yMax] + $clearance}] $depth]
+                    }
+                }
+            }
+        }
+        set start 0
+        foreach window [concat [lsort -integer -index 0 $windows] [list [list $stop $stop $ring]]] {
+            lassign $window low high depth
+            if {$low > $start} {
+                odb::dbObstruction_create $block $layer {*}[ring_box $edge $start $low 0 $ring]
+                incr ring_blocks
+            }
+            if {$depth < $ring} {
+                odb::dbObstruction_create $block $layer {*}[ring_box $edge $low $high $depth $ring]
+                incr ring_blocks
+            }
+            set start [expr {max($start, $high)}]
+        }
+    }
+}
+puts [format "floorplan: edge ring of %.2f um in %d obstructions" $edge_ring_depth $ring_blocks]
 
 # Save
 global_connect

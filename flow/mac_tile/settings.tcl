@@ -26,6 +26,15 @@ set pins_corner_offset 2.0
 set pins_south {core_clk core_rst_n test_mode scan_en scan_in* scan_out* psum_valid psum_data* wt_valid wt_addr* wt_data*}
 set pins_east {act_valid act_int13 act_hp8 wt_swap act_data*}
 
+# Edge ring
+# The top's wires run along the tile's edges and end on its pins, and an end of line on M4 or M5 keeps
+# 48 nm ahead and 24 nm to each side free. Pins of 0.24 um and a ring of 0.5 um that holds no tile
+# wire but those on the pins' own tracks keep the tile's shapes out of those keep-outs.
+set pins_length 0.24
+set edge_ring_depth 0.5
+set edge_ring_layers {M2 M3 M4 M5 M6}
+set edge_ring_clearance 0.072
+
 # Routing layers
 set routing_signal M2-M6
 set routing_clock M4-M6
