@@ -17,12 +17,15 @@ set ::tile_views 1
 set ::clock_tree_built 1
 stage_open $::env(STAGE_IN) $flow_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Time on the final stage's extracted wires
+# Extraction alone leaves the timer without the wires, which made the views' clock-to-output 44 to
+# 108 ps too short at SS.
+read_spef [file join [file dirname $::env(STAGE_IN)] mac_tile.spef]
 
 # Write the timing view, and the abstract with the slow corner's session
 write_timing_model -corner $view_corner -library_name mac_tile_$view_corner $out_dir/mac_tile_$view_corner.lib
 puts "views: wrote $out_dir/mac_tile_$view_corner.lib"
 if {$view_corner eq "ss"} {
-    write_abstract_lef $out_dir/mac_tile.lef
+    write_abstract_lef -bloat_factor 0 $out_dir/mac_tile.lef
     puts "views: wrote $out_dir/mac_tile.lef"
 }
