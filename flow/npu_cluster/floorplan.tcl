@@ -65,12 +65,13 @@ foreach inst $tiles slot $tile_slots {
 
 # Place the partial-sum banks in the hub
 # Each row is two back-to-back pairs with equal gaps around them. The west bank of a pair is R0 with
-# its pins west, the east one MY with its pins east.
+# its pins west, the east one MY with its pins east. The two banks of a pair stand a little apart,
+# because each moves onto the tracks by its own amount, and abutting banks ended 8 nm apart.
 lassign $hub_box hub_x hub_y
 set bank_master [$db findMaster $floorplan_bank]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set bank_gap [expr {($tile_width - 4 * $bank_width) / 3}]
+set bank_gap [expr {($tile_width - 4 * $bank_width - 2 * $floorplan_bank_pair_gap) / 3}]
 set banks [macro_instances $floorplan_bank]
 if {[llength $banks] != [llength $bank_places]} {
     error "floorplan: [llength $banks] instances of $floorplan_bank for [llength $bank_places] places"
@@ -78,7 +79,8 @@ if {[llength $banks] != [llength $bank_places]} {
 foreach inst $banks place $bank_places {
     lassign $place side position
     set pair [expr {$position / 2}]
-    set x [expr {$hub_x + $bank_gap + $pair * (2 * $bank_width + $bank_gap) + ($position % 2) * $bank_width}]
+    set x [expr {$hub_x + $bank_gap + $pair * (2 * $bank_width + $floorplan_bank_pair_gap + $bank_gap) + \
+        ($position % 2) * ($bank_width + $floorplan_bank_pair_gap)}]
     set y [expr {$side eq "south" ? $hub_y : $hub_y + $tile_height - $bank_height}]
     set orient [expr {$position % 2 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -221,6 +223,61 @@ foreach inst [macro_instances $macro_tile] {
             [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
     }
 }
+
+# Keep the tracks beside the tiles' pins free where the pins end
+# A pin's end of line keeps 48 nm ahead and 24 nm to each side free, and so does the end of a top wire
+# on the pin. On the pin's layer a band from just outside the edge to the inner obstruction leaves only
+# the pin's own track open, with the wide-shape spacing of 72 nm on each side.
+set band_outside [dbu $floorplan_tile_pin_band]
+set band_clearance [dbu $floorplan_tile_pin_clearance]
+set band_blocks 0
+foreach inst [macro_instances $macro_tile] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    array unset windows
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set layer_name [[$geometry getTechLayer] getName]
+                set pin [$iterm getBBox]
+                set distances [list bottom [expr {[$pin yMin] - $y0}] top [expr {$y1 - [$pin yMax]}] \
+                    left [expr {[$pin xMin] - $x0}] right [expr {$x1 - [$pin xMax]}]]
+                set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+                if {$edge in {bottom top}} {
+                    lappend windows($layer_name,$edge) [list [expr {[$pin xMin] - $band_clearance}] [expr {[$pin xMax] + $band_clearance}]]
+                } else {
+                    lappend windows($layer_name,$edge) [list [expr {[$pin yMin] - $band_clearance}] [expr {[$pin yMax] + $band_clearance}]]
+                }
+            }
+        }
+    }
+    foreach key [array names windows] {
+        lassign [split $key ,] layer_name edge
+        set layer [[$db getTech] findLayer $layer_name]
+        set spans [lsort -integer -index 0 $windows($key)]
+        set start [expr {[lindex $spans 0 0] - $band_clearance}]
+        set stop [expr {[lindex $spans end 1] + $band_clearance}]
+        foreach span [concat $spans [list [list $stop $stop]]] {
+            lassign $span low high
+            if {$low > $start} {
+                switch $edge {
+                    bottom { set band [list $start [expr {$y0 - $band_outside}] $low [expr {$y0 + $inset}]] }
+                    top { set band [list $start [expr {$y1 - $inset}] $low [expr {$y1 + $band_outside}]] }
+                    left { set band [list [expr {$x0 - $band_outside}] $start [expr {$x0 + $inset}] $low] }
+                    right { set band [list [expr {$x1 - $inset}] $start [expr {$x1 + $band_outside}] $low] }
+                }
+                odb::dbObstruction_create $block $layer {*}$band
+                incr band_blocks
+            }
+            set start [expr {max($start, $high)}]
+        }
+    }
+}
+puts "floorplan: $band_blocks obstructions beside the tiles' pins"
 
 # Place the pins
 # The load link's pins run along the south edge from the east face of the SRAM column to near the

@@ -28,6 +28,8 @@ set floorplan_channel 10.0
 set floorplan_channel_placed 9.904
 set floorplan_track_layers {M4 M5}
 set floorplan_tile_inset 0.3
+set floorplan_tile_pin_band 0.1
+set floorplan_tile_pin_clearance 0.072
 set floorplan_band 40.0
 set floorplan_margin 1.08
 set floorplan_site asap7sc7p5t
@@ -37,6 +39,7 @@ set floorplan_row_halo 2.0
 set floorplan_sram_gap 1.08
 set floorplan_sram_order {fakeram_256x64 fakeram_256x64 fakeram_256x128 fakeram_256x128}
 set floorplan_bank fakeregfile_128x64
+set floorplan_bank_pair_gap 0.54
 
 # Tiles
 # Slots are named by column and row of the 3 x 3 array from the south-west corner. The hub is slot
