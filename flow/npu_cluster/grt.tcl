@@ -55,6 +55,20 @@ repair_timing -setup -setup_margin $grt_setup_margin
 unset_case_analysis $test_inputs
 set_false_path -hold -from $test_inputs
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# Repair setup in the shift mode too
+# Through the synchronizers' test-mode bypass the raw reset pins drive the registers' reset logic,
+# which only the shift constraints time (943 ps from the pin). The functional repair never sees those
+# paths, and the first routed top missed them by 79 ps on a chain of small buffers.
+read_sdc constraints/npu_cluster_shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin
+read_sdc $flow_sdc
+unset_case_analysis $test_inputs
+set_propagated_clock [all_clocks]
+set_false_path -hold -from $test_inputs
+estimate_parasitics -global_routing
 legalize_outside_channels $channel_boxes
 
 # Route the changed nets again, and stop on any overflow that is left
