@@ -80,7 +80,9 @@ set routing_supply_layers {M8 M9}
 set grid_bump_pitch 25.0
 set grid_bump_pad 24.0
 set grid_mesh_pitch 10.0
-set grid_mesh_width 1.6
+# M8 and M9 straps take 2.0 um, the widest that the technology LEF allows there. Those layers carry
+# no signals, so the width costs no routing track.
+set grid_mesh_width 2.0
 set grid_m7_pitch 20.0
 set grid_m7_width 0.544
 
