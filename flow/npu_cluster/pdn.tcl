@@ -51,9 +51,9 @@ add_pdn_connect -grid srams -layers {M4 M5}
 # Run M7 straps over every partial-sum bank
 # Each bank draws about 10.5 mA a rail. With the core's M7 straps 20 um apart, that current ran up to
 # 9 um sideways along the 0.288 um M6 straps to reach M7, which was about half of the hub's drop. Five
-# straps over each bank take it up to M8 within 1.5 um. The halo is 0 because the banks stand in
-# back-to-back pairs 8 nm apart, and with overlapping halos the generator dropped the straps next to
-# the shared edge.
+# straps over each bank take it up to M8 within 1.5 um. The halo is 0 because the banks of a pair
+# stand only 0.54 um apart, and with overlapping halos the generator dropped the straps next to the
+# shared edge.
 define_pdn_grid -macro -name banks -cells $floorplan_bank -voltage_domains CORE -halo 0
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.906 -pitch 2.9 -offset 1.28
 add_pdn_connect -grid banks -layers {M4 M5}
