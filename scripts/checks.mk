@@ -148,8 +148,52 @@ check-reset-x-bad:
 	fi; \
 	$(call checks_verdict,$@)
 
+# Flat timing
+# The routed top and every tile copy are timed as one netlist on their own extracted wires, one
+# corner and mode a session, since several corners in one session mix their delays.
+CHECKS_FLAT = FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing.py --router "$(PNR_CMD)" --tiles 8
+CHECKS_FLAT_TOP ?= $(BUILD)/npu_cluster/final
+CHECKS_FLAT_TILE ?= $(BUILD)/mac_tile/final
+CHECKS_FLAT_NETLISTS = --top-netlist $(CHECKS_FLAT_TOP)/npu_cluster.v --tile-netlist $(CHECKS_FLAT_TILE)/mac_tile.v
+CHECKS_FLAT_WIRES = --top-spef $(CHECKS_FLAT_TOP)/npu_cluster.spef --tile-spef $(CHECKS_FLAT_TILE)/mac_tile.spef
+CHECKS_FLAT_SESSIONS := $(foreach corner,ss ff,--session $(corner):func:constraints/npu_cluster.sdc \
+	--session $(corner):shift:constraints/npu_cluster_shift.sdc)
+
+check-flat-timing:
+	@status=0; \
+	$(CHECKS_FLAT) $(CHECKS_FLAT_NETLISTS) $(CHECKS_FLAT_WIRES) $(CHECKS_FLAT_SESSIONS) --out $(CHECKS)/flat_timing || status=1; \
+	$(call checks_verdict,$@)
+
+# Refused inputs
+# Each case must fail, and for the reason that it was made with: a setup margin that the tiles miss,
+# a tile SPEF that holds one port net alone, and a top SPEF that is not there.
+CHECKS_FLAT_BAD := $(CHECKS)/flat_timing-bad
+CHECKS_FLAT_FUNC_SS := --session ss:func:constraints/npu_cluster.sdc
+
+# $(call flat_bad_case,NAME,OPTIONS,REASON)
+flat_bad_case = echo "check-flat-timing-bad: $(1) case"; \
+	if $(CHECKS_FLAT) $(CHECKS_FLAT_NETLISTS) $(2) --out $(CHECKS_FLAT_BAD)/$(1) > $(CHECKS_FLAT_BAD)/$(1).log 2>&1; then \
+		echo "check-flat-timing-bad: the $(1) case passed"; status=1; \
+	elif ! grep -qF "$(3)" $(CHECKS_FLAT_BAD)/$(1).log; then \
+		echo "check-flat-timing-bad: the $(1) case failed for another reason, see $(CHECKS_FLAT_BAD)/$(1).log"; status=1; \
+	else \
+		grep -F "$(3)" $(CHECKS_FLAT_BAD)/$(1).log | cut -c1-160 | sed 's/^/  /'; \
+		echo "check-flat-timing-bad: the $(1) case failed as expected"; \
+	fi
+
+check-flat-timing-bad:
+	@status=0; \
+	mkdir -p $(CHECKS_FLAT_BAD); \
+	$(call flat_bad_case,tight_setup,$(CHECKS_FLAT_WIRES) --session ss:func:tests/cases/flat_timing_tight_setup.sdc,SS func: setup fails by); \
+	$(call flat_bad_case,no_wires,--top-spef $(CHECKS_FLAT_TOP)/npu_cluster.spef --tile-spef tests/cases/flat_timing_no_wires.spef \
+		$(CHECKS_FLAT_FUNC_SS),drivers with loads have no parasitics); \
+	$(call flat_bad_case,missing_spef,--top-spef $(CHECKS_FLAT_BAD)/none.spef --tile-spef $(CHECKS_FLAT_TILE)/mac_tile.spef \
+		$(CHECKS_FLAT_FUNC_SS),missing top SPEF); \
+	$(call checks_verdict,$@)
+
 # All of them, each run to its end
-CHECKS_TARGETS := check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-x-bad
+CHECKS_TARGETS := check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-x-bad \
+	check-flat-timing check-flat-timing-bad
 
 checks:
 	@status=0; failed=""; \
