@@ -69,7 +69,7 @@ report_checks -path_delay max -sort_by_slack -group_path_count 10 -digits 1 > $o
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 1 > $out_dir/hold.txt
 set tile_ends {}
 foreach pin [all_registers -data_pins] {
-    if {[string match u_tile_* [get_full_name $pin]]} { lappend tile_ends $pin }
+    if {[lindex [split [get_full_name $pin] /] 0] in $tiles} { lappend tile_ends $pin }
 }
 report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 -to $tile_ends > $out_dir/tile_setup.txt
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 -to $tile_ends > $out_dir/tile_hold.txt
@@ -117,7 +117,7 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
         set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-        set groups [expr {[string match u_tile_* [get_full_name $pin]] ? {all} : {top all}}]
+        set groups [expr {[lindex [split [get_full_name $pin] /] 0] in $tiles ? {all} : {top all}}]
         foreach group $groups {
             dict set sums $group [expr {[dict get $sums $group] + $arrival}]
             dict incr counts $group
