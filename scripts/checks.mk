@@ -166,11 +166,12 @@ check-flat-timing:
 
 # Refused inputs
 # Each case must fail, and for the reason that it was made with: a setup margin that the tiles miss,
-# a tile SPEF that holds one port net alone, and a top SPEF that is not there.
+# a tile SPEF that holds one port net alone, a top netlist with a cell that no library has, and a
+# top SPEF that is not there.
 CHECKS_FLAT_BAD := $(CHECKS)/flat_timing-bad
 CHECKS_FLAT_FUNC_SS := --session ss:func:constraints/npu_cluster.sdc
 
-# $(call flat_bad_case,NAME,OPTIONS,REASON)
+# $(call flat_bad_case,NAME,OPTIONS,REASON), where an option in OPTIONS replaces the same one of the netlists
 flat_bad_case = echo "check-flat-timing-bad: $(1) case"; \
 	if $(CHECKS_FLAT) $(CHECKS_FLAT_NETLISTS) $(2) --out $(CHECKS_FLAT_BAD)/$(1) > $(CHECKS_FLAT_BAD)/$(1).log 2>&1; then \
 		echo "check-flat-timing-bad: the $(1) case passed"; status=1; \
@@ -187,6 +188,8 @@ check-flat-timing-bad:
 	$(call flat_bad_case,tight_setup,$(CHECKS_FLAT_WIRES) --session ss:func:tests/cases/flat_timing_tight_setup.sdc,SS func: setup fails by); \
 	$(call flat_bad_case,no_wires,--top-spef $(CHECKS_FLAT_TOP)/npu_cluster.spef --tile-spef tests/cases/flat_timing_no_wires.spef \
 		$(CHECKS_FLAT_FUNC_SS),drivers with loads have no parasitics); \
+	$(call flat_bad_case,unknown_cell,$(CHECKS_FLAT_WIRES) $(CHECKS_FLAT_FUNC_SS) \
+		--top-netlist tests/cases/flat_timing_unknown_cell.v,stopped before the design was linked); \
 	$(call flat_bad_case,missing_spef,--top-spef $(CHECKS_FLAT_BAD)/none.spef --tile-spef $(CHECKS_FLAT_TILE)/mac_tile.spef \
 		$(CHECKS_FLAT_FUNC_SS),missing top SPEF); \
 	$(call checks_verdict,$@)

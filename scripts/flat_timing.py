@@ -146,12 +146,10 @@ def main():
     for entry in missing:
         fail("inputs", f"missing {entry}")
 
-    # Refuse a tile newer than the top, since the top was then laid out around an older tile
-    # A SPEF that does not belong to its netlist shows in the annotation instead.
-    if not missing:
-        top_time = min(os.path.getmtime(arguments.top_netlist), os.path.getmtime(arguments.top_spef))
-        if os.path.getmtime(arguments.tile_netlist) > top_time:
-            fail("inputs", f"the tile netlist {arguments.tile_netlist} is newer than the top's layout, so the two are from different runs")
+    # Refuse a tile newer than the top's extracted wires, since the top was then laid out around an
+    # older tile. A SPEF that does not belong to its netlist shows in the annotation instead.
+    if not missing and os.path.getmtime(arguments.tile_netlist) > os.path.getmtime(arguments.top_spef):
+        fail("inputs", f"the tile netlist {arguments.tile_netlist} is newer than the top's SPEF, so the two are from different runs")
 
     sessions = []
     for entry in arguments.session:
@@ -194,7 +192,8 @@ def main():
         if result.returncode != 0:
             errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
             reason = errors[-1][:300] if errors else f"exit status {result.returncode}"
-            fail(name, f"the session failed ({reason}), see {log}")
+            stage = "before the design was linked" if "flat: linked" not in text else "after the link"
+            fail(name, f"the session stopped {stage} ({reason}), see {log}")
             continue
         if "flat: reports written" not in text:
             fail(name, f"the session ended before its reports, see {log}")
