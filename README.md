@@ -35,6 +35,7 @@ commit `2fa00fe`), and the top's from its RTL at commit `13a8140` (run
 | SLVT share | at most 25% per level | tile 0%, top 9.1% (placed) | runs/mac_tile-route-1.rst, runs/npu_cluster-place-3.rst |
 | Top setup at SS, placed | within 5% of 943 ps | +44.1 ps with ideal clocks | runs/npu_cluster-place-3.rst |
 | Top setup and hold, routed | slack 0 or more in every mode | func +40.5 ps (SS), hold +9.1 ps (FF); shift -78.7 ps on 8 endpoints | runs/npu_cluster-route-1.rst |
+| Top with all tile copies, flat (`make check-flat-timing`) | slack 0 or more at SS and FF in both modes | func setup +5.9 ps (SS), hold +9.1 ps (FF); shift setup +523.8 ps (SS), hold +9.1 ps (FF) | the top and tile layouts that followed `npu_cluster-route-1`, not yet recorded |
 | Top global route | no overflow | 22 edges over the reduced capacity | runs/npu_cluster-route-1.rst |
 | Top routing markers | none | 91 | runs/npu_cluster-route-1.rst |
 | Top static IR drop | 2.5% per rail | VDD 2.93%, VSS 2.62% | runs/npu_cluster-route-1.rst |
