@@ -154,7 +154,9 @@ check-reset-x-bad:
 CHECKS_FLAT = FLOW_HOME=$(FLOW_HOME) python3 scripts/flat_timing.py --router "$(PNR_CMD)" --tiles 8
 CHECKS_FLAT_TOP ?= $(BUILD)/npu_cluster/final
 CHECKS_FLAT_TILE ?= $(BUILD)/mac_tile/final
-CHECKS_FLAT_NETLISTS = --top-netlist $(CHECKS_FLAT_TOP)/npu_cluster.v --tile-netlist $(CHECKS_FLAT_TILE)/mac_tile.v
+# A stage writes its sum only when its netlist or DEF changed, so the tile's sum dates its last real change.
+CHECKS_FLAT_NETLISTS = --top-netlist $(CHECKS_FLAT_TOP)/npu_cluster.v --tile-netlist $(CHECKS_FLAT_TILE)/mac_tile.v \
+	--tile-stamp $(CHECKS_FLAT_TILE)/mac_tile.sum
 CHECKS_FLAT_WIRES = --top-spef $(CHECKS_FLAT_TOP)/npu_cluster.spef --tile-spef $(CHECKS_FLAT_TILE)/mac_tile.spef
 CHECKS_FLAT_SESSIONS := $(foreach corner,ss ff,--session $(corner):func:constraints/npu_cluster.sdc \
 	--session $(corner):shift:constraints/npu_cluster_shift.sdc)
@@ -166,8 +168,8 @@ check-flat-timing:
 
 # Refused inputs
 # Each case must fail, and for the reason that it was made with: a setup margin that the tiles miss,
-# a tile SPEF that holds one port net alone, a top netlist with a cell that no library has, and a
-# top SPEF that is not there.
+# a tile SPEF that holds one port net alone, a top netlist with a cell that no library has, a tile
+# that changed after the top's extraction, and a top SPEF that is not there.
 CHECKS_FLAT_BAD := $(CHECKS)/flat_timing-bad
 CHECKS_FLAT_FUNC_SS := --session ss:func:constraints/npu_cluster.sdc
 
@@ -190,6 +192,9 @@ check-flat-timing-bad:
 		$(CHECKS_FLAT_FUNC_SS),drivers with loads have no parasitics); \
 	$(call flat_bad_case,unknown_cell,$(CHECKS_FLAT_WIRES) $(CHECKS_FLAT_FUNC_SS) \
 		--top-netlist tests/cases/flat_timing_unknown_cell.v,stopped before the design was linked); \
+	touch $(CHECKS_FLAT_BAD)/changed_tile.sum; \
+	$(call flat_bad_case,changed_tile,$(CHECKS_FLAT_WIRES) $(CHECKS_FLAT_FUNC_SS) \
+		--tile-stamp $(CHECKS_FLAT_BAD)/changed_tile.sum,the tile changed after the top's SPEF); \
 	$(call flat_bad_case,missing_spef,--top-spef $(CHECKS_FLAT_BAD)/none.spef --tile-spef $(CHECKS_FLAT_TILE)/mac_tile.spef \
 		$(CHECKS_FLAT_FUNC_SS),missing top SPEF); \
 	$(call checks_verdict,$@)

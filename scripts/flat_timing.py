@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--tile-spef", required=True)
+    parser.add_argument("--tile-stamp", help="file whose time is that of the tile netlist's last change; default the netlist")
     parser.add_argument("--tiles", type=int, required=True, help="number of tile copies in the top")
     parser.add_argument("--session", action="append", required=True, metavar="CORNER:MODE:SDC")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one session")
@@ -146,10 +147,13 @@ def main():
     for entry in missing:
         fail("inputs", f"missing {entry}")
 
-    # Refuse a tile newer than the top's extracted wires, since the top was then laid out around an
-    # older tile. A SPEF that does not belong to its netlist shows in the annotation instead.
-    if not missing and os.path.getmtime(arguments.tile_netlist) > os.path.getmtime(arguments.top_spef):
-        fail("inputs", f"the tile netlist {arguments.tile_netlist} is newer than the top's SPEF, so the two are from different runs")
+    # Refuse a tile that changed after the top's wires were extracted, since the top was then laid out
+    # around an older tile. A SPEF that does not belong to its netlist shows in the annotation instead.
+    stamp = arguments.tile_stamp or arguments.tile_netlist
+    if not Path(stamp).is_file():
+        fail("inputs", f"missing tile stamp {stamp}")
+    elif not missing and os.path.getmtime(stamp) > os.path.getmtime(arguments.top_spef):
+        fail("inputs", f"the tile changed after the top's SPEF was written ({stamp}), so the two are from different runs")
 
     sessions = []
     for entry in arguments.session:
