@@ -168,6 +168,7 @@ def main():
         sessions.append((corner, mode, sdc))
 
     if problems:
+        (out / "summary.txt").write_text("\n".join(problems + ["flat: FAIL"]) + "\n")
         print("flat: FAIL")
         return 1
 
