@@ -39,7 +39,8 @@
    "+test=random +seed=5",
    "+test=reset +seed=6",
    "+test=reset_start +seed=7",
-   "+test=workload +seed=8"
+   "+test=workload +seed=8",
+   "+test=reset_weights +seed=9"
   ]
  },
  "spec": "doc/interface.rst",

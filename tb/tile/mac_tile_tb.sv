@@ -90,22 +90,27 @@ module mac_tile_tb;
   end
 
   // Reference state: both weight sets, which set is active, and what is known of each byte.
-  // A byte is written once any beat has loaded it, and fresh once loaded since the last reset.
+  // A byte is written once an accepted beat has loaded it, and kept while it still holds what it
+  // held at the last reset.
   weight_set_t weight_sets [2];
   logic [SET_BYTES-1:0] written [2];
-  logic [SET_BYTES-1:0] fresh [2];
+  logic [SET_BYTES-1:0] kept [2];
   int active_set;
 
   // Scoreboard, one slot per output cycle
   logic expect_valid [SLOTS];
   logic [63:0] expect_data [SLOTS];
   logic [1:0] expect_checked [SLOTS];
+  logic [1:0] expect_kept [SLOTS];
+  int expect_set [SLOTS];
 
   int cycle;
   int judge_from;
-  int hold_from;
   int last_swap_cycle;
+  logic [1:0] reset_history;
   logic [63:0] last_psum_data;
+  bit beat_checked_now;
+  bit survivor_now;
 
   int errors;
   int valid_checks;
@@ -113,6 +118,11 @@ module mac_tile_tb;
   int beats_sent;
   int beats_dropped;
   int resets_applied;
+  int resets_on_set1;
+  int reset_survivors;
+  int reset_holds;
+  int weight_beats_ignored;
+  int kept_sums [2];
   int saturated_high;
   int saturated_low;
 
@@ -144,6 +154,8 @@ module mac_tile_tb;
     int slot;
 
     slot = cycle % SLOTS;
+    beat_checked_now = 1'b0;
+    survivor_now = 1'b0;
     if (cycle >= judge_from) begin
       valid_checks++;
       if (psum_valid !== expect_valid[slot]) begin
@@ -152,13 +164,25 @@ module mac_tile_tb;
         for (int column = 0; column < 2; column++) begin
           if (expect_checked[slot][column]) begin
             data_checks++;
+            beat_checked_now = 1'b1;
+            if (expect_kept[slot][column])
+              kept_sums[expect_set[slot]]++;
             if (psum_data[32*column +: 32] !== expect_data[slot][32*column +: 32])
               mismatch($sformatf("column %0d sum is %h, expected %h", column,
                                  psum_data[32*column +: 32], expect_data[slot][32*column +: 32]));
           end
         end
-      end else if (cycle >= hold_from && psum_data !== last_psum_data) begin
-        mismatch($sformatf("psum_data changed from %h to %h with psum_valid at 0", last_psum_data, psum_data));
+
+        // Count the beat from cycle n - 7 that leaves in cycle n + 1 of a reset at n
+        if (beat_checked_now && reset_history[0]) begin
+          survivor_now = 1'b1;
+          reset_survivors++;
+        end
+      end else begin
+        if (reset_history[1])
+          reset_holds++;
+        if (psum_data !== last_psum_data)
+          mismatch($sformatf("psum_data changed from %h to %h with psum_valid at 0", last_psum_data, psum_data));
       end
 
       if (psum_valid === 1'b1) begin
@@ -173,19 +197,33 @@ module mac_tile_tb;
   endtask
 
   // Columns whose sum the reference can give for this beat
-  function automatic logic [1:0] known_columns(input activation_word_t word, input bit int13, input int set);
+  function automatic logic [1:0] known_columns(input int set);
     logic [1:0] known;
-    int index;
 
     known = 2'b11;
     for (int row = 0; row < ROWS; row++) begin
       for (int column = 0; column < 2; column++) begin
-        index = 2 * row + column;
-        if (!(fresh[set][index] || (written[set][index] && activation_operand(word, row, int13) == 0)))
+        if (!written[set][2*row + column])
           known[column] = 1'b0;
       end
     end
     return known;
+  endfunction
+
+  // Columns whose sum takes a weight that the set held at the last reset, under a nonzero operand
+  function automatic logic [1:0] kept_columns(input activation_word_t word, input bit int13, input int set);
+    logic [1:0] found;
+    logic [7:0] lane_byte;
+
+    found = 2'b00;
+    for (int row = 0; row < ROWS; row++) begin
+      lane_byte = word[8*row +: 8];
+      if (int13 && row % 2 == 1)
+        lane_byte[7:5] = 3'b000;
+      if (lane_byte != 8'h00)
+        found = found | kept[set][2*row +: 2];
+    end
+    return found;
   endfunction
 
   // Drive one cycle: check the outputs, apply the inputs, update the reference
@@ -214,25 +252,31 @@ module mac_tile_tb;
     if (swap_now)
       last_swap_cycle = cycle;
 
-    // Reset drops the beats in flight and makes set 0 active
+    // Reset drops the beats in flight, keeps both sets and makes set 0 active
+    // The beats from cycles n - 8 and n - 7 still leave in cycles n and n + 1.
     if (!in.rst_n) begin
+      if (beat_checked_now && !survivor_now)
+        reset_survivors++;
+      if (active_set == 1)
+        resets_on_set1++;
+      if (in.wt_valid)
+        weight_beats_ignored++;
       active_set = 0;
-      fresh[0] = '0;
-      fresh[1] = '0;
+      kept = written;
       for (int delay = 2; delay < LATENCY; delay++) begin
         slot = (cycle + delay) % SLOTS;
         if (expect_valid[slot])
           beats_dropped++;
         expect_valid[slot] = 1'b0;
       end
-      hold_from = cycle + 3;
       resets_applied++;
     end
+    reset_history = {reset_history[0], !in.rst_n};
 
     if (in.rst_n && in.wt_valid) begin
       weight_sets[1 - active_set] = write_weight_beat(weight_sets[1 - active_set], in.wt_addr, in.wt_data);
       written[1 - active_set][8*in.wt_addr +: 8] = '1;
-      fresh[1 - active_set][8*in.wt_addr +: 8] = '1;
+      kept[1 - active_set][8*in.wt_addr +: 8] = '0;
     end
 
     if (in.rst_n && in.act_valid) begin
@@ -241,7 +285,9 @@ module mac_tile_tb;
       slot = (cycle + LATENCY) % SLOTS;
       expect_valid[slot] = 1'b1;
       expect_data[slot] = column_sums(in.act, in.int13, in.hp8, weight_sets[active_set], ROWS);
-      expect_checked[slot] = known_columns(in.act, in.int13, active_set);
+      expect_checked[slot] = known_columns(active_set);
+      expect_kept[slot] = kept_columns(in.act, in.int13, active_set);
+      expect_set[slot] = active_set;
       if (column_sum(in.act, in.int13, in.hp8, weight_sets[active_set], 0, ROWS) > INT32_MAX ||
           column_sum(in.act, in.int13, in.hp8, weight_sets[active_set], 1, ROWS) > INT32_MAX)
         saturated_high++;
@@ -358,7 +404,7 @@ module mac_tile_tb;
   // Keep rows whose weights are unknown at a zero operand, so that the sum stays known
   function automatic activation_word_t clear_unknown_rows(input activation_word_t word, input bit int13, input int set);
     for (int row = 0; row < ROWS; row++) begin
-      if (!(fresh[set][2*row] && fresh[set][2*row + 1])) begin
+      if (!(written[set][2*row] && written[set][2*row + 1])) begin
         if (int13 && row % 2 == 1)
           word[8*row +: 8] = {3'($urandom), 5'd0};
         else
@@ -844,8 +890,12 @@ module mac_tile_tb;
     apply_reset(1);
     judge_from = cycle + 2;
     latency_armed = 1'b1;
-    written[0] = '0;
-    written[1] = '0;
+
+    // Forget the writes before this reset, since the active set was unknown from power-up
+    for (int set = 0; set < 2; set++) begin
+      written[set] = '0;
+      kept[set] = '0;
+    end
     traffic_defaults();
     bubble_percent = 20;
     modes_per_beat = 1;
@@ -860,6 +910,97 @@ module mac_tile_tb;
     $display("phase: random resets in traffic");
     reset_permille = 20;
     traffic(1000);
+  endtask
+
+  // Drive one cycle of a pass: a beat in a random mode, and a weight beat where the swap rule allows one
+  // In a reset the weight beat has a random address and data, and the tile must ignore both beats.
+  task automatic pass_cycle(input bit reset, input bit swap, input weight_set_t weights, inout int beat);
+    cycle_inputs_t in;
+    bit int13;
+
+    int13 = chance(50);
+    in = beat_inputs(new_activations(VALUES_RANDOM, int13), int13, chance(50), swap);
+    in.rst_n = !reset;
+    if (!swap && cycle + 1 - last_swap_cycle >= 2 && (reset || beat < BEATS)) begin
+      in.wt_valid = 1'b1;
+      if (!reset) begin
+        in.wt_addr = beat;
+        in.wt_data = weight_beat(weights, beat);
+        beat++;
+      end
+    end
+    step(in);
+  endtask
+
+  // Load the shadow set while beats of the current pass keep the pipeline full
+  task automatic fill_shadow(input int count);
+    weight_set_t weights;
+    int beat;
+
+    weights = new_weights(VALUES_RANDOM);
+    beat = 0;
+    for (int index = 0; index < count || beat < BEATS; index++)
+      pass_cycle(1'b0, 1'b0, weights, beat);
+  endtask
+
+  localparam int PASS_BEATS = BEATS + 4;
+
+  // Reset at one offset of a pass on a given set while the released set reloads, then beats on both sets
+  // Offset 0 is the swap cycle, offsets 2 to BEATS + 1 fall in the reload, and offset PASS_BEATS is the
+  // cycle just before the next swap.
+  task automatic reset_in_pass(input int offset, input int pass_set, input int length);
+    weight_set_t reload;
+    int beat;
+
+    reload = new_weights(VALUES_NEW_EXPONENT);
+
+    // Bring the set that the next swap activates to pass_set
+    if (active_set == pass_set) begin
+      fill_shadow(BEATS);
+      beat = BEATS;
+      pass_cycle(1'b0, 1'b1, reload, beat);
+    end
+    fill_shadow(LATENCY + 2);
+
+    // Start the pass and reload the released set
+    beat = 0;
+    for (int index = 0; index < offset; index++)
+      pass_cycle(1'b0, index == 0, reload, beat);
+
+    // Reset with a swap in its first cycle at offset 0, and random swaps after it
+    for (int index = 0; index < length; index++)
+      pass_cycle(1'b1, index == 0 ? offset == 0 : chance(30), reload, beat);
+
+    // Beats on set 0 from the first cycle after the reset, then a swap to set 1, finishing the reload
+    for (int index = 0; index < 7; index++)
+      pass_cycle(1'b0, offset == PASS_BEATS ? index == 0 : index == 3, reload, beat);
+  endtask
+
+  // Resets at every offset of a pass, with either set active before them
+  task automatic run_reset_weights();
+    $display("phase: reset at each offset of a pass on set 0 and on set 1");
+    for (int offset = 0; offset <= PASS_BEATS; offset++) begin
+      for (int pass_set = 0; pass_set < 2; pass_set++)
+        reset_in_pass(offset, pass_set, 1);
+      $display("progress: offset %0d of %0d, %0d sums checked", offset, PASS_BEATS, data_checks);
+    end
+
+    $display("phase: longer resets in a pass");
+    for (int length = 2; length <= 16; length *= 2) begin
+      for (int pass_set = 0; pass_set < 2; pass_set++)
+        reset_in_pass(pick(0, PASS_BEATS), pass_set, length);
+    end
+
+    $display("phase: random resets in traffic");
+    traffic_defaults();
+    bubble_percent = 10;
+    modes_per_beat = 1;
+    pass_min = 2;
+    pass_max = 10;
+    partial_percent = 20;
+    reset_permille = 20;
+    reset_long_percent = 30;
+    traffic(800);
   endtask
 
   // Power workload: full rate, a reload and a swap every pass
@@ -889,6 +1030,10 @@ module mac_tile_tb;
     beats_sent = 0;
     beats_dropped = 0;
     resets_applied = 0;
+    resets_on_set1 = 0;
+    reset_survivors = 0;
+    reset_holds = 0;
+    weight_beats_ignored = 0;
     saturated_high = 0;
     saturated_low = 0;
     latency_armed = 1'b0;
@@ -897,7 +1042,9 @@ module mac_tile_tb;
     rate_from_cycle = 1 << 30;
     rate_outputs = 0;
     judge_from = 1 << 30;
-    hold_from = 1 << 30;
+    reset_history = 2'b00;
+    beat_checked_now = 1'b0;
+    survivor_now = 1'b0;
     last_swap_cycle = NONE;
     last_psum_data = '0;
     active_set = 0;
@@ -911,12 +1058,15 @@ module mac_tile_tb;
     for (int set = 0; set < 2; set++) begin
       weight_sets[set] = '0;
       written[set] = '0;
-      fresh[set] = '0;
+      kept[set] = '0;
+      kept_sums[set] = 0;
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       expect_valid[slot] = 1'b0;
       expect_data[slot] = '0;
       expect_checked[slot] = '0;
+      expect_kept[slot] = '0;
+      expect_set[slot] = 0;
     end
     traffic_defaults();
 
@@ -952,6 +1102,7 @@ module mac_tile_tb;
         "short_passes": run_short_passes();
         "random": run_random();
         "reset": run_reset();
+        "reset_weights": run_reset_weights();
         "workload": run_workload();
         default: mismatch($sformatf("unknown test %s", test_name));
       endcase
@@ -963,6 +1114,8 @@ module mac_tile_tb;
 
     $display("checks: %0d cycles, %0d column sums, %0d beats, %0d dropped by %0d resets, %0d and %0d saturated high and low",
              valid_checks, data_checks, beats_sent, beats_dropped, resets_applied, saturated_high, saturated_low);
+    $display("reset checks: %0d and %0d sums on weights kept in sets 0 and 1, %0d resets with set 1 active, %0d beats out in a reset, %0d holds of psum_data, %0d weight beats ignored",
+             kept_sums[0], kept_sums[1], resets_on_set1, reset_survivors, reset_holds, weight_beats_ignored);
     if (latency_cycles >= 0)
       $display("FIGURE latency_cycles %0d", latency_cycles);
     else
@@ -971,8 +1124,14 @@ module mac_tile_tb;
     // Confirm that the run reached the cases it is for
     if (test_name == "extremes" && (saturated_high == 0 || saturated_low == 0))
       mismatch("no sum saturated in one of the two directions");
-    if ((test_name == "reset" || test_name == "reset_start") && beats_dropped == 0)
+    if ((test_name == "reset" || test_name == "reset_start" || test_name == "reset_weights") && beats_dropped == 0)
       mismatch("no reset dropped a beat in flight");
+    if ((test_name == "reset" || test_name == "reset_weights") && (reset_survivors == 0 || reset_holds == 0))
+      mismatch("no beat left in the first two cycles of a reset, or psum_data was not held in one");
+    if (test_name == "reset_weights" && (kept_sums[0] == 0 || kept_sums[1] == 0))
+      mismatch("no sum took a weight that set 0 or set 1 kept across a reset");
+    if (test_name == "reset_weights" && (resets_on_set1 == 0 || weight_beats_ignored == 0))
+      mismatch("no reset came with set 1 active, or no weight beat was ignored in a reset");
 
     if (errors == 0 && valid_checks > 0 && data_checks > 0) begin
       $display("BENCH PASS");
