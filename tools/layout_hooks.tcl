@@ -14,3 +14,12 @@ proc hook_clock_tree {buffers root_buffer max_skew max_slew} {
 proc hook_no_noise_cures {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Write a hardened block's abstract with its shapes exact only near its edges
+# Without growth of shapes, laypnr's abstract of the tile held 570,000 rectangles, and sign-off's
+# routing check of the top then ran for over half an hour on one window where it had taken a minute.
+# Its -edge_detail keeps the shapes within the given distance of the edges as they are and closes the
+# rest of each layer that the block uses. The option is the router's own.
+proc hook_write_abstract {file edge_detail} {
+    write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $file
+}
