@@ -71,5 +71,16 @@ set cts_enable_fanout 48
 # Global route
 set grt_setup_margin 5
 
-# Fill
-set final_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Views
+# The abstract keeps the tile's shapes exact within 1 um of its edges, which covers the pins and the
+# edge ring, and closes each layer that the tile uses inside that.
+set views_edge_detail 1.0
+
+# Shared stages
+# The route and final stages report the flow's own view and check the constraints. A route that leaves
+# violations stops.
+set flow_stage_settings {}
+set flow_stage_views {}
+set flow_report_modes {}
+set flow_stage_check 1
+set route_keep_violations 0

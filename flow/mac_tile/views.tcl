@@ -26,6 +26,7 @@ read_spef [file join [file dirname $::env(STAGE_IN)] mac_tile.spef]
 write_timing_model -corner $view_corner -library_name mac_tile_$view_corner $out_dir/mac_tile_$view_corner.lib
 puts "views: wrote $out_dir/mac_tile_$view_corner.lib"
 if {$view_corner eq "ss"} {
-    write_abstract_lef -bloat_factor 0 $out_dir/mac_tile.lef
+    source $::env(PNR_HOOKS)
+    hook_write_abstract $out_dir/mac_tile.lef $views_edge_detail
     puts "views: wrote $out_dir/mac_tile.lef"
 }

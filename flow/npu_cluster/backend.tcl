@@ -21,5 +21,3 @@ set cts_enable_fanout 48
 set grt_layer_adjustment 0.25
 set grt_setup_margin 5
 
-# Fill
-set final_fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -25,8 +25,8 @@ NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMM
 NPU_CLUSTER_BACKEND := $(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/backend.tcl flow/npu_cluster/channels.tcl
 NPU_CLUSTER_CTS_KEY := $(call content_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 NPU_CLUSTER_GRT_KEY := $(call content_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_ROUTE_KEY := $(call content_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/route.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_FINAL_KEY := $(call content_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/final.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_ROUTE_KEY := $(call content_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/route.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_FINAL_KEY := $(call content_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/final.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_GDS_KEY := $(call content_key,npu_cluster-gds,flow/npu_cluster/gds.py $(BUILD)/mac_tile/final/mac_tile.gds,$(shell python3 -c "import klayout; print(klayout.__version__)" 2>&1))
 
 # Content sums of the stages' results, so that a stage run again to the same result redoes nothing after it
@@ -72,12 +72,12 @@ $(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLU
 
 # Detailed route, antenna check and extraction
 $(NPU_CLUSTER)/route/npu_cluster.odb: $(NPU_CLUSTER)/grt/npu_cluster.sum $(NPU_CLUSTER_ROUTE_KEY)
-	@$(call logged,$(@D)/route.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/route.tcl)
+	@$(call logged,$(@D)/route.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/common/route.tcl)
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 
 # Fillers, and the final database, DEF and netlist for sign-off
 $(NPU_CLUSTER)/final/npu_cluster.odb: $(NPU_CLUSTER)/route/npu_cluster.sum $(NPU_CLUSTER_FINAL_KEY)
-	@$(call logged,$(@D)/final.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/final.tcl)
+	@$(call logged,$(@D)/final.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/common/final.tcl)
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 
 # GDS merge with the cells' layouts and the tile's GDS; the SRAMs ship no layout and stay empty

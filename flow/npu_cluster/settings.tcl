@@ -127,3 +127,13 @@ set place_density 0.70
 # way from core_rst_n through its clear to dma_ld_ready and dma_st_valid stays short. The timer does
 # not follow a flop's clear to its output, so only the placement keeps that way short.
 set place_at_pins {{^u_core_reset_sync\.} core_rst_n}
+
+# Shared stages
+# The route and final stages report the flow's view, then the functional and the shift mode as
+# sign-off times them. A route that leaves violations keeps its database for an ECO on it, and for
+# sign-off's routing check, which counts them again.
+set flow_stage_settings {flow/npu_cluster/backend.tcl}
+set flow_stage_views {flow/npu_cluster/views.tcl}
+set flow_report_modes {func constraints/npu_cluster.sdc signoff shift constraints/npu_cluster_shift.sdc shift}
+set flow_stage_check 0
+set route_keep_violations 1

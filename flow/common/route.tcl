@@ -1,8 +1,6 @@
-# Tile detailed route
+# Detailed route
 
-source flow/mac_tile/settings.tcl
-source flow/common/platform.tcl
-source flow/common/stage.tcl
+source flow/common/level.tcl
 set out_dir $::env(STAGE_OUT)
 set ::clock_tree_built 1
 stage_open $::env(STAGE_IN) $flow_sdc
@@ -27,9 +25,11 @@ stage_save $out_dir
 # Time on extracted wires
 # The kit has one set of wire values, so both corners read the same file.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/mac_tile.spef
-read_spef $out_dir/mac_tile.spef
-stage_report $out_dir route
-stage_check $out_dir
-if {$violations} { error "route: $violations violations left, see $out_dir/route_drc.rpt" }
+write_spef $out_dir/$flow_design.spef
+read_spef $out_dir/$flow_design.spef
+level_report $out_dir route
+
+# Stop on violations, unless the level keeps such a database for an ECO on it
+if {$violations && !$route_keep_violations} { error "route: $violations violations left, see $out_dir/route_drc.rpt" }
+if {$violations} { puts "route: $violations violations left, see $out_dir/route_drc.rpt" }
 if {$antenna_violations} { error "route: $antenna_violations antenna violations, see $out_dir/antenna.txt" }
