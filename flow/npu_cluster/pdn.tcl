@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Line the mesh up with the bump sites
 # The sites lie on a grid of grid_bump_pitch centred on the die, and the first site's column holds a
 # VDD bump. One M9 strap of a rail runs under the middle of each of its bumps, since the rails' bumps
-# are 2.5 mesh pitches apart. M8 repeats the pattern across, and M7 takes every other strap. The
+# are 2.5 mesh pitches apart. M8 repeats the pattern across, and M7 repeats that of M9. The
 # generator's offset places a strap's centre line.
 set bump_first [expr {$die / 2 - $grid_bump_pitch * (floor(($die / 2 - $grid_bump_pitch / 2) / $grid_bump_pitch) + 0.5)}]
 set mesh_offset [expr {fmod($bump_first - $floorplan_margin + 10 * $grid_mesh_pitch, $grid_mesh_pitch)}]
@@ -45,19 +45,7 @@ define_pdn_grid -macro -name tiles -cells $macro_tile -voltage_domains CORE -hal
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # Join the SRAMs' M4 pins to the M5 straps over them
-define_pdn_grid -macro -name srams -cells [lsearch -all -inline -not -exact $macro_srams $floorplan_bank] -voltage_domains CORE -halo $floorplan_row_halo
+define_pdn_grid -macro -name srams -cells $macro_srams -voltage_domains CORE -halo $floorplan_row_halo
 add_pdn_connect -grid srams -layers {M4 M5}
-
-# Run M7 straps over every partial-sum bank
-# Each bank draws about 10.5 mA a rail. With the core's M7 straps 20 um apart, that current ran up to
-# 9 um sideways along the 0.288 um M6 straps to reach M7, which was about half of the hub's drop. Five
-# straps over each bank take it up to M8 within 1.5 um. The halo is 0 because the banks of a pair
-# stand only 0.54 um apart, and with overlapping halos the generator dropped the straps next to the
-# shared edge.
-define_pdn_grid -macro -name banks -cells $floorplan_bank -voltage_domains CORE -halo 0
-add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.906 -pitch 2.9 -offset 1.28
-add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen

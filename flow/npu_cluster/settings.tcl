@@ -83,7 +83,9 @@ set grid_mesh_pitch 10.0
 # M8 and M9 straps take 2.0 um, the widest that the technology LEF allows there. Those layers carry
 # no signals, so the width costs no routing track.
 set grid_mesh_width 2.0
-set grid_m7_pitch 20.0
+# M7 straps repeat at the mesh's own pitch. At twice that pitch, the partial-sum banks' current ran
+# up to 9 um sideways on the M6 straps to the nearest M7 strap, which was half of the hub's drop.
+set grid_m7_pitch 10.0
 set grid_m7_width 0.544
 
 # Scan
