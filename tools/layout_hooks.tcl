@@ -23,3 +23,15 @@ proc hook_no_noise_cures {} {
 proc hook_write_abstract {file edge_detail} {
     write_abstract_lef -bloat_factor 0 -edge_detail $edge_detail $file
 }
+
+# Repair timing on a routed database
+# laypnr's repair_routed_timing repairs on extracted wires, routes the changed nets again, extracts
+# again and undoes a round that lost. The command is the router's own.
+proc hook_repair_routed {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}
+
+# Mend the markers that a routed database still has, and return how many are left
+proc hook_finish_route {} {
+    return [finish_route]
+}
