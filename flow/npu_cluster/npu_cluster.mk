@@ -26,6 +26,7 @@ NPU_CLUSTER_BACKEND := $(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_
 NPU_CLUSTER_CTS_KEY := $(call content_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 NPU_CLUSTER_GRT_KEY := $(call content_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_ROUTE_KEY := $(call content_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/route.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_ECO_KEY := $(call content_key,npu_cluster-eco,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/eco.tcl constraints/npu_cluster_shift.sdc $(PNR_HOOKS),$(TOOL_VERSIONS))
 NPU_CLUSTER_FINAL_KEY := $(call content_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/final.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_GDS_KEY := $(call content_key,npu_cluster-gds,flow/npu_cluster/gds.py $(BUILD)/mac_tile/final/mac_tile.gds,$(shell python3 -c "import klayout; print(klayout.__version__)" 2>&1))
 
@@ -75,8 +76,14 @@ $(NPU_CLUSTER)/route/npu_cluster.odb: $(NPU_CLUSTER)/grt/npu_cluster.sum $(NPU_C
 	@$(call logged,$(@D)/route.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/common/route.tcl)
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 
+# Timing repair and marker mending on the routed database, in both sign-off modes
+$(NPU_CLUSTER)/eco/npu_cluster.odb: $(NPU_CLUSTER)/route/npu_cluster.sum $(NPU_CLUSTER_ECO_KEY)
+	@$(call logged,$(@D)/eco.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/common/eco.tcl)
+	@grep -h "^eco:" $(@D)/eco.log
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt $(@D)/shift/summary.txt
+
 # Fillers, and the final database, DEF and netlist for sign-off
-$(NPU_CLUSTER)/final/npu_cluster.odb: $(NPU_CLUSTER)/route/npu_cluster.sum $(NPU_CLUSTER_FINAL_KEY)
+$(NPU_CLUSTER)/final/npu_cluster.odb: $(NPU_CLUSTER)/eco/npu_cluster.sum $(NPU_CLUSTER_FINAL_KEY)
 	@$(call logged,$(@D)/final.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/common/final.tcl)
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 
@@ -129,11 +136,12 @@ npu_cluster-place: $(NPU_CLUSTER)/place/npu_cluster.odb
 npu_cluster-cts: $(NPU_CLUSTER)/cts/npu_cluster.odb
 npu_cluster-grt: $(NPU_CLUSTER)/grt/npu_cluster.odb
 npu_cluster-route: $(NPU_CLUSTER)/route/npu_cluster.odb
+npu_cluster-eco: $(NPU_CLUSTER)/eco/npu_cluster.odb
 npu_cluster-final: $(NPU_CLUSTER)/final/npu_cluster.odb $(NPU_CLUSTER)/final/npu_cluster.gds
 npu_cluster-final-picture: $(NPU_CLUSTER)/final/npu_cluster.png
 npu_cluster-picture: $(NPU_CLUSTER)/place/npu_cluster.png
 npu_cluster: npu_cluster-place npu_cluster-check-floorplan npu_cluster-early
 
 .PHONY: npu_cluster npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps
-.PHONY: npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-final npu_cluster-final-picture npu_cluster-signoff
+.PHONY: npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-eco npu_cluster-final npu_cluster-final-picture npu_cluster-signoff
 .PHONY: npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-early

@@ -139,3 +139,12 @@ set flow_stage_views {flow/npu_cluster/views.tcl}
 set flow_report_modes {func constraints/npu_cluster.sdc signoff shift constraints/npu_cluster_shift.sdc shift}
 set flow_stage_check 0
 set route_keep_violations 1
+
+# ECO on the routed database
+# The repair aims at the flow's usual margins, and every stage of the top runs with the router's
+# noise cures off.
+set flow_stage_hooks {hook_no_noise_cures}
+set eco_shift_sdc constraints/npu_cluster_shift.sdc
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_reroute_rounds 2

@@ -1,0 +1,55 @@
+# Timing and marker repair on the routed database
+
+source flow/common/level.tcl
+set out_dir $::env(STAGE_OUT)
+set ::clock_tree_built 1
+file mkdir $out_dir
+
+# Repair each sign-off mode on its own constraints
+# The functional mode holds scan_en and test_mode at 0, and the shift mode at 1, so the shift round
+# mends the scan links' hold and the reset paths through the test-mode bypass. The functional round
+# runs again last, to take back what the shift round cost it.
+read_db $::env(STAGE_IN)
+source $platform_dir/setRC.tcl
+source $::env(PNR_HOOKS)
+foreach hook $flow_stage_hooks { $hook }
+foreach {mode sdc} [list func $flow_sdc shift $eco_shift_sdc func $flow_sdc] {
+    set ::SIGNOFF_MODE $mode
+    stage_read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    puts "eco: repair in the $mode mode"
+    hook_repair_routed $eco_setup_margin $eco_hold_margin $platform_dir/rcx_patterns.rules
+}
+
+# Mend what the router left
+# Nets that the router cannot mend in place are routed again from scratch, once or twice.
+set markers [hook_finish_route]
+puts "eco: $markers markers left"
+for {set round 1} {$markers && $round <= $eco_reroute_rounds} {incr round} {
+    drt::check_drc -output_file $out_dir/markers_$round.rpt
+    set channel [open $out_dir/markers_$round.rpt]
+    set report [read $channel]
+    close $channel
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]]
+    set nets {}
+    foreach name $names {
+        set net [[ord::get_db_block] findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    if {![llength $nets]} { break }
+    global_route -start_incremental
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/route_drc_$round.rpt -verbose 1
+    set markers [hook_finish_route]
+    puts "eco: round $round routed [llength $nets] nets again, $markers markers left"
+}
+
+# Save, extract and report
+global_connect
+stage_save $out_dir
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$flow_design.spef
+read_spef $out_dir/$flow_design.spef
+level_report $out_dir eco
+if {$markers} { puts "eco: $markers markers left after the repair" }
