@@ -9,7 +9,7 @@ stage_open $::env(STAGE_IN) $flow_sdc
 set_propagated_clock [all_clocks]
 file mkdir $out_dir
 
-# Route on M2 to M6, clocks on M4 to M6
+# Route on M2 to M5, clocks on M4 and M5, and leave M6 to the supply pins and the top
 set_routing_layers -signal $routing_signal -clock $routing_clock
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 

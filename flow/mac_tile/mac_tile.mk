@@ -75,7 +75,9 @@ $(MAC_TILE)/cts/mac_tile.odb: $(MAC_TILE)/place/mac_tile.sum $(MAC_TILE_CTS_KEY)
 	@tail -1 $(@D)/scan_enable_tree.txt
 
 # Global route and its repair, then the congestion check
-MAC_TILE_CONGESTION = CHECK_LAYERS="M2 M3 M4 M5 M6" CHECK_SHARE=0.01 $(PNR_CMD) scripts/check_congestion.tcl
+# The check reads the tile's signal layers, M2 to M5. M6 holds only the supply straps, so the routes
+# leave its gcells empty and the check has no usage to judge there.
+MAC_TILE_CONGESTION = CHECK_LAYERS="M2 M3 M4 M5" CHECK_SHARE=0.01 $(PNR_CMD) scripts/check_congestion.tcl
 
 $(MAC_TILE)/grt/mac_tile.odb: $(MAC_TILE)/cts/mac_tile.sum $(MAC_TILE_GRT_KEY) scripts/check_congestion.tcl
 	@$(call logged,$(@D)/grt.log,STAGE_IN=$(<D)/mac_tile.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/mac_tile/grt.tcl)

@@ -36,9 +36,10 @@ set edge_ring_layers {M2 M3 M4 M5 M6}
 set edge_ring_clearance 0.072
 
 # Routing layers
-set routing_signal M2-M6
-set routing_clock M4-M6
-set routing_top_layer M6
+# Signals stay on M2 to M5, so that over the tile the top can route M6 between the supply straps.
+set routing_signal M2-M5
+set routing_clock M4-M5
+set routing_top_layer M5
 
 # Scan
 set scan_chains 4
@@ -83,4 +84,5 @@ set flow_stage_settings {}
 set flow_stage_views {}
 set flow_report_modes {}
 set flow_stage_check 1
+set flow_stage_hooks {}
 set route_keep_violations 0
