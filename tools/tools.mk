@@ -6,8 +6,10 @@ POPPY   ?= poppy
 EQCHECK ?= eqcheck
 OPENROAD_GUI ?= openroad
 
-# Threads for one job; the machine is shared, so stay at 8 or below
-THREADS ?= 4
+# Threads for one job
+# The layout tool's results repeat exactly only at one thread count, and every recorded run used 8, so
+# that is the default. The machine is shared, so stay at 8 or below.
+THREADS ?= 8
 
 # Versions, folded into the content keys so that a new tool redoes its stages
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(LAYPNR) -version 2>&1 | head -1)
