@@ -2,8 +2,8 @@ Cluster top mutants, run 1
 ==========================
 
 This run drew the mutants of the cluster top against the top bench at commit
-``9fdfb35``, with the bench unchanged, in ``make ci-mutants-npu_cluster`` with
-4 cores::
+``9fdfb35``, with the bench unchanged. It ran the command of ``make
+ci-mutants-npu_cluster`` on 4 cores::
 
     signoff run signoff/npu_cluster.toml --only mutants -j 4
 
@@ -117,9 +117,10 @@ Simulation of the mutants
 
 Each mutant was written into a copy of the RTL outside the repository, and the
 11 runs of the top bench were run on it in the sign-off's simulator, with a
-module bound into ``npu_cluster`` that printed every output port at every
-rising edge of both clocks. All 44 runs ended ``BENCH PASS``, and every port
-trace was identical to that of the real RTL, cycle for cycle.
+module bound into ``npu_cluster`` that printed the APB and DMA outputs and
+``irq`` at every rising edge of both clocks (``dma_st_data`` in cycles with
+``dma_st_valid`` at 1). All 44 runs ended ``BENCH PASS``, and every port trace
+was identical to that of the real RTL, cycle for cycle.
 
 Binding a counter into the real RTL showed which runs reach each mutant's
 condition:
@@ -151,6 +152,26 @@ release lie on either side of an ``apb_clk`` edge. The probe gave the same
 results in the project's simulator and in the one that the sign-off's bench
 check uses.
 
+Proofs
+------
+
+Two of the arguments were also proved by k-induction in SymbiYosys (smtbmc
+with z3, depth 4), each on a miter run by hand.
+
+- Survivor 18: the sequencer and its mutant side by side, each with its state
+  brought out to ports, from equal start states and with every input free.
+  The outputs stay equal, with the invariant that all state but
+  ``blocks_left`` is equal and ``blocks_left`` is equal while ``active`` is
+  1.
+- Survivor 14: the tile's valid pipeline and its two last ranks, transcribed
+  with the clock gates taken as enables and ``column_result`` free in every
+  cycle, beside the mutant's ranks. ``psum_data`` stays equal, with the
+  invariant that ``delayed`` is equal while ``valid[7]`` is 1.
+
+Each miter failed, as it should, on a copy with a visible change (the
+sequencer issuing under ``stop``, and the output rank loading without
+``reset_q``).
+
 Other checks of the same commit
 -------------------------------
 
@@ -170,10 +191,15 @@ build about 13. The runs went side by side, and each took 0.3 to 2.5 seconds
 Not checked
 -----------
 
-None of the four arguments was proved formally. The simulations show only
-that the runs tried do not tell the mutants from the real RTL. The mutated
-copies, the trace module and the reset probe were not kept. The bench's
-``errors`` run at its listed seed leaves an error in the middle of a pass
-untried, so what the guide specifies after such an error (Kamacite-NPU
+The argument for survivor 105 was not proved formally, and the proof for
+survivor 14 rests on a transcription of the tile's last ranks. The simulations
+show only that the runs tried do not tell the mutants from the real RTL. The
+mutated copies, the trace module, the reset probe and the miters were not
+kept.
+
+The bench's ``errors`` run at its listed seed leaves an error in the middle of
+a pass untried, so what the guide specifies after such an error (Kamacite-NPU
 interfaces, Cluster top, Load link errors) rests on seeds that are not in the
-list.
+list. Seed 11 as a twelfth run would try it, at the cost of the bench's last
+free run, and only as long as the layer's timing stays as it is, because the
+bench cannot see whether a pass is in progress.
