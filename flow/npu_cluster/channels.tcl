@@ -2,10 +2,16 @@
 
 # Legalize with the channels closed to all but repeaters
 # The channels' soft blockages bind only global placement. The repeaters in them are held, hard
-# blockages push every other cell out, and both are lifted again afterwards.
-proc legalize_outside_channels {channel_boxes} {
+# blockages push every other cell out, and both are lifted again afterwards. The boxes may grow by a
+# margin on every side: the tiles moved onto the tracks by up to a pitch, so the real channels reach
+# up to 48 nm past the planned ones.
+proc legalize_outside_channels {channel_boxes {margin 0.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set channel_boxes [lmap box $channel_boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    }]
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue

@@ -69,10 +69,10 @@ unset_case_analysis $test_inputs
 set_propagated_clock [all_clocks]
 set_false_path -hold -from $test_inputs
 estimate_parasitics -global_routing
-legalize_outside_channels $channel_boxes
+legalize_outside_channels $channel_boxes $channel_track
 
 # Route the changed nets again, and stop on any overflow that is left
-# The router keeps going over the reduced capacity wherever real tracks are left (GRT-9010), so the
+# The router keeps going over the reduced capacity wherever real tracks are left, so the
 # report's entries are counted as well.
 file delete $out_dir/congestion.rpt
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt -congestion_iterations $grt_congestion_iterations
