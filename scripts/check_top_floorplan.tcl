@@ -103,6 +103,7 @@ foreach inst [$block getInsts] {
     foreach channel $channels {
         lassign $channel x0 y0 x1 y1
         if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {[regexp {^FILLER} [$master getName]]} continue
         if {[regexp {^(BUF|INV|TAPCELL)} [$master getName]]} { incr repeaters } else { lappend logic [$inst getName] }
         break
     }
@@ -194,16 +195,24 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $wrong]}] "signal pins by edge: $counted; off their edge or layer: [lrange $wrong 0 9]"
 
 # Check that no signal wire runs above the top signal layer and that the supplies have M8 and M9
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
-    }
+# The signal routes are read from the DEF's nets section, one routing point a line.
+set high_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high_layers [$layer getName] }
 }
-verdict [expr {$high_wires == 0}] "$high_wires signal wire shapes above $target_signal_top"
+set channel [open $def_file]
+set in_nets 0
+set high_wires 0
+set routed_lines 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} { break }
+    if {!$in_nets || ![regexp {^\s*(\+ ROUTED|NEW) (\S+) } $line -> - layer_name]} continue
+    incr routed_lines
+    if {$layer_name in $high_layers} { incr high_wires }
+}
+close $channel
+verdict [expr {$high_wires == 0}] "$high_wires of $routed_lines signal route segments above $target_signal_top"
 foreach supply {VDD VSS} {
     set layers {}
     set net [$block findNet $supply]

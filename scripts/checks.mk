@@ -31,7 +31,7 @@ CHECKS_SCAN = python3 scripts/scan_shift.py --simulator "$(SIM_CMD)" $(addprefix
 CHECKS_TILE_CHAINS ?= $(BUILD)/mac_tile/place/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(BUILD)/npu_cluster/place/scan_chains.txt
 CHECKS_SCAN_TILE_NETLISTS ?= $(BUILD)/mac_tile/place/mac_tile.v $(BUILD)/mac_tile/final/mac_tile.v
-CHECKS_SCAN_TOP_NETLISTS ?= $(BUILD)/npu_cluster/place/npu_cluster.v
+CHECKS_SCAN_TOP_NETLISTS ?= $(BUILD)/npu_cluster/place/npu_cluster.v $(BUILD)/npu_cluster/final/npu_cluster.v
 CHECKS_TOP_TILE_NETLIST ?= $(BUILD)/mac_tile/final/mac_tile.v
 CHECKS_TOP_CLOCKS := $(foreach chain,0 1 2 3 4 5 6 7,--clock $(chain)=core_clk) --clock 8=apb_clk
 
@@ -92,7 +92,8 @@ CHECKS_RESET = python3 scripts/reset_xcheck.py --simulator "$(SIM_CMD)" --design
 CHECKS_TOP_RESETS := --reset 'core_rst_n=4*apb_clk,16*core_clk' --reset 'apb_rst_n=4*apb_clk'
 CHECKS_TILE_RTL ?= rtl/common/clock_gate.sv $(wildcard rtl/tile/*.sv)
 CHECKS_RESET_TOP_NETLISTS ?= synth:$(BUILD)/npu_cluster/synth/npu_cluster.v:$(BUILD)/mac_tile/synth/mac_tile.v \
-	place:$(BUILD)/npu_cluster/place/npu_cluster.v:$(CHECKS_TOP_TILE_NETLIST)
+	place:$(BUILD)/npu_cluster/place/npu_cluster.v:$(CHECKS_TOP_TILE_NETLIST) \
+	final:$(BUILD)/npu_cluster/final/npu_cluster.v:$(CHECKS_TOP_TILE_NETLIST)
 CHECKS_RESET_TILE_NETLISTS ?= synth:$(BUILD)/mac_tile/synth/mac_tile.v final:$(BUILD)/mac_tile/final/mac_tile.v
 
 reset_top = $(CHECKS_RESET) --name $(1) $(CHECKS_TOP_RESETS) --controls 6 \
