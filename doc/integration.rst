@@ -45,10 +45,7 @@ The top's views time its own wires from the final SPEF, with ``scan_en`` and
 ``test_mode`` held at 0 as in the functional mode, so they hold no scan shift
 arcs. Time shift at the cluster on ``npu_cluster.v`` and ``npu_cluster.spef``
 with the shift SDC. The tile's views are written with the test inputs free,
-as in its layout flow. Note that they are timed without the tile's extracted
-wires, because the session that writes them extracts the layout but does not
-read the result back. Until they are written again, expect the tile's
-clock-to-output and hold times to be longer than its views give.
+as in its layout flow, and time the tile's wires from its final SPEF.
 
 The SDCs of both levels take their port delays from the mean clock arrival at the port
 registers, through the procedures of ``/opt/signoff/sdc.tcl`` that they
@@ -61,8 +58,9 @@ not the level. ``make handoff-check-bad`` runs the check on copies of the
 tile's hand-off with the SS view in place of the FF one, with an empty
 netlist and without the SPEF, and each of them must fail.
 
-The cluster top is not signed off. Its hand-off comes from its routed
-database, and what is still open stands in ``signoff/pending``.
+Both levels are signed off (runs ``mac_tile-route-2`` and
+``npu_cluster-route-2``), and their hand-off comes from the databases that
+sign-off judged.
 
 Clocks
 ------

@@ -191,10 +191,10 @@ The first synthesis of the full tile gave 16,627 cells, and the tile as
 committed with its pipeline settled gives 15,451 (synthesis at SS, LVT with
 RVT). That is below the planning estimate of 26,000, so ``ROWS`` stays at 16,
 the largest value allowed, which comes nearest to it. With its scan flops,
-taps, clock tree and repair buffers the routed tile holds 17,587 cells.
+taps, clock tree and repair buffers the routed tile holds 18,712 cells.
 
 The first synthesis of the top gave 48,159 cells of its own against the
-planned 17,000, and 49,133 at the latest placement. The four-lane vector
+planned 17,000, and the frozen RTL gives 49,065. The four-lane vector
 engine takes about 30,700 of them: each lane holds an exact 32 x 16 bit
 requantization product, a 16 x 16 bit table product, rounding and saturation
 units and five piecewise-linear tables, about 5,200 cells a lane. The count
@@ -211,12 +211,18 @@ Floorplan
 Tile
 ~~~~
 
-The tile is one near-square abstract at 54% utilization, routed on M1 to M6.
-Its 16 rows are placed as a 4 x 4 array of slices, so that each column tree
-gathers from short quadrant sub-trees that merge at the center. Its pins sit
-on the south and east edges, grouped toward the south-east corner, so that
-every mirrored copy faces the hub with them. Power is M1 and M2 rails with M5
-and M6 straps, and the supply pins are on M6.
+The tile is one near-square abstract at 54% utilization. Its signals are
+routed on M2 to M5, and M6 holds only its supply straps, so that the top can
+route M6 between the straps and M7 above them. Its 16 rows are placed as a
+4 x 4 array of slices, so that each column tree gathers from short quadrant
+sub-trees that merge at the center. Its pins sit on the south (M5) and east
+(M4) edges, grouped toward the south-east corner, so that every mirrored copy
+faces the hub with them. The pins are 0.24 um long, and a ring 0.5 um deep
+along every edge holds no tile wire but those on the pins' own tracks, so
+that a top wire ending on a pin keeps its end-of-line clearance from the
+tile's shapes. Power is M1 and M2 rails with M5 and M6 straps, and the supply
+pins are on M6. The abstract keeps the tile's shapes exact within 1 um of its
+edges and closes each used layer inside that.
 
 Top
 ~~~
@@ -245,9 +251,27 @@ Macros are placed R0 or MY only.
 Power
 ~~~~~
 
-The top's grid is an M8 and M9 mesh that reaches the tiles' M6 pins and the
-top's own M5 and M6 straps. The static IR limit of 3% per rail is shared out
+The top's grid is an M8 and M9 mesh of 2.0 um straps at 10 um for each rail,
+with M7 straps at the same pitch, that reaches the tiles' M6 pins and the
+top's own M5 and M6 straps. M7 at half that pitch left the partial-sum banks'
+current to run up to 9 um sideways on the M6 straps, and the hub's drop over
+the top's share. The static IR limit of 3% per rail is shared out
 as 0.5% inside the tile and 2.5% at the top, because the hub's banks and
 registers make it the densest area of the top. The feed points are the SoC
 bump sites over the cluster at a 50 um pitch per rail, each given to
 sign-off as points spread over its pad on the M9 straps.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``13a8140`` (``rtl/`` has not
+changed in function since). After the freeze an RTL change needs a reason
+from a report, a review or a failing test, given in its commit. The frozen
+die outlines are:
+
+==============  ==============================
+Level           Die outline (um)
+==============  ==============================
+``mac_tile``    70.308 wide x 70.740 high
+``npu_cluster`` 272.430 wide x 272.430 high
+==============  ==============================

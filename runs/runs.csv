@@ -7,3 +7,4 @@ npu_cluster-place-2,npu_cluster,place,30.9,0.0,-8.9,-,-,8611.9
 npu_cluster-place-3,npu_cluster,place,44.1,0.0,-0.1,-,-,8893.1
 npu_cluster-route-1,npu_cluster,route,40.5,0.0,9.1,22,91,9269.4
 mac_tile-route-2,mac_tile,route,38.4,0.0,9.8,0,0,2714.4
+npu_cluster-route-2,npu_cluster,route,25.5,0.0,9.6,32,0,9149.5
