@@ -289,6 +289,14 @@ second rising edge of ``core_clk`` after ``core_rst_n`` rises and gates
 ``dma_ld_ready`` and ``dma_st_valid``, and two further register stages carry
 the reset to the core's logic, which leaves reset at the fourth edge.
 
+An access samples ``STATUS`` at the rising edge of ``apb_clk`` that ends the
+first cycle of its access phase. After a core reset of at least its minimum
+length, ``CORE_RESET`` reads 1 in an access sampled from the rise of
+``core_rst_n`` up to the third rising edge of ``apb_clk`` that follows the
+fifth rising edge of ``core_clk``, and reads 0 in one sampled at or after that
+edge. In silicon the ``apb_clk`` synchronizer can resolve one edge later, so
+this timing holds only in simulation with ideal clocks.
+
 ``apb_rst_n`` alone clears ``STATUS.DONE``, ``IRQ_ENABLE`` and the APB
 outputs. The descriptor registers have no reset. A start that the core has
 already seen runs to its end with the descriptor as programmed. After the
