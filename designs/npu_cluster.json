@@ -83,7 +83,8 @@
       "+test=short_blocks +seed=7",
       "+test=formats +seed=8",
       "+test=random +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=errors +seed=11 +mid_pass_error"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,6 +13,8 @@ module npu_cluster_tb;
   localparam real RESET_MIN_NS = 20.0;
   localparam real SETTLE_NS = 0.010;
   localparam real QUIET_NS = 0.150;
+  localparam real EDGE_MARGIN_NS = 0.020;
+  localparam int RELEASE_POINTS = 100;
   localparam int APB_WAIT_LIMIT = 40;
   localparam real HELD_ACCESS_PHASES[4] = '{0.4, 1.9, 3.1, 4.6};
   localparam int STALL_LIMIT = 8000;
@@ -156,6 +158,8 @@ module npu_cluster_tb;
   bit load_last_queue[$];
   bit load_presenting;
   int load_gap_percent;
+  int stall_watch_beat;
+  bit stall_watch_seen;
   longint loads_accepted;
   longint load_accept_cycle[$];
 
@@ -259,6 +263,10 @@ module npu_cluster_tb;
         fail("dma_ld_ready is 1 after a load link error");
     end
 
+    // Note a refusal of the watched beat
+    if (load_presenting && dma_ld_ready === 1'b0 && core_rst_n === 1'b1 && loads_accepted == stall_watch_beat)
+      stall_watch_seen = 1'b1;
+
     // Load handshake
     if (load_presenting && dma_ld_ready === 1'b1 && core_rst_n === 1'b1) begin
       void'(load_data_queue.pop_front());
@@ -329,6 +337,7 @@ module npu_cluster_tb;
   logic [31:0] apb_response_data;
   bit apb_response_error;
   bit apb_response_completed;
+  real apb_sample_ns;
 
   always begin : apb_master
     int waits;
@@ -343,6 +352,7 @@ module npu_cluster_tb;
     apb_pwdata = apb_request_write ? apb_request_data : filler_source.next();
     @(negedge apb_clk);
     apb_penable = 1'b1;
+    apb_sample_ns = $realtime + APB_HALF_NS;
     waits = 0;
     abandoned = 1'b0;
     apb_response_completed = 1'b0;
@@ -713,6 +723,80 @@ module npu_cluster_tb;
     release_resets(1'b1, with_apb);
   endtask
 
+  // Release core_rst_n at the given point after an apb_clk edge and read STATUS with its sample at the first to
+  // third apb_clk edge after the fifth core_clk edge of the release. CORE_RESET must read 0 from the third. A release
+  // just before a core_clk edge, or a fifth edge just before an apb_clk edge, is moved later in steps of 40 ps,
+  // because the edge count is not defined where two edges meet. The fifth edge moves only once the release passes
+  // a core_clk edge, so up to 1.6 ns is tried.
+  task automatic core_reset_read_at(input real phase_ns, input int sample_edge, output bit moved);
+    real first_apb_ns;
+    real release_ns;
+    real first_edge_ns;
+    real fifth_edge_ns;
+    real apb_edge_ns;
+    real target_ns;
+    real wait_ns;
+    logic [31:0] status;
+    bit expected;
+    bit clear;
+
+    wait_quiet_core_negedge();
+    core_rst_n = 1'b0;
+    reset_asserted_at = $realtime;
+    flush_links();
+    repeat (reset_cycles)
+      @(negedge core_clk);
+    do
+      @(posedge apb_clk);
+    while ($realtime - reset_asserted_at < RESET_MIN_NS);
+
+    // Move the release off both clocks' edges
+    moved = 1'b0;
+    clear = 1'b0;
+    first_apb_ns = $realtime;
+    release_ns = first_apb_ns + phase_ns;
+    for (int step = 0; step < 40; step++) begin
+      first_edge_ns = next_core_edge(release_ns);
+      fifth_edge_ns = first_edge_ns + 4.0 * period_ns;
+      apb_edge_ns = next_apb_edge(fifth_edge_ns - EDGE_MARGIN_NS);
+      clear = (first_edge_ns - release_ns >= EDGE_MARGIN_NS) && (apb_edge_ns - fifth_edge_ns >= EDGE_MARGIN_NS);
+      if (clear)
+        break;
+      release_ns += 2.0 * EDGE_MARGIN_NS;
+      moved = 1'b1;
+    end
+    if (!clear)
+      fail($sformatf("no release point clear of both clocks' edges near %0.3f ns past an apb_clk edge", phase_ns));
+    #(release_ns - $realtime);
+    core_rst_n = 1'b1;
+
+    // Start the read so that its access phase begins 2.5 ns before the target edge, or take the first edge that a
+    // read started now can reach
+    target_ns = next_apb_edge(fifth_edge_ns) + 2.0 * APB_HALF_NS * (sample_edge - 1);
+    wait_ns = target_ns - 3.0 * APB_HALF_NS - QUIET_NS - $realtime;
+    if (wait_ns < 0.0)
+      target_ns += 2.0 * APB_HALF_NS * $ceil(-wait_ns / (2.0 * APB_HALF_NS));
+    #(target_ns - 3.0 * APB_HALF_NS - QUIET_NS - $realtime);
+    read_status(status);
+    if (apb_sample_ns < target_ns - SETTLE_NS || apb_sample_ns > target_ns + SETTLE_NS)
+      fail($sformatf("STATUS was sampled at %0.3f ns instead of %0.3f ns", apb_sample_ns, target_ns));
+    expected = apb_sample_ns < next_apb_edge(fifth_edge_ns) + 4.0 * APB_HALF_NS - SETTLE_NS;
+    if (status[STATUS_CORE_RESET] !== expected)
+      fail($sformatf("CORE_RESET %b at apb_clk edge %0d after core_clk edge 5 of a release %0.3f ns past an edge, expected %b",
+                     status[STATUS_CORE_RESET], sample_edge, release_ns - first_apb_ns, expected));
+  endtask
+
+  function automatic real next_core_edge(input real time_ns);
+    real first;
+
+    first = period_ns - high_ns;
+    return first + period_ns * $ceil((time_ns - first) / period_ns - 1.0e-6);
+  endfunction
+
+  function automatic real next_apb_edge(input real time_ns);
+    return APB_FIRST_EDGE_NS + 2.0 * APB_HALF_NS * $ceil((time_ns - APB_FIRST_EDGE_NS) / (2.0 * APB_HALF_NS) - 1.0e-6);
+  endfunction
+
   // The next layer's programs wait for the end of a core reset, so that its first load beat is on the link in the
   // first cycle after the release
   logic [255:0] staged_load_beats[$];
@@ -997,6 +1081,22 @@ module npu_cluster_tb;
       wait_idle("after a core reset in mid-store");
       set_link_behaviour(10, 70);
       run_queued_layer("layer after a core reset in mid-store", next_layer.descriptor);
+    end
+
+    // CORE_RESET falls at the third apb_clk edge after the fifth core_clk edge of the release
+    begin
+      bit moved;
+      int moved_count;
+
+      moved_count = 0;
+      for (int point = 0; point < RELEASE_POINTS; point++)
+        for (int sample_edge = 1; sample_edge <= 3; sample_edge++) begin
+          core_reset_read_at(0.01 + point * 2.0 * APB_HALF_NS / RELEASE_POINTS, sample_edge, moved);
+          moved_count += moved;
+        end
+      wait_idle("after the release sweep");
+      $display("[%0.3f ns] CORE_RESET read at apb_clk edges 1 to 3 after %0d core reset releases, %0d moved off an edge",
+               $realtime, 3 * RELEASE_POINTS, moved_count);
     end
 
     // A long core reset shows in STATUS.CORE_RESET
@@ -1426,6 +1526,33 @@ module npu_cluster_tb;
     end
     error_stop_cycle = -1;
 
+    // dma_ld_last early inside a pass of 128 pixels. The first beat of fill 2 needs the activation bank of fill
+    // 0, so a refusal of that beat shows that the pass of fill 0 still holds it. Fill 1 is whole and in the same
+    // block, so its pass follows at once and takes at least 128 cycles, and an error taken well inside that time
+    // lands in the middle of it.
+    if ($test$plusargs("mid_pass_error")) begin
+      int first_beat;
+      int bad_beat;
+      longint taken_after;
+
+      set_link_behaviour(0, 100);
+      layer = builder.build_convolution(builder.convolution_descriptor(16, 8, 1, 1, 1'b0, 3, 1), STYLE_RANDOM);
+      first_beat = 2 * layer.descriptor.fill_beats();
+      bad_beat = first_beat + data_source.range(0, 8);
+      stall_watch_beat = first_beat;
+      stall_watch_seen = 1'b0;
+      expect_error("early dma_ld_last in mid-pass", ERROR_EARLY_LAST, layer.descriptor, layer, bad_beat, 1'b0);
+      stall_watch_beat = -1;
+      error_stop_cycle = -1;
+      taken_after = load_accept_cycle[bad_beat] - load_accept_cycle[first_beat];
+      if (!stall_watch_seen || taken_after + 2 * ERROR_WINDOW > layer.descriptor.pixels())
+        fail($sformatf("no load link error landed in mid-pass: beat %0d refused %b, error taken %0d cycles after it",
+                       first_beat, stall_watch_seen, taken_after));
+      else
+        $display("[%0.3f ns] load link error taken %0d cycles after the first beat of fill 2, in the pass of fill 1",
+                 $realtime, taken_after);
+    end
+
     set_link_behaviour(10, 80);
     run_convolution("layer after the errors", builder.random_convolution(), 3);
   endtask
@@ -1525,6 +1652,8 @@ module npu_cluster_tb;
     irq_low_watch = 1'b0;
     error_stop_cycle = -1;
     load_presenting = 1'b0;
+    stall_watch_beat = -1;
+    stall_watch_seen = 1'b0;
     loads_accepted = 0;
     stores_taken = 0;
     store_new_beats = 0;
