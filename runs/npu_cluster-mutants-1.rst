@@ -203,3 +203,15 @@ interfaces, Cluster top, Load link errors) rests on seeds that are not in the
 list. Seed 11 as a twelfth run would try it, at the cost of the bench's last
 free run, and only as long as the layer's timing stays as it is, because the
 bench cannot see whether a pass is in progress.
+
+Later
+-----
+
+The interface guide now states when ``STATUS.CORE_RESET`` reads 0 after a
+core reset (Kamacite-NPU interfaces, Resets), and the ``reset_core`` run
+checks it over 300 releases (commit ``11ec1db``). A copy of the RTL with
+``u_core_reset_sync.stage_1`` never reset gave 18 wrong reads there. The
+top's whole sign-off at commit ``7f83c80`` drew survivors 14, 18 and 105
+only. The new ``errors`` run at seed 11 reaches survivor 105's condition, a
+load link error while a pass is in progress, which still changes nothing at
+the ports.

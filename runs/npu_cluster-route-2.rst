@@ -129,6 +129,20 @@ Route run 1's power counted no tile, because the tile's own run had no
 report yet. The same layout's first whole run, before the last pending row
 was removed, ended with the same figures and failed only that row.
 
+The top bench then gained two checks (commit ``11ec1db``): the read timing of
+``STATUS.CORE_RESET`` over 300 core reset releases, which the interface guide
+now states (Kamacite-NPU interfaces, Resets), and a twelfth run with a load
+link error while a pass is in progress. A last whole run of the same layout
+with that bench, at commit ``7f83c80``, again ended in ``SIGNOFF PASS
+npu_cluster: 29 passed`` with the same figures, and its mutant draw left
+three survivors (14, 18 and 105). Survivor 90, the core reset synchronizer's
+first stage left without reset, is now caught by the ``reset_core`` run.
+
+A ``make signoff`` from a fresh clone at commit ``6ae0616`` (38 minutes)
+rebuilt both levels to the same layouts (global route 32 edges, ECO setup
++15.4 ps) and ended in ``SIGNOFF PASS`` at both levels, with the own checks
+and the hand-off passing.
+
 Own checks
 ----------
 
@@ -160,5 +174,5 @@ Not checked
 The SRAMs have a typical timing view only, derated by 10%, and no layout, so
 the GDS has empty SRAM cells and the deck and the drop analysis take them as
 black boxes with their LEF pins. The deck ran on a sample of the windows. The
-top's four surviving mutants are discussed in run ``npu_cluster-mutants-1``.
+top's surviving mutants are discussed in run ``npu_cluster-mutants-1``.
 The SDC sets no limit on clock-path slew, so no own slew script was written.

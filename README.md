@@ -16,7 +16,8 @@ Both levels are signed off. The tile `mac_tile` passed its whole sign-off
 `npu_cluster` with its eight tile copies and twelve SRAMs (run
 `npu_cluster-route-2`). The figures below come from the RTL of commit
 `13a8140`, laid out at commit `feeea68` unless a row names another, and the
-records are in `runs/`. `signoff/pending` is empty.
+records are in `runs/`. The last whole sign-off of the top ran at commit
+`7f83c80`, with the top bench of 12 runs. `signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -65,9 +66,10 @@ its commit. The frozen die outlines are 70.308 x 70.740 um for the tile and
   setup by some 40 ps and the global route's overflow from 15 to 56 edges.
   The ECO stage has closed every draw since it was added, with 15 to 22 ps
   to spare.
-- Four mutants of the top survive, each argued unobservable or dependent on a
-  release timing of `STATUS.CORE_RESET` that the interface guide does not
-  fix (run `npu_cluster-mutants-1`, which proposes the sentence).
+- Three mutants of the top survive the last draw (a tile copy's power-only
+  enable, the sequencer's `blocks_left` reset value and its stop term in
+  `issue`), each argued unobservable at the ports (run
+  `npu_cluster-mutants-1`).
 - The SRAM macros have a typical timing view only and no layout.
 
 ## Documents
