@@ -72,18 +72,8 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $wrong]}] "signal pins by edge: $edges; off the allowed edges or layers: [lrange $wrong 0 9]"
 
 # Check that no signal wire runs above the top layer
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
-    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$step in $paths && [[$decoder getLayer] getRoutingLevel] > $top_level} { incr high_wires }
-    }
-}
+source scripts/wires.tcl
+set high_wires [lindex [wire_segments_above $block $top_level] 0]
 verdict [expr {$high_wires == 0}] "$high_wires signal wire shapes above $check_top_layer"
 
 # Check the supply pins

@@ -195,23 +195,8 @@ foreach bterm [$block getBTerms] {
 verdict [expr {![llength $wrong]}] "signal pins by edge: $counted; off their edge or layer: [lrange $wrong 0 9]"
 
 # Check that no signal wire runs above the top signal layer and that the supplies have M8 and M9
-# The signal routes are read from the DEF's nets section, one routing point a line.
-set high_layers {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high_layers [$layer getName] }
-}
-set channel [open $def_file]
-set in_nets 0
-set high_wires 0
-set routed_lines 0
-while {[gets $channel line] >= 0} {
-    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
-    if {[regexp {^END NETS} $line]} { break }
-    if {!$in_nets || ![regexp {^\s*(\+ ROUTED|NEW) (\S+) } $line -> - layer_name]} continue
-    incr routed_lines
-    if {$layer_name in $high_layers} { incr high_wires }
-}
-close $channel
+source scripts/wires.tcl
+lassign [wire_segments_above $block $top_level] high_wires routed_lines
 verdict [expr {$high_wires == 0}] "$high_wires of $routed_lines signal route segments above $target_signal_top"
 foreach supply {VDD VSS} {
     set layers {}
