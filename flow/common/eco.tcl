@@ -5,15 +5,16 @@ set out_dir $::env(STAGE_OUT)
 set ::clock_tree_built 1
 file mkdir $out_dir
 
-# Repair each sign-off mode on its own constraints
+# Repair each sign-off mode that the level reports, on its own constraints
 # The functional mode holds scan_en and test_mode at 0, and the shift mode at 1, so the shift round
-# mends the scan links' hold and the reset paths through the test-mode bypass. The functional round
-# runs again last, to take back what the shift round cost it.
+# mends the scan links' hold and the reset paths through the test-mode bypass. The first mode runs
+# again last, to take back what the others cost it.
 read_db $::env(STAGE_IN)
 source $platform_dir/setRC.tcl
 source $::env(PNR_HOOKS)
 foreach hook $flow_stage_hooks { $hook }
-foreach {mode sdc} [list func $flow_sdc shift $eco_shift_sdc func $flow_sdc] {
+set rounds [concat {*}[lmap {mode sdc folder} $flow_report_modes { list $mode $sdc }]]
+foreach {mode sdc} [concat $rounds [lrange $rounds 0 1]] {
     set ::SIGNOFF_MODE $mode
     stage_read_sdc $sdc
     set_propagated_clock [all_clocks]
@@ -48,8 +49,5 @@ for {set round 1} {$markers && $round <= $eco_reroute_rounds} {incr round} {
 # Save, extract and report
 global_connect
 stage_save $out_dir
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$flow_design.spef
-read_spef $out_dir/$flow_design.spef
-level_report $out_dir eco
+level_extract $out_dir eco
 if {$markers} { puts "eco: $markers markers left after the repair" }

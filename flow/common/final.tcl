@@ -25,7 +25,4 @@ write_def $out_dir/$flow_design.def
 write_verilog -remove_cells [concat [list $floorplan_tap] $final_fillers] $out_dir/$flow_design.v
 
 # Time on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$flow_design.spef
-read_spef $out_dir/$flow_design.spef
-level_report $out_dir final
+level_extract $out_dir final

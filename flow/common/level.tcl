@@ -19,3 +19,11 @@ proc level_report {dir stage} {
     }
     if {$::flow_stage_check} { stage_check $dir }
 }
+
+# Extract the wires, time on them, and report
+proc level_extract {dir stage} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $dir/$::flow_design.spef
+    read_spef $dir/$::flow_design.spef
+    level_report $dir $stage
+}

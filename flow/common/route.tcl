@@ -24,10 +24,7 @@ stage_save $out_dir
 
 # Time on extracted wires
 # The kit has one set of wire values, so both corners read the same file.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$flow_design.spef
-read_spef $out_dir/$flow_design.spef
-level_report $out_dir route
+level_extract $out_dir route
 
 # Stop on violations, unless the level keeps such a database for an ECO on it
 if {$violations && !$route_keep_violations} { error "route: $violations violations left, see $out_dir/route_drc.rpt" }

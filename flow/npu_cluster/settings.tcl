@@ -141,10 +141,9 @@ set flow_stage_check 0
 set route_keep_violations 1
 
 # ECO on the routed database
-# The repair aims at the flow's usual margins, and every stage of the top runs with the router's
-# noise cures off.
+# The repair runs in the modes that the shared stages report, aims at the flow's usual margins, and
+# keeps the router's noise cures off as every stage of the top does.
 set flow_stage_hooks {hook_no_noise_cures}
-set eco_shift_sdc constraints/npu_cluster_shift.sdc
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_reroute_rounds 2
