@@ -111,3 +111,14 @@ proc stage_fanout_tree {port file} {
     puts "$port: $buffers buffers, depth $depth, largest fanout $widest"
     return [list $depth $widest]
 }
+
+# Return the spans of start to stop that lie between windows, each window a list {low high}
+proc stage_spans_between {start stop windows} {
+    set spans {}
+    foreach window [concat [lsort -integer -index 0 $windows] [list [list $stop $stop]]] {
+        lassign $window low high
+        if {$low > $start} { lappend spans [list $start $low] }
+        set start [expr {max($start, $high)}]
+    }
+    return $spans
+}

@@ -121,18 +121,15 @@ foreach layer_name $edge_ring_layers {
                 }
             }
         }
-        set start 0
-        foreach window [concat [lsort -integer -index 0 $windows] [list [list $stop $stop $ring]]] {
+        foreach span [stage_spans_between 0 $stop $windows] {
+            odb::dbObstruction_create $block $layer {*}[ring_box $edge {*}$span 0 $ring]
+            incr ring_blocks
+        }
+        foreach window $windows {
             lassign $window low high depth
-            if {$low > $start} {
-                odb::dbObstruction_create $block $layer {*}[ring_box $edge $start $low 0 $ring]
-                incr ring_blocks
-            }
-            if {$depth < $ring} {
-                odb::dbObstruction_create $block $layer {*}[ring_box $edge $low $high $depth $ring]
-                incr ring_blocks
-            }
-            set start [expr {max($start, $high)}]
+            if {$depth == $ring} continue
+            odb::dbObstruction_create $block $layer {*}[ring_box $edge $low $high $depth $ring]
+            incr ring_blocks
         }
     }
 }

@@ -258,22 +258,18 @@ foreach inst [macro_instances $macro_tile] {
     foreach key [array names windows] {
         lassign [split $key ,] layer_name edge
         set layer [[$db getTech] findLayer $layer_name]
-        set spans [lsort -integer -index 0 $windows($key)]
-        set start [expr {[lindex $spans 0 0] - $band_clearance}]
-        set stop [expr {[lindex $spans end 1] + $band_clearance}]
-        foreach span [concat $spans [list [list $stop $stop]]] {
+        set start [expr {[tcl::mathfunc::min {*}[lmap window $windows($key) { lindex $window 0 }]] - $band_clearance}]
+        set stop [expr {[tcl::mathfunc::max {*}[lmap window $windows($key) { lindex $window 1 }]] + $band_clearance}]
+        foreach span [stage_spans_between $start $stop $windows($key)] {
             lassign $span low high
-            if {$low > $start} {
-                switch $edge {
-                    bottom { set band [list $start [expr {$y0 - $band_outside}] $low [expr {$y0 + $inset}]] }
-                    top { set band [list $start [expr {$y1 - $inset}] $low [expr {$y1 + $band_outside}]] }
-                    left { set band [list [expr {$x0 - $band_outside}] $start [expr {$x0 + $inset}] $low] }
-                    right { set band [list [expr {$x1 - $inset}] $start [expr {$x1 + $band_outside}] $low] }
-                }
-                odb::dbObstruction_create $block $layer {*}$band
-                incr band_blocks
+            switch $edge {
+                bottom { set band [list $low [expr {$y0 - $band_outside}] $high [expr {$y0 + $inset}]] }
+                top { set band [list $low [expr {$y1 - $inset}] $high [expr {$y1 + $band_outside}]] }
+                left { set band [list [expr {$x0 - $band_outside}] $low [expr {$x0 + $inset}] $high] }
+                right { set band [list [expr {$x1 - $inset}] $low [expr {$x1 + $band_outside}] $high] }
             }
-            set start [expr {max($start, $high)}]
+            odb::dbObstruction_create $block $layer {*}$band
+            incr band_blocks
         }
     }
 }
