@@ -17,7 +17,10 @@ Both levels are signed off. The tile `mac_tile` passed its whole sign-off
 `npu_cluster-route-2`). The figures below come from the RTL of commit
 `13a8140`, laid out at commit `feeea68` unless a row names another, and the
 records are in `runs/`. The last whole sign-off of the top ran at commit
-`7f83c80`, with the top bench of 12 runs. `signoff/pending` is empty.
+`7f83c80`, with the top bench of 12 runs. The flow scripts were then merged
+into shared procedures (commits `04795ec` to `78a956a`), and both levels
+rebuild from them to the same DEF, netlist and SPEF, byte for byte.
+`signoff/pending` is empty.
 
 ## RTL freeze
 
