@@ -32,3 +32,7 @@ max = 8
 figure = "tile_aspect_ratio"      # near-square abstract
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.10
+
+[[goal]]
+figure = "die_area_um2"             # 70.308 x 70.740 um, frozen with the RTL
+max = 4973.59

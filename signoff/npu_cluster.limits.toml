@@ -86,3 +86,7 @@ max = 1.001
 
 [[goal]]
 figure = "bench_layer_macs_per_cycle"  # whole workload with drains and stores, recorded without a bound
+
+[[goal]]
+figure = "die_area_um2"             # 272.430 um square, frozen with the RTL
+max = 74218.11
