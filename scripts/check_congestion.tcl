@@ -19,14 +19,23 @@ if {$columns < 2 || $lines < 2} { puts "FAIL the gcell grid is $columns x $lines
 # Keep the routed usage of each gcell
 # The grid holds, for each layer and gcell, its tracks and the tracks taken, where the supply
 # grid's blocked tracks count as taken.
+# A layer with no track in any gcell was no routing layer of that route, so nothing was routed on it.
 set routed {}
+set unrouted {}
 foreach name $layers {
     set layer [$tech findLayer $name]
     if {$layer eq "NULL"} { puts "FAIL no layer $name"; exit 1 }
+    set tracks 0
     for {set x 0} {$x < $columns} {incr x} {
         for {set y 0} {$y < $lines} {incr y} {
-            dict set routed $name $x $y [list [$grid getCapacity $layer $x $y] [$grid getUsage $layer $x $y]]
+            set capacity [$grid getCapacity $layer $x $y]
+            set tracks [expr {$tracks + $capacity}]
+            dict set routed $name $x $y [list $capacity [$grid getUsage $layer $x $y]]
         }
+    }
+    if {$tracks == 0} {
+        lappend unrouted $name
+        puts "check: $name was no routing layer of the route, so its demand is zero in every gcell"
     }
 }
 
@@ -57,6 +66,10 @@ foreach name $layers {
         for {set y 0} {$y < $lines} {incr y} {
             lassign [dict get $routed $name $x $y] capacity usage
             set blocked [$grid getUsage $layer $x $y]
+            if {$name in $unrouted} {
+                set capacity [$grid getCapacity $layer $x $y]
+                set usage $blocked
+            }
             set free [expr {$capacity - $blocked}]
             set demand [expr {$usage - $blocked}]
             if {$demand < 0} { incr below_blockage; continue }

@@ -75,14 +75,19 @@ $(MAC_TILE)/cts/mac_tile.odb: $(MAC_TILE)/place/mac_tile.sum $(MAC_TILE_CTS_KEY)
 	@tail -1 $(@D)/scan_enable_tree.txt
 
 # Global route and its repair, then the congestion check
-# The check reads the tile's signal layers, M2 to M5. M6 holds only the supply straps, so the routes
-# leave its gcells empty and the check has no usage to judge there.
-MAC_TILE_CONGESTION = CHECK_LAYERS="M2 M3 M4 M5" CHECK_SHARE=0.01 $(PNR_CMD) scripts/check_congestion.tcl
+# The check reads every layer that the specification names, M2 to M6. The tile routes no signal on M6,
+# which holds its supply straps, so M6 shows the straps' blocked tracks and no demand. The check's
+# result is its own file, so a new layer list runs the check again without a new route.
+MAC_TILE_CONGESTION_LAYERS := M2 M3 M4 M5 M6
+MAC_TILE_CONGESTION = CHECK_LAYERS="$(MAC_TILE_CONGESTION_LAYERS)" CHECK_SHARE=0.01 $(PNR_CMD) scripts/check_congestion.tcl
+MAC_TILE_CONGESTION_KEY := $(call content_key,mac_tile-congestion,scripts/check_congestion.tcl,$(TOOL_VERSIONS) $(MAC_TILE_CONGESTION_LAYERS))
 
-$(MAC_TILE)/grt/mac_tile.odb: $(MAC_TILE)/cts/mac_tile.sum $(MAC_TILE_GRT_KEY) scripts/check_congestion.tcl
+$(MAC_TILE)/grt/mac_tile.odb: $(MAC_TILE)/cts/mac_tile.sum $(MAC_TILE_GRT_KEY)
 	@$(call logged,$(@D)/grt.log,STAGE_IN=$(<D)/mac_tile.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/mac_tile/grt.tcl)
 	@cat $(@D)/summary.txt
-	@$(call shown,$(@D)/congestion.txt,CHECK_ODB=$@ CHECK_FULL=0.90 $(MAC_TILE_CONGESTION)) || { rm $@; exit 1; }
+
+$(MAC_TILE)/grt/congestion.txt: $(MAC_TILE)/grt/mac_tile.sum $(MAC_TILE_CONGESTION_KEY)
+	@$(call shown,$@.new,CHECK_ODB=$(@D)/mac_tile.odb CHECK_FULL=0.90 $(MAC_TILE_CONGESTION)) && mv $@.new $@
 
 # The congestion check on the same routes with every used track counted as over the bound, which must fail
 mac_tile-check-congestion-bad: $(MAC_TILE)/grt/mac_tile.odb $(MAC_TILE)/cts/mac_tile.odb
@@ -95,7 +100,7 @@ mac_tile-check-congestion-bad: $(MAC_TILE)/grt/mac_tile.odb $(MAC_TILE)/cts/mac_
 	@echo "check_congestion refused a 0% bound and an unrouted design, as it must"
 
 # Detailed route and antenna check
-$(MAC_TILE)/route/mac_tile.odb: $(MAC_TILE)/grt/mac_tile.sum $(MAC_TILE_ROUTE_KEY)
+$(MAC_TILE)/route/mac_tile.odb: $(MAC_TILE)/grt/mac_tile.sum $(MAC_TILE_ROUTE_KEY) | $(MAC_TILE)/grt/congestion.txt
 	@$(call logged,$(@D)/route.log,STAGE_IN=$(<D)/mac_tile.odb STAGE_OUT=$(@D) LEVEL=mac_tile $(PNR_CMD) flow/common/route.tcl)
 	@cat $(@D)/summary.txt
 
@@ -153,7 +158,7 @@ mac_tile-floorplan: $(MAC_TILE)/floorplan/mac_tile.odb
 mac_tile-place: $(MAC_TILE)/place/mac_tile.odb
 mac_tile-picture: $(MAC_TILE)/place/mac_tile.png
 mac_tile-cts: $(MAC_TILE)/cts/mac_tile.odb
-mac_tile-grt: $(MAC_TILE)/grt/mac_tile.odb
+mac_tile-grt: $(MAC_TILE)/grt/mac_tile.odb $(MAC_TILE)/grt/congestion.txt
 mac_tile-route: $(MAC_TILE)/route/mac_tile.odb
 mac_tile-final: $(MAC_TILE)/final/mac_tile.odb $(MAC_TILE)/final/mac_tile.gds
 mac_tile-final-picture: $(MAC_TILE)/final/mac_tile.png
