@@ -65,11 +65,12 @@ $(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_C
 	@tail -1 $(@D)/scan_enable_tree.txt
 
 # Global route and its repair, stopped by more overflow than GRT_OVERFLOW_LIMIT allows
-# The top's global route ends with some 30 gcell edges one track over the reduced capacity, in the
-# densest logic of the south band and beside two banks, and every one of them has free tracks in the
-# 25% reserve, as the router reports. The detailed router and the ECO stage have cleared them in every run since
-# route run 2, so the stage lets up to 40 such edges pass, and stops on more.
-GRT_OVERFLOW_LIMIT ?= 40
+# With the south band's rails on M3 straps and half its M6 straps, the global route of the flow's draw
+# ends with 17 gcell edges one track over the reduced capacity (8 and 19 on two other draws), in the
+# band's channel-constant logic and beside the weight SRAMs, and every one has free tracks in the 25%
+# reserve. The detailed router and the ECO stage cleared them, so the stage lets up to 20 pass, and
+# stops on more.
+GRT_OVERFLOW_LIMIT ?= 20
 $(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLUSTER_GRT_KEY)
 	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
 	@grep -h "^grt:" $(@D)/grt.log
@@ -151,6 +152,22 @@ npu_cluster-check-final-bad: $(NPU_CLUSTER)/final/npu_cluster.odb
 	@grep "FAIL\|^check:" $(NPU_CLUSTER)/check/wire_above_top_check.log
 	@echo "check_top_floorplan refused the case wire_above_top, as it must"
 
+# Other draws of the placement, each through the global route in a folder of its own, with the
+# overflow and the functional setup of each (DRAW_SEEDS, default 2 and 3; the flow's own draw is 1)
+DRAW_SEEDS ?= 2 3
+NPU_CLUSTER_DRAW = $(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=100000 PLACE_SEED=$$seed $(PNR_CMD)
+npu_cluster-draws: $(NPU_CLUSTER)/floorplan/npu_cluster.odb
+	@for seed in $(DRAW_SEEDS); do \
+		folder=$(NPU_CLUSTER)/draws/seed$$seed; rm -rf $$folder; input=$<; \
+		for stage in place cts grt; do \
+			mkdir -p $$folder/$$stage; \
+			$(NPU_CLUSTER_DRAW) STAGE_IN=$$input STAGE_OUT=$$folder/$$stage flow/npu_cluster/$$stage.tcl > $$folder/$$stage/$$stage.log 2>&1 || \
+				{ tail -20 $$folder/$$stage/$$stage.log; echo "draw $$seed failed in $$stage"; exit 1; }; \
+			input=$$folder/$$stage/npu_cluster.odb; \
+		done; \
+		echo "draw $$seed: $$(grep -h '^grt: [0-9]* congestion entries after repair' $$folder/grt/grt.log), $$(cut -d, -f4 $$folder/grt/signoff/summary.txt)"; \
+	done
+
 # Early sign-off on the placed top
 npu_cluster-early: $(NPU_CLUSTER)/place/npu_cluster.odb $(NPU_CLUSTER_TILE_LIB_TT)
 	$(SIGNOFF) run signoff/npu_cluster.toml --early $(NPU_CLUSTER)/place/npu_cluster.def --out $(NPU_CLUSTER)/so_early
@@ -167,6 +184,6 @@ npu_cluster-final-picture: $(NPU_CLUSTER)/final/npu_cluster.png
 npu_cluster-picture: $(NPU_CLUSTER)/place/npu_cluster.png
 npu_cluster: npu_cluster-place npu_cluster-check-floorplan npu_cluster-early
 
-.PHONY: npu_cluster npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps
+.PHONY: npu_cluster npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps npu_cluster-draws
 .PHONY: npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-eco npu_cluster-final npu_cluster-final-picture npu_cluster-signoff
 .PHONY: npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-check-final npu_cluster-check-final-bad npu_cluster-early

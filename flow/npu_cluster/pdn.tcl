@@ -49,3 +49,80 @@ define_pdn_grid -macro -name srams -cells $macro_srams -voltage_domains CORE -ha
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# Join the south band's rails through M3 straps
+# Every rail met every M5 strap with a stack of V2 to V4, whose M4 landings took two or three of the
+# twelve M4 tracks across each strap column, and the band's horizontal routes ran out at exactly those
+# columns. In the band an M3 strap under each M5 strap now joins the rails' V2 landings, and the
+# stack goes on to M5 only at every grid_band_stack_step-th rail.
+set band_top [dbu [expr {$array_y - $floorplan_row_halo}]]
+set removed 0
+set kept 0
+foreach net_name {VDD VSS} {
+    set columns {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set via_name [[$box getBlockVia] getName]
+            if {![regexp {^VIA(23|34|45)_} $via_name - level]} continue
+            lassign [$box getViaXY] x y
+            if {$y >= $band_top} continue
+            dict lappend columns $x [list $y $level $box $swire]
+        }
+    }
+    dict for {x entries} $columns {
+        set rails [lsort -integer -unique [lmap entry $entries { lindex $entry 0 }]]
+        set keep {}
+        foreach y $rails index [lsearch -all $rails *] {
+            if {$index % $grid_band_stack_step == $grid_band_stack_step / 2} { lappend keep $y }
+        }
+        set swire ""
+        foreach entry $entries {
+            lassign $entry y level box swire
+            if {$level ne "23" && [lsearch -exact $keep $y] < 0} {
+                odb::dbSBox_destroy $box
+                incr removed
+            } elseif {$level eq "45"} {
+                incr kept
+            }
+        }
+        set half [dbu [expr {$grid_band_strap_width / 2}]]
+        odb::dbSBox_create $swire [[$db getTech] findLayer M3] [expr {$x - $half}] [expr {[lindex $rails 0] - $half}] \
+            [expr {$x + $half}] [expr {[lindex $rails end] + $half}] STRIPE
+    }
+}
+puts "pdn: south band, $removed V3 and V4 landings removed, $kept stacks to M5 kept, M3 straps under the M5 straps"
+
+# Thin out the south band's M6 straps east of the west band
+# Each M6 strap pair took five to eight of the nine M6 tracks in its gcell rows, and the band's
+# drop is a tenth of the limit. East of the west band every other pair of the band goes, with its
+# vias, and the M5 straps reach the M6 straps left at 10.8 um.
+set cut_x [dbu $array_x]
+set removed_straps 0
+set removed_vias 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set straps {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" || [[$box getTechLayer] getName] ne "M6"} continue
+            if {[$box yMax] < $band_top && [$box xMax] > $cut_x} { lappend straps [list [$box yMin] $box] }
+        }
+        set index 0
+        foreach entry [lsort -integer -index 0 $straps] {
+            lassign $entry y_min box
+            if {[incr index] % 2} continue
+            set y_max [$box yMax]
+            set x_min [$box xMin]
+            foreach via [$swire getWires] {
+                if {![$via isVia] || [$via getBlockVia] eq "NULL"} continue
+                if {![regexp {^via(5_6|6_7)_} [[$via getBlockVia] getName]]} continue
+                lassign [$via getViaXY] x y
+                if {$y > $y_min && $y < $y_max && $x > $cut_x} { odb::dbSBox_destroy $via; incr removed_vias }
+            }
+            odb::dbSBox_destroy $box
+            if {$x_min < $cut_x} { odb::dbSBox_create $swire [[$db getTech] findLayer M6] $x_min $y_min $cut_x $y_max STRIPE }
+            incr removed_straps
+        }
+    }
+}
+puts "pdn: south band, $removed_straps M6 straps and $removed_vias of their vias removed east of the west band"

@@ -80,7 +80,7 @@ foreach name {hub band drain} {
 }
 
 # Place once for the scan order
-global_placement -density $place_density -skip_io
+global_placement -density $place_density -skip_io -random_seed $place_seed
 dict for {name pair} $regions {
     odb::dbGroup_destroy [lindex $pair 1]
     odb::dbRegion_destroy [lindex $pair 0]
@@ -114,7 +114,7 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_inputs
 
 # Place for timing and routes
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # Repair
 estimate_parasitics -placement

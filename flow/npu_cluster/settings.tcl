@@ -87,6 +87,11 @@ set grid_mesh_width 2.0
 # up to 9 um sideways on the M6 straps to the nearest M7 strap, which was half of the hub's drop.
 set grid_m7_pitch 10.0
 set grid_m7_width 0.544
+# South band
+# The band's rails join M3 straps of 0.09 um, one of the widths that M3 allows, and go on to M5 at
+# every tenth rail of a net (5.4 um).
+set grid_band_strap_width 0.09
+set grid_band_stack_step 10
 
 # Scan
 set scan_enable scan_en
@@ -124,6 +129,9 @@ set place_drain_height 12.0
 # registers, which the four lanes share, stay close to all of them. Targets from 0.55 to 0.70 met
 # setup at placement on one netlist, with run-to-run spread of some 30 ps.
 set place_density 0.70
+# The placer's seed draws another placement of the same inputs. The flow uses 1; make npu_cluster-draws
+# runs other seeds through the global route, so that a change is judged over several placements.
+set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 
 # The core reset synchronizer starts next to its pin before the timing-driven placement, so that the
 # way from core_rst_n through its clear to dma_ld_ready and dma_st_valid stays short. The timer does
