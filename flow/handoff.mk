@@ -44,8 +44,30 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
+# Pin tables of the integration notes, one a level, from the hand-off LEF
+PIN_TABLES := $(foreach level,$(HANDOFF_LEVELS),doc/pins/$(level).rst)
+PIN_TABLE = python3 scripts/pin_table.py --level $(1) --lef $(HANDOFF)/$(1)/$(1).lef --table doc/pins/$(1).rst
+
+pin-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef)
+	@for level in $(HANDOFF_LEVELS); do $(call PIN_TABLE,$$level) || exit 1; done
+
+pin-tables-check: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).lef)
+	@status=0; for level in $(HANDOFF_LEVELS); do $(call PIN_TABLE,$$level) --check || status=1; done; exit $$status
+
+# The check on a copy of the tile's LEF with wt_valid one track further east, which must fail
+PIN_TABLE_BAD := $(BUILD)/pin-tables-bad
+
+pin-tables-check-bad: $(HANDOFF)/mac_tile/mac_tile.lef
+	@python3 tests/cases/pin_table_moved_pin.py --lef $< --pin wt_valid --shift 0.192 --out $(PIN_TABLE_BAD)/mac_tile.lef
+	@if python3 scripts/pin_table.py --level mac_tile --lef $(PIN_TABLE_BAD)/mac_tile.lef --table doc/pins/mac_tile.rst --check \
+		> $(PIN_TABLE_BAD)/check.log 2>&1; then echo "pin_table passed the moved pin"; exit 1; fi
+	@grep -q "wt_valid.*61.008 to 61.032" $(PIN_TABLE_BAD)/check.log || \
+		{ echo "pin_table refused the moved pin for another reason, see $(PIN_TABLE_BAD)/check.log"; exit 1; }
+	@grep "FAIL\|wt_valid" $(PIN_TABLE_BAD)/check.log
+	@echo "pin_table refused the moved pin, as it must"
+
 npu_cluster-views: $(NPU_CLUSTER_VIEWS)
-handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS))
+handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check
 
 # The check on copies of the tile's hand-off with the SS view in place of the FF one, once as it is and
 # once under the FF library's name, with an empty netlist and without the SPEF, each of which must fail
@@ -55,7 +77,7 @@ HANDOFF_BAD_CASES := copied_corner:"FAIL mac_tile_ff.lib: library mac_tile_ss, e
 	renamed_corner:"FAIL mac_tile_ff.lib: 0.63 V and 100 C, expected 0.77 V and 0 C at ff" \
 	empty_netlist:"FAIL mac_tile.v: empty" missing_spef:"FAIL mac_tile.spef: missing"
 
-handoff-check-bad: mac_tile-handoff
+handoff-check-bad: mac_tile-handoff pin-tables-check-bad
 	@for entry in $(HANDOFF_BAD_CASES); do \
 		case=$${entry%%:*}; reason=$${entry#*:}; \
 		python3 tests/cases/handoff_break.py $$case --level mac_tile --source $(HANDOFF)/mac_tile --out $(HANDOFF_BAD)/$$case || exit 1; \
@@ -67,4 +89,4 @@ handoff-check-bad: mac_tile-handoff
 		echo "check_handoff refused the case $$case, as it must"; \
 	done
 
-.PHONY: handoff handoff-check-bad npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-check-bad pin-tables pin-tables-check pin-tables-check-bad npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
