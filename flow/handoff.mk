@@ -66,6 +66,20 @@ pin-tables-check-bad: $(HANDOFF)/mac_tile/mac_tile.lef
 	@grep "FAIL\|wt_valid" $(PIN_TABLE_BAD)/check.log
 	@echo "pin_table refused the moved pin, as it must"
 
+# Boundary timing of the hand-off views
+# The tile's view of each corner is timed in a wrapper under the tile's own port budgets, and the top's
+# views are read for their arcs and insertion delays.
+VIEW_TIMING := $(BUILD)/view-timing
+VIEW_TIMING_CMD = python3 scripts/view_timing.py --timer "$(STA) -no_splash -exit"
+
+view-timing: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+		$(VIEW_TIMING_CMD) --view $(HANDOFF)/mac_tile/mac_tile_$$corner.lib --corner $$corner --sdc constraints/mac_tile.sdc \
+			--clock core_clk --out $(VIEW_TIMING)/mac_tile_$$corner || status=1; \
+		$(VIEW_TIMING_CMD) --view $(HANDOFF)/npu_cluster/npu_cluster_$$corner.lib --corner $$corner \
+			--clock core_clk --clock apb_clk --out $(VIEW_TIMING)/npu_cluster_$$corner || status=1; \
+	done; exit $$status
+
 npu_cluster-views: $(NPU_CLUSTER_VIEWS)
 handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check
 
@@ -89,4 +103,4 @@ handoff-check-bad: mac_tile-handoff pin-tables-check-bad
 		echo "check_handoff refused the case $$case, as it must"; \
 	done
 
-.PHONY: handoff handoff-check-bad pin-tables pin-tables-check pin-tables-check-bad npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-check-bad pin-tables pin-tables-check pin-tables-check-bad view-timing npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
