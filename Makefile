@@ -4,6 +4,7 @@ BUILD := build
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
 STA ?= sta
+CONVERT ?= convert
 
 .DELETE_ON_ERROR:
 .SUFFIXES:
@@ -17,7 +18,7 @@ help:
 	@echo "  mac_tile-checks mac_tile-checks-bad mac_tile-check-congestion-bad mac_tile-signoff"
 	@echo "  npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps"
 	@echo "  npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-early npu_cluster"
-	@echo "  npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-final npu_cluster-final-picture npu_cluster-views"
+	@echo "  npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-final npu_cluster-final-picture npu_cluster-floorplan-picture npu_cluster-views"
 	@echo "  npu_cluster-signoff"
 	@echo "Hand-off views into build/handoff, the default goal:"
 	@echo "  mac_tile-handoff npu_cluster-handoff handoff handoff-check-bad pin-tables pin-tables-check pin-tables-check-bad view-timing"

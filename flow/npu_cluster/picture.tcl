@@ -12,6 +12,23 @@ read_def $::env(STAGE_IN)
 
 set picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
 set picture_wires [expr {[info exists ::env(PICTURE_WIRES)] ? $::env(PICTURE_WIRES) : {}}]
+set picture_units [expr {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS)}]
+set picture_label_size 40
+
+# Units shaded by highlight group, each by the prefixes of its instance names
+# The GUI has eight highlight groups, of which the dark green one is left out, because it cannot be
+# told from the vector engine's green. Cells outside these units (the top's glue, repair buffers and
+# clock buffers) keep the plain outline. The select command takes each name as a glob pattern, though
+# its help speaks of a regular expression.
+set unit_groups {
+    0 {u_vector.*}
+    1 {g_rmw* u_psum_schedule.* u_psum_bank_*._*}
+    2 {u_act_feeder.* u_wt_feeder.* u_act_bank_*._* u_wt_bank_*._*}
+    3 {u_load.* u_load_skid.* u_store_skid.*}
+    4 {u_apb.*}
+    6 {u_psum_bank_*.u_macro u_act_bank_*.u_macro u_wt_bank_*.u_macro}
+    7 {u_sequencer.* u_control.*}
+}
 
 # Show cells, macros, blockages and pins, and the routed layers that PICTURE_WIRES names, without the grid
 # The picture is drawn in a hidden window, because save_image writes nothing from a plain -gui session.
@@ -27,6 +44,24 @@ proc picture_view {file} {
     gui::set_display_controls "Tracks/*" visible false
     gui::set_display_controls "Misc/Regions" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
+    if {$::picture_units} {
+        gui::set_display_controls "Instances/Physical/*" visible false
+        gui::set_display_controls "Misc/Instances/Names" visible false
+        foreach {group patterns} $::unit_groups {
+            foreach pattern $patterns { select -type Inst -name $pattern -highlight $group }
+        }
+        gui::clear_selections
+
+        # Name each tile copy in its middle, large enough to read once the picture is scaled down
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $::macro_tile} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            add_label -position [list $x $y] -anchor center -color white -size $::picture_label_size [$inst getName]
+        }
+    }
     gui::fit
     save_image -resolution $::picture_resolution $file
 }
