@@ -9,7 +9,26 @@ top (`npu_cluster`) with two ping-pong activation SRAMs, two ping-pong weight
 SRAMs, the feeders, the read-modify-write units, a four-lane vector engine,
 the layer sequencer on APB3 and the 256-bit load and 128-bit store DMA links.
 
-![Routed cluster top](runs/npu_cluster-route-2.png)
+![Floorplan of the cluster top](runs/npu_cluster-floorplan.png)
+
+The final top of run `npu_cluster-route-2` without its routes, drawn by
+`make npu_cluster-floorplan-picture`, which generates the picture. The eight
+tile copies stand around the hub, whose eight partial-sum banks form two rows
+with the read-modify-write logic beside them. The west band holds the column
+of four SRAMs, the south band the DMA interfaces and most of the vector
+engine, and the channels between the tiles are at most 10 um wide. The
+placed cells are shaded by unit:
+
+| Colour | Unit (instance names) |
+|---|---|
+| Green | Vector engine (`u_vector`) |
+| Yellow | Read-modify-write units and their schedule (`g_rmw`, `u_psum_schedule`) |
+| Cyan | Activation and weight feeders (`u_act_feeder`, `u_wt_feeder`) |
+| Magenta | Load engine and the load and store skid buffers (`u_load`, `u_load_skid`, `u_store_skid`) |
+| Red | APB registers (`u_apb`) |
+| Blue | Layer control and sequencer (`u_control`, `u_sequencer`) |
+| Dark purple | SRAMs and partial-sum banks |
+| Grey | The top's glue logic, repair buffers and clock buffers |
 
 Both levels are signed off. The tile `mac_tile` passed its whole sign-off
 (`SIGNOFF PASS`, run `mac_tile-route-2`), and so did the cluster top
