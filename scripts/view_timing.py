@@ -2,13 +2,15 @@
 """Boundary timing of a Liberty view"""
 
 import argparse
+import os
 import re
 import shlex
 import subprocess
 import sys
 from pathlib import Path
 
-CELL_LIBS = "/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz"
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+CELL_LIBS = FLOW_HOME + "/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz"
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 
 
