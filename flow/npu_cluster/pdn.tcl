@@ -56,8 +56,13 @@ pdngen
 # columns. In the band an M3 strap under each M5 strap now joins the rails' V2 landings, and the
 # stack goes on to M5 only at every grid_band_stack_step-th rail.
 set band_top [dbu [expr {$array_y - $floorplan_row_halo}]]
+# A column's rails are those with a V2 landing at its x. Vias at other heights (the SRAMs' M4 pins
+# under the M5 straps) stay, and a column's rails split into runs wherever a row is missing (an SRAM
+# and its halo), so that no M3 strap crosses a macro.
+set run_gap [dbu 1.62]
 set removed 0
 set kept 0
+set band_straps 0
 foreach net_name {VDD VSS} {
     set columns {}
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -71,15 +76,34 @@ foreach net_name {VDD VSS} {
         }
     }
     dict for {x entries} $columns {
-        set rails [lsort -integer -unique [lmap entry $entries { lindex $entry 0 }]]
-        set keep {}
-        foreach y $rails index [lsearch -all $rails *] {
-            if {$index % $grid_band_stack_step == $grid_band_stack_step / 2} { lappend keep $y }
-        }
+        set rails {}
         set swire ""
         foreach entry $entries {
             lassign $entry y level box swire
-            if {$level ne "23" && [lsearch -exact $keep $y] < 0} {
+            if {$level eq "23"} { lappend rails $y }
+        }
+        set rails [lsort -integer -unique $rails]
+        if {[llength $rails] == 0} continue
+        set runs {}
+        set run [list [lindex $rails 0]]
+        foreach y [lrange $rails 1 end] {
+            if {$y - [lindex $run end] > $run_gap} { lappend runs $run; set run {} }
+            lappend run $y
+        }
+        lappend runs $run
+        set keep {}
+        foreach run $runs {
+            set run_keep {}
+            foreach y $run index [lsearch -all $run *] {
+                if {$index % $grid_band_stack_step == $grid_band_stack_step / 2} { lappend run_keep $y }
+            }
+            if {[llength $run_keep] == 0} { set run_keep [list [lindex $run [expr {[llength $run] / 2}]]] }
+            lappend keep {*}$run_keep
+        }
+        foreach entry $entries {
+            lassign $entry y level box
+            if {$level eq "23" || [lsearch -exact -integer $rails $y] < 0} continue
+            if {[lsearch -exact -integer $keep $y] < 0} {
                 odb::dbSBox_destroy $box
                 incr removed
             } elseif {$level eq "45"} {
@@ -87,11 +111,14 @@ foreach net_name {VDD VSS} {
             }
         }
         set half [dbu [expr {$grid_band_strap_width / 2}]]
-        odb::dbSBox_create $swire [[$db getTech] findLayer M3] [expr {$x - $half}] [expr {[lindex $rails 0] - $half}] \
-            [expr {$x + $half}] [expr {[lindex $rails end] + $half}] STRIPE
+        foreach run $runs {
+            odb::dbSBox_create $swire [[$db getTech] findLayer M3] [expr {$x - $half}] [expr {[lindex $run 0] - $half}] \
+                [expr {$x + $half}] [expr {[lindex $run end] + $half}] STRIPE
+            incr band_straps
+        }
     }
 }
-puts "pdn: south band, $removed V3 and V4 landings removed, $kept stacks to M5 kept, M3 straps under the M5 straps"
+puts "pdn: south band, $removed V3 and V4 landings removed, $kept stacks to M5 kept, $band_straps M3 straps under the M5 straps"
 
 # Thin out the south band's M6 straps east of the west band
 # Each M6 strap pair took five to eight of the nine M6 tracks in its gcell rows, and the band's
@@ -100,29 +127,44 @@ puts "pdn: south band, $removed V3 and V4 landings removed, $kept stacks to M5 k
 set cut_x [dbu $array_x]
 set removed_straps 0
 set removed_vias 0
+set removed_pins 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
-        set straps {}
+        # A strap may lie in several pieces: every piece of every other strap line goes
+        set lines {}
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" || [[$box getTechLayer] getName] ne "M6"} continue
-            if {[$box yMax] < $band_top && [$box xMax] > $cut_x} { lappend straps [list [$box yMin] $box] }
+            if {[$box yMax] < $band_top && [$box xMax] > $cut_x} { dict lappend lines [$box yMin] $box }
         }
         set index 0
-        foreach entry [lsort -integer -index 0 $straps] {
-            lassign $entry y_min box
+        foreach y_min [lsort -integer [dict keys $lines]] {
             if {[incr index] % 2} continue
-            set y_max [$box yMax]
-            set x_min [$box xMin]
+            set boxes [dict get $lines $y_min]
+            set y_max [[lindex $boxes 0] yMax]
             foreach via [$swire getWires] {
                 if {![$via isVia] || [$via getBlockVia] eq "NULL"} continue
                 if {![regexp {^via(5_6|6_7)_} [[$via getBlockVia] getName]]} continue
                 lassign [$via getViaXY] x y
                 if {$y > $y_min && $y < $y_max && $x > $cut_x} { odb::dbSBox_destroy $via; incr removed_vias }
             }
-            odb::dbSBox_destroy $box
-            if {$x_min < $cut_x} { odb::dbSBox_create $swire [[$db getTech] findLayer M6] $x_min $y_min $cut_x $y_max STRIPE }
+            foreach box $boxes {
+                set x_min [$box xMin]
+                odb::dbSBox_destroy $box
+                if {$x_min < $cut_x} { odb::dbSBox_create $swire [[$db getTech] findLayer M6] $x_min $y_min $cut_x $y_max STRIPE }
+            }
+            # and the supply pin's shape that the strap left at the die's edge
+            foreach bterm [[$block findNet $net_name] getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    foreach pin_box [$bpin getBoxes] {
+                        if {[[$pin_box getTechLayer] getName] eq "M6" && [$pin_box yMin] == $y_min && [$pin_box xMin] > $cut_x} {
+                            odb::dbBox_destroy $pin_box
+                            incr removed_pins
+                        }
+                    }
+                }
+            }
             incr removed_straps
         }
     }
 }
-puts "pdn: south band, $removed_straps M6 straps and $removed_vias of their vias removed east of the west band"
+puts "pdn: south band, $removed_straps M6 straps with $removed_vias of their vias and $removed_pins edge pins removed east of the west band"
