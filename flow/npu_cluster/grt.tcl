@@ -33,6 +33,60 @@ proc congested_edges {file} {
 source $::env(PNR_HOOKS)
 hook_no_noise_cures
 
+# Route the gated clock trees at the default spacing
+# The tree builder gives the root of every tree a double-spacing rule, the trees behind the 140
+# or so clock gates too, though those are a few microns long with two to ten loads. In the south
+# band the channel-constant registers' gated trees took two tracks each across the edges that were
+# over capacity. The rule stays on the two clocks' own trees.
+set gated_rules 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [regexp {(^|_)(core|apb)_clk$} [$net getName]]} continue
+    $net setNonDefaultRule NULL
+    incr gated_rules
+}
+puts "grt: spacing rule taken off $gated_rules nets of the gated clock trees"
+
+# Keep M5 off the SRAMs' pin columns
+# The router reached a partial-sum bank's pin from M5, through a via whose M4 pad crossed into the
+# macro's VDD pin 48 nm inside its edge, and routing the net again built the same short. An M5
+# obstruction over each SRAM's column of signal pins leaves the pins to M4, on which they are drawn.
+set m5 [[$db getTech] findLayer M5]
+set pin_columns 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macro_srams [[$inst getMaster] getName]] < 0} continue
+    set x0 {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {$x0 eq ""} { lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x0 y0 x1 y1 }
+        set x0 [expr {min($x0, [$pin xMin])}]
+        set y0 [expr {min($y0, [$pin yMin])}]
+        set x1 [expr {max($x1, [$pin xMax])}]
+        set y1 [expr {max($y1, [$pin yMax])}]
+    }
+    set x0 [expr {$x0 - round(0.036 * $dbu)}]
+    set x1 [expr {$x1 + round(0.060 * $dbu)}]
+    set y0 [expr {$y0 - round(0.1 * $dbu)}]
+    set y1 [expr {$y1 + round(0.1 * $dbu)}]
+    # Leave a column that a supply strap already covers on M5
+    set strapped 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set strapped 1 }
+            }
+        }
+    }
+    if {$strapped} {
+        puts "grt: [$inst getName] has a supply strap over its pin column"
+        continue
+    }
+    odb::dbObstruction_create $block $m5 $x0 $y0 $x1 $y1
+    incr pin_columns
+}
+puts "grt: M5 kept off the pin columns of $pin_columns SRAMs"
+
 # Route on M2 to M7, clocks on M4 to M7, with the platform's track reserve on every layer
 # The router ends its rip-up rounds early once they stall, which left 21 gcell edges one track over the
 # reduced capacity. A fixed count of rounds goes on past that.

@@ -65,12 +65,13 @@ $(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_C
 	@tail -1 $(@D)/scan_enable_tree.txt
 
 # Global route and its repair, stopped by more overflow than GRT_OVERFLOW_LIMIT allows
-# With the south band's rails on M3 straps and half its M6 straps, the global route of the flow's draw
-# ends with 17 gcell edges one track over the reduced capacity (8 and 19 on two other draws), in the
-# band's channel-constant logic and beside the weight SRAMs, and every one has free tracks in the 25%
-# reserve. The detailed router and the ECO stage cleared them, so the stage lets up to 20 pass, and
-# stops on more.
-GRT_OVERFLOW_LIMIT ?= 20
+# With the south band's rails on M3 straps, half its M6 straps, the gated clock trees at the default
+# spacing and M5 kept off the SRAMs' pin columns, the global route of the flow's draw ends with 5 gcell
+# edges one track over the reduced capacity (1 and 9 on two other draws): two at strap columns of the
+# south band, two over partial-sum banks beside their pins and one in the west band. Every one has
+# free tracks in the 25% reserve, and the detailed router left no violation, so the stage lets up to
+# 10 pass, and stops on more.
+GRT_OVERFLOW_LIMIT ?= 10
 $(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLUSTER_GRT_KEY)
 	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
 	@grep -h "^grt:" $(@D)/grt.log
@@ -166,13 +167,13 @@ npu_cluster-check-final-bad: $(NPU_CLUSTER)/final/npu_cluster.odb
 # Other draws of the placement, each through the global route in a folder of its own, with the
 # overflow and the functional setup of each (DRAW_SEEDS, default 2 and 3; the flow's own draw is 1)
 DRAW_SEEDS ?= 2 3
-NPU_CLUSTER_DRAW = $(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=100000 PLACE_SEED=$$seed $(PNR_CMD)
+NPU_CLUSTER_DRAW = $(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=100000 PLACE_SEED=$$seed
 npu_cluster-draws: $(NPU_CLUSTER)/floorplan/npu_cluster.odb
 	@for seed in $(DRAW_SEEDS); do \
 		folder=$(NPU_CLUSTER)/draws/seed$$seed; rm -rf $$folder; input=$<; \
 		for stage in place cts grt; do \
 			mkdir -p $$folder/$$stage; \
-			$(NPU_CLUSTER_DRAW) STAGE_IN=$$input STAGE_OUT=$$folder/$$stage flow/npu_cluster/$$stage.tcl > $$folder/$$stage/$$stage.log 2>&1 || \
+			$(NPU_CLUSTER_DRAW) STAGE_IN=$$input STAGE_OUT=$$folder/$$stage $(PNR_CMD) flow/npu_cluster/$$stage.tcl > $$folder/$$stage/$$stage.log 2>&1 || \
 				{ tail -20 $$folder/$$stage/$$stage.log; echo "draw $$seed failed in $$stage"; exit 1; }; \
 			input=$$folder/$$stage/npu_cluster.odb; \
 		done; \
