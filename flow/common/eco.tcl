@@ -22,29 +22,8 @@ foreach {mode sdc} [concat $rounds [lrange $rounds 0 1]] {
     hook_repair_routed $eco_setup_margin $eco_hold_margin $platform_dir/rcx_patterns.rules
 }
 
-# Mend what the router left
-# Nets that the router cannot mend in place are routed again from scratch, once or twice.
-set markers [hook_finish_route]
-puts "eco: $markers markers left"
-for {set round 1} {$markers && $round <= $eco_reroute_rounds} {incr round} {
-    drt::check_drc -output_file $out_dir/markers_$round.rpt
-    set channel [open $out_dir/markers_$round.rpt]
-    set report [read $channel]
-    close $channel
-    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $report]]
-    set nets {}
-    foreach name $names {
-        set net [[ord::get_db_block] findNet [string range $name 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-    }
-    if {![llength $nets]} { break }
-    global_route -start_incremental
-    foreach net $nets { odb::dbWire_destroy [$net getWire] }
-    global_route -end_incremental
-    detailed_route -output_drc $out_dir/route_drc_$round.rpt -verbose 1
-    set markers [hook_finish_route]
-    puts "eco: round $round routed [llength $nets] nets again, $markers markers left"
-}
+# Mend what the repair left
+set markers [level_mend_markers $out_dir $eco_reroute_rounds eco]
 
 # Save, extract and report
 global_connect

@@ -27,3 +27,59 @@ proc level_extract {dir stage} {
     read_spef $dir/$::flow_design.spef
     level_report $dir $stage
 }
+
+# Mend the markers that the router left, and return how many are left
+# Nets that the router cannot mend in place are routed again from scratch, up to rounds times. From
+# the second round on, the nets with a pin within a micron of a marker go too, since the router
+# rebuilds a lone net's access to a macro pin as it was.
+proc level_mend_markers {dir rounds tag} {
+    set block [ord::get_db_block]
+    set reach [expr {[$block getDbUnitsPerMicron]}]
+    set markers [hook_finish_route]
+    puts "$tag: $markers markers left"
+    for {set round 1} {$markers && $round <= $rounds} {incr round} {
+        drt::check_drc -output_file $dir/markers_$round.rpt
+        set channel [open $dir/markers_$round.rpt]
+        set report [read $channel]
+        close $channel
+        set nets {}
+        set boxes {}
+        foreach entry [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+            set signal 0
+            foreach name [regexp -all -inline {net:[^ \n]+} $entry] {
+                set net [$block findNet [string range $name 4 end]]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $net 1; set signal 1 }
+            }
+            if {$signal && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry - x0 y0 x1 y1]} {
+                lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $reach)} }]
+            }
+        }
+        if {$round > 1} {
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                foreach inst [$block getInsts] {
+                    set bounds [$inst getBBox]
+                    if {[$bounds xMin] > $x1 + $reach || [$bounds xMax] < $x0 - $reach} continue
+                    if {[$bounds yMin] > $y1 + $reach || [$bounds yMax] < $y0 - $reach} continue
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+                        set pin [$iterm getBBox]
+                        if {[$pin xMin] > $x1 + $reach || [$pin xMax] < $x0 - $reach} continue
+                        if {[$pin yMin] > $y1 + $reach || [$pin yMax] < $y0 - $reach} continue
+                        dict set nets $net 1
+                    }
+                }
+            }
+        }
+        set nets [dict keys $nets]
+        if {![llength $nets]} { break }
+        global_route -start_incremental
+        foreach net $nets { odb::dbWire_destroy [$net getWire] }
+        global_route -end_incremental
+        detailed_route -output_drc $dir/route_drc_$round.rpt -verbose 1
+        set markers [hook_finish_route]
+        puts "$tag: round $round routed [llength $nets] nets again, $markers markers left"
+    }
+    return $markers
+}

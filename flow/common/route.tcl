@@ -13,6 +13,13 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations left by the router"
 
+# Mend the router's last violations on a level that keeps them for its ECO
+# A short left here stops the extraction below, so the nets are mended or routed again first.
+if {$violations && $route_keep_violations} {
+    source $::env(PNR_HOOKS)
+    set violations [level_mend_markers $out_dir $eco_reroute_rounds route]
+}
+
 # Check antennas
 # The technology LEF gives no antenna rules, so this only confirms that no rule is broken.
 set antenna_violations [check_antennas -report_file $out_dir/antenna.txt]
