@@ -15,6 +15,34 @@ $(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(N
 
 $(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 
+# Timing set-up of the hand-off constraints
+# Each level's SDC is read as sign-off reads it, at SS and FF on the final netlist and SPEF, and the
+# timer's own write_sdc of it is then written out as plain SDC.
+HANDOFF_SDC_WORK := $(BUILD)/handoff-sdc
+HANDOFF_SDC_GENERATOR := scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+HANDOFF_TIMER = $(OPENROAD) -no_splash -exit -threads 1
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+HANDOFF_SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+HANDOFF_CELL_LEFS := $(addprefix $(HANDOFF_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,asap7sc7p5t_28_$(vt)_1x_220121a.lef))
+mac_tile_HANDOFF_LEFS := $(HANDOFF_CELL_LEFS)
+mac_tile_HANDOFF_MACRO_LIBS :=
+mac_tile_HANDOFF_VIEWS :=
+npu_cluster_HANDOFF_LEFS := $(HANDOFF_CELL_LEFS) $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_PLATFORM)/lef/$(sram).lef) $(NPU_CLUSTER_TILE_LEF)
+npu_cluster_HANDOFF_MACRO_LIBS := $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_PLATFORM)/lib/NLDM/$(sram).lib) \
+	$(dir $(NPU_CLUSTER_TILE_LIB_SS))mac_tile_CORNER.lib
+npu_cluster_HANDOFF_VIEWS := $(NPU_CLUSTER_TILE_LEF) $(NPU_CLUSTER_TILE_LIB_SS) $(NPU_CLUSTER_TILE_LIB_FF)
+
+# Copy the kit's sequential cells with the clock gates released
+# OpenSTA passes no clock edge through an ICG cell whose ENA or SE is held at 1, which leaves the
+# registers behind every clock gate untimed in the shift mode. Sign-off times them.
+HANDOFF_SEQUENTIAL_DIR := $(HANDOFF_SDC_WORK)/liberty
+HANDOFF_SEQUENTIAL := $(HANDOFF_SEQUENTIAL_DIR)/released
+
+$(HANDOFF_SEQUENTIAL): scripts/clock_gate_liberty.py
+	@python3 scripts/clock_gate_liberty.py --lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --out $(@D)
+	@touch $@
+
 # Collect a level's files from its stage results
 # The netlist and SPEF come out of the final stage beside its database, so they follow its content sum.
 # $(call handoff_rules,LEVEL)
@@ -31,8 +59,12 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/final/$(1).sum
 	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final/$$* $$@
 
-$(HANDOFF)/$(1)/%.sdc: constraints/%.sdc
-	@mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/%.sdc: constraints/%.sdc $(BUILD)/$(1)/final/$(1).sum $(HANDOFF_SDC_GENERATOR) $(HANDOFF_SEQUENTIAL) $$($(1)_HANDOFF_VIEWS)
+	@python3 scripts/handoff_sdc.py --level $(1) --mode $$(if $$(filter %_shift,$$*),shift,func) --source $$< --out $$@ \
+		--work $(HANDOFF_SDC_WORK)/$$* --timer "$(HANDOFF_TIMER)" --target "make handoff" \
+		--netlist $(BUILD)/$(1)/final/$(1).v --spef $(BUILD)/$(1)/final/$(1).spef \
+		--lefs "$$($(1)_HANDOFF_LEFS)" --lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --seq-dir $(HANDOFF_SEQUENTIAL_DIR) \
+		--macro-libs "$$($(1)_HANDOFF_MACRO_LIBS)"
 
 $(1)_HANDOFF_FILES := $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
 	$(1).v $(1).spef $(1).sdc $(1)_shift.sdc)
@@ -80,6 +112,25 @@ view-timing: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNER
 			--clock core_clk --clock apb_clk --out $(VIEW_TIMING)/npu_cluster_$$corner || status=1; \
 	done; exit $$status
 
+# Hand-off timing
+# Each level's final netlist and SPEF are timed at SS and FF, once with the project's constraints read
+# as sign-off reads them and once with the hand-off SDC, and the worst slacks must agree within 0.5 ps.
+HANDOFF_TIMING := $(BUILD)/handoff-timing
+HANDOFF_TIMING_TOLERANCE := 0.5
+
+handoff-timing: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).v $(level).spef $(level).sdc $(level)_shift.sdc)) \
+		$(HANDOFF_SEQUENTIAL)
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+		case $$level in mac_tile) lefs="$(mac_tile_HANDOFF_LEFS)"; libs="$(mac_tile_HANDOFF_MACRO_LIBS)";; \
+			*) lefs="$(npu_cluster_HANDOFF_LEFS)"; libs="$(npu_cluster_HANDOFF_MACRO_LIBS)";; esac; \
+		python3 scripts/handoff_timing.py --level $$level --timer "$(HANDOFF_TIMER)" \
+			--mode func:constraints/$$level.sdc:$(HANDOFF)/$$level/$$level.sdc \
+			--mode shift:constraints/$${level}_shift.sdc:$(HANDOFF)/$$level/$${level}_shift.sdc \
+			--netlist $(HANDOFF)/$$level/$$level.v --spef $(HANDOFF)/$$level/$$level.spef --lefs "$$lefs" \
+			--lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --seq-dir $(HANDOFF_SEQUENTIAL_DIR) --macro-libs "$$libs" \
+			--tolerance $(HANDOFF_TIMING_TOLERANCE) --jobs 4 --out $(HANDOFF_TIMING)/$$level || status=1; \
+	done; exit $$status
+
 npu_cluster-views: $(NPU_CLUSTER_VIEWS)
 handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check
 
@@ -103,4 +154,4 @@ handoff-check-bad: mac_tile-handoff pin-tables-check-bad
 		echo "check_handoff refused the case $$case, as it must"; \
 	done
 
-.PHONY: handoff handoff-check-bad pin-tables pin-tables-check pin-tables-check-bad view-timing npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-check-bad handoff-timing pin-tables pin-tables-check pin-tables-check-bad view-timing npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))

@@ -1,0 +1,59 @@
+# Hand-off timing of one level, mode and corner
+
+set level $::env(TIMING_LEVEL)
+set corner $::env(TIMING_CORNER)
+set mode $::env(TIMING_MODE)
+set reading $::env(TIMING_READING)
+set sdc $::env(TIMING_SDC)
+suppress_message STA 1212
+
+# Read the kit's cells first, so that the session works in their units (ps and fF)
+# The sequential cells come from the copies with the clock gates released.
+set kit_corner [string toupper $corner]
+foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+        set folder [expr {$group eq "SEQ" ? $::env(TIMING_SEQ_DIR) : $::env(TIMING_LIB_DIR)}]
+        read_liberty $folder/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date
+    }
+}
+foreach library $::env(TIMING_MACRO_LIBS) { read_liberty $library }
+
+# Read the abstracts, so that the SDC helper can tell macros from registers
+foreach lef $::env(TIMING_LEFS) { read_lef $lef }
+read_verilog $::env(TIMING_NETLIST)
+link_design $level
+read_spef $::env(TIMING_SPEF)
+
+# Read the constraints, either as sign-off reads the project's or as an integrator reads the hand-off's
+if {$reading eq "signoff"} {
+    set ::clock_tree_built 1
+    foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $kit_corner SIGNOFF_ROLE [dict get {ss slow ff fast} $corner]] {
+        set ::$name $value
+        set ::env($name) $value
+    }
+    source $sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $sdc
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Read the wires again, because the SDC sets the port loads after the first read
+read_spef $::env(TIMING_SPEF)
+
+# Print the worst slacks, of the whole level and of the paths through its ports
+proc worst {side args} {
+    set slacks [lmap path [find_timing_paths -path_delay $side {*}$args] { get_property $path slack }]
+    if {![llength $slacks]} { return none }
+    format %.3f [tcl::mathfunc::min {*}$slacks]
+}
+foreach {name side} {setup max hold min} {
+    puts "timing: $name [worst $side]"
+    puts "timing: port_$name [worst $side -from [all_inputs]] [worst $side -to [all_outputs]]"
+}
+# Write the worst paths beside the log
+report_checks -path_delay max -format full_clock_expanded -digits 3 > $::env(TIMING_PATHS)_setup.txt
+report_checks -path_delay min -format full_clock_expanded -digits 3 > $::env(TIMING_PATHS)_hold.txt
+puts "timing: done"
