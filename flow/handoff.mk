@@ -135,12 +135,15 @@ npu_cluster-views: $(NPU_CLUSTER_VIEWS)
 handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check
 
 # The check on copies of the tile's hand-off with the SS view in place of the FF one, once as it is and
-# once under the FF library's name, with an empty netlist and without the SPEF, each of which must fail
-# for its own reason
+# once under the FF library's name, with an empty netlist, without the SPEF, with the project's own SDC
+# in place of the generated one, and with a variable set and read in the shift SDC, each of which must
+# fail for its own reason
 HANDOFF_BAD := $(BUILD)/handoff-bad
 HANDOFF_BAD_CASES := copied_corner:"FAIL mac_tile_ff.lib: library mac_tile_ss, expected mac_tile_ff" \
 	renamed_corner:"FAIL mac_tile_ff.lib: 0.63 V and 100 C, expected 0.77 V and 0 C at ff" \
-	empty_netlist:"FAIL mac_tile.v: empty" missing_spef:"FAIL mac_tile.spef: missing"
+	empty_netlist:"FAIL mac_tile.v: empty" missing_spef:"FAIL mac_tile.spef: missing" \
+	project_sdc:"FAIL mac_tile.sdc: line 4: source is not an SDC command" \
+	variable_sdc:"set of the variable shift_budget"
 
 handoff-check-bad: mac_tile-handoff pin-tables-check-bad
 	@for entry in $(HANDOFF_BAD_CASES); do \

@@ -76,11 +76,134 @@ def check_gds(path, level):
     return f"top cell {level}, {layout.cells()} cells"
 
 
+# The commands of SDC 2.1, and those of them that may stand inside brackets
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock", "create_generated_clock",
+    "create_voltage_area", "current_design", "current_instance", "get_cells", "get_clocks", "get_lib_cells",
+    "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition",
+    "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell",
+    "set_false_path", "set_fanout_load", "set_hierarchy_separator", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_input_transition", "set_level_shifter_strategy",
+    "set_level_shifter_threshold", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area",
+    "set_max_capacitance", "set_max_delay", "set_max_dynamic_power", "set_max_fanout", "set_max_leakage_power",
+    "set_max_time_borrow", "set_max_transition", "set_min_capacitance", "set_min_delay", "set_min_porosity",
+    "set_min_pulse_width", "set_multicycle_path", "set_operating_conditions", "set_output_delay",
+    "set_port_fanout_number", "set_propagated_clock", "set_resistance", "set_sense", "set_timing_derate",
+    "set_units", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode", "set_wire_load_model",
+    "set_wire_load_selection_group",
+}
+SDC_QUERIES = {name for name in SDC_COMMANDS if name.startswith(("get_", "all_"))} | {"current_design"}
+
+
+def tcl_commands(text):
+    """(line, command text) of each command, continuation lines joined and comments left out"""
+    commands = []
+    start = None
+    current = ""
+    depth = 0
+    quoted = False
+    lines = text.split("\n")
+    for number, line in enumerate(lines, 1):
+        if start is None and depth == 0 and not quoted:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            start = number
+        escaped = False
+        for character in line:
+            if escaped:
+                escaped = False
+            elif character == "\\":
+                escaped = True
+            elif character == '"' and depth == 0:
+                quoted = not quoted
+            elif character in "{[":
+                depth += 1
+            elif character in "}]":
+                depth -= 1
+            elif character == ";" and depth == 0 and not quoted:
+                raise Refused(f"line {number}: more than one command on the line")
+            current += character
+        if escaped:
+            current = current[:-1] + " "
+            continue
+        if depth > 0 or quoted:
+            current += "\n"
+            continue
+        if depth < 0:
+            raise Refused(f"line {number}: unbalanced braces or brackets")
+        commands.append((start, current.strip()))
+        start = None
+        current = ""
+    if start is not None:
+        raise Refused(f"line {start}: command not closed at the end of the file")
+    return commands
+
+
+def sdc_words(command, number):
+    """The words of one command, each bracketed query checked in turn"""
+    words = []
+    word = ""
+    stack = []
+    opened = None
+    escaped = False
+    for at, character in enumerate(command):
+        braced = "{" in stack
+        if escaped:
+            escaped = False
+        elif character == "\\":
+            escaped = True
+        elif character == "{":
+            stack.append("{")
+        elif character == "}" and braced:
+            stack.pop()
+        elif character == "$" and not braced:
+            name = re.match(r"\$\{?(\w*)", command[at:]).group(1)
+            raise Refused(f"line {number}: the variable {name or '$'} is read")
+        elif character == "[" and not braced:
+            if not stack:
+                opened = at
+            stack.append("[")
+        elif character == "]" and not braced and stack:
+            stack.pop()
+            if not stack:
+                inner = sdc_words(command[opened + 1:at], number)
+                if not inner or inner[0] not in SDC_QUERIES:
+                    shown = inner[0] if inner else "an empty command"
+                    raise Refused(f"line {number}: [{shown}] is not an SDC object query")
+        if character.isspace() and not stack and not escaped:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += character
+    if word:
+        words.append(word)
+    if any(word.startswith("{*}") for word in words):
+        raise Refused(f"line {number}: argument expansion {{*}}")
+    return words
+
+
 def check_sdc(path, level):
-    clocks = re.findall(r"^create_clock -name (\S+)", Path(path).read_text(errors="replace"), re.M)
+    text = Path(path).read_text(errors="replace")
+
+    # Refuse every command outside plain SDC, such as source, proc, set and expr
+    commands = tcl_commands(text)
+    for number, command in commands:
+        name, *rest = command.split()
+        if name == "set" and rest[:1] != ["sdc_version"]:
+            raise Refused(f"line {number}: set of the variable {rest[0] if rest else ''}")
+        if name not in SDC_COMMANDS | {"set"}:
+            raise Refused(f"line {number}: {name} is not an SDC command")
+        sdc_words(command, number)
+
+    if not re.search(r"^# Generated by ", "\n".join(text.splitlines()[:5]), re.M):
+        raise Refused("no header that names its generator")
+    clocks = [words[2] for words in (sdc_words(command, number) for number, command in commands)
+              if words[0] == "create_clock" and len(words) > 2 and words[1] == "-name"]
     if not clocks:
-        raise Refused("no create_clock")
-    return f"clocks {' '.join(clocks)}"
+        raise Refused("no create_clock -name")
+    return f"{len(commands)} SDC commands, clocks {' '.join(clocks)}"
 
 
 def main():

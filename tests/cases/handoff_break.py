@@ -9,7 +9,8 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["copied_corner", "renamed_corner", "empty_netlist", "missing_spef"])
+    parser.add_argument("case", choices=["copied_corner", "renamed_corner", "empty_netlist", "missing_spef",
+                                           "project_sdc", "variable_sdc"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True)
@@ -36,8 +37,15 @@ def main():
     elif arguments.case == "empty_netlist":
         (out / f"{level}.v").unlink()
         (out / f"{level}.v").touch()
-    else:
+    elif arguments.case == "missing_spef":
         (out / f"{level}.spef").unlink()
+    elif arguments.case == "project_sdc":
+        (out / f"{level}.sdc").unlink()
+        shutil.copyfile(Path("constraints") / f"{level}.sdc", out / f"{level}.sdc")
+    else:
+        (out / f"{level}_shift.sdc").unlink()
+        text = (source / f"{level}_shift.sdc").read_text() + Path("tests/cases/handoff_sdc_variable.sdc").read_text()
+        (out / f"{level}_shift.sdc").write_text(text)
     print(f"handoff_break: {arguments.case} copy of {source} in {out}")
     return 0
 
