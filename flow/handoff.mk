@@ -131,6 +131,30 @@ handoff-timing: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level
 			--tolerance $(HANDOFF_TIMING_TOLERANCE) --jobs 4 --out $(HANDOFF_TIMING)/$$level || status=1; \
 	done; exit $$status
 
+# The comparison on the tile with its functional inputs 10 ps later in the hand-off SDC, which must fail
+# on the port paths, and without the shift SDC, which must fail before any timing
+HANDOFF_TIMING_BAD := $(BUILD)/handoff-timing-bad
+HANDOFF_TIMING_TILE = python3 scripts/handoff_timing.py --level mac_tile --timer "$(HANDOFF_TIMER)" \
+	--netlist $(HANDOFF)/mac_tile/mac_tile.v --spef $(HANDOFF)/mac_tile/mac_tile.spef --lefs "$(mac_tile_HANDOFF_LEFS)" \
+	--lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --seq-dir $(HANDOFF_SEQUENTIAL_DIR) --tolerance $(HANDOFF_TIMING_TOLERANCE) --jobs 4
+
+handoff-timing-bad: $(addprefix $(HANDOFF)/mac_tile/,mac_tile.v mac_tile.spef mac_tile.sdc) $(HANDOFF_SEQUENTIAL)
+	@python3 tests/cases/handoff_break.py late_input --level mac_tile --source $(HANDOFF)/mac_tile --out $(HANDOFF_TIMING_BAD)/late_input
+	@if $(HANDOFF_TIMING_TILE) --mode func:constraints/mac_tile.sdc:$(HANDOFF_TIMING_BAD)/late_input/mac_tile.sdc \
+		--out $(HANDOFF_TIMING_BAD)/late_input/timing > $(HANDOFF_TIMING_BAD)/late_input.log 2>&1; then \
+		echo "handoff_timing passed the later inputs"; exit 1; fi
+	@grep -q "^FAIL func FF port_setup: -[0-9.]* ps apart" $(HANDOFF_TIMING_BAD)/late_input.log || \
+		{ echo "handoff_timing failed the later inputs for another reason, see $(HANDOFF_TIMING_BAD)/late_input.log"; exit 1; }
+	@grep "port_setup\|^FAIL" $(HANDOFF_TIMING_BAD)/late_input.log
+	@echo "handoff_timing refused the later inputs, as it must"
+	@if $(HANDOFF_TIMING_TILE) --mode shift:constraints/mac_tile_shift.sdc:$(HANDOFF_TIMING_BAD)/mac_tile_shift.sdc \
+		--out $(HANDOFF_TIMING_BAD)/missing_sdc > $(HANDOFF_TIMING_BAD)/missing_sdc.log 2>&1; then \
+		echo "handoff_timing passed the missing SDC"; exit 1; fi
+	@grep -q "^handoff_timing mac_tile: FAIL missing $(HANDOFF_TIMING_BAD)/mac_tile_shift.sdc" $(HANDOFF_TIMING_BAD)/missing_sdc.log || \
+		{ echo "handoff_timing failed the missing SDC for another reason, see $(HANDOFF_TIMING_BAD)/missing_sdc.log"; exit 1; }
+	@cat $(HANDOFF_TIMING_BAD)/missing_sdc.log
+	@echo "handoff_timing refused the missing SDC, as it must"
+
 npu_cluster-views: $(NPU_CLUSTER_VIEWS)
 handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check
 
@@ -157,4 +181,4 @@ handoff-check-bad: mac_tile-handoff pin-tables-check-bad
 		echo "check_handoff refused the case $$case, as it must"; \
 	done
 
-.PHONY: handoff handoff-check-bad handoff-timing pin-tables pin-tables-check pin-tables-check-bad view-timing npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-check-bad handoff-timing handoff-timing-bad pin-tables pin-tables-check pin-tables-check-bad view-timing npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))

@@ -37,8 +37,10 @@ def run_session(arguments, mode, sdc, corner, reading):
         if name in FIGURES:
             numbers = [float(value) for value in values.split() if value != "none"]
             figures[name] = min(numbers) if numbers else None
-    if result.returncode != 0 or "timing: done" not in text or set(figures) != set(FIGURES):
+    untimed = re.findall(r"^timing: untimed (\d+)$", text, re.M)
+    if result.returncode != 0 or "timing: done" not in text or set(figures) != set(FIGURES) or len(untimed) != 1:
         return None, f"the timer stopped (exit status {result.returncode}), see {log}"
+    figures["untimed"] = int(untimed[0])
     if figures["setup"] is None or figures["hold"] is None:
         return None, f"no timed path, see {log}"
     return figures, None
@@ -91,7 +93,7 @@ def main():
     def one(session):
         mode, sdc, corner, reading = session
         figures, problem = run_session(arguments, mode, sdc, corner, reading)
-        shown = problem or ", ".join(f"{name} {value:.3f}" if value is not None else f"{name} none"
+        shown = problem or ", ".join(f"{name} {value}" if not isinstance(value, float) else f"{name} {value:.3f}"
                                      for name, value in figures.items())
         print(f"handoff_timing {level}: {mode} {corner.upper()} {reading} SDC: {shown}", flush=True)
         return session, figures, problem
@@ -123,6 +125,11 @@ def main():
                     problems.append(f"{mode} {corner.upper()} {name}: {difference:+.3f} ps apart")
                 shown = f"{first:10.3f} {second:10.3f} {difference:+10.3f}"
             table.append(f"{level:<12} {mode:<6} {corner.upper():<6} {name:<11} {shown}")
+        if project["untimed"] != handoff["untimed"]:
+            problems.append(f"{mode} {corner.upper()}: {project['untimed']} register inputs without a setup check "
+                            f"against {handoff['untimed']}")
+        table.append(f"{level:<12} {mode:<6} {corner.upper():<6} {'untimed':<11} {project['untimed']:>10} "
+                     f"{handoff['untimed']:>10}")
     verdict = "PASS" if not problems else f"FAIL ({len(problems)} problems)"
     lines = table + [f"FAIL {problem}" for problem in problems] + \
         [f"handoff_timing {level}: worst slacks in ps, sign-off's reading of the project's SDC against the hand-off "

@@ -53,6 +53,14 @@ foreach {name side} {setup max hold min} {
     puts "timing: $name [worst $side]"
     puts "timing: port_$name [worst $side -from [all_inputs]] [worst $side -to [all_outputs]]"
 }
+# Count the register inputs without a setup check
+set untimed 0
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e20} { incr untimed }
+}
+puts "timing: untimed $untimed"
+
 # Write the worst paths beside the log
 report_checks -path_delay max -format full_clock_expanded -digits 3 > $::env(TIMING_PATHS)_setup.txt
 report_checks -path_delay min -format full_clock_expanded -digits 3 > $::env(TIMING_PATHS)_hold.txt

@@ -10,7 +10,7 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["copied_corner", "renamed_corner", "empty_netlist", "missing_spef",
-                                           "project_sdc", "variable_sdc"])
+                                           "project_sdc", "variable_sdc", "late_input"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True)
@@ -42,6 +42,12 @@ def main():
     elif arguments.case == "project_sdc":
         (out / f"{level}.sdc").unlink()
         shutil.copyfile(Path("constraints") / f"{level}.sdc", out / f"{level}.sdc")
+    elif arguments.case == "late_input":
+        (out / f"{level}.sdc").unlink()
+        text = (source / f"{level}.sdc").read_text()
+        if "set_input_delay 600.000 " not in text:
+            sys.exit(f"handoff_break: no 600 ps input delay in {source / f'{level}.sdc'}")
+        (out / f"{level}.sdc").write_text(text.replace("set_input_delay 600.000 ", "set_input_delay 610.000 "))
     else:
         (out / f"{level}_shift.sdc").unlink()
         text = (source / f"{level}_shift.sdc").read_text() + Path("tests/cases/handoff_sdc_variable.sdc").read_text()
