@@ -38,7 +38,7 @@ test: ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-np
 .PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
 
 # Rebuild every level to GDS, run the whole sign-off of each, tile first, then the project's own checks,
-# and collect the hand-off of both levels
-signoff: mac_tile-signoff npu_cluster-signoff checks handoff
+# and collect, check and time the hand-off of both levels
+signoff: mac_tile-signoff npu_cluster-signoff checks handoff handoff-check-bad handoff-timing handoff-timing-bad
 
 .PHONY: signoff
