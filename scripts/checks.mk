@@ -200,9 +200,78 @@ check-flat-timing-bad:
 		$(CHECKS_FLAT_FUNC_SS),missing top SPEF); \
 	$(call checks_verdict,$@)
 
+# Worst paths
+# A sign-off folder is timed again on its own netlist, SPEF and Liberty copies with the level's SDC, one
+# corner and mode a session, and each session must give sign-off's own worst slack. At the top the
+# paths into and out of the tile copies get tables of their own.
+WORST_PATHS = python3 scripts/worst_paths.py
+WORST_PATHS_OUT ?= $(CHECKS)/worst_paths
+WORST_PATHS_LEVELS := mac_tile npu_cluster
+TILE_SIGNOFF_DIR ?= $(BUILD)/mac_tile/so_full
+
+# Without LEVEL both levels are read from their own so_full folders
+worst-paths:
+	@status=0; \
+	if [ -n "$(SIGNOFF_DIR)" ] && [ -z "$(LEVEL)" ]; then echo "worst-paths: SIGNOFF_DIR needs LEVEL"; exit 1; fi; \
+	for level in $(or $(LEVEL),$(WORST_PATHS_LEVELS)); do \
+		case " $(WORST_PATHS_LEVELS) " in *" $$level "*) ;; \
+			*) echo "worst-paths: unknown level $$level"; status=1; continue;; esac; \
+		folder=$(or $(SIGNOFF_DIR),$(BUILD)/$$level/so_full); \
+		boundary=""; [ $$level = npu_cluster ] && boundary='u_tile_*'; \
+		$(WORST_PATHS) --level $$level --signoff $$folder --boundary "$$boundary" --out $(WORST_PATHS_OUT) || status=1; \
+	done; \
+	$(call checks_verdict,$@)
+
+# Time the top with every tile copy on the tile's netlist and SPEF, for the same tables
+# There is no sign-off figure of this timing, so only the reports themselves are checked.
+worst-paths-flat:
+	@status=0; \
+	$(WORST_PATHS) --level npu_cluster --signoff $(or $(SIGNOFF_DIR),$(BUILD)/npu_cluster/so_full) --name npu_cluster_flat \
+		--blocks 8 --block-signoff $(TILE_SIGNOFF_DIR) --compare none --boundary 'u_tile_*' --out $(WORST_PATHS_OUT) || status=1; \
+	$(call checks_verdict,$@)
+
+# Refused inputs
+# The case holds the tile's first setup path and its sign-off figure, and is read again without the
+# timer. Its copies must fail for the reason that each was made with: a report cut short, a time that
+# is not a number, a sign-off figure that the report does not give, a sign-off report without the
+# mode's figure, and a sign-off folder without its SPEF.
+WORST_PATHS_BAD := $(CHECKS)/worst_paths-bad
+WORST_PATHS_CASE := --level mac_tile --session setup:SS:func --setup-count 1
+
+# $(call worst_bad_case,NAME,OPTIONS,REASON)
+worst_bad_case = echo "worst-paths-bad: $(1) case"; \
+	if $(WORST_PATHS) $(WORST_PATHS_CASE) $(2) > $(WORST_PATHS_BAD)/$(1).log 2>&1; then \
+		echo "worst-paths-bad: the $(1) case passed"; status=1; \
+	elif ! grep -qF "$(3)" $(WORST_PATHS_BAD)/$(1).log; then \
+		echo "worst-paths-bad: the $(1) case failed for another reason, see $(WORST_PATHS_BAD)/$(1).log"; status=1; \
+	else \
+		grep -F "$(3)" $(WORST_PATHS_BAD)/$(1).log | cut -c1-160 | sed 's/^/  /'; \
+		echo "worst-paths-bad: the $(1) case failed as expected"; \
+	fi
+
+worst-paths-bad:
+	@status=0; \
+	rm -rf $(WORST_PATHS_BAD); \
+	for case in good cut garbled figure no_figure no_spef; do mkdir -p $(WORST_PATHS_BAD)/$$case; cp -r tests/cases/worst_paths/. $(WORST_PATHS_BAD)/$$case; done; \
+	echo "worst-paths-bad: good case"; \
+	if $(WORST_PATHS) $(WORST_PATHS_CASE) --reparse --signoff $(WORST_PATHS_BAD)/good --out $(WORST_PATHS_BAD)/good \
+		> $(WORST_PATHS_BAD)/good.log 2>&1; then echo "worst-paths-bad: the good case passed"; \
+	else echo "worst-paths-bad: the good case failed, see $(WORST_PATHS_BAD)/good.log"; status=1; fi; \
+	head -n 90 tests/cases/worst_paths/mac_tile/setup_ss_func/setup.rpt > $(WORST_PATHS_BAD)/cut/mac_tile/setup_ss_func/setup.rpt; \
+	$(call worst_bad_case,cut,--reparse --signoff $(WORST_PATHS_BAD)/cut --out $(WORST_PATHS_BAD)/cut,no 'data required time' line); \
+	sed -i 's/  311.434 v _18220_/  311.4x4 v _18220_/' $(WORST_PATHS_BAD)/garbled/mac_tile/setup_ss_func/setup.rpt; \
+	$(call worst_bad_case,garbled,--reparse --signoff $(WORST_PATHS_BAD)/garbled --out $(WORST_PATHS_BAD)/garbled,unreadable data path line); \
+	sed -i 's/0.038412/0.043412/' $(WORST_PATHS_BAD)/figure/report.json; \
+	$(call worst_bad_case,figure,--reparse --signoff $(WORST_PATHS_BAD)/figure --out $(WORST_PATHS_BAD)/figure,so the inputs differ); \
+	sed -i 's/setup_slack_func_SS_ns/setup_slack_SS_ns/' $(WORST_PATHS_BAD)/no_figure/report.json; \
+	$(call worst_bad_case,no_figure,--reparse --signoff $(WORST_PATHS_BAD)/no_figure --out $(WORST_PATHS_BAD)/no_figure,has no figure setup_slack_func_SS_ns); \
+	mkdir -p $(WORST_PATHS_BAD)/no_spef/layout; touch $(WORST_PATHS_BAD)/no_spef/layout/final.v; \
+	$(call worst_bad_case,no_spef,--signoff $(WORST_PATHS_BAD)/no_spef --out $(WORST_PATHS_BAD)/no_spef/run,missing SPEF); \
+	$(call checks_verdict,$@)
+
 # All of them, each run to its end
 CHECKS_TARGETS := check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-x-bad \
-	check-flat-timing check-flat-timing-bad
+	check-flat-timing check-flat-timing-bad worst-paths worst-paths-bad
 
 checks:
 	@status=0; failed=""; \
@@ -212,4 +281,4 @@ checks:
 	done; \
 	if [ $$status = 0 ]; then echo "checks: PASS"; else echo "checks: FAIL ($${failed# })"; fi; exit $$status
 
-.PHONY: checks $(CHECKS_TARGETS)
+.PHONY: checks $(CHECKS_TARGETS) worst-paths-flat

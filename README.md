@@ -123,7 +123,8 @@ counts as signed off.
 | `make mac_tile-final` | The tile through clock tree, routing, fill, GDS and its views |
 | `make npu_cluster-place` | The top through synthesis, floorplan and placement |
 | `make npu_cluster-final` | The top through clock tree, global and detailed routing, the ECO stage, fill and GDS |
-| `make checks` | The project's own checks: scan shift, four-state reset and flat timing, each with its bad cases |
+| `make checks` | The project's own checks: scan shift, four-state reset, flat timing and the worst paths, each with its bad cases |
+| `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder, with what limits each, as rst and tsv tables in `build/checks/worst_paths/` |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off |
 
 Results go to `build/`, which you can make a link to a cache folder.
