@@ -27,6 +27,8 @@ WIRE_SHARE = 0.2
 SKEW_SETUP_PS = -15.0
 SKEW_HOLD_PS = 10.0
 SHORT_PATH_STAGES = 3
+ROUTE_BUFFERS = 3
+BUFFER_CELLS = ("BUF", "HB")
 
 
 class ReportError(Exception):
@@ -204,7 +206,7 @@ def parse_path(block, name, level):
     # Add up the cells and the wires
     # The input port's own line is the delay of the driving cell that the SDC sets, so it counts as a
     # cell but not as a stage.
-    cells = wires = 0.0
+    cells = wires = buffers = 0.0
     stages = 0
     longest_wire = (0.0, "")
     cell_types = []
@@ -219,13 +221,15 @@ def parse_path(block, name, level):
             cells += delay
             stages += 1
             cell_types.append(pin.group(2))
+            if pin.group(2).startswith(BUFFER_CELLS):
+                buffers += delay
             if first_cell is None:
                 first_cell = delay
         else:
             wires += delay
             if delay > longest_wire[0]:
                 longest_wire = (delay, pin.group(1))
-    path.update(cells=cells, wires=wires, stages=stages, longest_wire=longest_wire, cell_types=cell_types,
+    path.update(cells=cells, wires=wires, buffers=buffers, stages=stages, longest_wire=longest_wire, cell_types=cell_types,
                 first_cell=first_cell or 0.0)
     if abs(cells + wires - (path["arrival"] - arrival[data_from - 1][2])) > 0.01 * len(data):
         raise ReportError(f"{name}: cells {cells:.3f} and wires {wires:.3f} do not add up to the data path")
@@ -334,7 +338,11 @@ def limits(path, side, block):
         wire, pin = path["longest_wire"]
         if wire >= LONG_WIRE_PS or path["wires"] >= WIRE_SHARE * (path["cells"] + path["wires"]):
             reasons.append(f"long wire ({wire:.0f} ps into {pin})")
-        if not reasons or not any(reason.startswith(("port", "SRAM", "max-delay")) for reason in reasons):
+        # A path that is mostly buffers is a long route that the repair cut into pieces
+        buffer_count = sum(1 for cell in cell_types if cell.startswith(BUFFER_CELLS))
+        if buffer_count >= ROUTE_BUFFERS and 2 * buffer_count >= path["stages"]:
+            reasons.append(f"long route ({buffer_count} buffers, {path['buffers']:.0f} ps)")
+        if not reasons or not any(reason.startswith(("port", "SRAM", "max-delay", "long route")) for reason in reasons):
             depth = f"logic depth ({path['stages']} stages"
             reasons.insert(0, depth + (f", {adders} adder cell{'s' if adders > 1 else ''})" if adders else ")"))
     else:
