@@ -261,6 +261,8 @@ def parse_path(block, name, level):
         path["skew"] = path["capture_latency"] + terms.get("clock reconvergence pessimism", 0.0) - path["launch_latency"]
     path["unit"] = unit_of(path, level)
 
+    path["end_pin"] = PIN.match(data[-1][4]).group(1)
+
     # Name a macro's pin rather than the macro alone
     if is_macro(path["start_cell"]) and "/" not in path["start"]:
         path["start"] = PIN.match(data[0][4]).group(1)
@@ -313,6 +315,8 @@ def limits(path, side, block):
     adders = sum(1 for cell in cell_types if cell.startswith(("FA", "HA", "MAJ")))
     reasons = []
     start_cell, end_cell = path["start_cell"], path["end_cell"]
+    if path["end_pin"].endswith(("/SI", "/scan_in")) or re.search(r"/scan_in\[\d+\]$", path["end_pin"]):
+        reasons.append("scan link")
     if path["input_delay"] is not None:
         reasons.append(f"port budget (input delay {path['input_delay']:.0f} ps)")
     if "output external delay" in path["terms"]:
@@ -342,7 +346,7 @@ def limits(path, side, block):
         buffer_count = sum(1 for cell in cell_types if cell.startswith(BUFFER_CELLS))
         if buffer_count >= ROUTE_BUFFERS and 2 * buffer_count >= path["stages"]:
             reasons.append(f"long route ({buffer_count} buffers, {path['buffers']:.0f} ps)")
-        if not reasons or not any(reason.startswith(("port", "SRAM", "max-delay", "long route")) for reason in reasons):
+        if not reasons or not any(reason.startswith(("port", "SRAM", "max-delay", "long route", "scan link")) for reason in reasons):
             depth = f"logic depth ({path['stages']} stages"
             reasons.insert(0, depth + (f", {adders} adder cell{'s' if adders > 1 else ''})" if adders else ")"))
     else:
