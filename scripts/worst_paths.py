@@ -121,12 +121,13 @@ def is_macro(cell):
     return cell not in ("port", "") and "_ASAP7_" not in cell
 
 
-def owner(name, level, cell):
-    if "/" in name:
-        return name.split("/")[0]
-    if "." in name:
-        return name.split(".")[0]
-    return name if is_macro(cell) else level
+def hierarchy(name, level, cell):
+    """Instance path of a register or macro; a tile copy's own path follows the copy's name after a slash"""
+    if is_macro(cell):
+        return name
+    outer, _, leaf = name.rpartition("/")
+    inner = leaf.rpartition(".")[0]
+    return "/".join(part for part in (outer, inner) if part) or level
 
 
 def clock_edge(rows, name):
@@ -272,8 +273,8 @@ def parse_path(block, name, level):
 
 
 def unit_of(path, level):
-    first = "ports" if path["start_kind"].startswith("input port") else owner(path["start"], level, path["start_cell"])
-    last = "ports" if path["end_kind"].startswith("output port") else owner(path["end"], level, path["end_cell"])
+    first = "ports" if path["start_kind"].startswith("input port") else hierarchy(path["start"], level, path["start_cell"])
+    last = "ports" if path["end_kind"].startswith("output port") else hierarchy(path["end"], level, path["end_cell"])
     return first if first == last else f"{first} to {last}"
 
 
