@@ -102,7 +102,7 @@ REQUIRED_TERMS = ("clock uncertainty", "clock reconvergence pessimism", "library
 
 
 def read_lines(block, name):
-    """Report lines as (fanout, delay, time, edge, description), with the section each belongs to"""
+    """Report lines as (fanout, delay, time, edge, description)"""
     rows = []
     for line in block:
         if not line.strip() or set(line.strip()) == {"-"}:
