@@ -3,6 +3,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := mac_tile npu_cluster
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDC_CORNERS := ss ff
 
 # Top abstract and timing views, each corner in its own session, on the final database and its SPEF
 # The tile's TT view is read only here, so it is an order-only prerequisite, and the key follows its content.
@@ -16,8 +17,9 @@ $(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(N
 $(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 
 # Timing set-up of the hand-off constraints
-# Each level's SDC is read as sign-off reads it, at SS and FF on the final netlist and SPEF, and the
-# timer's own write_sdc of it is then written out as plain SDC.
+# Each level's SDC is read as sign-off reads it, at SS and at FF on the final netlist and SPEF, and the
+# timer's own write_sdc of each reading is written out as plain SDC, one file a corner, since the port
+# delays count from a register that sign-off picks at each corner on its own.
 HANDOFF_SDC_WORK := $(BUILD)/handoff-sdc
 HANDOFF_SDC_GENERATOR := scripts/handoff_sdc.py scripts/handoff_sdc.tcl
 HANDOFF_TIMER = $(OPENROAD) -no_splash -exit -threads 1
@@ -59,15 +61,15 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/final/$(1).sum
 	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final/$$* $$@
 
-$(HANDOFF)/$(1)/%.sdc: constraints/%.sdc $(BUILD)/$(1)/final/$(1).sum $(HANDOFF_SDC_GENERATOR) $(HANDOFF_SEQUENTIAL) $$($(1)_HANDOFF_VIEWS)
-	@python3 scripts/handoff_sdc.py --level $(1) --mode $$(if $$(filter %_shift,$$*),shift,func) --source $$< --out $$@ \
+$(HANDOFF)/$(1)/%_ss.sdc $(HANDOFF)/$(1)/%_ff.sdc: constraints/%.sdc $(BUILD)/$(1)/final/$(1).sum $(HANDOFF_SDC_GENERATOR) $(HANDOFF_SEQUENTIAL) $$($(1)_HANDOFF_VIEWS)
+	@python3 scripts/handoff_sdc.py --level $(1) --mode $$(if $$(filter %_shift,$$*),shift,func) --source $$< --out $(HANDOFF)/$(1)/$$*_CORNER.sdc \
 		--work $(HANDOFF_SDC_WORK)/$$* --timer "$(HANDOFF_TIMER)" --target "make handoff" \
 		--netlist $(BUILD)/$(1)/final/$(1).v --spef $(BUILD)/$(1)/final/$(1).spef \
 		--lefs "$$($(1)_HANDOFF_LEFS)" --lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --seq-dir $(HANDOFF_SEQUENTIAL_DIR) \
 		--macro-libs "$$($(1)_HANDOFF_MACRO_LIBS)"
 
 $(1)_HANDOFF_FILES := $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-	$(1).v $(1).spef $(1).sdc $(1)_shift.sdc)
+	$(1).v $(1).spef $(foreach corner,$(HANDOFF_SDC_CORNERS),$(1)_$(corner).sdc $(1)_shift_$(corner).sdc))
 
 # Check the collected files, which must all be there, not empty, and each Liberty of its own corner
 $(1)-handoff: $$($(1)_HANDOFF_FILES)
@@ -118,14 +120,15 @@ view-timing: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_TIMING := $(BUILD)/handoff-timing
 HANDOFF_TIMING_TOLERANCE := 0.5
 
-handoff-timing: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).v $(level).spef $(level).sdc $(level)_shift.sdc)) \
+handoff-timing: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(level).v $(level).spef \
+		$(foreach corner,$(HANDOFF_SDC_CORNERS),$(level)_$(corner).sdc $(level)_shift_$(corner).sdc))) \
 		$(HANDOFF_SEQUENTIAL)
 	@status=0; for level in $(HANDOFF_LEVELS); do \
 		case $$level in mac_tile) lefs="$(mac_tile_HANDOFF_LEFS)"; libs="$(mac_tile_HANDOFF_MACRO_LIBS)";; \
 			*) lefs="$(npu_cluster_HANDOFF_LEFS)"; libs="$(npu_cluster_HANDOFF_MACRO_LIBS)";; esac; \
 		python3 scripts/handoff_timing.py --level $$level --timer "$(HANDOFF_TIMER)" \
-			--mode func:constraints/$$level.sdc:$(HANDOFF)/$$level/$$level.sdc \
-			--mode shift:constraints/$${level}_shift.sdc:$(HANDOFF)/$$level/$${level}_shift.sdc \
+			--mode func:constraints/$$level.sdc:$(HANDOFF)/$$level/$${level}_CORNER.sdc \
+			--mode shift:constraints/$${level}_shift.sdc:$(HANDOFF)/$$level/$${level}_shift_CORNER.sdc \
 			--netlist $(HANDOFF)/$$level/$$level.v --spef $(HANDOFF)/$$level/$$level.spef --lefs "$$lefs" \
 			--lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --seq-dir $(HANDOFF_SEQUENTIAL_DIR) --macro-libs "$$libs" \
 			--tolerance $(HANDOFF_TIMING_TOLERANCE) --jobs 4 --out $(HANDOFF_TIMING)/$$level || status=1; \
@@ -138,19 +141,19 @@ HANDOFF_TIMING_TILE = python3 scripts/handoff_timing.py --level mac_tile --timer
 	--netlist $(HANDOFF)/mac_tile/mac_tile.v --spef $(HANDOFF)/mac_tile/mac_tile.spef --lefs "$(mac_tile_HANDOFF_LEFS)" \
 	--lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --seq-dir $(HANDOFF_SEQUENTIAL_DIR) --tolerance $(HANDOFF_TIMING_TOLERANCE) --jobs 4
 
-handoff-timing-bad: $(addprefix $(HANDOFF)/mac_tile/,mac_tile.v mac_tile.spef mac_tile.sdc) $(HANDOFF_SEQUENTIAL)
+handoff-timing-bad: $(addprefix $(HANDOFF)/mac_tile/,mac_tile.v mac_tile.spef mac_tile_ss.sdc mac_tile_ff.sdc) $(HANDOFF_SEQUENTIAL)
 	@python3 tests/cases/handoff_break.py late_input --level mac_tile --source $(HANDOFF)/mac_tile --out $(HANDOFF_TIMING_BAD)/late_input
-	@if $(HANDOFF_TIMING_TILE) --mode func:constraints/mac_tile.sdc:$(HANDOFF_TIMING_BAD)/late_input/mac_tile.sdc \
+	@if $(HANDOFF_TIMING_TILE) --mode func:constraints/mac_tile.sdc:$(HANDOFF_TIMING_BAD)/late_input/mac_tile_CORNER.sdc \
 		--out $(HANDOFF_TIMING_BAD)/late_input/timing > $(HANDOFF_TIMING_BAD)/late_input.log 2>&1; then \
 		echo "handoff_timing passed the later inputs"; exit 1; fi
 	@grep -q "^FAIL func FF port_setup: -[0-9.]* ps apart" $(HANDOFF_TIMING_BAD)/late_input.log || \
 		{ echo "handoff_timing failed the later inputs for another reason, see $(HANDOFF_TIMING_BAD)/late_input.log"; exit 1; }
 	@grep "port_setup\|^FAIL" $(HANDOFF_TIMING_BAD)/late_input.log
 	@echo "handoff_timing refused the later inputs, as it must"
-	@if $(HANDOFF_TIMING_TILE) --mode shift:constraints/mac_tile_shift.sdc:$(HANDOFF_TIMING_BAD)/mac_tile_shift.sdc \
+	@if $(HANDOFF_TIMING_TILE) --mode shift:constraints/mac_tile_shift.sdc:$(HANDOFF_TIMING_BAD)/mac_tile_shift_CORNER.sdc \
 		--out $(HANDOFF_TIMING_BAD)/missing_sdc > $(HANDOFF_TIMING_BAD)/missing_sdc.log 2>&1; then \
 		echo "handoff_timing passed the missing SDC"; exit 1; fi
-	@grep -q "^handoff_timing mac_tile: FAIL missing $(HANDOFF_TIMING_BAD)/mac_tile_shift.sdc" $(HANDOFF_TIMING_BAD)/missing_sdc.log || \
+	@grep -q "^handoff_timing mac_tile: FAIL missing $(HANDOFF_TIMING_BAD)/mac_tile_shift_ss.sdc" $(HANDOFF_TIMING_BAD)/missing_sdc.log || \
 		{ echo "handoff_timing failed the missing SDC for another reason, see $(HANDOFF_TIMING_BAD)/missing_sdc.log"; exit 1; }
 	@cat $(HANDOFF_TIMING_BAD)/missing_sdc.log
 	@echo "handoff_timing refused the missing SDC, as it must"
@@ -166,7 +169,7 @@ HANDOFF_BAD := $(BUILD)/handoff-bad
 HANDOFF_BAD_CASES := copied_corner:"FAIL mac_tile_ff.lib: library mac_tile_ss, expected mac_tile_ff" \
 	renamed_corner:"FAIL mac_tile_ff.lib: 0.63 V and 100 C, expected 0.77 V and 0 C at ff" \
 	empty_netlist:"FAIL mac_tile.v: empty" missing_spef:"FAIL mac_tile.spef: missing" \
-	project_sdc:"FAIL mac_tile.sdc: line 4: source is not an SDC command" \
+	project_sdc:"FAIL mac_tile_ss.sdc: line 4: source is not an SDC command" \
 	variable_sdc:"set of the variable shift_budget"
 
 handoff-check-bad: mac_tile-handoff pin-tables-check-bad

@@ -8,6 +8,7 @@ from pathlib import Path
 
 # The kit's corners, as the Liberty of each view must state them
 CORNERS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
+SDC_CORNERS = ("ss", "ff")
 
 
 class Refused(Exception):
@@ -221,8 +222,8 @@ def main():
         if corner not in CORNERS:
             sys.exit(f"handoff: unknown corner {corner}")
         expected.append((f"{level}_{corner}.lib", lambda path, level, corner=corner: check_liberty(path, level, corner)))
-    expected += [(f"{level}.v", check_netlist), (f"{level}.spef", check_spef),
-                 (f"{level}.sdc", check_sdc), (f"{level}_shift.sdc", check_sdc)]
+    expected += [(f"{level}.v", check_netlist), (f"{level}.spef", check_spef)]
+    expected += [(f"{level}{mode}_{corner}.sdc", check_sdc) for mode in ("", "_shift") for corner in SDC_CORNERS]
 
     # Check each file
     failures = 0

@@ -36,7 +36,6 @@ REASONED = {"set_case_analysis", "set_logic_zero", "set_logic_one", "set_false_p
             "set_min_delay", "set_multicycle_path", "set_clock_groups", "set_disable_timing", "set_sense"}
 QUERY = re.compile(r"^\[(get_\w+) \{([^{}]*)\}\]$")
 SITE = re.compile(r"^\{handoff site (\d+)\}$")
-REFERENCE = re.compile(r"-clock \[get_clocks \{(\S+)\}\](.*?) -reference_pin \[get_pins \{([^{}]+)\}\]")
 
 
 class Refused(Exception):
@@ -120,20 +119,6 @@ def read_sites(path):
     return sites, by_object
 
 
-def read_arrivals(path):
-    """{clock: {pin: (early, late)}}"""
-    found = {}
-    for line in Path(path).read_text().splitlines():
-        fields = line.split("\t")
-        if len(fields) != 4:
-            raise Refused(f"{path}: unreadable line {line!r}")
-        try:
-            found.setdefault(fields[0], {})[fields[1]] = (float(fields[2]), float(fields[3]))
-        except ValueError:
-            continue
-    return found
-
-
 def reason(path, number):
     """The comment above a constraint line, without the label that heads its paragraph"""
     lines = Path(path).read_text().splitlines()
@@ -170,15 +155,14 @@ def shorten(names, ports):
 def run_corner(arguments, corner, work):
     folder = work / corner
     folder.mkdir(parents=True, exist_ok=True)
-    files = {name: folder / name for name in ("raw.sdc", "sites.tsv", "ports.tsv", "arrivals.tsv", "timer.log")}
+    files = {name: folder / name for name in ("raw.sdc", "sites.tsv", "ports.tsv", "timer.log")}
     for path in files.values():
         path.unlink(missing_ok=True)
     environment = dict(os.environ, SDC_LEVEL=arguments.level, SDC_MODE=arguments.mode, SDC_CORNER=corner,
                        SDC_SOURCE=arguments.source, SDC_NETLIST=arguments.netlist, SDC_SPEF=arguments.spef,
                        SDC_LEFS=arguments.lefs, SDC_LIB_DIR=arguments.lib_dir, SDC_SEQ_DIR=arguments.seq_dir,
                        SDC_MACRO_LIBS=arguments.macro_libs.replace("CORNER", corner), SDC_RAW=str(files["raw.sdc"]),
-                       SDC_SITES=str(files["sites.tsv"]), SDC_PORTS=str(files["ports.tsv"]),
-                       SDC_ARRIVALS=str(files["arrivals.tsv"]))
+                       SDC_SITES=str(files["sites.tsv"]), SDC_PORTS=str(files["ports.tsv"]))
     with open(files["timer.log"], "w") as log:
         try:
             result = subprocess.run(f"{arguments.timer} scripts/handoff_sdc.tcl", shell=True, env=environment,
@@ -190,44 +174,93 @@ def run_corner(arguments, corner, work):
     return files
 
 
-def choose_references(raws, arrivals, label):
-    """{clock: register} whose early and late arrivals at every corner come nearest those of the corner's own reference
+def write_corner(arguments, source, corner, raw, files, out):
+    """Write the hand-off SDC of one corner, and return its line count"""
+    # Group the written lines by section, each exception under its reason
+    sites, by_object = read_sites(files["sites.tsv"])
+    ports = [line.split("\t")[0] for line in files["ports.tsv"].read_text().splitlines()]
+    groups = OrderedDict((section, OrderedDict()) for section in SECTIONS)
+    design = None
+    for command in read_commands(raw):
+        parts = words(command)
+        name = parts[0]
+        if name == "current_design":
+            design = command
+            continue
+        if name not in COMMANDS:
+            raise Refused(f"the timer wrote a command that the hand-off does not know: {command}")
+        if name == "set_clock_uncertainty" and not parts[-1].startswith("["):
+            parts[-1] = f"[get_clocks {{{parts[-1]}}}]"
+        parts = [object_word(*objects(part)) if objects(part) else part for part in parts]
 
-    The timer keeps one reference pin for each port and clock, for -max and -min alike, so one register
-    must serve both arrivals.
-    """
-    targets = {}
-    for corner, raw in raws.items():
-        for clock, _, pin in REFERENCE.findall(raw):
-            if targets.setdefault((corner, clock), pin) != pin:
-                raise Refused(f"{corner.upper()}: several reference pins for {clock}")
-            if pin not in arrivals[corner].get(clock, {}):
-                raise Refused(f"{corner.upper()}: no arrival of {clock} at its reference pin {pin}")
-    chosen = {}
-    for clock in sorted({clock for _, clock in targets}):
-        corners = [corner for corner in raws if (corner, clock) in targets]
-        if len(corners) != len(raws):
-            raise Refused(f"{clock} has a reference pin at {' and '.join(corners).upper()} only")
+        # Find the line's site, by its comment or by its objects
+        site = None
+        if "-comment" in parts:
+            at = parts.index("-comment")
+            match = SITE.match(parts[at + 1])
+            if not match:
+                raise Refused(f"a comment that the hand-off did not set: {command}")
+            site = int(match.group(1))
+            del parts[at:at + 2]
+        last = objects(parts[-1])
+        if site is None and last:
+            found = {by_object.get((name, object_name), by_object.get((name, object_name.split("/")[-1])))
+                     for object_name in last[1]}
+            if len(found) == 1 and None not in found:
+                site = found.pop()
+        if needs_reason(name, last) and site is None:
+            raise Refused(f"no site found for: {command}")
 
-        def distance(pin):
-            return max(abs(arrivals[corner][clock][pin][side] - arrivals[corner][clock][targets[(corner, clock)]][side])
-                       for corner in corners for side in (0, 1))
+        # Join lines that differ only in their last objects
+        if last:
+            parts = parts[:-1]
+        key = (site, tuple(parts), last[0] if last else None)
+        groups[COMMANDS[name]].setdefault(key, []).extend(last[1] if last else [])
 
-        common = set.intersection(*(set(arrivals[corner][clock]) for corner in corners))
-        best = min(sorted(common), key=distance)
-        chosen[clock] = best
-        print(f"{label}: {clock} from {best}, within {distance(best):.3f} ps of each corner's own reference", flush=True)
-    return chosen
+    # Create the clocks before anything names them, and keep the exceptions of one reason together
+    groups["clocks"] = OrderedDict(sorted(groups["clocks"].items(), key=lambda item: not item[0][1][0].startswith("create_")))
+    reasons = {site: reason(*sites[site][1:]) for section in groups.values() for site, parts, query in section
+               if needs_reason(parts[0], query)}
+    groups["exceptions"] = OrderedDict(sorted(groups["exceptions"].items(), key=lambda item: reasons[item[0][0]][0]))
 
-
-def substitute(raw, chosen):
-    lines = []
-    for line in raw.splitlines():
-        match = REFERENCE.search(line)
-        if match:
-            line = line[:match.start(3)] + chosen[match.group(1)] + line[match.end(3):]
-        lines.append(line)
-    return "\n".join(lines) + "\n"
+    # Write the file
+    title = source.read_text().splitlines()[0].lstrip("#").strip()
+    lines = [f"# {title}",
+             f"# Generated by '{arguments.target}' with scripts/handoff_sdc.py from {source}, read as",
+             f"# sign-off reads it in the mode {arguments.mode} at {corner.upper()} on the final netlist and SPEF.",
+             f"# Time the {corner.upper()} corner with this file.",
+             "# Do not edit.",
+             "",
+             "# Units",
+             "set_units -time ps -capacitance fF"]
+    if design:
+        lines.append(design)
+    for section, heading in SECTIONS.items():
+        if not groups[section]:
+            continue
+        lines += ["", f"# {heading}"]
+        if section == "variation":
+            lines.append("set_operating_conditions -analysis_type on_chip_variation")
+        if section == "delays":
+            lines += ["# Each delay counts from the clock's arrival at the register named by -reference_pin, the",
+                      "# register nearest the clock tree's mean latency at this corner, as sign-off counts it."]
+        shown = None
+        for (site, parts, query), names in groups[section].items():
+            if needs_reason(parts[0], query):
+                note = reasons[site][1]
+                if note != shown:
+                    if not lines[-1].startswith("# "):
+                        lines.append("")
+                    lines += note
+                    shown = note
+            command = list(parts)
+            if query:
+                listed = shorten(names, ports) if query == "get_ports" else list(OrderedDict.fromkeys(names))
+                command.append(f"[{query} {{{' '.join(listed)}}}]")
+            lines.append(" ".join(command))
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines) + "\n")
+    return len(lines)
 
 
 def main():
@@ -235,7 +268,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--mode", required=True, help="sign-off mode name, as in signoff/LEVEL.toml")
     parser.add_argument("--source", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True, help="with CORNER in place of the corner's name")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in OpenROAD")
     parser.add_argument("--netlist", required=True)
@@ -257,106 +290,20 @@ def main():
         with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
             runs = dict(zip(CORNERS, pool.map(lambda corner: run_corner(arguments, corner, work), CORNERS)))
         raws = {corner: re.sub(r"\\\n\s*", " ", files["raw.sdc"].read_text()) for corner, files in runs.items()}
-        arrivals = {corner: read_arrivals(files["arrivals.tsv"]) for corner, files in runs.items()}
 
-        # Keep one file for both corners, which must differ only in the reference pins
-        chosen = choose_references(raws, arrivals, label)
-        plain = {corner: substitute(raw, chosen) for corner, raw in raws.items()}
-        if plain["ss"] != plain["ff"]:
-            differing = [(first, second) for first, second in zip(plain["ss"].splitlines(), plain["ff"].splitlines())
-                         if first != second]
-            shown = differing[0] if differing else ("", "")
-            raise Refused(f"the constraints differ between SS and FF: {shown[0]!r} against {shown[1]!r}")
-
-        # Group the written lines by section, each exception under its reason
-        sites, by_object = read_sites(runs["ss"]["sites.tsv"])
-        ports = [line.split("\t")[0] for line in runs["ss"]["ports.tsv"].read_text().splitlines()]
-        groups = OrderedDict((section, OrderedDict()) for section in SECTIONS)
-        design = None
-        for command in read_commands(plain["ss"]):
-            parts = words(command)
-            name = parts[0]
-            if name == "current_design":
-                design = command
-                continue
-            if name not in COMMANDS:
-                raise Refused(f"the timer wrote a command that the hand-off does not know: {command}")
-            if name == "set_clock_uncertainty" and not parts[-1].startswith("["):
-                parts[-1] = f"[get_clocks {{{parts[-1]}}}]"
-            parts = [object_word(*objects(part)) if objects(part) else part for part in parts]
-
-            # Find the line's site, by its comment or by its objects
-            site = None
-            if "-comment" in parts:
-                at = parts.index("-comment")
-                match = SITE.match(parts[at + 1])
-                if not match:
-                    raise Refused(f"a comment that the hand-off did not set: {command}")
-                site = int(match.group(1))
-                del parts[at:at + 2]
-            last = objects(parts[-1])
-            if site is None and last:
-                found = {by_object.get((name, object_name), by_object.get((name, object_name.split("/")[-1])))
-                         for object_name in last[1]}
-                if len(found) == 1 and None not in found:
-                    site = found.pop()
-            if needs_reason(name, last) and site is None:
-                raise Refused(f"no site found for: {command}")
-
-            # Join lines that differ only in their last objects
-            if last:
-                parts = parts[:-1]
-            key = (site, tuple(parts), last[0] if last else None)
-            groups[COMMANDS[name]].setdefault(key, []).extend(last[1] if last else [])
-
-        # Create the clocks before anything names them, and keep the exceptions of one reason together
-        groups["clocks"] = OrderedDict(sorted(groups["clocks"].items(), key=lambda item: not item[0][1][0].startswith("create_")))
-        reasons = {site: reason(*sites[site][1:]) for section in groups.values() for site, parts, query in section
-                   if needs_reason(parts[0], query)}
-        groups["exceptions"] = OrderedDict(sorted(groups["exceptions"].items(), key=lambda item: reasons[item[0][0]][0]))
-
-        # Write the file
-        title = source.read_text().splitlines()[0].lstrip("#").strip()
-        lines = [f"# {title}",
-                 f"# Generated by '{arguments.target}' with scripts/handoff_sdc.py from {source}, read as",
-                 f"# sign-off reads it in the mode {arguments.mode} at SS and FF on the final netlist and SPEF.",
-                 "# Do not edit.",
-                 "",
-                 "# Units",
-                 "set_units -time ps -capacitance fF"]
-        if design:
-            lines.append(design)
-        for section, heading in SECTIONS.items():
-            if not groups[section]:
-                continue
-            lines += ["", f"# {heading}"]
-            if section == "variation":
-                lines.append("set_operating_conditions -analysis_type on_chip_variation")
-            if section == "delays":
-                lines += ["# Each delay counts from the clock's arrival at the register named by -reference_pin. Sign-off",
-                          "# counts from the register nearest the clock tree's mean latency at each corner, and the",
-                          "# register here is the one whose arrivals come nearest that register's at both SS and FF."]
-            shown = None
-            for (site, parts, query), names in groups[section].items():
-                if needs_reason(parts[0], query):
-                    note = reasons[site][1]
-                    if note != shown:
-                        if not lines[-1].startswith("# "):
-                            lines.append("")
-                        lines += note
-                        shown = note
-                command = list(parts)
-                if query:
-                    listed = shorten(names, ports) if query == "get_ports" else list(OrderedDict.fromkeys(names))
-                    command.append(f"[{query} {{{' '.join(listed)}}}]")
-                lines.append(" ".join(command))
-        out = Path(arguments.out)
-        out.parent.mkdir(parents=True, exist_ok=True)
-        out.write_text("\n".join(lines) + "\n")
+        # Write one file for each corner
+        # The port delays count from the register nearest the clock tree's mean latency, which sign-off
+        # picks at each corner on its own, so each corner keeps its own reference pins.
+        written = []
+        for corner in CORNERS:
+            out = Path(arguments.out.replace("CORNER", corner))
+            count = write_corner(arguments, source, corner, raws[corner], runs[corner], out)
+            written.append(f"{out}, {count} lines")
     except Refused as refusal:
         print(f"{label}: FAIL {refusal}")
         return 1
-    print(f"{label}: wrote {arguments.out}, {len(lines)} lines")
+    for entry in written:
+        print(f"{label}: wrote {entry}")
     return 0
 
 

@@ -88,17 +88,5 @@ set channel [open $::env(SDC_PORTS) w]
 foreach port [get_ports *] { puts $channel "[get_full_name $port]\t[get_property $port direction]" }
 close $channel
 
-# List the rising-edge registers of each clock with their early and late clock arrival
-# Macros and clock gates are left out, as the helper leaves them out of the mean.
-set channel [open $::env(SDC_ARRIVALS) w]
-foreach clock [all_clocks] {
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
-        puts $channel "[get_full_name $clock]\t[get_full_name $pin]\t[get_property $pin arrival_min_rise]\t[get_property $pin arrival_max_rise]"
-    }
-}
-close $channel
-
 write_sdc -no_timestamp -digits 3 $::env(SDC_RAW)
 puts "handoff_sdc: wrote $::env(SDC_RAW)"

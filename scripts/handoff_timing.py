@@ -49,7 +49,8 @@ def run_session(arguments, mode, sdc, corner, reading):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--mode", action="append", required=True, metavar="MODE:PROJECT_SDC:HANDOFF_SDC")
+    parser.add_argument("--mode", action="append", required=True, metavar="MODE:PROJECT_SDC:HANDOFF_SDC",
+                        help="with CORNER in the hand-off SDC's name in place of the corner's name")
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in OpenROAD")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
@@ -76,7 +77,7 @@ def main():
             continue
         mode, project_sdc, handoff_sdc = fields
         for corner in CORNERS:
-            sessions += [(mode, project_sdc, corner, "signoff"), (mode, handoff_sdc, corner, "handoff")]
+            sessions += [(mode, project_sdc, corner, "signoff"), (mode, handoff_sdc.replace("CORNER", corner), corner, "handoff")]
     files = [arguments.netlist, arguments.spef] + arguments.lefs.split() + [sdc for _, sdc, _, _ in sessions] + \
         [library.replace("CORNER", corner) for library in arguments.macro_libs.split() for corner in CORNERS] + \
         [f"{arguments.seq_dir}/asap7sc7p5t_SEQ_{vt}_{corner.upper()}_nldm_220123.lib"

@@ -40,18 +40,18 @@ def main():
     elif arguments.case == "missing_spef":
         (out / f"{level}.spef").unlink()
     elif arguments.case == "project_sdc":
-        (out / f"{level}.sdc").unlink()
-        shutil.copyfile(Path("constraints") / f"{level}.sdc", out / f"{level}.sdc")
+        (out / f"{level}_ss.sdc").unlink()
+        shutil.copyfile(Path("constraints") / f"{level}.sdc", out / f"{level}_ss.sdc")
     elif arguments.case == "late_input":
-        (out / f"{level}.sdc").unlink()
-        text = (source / f"{level}.sdc").read_text()
+        (out / f"{level}_ff.sdc").unlink()
+        text = (source / f"{level}_ff.sdc").read_text()
         if "set_input_delay 600.000 " not in text:
-            sys.exit(f"handoff_break: no 600 ps input delay in {source / f'{level}.sdc'}")
-        (out / f"{level}.sdc").write_text(text.replace("set_input_delay 600.000 ", "set_input_delay 610.000 "))
+            sys.exit(f"handoff_break: no 600 ps input delay in {source / f'{level}_ff.sdc'}")
+        (out / f"{level}_ff.sdc").write_text(text.replace("set_input_delay 600.000 ", "set_input_delay 610.000 "))
     else:
-        (out / f"{level}_shift.sdc").unlink()
-        text = (source / f"{level}_shift.sdc").read_text() + Path("tests/cases/handoff_sdc_variable.sdc").read_text()
-        (out / f"{level}_shift.sdc").write_text(text)
+        (out / f"{level}_shift_ss.sdc").unlink()
+        text = (source / f"{level}_shift_ss.sdc").read_text() + Path("tests/cases/handoff_sdc_variable.sdc").read_text()
+        (out / f"{level}_shift_ss.sdc").write_text(text)
     print(f"handoff_break: {arguments.case} copy of {source} in {out}")
     return 0
 
