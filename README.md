@@ -11,7 +11,7 @@ the layer sequencer on APB3 and the 256-bit load and 128-bit store DMA links.
 
 ![Floorplan of the cluster top](runs/npu_cluster-floorplan.png)
 
-The final top of run `npu_cluster-route-2` without its routes, drawn by
+The final top of run `npu_cluster-route-3` without its routes, drawn by
 `make npu_cluster-floorplan-picture`, which generates the picture. The eight
 tile copies stand around the hub, whose eight partial-sum banks form two rows
 with the read-modify-write logic beside them. The west band holds the column
@@ -30,69 +30,80 @@ placed cells are shaded by unit:
 | Dark purple | SRAMs and partial-sum banks |
 | Grey | The top's glue logic, repair buffers and clock buffers |
 
-Both levels are signed off. The tile `mac_tile` passed its whole sign-off
-(`SIGNOFF PASS`, run `mac_tile-route-2`), and so did the cluster top
-`npu_cluster` with its eight tile copies and twelve SRAMs (run
-`npu_cluster-route-2`). The figures below come from the RTL of commit
-`13a8140`, laid out at commit `feeea68` unless a row names another, and the
-records are in `runs/`. The last whole sign-off of the top ran at commit
-`7f83c80`, with the top bench of 12 runs. The flow scripts were then merged
-into shared procedures (commits `04795ec` to `78a956a`), and both levels
-rebuild from them to the same DEF, netlist and SPEF, byte for byte.
-`signoff/pending` is empty.
+## Release 1.0
 
-## RTL freeze
-
-The RTL of both levels is frozen at commit `13a8140`. After the freeze an
-RTL change needs a reason from a report, a review or a failing test, given in
-its commit. The frozen die outlines are 70.308 x 70.740 um for the tile and
-272.430 x 272.430 um for the top (the plan, RTL freeze).
+Release 1.0 is the commit that run `release-1.0` names. A `make signoff` from a clean
+checkout of it, with an empty build folder, rebuilt both levels and passed
+the project's own checks and the hand-off, and the sign-off command's release
+run then ended in `SIGNOFF PASS` at both levels (run `release-1.0`, with the
+level records `mac_tile-route-3` and `npu_cluster-route-3`). The RTL of both
+levels is frozen at commit `13a8140`, in the outlines 70.308 x 70.740 um for
+the tile and 272.430 um square for the top. `signoff/pending` is empty.
 
 ## Figures
 
+Every figure comes from run `release-1.0` unless its row names another run.
+Figures marked *estimate* rest on the SRAMs' typical-only timing view (taken
+at SS and FF with a 10% derate) or on the macros' planned power.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, routed | 943 ps, slack 0 or more | +38.4 ps | runs/mac_tile-route-2.rst |
-| Tile hold, routed | slack 0 or more | +9.8 ps at FF | runs/mac_tile-route-2.rst |
-| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | runs/mac_tile-route-2.rst |
-| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 18,712 routed with taps | runs/mac_tile-route-2.rst |
-| Tile outline | near square, aspect at most 1.10 | 70.308 x 70.740 um (1.006) | runs/mac_tile-place-2.rst |
-| Tile utilization | 54% | 54.1% at the floorplan, 58.6% routed | runs/mac_tile-route-2.rst |
-| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; M2 to M5 checked, M6 carries no signal | runs/mac_tile-route-2.rst |
-| Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.13 mW | runs/mac_tile-route-2.rst |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/mac_tile-route-2.rst |
-| SLVT share | at most 25% per level | tile 0%, top 11.5% (final) | runs/npu_cluster-route-2.rst |
-| Top setup and hold, routed | slack 0 or more in every mode | func setup +25.5 ps (SS), hold +9.6 ps (FF); shift setup +506.1 ps (SS) | runs/npu_cluster-route-2.rst |
-| Top with all tile copies, flat (`make check-flat-timing`) | slack 0 or more at SS and FF in both modes | func setup +15.4 ps (SS), hold +10.0 ps (FF); shift setup +505.7 ps (SS), hold +10.0 ps (FF) | runs/npu_cluster-route-2.rst |
-| Top global route | no overflow | 32 edges one track over the reduced capacity, all with free tracks (limit of the stage: 40) | runs/npu_cluster-route-2.rst |
-| Top routing markers | none | 0 | runs/npu_cluster-route-2.rst |
-| Top static IR drop | 2.5% per rail | VDD 2.22%, VSS 1.62% at 181.5 mW | runs/npu_cluster-route-2.rst |
-| Top own cells | 51,000 at most (17,000 planned) | 49,065 synthesized | runs/npu_cluster-route-2.rst |
-| Top outline | square, aspect at most 1.001 | 272.430 um square, channels 9.852 to 9.936 um | runs/npu_cluster-route-2.rst |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | top bench `workload` run, commit `13a8140` |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | top bench `workload` run, commit `13a8140` |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | top bench `workload` run, commit `13a8140` |
-| Top DRC, LVS | clean | pass (DRC beyond the stock classes: none) | runs/npu_cluster-route-2.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/npu_cluster-route-2.rst |
+| Tile setup at SS, routed | 943 ps, slack 0 or more | +38.4 ps | `mac_tile-route-3` |
+| Tile hold, routed | slack 0 or more | +9.8 ps at FF | `mac_tile-route-3` |
+| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | `mac_tile-route-3` |
+| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 18,712 routed with taps | `mac_tile-route-3` |
+| Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `mac_tile-route-3` |
+| Tile utilization | 54% | 54.1% at the floorplan, 58.6% routed | `mac_tile-route-3` |
+| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.38% of gcells; M6 carries no signal (0%) | `mac_tile-route-3` |
+| Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.13 mW | `mac_tile-route-3` |
+| SLVT share | at most 25% per level | tile 0%, top 11.5% | `npu_cluster-route-3` |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +19.1 ps (SS), hold +10.1 ps (FF); shift setup +518.0 ps (SS) | `npu_cluster-route-3` |
+| Top with all tile copies, flat (*estimate*) | slack 0 or more at SS and FF in both modes | see the run record | `npu_cluster-route-3` |
+| Top global route | no overflow | 5 edges one track over the reduced capacity, all with free tracks (limit of the stage: 10) | `npu_cluster-route-3` |
+| Top routing markers | none | 0 | `npu_cluster-route-3` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 181.0 mW | `npu_cluster-route-3` |
+| Top power at TT (*estimate*) | recorded | 181.0 mW, SRAMs 81.1 mW of it | `npu_cluster-route-3` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,065 synthesized | `npu_cluster-route-3` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um | `npu_cluster-route-3` |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | top bench `workload` run |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | top bench `workload` run |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | top bench `workload` run |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `npu_cluster-route-3` |
+| Sign-off | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS, tile and top | `release-1.0` |
+
+## Closed
+
+- Both levels pass the whole sign-off under the release bars, with the
+  outline goals in the limits.
+- The top's global route overflow is down from 32 edges to 5, at its cause
+  (the south band's supply stacks and M6 straps, and the gated clock trees'
+  spacing rule), judged on three placements (run `npu_cluster-route-3`).
+- The tile's congestion check reads M2 to M6.
+- The hand-off SDCs are plain SDC, one a mode and corner, and time both
+  final layouts within 0.5 ps of the project's constraints
+  (`make handoff-timing`). One SPEF serves both corners, because the kit has
+  one RC rule set.
 
 ## Open
 
-- The top's global route ends with some 30 edges one track over the capacity
-  that it may fill, so the stage lets up to 40 pass, against the rule of
-  starting detailed routing only from zero overflow. Three attempts at
-  relieving the hot spots made it worse (run `npu_cluster-route-2`).
+- The top's global route still ends with 5 edges one track over the reduced
+  capacity (1 and 9 on two other placements), so the stage lets up to 10
+  pass, against the rule of starting detailed routing only from zero
+  overflow. Detailed routing leaves no violation. The causes and each
+  attempt are in run `npu_cluster-route-3`.
 - On the placed top about 40 hub cells stand up to 48 nm inside the channels,
   which the last legalization moves out, so the floorplan check passes on the
   final layout only.
-- The top's placement is a draw: small changes upstream moved the routed
-  setup by some 40 ps and the global route's overflow from 15 to 56 edges.
-  The ECO stage has closed every draw since it was added, with 15 to 22 ps
-  to spare.
-- Three mutants of the top survive the last draw (a tile copy's power-only
-  enable, the sequencer's `blocks_left` reset value and its stop term in
-  `issue`), each argued unobservable at the ports (run
-  `npu_cluster-mutants-1`).
-- The SRAM macros have a typical timing view only and no layout.
+- Three mutants of the top survive (a tile copy's power-only enable, the
+  sequencer's `blocks_left` reset value and its stop term in `issue`), each
+  argued unobservable at the ports (run `npu_cluster-mutants-1`).
+- The SRAM macros have a typical timing view only and no layout. The top's
+  timing, power and drop are estimates until the SoC puts in the real
+  memories (integration notes, SRAMs).
+- The tile's Liberty views are written on the flow's extraction, which has
+  9.6% more wire capacitance than sign-off's. At the tiles' pins the views
+  read up to 2.4 ps optimistic for setup and 3.2 ps for hold against flat
+  timing (run `npu_cluster-route-3`).
 
 ## Documents
 
@@ -111,20 +122,20 @@ its commit. The frozen die outlines are 70.308 x 70.740 um for the tile and
 
 The project needs the machine's synthesis, layout, simulation and
 equivalence tools (listed with their versions and steps in `tools/README.rst`),
-OpenROAD and KLayout for pictures and the GDS, Verilator, and the `signoff`
-command, which is the project's sign-off. Only its `SIGNOFF PASS` verdict
-counts as signed off.
+OpenROAD and KLayout for pictures, timing of the hand-off and the GDS,
+ImageMagick, Verilator, and the `signoff` command, which is the project's
+sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 
 | Command | Does |
 |---|---|
 | `make` | The hand-off of both levels into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and SDCs, each file checked |
 | `make test` | The landing checks: lock, design and bench at both levels, mutants, the tile's flow through placement with its floorplan check, equivalence of the placed tile with the RTL, and early sign-off |
-| `make mac_tile-place` | The tile through synthesis, floorplan and placement |
 | `make mac_tile-final` | The tile through clock tree, routing, fill, GDS and its views |
-| `make npu_cluster-place` | The top through synthesis, floorplan and placement |
 | `make npu_cluster-final` | The top through clock tree, global and detailed routing, the ECO stage, fill and GDS |
+| `make npu_cluster-draws` | Other placements of the top (`DRAW_SEEDS`, default 2 and 3) through the global route |
 | `make checks` | The project's own checks: scan shift, four-state reset, flat timing and the worst paths, each with its bad cases |
-| `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder, with what limits each, as rst and tsv tables in `build/checks/worst_paths/` |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the hand-off |
+| `make handoff-timing` | Each level's final netlist and SPEF timed with the hand-off SDCs against the project's constraints |
+| `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command, the project's own checks, and the hand-off with its checks and timing |
 
 Results go to `build/`, which you can make a link to a cache folder.
