@@ -1,10 +1,12 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
-mac_tile-place-1,mac_tile,place,22.8,0.0,10.7,0,-,2564.7
-mac_tile-place-2,mac_tile,place,38.6,0.0,11.4,0,-,2649.4
-mac_tile-route-1,mac_tile,route,28.4,0.0,10.0,0,0,2725.4
-npu_cluster-place-1,npu_cluster,place,31.2,0.0,-8.7,-,-,8830.4
-npu_cluster-place-2,npu_cluster,place,30.9,0.0,-8.9,-,-,8611.9
-npu_cluster-place-3,npu_cluster,place,44.1,0.0,-0.1,-,-,8893.1
-npu_cluster-route-1,npu_cluster,route,40.5,0.0,9.1,22,91,9269.4
-mac_tile-route-2,mac_tile,route,38.4,0.0,9.8,0,0,2714.4
-npu_cluster-route-2,npu_cluster,route,25.5,0.0,9.6,32,0,9149.5
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+mac_tile-place-1,mac_tile,place,22.8,0.0,10.7,0,-,2564.7,-
+mac_tile-place-2,mac_tile,place,38.6,0.0,11.4,0,-,2649.4,-
+mac_tile-route-1,mac_tile,route,28.4,0.0,10.0,0,0,2725.4,-
+npu_cluster-place-1,npu_cluster,place,31.2,0.0,-8.7,-,-,8830.4,-
+npu_cluster-place-2,npu_cluster,place,30.9,0.0,-8.9,-,-,8611.9,-
+npu_cluster-place-3,npu_cluster,place,44.1,0.0,-0.1,-,-,8893.1,-
+npu_cluster-route-1,npu_cluster,route,40.5,0.0,9.1,22,91,9269.4,-
+mac_tile-route-2,mac_tile,route,38.4,0.0,9.8,0,0,2714.4,-
+npu_cluster-route-2,npu_cluster,route,25.5,0.0,9.6,32,0,9149.5,feeea68
+mac_tile-route-3,mac_tile,route,38.4,0.0,9.8,0,0,2714.4,9a5241a
+npu_cluster-route-3,npu_cluster,route,19.1,0.0,10.1,5,0,9147.7,9a5241a

@@ -32,11 +32,12 @@ placed cells are shaded by unit:
 
 ## Release 1.0
 
-Release 1.0 is the commit that run `release-1.0` names. A `make signoff` from a clean
-checkout of it, with an empty build folder, rebuilt both levels and passed
-the project's own checks and the hand-off, and the sign-off command's release
-run then ended in `SIGNOFF PASS` at both levels (run `release-1.0`, with the
-level records `mac_tile-route-3` and `npu_cluster-route-3`). The RTL of both
+Release 1.0 is commit `9a5241a`. A `make signoff` from a clean checkout of
+it, with an empty build folder, rebuilt both levels byte for byte and passed
+the project's own checks and the hand-off. The sign-off command's recorded
+runs and its release runs then ended in `SIGNOFF PASS` at both levels, tile
+first (run `release-1.0`, with the level records `mac_tile-route-3` and
+`npu_cluster-route-3`). The RTL of both
 levels is frozen at commit `13a8140`, in the outlines 70.308 x 70.740 um for
 the tile and 272.430 um square for the top. `signoff/pending` is empty.
 
@@ -56,18 +57,18 @@ at SS and FF with a 10% derate) or on the macros' planned power.
 | Tile utilization | 54% | 54.1% at the floorplan, 58.6% routed | `mac_tile-route-3` |
 | Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.38% of gcells; M6 carries no signal (0%) | `mac_tile-route-3` |
 | Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.13 mW | `mac_tile-route-3` |
-| SLVT share | at most 25% per level | tile 0%, top 11.5% | `npu_cluster-route-3` |
+| SLVT share | at most 25% per level | tile 0%, top 7.2% of the cells | `release-1.0` |
 | Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +19.1 ps (SS), hold +10.1 ps (FF); shift setup +518.0 ps (SS) | `npu_cluster-route-3` |
-| Top with all tile copies, flat (*estimate*) | slack 0 or more at SS and FF in both modes | see the run record | `npu_cluster-route-3` |
+| Top with all tile copies, flat, on the flow's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +8.3 ps (SS), hold +10.0 ps (FF); shift setup +518.8 ps (SS), hold +10.0 ps (FF) | `release-1.0` |
 | Top global route | no overflow | 5 edges one track over the reduced capacity, all with free tracks (limit of the stage: 10) | `npu_cluster-route-3` |
 | Top routing markers | none | 0 | `npu_cluster-route-3` |
 | Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 181.0 mW | `npu_cluster-route-3` |
 | Top power at TT (*estimate*) | recorded | 181.0 mW, SRAMs 81.1 mW of it | `npu_cluster-route-3` |
 | Top own cells | 51,000 at most (17,000 planned) | 49,065 synthesized | `npu_cluster-route-3` |
 | Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um | `npu_cluster-route-3` |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | top bench `workload` run |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | top bench `workload` run |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | top bench `workload` run |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `npu_cluster-route-3` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `npu_cluster-route-3` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `npu_cluster-route-3` (top bench `workload` run) |
 | DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `npu_cluster-route-3` |
 | Sign-off | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS, tile and top | `release-1.0` |
 
@@ -80,8 +81,8 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   spacing rule), judged on three placements (run `npu_cluster-route-3`).
 - The tile's congestion check reads M2 to M6.
 - The hand-off SDCs are plain SDC, one a mode and corner, and time both
-  final layouts within 0.5 ps of the project's constraints
-  (`make handoff-timing`). One SPEF serves both corners, because the kit has
+  final layouts to the same worst slacks as the project's constraints
+  (`make handoff-timing`, limit 0.5 ps, difference 0.000 ps). One SPEF serves both corners, because the kit has
   one RC rule set.
 
 ## Open
@@ -100,10 +101,13 @@ at SS and FF with a 10% derate) or on the macros' planned power.
 - The SRAM macros have a typical timing view only and no layout. The top's
   timing, power and drop are estimates until the SoC puts in the real
   memories (integration notes, SRAMs).
-- The tile's Liberty views are written on the flow's extraction, which has
-  9.6% more wire capacitance than sign-off's. At the tiles' pins the views
-  read up to 2.4 ps optimistic for setup and 3.2 ps for hold against flat
-  timing (run `npu_cluster-route-3`).
+- The flow's extraction holds 6.0% (top) and 9.6% (tile) more wire
+  capacitance than sign-off's, so the flow's own and flat timing read about
+  10 ps less setup than sign-off (+8.3 against +19.1 ps at release 1.0).
+  Sign-off's extraction is the reference.
+- The tile's Liberty views are written on the flow's extraction. At the
+  tiles' pins they read up to 2.4 ps optimistic for setup and 3.2 ps for hold
+  against flat timing on sign-off's extraction (run `npu_cluster-route-3`).
 
 ## Documents
 
