@@ -21,7 +21,7 @@ $(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 # timer's own write_sdc of each reading is written out as plain SDC, one file a corner, since the port
 # delays count from a register that sign-off picks at each corner on its own.
 HANDOFF_SDC_WORK := $(BUILD)/handoff-sdc
-HANDOFF_SDC_GENERATOR := scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+HANDOFF_SDC_GENERATOR := scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/handoff_session.tcl
 HANDOFF_TIMER = $(OPENROAD) -no_splash -exit -threads 1
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_SRAMS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64

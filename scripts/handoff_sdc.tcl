@@ -3,24 +3,12 @@
 set level $::env(SDC_LEVEL)
 set mode $::env(SDC_MODE)
 set corner $::env(SDC_CORNER)
-set kit_corner [string toupper $corner]
 suppress_message STA 1212
 
-# Read the kit's cells first, so that the session works in their units (ps and fF)
-# The sequential cells come from the copies with the clock gates released.
-foreach vt {RVT LVT SLVT} {
-    foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-        set folder [expr {$group eq "SEQ" ? $::env(SDC_SEQ_DIR) : $::env(SDC_LIB_DIR)}]
-        read_liberty $folder/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date
-    }
-}
-foreach library $::env(SDC_MACRO_LIBS) { read_liberty $library }
-
-# Read the abstracts, so that the SDC helper can tell macros from registers
-foreach lef $::env(SDC_LEFS) { read_lef $lef }
-read_verilog $::env(SDC_NETLIST)
-link_design $level
-read_spef $::env(SDC_SPEF)
+# Read the design at the corner
+source [file join [file dirname [info script]] handoff_session.tcl]
+handoff_read_design $level $corner $::env(SDC_LIB_DIR) $::env(SDC_SEQ_DIR) $::env(SDC_MACRO_LIBS) $::env(SDC_LEFS) \
+    $::env(SDC_NETLIST) $::env(SDC_SPEF)
 
 # Note where each exception is set
 # A path exception carries its site in -comment, which write_sdc keeps. The other kinds are matched
@@ -71,11 +59,7 @@ foreach command $object_commands {
 }
 
 # Read the constraints with the variables that sign-off sets
-set ::clock_tree_built 1
-foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $kit_corner SIGNOFF_ROLE [dict get {ss slow ff fast} $corner]] {
-    set ::$name $value
-    set ::env($name) $value
-}
+handoff_signoff_variables $mode $corner
 if {[catch { source $::env(SDC_SOURCE) } message]} {
     puts $::errorInfo
     exit 1

@@ -7,30 +7,14 @@ set reading $::env(TIMING_READING)
 set sdc $::env(TIMING_SDC)
 suppress_message STA 1212
 
-# Read the kit's cells first, so that the session works in their units (ps and fF)
-# The sequential cells come from the copies with the clock gates released.
-set kit_corner [string toupper $corner]
-foreach vt {RVT LVT SLVT} {
-    foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-        set folder [expr {$group eq "SEQ" ? $::env(TIMING_SEQ_DIR) : $::env(TIMING_LIB_DIR)}]
-        read_liberty $folder/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$date
-    }
-}
-foreach library $::env(TIMING_MACRO_LIBS) { read_liberty $library }
-
-# Read the abstracts, so that the SDC helper can tell macros from registers
-foreach lef $::env(TIMING_LEFS) { read_lef $lef }
-read_verilog $::env(TIMING_NETLIST)
-link_design $level
-read_spef $::env(TIMING_SPEF)
+# Read the design at the corner
+source [file join [file dirname [info script]] handoff_session.tcl]
+handoff_read_design $level $corner $::env(TIMING_LIB_DIR) $::env(TIMING_SEQ_DIR) $::env(TIMING_MACRO_LIBS) \
+    $::env(TIMING_LEFS) $::env(TIMING_NETLIST) $::env(TIMING_SPEF)
 
 # Read the constraints, either as sign-off reads the project's or as an integrator reads the hand-off's
 if {$reading eq "signoff"} {
-    set ::clock_tree_built 1
-    foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $kit_corner SIGNOFF_ROLE [dict get {ss slow ff fast} $corner]] {
-        set ::$name $value
-        set ::env($name) $value
-    }
+    handoff_signoff_variables $mode $corner
     source $sdc
     set_propagated_clock [all_clocks]
 } else {
