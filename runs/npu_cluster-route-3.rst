@@ -125,20 +125,57 @@ the band. Seed 1 of the fourth row came out the same with the corrected grid.
 Route run 2's record lists three older attempts, each on one trial.
 
 The picture of the same window on the flow's global route shows what is
-left there: two edges at the strap column of x = 92 um and one at x = 97 um.
+left there: two edges just west of the strap column of x = 93 um and one
+just west of that of x = 99 um.
 
 .. image:: npu_cluster-route-3-band-after.png
    :width: 560
 
 The flow's global route ends with 5 edges, each one track over the reduced
-capacity: two at strap columns of the south band (x = 91.8 and 96.9 um,
-y = 25 to 28 um), two in gcells over partial-sum banks beside their pin
-columns (x = 150.5 and 179.6 um), where only 6 tracks are free, and one
-vertical edge in the west band (x = 37.1 um, y = 100.3 um), where the load
-link's 257-bit bus runs north from the south pins to ``u_load_skid``. Every
-one has free tracks in the reserve. The stage now lets up to 10 pass
-(``GRT_OVERFLOW_LIMIT``, 20 before), still against the rule of starting
-detailed routing from zero overflow, and detailed routing left no violation.
+capacity: two in the south band, 0.8 and 1.1 um west of the strap columns at x
+= 93.2 and 98.6 um (gcells at x = 91.8 and 96.9 um, y = 25 to 28 um), two in
+gcells over partial-sum banks beside their pin columns (x = 150.5 and 179.6
+um), where only 6 tracks are free, and one vertical edge in the west band (x =
+37.1 um, y = 100.3 um), where the load link's 257-bit bus runs north from the
+south pins to ``u_load_skid``. Every one has free tracks in the reserve. The
+stage now lets up to 10 pass (``GRT_OVERFLOW_LIMIT``, 20 before), still
+against the rule of starting detailed routing from zero overflow, and detailed
+routing left no violation.
+
+Why the last edges stay
+-----------------------
+
+The router ends its rip-up rounds once every edge over the reduced capacity
+still has free tracks, and treats the route as complete, although 100 rounds
+are allowed. On the flow's draw the first route went from 961 edges over to
+371, 156, 69, 37, 23 and 10 in six rounds and stopped at the seventh with
+those 10 edges, and the incremental route after repair stopped the same way
+with 5. A trial of the stage on the same clock-tree database without
+``-allow_congestion`` (8 threads, on the build of commit ``cbf31ba``) ended
+alike, with the same DEF and netlist byte for byte: 10 edges after the first
+route, 5 after repair, each with free tracks, and no error. The stage's own
+settings therefore cannot make the router take the last rounds. Only less
+demand or more capacity at those edges can, and the edges left on the three
+draws share no place:
+
+================  ======  ================================================================
+Draw              Edges   Where
+================  ======  ================================================================
+Seed 1 (flow)     5       two in the south band, two at partial-sum banks' pin columns, one
+                          in the west band (listed above)
+Seed 2            1       in the hub between partial-sum banks 0 and 1 (x = 154.5 um,
+                          y = 134.5 um)
+Seed 3            9       one in the south band (x = 106.6 um, y = 30.2 um), eight in the
+                          west band under ``u_act_bank_0`` (x = 23.4 to 31.4 um, y = 78.7
+                          to 80.4 um), among the cells of vector lane 0
+================  ======  ================================================================
+
+One of the flow's south-band edges (y = 25.1 to 25.7 um) lies in the gcell
+row that holds the kept supply stacks of both rails at every strap column,
+since each column keeps the same rails. Staggering the kept rails from column
+to column would spread those M4 landings over other rows. It was not tried:
+it bears on one edge of one draw, and the draws' spread (1 to 9 edges) would
+hide its effect on three placements.
 
 Stages
 ------

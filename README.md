@@ -90,8 +90,10 @@ at SS and FF with a 10% derate) or on the macros' planned power.
 - The top's global route still ends with 5 edges one track over the reduced
   capacity (1 and 9 on two other placements), so the stage lets up to 10
   pass, against the rule of starting detailed routing only from zero
-  overflow. Detailed routing leaves no violation. The causes and each
-  attempt are in run `npu_cluster-route-3`.
+  overflow. Detailed routing leaves no violation. The router stops its
+  rounds once every such edge still has free tracks, and the edges left on
+  the three placements share no place. The causes and each attempt are in
+  run `npu_cluster-route-3`.
 - On the placed top about 40 hub cells stand up to 48 nm inside the channels,
   which the last legalization moves out, so the floorplan check passes on the
   final layout only.
