@@ -67,8 +67,8 @@ $(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_C
 # Global route and its repair, stopped by more overflow than GRT_OVERFLOW_LIMIT allows
 # With the south band's rails on M3 straps, half its M6 straps, the gated clock trees at the default
 # spacing and M5 kept off the SRAMs' pin columns, the global route of the flow's draw ends with 5 gcell
-# edges one track over the reduced capacity (1 and 9 on two other draws): two at strap columns of the
-# south band, two over partial-sum banks beside their pins and one in the west band. Every one has
+# edges one track over the reduced capacity (1 and 9 on two other draws): two beside strap columns of
+# the south band, two over partial-sum banks beside their pins and one in the west band. Every one has
 # free tracks in the 25% reserve, and the detailed router left no violation, so the stage lets up to
 # 10 pass, and stops on more.
 GRT_OVERFLOW_LIMIT ?= 10
