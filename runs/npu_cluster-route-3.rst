@@ -32,7 +32,13 @@ column of the M5 supply straps (x = 98, 104, 109, 114, 120 and 125 um, 5.4 um
 apart). The picture below shows that window of the global route of commit
 ``35fef90``: the placed cells by unit, the nets that cross the edges over
 capacity darkened along the lines from their first pin to the others, and
-those gcells boxed in black.
+those gcells boxed in black. ``scripts/congestion_picture.py`` generated
+both window pictures of this record from a global route's DEF and congestion
+report, the later one as::
+
+    python3 scripts/congestion_picture.py --def build/npu_cluster/grt/npu_cluster.def \
+        --report build/npu_cluster/grt/congestion.rpt --window "80 0 150 45" \
+        --out runs/npu_cluster-route-3-band-after.png
 
 .. image:: npu_cluster-route-3-band-before.png
    :width: 560
