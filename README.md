@@ -39,7 +39,9 @@ runs and its release runs then ended in `SIGNOFF PASS` at both levels, tile
 first (run `release-1.0`, with the level records `mac_tile-route-3` and
 `npu_cluster-route-3`). The RTL of both
 levels is frozen at commit `13a8140`, in the outlines 70.308 x 70.740 um for
-the tile and 272.430 um square for the top. `signoff/pending` is empty.
+the tile and 272.430 um square for the top. `signoff/pending` was empty at
+the release. It now lists the top's global route overflow under the project's
+own key `npu_cluster-grt`, which the sign-off command does not judge.
 
 ## Figures
 
@@ -47,30 +49,30 @@ Every figure comes from run `release-1.0` unless its row names another run.
 Figures marked *estimate* rest on the SRAMs' typical-only timing view (taken
 at SS and FF with a 10% derate) or on the macros' planned power.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Tile setup at SS, routed | 943 ps, slack 0 or more | +38.4 ps | `mac_tile-route-3` |
-| Tile hold, routed | slack 0 or more | +9.8 ps at FF | `mac_tile-route-3` |
-| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | `mac_tile-route-3` |
-| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 18,712 routed with taps | `mac_tile-route-3` |
-| Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `mac_tile-route-3` |
-| Tile utilization | 54% | 54.1% at the floorplan, 58.6% routed | `mac_tile-route-3` |
-| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.38% of gcells; M6 carries no signal (0%) | `mac_tile-route-3` |
-| Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.13 mW | `mac_tile-route-3` |
-| SLVT share | at most 25% per level | tile 0%, top 7.2% of the cells | `release-1.0` |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +19.1 ps (SS), hold +10.1 ps (FF); shift setup +518.0 ps (SS) | `npu_cluster-route-3` |
-| Top with all tile copies, flat, on the flow's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +8.3 ps (SS), hold +10.0 ps (FF); shift setup +518.8 ps (SS), hold +10.0 ps (FF) | `release-1.0` |
-| Top global route | no overflow | 5 edges one track over the reduced capacity, all with free tracks (limit of the stage: 10) | `npu_cluster-route-3` |
-| Top routing markers | none | 0 | `npu_cluster-route-3` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 181.0 mW | `npu_cluster-route-3` |
-| Top power at TT (*estimate*) | recorded | 181.0 mW, SRAMs 81.1 mW of it | `npu_cluster-route-3` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,065 synthesized | `npu_cluster-route-3` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um | `npu_cluster-route-3` |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `npu_cluster-route-3` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `npu_cluster-route-3` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `npu_cluster-route-3` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `npu_cluster-route-3` |
-| Sign-off | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS, tile and top | `release-1.0` |
+| Tile setup at SS, routed | 943 ps, slack 0 or more | +38.4 ps | `mac_tile-route-3` at `9a5241a` |
+| Tile hold, routed | slack 0 or more | +9.8 ps at FF | `mac_tile-route-3` at `9a5241a` |
+| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | `mac_tile-route-3` at `9a5241a` |
+| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 18,712 routed with taps | `mac_tile-route-3` at `9a5241a` |
+| Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `mac_tile-route-3` at `9a5241a` |
+| Tile utilization | 54% | 54.1% at the floorplan, 58.6% routed | `mac_tile-route-3` at `9a5241a` |
+| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.38% of gcells; M6 carries no signal (0%) | `mac_tile-route-3` at `9a5241a` |
+| Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.13 mW | `mac_tile-route-3` at `9a5241a` |
+| SLVT share | at most 25% per level | tile 0%, top 7.2% of the cells | `release-1.0` at `9a5241a` |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +19.1 ps (SS), hold +10.1 ps (FF); shift setup +518.0 ps (SS) | `npu_cluster-route-3` at `9a5241a` |
+| Top with all tile copies, flat, on the flow's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +8.3 ps (SS), hold +10.0 ps (FF); shift setup +518.8 ps (SS), hold +10.0 ps (FF) | `release-1.0` at `9a5241a` |
+| Top global route | no overflow | 5 edges one track over the reduced capacity, all with free tracks (limit of the stage: 10) | `npu_cluster-route-3` at `9a5241a` |
+| Top routing markers | none | 0 | `npu_cluster-route-3` at `9a5241a` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 181.0 mW | `npu_cluster-route-3` at `9a5241a` |
+| Top power at TT (*estimate*) | recorded | 181.0 mW, SRAMs 81.1 mW of it | `npu_cluster-route-3` at `9a5241a` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,065 synthesized | `npu_cluster-route-3` at `9a5241a` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um | `npu_cluster-route-3` at `9a5241a` |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `npu_cluster-route-3` at `9a5241a` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `npu_cluster-route-3` at `9a5241a` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `npu_cluster-route-3` at `9a5241a` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `npu_cluster-route-3` at `9a5241a` |
+| Sign-off | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS, tile and top | `release-1.0` at `9a5241a` |
 
 ## Closed
 
