@@ -37,6 +37,11 @@ content_key = $(shell mkdir -p $(BUILD)/keys && \
 # $(call logged,LOG,COMMAND)
 logged = mkdir -p $(dir $(1)) && echo "$(2)" > $(1) && ( $(2) ) >> $(1) 2>&1 || { tail -30 $(1); echo "failed: see $(1)"; exit 1; }
 
+# Wire extraction of the routed stages, in the open tool whose extraction sign-off runs
+export FLOW_EXTRACT := $(OPENROAD) -no_splash -no_init -exit -threads 1
+EXTRACT_FILES := flow/common/level.tcl flow/common/extract.tcl
+EXTRACT_VERSION := $(shell $(OPENROAD) -version 2>&1 | head -1)
+
 include tools/tools.mk
 include flow/mac_tile/mac_tile.mk
 include flow/npu_cluster/npu_cluster.mk

@@ -11,19 +11,44 @@ foreach file $flow_stage_views { source $file }
 # Report a stage as the flow sees it, then in each sign-off mode that the level asks for
 proc level_report {dir stage} {
     stage_report $dir $stage
+    if {$::flow_stage_check} { stage_check $dir }
     foreach {mode sdc folder} $::flow_report_modes {
         set ::SIGNOFF_MODE $mode
         read_sdc $sdc
         set_propagated_clock [all_clocks]
         stage_report $dir/$folder ${stage}_$mode
+        set figures {}
+        foreach corner $::flow_corners {
+            lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
+                [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+        }
+        set line "${stage}_$mode by corner: [join $figures {; }]"
+        puts $line
+        set channel [open $dir/$folder/summary.txt a]
+        puts $channel $line
+        close $channel
     }
-    if {$::flow_stage_check} { stage_check $dir }
 }
 
-# Extract the wires, time on them, and report
+# Extract the wires of the saved DEF, time on them, and report
+# The extraction runs in the session of FLOW_EXTRACT on the DEF, with the cut resistances and rule set
+# that sign-off extracts with. The router's own extraction gave 9.6% (tile) and 6.0% (top) more wire
+# capacitance than sign-off's on the same layouts, so the flow timed some 10 ps short of it.
 proc level_extract {dir stage} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $dir/$::flow_design.spef
+    set lefs [list $::lef_dir/asap7_tech_1x_201209.lef]
+    foreach vt $::flow_vt_list { lappend lefs $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    if {[info exists ::macro_srams]} { foreach sram $::macro_srams { lappend lefs $::lef_dir/$sram.lef } }
+    if {[info exists ::macro_tile_lef]} { lappend lefs $::macro_tile_lef }
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $dir/$::flow_design.def
+    set ::env(EXTRACT_SPEF) $dir/$::flow_design.spef
+    set ::env(EXTRACT_RULES) $::platform_dir/rcx_patterns.rules
+    set ::env(EXTRACT_WIRE_VALUES) $::platform_dir/setRC.tcl
+    file delete $dir/$::flow_design.spef
+    if {[catch {exec {*}$::env(FLOW_EXTRACT) flow/common/extract.tcl > $dir/extract.log 2>@1} message]} {
+        error "$stage: the extraction failed, see $dir/extract.log"
+    }
+    if {![file exists $dir/$::flow_design.spef]} { error "$stage: the extraction wrote no SPEF, see $dir/extract.log" }
     read_spef $dir/$::flow_design.spef
     level_report $dir $stage
 }

@@ -10,8 +10,8 @@ MAC_TILE_FLOORPLAN_KEY := $(call content_key,mac_tile-floorplan,$(MAC_TILE_COMMO
 MAC_TILE_PLACE_KEY := $(call content_key,mac_tile-place,$(MAC_TILE_COMMON) flow/mac_tile/place.tcl,$(TOOL_VERSIONS))
 MAC_TILE_CTS_KEY := $(call content_key,mac_tile-cts,$(MAC_TILE_COMMON) flow/mac_tile/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 MAC_TILE_GRT_KEY := $(call content_key,mac_tile-grt,$(MAC_TILE_COMMON) flow/mac_tile/grt.tcl,$(TOOL_VERSIONS))
-MAC_TILE_ROUTE_KEY := $(call content_key,mac_tile-route,$(MAC_TILE_COMMON) flow/common/level.tcl flow/common/route.tcl,$(TOOL_VERSIONS))
-MAC_TILE_FINAL_KEY := $(call content_key,mac_tile-final,$(MAC_TILE_COMMON) flow/common/level.tcl flow/common/final.tcl,$(TOOL_VERSIONS))
+MAC_TILE_ROUTE_KEY := $(call content_key,mac_tile-route,$(MAC_TILE_COMMON) $(EXTRACT_FILES) flow/common/route.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+MAC_TILE_FINAL_KEY := $(call content_key,mac_tile-final,$(MAC_TILE_COMMON) $(EXTRACT_FILES) flow/common/final.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
 MAC_TILE_GDS_KEY := $(call content_key,mac_tile-gds,flow/common/gds.py,$(shell python3 -c "import klayout; print(klayout.__version__)" 2>&1))
 MAC_TILE_VIEWS_KEY := $(call content_key,mac_tile-views,$(MAC_TILE_COMMON) flow/mac_tile/views.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 
@@ -19,7 +19,7 @@ MAC_TILE_VIEWS_KEY := $(call content_key,mac_tile-views,$(MAC_TILE_COMMON) flow/
 # A stage depends on the sum of the one before, which moves only when that stage's DEF or netlist
 # changes, so a stage that runs again to the same result redoes nothing after it.
 $(MAC_TILE)/%/mac_tile.sum: $(MAC_TILE)/%/mac_tile.odb
-	@cd $(@D) && md5sum mac_tile.def mac_tile.v > mac_tile.sum.new
+	@cd $(@D) && md5sum mac_tile.def mac_tile.v $$(ls mac_tile.spef 2>/dev/null) > mac_tile.sum.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(MAC_TILE)/synth/mac_tile.sum: $(MAC_TILE)/synth/mac_tile.v
@@ -102,12 +102,12 @@ mac_tile-check-congestion-bad: $(MAC_TILE)/grt/mac_tile.odb $(MAC_TILE)/cts/mac_
 # Detailed route and antenna check
 $(MAC_TILE)/route/mac_tile.odb: $(MAC_TILE)/grt/mac_tile.sum $(MAC_TILE_ROUTE_KEY) | $(MAC_TILE)/grt/congestion.txt
 	@$(call logged,$(@D)/route.log,STAGE_IN=$(<D)/mac_tile.odb STAGE_OUT=$(@D) LEVEL=mac_tile $(PNR_CMD) flow/common/route.tcl)
-	@cat $(@D)/summary.txt
+	@cat $(@D)/summary.txt $(@D)/func/summary.txt $(@D)/shift/summary.txt
 
 # Fillers, and the final database, DEF and netlist for sign-off
 $(MAC_TILE)/final/mac_tile.odb: $(MAC_TILE)/route/mac_tile.sum $(MAC_TILE_FINAL_KEY)
 	@$(call logged,$(@D)/final.log,STAGE_IN=$(<D)/mac_tile.odb STAGE_OUT=$(@D) LEVEL=mac_tile $(PNR_CMD) flow/common/final.tcl)
-	@cat $(@D)/summary.txt
+	@cat $(@D)/summary.txt $(@D)/func/summary.txt $(@D)/shift/summary.txt
 
 # GDS merge with the cells' layouts
 $(MAC_TILE)/final/mac_tile.gds: $(MAC_TILE)/final/mac_tile.sum $(MAC_TILE_GDS_KEY)

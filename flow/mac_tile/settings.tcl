@@ -78,11 +78,11 @@ set grt_setup_margin 5
 set views_edge_detail 1.0
 
 # Shared stages
-# The route and final stages report the flow's own view and check the constraints. A route that leaves
-# violations stops.
+# The route and final stages report the flow's own view, check the constraints, and report each
+# sign-off mode. A route that leaves violations stops.
 set flow_stage_settings {}
 set flow_stage_views {}
-set flow_report_modes {}
+set flow_report_modes {func constraints/mac_tile.sdc func shift constraints/mac_tile_shift.sdc shift}
 set flow_stage_check 1
 set flow_stage_hooks {}
 set route_keep_violations 0

@@ -25,14 +25,14 @@ NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMM
 NPU_CLUSTER_BACKEND := $(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/backend.tcl flow/npu_cluster/channels.tcl
 NPU_CLUSTER_CTS_KEY := $(call content_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 NPU_CLUSTER_GRT_KEY := $(call content_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_ROUTE_KEY := $(call content_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/route.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_ECO_KEY := $(call content_key,npu_cluster-eco,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/eco.tcl constraints/npu_cluster_shift.sdc $(PNR_HOOKS),$(TOOL_VERSIONS))
-NPU_CLUSTER_FINAL_KEY := $(call content_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) flow/common/level.tcl flow/common/final.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_ROUTE_KEY := $(call content_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/route.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+NPU_CLUSTER_ECO_KEY := $(call content_key,npu_cluster-eco,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/eco.tcl constraints/npu_cluster_shift.sdc $(PNR_HOOKS),$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+NPU_CLUSTER_FINAL_KEY := $(call content_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/final.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
 NPU_CLUSTER_GDS_KEY := $(call content_key,npu_cluster-gds,flow/npu_cluster/gds.py $(BUILD)/mac_tile/final/mac_tile.gds,$(shell python3 -c "import klayout; print(klayout.__version__)" 2>&1))
 
 # Content sums of the stages' results, so that a stage run again to the same result redoes nothing after it
 $(NPU_CLUSTER)/%/npu_cluster.sum: $(NPU_CLUSTER)/%/npu_cluster.odb
-	@cd $(@D) && md5sum npu_cluster.def npu_cluster.v > npu_cluster.sum.new
+	@cd $(@D) && md5sum npu_cluster.def npu_cluster.v $$(ls npu_cluster.spef 2>/dev/null) > npu_cluster.sum.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis, with the tile as a black box under its timing view
