@@ -49,6 +49,12 @@ proc stage_report {dir stage} {
         incr cells
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
     }
+    # Name the line by its mode, or as the flow's own view with the test inputs free
+    if {![info exists ::SIGNOFF_MODE]} {
+        set stage "$stage (no sign-off mode: test inputs free, shift paths at the functional period)"
+    } elseif {![string match *_$::SIGNOFF_MODE $stage]} {
+        set stage ${stage}_$::SIGNOFF_MODE
+    }
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
