@@ -26,9 +26,9 @@ proc dbu {value} { expr {round($value * $::dbu)} }
 # Size the die from the tile
 # With a tile of side T the die is 3 T + 2 x 10 + 40 um on a side (294 um at T = 78 um). The larger
 # side of the tile sets the die, so a tile that is not quite square leaves the band a little wider.
-# The core keeps a margin for the pins on the south and west edges only, since the tiles fill the
-# north and east edges, and it ends on whole rows and sites at the die's north-east corner. The die
-# is rounded up to that step (0.27 um), which leaves the band 0.03 um wider at T = 78 um.
+# The core keeps a margin for the pins on the south and west edges, and a narrower one on the north
+# and east edges, which the tiles fill. Both are whole rows and sites, and the die is rounded up to
+# the row step (0.27 um), which leaves the band 0.03 um wider at T = 78 um.
 set tile_master [$db findMaster $macro_tile]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
@@ -41,7 +41,7 @@ set die [expr {$floorplan_margin + ceil(($die - $floorplan_margin) / $row_step -
 puts [format "floorplan: tile %.3f x %.3f um, die %.3f um square" $tile_width $tile_height $die]
 initialize_floorplan -site $floorplan_site \
     -die_area [list 0 0 $die $die] \
-    -core_area [list $floorplan_margin $floorplan_margin $die $die]
+    -core_area [list $floorplan_margin $floorplan_margin [expr {$die - $floorplan_edge_margin}] [expr {$die - $floorplan_edge_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_signal -clock $routing_clock
 
@@ -49,7 +49,8 @@ source flow/npu_cluster/geometry.tcl
 
 # Place the tiles
 # Each copy is mirrored so that its pin corner, south-east at R0, faces the hub: copies east of the
-# hub are flipped about the y axis, and copies south of it about the x axis.
+# hub are flipped about the y axis, and copies south of it about the x axis. The copies on the north
+# and east edges reach beyond the core, where place_macro refuses them, so they are placed directly.
 set tiles [macro_instances $macro_tile]
 if {[llength $tiles] != [llength $tile_slots]} {
     error "floorplan: [llength $tiles] instances of $macro_tile for [llength $tile_slots] slots"
@@ -59,8 +60,11 @@ foreach inst $tiles slot $tile_slots {
     set orient [dict get {00 R0 10 MY 01 MX 11 R180} [expr {$column > 1}][expr {$row < 1}]]
     set x [expr {$array_x + $column * ($tile_width + $channel)}]
     set y [expr {$array_y + $row * ($tile_height + $channel)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    puts [format "floorplan: %s in slot %d %d at %.3f %.3f, %s" [$inst getName] $column $row $x $y $orient]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    set box [$inst getBBox]
+    puts [format "floorplan: %s in slot %d %d at %.3f %.3f, %s" [$inst getName] $column $row [um [$box xMin]] [um [$box yMin]] $orient]
 }
 
 # Place the partial-sum banks in the hub

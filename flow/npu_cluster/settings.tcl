@@ -20,7 +20,8 @@ set macro_tile_libs [dict create ss $::env(TILE_LIB_SS) ff $::env(TILE_LIB_FF)]
 
 # Floorplan
 # The die side is 3 T + 2 x channel + band for a tile of side T. The core keeps 1.08 um (four rows)
-# from the south and west edges for the pins.
+# from the south and west edges for the pins, and 0.54 um (two rows, ten sites) from the north and
+# east edges, which the tiles reach, so that the rails, straps and fillers end inside the die.
 set floorplan_channel 10.0
 # Macros move by up to one track after placement, so that their pins lie on the routing tracks, which
 # the detailed router needs to reach them. The tiles are placed two M5 tracks (96 nm) closer than the
@@ -32,6 +33,7 @@ set floorplan_tile_pin_band 0.1
 set floorplan_tile_pin_clearance 0.072
 set floorplan_band 40.0
 set floorplan_margin 1.08
+set floorplan_edge_margin 0.54
 set floorplan_site asap7sc7p5t
 set floorplan_tap TAPCELL_ASAP7_75t_L
 set floorplan_tap_distance 25
