@@ -39,8 +39,15 @@ logged = mkdir -p $(dir $(1)) && echo "$(2)" > $(1) && ( $(2) ) >> $(1) 2>&1 || 
 
 # Wire extraction of the routed stages, in the open tool whose extraction sign-off runs
 export FLOW_EXTRACT := $(OPENROAD) -no_splash -no_init -exit -threads 1
-EXTRACT_FILES := flow/common/level.tcl flow/common/extract.tcl
+EXTRACT_FILES := flow/common/level.tcl flow/common/extract.tcl flow/common/corner.tcl
 EXTRACT_VERSION := $(shell $(OPENROAD) -version 2>&1 | head -1)
+
+# Time each mode of a final stage at each corner in a session of its own, as sign-off does
+# $(call corner_timing,LEVEL,FOLDER,VARIABLES)
+corner_timing = for mode in func shift; do for corner in ss ff; do \
+	$(call logged,$(2)/corners/$${mode}_$${corner}.log,$(3) LEVEL=$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+		STAGE_IN=$(2)/$(1).odb STAGE_OUT=$(2) $(PNR_CMD) flow/common/corner.tcl) || exit 1; done; done; \
+	cat $(2)/corners/*.txt
 
 include tools/tools.mk
 include flow/mac_tile/mac_tile.mk

@@ -17,16 +17,6 @@ proc level_report {dir stage} {
         read_sdc $sdc
         set_propagated_clock [all_clocks]
         stage_report $dir/$folder ${stage}_$mode
-        set figures {}
-        foreach corner $::flow_corners {
-            lappend figures [format "%s setup %.1f ps, hold %.1f ps" $corner \
-                [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-        }
-        set line "${stage}_$mode by corner: [join $figures {; }]"
-        puts $line
-        set channel [open $dir/$folder/summary.txt a]
-        puts $channel $line
-        close $channel
     }
 }
 

@@ -108,6 +108,7 @@ $(MAC_TILE)/route/mac_tile.odb: $(MAC_TILE)/grt/mac_tile.sum $(MAC_TILE_ROUTE_KE
 $(MAC_TILE)/final/mac_tile.odb: $(MAC_TILE)/route/mac_tile.sum $(MAC_TILE_FINAL_KEY)
 	@$(call logged,$(@D)/final.log,STAGE_IN=$(<D)/mac_tile.odb STAGE_OUT=$(@D) LEVEL=mac_tile $(PNR_CMD) flow/common/final.tcl)
 	@cat $(@D)/summary.txt $(@D)/func/summary.txt $(@D)/shift/summary.txt
+	@$(call corner_timing,mac_tile,$(@D))
 
 # GDS merge with the cells' layouts
 $(MAC_TILE)/final/mac_tile.gds: $(MAC_TILE)/final/mac_tile.sum $(MAC_TILE_GDS_KEY)

@@ -91,7 +91,8 @@ $(NPU_CLUSTER)/eco/npu_cluster.odb: $(NPU_CLUSTER)/route/npu_cluster.sum $(NPU_C
 # Fillers, and the final database, DEF and netlist for sign-off
 $(NPU_CLUSTER)/final/npu_cluster.odb: $(NPU_CLUSTER)/eco/npu_cluster.sum $(NPU_CLUSTER_FINAL_KEY)
 	@$(call logged,$(@D)/final.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/common/final.tcl)
-	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt $(@D)/shift/summary.txt
+	@$(call corner_timing,npu_cluster,$(@D),$(NPU_CLUSTER_TILE_VIEWS))
 
 # GDS merge with the cells' layouts and the tile's GDS; the SRAMs ship no layout and stay empty
 $(NPU_CLUSTER)/final/npu_cluster.gds: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_GDS_KEY) $(BUILD)/mac_tile/final/mac_tile.gds
