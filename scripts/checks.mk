@@ -269,9 +269,50 @@ worst-paths-bad:
 	$(call worst_bad_case,no_spef,--signoff $(WORST_PATHS_BAD)/no_spef --out $(WORST_PATHS_BAD)/no_spef/run,missing SPEF); \
 	$(call checks_verdict,$@)
 
+# Tile views against flat timing at the tiles' pins
+# The top is timed again on the tiles' views from its sign-off folder, and with every tile copy flat on
+# the tile's sign-off netlist and SPEF. The worst setup at SS and hold at FF into and out of the copies,
+# in both modes, may read at most VIEW_BOUNDARY_LIMIT ps better on the views.
+VIEW_BOUNDARY_LIMIT := 1.0
+VIEW_BOUNDARY = python3 scripts/view_boundary.py --limit $(VIEW_BOUNDARY_LIMIT)
+VIEW_BOUNDARY_OUT := $(CHECKS)/view_boundary
+TOP_SIGNOFF_DIR ?= $(BUILD)/npu_cluster/so_full
+
+check-view-boundary:
+	@status=0; \
+	$(WORST_PATHS) --level npu_cluster --signoff $(TOP_SIGNOFF_DIR) --boundary 'u_tile_*' --out $(VIEW_BOUNDARY_OUT) || status=1; \
+	$(WORST_PATHS) --level npu_cluster --signoff $(TOP_SIGNOFF_DIR) --name npu_cluster_flat --blocks 8 \
+		--block-signoff $(TILE_SIGNOFF_DIR) --compare none --boundary 'u_tile_*' --out $(VIEW_BOUNDARY_OUT) || status=1; \
+	$(VIEW_BOUNDARY) --views $(VIEW_BOUNDARY_OUT)/npu_cluster_paths.tsv --flat $(VIEW_BOUNDARY_OUT)/npu_cluster_flat_paths.tsv \
+		--table $(VIEW_BOUNDARY_OUT)/table.rst || status=1; \
+	$(call checks_verdict,$@)
+
+# Refused inputs: a view that reads hold out of a tile 2.5 ps better than flat, and a missing flat table
+VIEW_BOUNDARY_BAD := $(CHECKS)/view_boundary-bad
+
+# $(call view_bad_case,NAME,OPTIONS,REASON)
+view_bad_case = echo "check-view-boundary-bad: $(1) case"; \
+	if $(VIEW_BOUNDARY) $(2) > $(VIEW_BOUNDARY_BAD)/$(1).log 2>&1; then \
+		echo "check-view-boundary-bad: the $(1) case passed"; status=1; \
+	elif ! grep -qF "$(3)" $(VIEW_BOUNDARY_BAD)/$(1).log; then \
+		echo "check-view-boundary-bad: the $(1) case failed for another reason, see $(VIEW_BOUNDARY_BAD)/$(1).log"; status=1; \
+	else \
+		grep -F "$(3)" $(VIEW_BOUNDARY_BAD)/$(1).log | sed 's/^/  /'; \
+		echo "check-view-boundary-bad: the $(1) case failed as expected"; \
+	fi
+
+check-view-boundary-bad:
+	@status=0; \
+	mkdir -p $(VIEW_BOUNDARY_BAD); \
+	if ! $(VIEW_BOUNDARY) --views tests/cases/view_boundary_views.tsv --flat tests/cases/view_boundary_flat.tsv \
+		> $(VIEW_BOUNDARY_BAD)/good.log 2>&1; then echo "check-view-boundary-bad: the good case failed"; status=1; fi; \
+	$(call view_bad_case,optimistic,--views tests/cases/view_boundary_views_optimistic.tsv --flat tests/cases/view_boundary_flat.tsv,view better by +2.5 ps (at most 1.0) FAIL); \
+	$(call view_bad_case,missing,--views tests/cases/view_boundary_views.tsv --flat $(VIEW_BOUNDARY_BAD)/none.tsv,FAIL missing); \
+	$(call checks_verdict,$@)
+
 # All of them, each run to its end
 CHECKS_TARGETS := check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-x-bad \
-	check-flat-timing check-flat-timing-bad worst-paths worst-paths-bad
+	check-flat-timing check-flat-timing-bad worst-paths worst-paths-bad check-view-boundary check-view-boundary-bad
 
 checks:
 	@status=0; failed=""; \
