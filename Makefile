@@ -21,7 +21,8 @@ help:
 	@echo "  npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-final npu_cluster-final-picture npu_cluster-floorplan-picture npu_cluster-views"
 	@echo "  npu_cluster-signoff"
 	@echo "Hand-off views into build/handoff, the default goal:"
-	@echo "  mac_tile-handoff npu_cluster-handoff handoff handoff-check-bad handoff-timing handoff-timing-bad pin-tables pin-tables-check pin-tables-check-bad view-timing"
+	@echo "  mac_tile-handoff npu_cluster-handoff handoff handoff-check-bad handoff-check-gds-bad handoff-timing handoff-timing-bad"
+	@echo "  pin-tables pin-tables-check pin-tables-check-bad outline-tables outline-tables-check outline-tables-check-bad view-timing"
 	@echo "Landing checks, sign-off and the project's own checks:"
 	@echo "  test signoff checks"
 

@@ -71,9 +71,10 @@ $(HANDOFF)/$(1)/%_ss.sdc $(HANDOFF)/$(1)/%_ff.sdc: constraints/%.sdc $(BUILD)/$(
 $(1)_HANDOFF_FILES := $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
 	$(1).v $(1).spef $(foreach corner,$(HANDOFF_SDC_CORNERS),$(1)_$(corner).sdc $(1)_shift_$(corner).sdc))
 
-# Check the collected files, which must all be there, not empty, and each Liberty of its own corner
+# Check the collected files, which must all be there, not empty, each Liberty of its own corner, and the
+# GDS inside the outline of the LEF
 $(1)-handoff: $$($(1)_HANDOFF_FILES)
-	@python3 scripts/check_handoff.py --level $(1) --dir $(HANDOFF)/$(1) --corners "$(HANDOFF_CORNERS)"
+	@python3 scripts/check_handoff.py --level $(1) --dir $(HANDOFF)/$(1) --corners "$(HANDOFF_CORNERS)" --platform $(HANDOFF_PLATFORM)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -99,6 +100,31 @@ pin-tables-check-bad: $(HANDOFF)/mac_tile/mac_tile.lef
 		{ echo "pin_table refused the moved pin for another reason, see $(PIN_TABLE_BAD)/check.log"; exit 1; }
 	@grep "FAIL\|wt_valid" $(PIN_TABLE_BAD)/check.log
 	@echo "pin_table refused the moved pin, as it must"
+
+# Outline space tables, one a level, from the hand-off GDS and LEF
+# No table is written of a GDS that reaches past its outline, so the top has none until its layout is inside.
+OUTLINE_TABLE = python3 scripts/outline_table.py --level $(1) --gds $(HANDOFF)/$(1)/$(1).gds \
+	--lef $(HANDOFF)/$(1)/$(1).lef --table doc/outline/$(1).rst --platform $(HANDOFF_PLATFORM)
+OUTLINE_TABLE_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).lef)
+
+outline-tables: $(OUTLINE_TABLE_INPUTS)
+	@status=0; for level in $(HANDOFF_LEVELS); do $(call OUTLINE_TABLE,$$level) || status=1; done; exit $$status
+
+outline-tables-check: $(OUTLINE_TABLE_INPUTS)
+	@status=0; for level in $(HANDOFF_LEVELS); do $(call OUTLINE_TABLE,$$level) --check || status=1; done; exit $$status
+
+# The table check on a copy of the tile's GDS with an M6 rectangle 0.1 um short of the north edge, which must fail
+OUTLINE_TABLE_BAD := $(BUILD)/outline-tables-bad
+
+outline-tables-check-bad: $(HANDOFF)/mac_tile/mac_tile.gds $(HANDOFF)/mac_tile/mac_tile.lef
+	@python3 tests/cases/handoff_break.py shape_near_edge --level mac_tile --source $(HANDOFF)/mac_tile --out $(OUTLINE_TABLE_BAD)
+	@if python3 scripts/outline_table.py --level mac_tile --gds $(OUTLINE_TABLE_BAD)/mac_tile.gds --lef $(OUTLINE_TABLE_BAD)/mac_tile.lef \
+		--table doc/outline/mac_tile.rst --platform $(HANDOFF_PLATFORM) --check > $(OUTLINE_TABLE_BAD).log 2>&1; then \
+		echo "outline_table passed the M6 rectangle"; exit 1; fi
+	@grep -q "^  +M6 drawing  *60/0  .* 0\.100$$" $(OUTLINE_TABLE_BAD).log || \
+		{ echo "outline_table refused the M6 rectangle for another reason, see $(OUTLINE_TABLE_BAD).log"; exit 1; }
+	@grep "M6 drawing\|FAIL" $(OUTLINE_TABLE_BAD).log
+	@echo "outline_table refused the M6 rectangle, as it must"
 
 # Boundary timing of the hand-off views
 # The tile's view of each corner is timed in a wrapper under the tile's own port budgets, and the top's
@@ -161,6 +187,21 @@ handoff-timing-bad: $(addprefix $(HANDOFF)/mac_tile/,mac_tile.v mac_tile.spef ma
 npu_cluster-views: $(NPU_CLUSTER_VIEWS)
 handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check
 
+# The check on a copy of the tile's hand-off whose GDS holds an M4 rectangle 0.5 um past the east edge,
+# which must fail on that layer and edge alone, after the real tile has passed
+HANDOFF_GDS_BAD := $(BUILD)/handoff-gds-bad
+HANDOFF_GDS_BAD_REASON := FAIL mac_tile.gds: M4 drawing (40/0) reaches 0.500 um past the east edge
+
+handoff-check-gds-bad: mac_tile-handoff
+	@python3 tests/cases/handoff_break.py shape_outside --level mac_tile --source $(HANDOFF)/mac_tile --out $(HANDOFF_GDS_BAD)
+	@if python3 scripts/check_handoff.py --level mac_tile --dir $(HANDOFF_GDS_BAD) --corners "$(HANDOFF_CORNERS)" \
+		--platform $(HANDOFF_PLATFORM) > $(HANDOFF_GDS_BAD).log 2>&1; then \
+		echo "check_handoff passed the M4 rectangle"; exit 1; fi
+	@grep "^outline\|^FAIL" $(HANDOFF_GDS_BAD).log
+	@if [ "$$(grep '^FAIL' $(HANDOFF_GDS_BAD).log)" != "$(HANDOFF_GDS_BAD_REASON)" ]; then \
+		echo "check_handoff refused the M4 rectangle for another reason, see $(HANDOFF_GDS_BAD).log"; exit 1; fi
+	@echo "check_handoff refused the M4 rectangle, as it must"
+
 # The check on copies of the tile's hand-off with the SS view in place of the FF one, once as it is and
 # once under the FF library's name, with an empty netlist, without the SPEF, with the project's own SDC
 # in place of the generated one, and with a variable set and read in the shift SDC, each of which must
@@ -172,11 +213,12 @@ HANDOFF_BAD_CASES := copied_corner:"FAIL mac_tile_ff.lib: library mac_tile_ss, e
 	project_sdc:"FAIL mac_tile_ss.sdc: line 4: source is not an SDC command" \
 	variable_sdc:"set of the variable shift_budget"
 
-handoff-check-bad: mac_tile-handoff pin-tables-check-bad
+handoff-check-bad: mac_tile-handoff pin-tables-check-bad handoff-check-gds-bad outline-tables-check-bad
 	@for entry in $(HANDOFF_BAD_CASES); do \
 		case=$${entry%%:*}; reason=$${entry#*:}; \
 		python3 tests/cases/handoff_break.py $$case --level mac_tile --source $(HANDOFF)/mac_tile --out $(HANDOFF_BAD)/$$case || exit 1; \
-		if python3 scripts/check_handoff.py --level mac_tile --dir $(HANDOFF_BAD)/$$case --corners "$(HANDOFF_CORNERS)" > $(HANDOFF_BAD)/$$case.log 2>&1; then \
+		if python3 scripts/check_handoff.py --level mac_tile --dir $(HANDOFF_BAD)/$$case --corners "$(HANDOFF_CORNERS)" \
+			--platform $(HANDOFF_PLATFORM) > $(HANDOFF_BAD)/$$case.log 2>&1; then \
 			echo "check_handoff passed the case $$case"; exit 1; fi; \
 		if ! grep -qF "$$reason" $(HANDOFF_BAD)/$$case.log; then \
 			echo "check_handoff failed the case $$case for another reason, see $(HANDOFF_BAD)/$$case.log"; exit 1; fi; \
@@ -184,4 +226,5 @@ handoff-check-bad: mac_tile-handoff pin-tables-check-bad
 		echo "check_handoff refused the case $$case, as it must"; \
 	done
 
-.PHONY: handoff handoff-check-bad handoff-timing handoff-timing-bad pin-tables pin-tables-check pin-tables-check-bad view-timing npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))
+.PHONY: handoff handoff-check-bad handoff-check-gds-bad outline-tables outline-tables-check outline-tables-check-bad
+.PHONY: handoff-timing handoff-timing-bad pin-tables pin-tables-check pin-tables-check-bad view-timing npu_cluster-views $(addsuffix -handoff,$(HANDOFF_LEVELS))

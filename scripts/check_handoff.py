@@ -2,8 +2,10 @@
 """Hand-off view check"""
 
 import argparse
+import os
 import re
 import sys
+import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
 # The kit's corners, as the Liberty of each view must state them
@@ -12,7 +14,7 @@ SDC_CORNERS = ("ss", "ff")
 
 
 class Refused(Exception):
-    pass
+    """One or more reasons, each printed on a FAIL line of its own"""
 
 
 def head(path, size=65536):
@@ -66,15 +68,112 @@ def check_spef(path, level):
     return f"design {level}"
 
 
-def check_gds(path, level):
+def read_outline(path, level):
+    """West, south, east and north edges of the level's macro in um, from its LEF"""
+    path = Path(path)
+    if not path.is_file():
+        raise Refused(f"no outline, {path.name} missing")
+    text = path.read_text(errors="replace")
+    body = re.search(rf"^MACRO {level}\s*$(.*?)^END {level}\s*$", text, re.M | re.S)
+    if not body:
+        raise Refused(f"no outline, no MACRO {level} in {path.name}")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body.group(1), re.M)
+    if not size:
+        raise Refused(f"no outline, MACRO {level} in {path.name} has no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+    if width <= 0 or height <= 0:
+        raise Refused(f"no outline, MACRO {level} in {path.name} has SIZE {width} BY {height}")
+
+    # Shift by the origin as a placement does, so the outline starts at minus ORIGIN in the GDS
+    origin = re.search(r"^\s*ORIGIN\s+([-\d.]+)\s+([-\d.]+)\s*;", body.group(1), re.M)
+    west, south = (-float(origin.group(1)), -float(origin.group(2))) if origin else (0.0, 0.0)
+
+    # Refuse a GDS cell that the LEF places elsewhere, since the outline would then move with it
+    foreign = re.search(r"^\s*FOREIGN\s+(\S+)(.*?);", body.group(1), re.M)
+    if foreign and foreign.group(2).split() not in ([], ["0", "0"], ["0", "0", "N"]):
+        raise Refused(f"FOREIGN {foreign.group(1)}{foreign.group(2).rstrip()} in {path.name}, "
+                      f"only 0 0 can be checked")
+    return west, south, west + width, south + height
+
+
+def layer_names(platform):
+    """Names of the kit's GDS layers, from its KLayout layer properties and its LEF/DEF layer map"""
+    properties = Path(platform) / "KLayout" / "asap7.lyp"
+    technology = Path(platform) / "KLayout" / "asap7.lyt"
+    for path in (properties, technology):
+        if not path.is_file():
+            raise Refused(f"no layer names, {path} missing")
+    names = {}
+    for entry in ElementTree.parse(properties).getroot().iter("properties"):
+        source = re.match(r"(\d+)/(\d+)", entry.findtext("source") or "")
+        label = re.match(r"\s*\d+\s*/\s*\d+\s+(\S.*)", entry.findtext("name") or "")
+        if source and label:
+            names[(int(source.group(1)), int(source.group(2)))] = label.group(1).strip()
+    for name, layer, datatype in re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", technology.read_text()):
+        names.setdefault((int(layer), int(datatype)), name)
+    if not names:
+        raise Refused(f"no layer names in {properties}")
+    return names
+
+
+def layer_spaces(path, level, outline, names):
+    """Space in um from each edge of the outline to the nearest shape of each layer, the hierarchy
+    flattened, with a negative space where a layer reaches past the edge"""
     import klayout.db
 
     layout = klayout.db.Layout()
     layout.read(str(path))
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [level]:
-        raise Refused(f"top cells {' '.join(tops)}, expected {level}")
-    return f"top cell {level}, {layout.cells()} cells"
+        raise Refused(f"top cell {' '.join(tops) or 'none'}, expected {level}")
+    top = layout.top_cell()
+    unit = layout.dbu
+    west, south, east, north = (round(edge / unit) for edge in outline)
+    rows = []
+    for index in layout.layer_indexes():
+        box = top.bbox(index)
+        if box.empty():
+            continue
+        info = layout.get_info(index)
+        number = f"{info.layer}/{info.datatype}"
+        spaces = (box.left - west, box.bottom - south, east - box.right, north - box.top)
+        rows.append(((info.layer, info.datatype), names.get((info.layer, info.datatype), number), number,
+                     tuple(space * unit for space in spaces)))
+    if not rows:
+        raise Refused("no shapes")
+    rows.sort()
+    return [row[1:] for row in rows], layout.cells()
+
+
+SIDES = ("west", "south", "east", "north")
+
+
+def microns(value):
+    """Three decimals, or as many as the 0.25 nm grid needs"""
+    text = f"{value:.5f}".rstrip("0")
+    return text if len(text.split(".")[1]) > 3 else f"{value:.3f}"
+
+
+def check_gds(path, level, platform):
+    outline = read_outline(path.parent / f"{level}.lef", level)
+    rows, cells = layer_spaces(path, level, outline, layer_names(platform))
+
+    # Show the least space on each side and the layers at it
+    least = []
+    for side, name in enumerate(SIDES):
+        space = min(row[2][side] for row in rows)
+        nearest = [row[0] for row in rows if abs(row[2][side] - space) < 1e-9]
+        shown = ", ".join(nearest[:3]) + (f" and {len(nearest) - 3} more" if len(nearest) > 3 else "")
+        least.append(f"{name} {microns(space)} ({shown})")
+    print(f"outline {level}: least space in um {', '.join(least)}")
+
+    # Refuse every layer that reaches past an edge
+    reasons = [f"{name} ({number}) reaches {microns(-spaces[side])} um past the {SIDES[side]} edge"
+               for name, number, spaces in rows for side in range(4) if spaces[side] < -1e-9]
+    if reasons:
+        raise Refused(*reasons)
+    width, height = outline[2] - outline[0], outline[3] - outline[1]
+    return f"top cell {level}, {cells} cells, {len(rows)} layers inside {width:.3f} x {height:.3f} um"
 
 
 # The commands of SDC 2.1, and those of them that may stand inside brackets
@@ -212,12 +311,14 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--dir", required=True)
     parser.add_argument("--corners", default="ss ff")
+    parser.add_argument("--platform", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow") + "/platforms/asap7")
     arguments = parser.parse_args()
     level = arguments.level
     folder = Path(arguments.dir)
 
     # List the files that the level hands off
-    expected = [(f"{level}.gds", check_gds), (f"{level}.lef", check_lef)]
+    expected = [(f"{level}.gds", lambda path, level: check_gds(path, level, arguments.platform)),
+                (f"{level}.lef", check_lef)]
     for corner in arguments.corners.split():
         if corner not in CORNERS:
             sys.exit(f"handoff: unknown corner {corner}")
@@ -237,7 +338,8 @@ def main():
                 raise Refused("empty")
             finding = check(path, level)
         except Refused as refusal:
-            print(f"FAIL {name}: {refusal}")
+            for reason in refusal.args:
+                print(f"FAIL {name}: {reason}")
             failures += 1
         except (OSError, RuntimeError, ValueError) as error:
             print(f"FAIL {name}: unreadable, {error}")

@@ -136,7 +136,8 @@ sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make` | The hand-off of both levels into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and SDCs, each file checked |
+| `make` | The hand-off of both levels into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and SDCs, each file checked, the GDS against the LEF's outline too |
+| `make outline-tables-check` | The space between each level's outline and its GDS layers, compared with the tables in `doc/outline/` (`make outline-tables` writes them) |
 | `make test` | The landing checks: lock, design and bench at both levels, mutants, the tile's flow through placement with its floorplan check, equivalence of the placed tile with the RTL, and early sign-off |
 | `make mac_tile-final` | The tile through clock tree, routing, fill, GDS and its views |
 | `make npu_cluster-final` | The top through clock tree, global and detailed routing, the ECO stage, fill and GDS |
