@@ -15,6 +15,34 @@ set_wire_rc -clock -layer M5
 source $::env(PNR_HOOKS)
 hook_clock_tree $cts_buffers $cts_root_buffer $cts_max_skew $cts_max_slew
 
+# Drive the tree's root from a buffer beside the clock pin
+# The timing view lumps the pin's net into one pin capacitance. With the root 59 um from the pin that
+# was 8.5 fF, part of which flat timing sees behind the net's resistance, so the top's clock driver
+# read up to 1.8 ps slower on the view than flat. Beside the pin the net is a stub, and the buffer
+# delays every register of the tree alike.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm $cts_clock_port]
+set clock_net [$clock_port getNet]
+set loads [lmap iterm [$clock_net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+if {[llength $loads] != 1} { error "cts: $cts_clock_port drives [llength $loads] pins, not the tree's root alone" }
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkbuf_pin_$cts_clock_port]
+set pin_net [odb::dbNet_create $block clknet_pin_$cts_clock_port]
+$pin_net setSigType CLOCK
+set root_input [lindex $loads 0]
+$root_input disconnect
+$root_input connect $pin_net
+[$pin_buffer findITerm A] connect $clock_net
+[$pin_buffer findITerm Y] connect $pin_net
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set buffer_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$pin_buffer getMaster] getWidth] / 2}]
+set buffer_y [expr {max([$core yMin], min([$core yMax] - [[$pin_buffer getMaster] getHeight], [$pin_box yMin]))}]
+$pin_buffer setLocation $buffer_x $buffer_y
+$pin_buffer setPlacementStatus PLACED
+$pin_buffer setSourceType TIMING
+detailed_placement
+puts "cts: [$pin_buffer getName] beside $cts_clock_port drives [[$root_input getInst] getName]"
+
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 stage_read_sdc $flow_sdc

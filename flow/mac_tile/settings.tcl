@@ -61,6 +61,7 @@ set place_fence_density 0.70
 # that the clock pins may see at TT.
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_clock_port core_clk
 set cts_max_skew 20
 set cts_max_slew 45
 set cts_setup_margin 10
