@@ -91,9 +91,10 @@ set grid_m7_pitch 10.0
 set grid_m7_width 0.544
 # South band
 # The band's rails join M3 straps of 0.09 um, one of the widths that M3 allows, and go on to M5 at
-# every tenth rail of a net (5.4 um).
+# every twentieth rail of a net (10.8 um). At every tenth the stacks' M4 landings beside the strap
+# columns still left 14 global-route edges over the reduced capacity on the flow's own placement.
 set grid_band_strap_width 0.09
-set grid_band_stack_step 10
+set grid_band_stack_step 20
 
 # Scan
 set scan_enable scan_en
