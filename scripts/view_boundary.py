@@ -15,15 +15,18 @@ class Refused(Exception):
 
 
 def worst_slacks(path):
+    """Worst slack of each group, with the paths from or to the top's ports in groups of their own."""
     if not path.is_file():
         raise Refused(f"missing {path}")
     worst = {}
     with open(path) as table:
         for row in csv.DictReader(table, delimiter="\t"):
             try:
-                key = (row["side"], row["corner"], row["mode"], row["paths"])
+                unit = row["unit"]
+                ports = unit.startswith("ports to ") or unit.endswith(" to ports")
+                key = (row["side"], row["corner"], row["mode"], row["paths"] + ("_ports" if ports else ""))
                 slack = float(row["slack_ps"])
-            except (KeyError, TypeError, ValueError):
+            except (AttributeError, KeyError, TypeError, ValueError):
                 raise Refused(f"{path}: unreadable row {row}")
             worst[key] = min(worst.get(key, slack), slack)
     return worst
@@ -61,6 +64,19 @@ def main():
                   f"view better by {optimism:+.1f} ps (at most {args.limit:.1f}) {verdict}")
             rows.append([mode, side, part.replace("_", " ") + " a tile", corner, f"{views[key]:+.1f}",
                          f"{flat[key]:+.1f}", f"{optimism:+.1f}"])
+
+    # Port paths are shown, not judged
+    # With the tiles flat, the top's port budgets count from the register nearest the mean clock
+    # arrival among the tiles' registers too, so they differ from those of the views by some ps.
+    for mode in MODES:
+        for side, corner, part in GROUPS:
+            key = (side, corner, mode, part + "_ports")
+            if key in views and key in flat:
+                words = f"{side} {part.replace('_', ' ')} a tile at {corner}, {mode}, from or to the ports"
+                print(f"view boundary: {words}: view {views[key]:+.1f} ps, flat {flat[key]:+.1f} ps (not judged, "
+                      f"the flat port budgets count from another register)")
+                rows.append([mode, side, part.replace("_", " ") + " a tile, ports", corner, f"{views[key]:+.1f}",
+                             f"{flat[key]:+.1f}", f"({views[key] - flat[key]:+.1f})"])
 
     if args.table and rows:
         header = ["Mode", "Check", "Paths", "Corner", "Views (ps)", "Flat (ps)", "View better by (ps)"]
