@@ -296,7 +296,7 @@ proc pin_names {patterns} {
 set south_load [list [expr {$floorplan_margin + [um [[$db findMaster fakeram_256x128] getWidth]] + $floorplan_row_halo}] \
     [expr {$die / 2 - 10}]]
 set south_clock [list [expr {$die / 2 - 8}] [expr {$die / 2}]]
-set south_store [list [expr {$die / 2 + 2}] [expr {$die - 4}]]
+set south_store $pins_store_span
 set west_apb_count [llength [pin_names $pins_apb]]
 set west_test_count [llength [pin_names $pins_test]]
 set west_pitch [expr {$pins_min_tracks * [um [[[$db getTech] findLayer $pins_west_layer] getPitch]]}]
