@@ -114,7 +114,8 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_inputs
 
 # Place for timing and routes
-global_placement -incremental -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $place_routability_target \
+    -density $place_density -random_seed $place_seed
 
 # Repair
 estimate_parasitics -placement
