@@ -185,7 +185,7 @@ handoff-timing-bad: $(addprefix $(HANDOFF)/mac_tile/,mac_tile.v mac_tile.spef ma
 	@echo "handoff_timing refused the missing SDC, as it must"
 
 npu_cluster-views: $(NPU_CLUSTER_VIEWS)
-handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check
+handoff: $(addsuffix -handoff,$(HANDOFF_LEVELS)) pin-tables-check outline-tables-check
 
 # The check on a copy of the tile's hand-off whose GDS holds an M4 rectangle 0.5 um past the east edge,
 # which must fail on that layer and edge alone, after the real tile has passed
