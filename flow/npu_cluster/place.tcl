@@ -105,6 +105,19 @@ foreach {pattern port} $place_at_pins {
 # Buffer every port, the test inputs too, since they switch in shift
 buffer_ports
 
+# Keep the port buffers through the repairs
+# Setup repair took out the buffers of apb_paddr[8] and apb_paddr[9] on one netlist, and sign-off asks
+# for a buffer at every port that switches. The nets between the ports and their buffers stay as they are.
+set kept_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    if {![string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} continue
+    $net setDoNotTouch 1
+    incr kept_ports
+}
+puts "place: $kept_ports nets between ports and their buffers kept as they are"
+
 # Time the functional mode as sign-off does for placement and repair
 # scan_en and test_mode are held at 0 from here to the end of setup repair. Their own paths at 943 ps
 # are no requirement, since shift runs at 10 ns and test_mode is static, and they drew the repair away
