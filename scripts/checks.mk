@@ -278,14 +278,11 @@ VIEW_BOUNDARY = python3 scripts/view_boundary.py --limit $(VIEW_BOUNDARY_LIMIT)
 VIEW_BOUNDARY_OUT := $(CHECKS)/view_boundary
 TOP_SIGNOFF_DIR ?= $(BUILD)/npu_cluster/so_full
 
-# The timing on the views runs beside the flat one, which takes four times as long.
 check-view-boundary:
-	@status=0; mkdir -p $(VIEW_BOUNDARY_OUT); \
-	$(WORST_PATHS) --level npu_cluster --signoff $(TOP_SIGNOFF_DIR) --boundary 'u_tile_*' --out $(VIEW_BOUNDARY_OUT) \
-		> $(VIEW_BOUNDARY_OUT)/views.log 2>&1 & views=$$!; \
+	@status=0; \
+	$(WORST_PATHS) --level npu_cluster --signoff $(TOP_SIGNOFF_DIR) --boundary 'u_tile_*' --out $(VIEW_BOUNDARY_OUT) || status=1; \
 	$(WORST_PATHS) --level npu_cluster --signoff $(TOP_SIGNOFF_DIR) --name npu_cluster_flat --blocks 8 \
 		--block-signoff $(TILE_SIGNOFF_DIR) --compare none --boundary 'u_tile_*' --out $(VIEW_BOUNDARY_OUT) || status=1; \
-	wait $$views || status=1; cat $(VIEW_BOUNDARY_OUT)/views.log; \
 	$(VIEW_BOUNDARY) --views $(VIEW_BOUNDARY_OUT)/npu_cluster_paths.tsv --flat $(VIEW_BOUNDARY_OUT)/npu_cluster_flat_paths.tsv \
 		--table $(VIEW_BOUNDARY_OUT)/table.rst || status=1; \
 	$(call checks_verdict,$@)
