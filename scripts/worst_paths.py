@@ -379,13 +379,14 @@ def run_session(arguments, level, session, files, out):
                        WORST_BLOCK=arguments.block, WORST_SPEF=str(files["spef"]),
                        WORST_BLOCK_SPEF=str(files.get("block_spef", "")), WORST_ROLE=ROLES[corner],
                        WORST_ROOT=str(arguments.root.resolve()), WORST_SDC=" ".join(files["sdc"]),
-                       WORST_BOUNDARY=arguments.boundary)
+                       WORST_BOUNDARY=arguments.boundary, WORST_DB=str(files.get("database", "")))
+    timer = arguments.database_timer if files.get("database") else arguments.timer
     log = folder / "session.log"
     print(f"worst paths {level} {side} {corner} {mode}: timing", flush=True)
     started = time.time()
     try:
         with open(log, "w") as channel:
-            result = subprocess.run(arguments.timer + [str(arguments.script.resolve())], env=environment,
+            result = subprocess.run(timer + [str(arguments.script.resolve())], env=environment,
                                     stdout=channel, stderr=subprocess.STDOUT, timeout=arguments.timeout, cwd=folder)
     except subprocess.TimeoutExpired:
         raise ReportError(f"no result after {arguments.timeout} s, see {log}")
@@ -414,6 +415,11 @@ def session_files(arguments, level, config, modes, session):
         need_file(arguments.root / sdc, "SDC")
     files["netlists"] = [need_file(arguments.netlist or signoff / "layout/final.v", "netlist")]
     files["spef"] = need_file(str(arguments.spef or signoff / "parasitics/{corner}.spef").format(corner=corner), "SPEF")
+    # Read sign-off's own database where no copy is timed flat
+    # The port budgets count from the register nearest the mean clock arrival. Linked from the netlist,
+    # the top's session picked another of several registers within a femtosecond of it than sign-off did.
+    if not arguments.blocks and not arguments.netlist:
+        files["database"] = need_file(signoff / "layout/final.odb", "sign-off database")
     files["liberty"] = kit_liberty(arguments.flow_home, corner, signoff)
     files["liberty"] += macro_liberty(config, corner, arguments.root, arguments.flow_home,
                                       arguments.block if arguments.blocks else None)
@@ -474,10 +480,13 @@ def main():
                         help="hold the worst slack to the figure of sign-off's report.json")
     parser.add_argument("--reparse", action="store_true", help="read the session folders again without timing")
     parser.add_argument("--timer", default="sta -no_init -no_splash -exit")
+    parser.add_argument("--database-timer", default="openroad -no_init -no_splash -exit",
+                        help="timer of the sessions that read sign-off's database")
     parser.add_argument("--script", type=Path, default=Path(__file__).with_suffix(".tcl"))
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for one session")
     arguments = parser.parse_args()
     arguments.timer = arguments.timer.split()
+    arguments.database_timer = arguments.database_timer.split()
     arguments.count = {"setup": arguments.setup_count, "hold": arguments.hold_count}
     name = arguments.name or arguments.level
     out = arguments.out / name

@@ -11,8 +11,12 @@ file mkdir $out_dir
 # The kit's 1212 warnings (timing groups on output ports) repeat for every library and say nothing.
 suppress_msg 1212
 foreach library $::env(WORST_LIBERTY) { read_liberty $library }
-foreach netlist $::env(WORST_NETLISTS) { read_verilog $netlist }
-link_design -no_black_boxes $::env(WORST_TOP)
+if {$::env(WORST_DB) ne ""} {
+    read_db $::env(WORST_DB)
+} else {
+    foreach netlist $::env(WORST_NETLISTS) { read_verilog $netlist }
+    link_design -no_black_boxes $::env(WORST_TOP)
+}
 
 # Find the tile copies that are timed on their own netlists
 set blocks {}
