@@ -59,8 +59,8 @@ tile's hand-off with the SS view in place of the FF one, with an empty
 netlist, without the SPEF, with an M4 rectangle 0.5 um past the east edge of
 the GDS, and with the two SDC cases below, and each of them must fail.
 
-Both levels are signed off (runs ``mac_tile-route-3`` and
-``npu_cluster-route-3`` of release 1.0), and their hand-off comes from the databases that
+Both levels are signed off (runs ``mac_tile-route-4`` and
+``npu_cluster-route-4`` of release 1.1), and their hand-off comes from the databases that
 sign-off judged.
 
 Outlines and pins
@@ -188,7 +188,7 @@ slack differs by more than 0.5 ps, if the count of untimed register inputs
 differs, or if any result is missing. ``make handoff-timing-bad`` shows it
 failing on a hand-off SDC whose tile inputs arrive 10 ps later, and on a
 missing shift SDC. The figures below are worst slacks in ps from the run of
-release 1.0 (run ``release-1.0``) on the final layouts that the hand-off
+release 1.1 (run ``release-1.1``) on the final layouts that the hand-off
 holds. Every figure of the hand-off SDCs equals that of the project's
 constraints to the last digit, on the port paths too.
 
@@ -196,18 +196,21 @@ constraints to the last digit, on the port paths too.
 Level            Mode    Corner  Setup, project  Setup,          Hold, project   Hold,
                                                  hand-off                        hand-off
 ===============  ======  ======  ==============  ==============  ==============  ==============
-``mac_tile``     func    SS      +29.941         +29.941         +22.867         +22.867
-``mac_tile``     func    FF      +215.373        +215.373        +9.969          +9.969
-``mac_tile``     shift   SS      +4,765.957      +4,765.957      +22.867         +22.867
-``mac_tile``     shift   FF      +4,872.374      +4,872.374      +9.969          +9.969
-``npu_cluster``  func    SS      +11.580         +11.580         +26.507         +26.507
-``npu_cluster``  func    FF      +254.227        +254.227        +10.104         +10.104
-``npu_cluster``  shift   SS      +518.421        +518.421        +26.507         +26.507
-``npu_cluster``  shift   FF      +711.403        +711.403        +10.104         +10.104
+``mac_tile``     func    SS      +33.661         +33.661         +21.229         +21.229
+``mac_tile``     func    FF      +217.007        +217.007        +9.476          +9.476
+``mac_tile``     shift   SS      +4,770.689      +4,770.689      +21.229         +21.229
+``mac_tile``     shift   FF      +4,874.006      +4,874.006      +9.476          +9.476
+``npu_cluster``  func    SS      +16.181         +16.181         +28.794         +28.794
+``npu_cluster``  func    FF      +244.027        +244.027        +10.105         +10.105
+``npu_cluster``  shift   SS      +552.849        +552.849        +28.794         +28.794
+``npu_cluster``  shift   FF      +708.339        +708.339        +10.105         +10.105
 ===============  ======  ======  ==============  ==============  ==============  ==============
 
-These figures come from the flow's SPEF and OpenSTA. Sign-off extracts the
-wires afresh, so its own slacks differ from them.
+The hand-off SPEF is extracted as sign-off extracts it, with OpenROAD's
+extraction, the kit's rules and its via resistances, and it equals sign-off's
+own SPEF but for its date line. These figures are therefore sign-off's own
+worst slacks of each mode and corner (runs ``mac_tile-route-4`` and
+``npu_cluster-route-4``).
 
 Parasitics
 ----------
@@ -216,7 +219,7 @@ One SPEF serves both corners. Sign-off times SS with maximum and FF with
 minimum RC, but the ASAP7 platform has a single RC rule set: its OpenRCX
 rules (``rcx_patterns.rules``) hold one density model, its ``setRC.tcl``
 one set of layer values, and the flow extracts each level once with those
-rules. So you should read ``LEVEL.spef`` at SS and at FF alike (in OpenSTA,
+rules, in OpenROAD as sign-off does. So you should read ``LEVEL.spef`` at SS and at FF alike (in OpenSTA,
 ``read_spef -corner`` once for each corner when both are loaded). The SPEF
 is in ns and pF, and the SDC in ps and fF.
 
@@ -342,19 +345,42 @@ which is an index of every table.
 ===============  ======  ============  =============  =============  ==============
 View             Corner  Clock         Late (ps)      Early (ps)     Minimum period
 ===============  ======  ============  =============  =============  ==============
-``mac_tile``     SS      ``core_clk``  185.5          169.4          913.1 ps
-``mac_tile``     TT      ``core_clk``  140.4          125.5          638.0 ps
-``mac_tile``     FF      ``core_clk``  114.1          100.1          494.2 ps
-``npu_cluster``  SS      ``core_clk``  395.1          314.5          934.7 ps
-``npu_cluster``  SS      ``apb_clk``   291.8          240.1          1,644.5 ps
-``npu_cluster``  TT      ``core_clk``  290.2          237.5          671.1 ps
-``npu_cluster``  TT      ``apb_clk``   222.2          185.4          1,099.9 ps
-``npu_cluster``  FF      ``core_clk``  232.1          191.5          536.8 ps
-``npu_cluster``  FF      ``apb_clk``   182.7          151.9          800.6 ps
+``mac_tile``     SS      ``core_clk``  215.4          195.8          909.4 ps
+``mac_tile``     TT      ``core_clk``  163.1          145.3          637.3 ps
+``mac_tile``     FF      ``core_clk``  132.8          116.3          492.4 ps
+``npu_cluster``  SS      ``core_clk``  449.3          362.3          920.6 ps
+``npu_cluster``  SS      ``apb_clk``   357.0          278.7          1,569.4 ps
+``npu_cluster``  TT      ``core_clk``  334.2          270.5          667.8 ps
+``npu_cluster``  TT      ``apb_clk``   263.6          210.2          1,068.8 ps
+``npu_cluster``  FF      ``core_clk``  267.8          217.6          541.1 ps
+``npu_cluster``  FF      ``apb_clk``   209.6          169.2          791.4 ps
 ===============  ======  ============  =============  =============  ==============
 
-The tile's views were compared with the tile's own sign-off at its boundary
-paths, at SS for setup and at FF for hold, in the functional mode.
+The tile's views are timed against flat timing of the top at the tiles'
+pins. ``make check-view-boundary`` times the top on the tiles' views, as
+sign-off does, and again with every tile copy flat on the tile's netlist and
+sign-off's SPEFs of both levels. It takes the worst setup at SS and hold at
+FF of the paths into and out of the tile copies, in both modes, and fails
+where a view reads more than 1 ps better than flat. The table below is that
+of release 1.1. No view figure reads more than 0.2 ps better than flat, so
+you need no margin on paths that start or end at a tile's pins when you keep
+the tiles as views. Hold into a tile reads 7.4 ps worse on the views.
+
+The paths between the top's ports and the tiles are shown apart, in
+brackets, and not judged. With the tiles flat, the top's port budgets count
+from the register nearest the mean clock arrival among the tiles' registers
+too, so those rows compare two sets of budgets rather than the views. If you
+keep the tiles flat, derive any port budget again from the registers that
+the cluster was signed off with.
+
+.. The table below is generated by scripts/view_boundary.py.
+
+.. include:: views/boundary.rst
+
+The comparison below is that of the tile's layout of release 1.0 (run
+``mac_tile-route-3``) and was not repeated for release 1.1. The tile's views
+were compared with the tile's own sign-off at its boundary paths, at SS for
+setup and at FF for hold, in the functional mode.
 
 - The sign-off figures are the worst slacks of the paths from an input port
   and to an output port among the endpoint slacks of the sign-off's timing
