@@ -22,19 +22,19 @@ npu_cluster,bench_macs_per_cycle_conv1x1,253.4
 npu_cluster,bench_macs_per_cycle_conv3x3,256
 npu_cluster,bench_macs_per_cycle_int13,128
 npu_cluster,bench_peak_macs_per_cycle,256
-npu_cluster,cell_area_um2,9147.71
-npu_cluster,core_area_um2,73630.8
+npu_cluster,cell_area_um2,9195.68
+npu_cluster,core_area_um2,73338.1
 npu_cluster,die_area_um2,74218.1
 npu_cluster,die_aspect_ratio,1
 npu_cluster,excepted_endpoints,3542
 npu_cluster,exceptions,14
-npu_cluster,hold_slack_ns,0.010054
+npu_cluster,hold_slack_ns,0.010105
 npu_cluster,mac_rate_ratio,0.989844
 npu_cluster,mac_rate_ratio_int13,0.5
 npu_cluster,max_delays_ns,0.943
 npu_cluster,period_ns,0.943
-npu_cluster,power_mw,181.022
-npu_cluster,setup_slack_ns,0.019144
-npu_cluster,synth_cells,49065
+npu_cluster,power_mw,181.831
+npu_cluster,setup_slack_ns,0.016181
+npu_cluster,synth_cells,49112
 npu_cluster,timed_endpoints,45582
-npu_cluster,wire_length_um,671441
+npu_cluster,wire_length_um,672433
