@@ -152,7 +152,7 @@ set place_at_pins {{^u_core_reset_sync\.} core_rst_n}
 # The route and final stages report the flow's view, then the functional and the shift mode as
 # sign-off times them. A route that leaves violations keeps its database for an ECO on it, and for
 # sign-off's routing check, which counts them again.
-set flow_stage_settings {flow/npu_cluster/backend.tcl}
+set flow_stage_settings {flow/npu_cluster/backend.tcl flow/npu_cluster/channels.tcl}
 set flow_stage_views {flow/npu_cluster/views.tcl}
 set flow_report_modes {func constraints/npu_cluster.sdc signoff shift constraints/npu_cluster_shift.sdc shift}
 set flow_stage_check 0
