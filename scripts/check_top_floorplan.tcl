@@ -104,7 +104,7 @@ foreach inst [$block getInsts] {
         lassign $channel x0 y0 x1 y1
         if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
         if {[regexp {^FILLER} [$master getName]]} continue
-        if {[regexp {^(BUF|INV|TAPCELL)} [$master getName]]} { incr repeaters } else { lappend logic [$inst getName] }
+        if {[regexp {^(BUF|INV|CKINV|TAPCELL)} [$master getName]]} { incr repeaters } else { lappend logic [$inst getName] }
         break
     }
 }
@@ -244,7 +244,7 @@ proc next_link {net port} {
                     lappend found [list flop $inst]
                 } elseif {[[$inst getMaster] getName] eq $::macro_tile && [regexp "^${::scan_in_port}\\\[(\[0-9\]+)\\\]\$" $pin -> bit]} {
                     lappend found [list tile $inst $bit]
-                } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
                     set out [[$inst findITerm Y] getNet]
                     if {$out ne "NULL"} { lappend deeper $out }
                 }
