@@ -200,9 +200,9 @@ Level            Mode    Corner  Setup, project  Setup,          Hold, project  
 ``mac_tile``     func    FF      +217.007        +217.007        +9.476          +9.476
 ``mac_tile``     shift   SS      +4,770.689      +4,770.689      +21.229         +21.229
 ``mac_tile``     shift   FF      +4,874.006      +4,874.006      +9.476          +9.476
-``npu_cluster``  func    SS      +16.181         +16.181         +28.794         +28.794
-``npu_cluster``  func    FF      +244.027        +244.027        +10.105         +10.105
-``npu_cluster``  shift   SS      +552.849        +552.849        +28.794         +28.794
+``npu_cluster``  func    SS      +15.243         +15.243         +28.330         +28.330
+``npu_cluster``  func    FF      +243.693        +243.693        +10.105         +10.105
+``npu_cluster``  shift   SS      +552.849        +552.849        +28.330         +28.330
 ``npu_cluster``  shift   FF      +708.339        +708.339        +10.105         +10.105
 ===============  ======  ======  ==============  ==============  ==============  ==============
 

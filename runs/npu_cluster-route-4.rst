@@ -122,14 +122,14 @@ Level            Mode   Corner  Flow setup  Sign-off  Flow hold  Sign-off
 ``mac_tile``     func   FF      +204.2      +217.0    +9.5       +9.5
 ``mac_tile``     shift  SS      +4,747.8    +4,770.7  +21.8      +21.2
 ``mac_tile``     shift  FF      +4,861.2    +4,874.0  +9.5       +9.5
-``npu_cluster``  func   SS      +15.8       +16.2     +28.8      +28.8
-``npu_cluster``  func   FF      +240.4      +244.0    +10.1      +10.1
-``npu_cluster``  shift  SS      +543.0      +552.8    +28.8      +28.8
+``npu_cluster``  func   SS      +16.5       +15.2     +28.3      +28.3
+``npu_cluster``  func   FF      +240.6      +243.7    +10.1      +10.1
+``npu_cluster``  shift  SS      +543.0      +552.8    +28.3      +28.3
 ``npu_cluster``  shift  FF      +708.6      +708.3    +10.1      +10.1
 ===============  =====  ======  ==========  ========  =========  ========
 
 Every hold figure and the setup at SS in the functional mode, which bind,
-agree within 0.6 ps. Five setup figures do not agree within 2 ps, and none
+agree within 1.3 ps. Five setup figures do not agree within 2 ps, and none
 binds. Each is a path that the router's timer reads otherwise than OpenSTA,
 on the same SPEF:
 
@@ -252,6 +252,18 @@ reading that layout:
   ``apb_paddr[8]`` and ``apb_paddr[9]``, which sign-off's electrical check
   refused. The nets between the ports and their buffers now stay as they
   are, which keeps all 492 buffers.
+- **A gate in a channel.** The first clean build of the release commit
+  failed the final floorplan check, which the development build had not
+  run: the routed repair had upsized a NOR2 of ``g_rmw[1]`` and legalized
+  it into the row that straddles a channel's edge, 86 nm inside the
+  channel. The ECO stage now moves such cells out after the repair, with
+  the channels closed to all but repeaters, and routes their nets again (one
+  cell, three nets, no marker). Hard blockages over the channels during the
+  repair were tried first; the repair then mended no setup and the layout
+  ended at -48.3 ps.
+- **The check's scan trace.** The same check stopped chain 5 at a
+  ``CKINVDCx20`` that the repair had put into the link to ``scan_out[5]``.
+  The check now counts clock inverters as repeaters and follows them.
 
 The global route of the final layout::
 
