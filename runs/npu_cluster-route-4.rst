@@ -187,10 +187,9 @@ copy read up to 1.8 ps slower on the view (``clkbuf_leaf_5_core_clk``: 37.9
 against 36.6 ps). A buffer beside the tile's clock pin now drives the tree's
 root (run ``mac_tile-route-4``), and the pin's capacitance is 1.3 fF.
 
-On this run's layouts, timed from the top's sign-off folder of this layout
-(a ``--only timing`` run, whose figures equal the recorded run's) and the
-tile's recorded run, no view reads more than 0.2 ps better than flat
-(``doc/views/boundary.rst``)::
+On this run's layouts, ``make check-view-boundary`` in the clean build of
+release 1.1 (run ``release-1.1``, on the ``so_full`` folders of both levels)
+finds no view more than 0.2 ps better than flat (``doc/views/boundary.rst``)::
 
     =====  =====  ==================  ======  ==========  =========  ===================
     Mode   Check  Paths               Corner  Views (ps)  Flat (ps)  View better by (ps)
@@ -203,16 +202,16 @@ tile's recorded run, no view reads more than 0.2 ps better than flat
     shift  setup  out of a tile       SS      +9240.3     +9240.7    -0.4
     shift  hold   into a tile         FF      +55.9       +63.3      -7.4
     shift  hold   out of a tile       FF      +33.2       +33.0      +0.2
-    func   setup  into a tile, ports  SS      +112.4      +118.1     (-5.8)
-    func   hold   into a tile, ports  FF      +48.7       +47.7      (+1.0)
-    shift  setup  into a tile, ports  SS      +6594.4     +6600.1    (-5.8)
-    shift  hold   into a tile, ports  FF      +48.7       +47.7      (+1.0)
+    func   setup  into a tile, ports  SS      +111.4      +119.2     (-7.8)
+    func   hold   into a tile, ports  FF      +48.4       +47.7      (+0.7)
+    shift  setup  into a tile, ports  SS      +6593.4     +6601.2    (-7.8)
+    shift  hold   into a tile, ports  FF      +48.4       +47.7      (+0.7)
     =====  =====  ==================  ======  ==========  =========  ===================
 
 Paths between the top's ports and the tiles are shown in brackets and not
 judged. With the tiles flat, the top's port budgets count from the register
 nearest the mean clock arrival among the tiles' registers too (a tile
-register 5.9 ps later on the worst scan input of the layout of release 1.0),
+register, so the worst port path into a tile reads 7.8 ps better flat),
 so those rows compare two sets of budgets. The integration notes no longer
 ask for a margin on paths at the tiles' pins.
 
@@ -223,9 +222,7 @@ session on the views, linked from the netlist, picked another register than
 sign-off for the port budgets, among several within a femtosecond of the
 mean arrival, and read the same 17.03 ps on its own. ``scripts/worst_paths.py``
 now reads sign-off's own database wherever no copy is timed flat, in
-OpenROAD, and gives sign-off's worst slack in every session. The views' row
-of the table above comes from that script run by hand on the same folders,
-after the make target's flat timing.
+OpenROAD, and gives sign-off's worst slack in every session.
 
 The layout
 ----------
@@ -285,37 +282,40 @@ project's own row ``npu_cluster-grt`` with these figures.
 Sign-off
 --------
 
-The run with ``--record`` (``build/npu_cluster/so_record``, 27 minutes at 8
-cores) ended in ``SIGNOFF PASS``. It read the tile's power from
-``build/mac_tile/so_full``, a copy of the tile's recorded run of the same
-layout, since the rebuilt build folder held no other::
+The development build's run with ``--record`` of the layout before the
+channel fix (``build/npu_cluster/so_record``, 27 minutes at 8 cores) ended in
+``SIGNOFF PASS`` at +16.2 ps of setup and +10.1 ps of hold. After the fix the
+final layout was signed off in the clean build of release 1.1 (run
+``release-1.1``): the run with ``--record`` (25 minutes at 8 cores, beside
+``make signoff``'s checks) ended in ``SIGNOFF PASS``, and its figures are
+those of ``runs/signoff.csv``::
 
-    PASS  slack        42 of 42 items passed, 281 s
-    PASS  power        4 of 4 items passed, 878 s
-    PASS  ir           2 of 2 items passed, 1079 s
+    PASS  slack        42 of 42 items passed, 283 s
+    PASS  routing      6 of 6 items passed, 732 s
+    PASS  power        4 of 4 items passed, 767 s
+            note: each mac_tile counts with the 10.14 mW of its own run
+    PASS  ir           2 of 2 items passed, 967 s
             note: static, with ideal supplies: VDD at the 375 points of power.sources; VSS at the 375 points of power.sources
-    PASS  drc          3 of 3 items passed, 1562 s
+    PASS  drc          3 of 3 items passed, 1508 s
             note: the deck ran on 157 of the die's 784 windows; --seed draws others
-    PASS  mutants      2 of 2 items passed, 1626 s
-            note: survivor 14 (all): rtl/tile/mac_tile.sv:81: u_tile_2.stage_enable[7] stuck at 1
-            note: survivor 18 (all): rtl/top/conv_sequencer.sv:97: bit 5 of the value after 'if (!reset_n) begin' inverted, in the logic of u_sequencer.blocks_left (Yosys's $mux, pin Y, bit 5 of 16)
-            note: survivor 105 (control): rtl/top/conv_sequencer.sv:84: u_control.stop stuck at 0 in '~stop', in the logic of u_sequencer.issue
-    figures: ... synth_cells=49112 ... cell_area_um2=9195.7 wire_length_um=6.7243e+05 power_mw=181.83 period_ns=0.943 setup_slack_ns=0.016181 hold_slack_ns=0.010105
+    figures: ... synth_cells=49112 ... cell_area_um2=9195.7 wire_length_um=6.7252e+05 power_mw=181.83 period_ns=0.943 setup_slack_ns=0.015243 hold_slack_ns=0.010105 ...
     SIGNOFF PASS npu_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The flow's SPEF of the final layout equals sign-off's ``SS.spef`` but for the
-date line (123,327.1 fF over 70,710 nets in both).
+The flow's SPEF of the layout before the channel fix equals sign-off's
+``SS.spef`` but for the date line (123,327.1 fF over 70,710 nets in both);
+the hand-off timing of the final layout gives sign-off's figures to the last
+digit.
 
 ============================  ======================  ======================
-Figure (sign-off)             Run 3 (release 1.0)     Run 4
+Figure (sign-off)             Run 3 (release 1.0)     Run 4 (release 1.1)
 ============================  ======================  ======================
-Setup, func, SS               +19.1 ps                +16.2 ps
+Setup, func, SS               +19.1 ps                +15.2 ps
 Hold, func, FF                +10.1 ps                +10.1 ps
 Setup, shift, SS              +518.0 ps               +552.8 ps
 Static drop, VDD and VSS      2.23%, 1.62%            2.24%, 1.63%
 Power at TT                   181.0 mW                181.8 mW
 Cell area                     9,147.7 um2             9,195.7 um2
-Wire length                   671,441 um              672,433 um
+Wire length                   671,441 um              672,519 um
 Global route overflow         5 edges (1, 9)          4 edges (9, 3)
 Synthesized cells             49,065                  49,112
 ============================  ======================  ======================

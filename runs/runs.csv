@@ -10,3 +10,5 @@ mac_tile-route-2,mac_tile,route,38.4,0.0,9.8,0,0,2714.4,-
 npu_cluster-route-2,npu_cluster,route,25.5,0.0,9.6,32,0,9149.5,feeea68
 mac_tile-route-3,mac_tile,route,38.4,0.0,9.8,0,0,2714.4,9a5241a
 npu_cluster-route-3,npu_cluster,route,19.1,0.0,10.1,5,0,9147.7,9a5241a
+mac_tile-route-4,mac_tile,route,33.7,0.0,9.5,0,0,2701.3,fee798c
+npu_cluster-route-4,npu_cluster,route,15.2,0.0,10.1,4,0,9195.7,fee798c

@@ -33,8 +33,8 @@ npu_cluster,mac_rate_ratio,0.989844
 npu_cluster,mac_rate_ratio_int13,0.5
 npu_cluster,max_delays_ns,0.943
 npu_cluster,period_ns,0.943
-npu_cluster,power_mw,181.831
-npu_cluster,setup_slack_ns,0.016181
+npu_cluster,power_mw,181.834
+npu_cluster,setup_slack_ns,0.015243
 npu_cluster,synth_cells,49112
 npu_cluster,timed_endpoints,45582
-npu_cluster,wire_length_um,672433
+npu_cluster,wire_length_um,672519
