@@ -91,8 +91,10 @@ The tile's recorded figures equal those of its development run
 the layout before the channel fix (setup +15.2 ps at SS against +16.2 ps,
 672,519 um of wire against 672,433). ``runs/signoff.csv`` is the file that
 the recorded runs wrote. The landing checks (``.ci/run``, with an empty
-home) passed on a clean checkout of the release commit in 15 minutes
-(``landing: 8 passed, 0 failed``).
+home) passed on a clean checkout of commit ``eb9e285`` in 15 minutes
+(``landing: 8 passed, 0 failed``). The commits from there to the release
+change the top's flow after placement, its floorplan check, the worst-path
+and view checks and documents, none of which the landing checks run.
 
 Against release 1.0
 -------------------
