@@ -94,7 +94,9 @@ the recorded runs wrote. The landing checks (``.ci/run``, with an empty
 home) passed on a clean checkout of commit ``eb9e285`` in 15 minutes
 (``landing: 8 passed, 0 failed``). The commits from there to the release
 change the top's flow after placement, its floorplan check, the worst-path
-and view checks and documents, none of which the landing checks run.
+and view checks and documents, none of which the landing checks run. They
+passed again on a clean checkout of ``6607d46``, after the release
+(``landing: 8 passed, 0 failed``).
 
 Against release 1.0
 -------------------
