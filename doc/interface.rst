@@ -170,6 +170,7 @@ Address    Name              Access  Reset     Fields
 ``0x00C``  ``CONFIG``        R       constant  bits 7 to 0 ``ROWS``
 ``0x010``  ``ACCUM_CYCLES``  R       0         cycles of block accumulation in the last layer
 ``0x014``  ``ARRAY_BEATS``   R       0         activation beats sent to the tiles in the last layer
+``0x018``  ``SAT_COUNT``     R       0         output values clipped in the last layer (release 1.2 and later)
 ``0x040``  ``LAYER_MODE``    R/W     none      descriptor, see below
 ``0x044``  ``BLOCK_SHAPE``   R/W     none      descriptor
 ``0x048``  ``BLOCK_COUNT``   R/W     none      descriptor
@@ -199,6 +200,46 @@ Both are cleared when the core takes a start and are frozen when the layer
 ends, and they can be read only while ``STATUS.BUSY`` is 0 (a read while it is
 1 returns 0). A beat carries 16 x ``ROWS`` multiplications in
 INT8 and 8 x ``ROWS`` in INT13.
+
+``SAT_COUNT`` exists from release 1.2, which adds it to the signed-off
+release 1.1 by a functional ECO. In a build without the ECO, ``0x018`` is an
+unlisted address, so a read returns 0 and every access completes with
+``apb_pslverr`` at 1. With the ECO, ``SAT_COUNT`` counts the output values of
+the last layer that the output stage clipped: values whose rounded result lay
+outside the output format's range (-128 to 127 in INT8, -4096 to 4095 in
+INT13) and which left on the store link at the nearer limit. Every output
+value that leaves on the store link counts once, so a layer's count is at
+most the number of its output values. The outputs of every layer kind can
+clip:
+
+==============================  ==============================================
+Layer                           Clipped value
+==============================  ==============================================
+Convolution, ``FUNCTION`` 0     the requantized sum ``q`` before saturation
+Convolution with SiLU or GELU   the function's output after ``OUT_SHIFT``
+Softmax                         the output after ``OUT_FRAC``
+Layer norm and group norm       the normalized output
+==============================  ==============================================
+
+The intermediate saturation to INT16 ahead of SiLU and GELU is not counted,
+because its value is not an output. The unused lanes of a vector layer's last
+beat of a reduction are not output values and are never counted. A value
+counts when it leaves the vector engine for the store path. In a layer that
+ends without an error, each of these values leaves on the store link. After a
+load link error ``STATUS.BUSY`` stays 1, so the register reads 0 until a core
+reset clears it.
+
+``SAT_COUNT`` is 32 bits wide, because a layer within the descriptor's limits
+has at most 65,535 x 65,535 = 4,294,836,225 outputs (a vector layer of the
+largest ``COUNT`` and ``LENGTH``) and so cannot overflow it. A convolution
+layer has at most 65,535 blocks of 128 x 16 outputs, which is 134,215,680.
+Like ``ACCUM_CYCLES``, it is cleared when the core takes a start and frozen
+when the layer ends, it can be read only while ``STATUS.BUSY`` is 0 (a read
+while it is 1 returns 0), and a write completes with ``apb_pslverr`` at 1 and
+changes nothing. The count lives in the ``core_clk`` domain. ``core_rst_n``
+alone clears it to 0, also in the middle of a layer. ``apb_rst_n`` alone
+leaves it as it is, so a read after an APB reset returns the count of the last
+layer (or 0 while a layer that the core has already taken is still running).
 
 ============  =========================================================
 Error code    Cause
