@@ -99,6 +99,12 @@ from = ["u_control.accum_cycles", "u_control.array_beats"]
 gated_by = ["u_apb.u_sync_busy.stage_2"]
 reason = "the counters are frozen while the core is not busy, and a read returns them only while the synchronized busy level is low"
 
+[[crossing]]
+scheme = "qualified"
+from = ["eco_u_control.saturation_count"]
+gated_by = ["u_apb.u_sync_busy.stage_2"]
+reason = "SAT_COUNT is frozen while the core is not busy, and its read register loads it only while the synchronized busy level is low"
+
 # Unread inputs
 [[allow]]
 what = "unread_input"
@@ -868,3 +874,27 @@ sources.VSS = [
     ["M9", 238.715, 260.715],
 ]
 # Feed points end
+
+# The ECO's start: the final routed top of release 1.1, rebuilt by make from the frozen scripts
+[frozen]
+start = "build/npu_cluster/final/npu_cluster.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco*"]
+reason = "eco* are the ECO's own cells (its gates, its registers and the buffers of its repair), which join the clock tree's leaves and the scan chains"
+
+# The ECO's own targets
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000

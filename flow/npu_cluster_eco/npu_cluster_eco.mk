@@ -3,6 +3,7 @@
 NPU_CLUSTER_ECO := $(BUILD)/npu_cluster_eco
 NPU_CLUSTER_ECO_SOURCE := $(NPU_CLUSTER_ECO)/src
 NPU_CLUSTER_ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_HOOKS := tools/eco_hooks.tcl
 NPU_CLUSTER_ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/npu_cluster_eco.json"))["files"]))')
 NPU_CLUSTER_ECO_SOURCE_KEY := $(call content_key,npu_cluster_eco-source,$(NPU_CLUSTER_ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*/*.sv)),)
 
@@ -19,3 +20,41 @@ $(NPU_CLUSTER_ECO_SOURCE)/applied: $(NPU_CLUSTER_ECO_SOURCE_KEY)
 npu_cluster_eco-source: $(NPU_CLUSTER_ECO_SOURCE)/applied
 
 .PHONY: npu_cluster_eco-source
+
+# Synthesis of the patched RTL, with the frozen script and the base top's settings
+# The bench's patch does not reach synthesis: the key holds the RTL and its patch only.
+NPU_CLUSTER_ECO_SYNTH_KEY := $(call content_key,npu_cluster_eco-synth,tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS) eco/rtl.patch $(NPU_CLUSTER_RTL),$(TOOL_VERSIONS))
+$(NPU_CLUSTER_ECO)/synth/npu_cluster.v: $(NPU_CLUSTER_ECO_SYNTH_KEY) $(NPU_CLUSTER_TILE_LIB_SS) | $(NPU_CLUSTER_ECO_SOURCE)/applied
+	@rm -rf $(@D)/stages
+	@$(call logged,$(@D)/synth.log,$(SYNTH_CMD) top npu_cluster rtl "$(NPU_CLUSTER_ECO_RTL)" sdc $(NPU_CLUSTER_SDC) netlist $@ \
+		stages $(@D)/stages report_dir $(@D)/reports threads $(THREADS) macro_libs "$(NPU_CLUSTER_MACRO_LIBS)" \
+		blackboxes mac_tile allow DFFASRHQNx1_ASAP7_75t_L path_names 1 slvt 1)
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Target netlist: the patched synthesis with the routed top's scan structure and port buffers
+$(NPU_CLUSTER_ECO)/target/npu_cluster.v: $(NPU_CLUSTER_ECO)/synth/npu_cluster.v $(NPU_CLUSTER)/final/npu_cluster.sum scripts/eco_target.py
+	@$(call logged,$(@D)/target.log,python3 scripts/eco_target.py $< $(NPU_CLUSTER)/final/npu_cluster.v $@)
+	@grep -h "^eco_target:" $(@D)/target.log
+
+# The ECO on the final routed database of the base top
+NPU_CLUSTER_ECO_KEY := $(call content_key,npu_cluster_eco-final,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/npu_cluster_eco/eco.tcl constraints/npu_cluster_shift.sdc $(PNR_HOOKS) $(ECO_HOOKS),$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+$(NPU_CLUSTER_ECO)/final/npu_cluster.odb: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_ECO)/target/npu_cluster.v $(NPU_CLUSTER_ECO_KEY)
+	@$(call logged,$(@D)/eco.log,$(NPU_CLUSTER_TILE_VIEWS) ECO_HOOKS=$(ECO_HOOKS) ECO_TARGET=$(NPU_CLUSTER_ECO)/target/npu_cluster.v ECO_CHAINS=$(NPU_CLUSTER)/place/scan_chains.txt STAGE_IN=$(NPU_CLUSTER)/final/npu_cluster.odb \
+		STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/npu_cluster_eco/eco.tcl)
+	@grep -h "^eco:" $(@D)/eco.log
+	@cat $(@D)/grt/summary.txt $(@D)/summary.txt $(@D)/signoff/summary.txt $(@D)/shift/summary.txt
+	@$(call corner_timing,npu_cluster,$(@D),$(NPU_CLUSTER_TILE_VIEWS))
+
+$(NPU_CLUSTER_ECO)/final/npu_cluster.sum: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb
+	@cd $(@D) && md5sum npu_cluster.def npu_cluster.v npu_cluster.spef > npu_cluster.sum.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NPU_CLUSTER_ECO)/final/npu_cluster.gds: $(NPU_CLUSTER_ECO)/final/npu_cluster.sum $(NPU_CLUSTER_GDS_KEY) $(BUILD)/mac_tile/final/mac_tile.gds
+	@$(call logged,$(@D)/gds.log,$(NPU_CLUSTER_TILE_VIEWS) python3 flow/npu_cluster/gds.py $(@D)/npu_cluster.def $@ npu_cluster $(BUILD)/mac_tile/final/mac_tile.gds)
+	@tail -1 $(@D)/gds.log
+
+npu_cluster_eco-synth: $(NPU_CLUSTER_ECO)/synth/npu_cluster.v
+npu_cluster_eco-target: $(NPU_CLUSTER_ECO)/target/npu_cluster.v
+npu_cluster_eco-final: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb $(NPU_CLUSTER_ECO)/final/npu_cluster.gds
+
+.PHONY: npu_cluster_eco-synth npu_cluster_eco-target npu_cluster_eco-final
