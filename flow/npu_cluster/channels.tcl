@@ -1,5 +1,38 @@
 # Cluster top channel legalization
 
+# Return the channel strips of the placed array, in um
+proc channel_boxes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tile [[ord::get_db] findMaster $::macro_tile]
+    set die [expr {double([[$block getDieArea] xMax]) / $dbu}]
+    set tile_width [expr {double([$tile getWidth]) / $dbu}]
+    set tile_height [expr {double([$tile getHeight]) / $dbu}]
+    set floorplan_channel $::floorplan_channel
+    set floorplan_channel_placed $::floorplan_channel_placed
+    source flow/npu_cluster/geometry.tcl
+    return $channel_boxes
+}
+
+# Return the cells, macros aside, that overlap any of the boxes (in um)
+proc channel_cells {channel_boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [lmap channel $channel_boxes { lmap value $channel { expr {round($value * $dbu)} } }]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach channel $boxes {
+            lassign $channel x0 y0 x1 y1
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            lappend cells $inst
+            break
+        }
+    }
+    return $cells
+}
+
 # Legalize with the channels closed to all but repeaters
 # The channels' soft blockages bind only global placement. The repeaters in them are held, hard
 # blockages push every other cell out, and both are lifted again afterwards. The boxes may grow by a
@@ -13,17 +46,10 @@ proc legalize_outside_channels {channel_boxes {margin 0.0}} {
         list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
     }]
     set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        set box [$inst getBBox]
-        foreach channel $channel_boxes {
-            lassign [lmap value $channel { expr {round($value * $dbu)} }] x0 y0 x1 y1
-            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-            break
-        }
+    foreach inst [channel_cells $channel_boxes] {
+        if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        $inst setPlacementStatus FIRM
+        lappend held $inst
     }
     set blockages [lmap channel $channel_boxes {
         odb::dbBlockage_create $block {*}[lmap value $channel { expr {round($value * $dbu)} }]
@@ -39,25 +65,11 @@ proc legalize_outside_channels {channel_boxes {margin 0.0}} {
 # landed in the row that straddles a channel's edge. Hard blockages during the repair kept it from
 # mending setup at all, so the cells move out after it, and their nets are routed again.
 proc level_eco_channels {} {
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [expr {double([[$block getDieArea] xMax]) / $dbu}]
-    set tile_width [expr {double([[$db findMaster $::macro_tile] getWidth]) / $dbu}]
-    set tile_height [expr {double([[$db findMaster $::macro_tile] getHeight]) / $dbu}]
-    foreach name {floorplan_channel floorplan_channel_placed} { set $name [set ::$name] }
-    source flow/npu_cluster/geometry.tcl
+    set channel_boxes [channel_boxes]
     set intruders {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(FILLER|BUF|INV|CKINV|TAPCELL)} [$master getName]]} continue
-        set box [$inst getBBox]
-        foreach channel $channel_boxes {
-            lassign [lmap value $channel { expr {round($value * $dbu)} }] x0 y0 x1 y1
-            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-            lappend intruders $inst
-            break
-        }
+    foreach inst [channel_cells $channel_boxes] {
+        if {[regexp {^(FILLER|BUF|INV|CKINV|TAPCELL)} [[$inst getMaster] getName]]} continue
+        lappend intruders $inst
     }
     puts "channels: [llength $intruders] other cells in the channels after the repair"
     if {![llength $intruders]} return

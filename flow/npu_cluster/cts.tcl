@@ -13,10 +13,6 @@ file mkdir $out_dir
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set tile_width [expr {double([[$db findMaster $macro_tile] getWidth]) / $dbu}]
-set tile_height [expr {double([[$db findMaster $macro_tile] getHeight]) / $dbu}]
-source flow/npu_cluster/geometry.tcl
 
 # Value the clock wires as M5, where the tree is routed
 set_wire_rc -clock -layer M5
@@ -143,7 +139,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 unset_case_analysis $test_inputs
 set_false_path -hold -from $test_inputs
 repair_timing -hold -hold_margin $cts_hold_margin
-legalize_outside_channels $channel_boxes
+legalize_outside_channels [channel_boxes]
 check_placement
 
 # Report the tree and the scan enable's buffers

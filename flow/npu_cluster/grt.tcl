@@ -15,10 +15,6 @@ file mkdir $out_dir
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set tile_width [expr {double([[$db findMaster $macro_tile] getWidth]) / $dbu}]
-set tile_height [expr {double([[$db findMaster $macro_tile] getHeight]) / $dbu}]
-source flow/npu_cluster/geometry.tcl
 
 # Count the entries of a congestion report
 # The router writes the report only where some gcell edge is over capacity.
@@ -123,7 +119,7 @@ unset_case_analysis $test_inputs
 set_propagated_clock [all_clocks]
 set_false_path -hold -from $test_inputs
 estimate_parasitics -global_routing
-legalize_outside_channels $channel_boxes $channel_track
+legalize_outside_channels [channel_boxes] $channel_track
 
 # Route the changed nets again, and stop on any overflow that is left
 # The router keeps going over the reduced capacity wherever real tracks are left, so the

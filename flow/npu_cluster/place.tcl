@@ -6,6 +6,7 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/npu_cluster/views.tcl
 source flow/npu_cluster/scan.tcl
+source flow/npu_cluster/channels.tcl
 set out_dir $::env(STAGE_OUT)
 stage_open $::env(STAGE_IN) $flow_sdc
 
@@ -144,18 +145,10 @@ detailed_placement
 # place, move every other cell out. On one netlist that alone cost 136 ps of setup slack, so the
 # setup repair runs once more before the blockages go.
 set held {}
-foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach channel $channel_boxes {
-        lassign [lmap value $channel { expr {round($value * $dbu)} }] x0 y0 x1 y1
-        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-        break
-    }
+foreach inst [channel_cells $channel_boxes] {
+    if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
 }
 set hard_blockages [lmap channel $channel_boxes {
     odb::dbBlockage_create $block {*}[lmap value $channel { expr {round($value * $dbu)} }]
