@@ -1,5 +1,9 @@
 # Cluster top channel legalization
 
+# Repeaters, the only cells besides taps and fillers that the channels may hold
+# Clock inverters count too, because the routed repair also puts them on data nets.
+set channel_repeaters {^(BUF|INV|CKINV)}
+
 # Return the channel strips of the placed array, in um
 proc channel_boxes {} {
     set block [ord::get_db_block]
@@ -47,7 +51,7 @@ proc legalize_outside_channels {channel_boxes {margin 0.0}} {
     }]
     set held {}
     foreach inst [channel_cells $channel_boxes] {
-        if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {[$inst isFixed] || ![regexp $::channel_repeaters [[$inst getMaster] getName]]} continue
         $inst setPlacementStatus FIRM
         lappend held $inst
     }
@@ -68,7 +72,8 @@ proc level_eco_channels {} {
     set channel_boxes [channel_boxes]
     set intruders {}
     foreach inst [channel_cells $channel_boxes] {
-        if {[regexp {^(FILLER|BUF|INV|CKINV|TAPCELL)} [[$inst getMaster] getName]]} continue
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|TAPCELL)} $name] || [regexp $::channel_repeaters $name]} continue
         lappend intruders $inst
     }
     puts "channels: [llength $intruders] other cells in the channels after the repair"

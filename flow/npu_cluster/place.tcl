@@ -146,7 +146,7 @@ detailed_placement
 # setup repair runs once more before the blockages go.
 set held {}
 foreach inst [channel_cells $channel_boxes] {
-    if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {[$inst isFixed] || ![regexp $channel_repeaters [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus FIRM
     lappend held $inst
 }
