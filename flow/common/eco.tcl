@@ -22,8 +22,8 @@ foreach {mode sdc} [concat $rounds [lrange $rounds 0 1]] {
     hook_repair_routed $eco_setup_margin $eco_hold_margin $platform_dir/rcx_patterns.rules
 }
 
-# Move what the repair left where the level keeps other cells out
-if {[info procs level_eco_channels] ne ""} { level_eco_channels }
+# Run the level's own steps on what the repair left
+foreach step $eco_level_steps { $step }
 
 # Mend what the repair left
 set markers [level_mend_markers $out_dir $eco_reroute_rounds eco]

@@ -160,8 +160,10 @@ set route_keep_violations 1
 
 # ECO on the routed database
 # The repair runs in the modes that the shared stages report, aims at the flow's usual margins, and
-# keeps the router's noise cures off as every stage of the top does.
+# keeps the router's noise cures off as every stage of the top does. After it, the channel step moves
+# the cells that the repair left in the channels out again.
 set flow_stage_hooks {hook_no_noise_cures}
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_reroute_rounds 2
+set eco_level_steps {level_eco_channels}
