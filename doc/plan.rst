@@ -275,3 +275,46 @@ Level           Die outline (um)
 ``mac_tile``    70.308 wide x 70.740 high
 ``npu_cluster`` 272.430 wide x 272.430 high
 ==============  ==============================
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds one register, ``SAT_COUNT``, to the top of release 1.1 as a
+functional ECO on its routed database. ``rtl/`` stays at release 1.1, so make
+still rebuilds that release byte for byte, and the change is a patch in
+``eco/`` that make applies to a copy under ``build/npu_cluster_eco/src``. The
+tile does not change.
+
+The new logic sits in five units:
+
+============================  ================================================
+Unit                          New logic
+============================  ================================================
+``vector_saturate`` (x8)      a clip flag beside the saturated value, from the
+                              same comparisons
+``vector_lane`` (x4)          a register for the clip flag of the early output
+                              (stage 4) and of the late output (stage 12), on
+                              the same gated stage clocks as the values
+``vector_engine``             the count of clipped values among the masked
+                              lanes of a group that goes to the store path,
+                              registered (0 to 4)
+``layer_control``             the 32-bit count, cleared when the core takes a
+                              start, beside ``ACCUM_CYCLES``
+``apb_registers``             a read register for ``0x018`` and a one-bit flag
+                              of a ``SAT_COUNT`` read, beside the read
+                              multiplexer
+============================  ================================================
+
+The read path is kept apart from the register multiplexer on purpose. The
+multiplexer still refuses ``0x018``, so its ``prdata`` and ``pslverr``
+registers keep their function, and at the port the ECO adds an OR of the new
+read register into ``apb_prdata`` and clears ``apb_pslverr`` for a read of
+``0x018``. The read multiplexer, whose cone spans every readable register,
+therefore stays as routed. ``apb_prdata`` and ``apb_pslverr``
+still leave registers through one gate and a buffer each, well inside their
+2.5 ns budget.
+
+``SAT_COUNT`` crosses to ``apb_clk`` as ``ACCUM_CYCLES`` does: it is frozen
+while ``STATUS.BUSY`` is 0, and the read register loads it only while the
+synchronized busy level is low. The crossing is listed in the ECO's sign-off
+configuration.

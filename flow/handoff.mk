@@ -16,6 +16,15 @@ $(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(N
 
 $(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 
+# The same views of the ECO'd top, which release 1.2 hands off
+NPU_CLUSTER_ECO_VIEWS := $(NPU_CLUSTER_ECO)/views/npu_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(NPU_CLUSTER_ECO)/views/npu_cluster_$(corner).lib)
+
+$(NPU_CLUSTER_ECO)/views/npu_cluster_%.lib: $(NPU_CLUSTER_ECO)/final/npu_cluster.sum $(NPU_CLUSTER_VIEWS_KEY) | $(NPU_CLUSTER_TILE_LIB_TT)
+	@$(call logged,$(@D)/views_$*.log,$(NPU_CLUSTER_TILE_VIEWS) TILE_LIB_TT=$(NPU_CLUSTER_TILE_LIB_TT) VIEW_CORNER=$* STAGE_IN=$(NPU_CLUSTER_ECO)/final/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/abstract.tcl)
+	@grep "^views:" $(@D)/views_$*.log
+
+$(NPU_CLUSTER_ECO)/views/npu_cluster.lef: $(NPU_CLUSTER_ECO)/views/npu_cluster_ss.lib
+
 # Timing set-up of the hand-off constraints
 # Each level's SDC is read as sign-off reads it, at SS and at FF on the final netlist and SPEF, and the
 # timer's own write_sdc of each reading is written out as plain SDC, one file a corner, since the port
@@ -47,24 +56,28 @@ $(HANDOFF_SEQUENTIAL): scripts/clock_gate_liberty.py
 
 # Collect a level's files from its stage results
 # The netlist and SPEF come out of the final stage beside its database, so they follow its content sum.
+# The top is handed off from its ECO'd build, which adds SAT_COUNT to the signed-off release 1.1.
+mac_tile_HANDOFF_BUILD := $(BUILD)/mac_tile
+npu_cluster_HANDOFF_BUILD := $(NPU_CLUSTER_ECO)
+
 # $(call handoff_rules,LEVEL)
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+$(HANDOFF)/$(1)/$(1).gds: $($(1)_HANDOFF_BUILD)/final/$(1).gds
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $($(1)_HANDOFF_BUILD)/views/$(1).lef
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $($(1)_HANDOFF_BUILD)/views/$(1)_%.lib
 	@mkdir -p $$(@D) && cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/final/$(1).sum
-	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final/$$* $$@
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/%: $($(1)_HANDOFF_BUILD)/final/$(1).sum
+	@mkdir -p $$(@D) && cp $($(1)_HANDOFF_BUILD)/final/$$* $$@
 
-$(HANDOFF)/$(1)/%_ss.sdc $(HANDOFF)/$(1)/%_ff.sdc: constraints/%.sdc $(BUILD)/$(1)/final/$(1).sum $(HANDOFF_SDC_GENERATOR) $(HANDOFF_SEQUENTIAL) $$($(1)_HANDOFF_VIEWS)
+$(HANDOFF)/$(1)/%_ss.sdc $(HANDOFF)/$(1)/%_ff.sdc: constraints/%.sdc $($(1)_HANDOFF_BUILD)/final/$(1).sum $(HANDOFF_SDC_GENERATOR) $(HANDOFF_SEQUENTIAL) $$($(1)_HANDOFF_VIEWS)
 	@python3 scripts/handoff_sdc.py --level $(1) --mode $$(if $$(filter %_shift,$$*),shift,func) --source $$< --out $(HANDOFF)/$(1)/$$*_CORNER.sdc \
 		--work $(HANDOFF_SDC_WORK)/$$* --timer "$(HANDOFF_TIMER)" --target "make handoff" \
-		--netlist $(BUILD)/$(1)/final/$(1).v --spef $(BUILD)/$(1)/final/$(1).spef \
+		--netlist $($(1)_HANDOFF_BUILD)/final/$(1).v --spef $($(1)_HANDOFF_BUILD)/final/$(1).spef \
 		--lefs "$$($(1)_HANDOFF_LEFS)" --lib-dir $(HANDOFF_PLATFORM)/lib/NLDM --seq-dir $(HANDOFF_SEQUENTIAL_DIR) \
 		--macro-libs "$$($(1)_HANDOFF_MACRO_LIBS)"
 

@@ -88,7 +88,8 @@ check-scan-bad: $(CHECKS_CELLS)
 # Both resets are held for the specification's minimum length (Kamacite-NPU interfaces, Resets): core_rst_n for
 # 4 apb_clk or 16 core_clk cycles, whichever is longer, and apb_rst_n for 4 apb_clk cycles. The tile takes
 # one cycle of reset at its pin (Kamacite-NPU interfaces, Multiplier tile, Latency and reset).
-CHECKS_RESET = python3 scripts/reset_xcheck.py --simulator "$(SIM_CMD)" --design designs/npu_cluster.json
+CHECKS_RESET_DESIGN ?= designs/npu_cluster.json
+CHECKS_RESET = python3 scripts/reset_xcheck.py --simulator "$(SIM_CMD)" --design $(CHECKS_RESET_DESIGN)
 CHECKS_TOP_RESETS := --reset 'core_rst_n=4*apb_clk,16*core_clk' --reset 'apb_rst_n=4*apb_clk'
 CHECKS_TILE_RTL ?= rtl/common/clock_gate.sv $(wildcard rtl/tile/*.sv)
 CHECKS_RESET_TOP_NETLISTS ?= synth:$(BUILD)/npu_cluster/synth/npu_cluster.v:$(BUILD)/mac_tile/synth/mac_tile.v \

@@ -879,8 +879,32 @@ sources.VSS = [
 [frozen]
 start = "build/npu_cluster/final/npu_cluster.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco*"]
-reason = "eco* are the ECO's own cells (its gates, its registers and the buffers of its repair), which join the clock tree's leaves and the scan chains"
+except = [
+    # the ECO's own cells: its gates, its registers and the buffers of its repair
+    "eco*",
+    # the output buffers of apb_prdata and apb_pslverr, whose signals the ECO changes; its own buffers drive the ports
+    "output318", "output319", "output320", "output321", "output322", "output323", "output324",
+    "output325", "output326", "output327", "output328", "output329", "output330", "output331",
+    "output332", "output333", "output334", "output335", "output336", "output337", "output338",
+    "output339", "output340", "output341", "output342", "output343", "output344", "output345",
+    "output346", "output347", "output348", "output349", "output351",
+    # the repeaters between the old prdata and pslverr registers and those buffers, now without loads
+    "load_slew12794", "rebuffer10480", "rebuffer10481", "rebuffer10482", "rebuffer10483",
+    "rebuffer10484", "rebuffer10485", "rebuffer10486", "rebuffer10487", "rebuffer10488",
+    "rebuffer10489", "rebuffer10496", "rebuffer10497", "rebuffer10498", "rebuffer10499",
+    "rebuffer10500", "rebuffer10502", "rebuffer10504", "rebuffer10505", "rebuffer10506",
+    "rebuffer10507", "rebuffer10508", "rebuffer10509", "rebuffer10511", "rebuffer10512",
+    "rebuffer10513", "rebuffer10514", "rebuffer10515", "rebuffer10518", "rebuffer10520",
+    "rebuffer10523", "rebuffer10524", "rebuffer10526", "rebuffer14100", "rebuffer14101",
+    "rebuffer14102", "rebuffer14106", "rebuffer14108", "rebuffer14111", "rebuffer14113",
+    "rebuffer14115", "rebuffer14116", "rebuffer14319", "rebuffer15840", "rebuffer17869",
+    "rebuffer4943", "rebuffer4948", "rebuffer4951", "rebuffer4952", "rebuffer4953", "rebuffer4954",
+    "rebuffer4955", "rebuffer4956", "rebuffer4958", "rebuffer4979", "rebuffer4985", "rebuffer4986",
+    "rebuffer4987",
+    # the inverter that drove apb_pslverr's old buffer
+    "_08110_",
+]
+reason = "eco* are the ECO's own cells, which join the clock tree's leaves and the scan chains. The others are the cells of the changed cones at apb_prdata and apb_pslverr that the ECO sweeps: the ports' old buffers and the repeaters and inverter behind them, which lead from the unchanged read-data and error registers to the ports and are replaced by the new OR and AND terms with buffers of their own."
 
 # The ECO's own targets
 [[goal]]

@@ -13,6 +13,7 @@ read_def $::env(STAGE_IN)
 set picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
 set picture_wires [expr {[info exists ::env(PICTURE_WIRES)] ? $::env(PICTURE_WIRES) : {}}]
 set picture_units [expr {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS)}]
+set picture_mark [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : {}}]
 set picture_label_size 40
 
 # Units shaded by highlight group, each by the prefixes of its instance names
@@ -61,6 +62,13 @@ proc picture_view {file} {
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             add_label -position [list $x $y] -anchor center -color white -size $::picture_label_size [$inst getName]
         }
+    }
+
+    # Mark the cells that PICTURE_MARK names, and nothing else
+    if {[llength $::picture_mark]} {
+        gui::set_display_controls "Instances/Physical/*" visible false
+        foreach pattern $::picture_mark { select -type Inst -name $pattern -highlight 0 }
+        gui::clear_selections
     }
     gui::fit
     save_image -resolution $::picture_resolution $file

@@ -181,6 +181,7 @@ proc eco_scan_successor {inst} {
 }
 
 set scan_record [open $out_dir/eco_scan.txt w]
+set insertions {}
 foreach inst $flops {
     set root [scan_clock_root [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
@@ -205,26 +206,27 @@ foreach inst $flops {
     [$inst findITerm SE] disconnect
     [$inst findITerm SE] connect [[$best findITerm SE] getNet]
     puts $scan_record "[$inst getName] $root after [$best getName] before [[$successor getInst] getName]"
+    lappend insertions $inst $best
 }
 close $scan_record
 puts "eco: inserted [llength $flops] registers into the scan chains"
 
 # Write the scan chains' record with the new registers in their places
-set chain_order {}
-set record [open $::env(ECO_CHAINS)]
-foreach line [split [string trim [read $record]] \n] { lappend chain_order [lindex $line 1] [lindex $line 0] }
-close $record
+# The names keep their escapes, so each line is split as text rather than read as a list.
 set inserted {}
-set record [open $out_dir/eco_scan.txt]
-foreach line [split [string trim [read $record]] \n] { dict lappend inserted [lindex $line 3] [lindex $line 0] }
-close $record
+foreach {inst best} $insertions { dict lappend inserted [$best getName] [$inst getName] }
+set source [open $::env(ECO_CHAINS)]
 set record [open $out_dir/scan_chains.txt w]
-foreach {name chain} $chain_order {
-    puts $record "$chain $name"
+foreach line [split [string trim [read $source]] \n] {
+    set space [string first " " $line]
+    set chain [string range $line 0 $space-1]
+    set name [string range $line $space+1 end]
+    puts $record $line
     if {[dict exists $inserted $name]} {
         foreach new [lreverse [dict get $inserted $name]] { puts $record "$chain $new" }
     }
 }
+close $source
 close $record
 
 # Hold every start cell where it is and as it is, and every net that no new cell touches
@@ -322,7 +324,14 @@ foreach inst [$block getInsts] {
     if {$master ne [[$inst getMaster] getName]} { incr resized }
     if {$location ne [$inst getLocation]} { incr moved }
 }
-dict for {name entry} $start { if {[$block findInst $name] eq "NULL"} { incr removed } }
+set removed_list [open $out_dir/eco_removed.txt w]
+dict for {name entry} $start {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+        puts $removed_list "$name [lindex $entry 0]"
+    }
+}
+close $removed_list
 set summary [open $out_dir/eco_cells.txt w]
 puts $summary "added $added removed $removed resized $resized moved $moved markers $markers"
 close $summary
@@ -334,3 +343,10 @@ write_def $out_dir/$flow_design.def
 write_verilog -remove_cells [concat [list $floorplan_tap] $final_fillers] $out_dir/$flow_design.v
 unset ::SIGNOFF_MODE
 level_extract $out_dir eco_final
+
+# Report the worst paths through the ECO's cells on the extracted wires, in the functional mode
+set ::SIGNOFF_MODE func
+stage_read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+report_checks -through [get_cells $prefix*] -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/eco_paths_final.txt
+report_checks -through [get_cells $prefix*] -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $out_dir/eco_paths_final.txt
