@@ -298,7 +298,22 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      flush_links();
      layer_active = 1'b0;
      error_stop_cycle = -1;
-@@ -743,6 +775,7 @@ module npu_cluster_tb;
+@@ -723,6 +755,14 @@ module npu_cluster_tb;
+     release_resets(1'b1, with_apb);
+   endtask
+ 
++  // Assert apb_rst_n alone at a quiet negedge and hold it at its minimum length
++  task automatic apb_reset();
++    wait_quiet_core_negedge();
++    apb_rst_n = 1'b0;
++    reset_asserted_at = $realtime;
++    release_resets(1'b0, 1'b1);
++  endtask
++
+   // Release core_rst_n at the given point after an apb_clk edge and read STATUS with its sample at the first to
+   // third apb_clk edge after the fifth core_clk edge of the release. CORE_RESET must read 0 from the third. A release
+   // just before a core_clk edge, or a fifth edge just before an apb_clk edge, is moved later in steps of 40 ps,
+@@ -743,6 +783,7 @@ module npu_cluster_tb;
      wait_quiet_core_negedge();
      core_rst_n = 1'b0;
      reset_asserted_at = $realtime;
@@ -306,7 +321,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      flush_links();
      repeat (reset_cycles)
        @(negedge core_clk);
-@@ -803,11 +836,13 @@ module npu_cluster_tb;
+@@ -803,11 +844,13 @@ module npu_cluster_tb;
    logic [127:0] staged_store_beats[$];
    string staged_name;
    bit staged;
@@ -320,7 +335,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      staged = 1'b1;
    endtask
  
-@@ -835,8 +870,11 @@ module npu_cluster_tb;
+@@ -835,8 +878,11 @@ module npu_cluster_tb;
      wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", status);
      if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0)
        fail($sformatf("%s: STATUS after the layer: %s", name, status_text(status)));
@@ -333,7 +348,169 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
    endtask
  
    // Start a layer and return once it runs, without waiting for its end
-@@ -1397,6 +1435,7 @@ module npu_cluster_tb;
+@@ -1005,6 +1051,8 @@ module npu_cluster_tb;
+   endtask
+ 
+   task automatic test_vector();
++    vector_layer layer;
++
+     set_link_behaviour(0, 100);
+     run_vector("softmax over two banks", builder.build_vector(KIND_SOFTMAX, 5000, 2, 1'b0, 1'b0, softmax_param(0.3, 7),
+                                                       STYLE_RANDOM, 40));
+@@ -1037,6 +1085,21 @@ module npu_cluster_tb;
+                                                                       softmax_param(0.05, 12), STYLE_PEAK, 600));
+     run_vector("group norm of extremes", builder.build_vector(KIND_GROUP_NORM, 77, 2, 1'b1, 1'b1, norm_param(1, 12),
+                                                       STYLE_EXTREME, 0));
++
++    // Clipped outputs, with unused lanes in the last group of each reduction
++    set_link_behaviour(0, 100);
++    layer = builder.build_vector(KIND_GROUP_NORM, 39, 2, 1'b0, 1'b0, norm_param(0, 15), STYLE_EXTREME, 0);
++    if (layer.saturation_count() != layer.output_count())
++      fail($sformatf("group norm: the model clips %0d of %0d outputs", layer.saturation_count(), layer.output_count()));
++    run_vector("group norm with every output clipped", layer);
++    layer = builder.build_vector(KIND_LAYER_NORM, 21, 3, 1'b1, 1'b1, norm_param(5, 15), STYLE_EXTREME, 0);
++    if (layer.saturation_count() != layer.output_count())
++      fail($sformatf("layer norm: the model clips %0d of %0d outputs", layer.saturation_count(), layer.output_count()));
++    run_vector("INT13 layer norm with every output clipped", layer);
++    layer = builder.build_vector(KIND_SOFTMAX, 45, 3, 1'b1, 1'b1, softmax_param(0.01, 15), STYLE_RANDOM, 600);
++    if (layer.saturation_count() == 0 || layer.saturation_count() == layer.output_count())
++      fail($sformatf("softmax: the model clips %0d of %0d outputs", layer.saturation_count(), layer.output_count()));
++    run_vector("softmax with some outputs clipped", layer);
+   endtask
+ 
+   task automatic test_reset_core();
+@@ -1060,6 +1123,7 @@ module npu_cluster_tb;
+       queue_after_reset("layer after a core reset", next_layer.descriptor, next_layer, null);
+       core_reset();
+       read_status(status);
++      check_saturation("after a core reset in mid-load");
+       wait_idle("after a core reset in mid-load");
+       run_queued_layer("layer after a core reset in mid-load", next_layer.descriptor);
+     end
+@@ -1068,6 +1132,8 @@ module npu_cluster_tb;
+     for (int round = 0; round < 3; round++) begin
+       set_link_behaviour(0, round == 0 ? 100 : 30, round == 2 ? 20 : 0, 20, 80);
+       layer = builder.build_convolution(builder.convolution_descriptor(4, 4, 1, 1, 1'b1, 2, 2), STYLE_RANDOM);
++      layer.descriptor.scale[0] = 32767;
++      layer.descriptor.shift[0] = 0;
+       begin_layer("layer cut in mid-store", layer.descriptor, layer, null, load_total, store_total);
+       offset = data_source.range(1, store_total - 1);
+       wait_store_beats(offset);
+@@ -1075,6 +1141,7 @@ module npu_cluster_tb;
+       next_layer = builder.random_convolution(2);
+       queue_after_reset("layer after a core reset", next_layer.descriptor, next_layer, null);
+       core_reset();
++      check_saturation("first access after a core reset in mid-store");
+       if (store_last_seen)
+         fail("the store packet cut by a core reset ended with dma_st_last");
+       read_status(status);
+@@ -1160,9 +1227,13 @@ module npu_cluster_tb;
+     int seen;
+     int withdrawn;
+     bit start_completed;
++    int load_total;
++    int store_total;
+ 
+     set_link_behaviour(0, 100);
+     layer = builder.build_convolution(builder.convolution_descriptor(16, 4, 3, 1, 1'b0, 2, 1), STYLE_RANDOM);
++    layer.descriptor.scale[0] = 32767;
++    layer.descriptor.shift[0] = 0;
+     layer.load_program(load_beats);
+     layer.store_program(store_beats);
+     program_descriptor(layer.descriptor);
+@@ -1200,7 +1271,12 @@ module npu_cluster_tb;
+       wait (!apb_request);
+       released_cycle = core_cycle;
+ 
+-      // Access in the first cycle after the reset
++      // Access in the first cycle after the reset. SAT_COUNT reads 0 if the core has taken the start.
++      if (point % 2 == 1) begin
++        read_register(ADDR_SAT_COUNT, value, 1'b0, 1'b0);
++        if (value !== 32'd0 && value !== 32'(saturation_expected))
++          fail($sformatf("SAT_COUNT %0d after an APB reset, expected 0 or %0d", value, saturation_expected));
++      end
+       read_register(ADDR_IRQ_ENABLE, value, 1'b0, 1'b0);
+       if (value[1:0] !== 2'b00)
+         fail($sformatf("IRQ_ENABLE %h after an APB reset", value));
+@@ -1224,6 +1300,9 @@ module npu_cluster_tb;
+       end
+       layer_active = 1'b0;
+       wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset", status);
++      if (loads_accepted > 0)
++        saturation_expected = layer.saturation_count();
++      check_saturation($sformatf("APB reset %0d cycles into the start", point));
+       repeat (3) begin
+         repeat (20)
+           @(negedge apb_clk);
+@@ -1246,6 +1325,29 @@ module npu_cluster_tb;
+     $display("[%0.3f ns] APB reset at 64 points of the start handshake: %0d ran, %0d were withdrawn", $realtime, seen,
+              withdrawn);
+ 
++    // Keep SAT_COUNT through an APB reset while idle
++    layer = builder.clipping_convolution(builder.convolution_descriptor(8, 4, 1, 1, 1'b1, 1, 2));
++    run_convolution("clipping layer before an APB reset", layer, 0);
++    apb_reset();
++    check_saturation("first access after an APB reset while idle", 1'b0);
++
++    // Keep counting through an APB reset in mid-layer
++    set_link_behaviour(0, 40);
++    layer = builder.build_convolution(builder.convolution_descriptor(8, 8, 3, 1, 1'b0, 2, 2), STYLE_RANDOM);
++    layer.descriptor.scale[0] = 32767;
++    layer.descriptor.shift[0] = 0;
++    begin_layer("layer under an APB reset in mid-store", layer.descriptor, layer, null, load_total, store_total);
++    wait_store_beats(store_total / 2);
++    apb_reset();
++    check_saturation_busy("first access after an APB reset in mid-layer", 1'b0);
++    wait_stores("layer under an APB reset in mid-store");
++    layer_active = 1'b0;
++    wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset in mid-layer", status);
++    saturation_expected = layer.saturation_count();
++    check_saturation("layer under an APB reset in mid-store");
++    $display("[%0.3f ns] SAT_COUNT kept through APB resets while idle and in mid-layer: %0d", $realtime,
++             saturation_expected);
++
+     // Access held across the release of apb_rst_n
+     foreach (HELD_ACCESS_PHASES[index])
+       held_access_at_release(HELD_ACCESS_PHASES[index]);
+@@ -1275,9 +1377,13 @@ module npu_cluster_tb;
+       next_layer = builder.random_convolution(2);
+       queue_after_reset("layer after both resets", next_layer.descriptor, next_layer, null);
+       core_reset(1'b1);
++      if (round % 2 == 1)
++        check_saturation("first access after both resets", 1'b0);
+       read_register(ADDR_IRQ_ENABLE, value, 1'b0, 1'b0);
+       if (value[1:0] !== 2'b00)
+         fail($sformatf("IRQ_ENABLE %h after both resets", value));
++      if (round % 2 == 0)
++        check_saturation("after both resets");
+       wait_idle("after both resets");
+       read_status(status);
+       if (status[STATUS_DONE] !== 1'b0)
+@@ -1341,6 +1447,7 @@ module npu_cluster_tb;
+     if (status[STATUS_BUSY] !== 1'b1 || status[7:4] !== 4'(code) || status[STATUS_DONE] !== 1'b0)
+       fail($sformatf("%s: STATUS %s, expected BUSY and error code %0d", name, status_text(status), code));
+     check_irq(1'b1, name);
++    check_saturation_busy({name, " in the error state"});
+ 
+     // The error state holds until a core reset, also through an APB reset
+     repeat (100)
+@@ -1360,6 +1467,7 @@ module npu_cluster_tb;
+       read_status(status, 1'b0);
+       if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_ERROR] !== 1'b1 || status[7:4] !== 4'(code))
+         fail($sformatf("%s: an APB reset cleared the error state: %s", name, status_text(status)));
++      check_saturation_busy({name, " after an APB reset"});
+       check_irq(1'b0, {name, " after an APB reset"});
+       write_register(ADDR_IRQ_ENABLE, 32'd2);
+       check_irq(1'b1, {name, " with the error enabled again"});
+@@ -1369,6 +1477,7 @@ module npu_cluster_tb;
+     core_reset();
+     read_status(status);
+     wait_idle({name, ", after the core reset"});
++    check_saturation({name, ", after the core reset"});
+     check_irq(1'b0, {name, " after the core reset"});
+   endtask
+ 
+@@ -1397,6 +1506,7 @@ module npu_cluster_tb;
      read_register(ADDR_ARRAY_BEATS, value);
      if (value !== 32'd0)
        fail($sformatf("ARRAY_BEATS %0d after reset", value));
@@ -341,7 +518,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      read_register(ADDR_CTRL, value);
      if (value[0] !== 1'b0)
        fail($sformatf("CTRL reads %h", value));
-@@ -1420,7 +1459,7 @@ module npu_cluster_tb;
+@@ -1420,7 +1530,7 @@ module npu_cluster_tb;
      write_register(ADDR_IRQ_ENABLE, 32'd0);
  
      // Unmapped addresses and read-only registers
@@ -350,7 +527,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      foreach (unmapped[i]) begin
        read_register(12'(unmapped[i]), value, 1'b1);
        write_register(12'(unmapped[i]), data_source.next(), 1'b1);
-@@ -1435,6 +1474,7 @@ module npu_cluster_tb;
+@@ -1435,6 +1545,7 @@ module npu_cluster_tb;
      write_register(ADDR_CONFIG, 32'h0000_00ff ^ rows, 1'b1);
      write_register(ADDR_ACCUM_CYCLES, 32'h1234_5678, 1'b1);
      write_register(ADDR_ARRAY_BEATS, 32'h1234_5678, 1'b1);
@@ -358,7 +535,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      read_register(ADDR_CONFIG, value);
      if (value[7:0] != rows)
        fail("a write changed CONFIG");
-@@ -1444,11 +1484,16 @@ module npu_cluster_tb;
+@@ -1444,11 +1555,16 @@ module npu_cluster_tb;
      read_register(ADDR_ARRAY_BEATS, value);
      if (value !== 32'd0)
        fail("a write changed ARRAY_BEATS");
@@ -375,7 +552,87 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      begin_layer("layer with writes while busy", layer.descriptor, layer, null, load_total, store_total);
      layer_active = 1'b1;
      for (int k = 0; k < 5; k++)
-@@ -1662,6 +1707,7 @@ module npu_cluster_tb;
+@@ -1457,9 +1573,23 @@ module npu_cluster_tb;
+     write_register(ADDR_CTRL, 32'd1, 1'b1);
+     read_register(ADDR_ACCUM_CYCLES, value);
+     read_register(ADDR_ARRAY_BEATS, value);
++
++    // Read and write SAT_COUNT once outputs have clipped, and check that the layer still runs
++    wait_store_beats(store_total / 4);
++    check_saturation_busy("layer with writes while busy");
++    write_register(ADDR_SAT_COUNT, data_source.next(), 1'b1);
++    read_status(value);
++    if (value[STATUS_BUSY] !== 1'b1)
++      fail("the layer ended before SAT_COUNT was read while busy");
+     wait_stores("layer with writes while busy");
+     layer_active = 1'b0;
+     wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", value);
++    saturation_expected = layer.saturation_count();
++    if (saturation_expected == 0)
++      fail("the layer with writes while busy clipped no output");
++    check_saturation("layer with writes while busy");
++    write_register(ADDR_SAT_COUNT, ~32'(saturation_expected), 1'b1);
++    check_saturation("after a write to SAT_COUNT");
+     repeat (3) begin
+       repeat (20)
+         @(negedge apb_clk);
+@@ -1577,6 +1707,7 @@ module npu_cluster_tb;
+ 
+   task automatic test_formats();
+     layer_descriptor d;
++    convolution_layer layer;
+ 
+     set_link_behaviour(0, 100);
+ 
+@@ -1623,6 +1754,47 @@ module npu_cluster_tb;
+     // Rounding ties
+     d = builder.convolution_descriptor(8, 8, 1, 1, 1'b1, 1, 1);
+     run_convolution("small sums and rounding ties", builder.build_convolution(d, STYLE_SMALL));
++
++    // Every output clipped at both limits, then none, one layer after the other
++    d = builder.convolution_descriptor(8, 4, 3, 1, 1'b1, 2, 2);
++    clipping_run("every INT8 output clipped", builder.clipping_convolution(d), 1'b1);
++    d = builder.convolution_descriptor(8, 4, 1, 1, 1'b1, 1, 2);
++    d.act_int13 = 1'b1;
++    d.out_int13 = 1'b1;
++    clipping_run("every INT13 output clipped", builder.clipping_convolution(d), 1'b1);
++    d = builder.convolution_descriptor(8, 4, 3, 1, 1'b1, 2, 2);
++    layer = builder.build_convolution(d, STYLE_RANDOM);
++    builder.fit_channels(layer);
++    clipping_run("no INT8 output clipped", layer, 1'b0);
++    d = builder.convolution_descriptor(8, 4, 1, 2, 1'b1, 1, 2);
++    d.act_int13 = 1'b1;
++    d.out_int13 = 1'b1;
++    layer = builder.build_convolution(d, STYLE_EXTREME);
++    builder.fit_channels(layer);
++    clipping_run("no INT13 output clipped", layer, 1'b0);
++
++    // Sums that saturate to INT16 ahead of the function, with the outputs inside their range or all clipped
++    d = builder.convolution_descriptor(8, 4, 1, 1, 1'b1, 1, 2);
++    d.function_select = FUNCTION_SILU;
++    d.vector_param = {24'd0, 4'd8, 4'd15};
++    clipping_run("SiLU of INT16 limits, no output clipped", builder.clipping_convolution(d), 1'b0);
++    d = builder.convolution_descriptor(8, 4, 1, 1, 1'b1, 1, 2);
++    d.function_select = FUNCTION_GELU;
++    d.out_int13 = 1'b1;
++    d.vector_param = {24'd0, 4'd3, 4'd15};
++    clipping_run("GELU of INT16 limits, no output clipped", builder.clipping_convolution(d), 1'b0);
++    d = builder.convolution_descriptor(8, 4, 1, 1, 1'b1, 1, 2);
++    d.function_select = FUNCTION_GELU;
++    d.out_int13 = 1'b1;
++    d.vector_param = {24'd0, 4'd0, 4'd15};
++    clipping_run("GELU of INT16 limits, every output clipped", builder.clipping_convolution(d), 1'b1);
++  endtask
++
++  // Run a layer built so that every output clips, or none does
++  task automatic clipping_run(input string name, input convolution_layer layer, input bit every);
++    if (layer.saturation_count() != (every ? layer.output_count() : 0))
++      fail($sformatf("%s: the model clips %0d of %0d outputs", name, layer.saturation_count(), layer.output_count()));
++    run_convolution(name, layer);
+   endtask
+ 
+   task automatic test_random();
+@@ -1662,6 +1834,7 @@ module npu_cluster_tb;
      previous_store_valid = 1'b0;
      previous_store_taken = 1'b0;
      last_progress_cycle = 0;
@@ -383,3 +640,64 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      set_link_behaviour(0, 100);
  
      apb_request = 1'b0;
+diff --git a/tb/top/npu_cluster_tb_pkg.sv b/tb/top/npu_cluster_tb_pkg.sv
+--- a/tb/top/npu_cluster_tb_pkg.sv
++++ b/tb/top/npu_cluster_tb_pkg.sv
+@@ -257,6 +257,57 @@ package npu_cluster_tb_pkg;
+         end
+     endfunction
+ 
++    // Scale every channel so that its largest sum lands just inside the output range
++    function void fit_channels(convolution_layer layer);
++      layer_descriptor d;
++      longint largest;
++      longint value;
++      longint limit;
++
++      d = layer.descriptor;
++      limit = output_max(d.out_int13);
++      for (int channel = 0; channel < GROUP_CHANNELS * d.groups(); channel++) begin
++        largest = 1;
++        for (int block = 0; block < d.blocks; block++)
++          for (int pixel = 0; pixel < d.pixels(); pixel++) begin
++            value = longint'($signed(layer.sums[layer.sum_index(block, pixel, channel)]));
++            if (value < 0)
++              value = -value;
++            if (value > largest)
++              largest = value;
++          end
++        d.shift[channel] = 0;
++        while ((limit <<< d.shift[channel]) / largest < 16384 && d.shift[channel] < 47)
++          d.shift[channel]++;
++        value = (limit <<< d.shift[channel]) / largest;
++        if (value > 32767)
++          value = 32767;
++        d.scale[channel] = source.chance(50) ? -int'(value) : int'(value);
++      end
++    endfunction
++
++    // A layer in which every output clips. Every product is positive, and even channels scale the sums up to the
++    // upper limit, odd ones down to the lower limit.
++    function convolution_layer clipping_convolution(input layer_descriptor d);
++      convolution_layer layer;
++      weight_set_t weights;
++
++      layer = new(d, rows);
++      foreach (layer.activation[i])
++        layer.activation[i] = d.act_int13 ? {8{16'h0fff}} : {16{8'h7f}};
++      for (int row = 0; row < MAX_ROWS; row++)
++        for (int c = 0; c < 2; c++)
++          weights[row][c] = 8'h7f;
++      foreach (layer.weights[i])
++        layer.weights[i] = weights;
++      layer.compute();
++      for (int channel = 0; channel < CHANNELS; channel++) begin
++        d.scale[channel] = channel % 2 == 0 ? 32767 : -32768;
++        d.shift[channel] = source.range(0, 3);
++      end
++      return layer;
++    endfunction
++
+     // Vector layer data
+ 
+     function void fill_vector(vector_layer layer, input int style, input int spread);
