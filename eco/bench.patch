@@ -290,7 +290,53 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
    endtask
  
    task automatic run_convolution(input string name, input convolution_layer layer, input int irq_enable = -1);
-@@ -712,6 +743,7 @@ module npu_cluster_tb;
+@@ -665,9 +696,9 @@ module npu_cluster_tb;
+     end
+   end
+ 
+-  // Hold a read of IRQ_ENABLE in its access phase across an APB reset released at the given point after an apb_clk
+-  // edge, and check that it completes at exactly the fourth edge after the release
+-  task automatic held_access_at_release(input real phase_ns);
++  // Hold a read of IRQ_ENABLE or SAT_COUNT in its access phase across an APB reset released at the given point after an
++  // apb_clk edge, and check that it completes at exactly the fourth edge after the release
++  task automatic held_access_at_release(input real phase_ns, input logic [11:0] address = ADDR_IRQ_ENABLE);
+     wait (!apb_request);
+     @(posedge apb_clk);
+     #(phase_ns);
+@@ -679,7 +710,7 @@ module npu_cluster_tb;
+     apb_psel = 1'b1;
+     apb_penable = 1'b0;
+     apb_pwrite = 1'b0;
+-    apb_paddr = ADDR_IRQ_ENABLE;
++    apb_paddr = address;
+     @(negedge apb_clk);
+     apb_penable = 1'b1;
+     release_resets(1'b0, 1'b1);
+@@ -693,16 +724,20 @@ module npu_cluster_tb;
+         fail($sformatf("apb_pready %b after apb_clk edge %0d of the APB reset release at %0.2f ns past an edge",
+                        apb_pready, edge_count, phase_ns));
+     end
+-    if (apb_pready === 1'b1 && (apb_pslverr !== 1'b0 || apb_prdata[1:0] !== 2'b00))
++    if (address == ADDR_IRQ_ENABLE && apb_pready === 1'b1 && (apb_pslverr !== 1'b0 || apb_prdata[1:0] !== 2'b00))
+       fail($sformatf("the access held across an APB reset returned pslverr %b and IRQ_ENABLE %h", apb_pslverr,
+                      apb_prdata));
++    if (address == ADDR_SAT_COUNT && apb_pready === 1'b1 &&
++        (apb_pslverr !== 1'b0 || apb_prdata !== 32'(saturation_expected)))
++      fail($sformatf("the access held across an APB reset returned pslverr %b and SAT_COUNT %0d, expected %0d",
++                     apb_pslverr, apb_prdata, saturation_expected));
+ 
+     // End the access after the fourth edge
+     @(negedge apb_clk);
+     apb_psel = 1'b0;
+     apb_penable = 1'b0;
+-    $display("[%0.3f ns] APB access held across a release %0.2f ns past an edge: pready checked at edges 1 to 3",
+-             $realtime, phase_ns);
++    $display("[%0.3f ns] APB access to %h held across a release %0.2f ns past an edge: pready checked at edges 1 to 3",
++             $realtime, address, phase_ns);
+   endtask
+ 
+   // Assert core_rst_n at a quiet negedge, reset the SoC's DMA channels with it, and hold it at its minimum length
+@@ -712,6 +747,7 @@ module npu_cluster_tb;
      if (with_apb)
        apb_rst_n = 1'b0;
      reset_asserted_at = $realtime;
@@ -298,7 +344,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      flush_links();
      layer_active = 1'b0;
      error_stop_cycle = -1;
-@@ -723,6 +755,14 @@ module npu_cluster_tb;
+@@ -723,6 +759,14 @@ module npu_cluster_tb;
      release_resets(1'b1, with_apb);
    endtask
  
@@ -313,7 +359,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
    // Release core_rst_n at the given point after an apb_clk edge and read STATUS with its sample at the first to
    // third apb_clk edge after the fifth core_clk edge of the release. CORE_RESET must read 0 from the third. A release
    // just before a core_clk edge, or a fifth edge just before an apb_clk edge, is moved later in steps of 40 ps,
-@@ -743,6 +783,7 @@ module npu_cluster_tb;
+@@ -743,6 +787,7 @@ module npu_cluster_tb;
      wait_quiet_core_negedge();
      core_rst_n = 1'b0;
      reset_asserted_at = $realtime;
@@ -321,7 +367,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      flush_links();
      repeat (reset_cycles)
        @(negedge core_clk);
-@@ -803,11 +844,13 @@ module npu_cluster_tb;
+@@ -803,11 +848,13 @@ module npu_cluster_tb;
    logic [127:0] staged_store_beats[$];
    string staged_name;
    bit staged;
@@ -335,7 +381,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      staged = 1'b1;
    endtask
  
-@@ -835,8 +878,11 @@ module npu_cluster_tb;
+@@ -835,8 +882,11 @@ module npu_cluster_tb;
      wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", status);
      if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0)
        fail($sformatf("%s: STATUS after the layer: %s", name, status_text(status)));
@@ -348,7 +394,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
    endtask
  
    // Start a layer and return once it runs, without waiting for its end
-@@ -1005,6 +1051,8 @@ module npu_cluster_tb;
+@@ -1005,6 +1055,8 @@ module npu_cluster_tb;
    endtask
  
    task automatic test_vector();
@@ -357,7 +403,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      set_link_behaviour(0, 100);
      run_vector("softmax over two banks", builder.build_vector(KIND_SOFTMAX, 5000, 2, 1'b0, 1'b0, softmax_param(0.3, 7),
                                                        STYLE_RANDOM, 40));
-@@ -1037,6 +1085,21 @@ module npu_cluster_tb;
+@@ -1037,6 +1089,21 @@ module npu_cluster_tb;
                                                                        softmax_param(0.05, 12), STYLE_PEAK, 600));
      run_vector("group norm of extremes", builder.build_vector(KIND_GROUP_NORM, 77, 2, 1'b1, 1'b1, norm_param(1, 12),
                                                        STYLE_EXTREME, 0));
@@ -379,7 +425,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
    endtask
  
    task automatic test_reset_core();
-@@ -1060,6 +1123,7 @@ module npu_cluster_tb;
+@@ -1060,6 +1127,7 @@ module npu_cluster_tb;
        queue_after_reset("layer after a core reset", next_layer.descriptor, next_layer, null);
        core_reset();
        read_status(status);
@@ -387,7 +433,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
        wait_idle("after a core reset in mid-load");
        run_queued_layer("layer after a core reset in mid-load", next_layer.descriptor);
      end
-@@ -1068,6 +1132,8 @@ module npu_cluster_tb;
+@@ -1068,6 +1136,8 @@ module npu_cluster_tb;
      for (int round = 0; round < 3; round++) begin
        set_link_behaviour(0, round == 0 ? 100 : 30, round == 2 ? 20 : 0, 20, 80);
        layer = builder.build_convolution(builder.convolution_descriptor(4, 4, 1, 1, 1'b1, 2, 2), STYLE_RANDOM);
@@ -396,7 +442,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
        begin_layer("layer cut in mid-store", layer.descriptor, layer, null, load_total, store_total);
        offset = data_source.range(1, store_total - 1);
        wait_store_beats(offset);
-@@ -1075,6 +1141,7 @@ module npu_cluster_tb;
+@@ -1075,6 +1145,7 @@ module npu_cluster_tb;
        next_layer = builder.random_convolution(2);
        queue_after_reset("layer after a core reset", next_layer.descriptor, next_layer, null);
        core_reset();
@@ -404,7 +450,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
        if (store_last_seen)
          fail("the store packet cut by a core reset ended with dma_st_last");
        read_status(status);
-@@ -1160,9 +1227,13 @@ module npu_cluster_tb;
+@@ -1160,9 +1231,13 @@ module npu_cluster_tb;
      int seen;
      int withdrawn;
      bit start_completed;
@@ -418,7 +464,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      layer.load_program(load_beats);
      layer.store_program(store_beats);
      program_descriptor(layer.descriptor);
-@@ -1200,7 +1271,12 @@ module npu_cluster_tb;
+@@ -1200,7 +1275,12 @@ module npu_cluster_tb;
        wait (!apb_request);
        released_cycle = core_cycle;
  
@@ -432,7 +478,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
        read_register(ADDR_IRQ_ENABLE, value, 1'b0, 1'b0);
        if (value[1:0] !== 2'b00)
          fail($sformatf("IRQ_ENABLE %h after an APB reset", value));
-@@ -1224,6 +1300,9 @@ module npu_cluster_tb;
+@@ -1224,6 +1304,9 @@ module npu_cluster_tb;
        end
        layer_active = 1'b0;
        wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset", status);
@@ -442,7 +488,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
        repeat (3) begin
          repeat (20)
            @(negedge apb_clk);
-@@ -1246,6 +1325,29 @@ module npu_cluster_tb;
+@@ -1246,9 +1329,34 @@ module npu_cluster_tb;
      $display("[%0.3f ns] APB reset at 64 points of the start handshake: %0d ran, %0d were withdrawn", $realtime, seen,
               withdrawn);
  
@@ -472,7 +518,12 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      // Access held across the release of apb_rst_n
      foreach (HELD_ACCESS_PHASES[index])
        held_access_at_release(HELD_ACCESS_PHASES[index]);
-@@ -1275,9 +1377,13 @@ module npu_cluster_tb;
++    held_access_at_release(HELD_ACCESS_PHASES[1], ADDR_SAT_COUNT);
++    held_access_at_release(HELD_ACCESS_PHASES[2], ADDR_SAT_COUNT);
+ 
+     set_link_behaviour(20, 70);
+     run_convolution("layer after the APB resets", builder.random_convolution(), 3);
+@@ -1275,9 +1383,13 @@ module npu_cluster_tb;
        next_layer = builder.random_convolution(2);
        queue_after_reset("layer after both resets", next_layer.descriptor, next_layer, null);
        core_reset(1'b1);
@@ -486,7 +537,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
        wait_idle("after both resets");
        read_status(status);
        if (status[STATUS_DONE] !== 1'b0)
-@@ -1341,6 +1447,7 @@ module npu_cluster_tb;
+@@ -1341,6 +1453,7 @@ module npu_cluster_tb;
      if (status[STATUS_BUSY] !== 1'b1 || status[7:4] !== 4'(code) || status[STATUS_DONE] !== 1'b0)
        fail($sformatf("%s: STATUS %s, expected BUSY and error code %0d", name, status_text(status), code));
      check_irq(1'b1, name);
@@ -494,7 +545,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
  
      // The error state holds until a core reset, also through an APB reset
      repeat (100)
-@@ -1360,6 +1467,7 @@ module npu_cluster_tb;
+@@ -1360,6 +1473,7 @@ module npu_cluster_tb;
        read_status(status, 1'b0);
        if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_ERROR] !== 1'b1 || status[7:4] !== 4'(code))
          fail($sformatf("%s: an APB reset cleared the error state: %s", name, status_text(status)));
@@ -502,7 +553,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
        check_irq(1'b0, {name, " after an APB reset"});
        write_register(ADDR_IRQ_ENABLE, 32'd2);
        check_irq(1'b1, {name, " with the error enabled again"});
-@@ -1369,6 +1477,7 @@ module npu_cluster_tb;
+@@ -1369,6 +1483,7 @@ module npu_cluster_tb;
      core_reset();
      read_status(status);
      wait_idle({name, ", after the core reset"});
@@ -510,7 +561,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      check_irq(1'b0, {name, " after the core reset"});
    endtask
  
-@@ -1397,6 +1506,7 @@ module npu_cluster_tb;
+@@ -1397,6 +1512,7 @@ module npu_cluster_tb;
      read_register(ADDR_ARRAY_BEATS, value);
      if (value !== 32'd0)
        fail($sformatf("ARRAY_BEATS %0d after reset", value));
@@ -518,7 +569,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      read_register(ADDR_CTRL, value);
      if (value[0] !== 1'b0)
        fail($sformatf("CTRL reads %h", value));
-@@ -1420,7 +1530,7 @@ module npu_cluster_tb;
+@@ -1420,7 +1536,7 @@ module npu_cluster_tb;
      write_register(ADDR_IRQ_ENABLE, 32'd0);
  
      // Unmapped addresses and read-only registers
@@ -527,7 +578,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      foreach (unmapped[i]) begin
        read_register(12'(unmapped[i]), value, 1'b1);
        write_register(12'(unmapped[i]), data_source.next(), 1'b1);
-@@ -1435,6 +1545,7 @@ module npu_cluster_tb;
+@@ -1435,6 +1551,7 @@ module npu_cluster_tb;
      write_register(ADDR_CONFIG, 32'h0000_00ff ^ rows, 1'b1);
      write_register(ADDR_ACCUM_CYCLES, 32'h1234_5678, 1'b1);
      write_register(ADDR_ARRAY_BEATS, 32'h1234_5678, 1'b1);
@@ -535,7 +586,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      read_register(ADDR_CONFIG, value);
      if (value[7:0] != rows)
        fail("a write changed CONFIG");
-@@ -1444,11 +1555,16 @@ module npu_cluster_tb;
+@@ -1444,11 +1561,16 @@ module npu_cluster_tb;
      read_register(ADDR_ARRAY_BEATS, value);
      if (value !== 32'd0)
        fail("a write changed ARRAY_BEATS");
@@ -552,7 +603,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      begin_layer("layer with writes while busy", layer.descriptor, layer, null, load_total, store_total);
      layer_active = 1'b1;
      for (int k = 0; k < 5; k++)
-@@ -1457,9 +1573,23 @@ module npu_cluster_tb;
+@@ -1457,9 +1579,23 @@ module npu_cluster_tb;
      write_register(ADDR_CTRL, 32'd1, 1'b1);
      read_register(ADDR_ACCUM_CYCLES, value);
      read_register(ADDR_ARRAY_BEATS, value);
@@ -576,7 +627,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
      repeat (3) begin
        repeat (20)
          @(negedge apb_clk);
-@@ -1577,6 +1707,7 @@ module npu_cluster_tb;
+@@ -1577,6 +1713,7 @@ module npu_cluster_tb;
  
    task automatic test_formats();
      layer_descriptor d;
@@ -584,7 +635,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
  
      set_link_behaviour(0, 100);
  
-@@ -1623,6 +1754,47 @@ module npu_cluster_tb;
+@@ -1623,6 +1760,47 @@ module npu_cluster_tb;
      // Rounding ties
      d = builder.convolution_descriptor(8, 8, 1, 1, 1'b1, 1, 1);
      run_convolution("small sums and rounding ties", builder.build_convolution(d, STYLE_SMALL));
@@ -632,7 +683,7 @@ diff --git a/tb/top/npu_cluster_tb.sv b/tb/top/npu_cluster_tb.sv
    endtask
  
    task automatic test_random();
-@@ -1662,6 +1834,7 @@ module npu_cluster_tb;
+@@ -1662,6 +1840,7 @@ module npu_cluster_tb;
      previous_store_valid = 1'b0;
      previous_store_taken = 1'b0;
      last_progress_cycle = 0;
