@@ -126,7 +126,7 @@ Port                  Dir    Width  Use
 ``apb_pwrite``        in     1      APB3 write
 ``apb_paddr``         in     12     APB3 byte address (bits 1 to 0 are ignored)
 ``apb_pwdata``        in     32     APB3 write data
-``apb_prdata``        out    32     APB3 read data, from a register
+``apb_prdata``        out    32     APB3 read data, from a register (with ``SAT_COUNT``, from two registers through an OR)
 ``apb_pready``        out    1      APB3 ready, from a register
 ``apb_pslverr``       out    1      APB3 error response
 ``irq``               out    1      Interrupt, level, ``apb_clk`` domain, from a register
@@ -156,7 +156,9 @@ APB registers
 ~~~~~~~~~~~~~
 
 Every access takes one wait state: ``apb_pready`` is 1 in the second cycle of
-the access phase. An access to an address that the table does not list, a
+the access phase. Sample ``apb_prdata`` and ``apb_pslverr`` only in that
+cycle. In the build with ``SAT_COUNT`` both can change in the next cycle,
+while ``apb_pready`` is 0. An access to an address that the table does not list, a
 write to a read-only register, and a write to a descriptor register or to
 ``CTRL`` while ``STATUS.BUSY`` is 1 complete with ``apb_pslverr`` at 1 and
 change nothing. Reads of write-only bits return 0.

@@ -36,6 +36,33 @@ foreach bterm [$block getBTerms] {
     }
 }
 set changed_nets [hook_take_netlist $::env(ECO_TARGET)]
+
+# Keep the input ports' buffers in front of the new logic
+# Where the solver finds a port's own net equal to a signal that the new logic reads, it connects
+# the new gate to the port, behind no buffer. Such a gate moves to the port buffer's output.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $start [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} { set buffer $inst }
+    }
+    if {$buffer eq ""} continue
+    set inner [[$buffer findITerm Y] getNet]
+    set inner_held [$inner isDoNotTouch]
+    $inner setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $start [[$iterm getInst] getName]]} continue
+        $iterm disconnect
+        $iterm connect $inner
+        puts "eco: [[$iterm getInst] getName] reads [$bterm getName] behind its buffer [$buffer getName]"
+    }
+    $inner setDoNotTouch $inner_held
+}
+
+# Hold the port nets again
 foreach name $held {
     set net [$block findNet $name]
     if {$net ne "NULL"} { $net setDoNotTouch 1 }
@@ -180,6 +207,31 @@ proc eco_scan_successor {inst} {
     return ""
 }
 
+# Take the scan enable from the nearest leaf of its tree that has room
+# Each leaf drives up to the tree's fanout bound, and the slew limit holds there, so a leaf takes at
+# most eco_enable_loads new registers. The flops near the APB block share two leaves otherwise.
+set eco_enable_loads 4
+set enable_taken {}
+proc eco_enable_net {inst kept} {
+    lassign [$inst getLocation] x y
+    set order {}
+    foreach other $kept {
+        if {![string match SDFH* [[$other getMaster] getName]]} continue
+        lassign [$other getLocation] ox oy
+        lappend order [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+    }
+    foreach entry [lsort -integer -index 0 $order] {
+        set net [[[lindex $entry 1] findITerm SE] getNet]
+        set name [$net getName]
+        set taken [expr {[dict exists $::enable_taken $name] ? [dict get $::enable_taken $name] : 0}]
+        if {$taken < $::eco_enable_loads} {
+            dict set ::enable_taken $name [expr {$taken + 1}]
+            return $net
+        }
+    }
+    error "eco: no scan enable leaf with room for [$inst getName]"
+}
+
 set scan_record [open $out_dir/eco_scan.txt w]
 set insertions {}
 foreach inst $flops {
@@ -204,7 +256,7 @@ foreach inst $flops {
     $successor connect [[$inst findITerm QN] getNet]
     [$inst findITerm SI] connect $net
     [$inst findITerm SE] disconnect
-    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    [$inst findITerm SE] connect [eco_enable_net $inst $kept]
     puts $scan_record "[$inst getName] $root after [$best getName] before [[$successor getInst] getName]"
     lappend insertions $inst $best
 }
