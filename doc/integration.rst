@@ -59,9 +59,40 @@ tile's hand-off with the SS view in place of the FF one, with an empty
 netlist, without the SPEF, with an M4 rectangle 0.5 um past the east edge of
 the GDS, and with the two SDC cases below, and each of them must fail.
 
-Both levels are signed off (runs ``mac_tile-route-4`` and
-``npu_cluster-route-4`` of release 1.1), and their hand-off comes from the databases that
-sign-off judged.
+The tile is signed off in run ``mac_tile-route-4`` of release 1.1 and has not
+changed since. The top's hand-off comes from its ECO'd database of release
+1.2 (run ``npu_cluster-eco-1``), which the ECO's own sign-off configuration
+judged, with every limit of the top. ``make`` collects it from
+``build/npu_cluster_eco``.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds one read-only register, ``SAT_COUNT`` at ``0x018``, by a
+functional ECO on the routed top of release 1.1 (Kamacite-NPU interfaces,
+APB registers). The ports, their pins and order, the outline, the supply pins,
+the bump sites and the tile's views are those of release 1.1, and the pin
+tables are unchanged. The top's netlist, SPEF, GDS and Liberty views are new.
+The wires of the new port buffers at the APB pins come nearer the west edge
+than any shape of release 1.1 did on M2 to M4: 0.025 um on M4 (0.037 um
+before), 0.031 um on M2 and 0.036 um on M3 (1.075 and 1.080 um before). The
+outline table of the top gives the new spaces. ``apb_prdata`` and
+``apb_pslverr`` now leave through one more gate after their registers (an OR
+and an AND), well inside their 2.5 ns budget, and can change in the cycle
+after ``apb_pready``. The figures that moved:
+
+=======================================  ==========================  ==========================
+Figure (sign-off)                        Release 1.1                 Release 1.2
+=======================================  ==========================  ==========================
+Setup, functional mode, SS               +15.2 ps                    +13.8 ps
+Hold, functional mode, FF                +10.1 ps                    +10.1 ps
+Setup, shift mode, SS                    +552.8 ps                   +513.9 ps
+Power at TT                              181.8 mW                    181.9 mW
+Static drop, VDD and VSS                 2.24% and 1.63%             2.24% and 1.63%
+Cell area of the top's own cells         9,195.7 um2                 9,250.2 um2
+Wire length                              672,519 um                  682,600 um
+=======================================  ==========================  ==========================
+
 
 Outlines and pins
 -----------------
