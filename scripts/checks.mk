@@ -311,6 +311,44 @@ check-view-boundary-bad:
 	$(call view_bad_case,missing,--views tests/cases/view_boundary_views.tsv --flat $(VIEW_BOUNDARY_BAD)/none.tsv,FAIL missing); \
 	$(call checks_verdict,$@)
 
+# Threshold-voltage shares
+# The level's own cells are counted by flavour, with their area and their leakage at TT, on the
+# level's final DEF unless VT_SHARES_DEF names another stage's.
+VT_SHARES = $(OPENROAD) -no_splash -no_init -exit scripts/vt_shares.tcl
+VT_SHARES_LEVEL ?= npu_cluster
+VT_SHARES_DEF ?= $(BUILD)/$(VT_SHARES_LEVEL)/final/$(VT_SHARES_LEVEL).def
+VT_SHARES_OUT := $(CHECKS)/vt_shares
+
+vt-shares:
+	@status=0; \
+	mkdir -p $(VT_SHARES_OUT); \
+	$(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(VT_SHARES_LEVEL) VT_DEF=$(VT_SHARES_DEF) $(VT_SHARES) \
+		> $(VT_SHARES_OUT)/$(VT_SHARES_LEVEL).log 2>&1 || status=1; \
+	grep -v '^\[INFO' $(VT_SHARES_OUT)/$(VT_SHARES_LEVEL).log; \
+	$(call checks_verdict,$@)
+
+# Refused inputs: a DEF with a buffer of the kit's SRAM flavour, and a DEF that is not there
+# The cases hold no macro, so they are read as the tile, whose settings need no views.
+VT_SHARES_BAD := $(CHECKS)/vt_shares-bad
+
+# $(call vt_bad_case,NAME,DEF,REASON)
+vt_bad_case = echo "vt-shares-bad: $(1) case"; \
+	if LEVEL=mac_tile VT_DEF=$(2) $(VT_SHARES) > $(VT_SHARES_BAD)/$(1).log 2>&1; then \
+		echo "vt-shares-bad: the $(1) case passed"; status=1; \
+	elif ! grep -qF "$(3)" $(VT_SHARES_BAD)/$(1).log; then \
+		echo "vt-shares-bad: the $(1) case failed for another reason, see $(VT_SHARES_BAD)/$(1).log"; status=1; \
+	else \
+		grep -F "$(3)" $(VT_SHARES_BAD)/$(1).log | sed 's/^/  /'; \
+		echo "vt-shares-bad: the $(1) case failed as expected"; \
+	fi
+
+vt-shares-bad:
+	@status=0; \
+	mkdir -p $(VT_SHARES_BAD); \
+	$(call vt_bad_case,unknown_flavour,tests/cases/vt_shares_unknown_flavour.def,u_sram (BUFx2_ASAP7_75t_SRAM)); \
+	$(call vt_bad_case,missing_def,$(VT_SHARES_BAD)/none.def,FAIL cannot read $(VT_SHARES_BAD)/none.def); \
+	$(call checks_verdict,$@)
+
 # All of them, each run to its end
 CHECKS_TARGETS := check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-x-bad \
 	check-flat-timing check-flat-timing-bad worst-paths worst-paths-bad check-view-boundary check-view-boundary-bad
@@ -323,4 +361,4 @@ checks:
 	done; \
 	if [ $$status = 0 ]; then echo "checks: PASS"; else echo "checks: FAIL ($${failed# })"; fi; exit $$status
 
-.PHONY: checks $(CHECKS_TARGETS) worst-paths-flat
+.PHONY: checks $(CHECKS_TARGETS) worst-paths-flat vt-shares vt-shares-bad
