@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault that was shown with a failing case, the fix
 that the plan took, and the test or run that covers it. A second reading of
-the plan added the rows S1 to S4.
+the plan added the rows S1 to S4, and a reading of the ECO of release 1.2
+added E1 and E2.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +134,29 @@ the plan added the rows S1 to S4.
      - A mismatch stops the layer, holds load ready low, starts no further
        store beat, and keeps busy and error set until a core reset.
      - Top bench ``errors`` run
+   * - E1
+     - Release 1.2's ``SAT_COUNT``: a core reset while the core is idle
+       clears the count about two ``core_clk`` cycles after ``core_rst_n``
+       falls, before ``STATUS.CORE_RESET`` can read 1, so a read sampled
+       then loads a changing 32-bit value although ``STATUS.BUSY`` is 0.
+       ``ACCUM_CYCLES`` and ``ARRAY_BEATS`` of release 1.1 have the same
+       window.
+     - medium
+     - Specified: a read of the three counters sampled from the fall of
+       ``core_rst_n`` until ``STATUS.CORE_RESET`` reads 1 returns an
+       undefined value. The logic is left as it is, since a change would
+       need a new ECO and sign-off.
+     - None; the bench reads the counters only after the reset has ended
+   * - E2
+     - The plan defined ``SAT_COUNT``'s read register only by when it loads
+       the count, which leaves open what a later read, a read while busy
+       and an APB reset return through the OR at ``apb_prdata``.
+     - medium
+     - The plan states that the register takes a new value at every
+       access's sample edge (the count for a read of ``0x018`` with
+       ``STATUS.BUSY`` at 0, otherwise 0), returns to 0 in the cycle after
+       ``apb_pready``, is cleared by ``apb_rst_n``, and decodes the word
+       address as the multiplexer does.
+     - Top bench with ``eco/bench.patch``: ``SAT_COUNT`` read while busy,
+       the reads of other registers after every layer, and the first access
+       after an APB reset

@@ -239,7 +239,11 @@ Like ``ACCUM_CYCLES``, it is cleared when the core takes a start and frozen
 when the layer ends, it can be read only while ``STATUS.BUSY`` is 0 (a read
 while it is 1 returns 0), and a write completes with ``apb_pslverr`` at 1 and
 changes nothing. The count lives in the ``core_clk`` domain. ``core_rst_n``
-alone clears it to 0, also in the middle of a layer. ``apb_rst_n`` alone
+alone clears it to 0, also in the middle of a layer. A read of
+``SAT_COUNT``, ``ACCUM_CYCLES`` or ``ARRAY_BEATS`` sampled from the fall of
+``core_rst_n`` until ``STATUS.CORE_RESET`` reads 1 returns an undefined
+value, because the counters clear in ``core_clk`` before the APB side can
+see the reset. ``apb_rst_n`` alone
 leaves it as it is, so a read after an APB reset returns the count of the last
 layer (or 0 while a layer that the core has already taken is still running).
 

@@ -314,7 +314,17 @@ therefore stays as routed. ``apb_prdata`` and ``apb_pslverr``
 still leave registers through one gate and a buffer each, well inside their
 2.5 ns budget.
 
+The read register takes a new value at the sample edge of every access:
+the count for a read of ``0x018`` while ``STATUS.BUSY`` is 0, and 0 for
+every other access, a read while busy included. It returns to 0 in the cycle
+after ``apb_pready``, ``apb_rst_n`` clears it, and it decodes the word
+address from ``apb_paddr[11:2]``, as the multiplexer does. The one-bit flag
+that clears ``apb_pslverr`` follows the same rules for a read of ``0x018``
+whatever ``STATUS.BUSY`` is.
+
 ``SAT_COUNT`` crosses to ``apb_clk`` as ``ACCUM_CYCLES`` does: it is frozen
-while ``STATUS.BUSY`` is 0, and the read register loads it only while the
-synchronized busy level is low. The crossing is listed in the ECO's sign-off
-configuration.
+while ``STATUS.BUSY`` is 0, and the read register loads it only while
+``STATUS.BUSY`` is 0, which the synchronized busy level sets. The crossing is
+listed in the ECO's sign-off configuration. A core reset while the core is
+idle clears the count before the APB side sees the reset, so a read in that
+window is undefined (Kamacite-NPU interfaces, APB registers).
