@@ -30,6 +30,21 @@ placed cells are shaded by unit:
 | Dark purple | SRAMs and partial-sum banks |
 | Grey | The top's glue logic, repair buffers and clock buffers |
 
+## Release 1.2
+
+Release 1.2 is commit `6e74d16` (run `release-1.2`). It adds one read-only
+APB register, `SAT_COUNT` at `0x018`, the count of the last layer's output
+values that the output stage clipped, to the signed-off top of release 1.1
+by a functional ECO on its routed database (run `npu_cluster-eco-1`). `rtl/`
+stays at release 1.1, and the change is a patch in `eco/` that make applies
+to a copy, so make still rebuilds release 1.1's layouts byte for byte. The
+ECO keeps every start cell where it was (cells moved 0), adds 436 cells,
+removes 92 and reroutes 737 nets, and the ECO's own sign-off configuration
+(`signoff/npu_cluster_eco.toml`, every limit of the top, a `[frozen]` table
+and the ECO's goals) ends in `SIGNOFF PASS` beside the tile and the base
+top. `make` hands off the ECO'd top from `build/npu_cluster_eco` beside the
+tile's unchanged views. The tile is unchanged since release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is commit `fee798c`. A `make signoff` from a clean checkout of
@@ -47,12 +62,12 @@ square for the top, with the tile placements and pins of release 1.0.
 `signoff/pending` lists the top's global route overflow under the project's
 own key `npu_cluster-grt`, which the sign-off command does not judge.
 
-Release 1.0 is commit `9a5241a` (run `release-1.0`), and stays buildable
-from that commit.
+Releases 1.0 (commit `9a5241a`, run `release-1.0`) and 1.1 stay buildable
+from their commits.
 
 ## Figures
 
-Every figure comes from run `release-1.1` unless its row names another run.
+Every figure comes from run `release-1.2` unless its row names another run. The top's figures are those of the ECO'd top, and the tile's are release 1.1's, since the tile has not changed.
 Figures marked *estimate* rest on the SRAMs' typical-only timing view (taken
 at SS and FF with a 10% derate) or on the macros' planned power.
 
@@ -66,25 +81,40 @@ at SS and FF with a 10% derate) or on the macros' planned power.
 | Tile utilization | 54% | 54.1% at the floorplan, 58.3% routed | `mac_tile-route-4` at `fee798c` |
 | Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.38% of gcells; M6 carries no signal (0%) | `mac_tile-route-4` at `fee798c` |
 | Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.14 mW | `mac_tile-route-4` at `fee798c` |
-| SLVT share | at most 25% per level | tile 0%, top 16.2% of the cells | `release-1.1` at `fee798c` |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +15.2 ps (SS), hold +10.1 ps (FF); shift setup +552.8 ps (SS) | `release-1.1` at `fee798c` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +21.5 ps (SS), hold +9.5 ps (FF); shift setup +543.0 ps (SS), hold +9.5 ps (FF) | `release-1.1` at `fee798c` |
+| SLVT share | at most 25% per level | tile 0%, top 16.2% of the cells (10,772 of 66,494; the cause of the rise from 7.2% at release 1.0 is in run `npu_cluster-eco-1`) | `release-1.2` at `6e74d16` |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +13.8 ps (SS), hold +10.1 ps (FF); shift setup +513.9 ps (SS) | `release-1.2` at `6e74d16` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +21.4 ps (SS), hold +9.5 ps (FF); shift setup +502.1 ps (SS), hold +9.5 ps (FF) | `release-1.2` at `6e74d16` |
 | Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-1.1` at `fee798c` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
-| Top global route | no overflow | 4 edges one or two tracks over the reduced capacity, all with free tracks (limit of the stage: 10) | `release-1.1` at `fee798c` |
-| Top routing markers | none | 0 | `release-1.1` at `fee798c` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.24%, VSS 1.63% at 181.8 mW | `release-1.1` at `fee798c` |
-| Top power at TT (*estimate*) | recorded | 181.8 mW, SRAMs 81.1 mW of it | `release-1.1` at `fee798c` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,112 synthesized | `release-1.1` at `fee798c` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um; every GDS shape inside | `release-1.1` at `fee798c` |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-1.1` at `fee798c` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-1.1` at `fee798c` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-1.1` at `fee798c` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-1.1` at `fee798c` |
-| Sign-off | SIGNOFF PASS at both levels, release bars | SIGNOFF PASS, tile and top | `release-1.1` at `fee798c` |
+| Top global route | no overflow | 4 edges one or two tracks over the reduced capacity, all with free tracks (limit of the stage: 10), in the base layout; the ECO's incremental route added no overflow | `release-1.2` at `6e74d16` |
+| Top routing markers | none | 0 | `release-1.2` at `6e74d16` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.24%, VSS 1.63% at 181.9 mW | `release-1.2` at `6e74d16` |
+| Top power at TT (*estimate*) | recorded | 181.9 mW | `release-1.2` at `6e74d16` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,458 synthesized with `SAT_COUNT` (49,112 without) | `release-1.2` at `6e74d16` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um; every GDS shape inside | `release-1.2` at `6e74d16` |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-1.2` at `6e74d16` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-1.2` at `6e74d16` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-1.2` at `6e74d16` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels and on the ECO'd top (DRC beyond the stock classes: none; SRAM cells empty) | `release-1.2` at `6e74d16` |
+| ECO of release 1.2 | cells moved 0, added at most 600, removed at most 150, nets rerouted at most 2,000 | moved 0, added 436, removed 92, rerouted 737 | `release-1.2` at `6e74d16` |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS: tile, base top and the ECO'd top | `release-1.2` at `6e74d16` |
 
 ## Closed
 
+- Release 1.2 adds `SAT_COUNT` by a functional ECO on the routed top of
+  release 1.1, with the RTL and bench changes as patches in `eco/`. The ECO
+  holds every start cell in place, stays within its cell and net targets,
+  and its configuration passes every limit of the top with its `[frozen]`
+  table (run `npu_cluster-eco-1`). The patched bench checks `SAT_COUNT`
+  after every layer and in directed cases, and catches 16 hand mutants of
+  the new logic.
+- The three clean-ups of the top's channel scripts named at release 1.1 (one
+  procedure for the cells in the channels, one repeater pattern with clock
+  inverters, the ECO stage's channel step named by a level setting) are in,
+  and both levels' final DEFs stay byte for byte those of release 1.1.
+- The top's SLVT share (16.2% against 7.2% at release 1.0) is traced to the
+  global route stage's setup repair, with the shares by flavour of both
+  releases (run `npu_cluster-eco-1`, SLVT share of both releases).
 - Both levels pass the whole sign-off under the release bars, with the
   outline goals in the limits (run `release-1.1`).
 - The flow extracts the routed stages' wires in OpenROAD with the kit's cut
@@ -108,6 +138,15 @@ at SS and FF with a 10% derate) or on the macros' planned power.
 
 ## Open
 
+- A read of `SAT_COUNT`, `ACCUM_CYCLES` or `ARRAY_BEATS` sampled while a
+  core reset of an idle core has not yet reached `STATUS.CORE_RESET` is
+  undefined, a window that the specification now states and that no test
+  reaches (design review, E1).
+- The ECO's sign-off setup at SS reads 2.6 ps below the flow's corner
+  session on the ECO'd top, where release 1.1's agreed within 1.3 ps.
+- The top's SLVT share stays at 16.2%, since the base layout does not change
+  in release 1.2. Which placements make the global route's repair keep its
+  first sizing pass is not known.
 - The top's global route ends with 4 edges one or two tracks over the
   reduced capacity (9 and 3 on two other placements), so the stage lets up
   to 10 pass, against the rule of starting detailed routing only from zero
