@@ -269,12 +269,12 @@ changed in function since). After the freeze an RTL change needs a reason
 from a report, a review or a failing test, given in its commit. The frozen
 die outlines are:
 
-==============  ==============================
-Level           Die outline (um)
-==============  ==============================
-``mac_tile``    70.308 wide x 70.740 high
-``npu_cluster`` 272.430 wide x 272.430 high
-==============  ==============================
+===============  ==============================
+Level            Die outline (um)
+===============  ==============================
+``mac_tile``     70.308 wide x 70.740 high
+``npu_cluster``  272.430 wide x 272.430 high
+===============  ==============================
 
 Functional ECO of release 1.2
 -----------------------------

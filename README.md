@@ -32,7 +32,7 @@ placed cells are shaded by unit:
 
 ## Release 1.2
 
-Release 1.2 is commit `6e74d16` (run `release-1.2`). It adds one read-only
+Release 1.2 is commit `8230cb8` (run `release-1.2`). It adds one read-only
 APB register, `SAT_COUNT` at `0x018`, the count of the last layer's output
 values that the output stage clipped, to the signed-off top of release 1.1
 by a functional ECO on its routed database (run `npu_cluster-eco-1`). `rtl/`
@@ -81,23 +81,23 @@ at SS and FF with a 10% derate) or on the macros' planned power.
 | Tile utilization | 54% | 54.1% at the floorplan, 58.3% routed | `mac_tile-route-4` at `fee798c` |
 | Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.38% of gcells; M6 carries no signal (0%) | `mac_tile-route-4` at `fee798c` |
 | Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.14 mW | `mac_tile-route-4` at `fee798c` |
-| SLVT share | at most 25% per level | tile 0%, top 16.2% of the cells (10,772 of 66,494; the cause of the rise from 7.2% at release 1.0 is in run `npu_cluster-eco-1`) | `release-1.2` at `6e74d16` |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +13.8 ps (SS), hold +10.1 ps (FF); shift setup +513.9 ps (SS) | `release-1.2` at `6e74d16` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +21.4 ps (SS), hold +9.5 ps (FF); shift setup +502.1 ps (SS), hold +9.5 ps (FF) | `release-1.2` at `6e74d16` |
+| SLVT share | at most 25% per level | tile 0%, top 16.2% of the cells (10,772 of 66,494; the cause of the rise from 7.2% at release 1.0 is in run `npu_cluster-eco-1`) | `release-1.2` at `8230cb8` |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +13.8 ps (SS), hold +10.1 ps (FF); shift setup +513.9 ps (SS) | `release-1.2` at `8230cb8` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +21.4 ps (SS), hold +9.5 ps (FF); shift setup +502.1 ps (SS), hold +9.5 ps (FF) | `release-1.2` at `8230cb8` |
 | Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-1.1` at `fee798c` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
-| Top global route | no overflow | 4 edges one or two tracks over the reduced capacity, all with free tracks (limit of the stage: 10), in the base layout; the ECO's incremental route added no overflow | `release-1.2` at `6e74d16` |
-| Top routing markers | none | 0 | `release-1.2` at `6e74d16` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.24%, VSS 1.63% at 181.9 mW | `release-1.2` at `6e74d16` |
-| Top power at TT (*estimate*) | recorded | 181.9 mW | `release-1.2` at `6e74d16` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,458 synthesized with `SAT_COUNT` (49,112 without) | `release-1.2` at `6e74d16` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um; every GDS shape inside | `release-1.2` at `6e74d16` |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-1.2` at `6e74d16` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-1.2` at `6e74d16` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-1.2` at `6e74d16` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels and on the ECO'd top (DRC beyond the stock classes: none; SRAM cells empty) | `release-1.2` at `6e74d16` |
-| ECO of release 1.2 | cells moved 0, added at most 600, removed at most 150, nets rerouted at most 2,000 | moved 0, added 436, removed 92, rerouted 737 | `release-1.2` at `6e74d16` |
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS: tile, base top and the ECO'd top | `release-1.2` at `6e74d16` |
+| Top global route | no overflow | 4 edges one or two tracks over the reduced capacity, all with free tracks (limit of the stage: 10), in the base layout; the ECO's incremental route added no overflow | `release-1.2` at `8230cb8` |
+| Top routing markers | none | 0 | `release-1.2` at `8230cb8` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.24%, VSS 1.63% at 181.9 mW | `release-1.2` at `8230cb8` |
+| Top power at TT (*estimate*) | recorded | 181.9 mW | `release-1.2` at `8230cb8` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,458 synthesized with `SAT_COUNT` (49,112 without) | `release-1.2` at `8230cb8` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um; every GDS shape inside | `release-1.2` at `8230cb8` |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-1.2` at `8230cb8` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-1.2` at `8230cb8` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-1.2` at `8230cb8` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels and on the ECO'd top (DRC beyond the stock classes: none; SRAM cells empty) | `release-1.2` at `8230cb8` |
+| ECO of release 1.2 | cells moved 0, added at most 600, removed at most 150, nets rerouted at most 2,000 | moved 0, added 436, removed 92, rerouted 737 | `release-1.2` at `8230cb8` |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS: tile, base top and the ECO'd top | `release-1.2` at `8230cb8` |
 
 ## Closed
 
