@@ -83,8 +83,8 @@ at SS and FF with a 10% derate) or on the macros' planned power.
 | Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.14 mW | `mac_tile-route-4` at `fee798c` |
 | SLVT share | at most 25% per level | tile 0%, top 16.2% of the cells (10,772 of 66,494; the cause of the rise from 7.2% at release 1.0 is in run `npu_cluster-eco-1`) | `release-1.2` at `8230cb8` |
 | Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +13.8 ps (SS), hold +10.1 ps (FF); shift setup +513.9 ps (SS) | `release-1.2` at `8230cb8` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +21.4 ps (SS), hold +9.5 ps (FF); shift setup +502.1 ps (SS), hold +9.5 ps (FF) | `release-1.2` at `8230cb8` |
-| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-1.1` at `fee798c` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +20.4 ps (SS), hold +9.5 ps (FF); shift setup +503.8 ps (SS), hold +9.5 ps (FF) | `release-1.2` at `8230cb8` |
+| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes, on the ECO'd top | `release-1.2` at `8230cb8` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
 | Top global route | no overflow | 4 edges one or two tracks over the reduced capacity, all with free tracks (limit of the stage: 10), in the base layout; the ECO's incremental route added no overflow | `release-1.2` at `8230cb8` |
 | Top routing markers | none | 0 | `release-1.2` at `8230cb8` |
