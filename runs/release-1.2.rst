@@ -88,6 +88,11 @@ ECO, ``--record``                        ``npu_cluster_eco/so_record``   ``SIGNO
 ECO, ``--release``                       ``npu_cluster_eco/so_release``  ``SIGNOFF PASS npu_cluster_eco: 31 passed``
 =======================================  ==============================  ===========================================================
 
+The landing checks (``.ci/run``, with an empty home) passed on a clean
+checkout of ``6e2dcfe``, which adds only documents to the release, in 16
+minutes (``landing: 9 passed, 0 failed``), the ECO configuration's lock,
+design and bench on the patched copy among them.
+
 The recorded runs of the tile and the base top wrote the figures of release
 1.1 again, so ``runs/signoff.csv`` changed only by the ECO's rows. The ECO's flat timing with every tile copy read::
 
