@@ -23,6 +23,18 @@ $(CHECKS_CELLS): scripts/sim_cells.py $(CHECKS_PLATFORM_CELLS)
 # Report a group of runs: $(call checks_verdict,TARGET) after runs that clear status on a failure
 checks_verdict = if [ $$status = 0 ]; then echo "$(1): PASS"; else echo "$(1): FAIL"; fi; exit $$status
 
+# Run a case that a check must refuse, and see it refused for the reason that it was made with
+# $(call refused_case,TARGET,NAME,COMMAND,LOG,REASON)
+refused_case = echo "$(1): $(2) case"; \
+	if $(3) > $(4) 2>&1; then \
+		echo "$(1): the $(2) case passed"; status=1; \
+	elif ! grep -qF "$(5)" $(4); then \
+		echo "$(1): the $(2) case failed for another reason, see $(4)"; status=1; \
+	else \
+		grep -F "$(5)" $(4) | cut -c1-160 | sed 's/^/  /'; \
+		echo "$(1): the $(2) case failed as expected"; \
+	fi
+
 # Scan shift
 # Each chain is traced in the netlist, compared with the stitching record and shifted in simulation.
 # The top's chains 0 to 7 run on core_clk and chain 8 on apb_clk (Kamacite-NPU interfaces, Cluster top, Ports).
@@ -176,15 +188,7 @@ CHECKS_FLAT_BAD := $(CHECKS)/flat_timing-bad
 CHECKS_FLAT_FUNC_SS := --session ss:func:constraints/npu_cluster.sdc
 
 # $(call flat_bad_case,NAME,OPTIONS,REASON), where an option in OPTIONS replaces the same one of the netlists
-flat_bad_case = echo "check-flat-timing-bad: $(1) case"; \
-	if $(CHECKS_FLAT) $(CHECKS_FLAT_NETLISTS) $(2) --out $(CHECKS_FLAT_BAD)/$(1) > $(CHECKS_FLAT_BAD)/$(1).log 2>&1; then \
-		echo "check-flat-timing-bad: the $(1) case passed"; status=1; \
-	elif ! grep -qF "$(3)" $(CHECKS_FLAT_BAD)/$(1).log; then \
-		echo "check-flat-timing-bad: the $(1) case failed for another reason, see $(CHECKS_FLAT_BAD)/$(1).log"; status=1; \
-	else \
-		grep -F "$(3)" $(CHECKS_FLAT_BAD)/$(1).log | cut -c1-160 | sed 's/^/  /'; \
-		echo "check-flat-timing-bad: the $(1) case failed as expected"; \
-	fi
+flat_bad_case = $(call refused_case,check-flat-timing-bad,$(1),$(CHECKS_FLAT) $(CHECKS_FLAT_NETLISTS) $(2) --out $(CHECKS_FLAT_BAD)/$(1),$(CHECKS_FLAT_BAD)/$(1).log,$(3))
 
 check-flat-timing-bad:
 	@status=0; \
@@ -240,15 +244,7 @@ WORST_PATHS_BAD := $(CHECKS)/worst_paths-bad
 WORST_PATHS_CASE := --level mac_tile --session setup:SS:func --setup-count 1
 
 # $(call worst_bad_case,NAME,OPTIONS,REASON)
-worst_bad_case = echo "worst-paths-bad: $(1) case"; \
-	if $(WORST_PATHS) $(WORST_PATHS_CASE) $(2) > $(WORST_PATHS_BAD)/$(1).log 2>&1; then \
-		echo "worst-paths-bad: the $(1) case passed"; status=1; \
-	elif ! grep -qF "$(3)" $(WORST_PATHS_BAD)/$(1).log; then \
-		echo "worst-paths-bad: the $(1) case failed for another reason, see $(WORST_PATHS_BAD)/$(1).log"; status=1; \
-	else \
-		grep -F "$(3)" $(WORST_PATHS_BAD)/$(1).log | cut -c1-160 | sed 's/^/  /'; \
-		echo "worst-paths-bad: the $(1) case failed as expected"; \
-	fi
+worst_bad_case = $(call refused_case,worst-paths-bad,$(1),$(WORST_PATHS) $(WORST_PATHS_CASE) $(2),$(WORST_PATHS_BAD)/$(1).log,$(3))
 
 worst-paths-bad:
 	@status=0; \
@@ -292,15 +288,7 @@ check-view-boundary:
 VIEW_BOUNDARY_BAD := $(CHECKS)/view_boundary-bad
 
 # $(call view_bad_case,NAME,OPTIONS,REASON)
-view_bad_case = echo "check-view-boundary-bad: $(1) case"; \
-	if $(VIEW_BOUNDARY) $(2) > $(VIEW_BOUNDARY_BAD)/$(1).log 2>&1; then \
-		echo "check-view-boundary-bad: the $(1) case passed"; status=1; \
-	elif ! grep -qF "$(3)" $(VIEW_BOUNDARY_BAD)/$(1).log; then \
-		echo "check-view-boundary-bad: the $(1) case failed for another reason, see $(VIEW_BOUNDARY_BAD)/$(1).log"; status=1; \
-	else \
-		grep -F "$(3)" $(VIEW_BOUNDARY_BAD)/$(1).log | sed 's/^/  /'; \
-		echo "check-view-boundary-bad: the $(1) case failed as expected"; \
-	fi
+view_bad_case = $(call refused_case,check-view-boundary-bad,$(1),$(VIEW_BOUNDARY) $(2),$(VIEW_BOUNDARY_BAD)/$(1).log,$(3))
 
 check-view-boundary-bad:
 	@status=0; \
@@ -332,15 +320,7 @@ vt-shares:
 VT_SHARES_BAD := $(CHECKS)/vt_shares-bad
 
 # $(call vt_bad_case,NAME,DEF,REASON)
-vt_bad_case = echo "vt-shares-bad: $(1) case"; \
-	if LEVEL=mac_tile VT_DEF=$(2) $(VT_SHARES) > $(VT_SHARES_BAD)/$(1).log 2>&1; then \
-		echo "vt-shares-bad: the $(1) case passed"; status=1; \
-	elif ! grep -qF "$(3)" $(VT_SHARES_BAD)/$(1).log; then \
-		echo "vt-shares-bad: the $(1) case failed for another reason, see $(VT_SHARES_BAD)/$(1).log"; status=1; \
-	else \
-		grep -F "$(3)" $(VT_SHARES_BAD)/$(1).log | sed 's/^/  /'; \
-		echo "vt-shares-bad: the $(1) case failed as expected"; \
-	fi
+vt_bad_case = $(call refused_case,vt-shares-bad,$(1),LEVEL=mac_tile VT_DEF=$(2) $(VT_SHARES),$(VT_SHARES_BAD)/$(1).log,$(3))
 
 vt-shares-bad:
 	@status=0; \
