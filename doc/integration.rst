@@ -60,10 +60,11 @@ netlist, without the SPEF, with an M4 rectangle 0.5 um past the east edge of
 the GDS, and with the two SDC cases below, and each of them must fail.
 
 The tile is signed off in run ``mac_tile-route-4`` of release 1.1 and has not
-changed since. The top's hand-off comes from its ECO'd database of release
-1.2 (run ``npu_cluster-eco-1``), which the ECO's own sign-off configuration
-judged, with every limit of the top. ``make`` collects it from
-``build/npu_cluster_eco``.
+changed since. In release 1.2 the top's hand-off came from its ECO'd database
+(run ``npu_cluster-eco-1``), which the ECO's own sign-off configuration
+judged, with every limit of the top. From release 2.0 on, ``SAT_COUNT`` is
+in the RTL and ``make`` collects the top from its own build,
+``build/npu_cluster``.
 
 Changes in release 1.2
 ----------------------

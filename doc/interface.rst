@@ -126,7 +126,7 @@ Port                  Dir    Width  Use
 ``apb_pwrite``        in     1      APB3 write
 ``apb_paddr``         in     12     APB3 byte address (bits 1 to 0 are ignored)
 ``apb_pwdata``        in     32     APB3 write data
-``apb_prdata``        out    32     APB3 read data, from a register (with ``SAT_COUNT``, from two registers through an OR)
+``apb_prdata``        out    32     APB3 read data, from two registers through an OR
 ``apb_pready``        out    1      APB3 ready, from a register
 ``apb_pslverr``       out    1      APB3 error response
 ``irq``               out    1      Interrupt, level, ``apb_clk`` domain, from a register
@@ -157,8 +157,7 @@ APB registers
 
 Every access takes one wait state: ``apb_pready`` is 1 in the second cycle of
 the access phase. Sample ``apb_prdata`` and ``apb_pslverr`` only in that
-cycle. In the build with ``SAT_COUNT`` both can change in the next cycle,
-while ``apb_pready`` is 0. An access to an address that the table does not list, a
+cycle. Both can change in the next cycle, while ``apb_pready`` is 0. An access to an address that the table does not list, a
 write to a read-only register, and a write to a descriptor register or to
 ``CTRL`` while ``STATUS.BUSY`` is 1 complete with ``apb_pslverr`` at 1 and
 change nothing. Reads of write-only bits return 0.
@@ -172,7 +171,7 @@ Address    Name              Access  Reset     Fields
 ``0x00C``  ``CONFIG``        R       constant  bits 7 to 0 ``ROWS``
 ``0x010``  ``ACCUM_CYCLES``  R       0         cycles of block accumulation in the last layer
 ``0x014``  ``ARRAY_BEATS``   R       0         activation beats sent to the tiles in the last layer
-``0x018``  ``SAT_COUNT``     R       0         output values clipped in the last layer (release 1.2 and later)
+``0x018``  ``SAT_COUNT``     R       0         output values clipped in the last layer
 ``0x040``  ``LAYER_MODE``    R/W     none      descriptor, see below
 ``0x044``  ``BLOCK_SHAPE``   R/W     none      descriptor
 ``0x048``  ``BLOCK_COUNT``   R/W     none      descriptor
@@ -203,10 +202,7 @@ ends, and they can be read only while ``STATUS.BUSY`` is 0 (a read while it is
 1 returns 0). A beat carries 16 x ``ROWS`` multiplications in
 INT8 and 8 x ``ROWS`` in INT13.
 
-``SAT_COUNT`` exists from release 1.2, which adds it to the signed-off
-release 1.1 by a functional ECO. In a build without the ECO, ``0x018`` is an
-unlisted address, so a read returns 0 and every access completes with
-``apb_pslverr`` at 1. With the ECO, ``SAT_COUNT`` counts the output values of
+``SAT_COUNT`` counts the output values of
 the last layer that the output stage clipped: values whose rounded result lay
 outside the output format's range (-128 to 127 in INT8, -4096 to 4095 in
 INT13) and which left on the store link at the nearer limit. Every output

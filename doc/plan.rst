@@ -276,16 +276,12 @@ Level            Die outline (um)
 ``npu_cluster``  272.430 wide x 272.430 high
 ===============  ==============================
 
-Functional ECO of release 1.2
------------------------------
+Saturation count
+----------------
 
-Release 1.2 adds one register, ``SAT_COUNT``, to the top of release 1.1 as a
-functional ECO on its routed database. ``rtl/`` stays at release 1.1, so make
-still rebuilds that release byte for byte, and the change is a patch in
-``eco/`` that make applies to a copy under ``build/npu_cluster_eco/src``. The
-tile does not change.
-
-The new logic sits in five units:
+``SAT_COUNT`` (Kamacite-NPU interfaces, APB registers) was added to release
+1.1's routed top by a functional ECO in release 1.2 and is part of the RTL
+from release 2.0 on, in the same logic. The new logic sits in five units:
 
 ============================  ================================================
 Unit                          New logic
@@ -305,12 +301,10 @@ Unit                          New logic
                               multiplexer
 ============================  ================================================
 
-The read path is kept apart from the register multiplexer on purpose. The
-multiplexer still refuses ``0x018``, so its ``prdata`` and ``pslverr``
-registers keep their function, and at the port the ECO adds an OR of the new
-read register into ``apb_prdata`` and clears ``apb_pslverr`` for a read of
-``0x018``. The read multiplexer, whose cone spans every readable register,
-therefore stays as routed. ``apb_prdata`` and ``apb_pslverr``
+The read path is kept apart from the register multiplexer, as the ECO built
+it. The multiplexer refuses ``0x018``, and at the port an OR of the new read
+register goes into ``apb_prdata``, and ``apb_pslverr`` is cleared for a read
+of ``0x018``. ``apb_prdata`` and ``apb_pslverr``
 still leave registers through one gate and a buffer each, well inside their
 2.5 ns budget.
 
@@ -325,6 +319,6 @@ whatever ``STATUS.BUSY`` is.
 ``SAT_COUNT`` crosses to ``apb_clk`` as ``ACCUM_CYCLES`` does: it is frozen
 while ``STATUS.BUSY`` is 0, and the read register loads it only while
 ``STATUS.BUSY`` is 0, which the synchronized busy level sets. The crossing is
-listed in the ECO's sign-off configuration. A core reset while the core is
+listed in the top's sign-off configuration. A core reset while the core is
 idle clears the count before the APB side sees the reset, so a read in that
 window is undefined (Kamacite-NPU interfaces, APB registers).

@@ -16,15 +16,6 @@ $(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(N
 
 $(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 
-# The same views of the ECO'd top, which release 1.2 hands off
-NPU_CLUSTER_ECO_VIEWS := $(NPU_CLUSTER_ECO)/views/npu_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(NPU_CLUSTER_ECO)/views/npu_cluster_$(corner).lib)
-
-$(NPU_CLUSTER_ECO)/views/npu_cluster_%.lib: $(NPU_CLUSTER_ECO)/final/npu_cluster.sum $(NPU_CLUSTER_VIEWS_KEY) | $(NPU_CLUSTER_TILE_LIB_TT)
-	@$(call logged,$(@D)/views_$*.log,$(NPU_CLUSTER_TILE_VIEWS) TILE_LIB_TT=$(NPU_CLUSTER_TILE_LIB_TT) VIEW_CORNER=$* STAGE_IN=$(NPU_CLUSTER_ECO)/final/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/abstract.tcl)
-	@grep "^views:" $(@D)/views_$*.log
-
-$(NPU_CLUSTER_ECO)/views/npu_cluster.lef: $(NPU_CLUSTER_ECO)/views/npu_cluster_ss.lib
-
 # Timing set-up of the hand-off constraints
 # Each level's SDC is read as sign-off reads it, at SS and at FF on the final netlist and SPEF, and the
 # timer's own write_sdc of each reading is written out as plain SDC, one file a corner, since the port
@@ -56,9 +47,8 @@ $(HANDOFF_SEQUENTIAL): scripts/clock_gate_liberty.py
 
 # Collect a level's files from its stage results
 # The netlist and SPEF come out of the final stage beside its database, so they follow its content sum.
-# The top is handed off from its ECO'd build, which adds SAT_COUNT to the signed-off release 1.1.
 mac_tile_HANDOFF_BUILD := $(BUILD)/mac_tile
-npu_cluster_HANDOFF_BUILD := $(NPU_CLUSTER_ECO)
+npu_cluster_HANDOFF_BUILD := $(NPU_CLUSTER)
 
 # $(call handoff_rules,LEVEL)
 define handoff_rules

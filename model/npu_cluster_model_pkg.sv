@@ -28,6 +28,7 @@ package npu_cluster_model_pkg;
   localparam logic [11:0] ADDR_CONFIG = 12'h00C;
   localparam logic [11:0] ADDR_ACCUM_CYCLES = 12'h010;
   localparam logic [11:0] ADDR_ARRAY_BEATS = 12'h014;
+  localparam logic [11:0] ADDR_SAT_COUNT = 12'h018;
   localparam logic [11:0] ADDR_LAYER_MODE = 12'h040;
   localparam logic [11:0] ADDR_BLOCK_SHAPE = 12'h044;
   localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h048;
@@ -51,7 +52,7 @@ package npu_cluster_model_pkg;
     logic [11:0] word_address;
 
     word_address = {address[11:2], 2'b00};
-    if (word_address <= ADDR_ARRAY_BEATS)
+    if (word_address <= ADDR_SAT_COUNT)
       return 1'b1;
     if (word_address >= ADDR_LAYER_MODE && word_address <= ADDR_VECTOR_PARAM)
       return 1'b1;
@@ -64,7 +65,8 @@ package npu_cluster_model_pkg;
     logic [11:0] word_address;
 
     word_address = {address[11:2], 2'b00};
-    return word_address == ADDR_CONFIG || word_address == ADDR_ACCUM_CYCLES || word_address == ADDR_ARRAY_BEATS;
+    return word_address == ADDR_CONFIG || word_address == ADDR_ACCUM_CYCLES || word_address == ADDR_ARRAY_BEATS ||
+           word_address == ADDR_SAT_COUNT;
   endfunction
 
   function automatic bit address_descriptor(input logic [11:0] address);
@@ -87,6 +89,7 @@ package npu_cluster_model_pkg;
       ADDR_CONFIG: return 32'h0000_00FF;
       ADDR_ACCUM_CYCLES: return 32'hFFFF_FFFF;
       ADDR_ARRAY_BEATS: return 32'hFFFF_FFFF;
+      ADDR_SAT_COUNT: return 32'hFFFF_FFFF;
       ADDR_LAYER_MODE: return 32'h0000_00FF;
       ADDR_BLOCK_SHAPE: return 32'h000F_FFFF;
       ADDR_BLOCK_COUNT: return 32'hFFFF_FFFF;
@@ -132,6 +135,10 @@ package npu_cluster_model_pkg;
     if (value < output_min(out_int13))
       return output_min(out_int13);
     return int'(value);
+  endfunction
+
+  function automatic bit output_clipped(input longint value, input bit out_int13);
+    return value > output_max(out_int13) || value < output_min(out_int13);
   endfunction
 
   function automatic int requantize(input logic [31:0] sum, input int scale, input int shift, input bit out_int13);
@@ -263,8 +270,9 @@ package npu_cluster_model_pkg;
 
   // Drain: requantization, SiLU and GELU
 
-  function automatic int drain_output(input logic [31:0] sum, input int scale, input int shift, input int function_select,
-                                      input logic [31:0] vector_param, input bit out_int13);
+  // Drain output before its saturation to the output range
+  function automatic longint drain_rounded(input logic [31:0] sum, input int scale, input int shift,
+                                           input int function_select, input logic [31:0] vector_param);
     longint product;
     int frac_bits;
     int out_shift;
@@ -276,7 +284,7 @@ package npu_cluster_model_pkg;
 
     product = longint'($signed(sum)) * longint'(scale);
     if (function_select != FUNCTION_SILU && function_select != FUNCTION_GELU)
-      return saturate_output(round_shift_half_even(product, shift), out_int13);
+      return round_shift_half_even(product, shift);
 
     frac_bits = int'(vector_param[3:0]);
     out_shift = int'(vector_param[7:4]);
@@ -291,7 +299,12 @@ package npu_cluster_model_pkg;
     residue = table_output(function_select == FUNCTION_SILU ? TABLE_SILU : TABLE_GELU, int'(position >>> 10),
                            int'(position % 1024));
     activated = ((pre_activation > 0) ? pre_activation : 0) * (64'sd1 <<< (16 - frac_bits)) - residue;
-    return saturate_output(round_shift_half_even(activated, 16 - frac_bits + out_shift), out_int13);
+    return round_shift_half_even(activated, 16 - frac_bits + out_shift);
+  endfunction
+
+  function automatic int drain_output(input logic [31:0] sum, input int scale, input int shift, input int function_select,
+                                      input logic [31:0] vector_param, input bit out_int13);
+    return saturate_output(drain_rounded(sum, scale, shift, function_select, vector_param), out_int13);
   endfunction
 
   // Softmax
@@ -309,7 +322,7 @@ package npu_cluster_model_pkg;
   endfunction
 
   function automatic void softmax_reduction(input int elements[], input logic [31:0] vector_param, input bit out_int13,
-                                            ref int outputs[]);
+                                            ref int outputs[], output int clipped);
     longint lane_exponent[4];
     longint lane_sum[4];
     longint exponent_max;
@@ -324,6 +337,7 @@ package npu_cluster_model_pkg;
     longint reciprocal;
     longint shift;
     int out_frac;
+    longint rounded;
 
     for (lane = 0; lane < 4; lane++) begin
       lane_exponent[lane] = -8192;
@@ -363,20 +377,20 @@ package npu_cluster_model_pkg;
     // Second sweep
     out_frac = int'(vector_param[27:24]);
     outputs = new[elements.size()];
+    clipped = 0;
     foreach (elements[e]) begin
       softmax_exponent(elements[e], vector_param, exponent, mantissa);
       shift = (exponent_max - exponent) + sum_exponent + 15 - out_frac;
-      if (shift > 60)
-        outputs[e] = 0;
-      else
-        outputs[e] = saturate_output(round_shift_half_even(longint'(mantissa) * reciprocal, int'(shift)), out_int13);
+      rounded = shift > 60 ? 0 : round_shift_half_even(longint'(mantissa) * reciprocal, int'(shift));
+      outputs[e] = saturate_output(rounded, out_int13);
+      clipped += output_clipped(rounded, out_int13);
     end
   endfunction
 
   // Layer norm and group norm
 
   function automatic void norm_reduction(input int elements[], input logic [31:0] vector_param, input bit out_int13,
-                                         ref int outputs[]);
+                                         ref int outputs[], output int clipped);
     longint sum_x;
     longint sum_squares;
     longint length;
@@ -391,6 +405,7 @@ package npu_cluster_model_pkg;
     longint coefficient_0;
     int out_frac;
     int shift;
+    longint rounded;
 
     length = elements.size();
     sum_x = 0;
@@ -422,9 +437,12 @@ package npu_cluster_model_pkg;
     if (shift < 0)
       shift = 0;
     outputs = new[elements.size()];
-    foreach (elements[e])
-      outputs[e] = saturate_output(round_shift_half_even(longint'(elements[e]) * coefficient_1 - coefficient_0, shift),
-                                   out_int13);
+    clipped = 0;
+    foreach (elements[e]) begin
+      rounded = round_shift_half_even(longint'(elements[e]) * coefficient_1 - coefficient_0, shift);
+      outputs[e] = saturate_output(rounded, out_int13);
+      clipped += output_clipped(rounded, out_int13);
+    end
   endfunction
 
   // Layer descriptor
@@ -614,6 +632,28 @@ package npu_cluster_model_pkg;
                           descriptor.function_select, descriptor.vector_param, descriptor.out_int13);
     endfunction
 
+    function longint output_count();
+      return longint'(descriptor.blocks) * descriptor.groups() * descriptor.pixels() * GROUP_CHANNELS;
+    endfunction
+
+    // Outputs that the output stage clips
+    function longint saturation_count();
+      longint count;
+      int channel;
+
+      count = 0;
+      for (int block = 0; block < descriptor.blocks; block++)
+        for (int group = 0; group < descriptor.groups(); group++)
+          for (int pixel = 0; pixel < descriptor.pixels(); pixel++)
+            for (int j = 0; j < GROUP_CHANNELS; j++) begin
+              channel = GROUP_CHANNELS * group + j;
+              count += output_clipped(drain_rounded(sums[sum_index(block, pixel, channel)], descriptor.scale[channel],
+                                                    descriptor.shift[channel], descriptor.function_select,
+                                                    descriptor.vector_param), descriptor.out_int13);
+            end
+      return count;
+    endfunction
+
     // Load program in link order
     function void load_program(ref logic [255:0] beats[$]);
       logic [255:0] beat;
@@ -668,11 +708,13 @@ package npu_cluster_model_pkg;
     layer_descriptor descriptor;
     activation_word_t words[];
     int outputs[];
+    longint clipped_outputs;
 
     function new(input layer_descriptor layer);
       descriptor = layer;
       words = new[reductions() * reduction_words()];
       outputs = new[reductions() * length()];
+      clipped_outputs = 0;
       foreach (words[i])
         words[i] = '0;
     endfunction
@@ -734,20 +776,31 @@ package npu_cluster_model_pkg;
     function void compute();
       int elements[];
       int results[];
+      int clipped;
 
       if (!tables_built)
         build_tables();
       elements = new[length()];
+      clipped_outputs = 0;
       for (int reduction = 0; reduction < reductions(); reduction++) begin
         foreach (elements[e])
           elements[e] = element(reduction, e);
         if (descriptor.kind == KIND_SOFTMAX)
-          softmax_reduction(elements, descriptor.vector_param, descriptor.out_int13, results);
+          softmax_reduction(elements, descriptor.vector_param, descriptor.out_int13, results, clipped);
         else
-          norm_reduction(elements, descriptor.vector_param, descriptor.out_int13, results);
+          norm_reduction(elements, descriptor.vector_param, descriptor.out_int13, results, clipped);
         foreach (results[e])
           outputs[reduction * length() + e] = results[e];
+        clipped_outputs += clipped;
       end
+    endfunction
+
+    function longint saturation_count();
+      return clipped_outputs;
+    endfunction
+
+    function longint output_count();
+      return longint'(reductions()) * length();
     endfunction
 
     function void load_program(ref logic [255:0] beats[$]);

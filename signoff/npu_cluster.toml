@@ -99,6 +99,12 @@ from = ["u_control.accum_cycles", "u_control.array_beats"]
 gated_by = ["u_apb.u_sync_busy.stage_2"]
 reason = "the counters are frozen while the core is not busy, and a read returns them only while the synchronized busy level is low"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.saturation_count"]
+gated_by = ["u_apb.u_sync_busy.stage_2"]
+reason = "SAT_COUNT is frozen while the core is not busy, and its read register loads it only while the synchronized busy level is low"
+
 # Unread inputs
 [[allow]]
 what = "unread_input"

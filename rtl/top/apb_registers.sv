@@ -13,9 +13,9 @@ module apb_registers #(
   input  logic              pwrite,
   input  logic [11:0]       paddr,
   input  logic [31:0]       pwdata,
-  output logic [31:0]       prdata,
+  output logic [31:0]       read_data,
   output logic              pready,
-  output logic              pslverr,
+  output logic              read_error,
   output logic              irq,
 
   output logic              start_request,
@@ -26,6 +26,7 @@ module apb_registers #(
   input  logic [1:0]        core_error_code,
   input  logic [31:0]       accum_cycles,
   input  logic [31:0]       array_beats,
+  input  logic [31:0]       saturation_count,
 
   output logic [7:0]        layer_mode,
   output logic [19:0]       block_shape,
@@ -41,6 +42,7 @@ module apb_registers #(
   localparam logic [9:0] INDEX_CONFIG       = 10'd3;
   localparam logic [9:0] INDEX_ACCUM_CYCLES = 10'd4;
   localparam logic [9:0] INDEX_ARRAY_BEATS  = 10'd5;
+  localparam logic [9:0] INDEX_SAT_COUNT    = 10'd6;
   localparam logic [9:0] INDEX_LAYER_MODE   = 10'd16;
   localparam logic [9:0] INDEX_BLOCK_SHAPE  = 10'd17;
   localparam logic [9:0] INDEX_BLOCK_COUNT  = 10'd18;
@@ -71,6 +73,8 @@ module apb_registers #(
   logic        done_set;
   logic [31:0] read_value;
   logic [31:0] status_value;
+  logic [31:0] prdata;
+  logic        pslverr;
 
   // Bring the core's state over
   synchronizer u_sync_ack (
@@ -280,5 +284,25 @@ module apb_registers #(
       default:            read_value = (index[9:5] == 5'd1) ? {10'd0, channel_param[22*index[4:0] +: 22]} : 32'd0;
     endcase
   end
+
+  // Read SAT_COUNT beside the register multiplexer
+  // The decode above still refuses the address, so its read completes with
+  // 0 in prdata and 1 in pslverr, and this path adds the count and clears
+  // the error. That keeps the multiplexer and its registers as they were.
+  logic        saturation_read;
+  logic [31:0] saturation_value;
+
+  always_ff @(posedge apb_clk) begin
+    if (!reset_n) begin
+      saturation_read <= 1'b0;
+      saturation_value <= 32'd0;
+    end else begin
+      saturation_read <= access & ~pwrite & (index == INDEX_SAT_COUNT);
+      saturation_value <= (access & ~pwrite & ~busy & (index == INDEX_SAT_COUNT)) ? saturation_count : 32'd0;
+    end
+  end
+
+  assign read_data = prdata | saturation_value;
+  assign read_error = pslverr & ~saturation_read;
 
 endmodule

@@ -54,7 +54,10 @@ module layer_control (
   input  logic              block_first,
   input  logic              block_last,
   output logic [31:0]       accum_cycles,
-  output logic [31:0]       array_beats
+  output logic [31:0]       array_beats,
+
+  input  logic [2:0]        clipped_count,
+  output logic [31:0]       saturation_count
 );
 
   typedef enum logic [2:0] {
@@ -269,6 +272,17 @@ module layer_control (
       if (beat_issued) begin
         array_beats <= array_beats + 32'd1;
       end
+    end
+  end
+
+  // Count the clipped outputs of the layer
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      saturation_count <= 32'd0;
+    end else if (take) begin
+      saturation_count <= 32'd0;
+    end else begin
+      saturation_count <= saturation_count + 32'(clipped_count);
     end
   end
 

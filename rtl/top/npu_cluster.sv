@@ -100,6 +100,8 @@ module npu_cluster (
   logic [1:0]        core_error_code;
   logic [31:0]       accum_cycles;
   logic [31:0]       array_beats;
+  logic [31:0]       saturation_count;
+  logic [2:0]        clipped_count;
   logic [7:0]        apb_layer_mode;
   logic [19:0]       apb_block_shape;
   logic [31:0]       apb_block_count;
@@ -119,9 +121,9 @@ module npu_cluster (
     .pwrite         (apb_pwrite),
     .paddr          (apb_paddr),
     .pwdata         (apb_pwdata),
-    .prdata         (apb_prdata),
+    .read_data      (apb_prdata),
     .pready         (apb_pready),
-    .pslverr        (apb_pslverr),
+    .read_error     (apb_pslverr),
     .irq            (irq),
     .start_request  (start_request),
     .core_ack       (core_ack),
@@ -131,6 +133,7 @@ module npu_cluster (
     .core_error_code(core_error_code),
     .accum_cycles   (accum_cycles),
     .array_beats    (array_beats),
+    .saturation_count(saturation_count),
     .layer_mode     (apb_layer_mode),
     .block_shape    (apb_block_shape),
     .block_count    (apb_block_count),
@@ -226,7 +229,9 @@ module npu_cluster (
     .block_first     (beat_block_first),
     .block_last      (beat_block_last),
     .accum_cycles    (accum_cycles),
-    .array_beats     (array_beats)
+    .array_beats     (array_beats),
+    .clipped_count   (clipped_count),
+    .saturation_count(saturation_count)
   );
 
   // Load link
@@ -795,6 +800,7 @@ module npu_cluster (
     .store_ready     (store_ready),
     .store_data      (store_data),
     .store_last      (store_last),
+    .clipped_count   (clipped_count),
     .busy            (vector_busy)
   );
 

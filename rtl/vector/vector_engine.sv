@@ -39,6 +39,7 @@ module vector_engine
   input  logic              store_ready,
   output logic [127:0]      store_data,
   output logic              store_last,
+  output logic [2:0]        clipped_count,
   output logic              busy
 );
 
@@ -236,6 +237,8 @@ module vector_engine
   logic [3:0][38:0]   lane_norm_squares;
   logic [3:0][15:0]   early_result;
   logic [3:0][15:0]   late_result;
+  logic [3:0]         early_clipped;
+  logic [3:0]         late_clipped;
 
   // Four lanes
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -268,6 +271,8 @@ module vector_engine
       .early_shift          (early_shift[lane]),
       .early_result         (early_result[lane]),
       .late_result          (late_result[lane]),
+      .early_clipped        (early_clipped[lane]),
+      .late_clipped         (late_clipped[lane]),
       .softmax_lane_exponent(lane_exponent[lane]),
       .softmax_lane_sum     (lane_sum[lane]),
       .norm_lane_sum        (lane_norm_sum[lane]),
@@ -330,6 +335,21 @@ module vector_engine
   assign group_result = late_output ? late_result : early_result;
   assign group_last = late_output ? last[12] : last[4];
   assign group_final = late_output ? final_group[12] : final_group[4];
+
+  // Count the clipped outputs of each group that goes to the store
+  logic [3:0] group_clipped;
+
+  assign group_clipped = group_mask & (late_output ? late_clipped : early_clipped);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      clipped_count <= 3'd0;
+    end else if (group_valid) begin
+      clipped_count <= 3'(group_clipped[0]) + 3'(group_clipped[1]) + 3'(group_clipped[2]) + 3'(group_clipped[3]);
+    end else begin
+      clipped_count <= 3'd0;
+    end
+  end
 
   vector_store u_store (
     .core_clk    (core_clk),

@@ -31,6 +31,8 @@ module vector_lane
 
   output logic signed [15:0]        early_result,
   output logic signed [15:0]        late_result,
+  output logic                      early_clipped,
+  output logic                      late_clipped,
 
   output logic signed [13:0]        softmax_lane_exponent,
   output logic [29:0]               softmax_lane_sum,
@@ -124,6 +126,7 @@ module vector_lane
 
   // Stage 4: saturate, or split the softmax exponent
   logic signed [15:0] saturated;
+  logic               saturated_clipped;
   logic [1:0]         early_format;
 
   assign early_format = ((stage_op[3] == OP_DRAIN) & function_on) ? FORMAT_INT16 : out_format;
@@ -134,7 +137,8 @@ module vector_lane
     .value   (shifted_3),
     .round_up(round_up_3),
     .format  (early_format),
-    .result  (saturated)
+    .result  (saturated),
+    .clipped (saturated_clipped)
   );
 
   logic signed [13:0] exponent;
@@ -202,6 +206,11 @@ module vector_lane
   end
 
   assign early_result = value_4;
+
+  // Flag a clipped output
+  always_ff @(posedge stage_clock[4]) begin
+    early_clipped <= saturated_clipped;
+  end
 
   // Stage 5: table input
   logic [16:0] magnitude;
@@ -385,6 +394,7 @@ module vector_lane
 
   // Stage 12: saturate
   logic signed [15:0] late_saturated;
+  logic               late_saturated_clipped;
 
   vector_saturate #(
     .WIDTH(32)
@@ -392,11 +402,16 @@ module vector_lane
     .value   (late_shifted_11),
     .round_up(late_round_up_11),
     .format  (out_format),
-    .result  (late_saturated)
+    .result  (late_saturated),
+    .clipped (late_saturated_clipped)
   );
 
   always_ff @(posedge stage_clock[12]) begin
     late_result <= late_saturated;
+  end
+
+  always_ff @(posedge stage_clock[12]) begin
+    late_clipped <= late_saturated_clipped;
   end
 
 endmodule

@@ -8,7 +8,8 @@ module vector_saturate
   input  logic signed [WIDTH-1:0] value,
   input  logic                    round_up,
   input  logic        [1:0]       format,
-  output logic signed [15:0]      result
+  output logic signed [15:0]      result,
+  output logic                    clipped
 );
 
   logic signed [17:0] lower;
@@ -38,6 +39,8 @@ module vector_saturate
   assign above = ~value[WIDTH-1] & (|value[WIDTH-2:16]);
   assign below = value[WIDTH-1] & ~(&value[WIDTH-2:16]);
   assign rounded = {value[16], value[16:0]} + {17'd0, round_up};
+
+  assign clipped = above | below | (rounded > upper) | (rounded < lower);
 
   always_comb begin
     if (above | (~below & (rounded > upper))) begin

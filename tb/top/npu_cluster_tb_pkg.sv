@@ -257,6 +257,57 @@ package npu_cluster_tb_pkg;
         end
     endfunction
 
+    // Scale every channel so that its largest sum lands just inside the output range
+    function void fit_channels(convolution_layer layer);
+      layer_descriptor d;
+      longint largest;
+      longint value;
+      longint limit;
+
+      d = layer.descriptor;
+      limit = output_max(d.out_int13);
+      for (int channel = 0; channel < GROUP_CHANNELS * d.groups(); channel++) begin
+        largest = 1;
+        for (int block = 0; block < d.blocks; block++)
+          for (int pixel = 0; pixel < d.pixels(); pixel++) begin
+            value = longint'($signed(layer.sums[layer.sum_index(block, pixel, channel)]));
+            if (value < 0)
+              value = -value;
+            if (value > largest)
+              largest = value;
+          end
+        d.shift[channel] = 0;
+        while ((limit <<< d.shift[channel]) / largest < 16384 && d.shift[channel] < 47)
+          d.shift[channel]++;
+        value = (limit <<< d.shift[channel]) / largest;
+        if (value > 32767)
+          value = 32767;
+        d.scale[channel] = source.chance(50) ? -int'(value) : int'(value);
+      end
+    endfunction
+
+    // A layer in which every output clips. Every product is positive, and even channels scale the sums up to the
+    // upper limit, odd ones down to the lower limit.
+    function convolution_layer clipping_convolution(input layer_descriptor d);
+      convolution_layer layer;
+      weight_set_t weights;
+
+      layer = new(d, rows);
+      foreach (layer.activation[i])
+        layer.activation[i] = d.act_int13 ? {8{16'h0fff}} : {16{8'h7f}};
+      for (int row = 0; row < MAX_ROWS; row++)
+        for (int c = 0; c < 2; c++)
+          weights[row][c] = 8'h7f;
+      foreach (layer.weights[i])
+        layer.weights[i] = weights;
+      layer.compute();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        d.scale[channel] = channel % 2 == 0 ? 32767 : -32768;
+        d.shift[channel] = source.range(0, 3);
+      end
+      return layer;
+    endfunction
+
     // Vector layer data
 
     function void fill_vector(vector_layer layer, input int style, input int spread);

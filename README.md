@@ -35,15 +35,22 @@ placed cells are shaded by unit:
 Release 1.2 is commit `8230cb8` (run `release-1.2`). It adds one read-only
 APB register, `SAT_COUNT` at `0x018`, the count of the last layer's output
 values that the output stage clipped, to the signed-off top of release 1.1
-by a functional ECO on its routed database (run `npu_cluster-eco-1`). `rtl/`
-stays at release 1.1, and the change is a patch in `eco/` that make applies
-to a copy, so make still rebuilds release 1.1's layouts byte for byte. The
+by a functional ECO on its routed database (run `npu_cluster-eco-1`). At
+that commit `rtl/` stays at release 1.1, and the change is a patch in `eco/`
+that make applies to a copy, so make rebuilds release 1.1's layouts byte for
+byte and the ECO'd top on them. The
 ECO keeps every start cell where it was (cells moved 0), adds 436 cells,
 removes 92 and reroutes 737 nets, and the ECO's own sign-off configuration
 (`signoff/npu_cluster_eco.toml`, every limit of the top, a `[frozen]` table
 and the ECO's goals) ends in `SIGNOFF PASS` beside the tile and the base
-top. `make` hands off the ECO'd top from `build/npu_cluster_eco` beside the
-tile's unchanged views. The tile is unchanged since release 1.1.
+top. At that commit `make` hands off the ECO'd top from `build/npu_cluster_eco`
+beside the tile's unchanged views. The tile is unchanged since release 1.1.
+
+After release 1.2 the ECO's change is part of `rtl/`, `tb/` and the
+reference model, and the ECO's patches, configuration, stage and make rules
+are no longer on main, where `make test` would apply the patches a second
+time. The commit `8230cb8` keeps them and builds release 1.2. The router
+hooks of the ECO stage stay in `tools/` for a later ECO (`tools/README.rst`).
 
 ## Release 1.1
 
@@ -182,8 +189,6 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   hand-off files of both levels.
 - `doc/design_review.rst`: the review's failing cases, their fixes and the
   tests that cover them.
-- `eco/`: the patches of release 1.2's functional ECO to the RTL and to the
-  reference model and top testbench, which make applies to a copy.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building
@@ -196,17 +201,15 @@ sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make` | The hand-off of the tile and of the ECO'd top into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and SDCs, each file checked, the GDS against the LEF's outline too |
+| `make` | The hand-off of the tile and of the top into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and SDCs, each file checked, the GDS against the LEF's outline too |
 | `make outline-tables-check` | The space between each level's outline and its GDS layers, compared with the tables in `doc/outline/` (`make outline-tables` writes them) |
-| `make test` | The landing checks: lock, design and bench at both levels and of the ECO's configuration on the patched copy, mutants, the tile's flow through placement with its floorplan check, equivalence of the placed tile with the RTL, and early sign-off |
+| `make test` | The landing checks: lock, design and bench at both levels, mutants, the tile's flow through placement with its floorplan check, equivalence of the placed tile with the RTL, and early sign-off |
 | `make mac_tile-final` | The tile through clock tree, routing, fill, GDS and its views |
 | `make npu_cluster-final` | The top through clock tree, global and detailed routing, the ECO stage, fill and GDS |
-| `make npu_cluster_eco-final` | The functional ECO of release 1.2 on the top's final routed database: the patched RTL's synthesis, its target netlist, the ECO stage and its GDS (`build/npu_cluster_eco/`) |
-| `make npu_cluster_eco-signoff` | The sign-off command on the ECO's configuration, with its `[frozen]` table and goals, and the project's own checks on the ECO'd top |
 | `make npu_cluster-draws` | Other placements of the top (`DRAW_SEEDS`, default 2 and 3) through the global route |
 | `make checks` | The project's own checks: scan shift, four-state reset, flat timing, the worst paths and the tile views against flat timing at the tiles' pins, each with its bad cases |
 | `make handoff-timing` | Each level's final netlist and SPEF timed with the hand-off SDCs against the project's constraints |
 | `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder |
-| `make signoff` | Every level from a clean checkout to GDS, the ECO'd top included, then the sign-off command on the tile, the top and the ECO, the project's own checks on both tops, and the hand-off with its checks and timing |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on the tile and the top, the project's own checks, and the hand-off with its checks and timing |
 
 Results go to `build/`, which you can make a link to a cache folder.
