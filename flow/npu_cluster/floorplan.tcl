@@ -282,8 +282,8 @@ puts "floorplan: $band_blocks obstructions beside the tiles' pins"
 # Place the pins
 # The load link's pins run along the south edge from the east face of the SRAM column to near the
 # middle, the clock and the core reset sit just west of the middle, and the store link's pins run on
-# to the east. The west pins fill the north end of the west edge, next to the APB block, with half
-# as much room again as their spacing needs.
+# to the east. The west pins fill the north end of the west edge, next to the APB block. Each group
+# stands where release 1.2 put it.
 proc pin_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -293,22 +293,12 @@ proc pin_names {patterns} {
     }
     return $names
 }
-set south_load [list [expr {$floorplan_margin + [um [[$db findMaster fakeram_256x128] getWidth]] + $floorplan_row_halo}] \
-    [expr {$die / 2 - 10}]]
-set south_clock [list [expr {$die / 2 - 8}] [expr {$die / 2}]]
-set south_store $pins_store_span
-set west_apb_count [llength [pin_names $pins_apb]]
-set west_test_count [llength [pin_names $pins_test]]
-set west_pitch [expr {$pins_min_tracks * [um [[[$db getTech] findLayer $pins_west_layer] getPitch]]}]
-set west_high [expr {$die - 4}]
-set west_low [expr {min($sram_top + $floorplan_row_halo, $west_high - 1.5 * $west_pitch * ($west_apb_count + $west_test_count))}]
-set west_split [expr {$west_low + ($west_high - $west_low) * $west_apb_count / ($west_apb_count + $west_test_count)}]
 foreach {patterns edge span} [list \
-        $pins_load bottom $south_load \
-        $pins_clock bottom $south_clock \
-        $pins_store bottom $south_store \
-        $pins_apb left [list $west_low $west_split] \
-        $pins_test left [list $west_split $west_high]] {
+        $pins_load bottom $pins_load_span \
+        $pins_clock bottom $pins_clock_span \
+        $pins_store bottom $pins_store_span \
+        $pins_apb left $pins_apb_span \
+        $pins_test left $pins_test_span] {
     set names [pin_names $patterns]
     set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge {*}$span]
     set_io_pin_constraint -pin_names $names -group -order

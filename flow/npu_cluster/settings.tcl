@@ -65,11 +65,15 @@ set pins_min_tracks 4
 set pins_load {dma_ld_data* dma_ld_last dma_ld_valid dma_ld_ready}
 set pins_clock {core_clk core_rst_n}
 set pins_store {dma_st_valid dma_st_ready dma_st_last dma_st_data*}
-# The store link's pins keep their places of release 1.0 (Integration notes, Outlines and pins). The
-# pin placer moves a group within its span with every new netlist, so the span holds exactly the group.
+# Every pin group keeps its place of release 1.2 (Integration notes, Outlines and pins). The pin placer
+# moves a group within its span with every new netlist, so each span holds exactly its group.
+set pins_load_span {19.908 69.524}
+set pins_clock_span {128.196 128.468}
 set pins_store_span {184.26 209.30}
 set pins_apb {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr irq}
 set pins_test {test_mode scan_en scan_in* scan_out*}
+set pins_apb_span {228.532 249.868}
+set pins_test_span {260.788 265.740}
 
 # Routing layers
 set routing_signal M2-M7
