@@ -20,8 +20,3 @@ set cts_enable_fanout 48
 # Every routing layer keeps the platform's reserve of 25% of its tracks for the detailed router.
 set grt_layer_adjustment 0.25
 set grt_setup_margin 5
-
-# Channels
-# The last legalization, on the global routes, closes the channels one M4 and M5 pitch wider than
-# planned, which covers the tiles' moves onto the tracks. The earlier ones keep the planned boxes.
-set channel_track 0.048

@@ -4,17 +4,33 @@
 # Clock inverters count too, because the routed repair also puts them on data nets.
 set channel_repeaters {^(BUF|INV|CKINV)}
 
-# Return the channel strips of the placed array, in um
+# Return the channel strips between the placed tiles, in um
+# The strips run from tile edge to tile edge as placed, since the tiles moved onto the tracks by up to a
+# pitch and the planned channels missed up to 48 nm of the real ones. Two run across the array from its
+# south edge to the die's north edge, and two along it from its west edge to the die's east edge.
 proc channel_boxes {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set tile [[ord::get_db] findMaster $::macro_tile]
-    set die [expr {double([[$block getDieArea] xMax]) / $dbu}]
-    set tile_width [expr {double([$tile getWidth]) / $dbu}]
-    set tile_height [expr {double([$tile getHeight]) / $dbu}]
-    set floorplan_channel $::floorplan_channel
-    set floorplan_channel_placed $::floorplan_channel_placed
-    source flow/npu_cluster/geometry.tcl
+    set die [$block getDieArea]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::macro_tile} { lappend tiles [$inst getBBox] }
+    }
+    if {[llength $tiles] != 8} { error "channels: [llength $tiles] tiles placed, not 8" }
+    set array_x0 [tcl::mathfunc::min {*}[lmap box $tiles { $box xMin }]]
+    set array_y0 [tcl::mathfunc::min {*}[lmap box $tiles { $box yMin }]]
+    set columns [lsort -integer -unique [lmap box $tiles { expr {([$box xMin] + [$box xMax]) / 2} }]]
+    set rows [lsort -integer -unique [lmap box $tiles { expr {([$box yMin] + [$box yMax]) / 2} }]]
+    set channel_boxes {}
+    foreach low {0 1} {
+        set high [expr {$low + 1}]
+        set x0 [tcl::mathfunc::max {*}[lmap box $tiles { expr {([$box xMin] + [$box xMax]) / 2 == [lindex $columns $low] ? [$box xMax] : -1} }]]
+        set x1 [tcl::mathfunc::min {*}[lmap box $tiles { expr {([$box xMin] + [$box xMax]) / 2 == [lindex $columns $high] ? [$box xMin] : [$die xMax]} }]]
+        lappend channel_boxes [lmap value [list $x0 $array_y0 $x1 [$die yMax]] { expr {double($value) / $dbu} }]
+        set y0 [tcl::mathfunc::max {*}[lmap box $tiles { expr {([$box yMin] + [$box yMax]) / 2 == [lindex $rows $low] ? [$box yMax] : -1} }]]
+        set y1 [tcl::mathfunc::min {*}[lmap box $tiles { expr {([$box yMin] + [$box yMax]) / 2 == [lindex $rows $high] ? [$box yMin] : [$die yMax]} }]]
+        lappend channel_boxes [lmap value [list $array_x0 $y0 [$die xMax] $y1] { expr {double($value) / $dbu} }]
+    }
     return $channel_boxes
 }
 
@@ -39,16 +55,10 @@ proc channel_cells {channel_boxes} {
 
 # Legalize with the channels closed to all but repeaters
 # The channels' soft blockages bind only global placement. The repeaters in them are held, hard
-# blockages push every other cell out, and both are lifted again afterwards. The boxes may grow by a
-# margin on every side: the tiles moved onto the tracks by up to a pitch, so the real channels reach
-# up to 48 nm past the planned ones.
-proc legalize_outside_channels {channel_boxes {margin 0.0}} {
+# blockages push every other cell out, and both are lifted again afterwards.
+proc legalize_outside_channels {channel_boxes} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set channel_boxes [lmap box $channel_boxes {
-        lassign $box x0 y0 x1 y1
-        list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
-    }]
     set held {}
     foreach inst [channel_cells $channel_boxes] {
         if {[$inst isFixed] || ![regexp $::channel_repeaters [[$inst getMaster] getName]]} continue

@@ -5,6 +5,7 @@ source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/npu_cluster/views.tcl
+source flow/npu_cluster/channels.tcl
 set out_dir $::env(STAGE_OUT)
 
 # Read the views and the netlist
@@ -192,7 +193,7 @@ foreach inst [$block getInsts] {
 
 # Keep the channels for wires and repeaters
 # Soft blockages keep the placer's own cells out, and leave room for the buffers of timing repair.
-foreach box $channel_boxes { create_blockage -region $box -soft }
+foreach box [channel_boxes] { create_blockage -region $box -soft }
 
 # Cut the rows around the macros, and place taps and end caps
 tapcell -distance $floorplan_tap_distance -tapcell_master $floorplan_tap -endcap_master $floorplan_tap \

@@ -119,7 +119,7 @@ unset_case_analysis $test_inputs
 set_propagated_clock [all_clocks]
 set_false_path -hold -from $test_inputs
 estimate_parasitics -global_routing
-legalize_outside_channels [channel_boxes] $channel_track
+legalize_outside_channels [channel_boxes]
 
 # Route the changed nets again, and stop on any overflow that is left
 # The router keeps going over the reduced capacity wherever real tracks are left, so the

@@ -115,10 +115,9 @@ $(NPU_CLUSTER_FLOORPLAN_PICTURE): $(NPU_CLUSTER)/final/npu_cluster.sum flow/npu_
 	@echo "picture: wrote $@"
 
 # Whole sign-off of the final top
-# The floorplan check runs on the final layout here. On the placed top it finds some 40 hub cells up to
-# 48 nm inside the channels, which the last legalization of the global route stage moves out.
+# The floorplan check runs on the layout of every stage from placement on here.
 npu_cluster-signoff: $(NPU_CLUSTER)/final/npu_cluster.odb $(NPU_CLUSTER)/final/npu_cluster.gds $(NPU_CLUSTER_TILE_LIB_TT) \
-		npu_cluster-check-final npu_cluster-check-final-bad
+		npu_cluster-check-floorplan npu_cluster-check-stages npu_cluster-check-final npu_cluster-check-final-bad
 	$(SIGNOFF) run signoff/npu_cluster.toml --out $(NPU_CLUSTER)/so_full
 
 # Feed points of the bumps for the drop analysis, from the placed grid into the sign-off configuration
@@ -146,6 +145,17 @@ npu_cluster-check-floorplan-bad: $(NPU_CLUSTER)/place/npu_cluster.odb
 		grep "FAIL\|^check:" $(NPU_CLUSTER)/check/$${case}_check.log; \
 		echo "check_top_floorplan refused the case $$case, as it must"; \
 	done
+
+# The same check on every later stage's layout, so that no stage leaves logic in a channel
+NPU_CLUSTER_CHECKED_STAGES := cts grt route eco
+
+npu_cluster-check-stages: $(NPU_CLUSTER)/final/npu_cluster.odb
+	@mkdir -p $(NPU_CLUSTER)/check
+	@status=0; for stage in $(NPU_CLUSTER_CHECKED_STAGES); do \
+		CHECK_DEF=$(NPU_CLUSTER)/$$stage/npu_cluster.def $(NPU_CLUSTER_CHECK) > $(NPU_CLUSTER)/check/$$stage.log 2>&1 || status=1; \
+		echo "$$stage: $$(grep -h '^check:' $(NPU_CLUSTER)/check/$$stage.log | tail -1)"; \
+		grep -h "^FAIL" $(NPU_CLUSTER)/check/$$stage.log; \
+	done; exit $$status
 
 # The same check on the final layout, where it also reads the routes, and its run on a copy with one
 # signal wire moved above M7, which must fail
@@ -200,4 +210,4 @@ npu_cluster: npu_cluster-place npu_cluster-check-floorplan npu_cluster-early
 
 .PHONY: npu_cluster npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps npu_cluster-draws
 .PHONY: npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-eco npu_cluster-final npu_cluster-final-picture npu_cluster-floorplan-picture npu_cluster-signoff
-.PHONY: npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-check-final npu_cluster-check-final-bad npu_cluster-early
+.PHONY: npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-check-stages npu_cluster-check-final npu_cluster-check-final-bad npu_cluster-early

@@ -131,6 +131,12 @@ set_case_analysis 0 $test_inputs
 global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $place_routability_target \
     -density $place_density -random_seed $place_seed
 
+# Lift the channels' soft blockages
+# They bind only global placement, and a blockage left in the database is drawn into the GDS.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
+
 # Repair
 estimate_parasitics -placement
 repair_design
@@ -145,6 +151,7 @@ detailed_placement
 # place, move every other cell out. On one netlist that alone cost 136 ps of setup slack, so the
 # setup repair runs once more before the blockages go.
 set held {}
+set channel_boxes [channel_boxes]
 foreach inst [channel_cells $channel_boxes] {
     if {[$inst isFixed] || ![regexp $channel_repeaters [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus FIRM
