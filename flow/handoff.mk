@@ -16,6 +16,11 @@ $(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(N
 
 $(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 
+# Keep the views that the hand-off copies
+# Reached only through the hand-off's pattern rules, a view is an intermediate file, which make deletes
+# after the copy and writes again at the next make handoff.
+.NOTINTERMEDIATE: $(MAC_TILE_VIEWS) $(NPU_CLUSTER_VIEWS)
+
 # Timing set-up of the hand-off constraints
 # Each level's SDC is read as sign-off reads it, at SS and at FF on the final netlist and SPEF, and the
 # timer's own write_sdc of each reading is written out as plain SDC, one file a corner, since the port
@@ -207,14 +212,15 @@ handoff-check-gds-bad: mac_tile-handoff
 
 # The check on copies of the tile's hand-off with the SS view in place of the FF one, once as it is and
 # once under the FF library's name, with an empty netlist, without the SPEF, with the project's own SDC
-# in place of the generated one, and with a variable set and read in the shift SDC, each of which must
-# fail for its own reason
+# in place of the generated one, with a variable set and read in the shift SDC, and with a rectangle on
+# layer 31/0, which the kit does not draw, each of which must fail for its own reason
 HANDOFF_BAD := $(BUILD)/handoff-bad
 HANDOFF_BAD_CASES := copied_corner:"FAIL mac_tile_ff.lib: library mac_tile_ss, expected mac_tile_ff" \
 	renamed_corner:"FAIL mac_tile_ff.lib: 0.63 V and 100 C, expected 0.77 V and 0 C at ff" \
 	empty_netlist:"FAIL mac_tile.v: empty" missing_spef:"FAIL mac_tile.spef: missing" \
 	project_sdc:"FAIL mac_tile_ss.sdc: line 4: source is not an SDC command" \
-	variable_sdc:"set of the variable shift_budget"
+	variable_sdc:"set of the variable shift_budget" \
+	foreign_layer:"FAIL mac_tile.gds: layer 31/0 is not one of the kit's layers"
 
 handoff-check-bad: mac_tile-handoff pin-tables-check-bad handoff-check-gds-bad outline-tables-check-bad
 	@for entry in $(HANDOFF_BAD_CASES); do \

@@ -96,6 +96,21 @@ def read_outline(path, level):
     return west, south, west + width, south + height
 
 
+def kit_layers(platform):
+    """Layer and datatype of each layer that the kit's KLayout layer properties list"""
+    properties = Path(platform) / "KLayout" / "asap7.lyp"
+    if not properties.is_file():
+        raise Refused(f"no kit layers, {properties} missing")
+    layers = set()
+    for entry in ElementTree.parse(properties).getroot().iter("properties"):
+        source = re.match(r"(\d+)/(\d+)", entry.findtext("source") or "")
+        if source:
+            layers.add((int(source.group(1)), int(source.group(2))))
+    if not layers:
+        raise Refused(f"no layers in {properties}")
+    return layers
+
+
 def layer_names(platform):
     """Names of the kit's GDS layers, from its KLayout layer properties and its LEF/DEF layer map"""
     properties = Path(platform) / "KLayout" / "asap7.lyp"
@@ -167,9 +182,12 @@ def check_gds(path, level, platform):
         least.append(f"{name} {microns(space)} ({shown})")
     print(f"outline {level}: least space in um {', '.join(least)}")
 
-    # Refuse every layer that reaches past an edge
-    reasons = [f"{name} ({number}) reaches {microns(-spaces[side])} um past the {SIDES[side]} edge"
-               for name, number, spaces in rows for side in range(4) if spaces[side] < -1e-9]
+    # Refuse every layer that the kit does not draw, and every layer that reaches past an edge
+    layers = kit_layers(platform)
+    reasons = [f"layer {number} is not one of the kit's layers" for name, number, spaces in rows
+               if tuple(int(value) for value in number.split("/")) not in layers]
+    reasons += [f"{name} ({number}) reaches {microns(-spaces[side])} um past the {SIDES[side]} edge"
+                for name, number, spaces in rows for side in range(4) if spaces[side] < -1e-9]
     if reasons:
         raise Refused(*reasons)
     width, height = outline[2] - outline[0], outline[3] - outline[1]

@@ -30,7 +30,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["copied_corner", "renamed_corner", "empty_netlist", "missing_spef",
                                            "project_sdc", "variable_sdc", "late_input", "shape_outside",
-                                           "shape_near_edge"])
+                                           "shape_near_edge", "foreign_layer"])
     parser.add_argument("--level", required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--out", required=True)
@@ -74,6 +74,9 @@ def main():
     elif arguments.case == "shape_near_edge":
         add_rectangle(source, out, level, (60, 0),
                       lambda width, height: (width / 2, height - 0.3, width / 2 + 0.2, height - 0.1))
+    elif arguments.case == "foreign_layer":
+        add_rectangle(source, out, level, (31, 0),
+                      lambda width, height: (width / 2, height / 2, width / 2 + 1.0, height / 2 + 1.0))
     else:
         (out / f"{level}_shift_ss.sdc").unlink()
         text = (source / f"{level}_shift_ss.sdc").read_text() + Path("tests/cases/handoff_sdc_variable.sdc").read_text()
