@@ -6,8 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault that was shown with a failing case, the fix
 that the plan took, and the test or run that covers it. A second reading of
-the plan added the rows S1 to S4, and a reading of the ECO of release 1.2
-added E1 and E2.
+the plan added the rows S1 to S4, a reading of the ECO of release 1.2
+added E1 and E2, and a reading of the plan of release 2.0 (the respin with
+``SAT_COUNT`` in the RTL and spare cells) added P1 to P5.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +145,8 @@ added E1 and E2.
      - medium
      - Specified: a read of the three counters sampled from the fall of
        ``core_rst_n`` until ``STATUS.CORE_RESET`` reads 1 returns an
-       undefined value. The logic is left as it is, since a change would
-       need a new ECO and sign-off.
+       undefined value. The logic is left as it is, and release 2.0 keeps
+       release 1.2's logic unchanged.
      - None; the bench reads the counters only after the reset has ended
    * - E2
      - The plan defined ``SAT_COUNT``'s read register only by when it loads
@@ -157,6 +158,55 @@ added E1 and E2.
        ``STATUS.BUSY`` at 0, otherwise 0), returns to 0 in the cycle after
        ``apb_pready``, is cleared by ``apb_rst_n``, and decodes the word
        address as the multiplexer does.
-     - Top bench with ``eco/bench.patch``: ``SAT_COUNT`` read while busy,
-       the reads of other registers after every layer, and the first access
-       after an APB reset
+     - Top bench (from release 2.0 in ``tb/``): ``SAT_COUNT`` read while
+       busy, the reads of other registers after every layer, and the first
+       access after an APB reset
+   * - P1
+     - Spare scan flops with tied clock pins stop the flow's constraint
+       check at the clock tree stage on unclocked register pins, and spare
+       flops off the chains fail both floorplan checks and the scan shift
+       check, which count every scan flop.
+     - high
+     - The spare flops are clocked by the tree like every register, and the
+       checks that count scan flops leave those with the spare prefix to
+       the spare check.
+     - The spare check and its bad cases (``make check-spares``,
+       ``make check-spares-bad``), and both floorplan checks and the scan
+       shift check on the final DEFs of release 2.0
+   * - P2
+     - The pin placer moves a pin group within its span with every new
+       netlist, and the respin's top netlist is new, so the load link, APB,
+       clock and test groups could move and the SoC's wiring of release 1.2
+       would no longer land.
+     - high
+     - Every pin group's span is set to exactly the group's place in
+       release 1.2, as the store link's already was.
+     - The hand-off pin tables unchanged byte for byte
+       (``make pin-tables-check`` in ``make handoff``); the floorplan of
+       the folded RTL has all 496 signal pins where release 1.2 has them
+   * - P3
+     - With ``SAT_COUNT`` in ``rtl/``, the landing checks would still apply
+       the ECO's RTL patch to a copy, which fails, and the hand-off would
+       name the ECO's build, whose rules would be gone.
+     - medium
+     - The fold and the retirement of the ECO's files, rules and hand-off
+       source are one commit.
+     - The landing checks on the fold's commit, and ``make handoff`` on the
+       respin's build
+   * - P4
+     - The channels and the rows along them hold taps and end caps from the
+       floorplan on, about 80 um from the hub's logic, so a 25 um rule on
+       every standard cell and a rule of no cell but repeaters in a channel
+       both fail on them.
+     - medium
+     - Both rules cover logic cells only. Taps, end caps, fillers and the
+       channels' repeaters are left out.
+     - The spare check and the top's floorplan check at every stage
+       (``make npu_cluster-check-stages``)
+   * - P5
+     - The ECO's crossing entry for ``SAT_COUNT`` names its ``eco_``
+       register, which the respin's netlist does not have, so the crossings
+       check fails on an unmatched name.
+     - low
+     - The top's configuration names ``u_control.saturation_count``.
+     - The crossings check of the respin's sign-off
