@@ -35,3 +35,12 @@ proc hook_repair_routed {setup_margin hold_margin rules} {
 proc hook_finish_route {} {
     return [finish_route]
 }
+
+# Repair setup on the cells of the failing paths alone
+# Before detailed routing, laypnr's repair_timing opens with a pass that sizes every cell of the design
+# together, threshold swaps included, also on paths that meet. When its later passes are taken back,
+# that pass stands. -few_cells keeps to the steps that change a few cells of the failing paths, each
+# timed. The option is the router's own.
+proc hook_repair_failing_setup {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+}
