@@ -96,12 +96,15 @@ puts "grt: $first_overflow congestion entries after the first route"
 
 # Repair on the global routes, setup in the functional mode and hold with the test inputs free
 # As after the clock tree, the test inputs' own hold is left out, since they are constant in every mode.
+# Setup repair changes only cells of the failing paths. The router's full repair opens by sizing every
+# cell of the top together, threshold swaps included, and where it takes its later passes back that
+# sizing stands: on some placements it left 13% of the top's cells SLVT against 8.7% after the clock tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 set test_inputs [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_inputs
-repair_timing -setup -setup_margin $grt_setup_margin
+hook_repair_failing_setup $grt_setup_margin
 unset_case_analysis $test_inputs
 set_false_path -hold -from $test_inputs
 repair_timing -hold -hold_margin $cts_hold_margin
@@ -109,16 +112,31 @@ repair_timing -hold -hold_margin $cts_hold_margin
 # Repair setup in the shift mode too
 # Through the synchronizers' test-mode bypass the raw reset pins drive the registers' reset logic,
 # which only the shift constraints time (943 ps from the pin). The functional repair never sees those
-# paths, and the first routed top missed them by 79 ps on a chain of small buffers.
+# paths, and the first routed top missed them by 79 ps on a chain of small buffers. In this mode the
+# functional paths have the shift clock's 10 ns, so a full repair sized them down for area.
 read_sdc constraints/npu_cluster_shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $grt_setup_margin
+hook_repair_failing_setup $grt_setup_margin
 read_sdc $flow_sdc
 unset_case_analysis $test_inputs
 set_propagated_clock [all_clocks]
 set_false_path -hold -from $test_inputs
 estimate_parasitics -global_routing
+legalize_outside_channels [channel_boxes] $channel_track
+
+# Route the changed nets again
+file delete $out_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt -congestion_iterations $grt_congestion_iterations
+estimate_parasitics -global_routing
+
+# Repair functional setup again on the new routes
+# The hold repair, the legalization and the new routes of the repaired nets took up to 67 ps of
+# functional setup on other placements.
+global_route -start_incremental
+set_case_analysis 0 $test_inputs
+hook_repair_failing_setup $grt_setup_margin
+unset_case_analysis $test_inputs
 legalize_outside_channels [channel_boxes] $channel_track
 
 # Route the changed nets again, and stop on any overflow that is left
