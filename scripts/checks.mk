@@ -300,24 +300,39 @@ check-view-boundary-bad:
 	$(call checks_verdict,$@)
 
 # Threshold-voltage shares
-# The level's own cells are counted by flavour, with their area and their leakage at TT, on the
-# level's final DEF unless VT_SHARES_DEF names another stage's.
+# The level's own cells are counted by flavour, with their area and their leakage at TT, in the DEF of
+# every stage of both levels from placement on. A stage's DEF that is missing fails the check. A run
+# with VT_SHARES_DEF counts that one DEF of VT_SHARES_LEVEL alone.
 VT_SHARES = $(OPENROAD) -no_splash -no_init -exit scripts/vt_shares.tcl
 VT_SHARES_LEVEL ?= npu_cluster
-VT_SHARES_DEF ?= $(BUILD)/$(VT_SHARES_LEVEL)/final/$(VT_SHARES_LEVEL).def
-VT_SHARES_OUT := $(CHECKS)/vt_shares
+VT_SHARES_TILE_STAGES := place cts grt route final
+VT_SHARES_TOP_STAGES := place cts grt route eco final
+VT_SHARES_ENTRIES := $(if $(VT_SHARES_DEF),$(VT_SHARES_LEVEL):given:$(VT_SHARES_DEF), \
+	$(foreach stage,$(VT_SHARES_TILE_STAGES),mac_tile:$(stage):$(BUILD)/mac_tile/$(stage)/mac_tile.def) \
+	$(foreach stage,$(VT_SHARES_TOP_STAGES),npu_cluster:$(stage):$(BUILD)/npu_cluster/$(stage)/npu_cluster.def))
+VT_SHARES_OUT ?= $(CHECKS)/vt_shares
 
 vt-shares:
 	@status=0; \
 	mkdir -p $(VT_SHARES_OUT); \
-	$(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(VT_SHARES_LEVEL) VT_DEF=$(VT_SHARES_DEF) $(VT_SHARES) \
-		> $(VT_SHARES_OUT)/$(VT_SHARES_LEVEL).log 2>&1 || status=1; \
-	grep -v '^\[INFO' $(VT_SHARES_OUT)/$(VT_SHARES_LEVEL).log; \
+	rm -f $(VT_SHARES_OUT)/table.txt; \
+	for entry in $(VT_SHARES_ENTRIES); do \
+		level=$${entry%%:*}; rest=$${entry#*:}; stage=$${rest%%:*}; def=$${rest#*:}; \
+		log=$(VT_SHARES_OUT)/$${level}_$$stage.log; \
+		echo "vt-shares: $$level $$stage"; \
+		$(NPU_CLUSTER_TILE_VIEWS) LEVEL=$$level VT_DEF=$$def $(VT_SHARES) > $$log 2>&1 || status=1; \
+		grep -v '^\[INFO\|^vt_shares: read' $$log | sed 's/^/  /'; \
+		line=$$(grep '^vt_shares: [0-9]* cells' $$log) || { line="FAIL, see $$log"; status=1; }; \
+		echo "$$level $$stage: $${line#vt_shares: }" >> $(VT_SHARES_OUT)/table.txt; \
+	done; \
+	cat $(VT_SHARES_OUT)/table.txt; \
 	$(call checks_verdict,$@)
 
-# Refused inputs: a DEF with a buffer of the kit's SRAM flavour, and a DEF that is not there
+# Refused inputs: a DEF with a buffer of the kit's SRAM flavour, a DEF that is not there, and the same
+# missing DEF as a stage of the whole count, whose table must name it
 # The cases hold no macro, so they are read as the tile, whose settings need no views.
 VT_SHARES_BAD := $(CHECKS)/vt_shares-bad
+VT_SHARES_AGAIN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) vt-shares VT_SHARES_LEVEL=mac_tile
 
 # $(call vt_bad_case,NAME,DEF,REASON)
 vt_bad_case = $(call refused_case,vt-shares-bad,$(1),LEVEL=mac_tile VT_DEF=$(2) $(VT_SHARES),$(VT_SHARES_BAD)/$(1).log,$(3))
@@ -327,6 +342,8 @@ vt-shares-bad:
 	mkdir -p $(VT_SHARES_BAD); \
 	$(call vt_bad_case,unknown_flavour,tests/cases/vt_shares_unknown_flavour.def,u_sram (BUFx2_ASAP7_75t_SRAM)); \
 	$(call vt_bad_case,missing_def,$(VT_SHARES_BAD)/none.def,FAIL cannot read $(VT_SHARES_BAD)/none.def); \
+	$(call refused_case,vt-shares-bad,missing_stage,$(VT_SHARES_AGAIN) VT_SHARES_DEF=$(VT_SHARES_BAD)/none.def \
+		VT_SHARES_OUT=$(VT_SHARES_BAD)/missing_stage,$(VT_SHARES_BAD)/missing_stage.log,mac_tile given: FAIL); \
 	$(call checks_verdict,$@)
 
 # All of them, each run to its end

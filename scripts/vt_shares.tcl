@@ -142,3 +142,11 @@ foreach {flavour tag} $flavours {
     }
 }
 puts [format $format total $count_total 100.0% [format %.1f $area_total] 100.0% [format %.2f [expr {$leakage_total / 1000.0}]] 100.0%]
+
+# Sum up the shares on one line
+set shares {}
+foreach {flavour tag} $flavours {
+    set figures [dict get $totals $flavour]
+    lappend shares [format "%s %.1f%% %.2f uW" $tag [expr {100.0 * [dict get $figures count] / $count_total}] [expr {[dict get $figures leakage] / 1000.0}]]
+}
+puts [format "vt_shares: %d cells, %s, leakage %.2f uW at TT" $count_total [join $shares {, }] [expr {$leakage_total / 1000.0}]]
