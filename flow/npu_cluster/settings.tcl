@@ -139,10 +139,11 @@ set place_drain_height 12.0
 # registers, which the four lanes share, stay close to all of them. Targets from 0.55 to 0.70 met
 # setup at placement on one netlist, with run-to-run spread of some 30 ps.
 set place_density 0.70
-# The routability pass swells cells where the estimated demand passes 0.9 of the capacity, in place of
-# the placer's default of 1.0. The global route may fill only 75% of the tracks, and at 1.0 the flow's
-# own placement left 17 edges over that in the south band and the hub, at 0.9 4 (3 and 9 on two others).
-set place_routability_target 0.9
+# The routability pass swells cells where the estimated demand passes 0.75 of the tracks, the share
+# that the global route may fill. The placer judges demand on the full tracks. At 0.9 the south band's
+# horizontal layers were full to the global route's capacity from x = 85 to 130 um on three draws, and
+# 4 to 7 gcell edges went over it; at 0.75 none did after the first route.
+set place_routability_target 0.75
 # The placer's seed draws another placement of the same inputs. The flow uses 1; make npu_cluster-draws
 # runs other seeds through the global route, so that a change is judged over several placements.
 set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
