@@ -89,6 +89,7 @@ puts "grt: M5 kept off the pin columns of $pin_columns SRAMs"
 set grt_congestion_iterations 100
 set_routing_layers -signal $routing_signal -clock $routing_clock
 set_global_routing_layer_adjustment $routing_signal $grt_layer_adjustment
+file delete $out_dir/congestion_first.rpt
 global_route -congestion_report_file $out_dir/congestion_first.rpt -allow_congestion -verbose \
     -congestion_iterations $grt_congestion_iterations
 set first_overflow [congested_edges $out_dir/congestion_first.rpt]
