@@ -65,13 +65,11 @@ $(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_C
 	@tail -1 $(@D)/scan_enable_tree.txt
 
 # Global route and its repair, stopped by more overflow than GRT_OVERFLOW_LIMIT allows
-# With the south band's rails on M3 straps stacked to M5 at every twentieth rail, half its M6 straps,
-# the gated clock trees at the default spacing, M5 kept off the SRAMs' pin columns and the placer's
-# routability aim at 0.9, the global route of the flow's draw ends with 4 gcell edges over the reduced
-# capacity (9 and 3 on two other draws): one in the south band, one under the hub and two in the west
-# band. Every one has free tracks in the 25% reserve, and the detailed router left no violation, so the
-# stage lets up to 10 pass, and stops on more.
-GRT_OVERFLOW_LIMIT ?= 10
+# With the placer's routability pass aimed at the global route's share of the tracks, the first route
+# of the flow's draw ends with no gcell edge over the reduced capacity, and 1 is left after the repair
+# (0 and 0 on two other draws), over the pin column of partial-sum bank 4 in the hub. It has free
+# tracks in the 25% reserve, so the stage lets up to 3 pass, and stops on more.
+GRT_OVERFLOW_LIMIT ?= 3
 $(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLUSTER_GRT_KEY)
 	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
 	@grep -h "^grt:" $(@D)/grt.log
