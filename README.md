@@ -151,14 +151,18 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   reaches (design review, E1).
 - The ECO's sign-off setup at SS reads 2.6 ps below the flow's corner
   session on the ECO'd top, where release 1.1's agreed within 1.3 ps.
-- The top's SLVT share stays at 16.2%, since the base layout does not change
-  in release 1.2. Which placements make the global route's repair keep its
-  first sizing pass is not known.
-- The top's global route ends with 4 edges one or two tracks over the
-  reduced capacity (9 and 3 on two other placements), so the stage lets up
-  to 10 pass, against the rule of starting detailed routing only from zero
-  overflow. Detailed routing leaves no violation. The causes and each change
-  are in runs `npu_cluster-route-3` and `npu_cluster-route-4`.
+- Release 1.2's top is 16.2% SLVT. The global route stage's setup repair,
+  which caused it, now changes only the cells of failing paths, and the
+  current RTL's top ends at 8.7% SLVT with +16.1 ps of setup at sign-off's
+  slack check (run `npu_cluster-grt-5`). The table above keeps release
+  1.2's figures until the next release run.
+- The top's global route ends with 1 edge one track over the reduced
+  capacity after its repair (none after its first route, and 0 and 0 on two
+  other placements), over the pin column of partial-sum bank 4, so the stage
+  lets up to 3 pass, against the rule of starting detailed routing only from
+  zero overflow. Detailed routing leaves no violation. The causes and each
+  change are in runs `npu_cluster-route-3`, `npu_cluster-route-4` and
+  `npu_cluster-grt-5`.
 - The router's timer reads five setup figures of the final layouts more
   than 2 ps away from sign-off, none of them binding: the tile's output
   port paths at FF and in shift (13 to 23 ps, the router takes a reference
