@@ -30,15 +30,15 @@ together, threshold swaps included, also on paths that meet. Where the repair
 takes its later passes back, that pass stands. Run ``npu_cluster-eco-1``
 traced release 1.1's 16.2% to it. On the new netlist the same flow gave very
 different shares on three placements, because the repair kept its later
-passes on seed 1 and took them back on seeds 2 and 3:
+passes on seed 1, took them all back on seed 2 and some of them on seed 3:
 
-=====  =====  =====  =====================================  ===================
-Seed   place  cts    grt, flow of ``146b078``               grt, flow of ``5b8d39e``
-=====  =====  =====  =====================================  ===================
-1      8.4%   8.7%   6.9%, 91.97 uW                         8.3%, 104.17 uW
-2      \-     \-     13.0%, 154.81 uW                       8.2%, 107.15 uW
-3      \-     \-     10.7%, 124.15 uW                       8.3%, 103.32 uW
-=====  =====  =====  =====================================  ===================
+=====  =====  =====  ==========================  ==========================
+Seed   place  cts    grt, flow of ``146b078``    grt, flow of ``5b8d39e``
+=====  =====  =====  ==========================  ==========================
+1      8.4%   8.7%   6.9%, 91.97 uW              8.3%, 104.17 uW
+2      6.2%   8.6%   13.0%, 154.81 uW            8.2%, 107.15 uW
+3      8.4%   8.6%   10.7%, 124.15 uW            8.3%, 103.32 uW
+=====  =====  =====  ==========================  ==========================
 
 The shares are ``make vt-shares``'s count of the top's own cells with their
 leakage at TT. The opening pass resized 7,377 cells on seed 2 (5,081 of them
@@ -48,10 +48,10 @@ repair did the same to the functional paths, which have 10 ns in that mode.
 On seed 3 it took the functional setup from +11.5 to -49.0 ps.
 
 The stage now repairs setup on the cells of the failing paths alone, through
-the router hook ``hook_repair_failing_setup`` (``tools/README.rst``, Setup
-repair before detailed routing), in both modes. The hold repair, the
-legalization and the new routes of the repaired nets still took 52 to 67 ps
-of functional setup on seeds 2 and 3, so the stage routes the changed nets
+the router hook ``hook_repair_failing_setup`` (Tools, Setup repair before
+detailed routing), in both modes. The hold repair, the legalization and the
+new routes of the repaired nets still took 52 to 67 ps of functional setup
+on seeds 2 and 3, so the stage routes the changed nets
 and then repairs functional setup once more on the new routes, in a second
 incremental session. The three setup repairs now resize 60 to 72 cells on a
 placement, where the two of the old flow resized 7,649 to 25,840, and the
@@ -86,8 +86,7 @@ reduced capacity (9 after the first route), all horizontal and all in the
 south band between x = 97 and 125 um and y = 17 and 29 um. The global route's
 gcell grid in the stage's database shows why. In the window x = 85 to 130 um,
 y = 10 to 35 um the horizontal layers are at the reduced capacity over a wide
-area, while the vertical layers and the band east of the hub's left edge have
-room:
+area, while the vertical layers, and the band further east, have room:
 
 ===========================  =========================  =========================
 Layer                        x = 85 to 130 um           x = 150 to 195 um
@@ -95,7 +94,7 @@ Layer                        x = 85 to 130 um           x = 150 to 195 um
 M2 (horizontal)              21% of gcells full, 83%    1% full, 63%
 M4 (horizontal)              28% full, 88%              0% full, 57%
 M6 (horizontal)              50% full, 92%              1% full, 68%
-M3, M5, M7 (vertical)        0 to 4% full, 47 to 55%    0 to 4% full, 41 to 49%
+M3, M5, M7 (vertical)        0 to 4% full, 47 to 55%    0 to 4% full, 41 to 46%
 Cell density                 70.7%                      58.7%
 ===========================  =========================  =========================
 
@@ -170,9 +169,9 @@ violation.
 Before and after
 ----------------
 
-The flow's placement (seed 1) through the final stage. The flow of
-``146b078`` was taken from the global route to the final stage with the
-stages' command lines; the other two are make builds.
+The table follows the flow's placement (seed 1) through the final stage. The
+flow of ``146b078`` was taken from the global route to the final stage with
+the stages' command lines, and the other two are make builds.
 
 ===============================  =================  =================  =================  ================
 Figure                           Flow of            Flow of            Flow of            Release 1.2
@@ -204,12 +203,12 @@ The stage lines of the flow of ``5a18bf0``::
 
 The top's final DEF is 8.7% SLVT, within the 10% that this work aimed at, and
 its functional setup at SS is +14.4 ps in the final stage and +16.1 ps at
-sign-off, above release 1.2's +13.8 ps. The routability aim cost 11 ps of the
-margin and 7.5 uW of leakage against the flow of ``5b8d39e``. It raised the
-SLVT share at placement by 1.8 points (10.2% against 8.4%), of which 0.4 are
-left after the global route (8.7% against 8.3%). The shift
-setup margin fell from some 500 ps to 53 ps because the shift repair no
-longer sizes the whole top. It stays well above zero. ``make vt-shares``
+sign-off, above release 1.2's +13.8 ps. The routability aim cost 11 to 12 ps
+of the margin and 7.5 uW of leakage against the flow of ``5b8d39e``. It raised
+the SLVT share at placement by 1.8 points (10.2% against 8.4%), of which 0.4
+are left after the global route (8.7% against 8.3%). The shift setup margin
+fell from some 500 ps to 53 ps because the shift repair no longer sizes the
+whole top, and it stays well above zero. ``make vt-shares``
 gives the share by stage of both levels, and the tile stays at 0% SLVT
 (17,530 cells, 14.54 uW at TT, unchanged).
 
@@ -227,7 +226,7 @@ Not checked
   own cells at the global route (330 on seed 1), with SLVT at 9.3% and 8.4%
   and leakage at 124.87 and 113.11 uW (107.15 and 103.32 uW before). Where
   those cells come from was not traced.
-- The spare cells that are being added to the placement will shift every
+- Spare cells that the placement stage is to get will shift every
   placement, so the last edge and the shares will move with them.
 - The worst-path tables and the flat timing with the tile copies were not
   written again.
