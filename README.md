@@ -214,6 +214,7 @@ sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 | `make checks` | The project's own checks: scan shift, four-state reset, flat timing, the worst paths and the tile views against flat timing at the tiles' pins, each with its bad cases |
 | `make handoff-timing` | Each level's final netlist and SPEF timed with the hand-off SDCs against the project's constraints |
 | `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder |
+| `make vt-shares` | The cells, area and TT leakage of each threshold-voltage flavour in every stage's DEF of both levels, with `make vt-shares-bad` for its refused inputs |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on the tile and the top, the project's own checks, and the hand-off with its checks and timing |
 
 Results go to `build/`, which you can make a link to a cache folder.
