@@ -138,7 +138,7 @@ global_route -start_incremental
 set_case_analysis 0 $test_inputs
 hook_repair_failing_setup $grt_setup_margin
 unset_case_analysis $test_inputs
-legalize_outside_channels [channel_boxes] $channel_track
+legalize_outside_channels [channel_boxes]
 
 # Route the changed nets again, and stop on any overflow that is left
 # The router keeps going over the reduced capacity wherever real tracks are left, so the
