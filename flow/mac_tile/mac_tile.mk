@@ -7,7 +7,7 @@ MAC_TILE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/sc
 
 MAC_TILE_SYNTH_KEY := $(call content_key,mac_tile-synth,$(MAC_TILE_RTL) tools/synth.tcl tools/tools.mk $(MAC_TILE_SDC),$(TOOL_VERSIONS) $(MAC_TILE_RTL))
 MAC_TILE_FLOORPLAN_KEY := $(call content_key,mac_tile-floorplan,$(MAC_TILE_COMMON) flow/mac_tile/floorplan.tcl flow/mac_tile/pdn.tcl,$(TOOL_VERSIONS))
-MAC_TILE_PLACE_KEY := $(call content_key,mac_tile-place,$(MAC_TILE_COMMON) flow/mac_tile/place.tcl,$(TOOL_VERSIONS))
+MAC_TILE_PLACE_KEY := $(call content_key,mac_tile-place,$(MAC_TILE_COMMON) flow/mac_tile/place.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 MAC_TILE_CTS_KEY := $(call content_key,mac_tile-cts,$(MAC_TILE_COMMON) flow/mac_tile/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 MAC_TILE_GRT_KEY := $(call content_key,mac_tile-grt,$(MAC_TILE_COMMON) flow/mac_tile/grt.tcl,$(TOOL_VERSIONS))
 MAC_TILE_ROUTE_KEY := $(call content_key,mac_tile-route,$(MAC_TILE_COMMON) $(EXTRACT_FILES) flow/common/route.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))

@@ -4,6 +4,7 @@ source flow/mac_tile/settings.tcl
 source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 set out_dir $::env(STAGE_OUT)
 stage_open $::env(STAGE_IN) $flow_sdc
 set block [ord::get_db_block]
@@ -122,6 +123,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+spares_insert {}
 check_placement
 
 # Save

@@ -56,6 +56,25 @@ set place_slice_rows 16
 set place_density 0.60
 set place_fence_density 0.70
 
+# Spare cells
+# Each group holds the cells of spare_cells, in RVT, and its tie cells. Groups stand on a grid of at
+# most spare_pitch among the placed logic; the plan's section on spare cells derives the pitch and the
+# reach from the 25 um rule. Boxes with fewer logic cells than spare_min_cells get no group of their
+# own unless their cells are out of reach of every other group.
+set spare_prefix spare_
+set spare_cells {
+    INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_loads 8
+set spare_pitch 28.0
+set spare_site_reach 21.0
+set spare_min_cells 20
+set spare_rows 3
+set spare_keepout_margin 0.0
+
 # Clock tree
 # LVT buffers on M5, skew bounded at 2% of the period, and sink slew at SS held well under the 60 ps
 # that the clock pins may see at TT.

@@ -4,6 +4,7 @@ source flow/npu_cluster/settings.tcl
 source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/npu_cluster/views.tcl
 source flow/npu_cluster/scan.tcl
 source flow/npu_cluster/channels.tcl
@@ -159,6 +160,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+spares_insert $channel_boxes
 foreach blockage $hard_blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $held { $inst setPlacementStatus PLACED }
 puts "place: [llength $held] repeaters stay in the channels"

@@ -152,6 +152,27 @@ set place_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 # not follow a flop's clear to its output, so only the placement keeps that way short.
 set place_at_pins {{^u_core_reset_sync\.} core_rst_n}
 
+# Spare cells
+# Each group holds the cells of spare_cells, in RVT, and its tie cells. Groups stand on a grid of at
+# most spare_pitch among the placed logic; the plan's section on spare cells derives the pitch and the
+# reach from the 25 um rule. Boxes with fewer logic cells than spare_min_cells get no group of their
+# own unless their cells are out of reach of every other group.
+set spare_prefix spare_
+set spare_cells {
+    INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_loads 8
+set spare_pitch 28.0
+set spare_site_reach 21.0
+set spare_min_cells 20
+set spare_rows 3
+# The channels are closed to the spares with a margin of 0.5 um, since the tiles moved onto the tracks
+# by up to 48 nm and a fixed spare on a channel's edge would stay there.
+set spare_keepout_margin 0.5
+
 # Shared stages
 # The route and final stages report the flow's view, then the functional and the shift mode as
 # sign-off times them. A route that leaves violations keeps its database for an ECO on it, and for

@@ -1,0 +1,262 @@
+# Spare cells
+
+# Return the centres of the logic cells in database units
+# Repeaters inside a keep-out box (the top's channels) are left out, as are taps, fillers and decaps.
+proc spares_logic_cells {block keepouts} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[regexp {^(BUF|INV|CKINV)} [$master getName]] && [spares_inside $keepouts $x $y]} continue
+        lappend cells [list $x $y]
+    }
+    return $cells
+}
+
+# Tell whether a point lies in any of the boxes
+proc spares_inside {boxes x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+
+# Return the point of a list nearest to x y, and its squared distance
+proc spares_nearest {points x y} {
+    set best ""
+    set best_distance Inf
+    foreach point $points {
+        lassign $point px py
+        set distance [expr {double($px - $x) ** 2 + double($py - $y) ** 2}]
+        if {$distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# Find the group sites among the logic
+# The logic's bounding box is cut into equal boxes no wider than the pitch. Each box that holds enough
+# logic gets a site at the logic cell nearest its cells' centroid, so the site stands among its logic.
+# A cell that is still farther than reach from every site starts a site of its own.
+proc spares_find_sites {cells pitch reach min_cells} {
+    set xs [lmap cell $cells { lindex $cell 0 }]
+    set ys [lmap cell $cells { lindex $cell 1 }]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set columns [expr {max(1, int(ceil(double([tcl::mathfunc::max {*}$xs] - $x0) / $pitch)))}]
+    set lines [expr {max(1, int(ceil(double([tcl::mathfunc::max {*}$ys] - $y0) / $pitch)))}]
+    set width [expr {double([tcl::mathfunc::max {*}$xs] - $x0 + 1) / $columns}]
+    set height [expr {double([tcl::mathfunc::max {*}$ys] - $y0 + 1) / $lines}]
+
+    # Site each well-filled box
+    set boxes {}
+    foreach cell $cells {
+        lassign $cell x y
+        dict lappend boxes [expr {int(($x - $x0) / $width)}],[expr {int(($y - $y0) / $height)}] $cell
+    }
+    set sites {}
+    foreach key [lsort -dictionary [dict keys $boxes]] {
+        set members [dict get $boxes $key]
+        if {[llength $members] < $min_cells} continue
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap cell $members { lindex $cell 0 }]] / double([llength $members])}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap cell $members { lindex $cell 1 }]] / double([llength $members])}]
+        lappend sites [lindex [spares_nearest $members $centre_x $centre_y] 0]
+    }
+    puts "spares: $columns x $lines boxes of [format %.1f [expr {$width / $::spares_dbu}]] x [format %.1f [expr {$height / $::spares_dbu}]] um, [llength $sites] with a site"
+
+    # Give the cells left out a site of their own
+    set limit [expr {double($reach) ** 2}]
+    set uncovered [lmap cell $cells { expr {[lindex [spares_nearest $sites {*}$cell] 1] > $limit ? $cell : [continue]} }]
+    set added 0
+    while {[llength $uncovered]} {
+        set seed [lindex $uncovered 0]
+        set near [lmap cell $uncovered { expr {[lindex [spares_nearest [list $seed] {*}$cell] 1] <= $limit ? $cell : [continue]} }]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap cell $near { lindex $cell 0 }]] / double([llength $near])}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap cell $near { lindex $cell 1 }]] / double([llength $near])}]
+        set site [lindex [spares_nearest $near $centre_x $centre_y] 0]
+        if {[lindex [spares_nearest [list $site] {*}$seed] 1] > $limit} { set site $seed }
+        lappend sites $site
+        incr added
+        set uncovered [lmap cell $uncovered { expr {[lindex [spares_nearest [list $site] {*}$cell] 1] > $limit ? $cell : [continue]} }]
+    }
+    puts "spares: $added sites added for logic farther than [format %.1f [expr {$reach / $::spares_dbu}]] um from the others"
+    return $sites
+}
+
+# Return the ungated clock net of the register nearest to a site
+proc spares_clock_net {block registers x y} {
+    set register [lindex [spares_nearest $registers $x $y] 0]
+    set root [scan_clock_root [[lindex $register 2] findITerm CLK]]
+    if {$root eq ""} { error "spares: [[lindex $register 2] getName] has no clock from a port" }
+    return [[$block findBTerm $root] getNet]
+}
+
+# Create one group: its cells, their tie cells and the flops' clock
+# The gates' inputs share tie cells, a few loads each. Each flop has a tie cell of its own on D, SI
+# and SE, so that a change can take one flop's pins off it and join the flop to a scan chain.
+proc spares_create_group {block group clock_net} {
+    global spare_prefix spare_cells spare_tie spare_tie_loads
+    set db [ord::get_db]
+    set gates {}
+    set flops {}
+    foreach {master_name count} $spare_cells {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { error "spares: no cell $master_name" }
+        set kind [string tolower [regsub {x[0-9p]+_ASAP7_75t_.*$} $master_name ""]]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [odb::dbInst_create $block $master ${spare_prefix}${group}_${kind}_$index]
+            if {[$inst findITerm CLK] ne "NULL"} { lappend flops $inst } else { lappend gates $inst }
+        }
+    }
+    set tie_master [$db findMaster $spare_tie]
+    if {$tie_master eq "NULL"} { error "spares: no cell $spare_tie" }
+
+    # Tie the gates' inputs
+    set inputs {}
+    foreach inst $gates {
+        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { lappend inputs $iterm } }
+    }
+    set ties {}
+    for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_loads} {
+        lappend ties [spares_tie $block $tie_master ${spare_prefix}${group}_tie_[llength $ties] \
+            [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]]]
+    }
+
+    # Tie each flop's data and scan pins, and clock it
+    foreach inst $flops {
+        lappend ties [spares_tie $block $tie_master ${spare_prefix}${group}_tie_[llength $ties] \
+            [lmap pin {D SI SE} { $inst findITerm $pin }]]
+        [$inst findITerm CLK] connect $clock_net
+    }
+
+    # Keep the gates and tie cells as they are
+    # A flop must stay free of dont_touch, because the tree builder connects its clock pin (ODB-0370).
+    foreach inst [concat $gates $ties] { $inst setDoNotTouch 1 }
+    return [concat $gates $flops $ties]
+}
+
+# Create a tie cell that holds the given input pins
+proc spares_tie {block master name iterms} {
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
+    foreach iterm $iterms { $iterm connect $net }
+    $net setDoNotTouch 1
+    return $tie
+}
+
+# Lay a group's cells out in rows around its site
+proc spares_lay_out {block insts x y rows} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set total 0
+    foreach inst $insts { incr total [[$inst getMaster] getWidth] }
+    set row_width [expr {$total / $rows}]
+    set cursor 0
+    set line 0
+    foreach inst $insts {
+        set width [[$inst getMaster] getWidth]
+        if {$cursor > 0 && $cursor + $width > $row_width} {
+            set cursor 0
+            incr line
+        }
+        $inst setLocation [expr {$x - $row_width / 2 + $cursor}] [expr {$y + ($line - $rows / 2) * $row_height}]
+        $inst setPlacementStatus PLACED
+        incr cursor $width
+    }
+}
+
+# Legalize the spares alone, then fix them
+# Every other placed cell is held while the legalizer runs, so the spares take the free sites nearest
+# their own and the placed logic keeps its places. Hard blockages keep them out of the keep-out boxes,
+# grown by margin, because a spare fixed there could not be moved out later.
+proc spares_legalize {block spares keepouts margin} {
+    set own {}
+    foreach inst $spares { dict set own $inst 1 }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $own $inst]} continue
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    set blockages [lmap box $keepouts {
+        lassign $box x0 y0 x1 y1
+        odb::dbBlockage_create $block [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+    }]
+    detailed_placement
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    foreach inst $held { $inst setPlacementStatus PLACED }
+
+    # Fix the spares, so that no later legalization or repair moves them
+    foreach inst $spares { $inst setPlacementStatus FIRM }
+}
+
+# Add the spare groups to a placed level
+# keepouts are boxes in um that no spare may enter (the top's channels).
+proc spares_insert {keepouts} {
+    global spare_prefix spare_pitch spare_site_reach spare_min_cells spare_rows spare_keepout_margin
+    set block [ord::get_db_block]
+    set ::spares_dbu [$block getDbUnitsPerMicron]
+    set dbu $::spares_dbu
+    set boxes [lmap box $keepouts { lmap value $box { expr {round($value * $dbu)} } }]
+    foreach inst [$block getInsts] {
+        if {[string match ${spare_prefix}* [$inst getName]]} { error "spares: [$inst getName] already carries the prefix $spare_prefix" }
+    }
+
+    # Find the sites and the registers that give each site its clock
+    set cells [spares_logic_cells $block $boxes]
+    set sites [spares_find_sites $cells [expr {$spare_pitch * $dbu}] [expr {$spare_site_reach * $dbu}] $spare_min_cells]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend registers [list $x $y $inst]
+    }
+
+    # Create and lay out each group
+    set spares {}
+    set domains {}
+    set group 0
+    foreach site $sites {
+        lassign $site x y
+        set clock_net [spares_clock_net $block $registers $x $y]
+        set insts [spares_create_group $block $group $clock_net]
+        spares_lay_out $block $insts $x $y $spare_rows
+        lappend spares {*}$insts
+        dict incr domains [$clock_net getName]
+        incr group
+    }
+    spares_legalize $block $spares $boxes [expr {round($spare_keepout_margin * $dbu)}]
+
+    # Report the groups, their area and the farthest logic cell from a group's centre
+    set centres {}
+    set area 0.0
+    for {set index 0} {$index < $group} {incr index} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst $spares {
+            if {![string match ${spare_prefix}${index}_* [$inst getName]]} continue
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    foreach inst $spares {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    set farthest 0.0
+    foreach cell $cells { set farthest [expr {max($farthest, [lindex [spares_nearest $centres {*}$cell] 1])}] }
+    puts [format "spares: %d groups of %d cells, %.1f um2, clocks %s; every logic cell within %.1f um of a group's centre" \
+        $group [llength $spares] $area $domains [expr {sqrt($farthest) / $dbu}]]
+}
