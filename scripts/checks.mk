@@ -329,9 +329,46 @@ vt-shares-bad:
 	$(call vt_bad_case,missing_def,$(VT_SHARES_BAD)/none.def,FAIL cannot read $(VT_SHARES_BAD)/none.def); \
 	$(call checks_verdict,$@)
 
+# Spare cells
+# Each level's final DEF is held to the spare rules, against the DEF of the place stage, which placed
+# and fixed the spares. The top's settings name the tile's views, so they are given to both levels.
+CHECK_SPARES = $(OPENROAD) -no_splash -no_init -exit scripts/check_spares.tcl
+CHECK_SPARES_LEVELS := mac_tile npu_cluster
+CHECK_SPARES_OUT := $(CHECKS)/spares
+
+check-spares:
+	@status=0; \
+	mkdir -p $(CHECK_SPARES_OUT); \
+	for level in $(CHECK_SPARES_LEVELS); do \
+		$(NPU_CLUSTER_TILE_VIEWS) LEVEL=$$level SPARES_DEF=$(BUILD)/$$level/final/$$level.def \
+			SPARES_PLACED_DEF=$(BUILD)/$$level/place/$$level.def $(CHECK_SPARES) > $(CHECK_SPARES_OUT)/$$level.log 2>&1 || status=1; \
+		grep -v '^\[INFO' $(CHECK_SPARES_OUT)/$$level.log; \
+	done; \
+	$(call checks_verdict,$@)
+
+# Refused inputs: the tile's final DEF with spare group 1 taken out, and with one spare input on no net
+CHECK_SPARES_BAD := $(CHECKS)/spares-bad
+
+# $(call spares_bad_case,NAME,REASON)
+spares_bad_case = $(call refused_case,check-spares-bad,$(1),LEVEL=mac_tile SPARES_DEF=$(CHECK_SPARES_BAD)/$(1).def \
+	SPARES_PLACED_DEF=$(BUILD)/mac_tile/place/mac_tile.def $(CHECK_SPARES),$(CHECK_SPARES_BAD)/$(1).log,$(2))
+
+check-spares-bad:
+	@status=0; \
+	mkdir -p $(CHECK_SPARES_BAD); \
+	for case in group_removed input_open; do \
+		CASE_MODE=$$case CASE_DEF=$(BUILD)/mac_tile/final/mac_tile.def CASE_OUT=$(CHECK_SPARES_BAD)/$$case.def \
+			$(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl > $(CHECK_SPARES_BAD)/$${case}_case.log 2>&1 || \
+			{ echo "check-spares-bad: the $$case case was not made, see $(CHECK_SPARES_BAD)/$${case}_case.log"; status=1; }; \
+	done; \
+	$(call spares_bad_case,group_removed,groups missing from the final DEF: 1); \
+	$(call spares_bad_case,input_open,spare_1_nand2_0/B on no net); \
+	$(call checks_verdict,$@)
+
 # All of them, each run to its end
 CHECKS_TARGETS := check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-x-bad \
-	check-flat-timing check-flat-timing-bad worst-paths worst-paths-bad check-view-boundary check-view-boundary-bad
+	check-flat-timing check-flat-timing-bad worst-paths worst-paths-bad check-view-boundary check-view-boundary-bad \
+	check-spares check-spares-bad
 
 checks:
 	@status=0; failed=""; \

@@ -1,0 +1,348 @@
+# Spare cell check
+
+# The project's rules for the spare groups
+# Every group holds at least this mix of RVT gates and two scan flops, with tie cells, every logic
+# cell lies within target_reach um of a group's centre, and the spares take at most target_share of
+# the level's own cell area.
+set target_mix {INV 4 BUF 2 NAND2 2 NOR2 2 AOI21 1 OAI21 1 XOR2 1 XNOR2 1}
+set target_flops 2
+set target_reach 25.0
+set target_share 0.02
+
+set level $::env(LEVEL)
+set def_file $::env(SPARES_DEF)
+set placed_file $::env(SPARES_PLACED_DEF)
+source flow/$level/settings.tcl
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set failures {}
+puts "check_spares: $level, $def_file against $placed_file"
+
+# Print one rule's outcome, and keep the reason of a failure for the verdict
+proc verdict {ok passed failed} {
+    puts [format "%-4s %s" [expr {$ok ? "ok" : "FAIL"}] [expr {$ok ? $passed : $failed}]]
+    if {!$ok} { lappend ::failures $failed }
+}
+
+proc fail {text} {
+    puts "check_spares: FAIL $text"
+    exit 1
+}
+
+# Read the level
+foreach file [list $def_file $placed_file] { if {![file readable $file]} { fail "cannot read $file" } }
+set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+foreach vt $flow_vt_list { lappend lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+if {[info exists macro_srams]} { foreach sram $macro_srams { lappend lefs $lef_dir/$sram.lef } }
+if {[info exists macro_tile_lef]} { lappend lefs $macro_tile_lef }
+foreach lef $lefs {
+    if {![file readable $lef]} { fail "cannot read $lef" }
+    read_lef $lef
+}
+if {[catch {read_def $def_file} message]} { fail "cannot read $def_file: $message" }
+set block [ord::get_db_block]
+if {$block eq "NULL"} { fail "no design in $def_file" }
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# Read the spares' places in the placing stage's DEF
+# DEF gives the lower left corner of the placed cell, and writes a firm placement as FIXED.
+set channel [open $placed_file]
+set text [read $channel]
+close $channel
+set first [string first "\nCOMPONENTS " $text]
+set last [string first "\nEND COMPONENTS" $text]
+if {$first < 0 || $last < $first} { fail "no COMPONENTS section in $placed_file" }
+set components [string range $text [string first ";" $text $first]+1 $last]
+set orients {N R0 W R90 S R180 E R270 FN MY FE MYR90 FS MX FW MXR90}
+set placed {}
+foreach statement [split $components ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)(.*)$} $statement -> name master rest]} {
+        if {[string trim $statement] ne ""} { fail "unparsed component in $placed_file: [string range [string trim $statement] 0 80]" }
+        continue
+    }
+    if {![string match ${spare_prefix}* $name]} continue
+    if {![regexp {\+\s+(?:PLACED|FIRM|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $rest -> x y orient]} {
+        fail "$name has no place in $placed_file"
+    }
+    if {![dict exists $orients $orient]} { fail "$name has an unknown orientation $orient in $placed_file" }
+    dict set placed $name [list $master $x $y [dict get $orients $orient]]
+}
+unset text components
+puts "check_spares: [dict size $placed] spares in the placed DEF"
+
+# Sort the spares into groups
+set groups {}
+set tie_types {CORE_TIEHIGH CORE_TIELOW}
+proc is_tie {inst} { expr {[[$inst getMaster] getType] in $::tie_types || [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}* $name]} continue
+    if {![regexp "^[string map {. \\.} $spare_prefix](\[0-9\]+)_\[a-z0-9\]+_\[0-9\]+\$" $name -> group]} {
+        fail "spare name $name is not PREFIXGROUP_KIND_INDEX"
+    }
+    dict lappend groups $group $inst
+}
+if {![dict size $groups]} { fail "no cell named ${spare_prefix}* in $def_file" }
+set spares [concat {*}[dict values $groups]]
+puts "check_spares: [dict size $groups] groups, [llength $spares] cells"
+
+# Check each group's mix
+set short {}
+foreach group [lsort -integer [dict keys $groups]] {
+    set counts {}
+    foreach inst [dict get $groups $group] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^([A-Z0-9]+?)x[0-9p]+_ASAP7_75t_R$} $master -> kind] && [dict exists $target_mix $kind]} {
+            dict incr counts $kind
+        } elseif {[string match SDFH* $master]} {
+            dict incr counts flop
+        } elseif {[is_tie $inst]} {
+            dict incr counts tie
+        }
+    }
+    set missing {}
+    foreach {kind wanted} [concat $target_mix [list flop $target_flops tie 1]] {
+        set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$found < $wanted} { lappend missing "$kind $found of $wanted" }
+    }
+    if {[llength $missing]} { lappend short "$group ([join $missing {, }])" }
+}
+verdict [expr {![llength $short]}] "every group holds 4 INV, 2 BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, XOR2, XNOR2 (RVT), 2 scan flops and ties" \
+    "[llength $short] groups short of their mix: [join [lrange $short 0 4] {, }]"
+
+# Check the groups and cells against the placing stage
+set placed_groups [lsort -unique [lmap name [dict keys $placed] { regsub "^[string map {. \\.} $spare_prefix](\[0-9\]+)_.*$" $name {\1} }]]
+set missing_groups [lmap group $placed_groups { expr {[dict exists $groups $group] ? [continue] : $group} }]
+verdict [expr {[dict size $groups] == [llength $placed_groups] && ![llength $missing_groups]}] \
+    "[dict size $groups] groups in the final DEF, as placed" \
+    "[dict size $groups] groups in the final DEF, [llength $placed_groups] placed; groups missing from the final DEF: [join [lrange $missing_groups 0 9] {, }]"
+set moved {}
+set resized {}
+set gone {}
+set found {}
+foreach inst $spares {
+    set name [$inst getName]
+    dict set found $name 1
+    if {![dict exists $placed $name]} { lappend gone "$name (not placed)"; continue }
+    lassign [dict get $placed $name] master x y orient
+    set box [$inst getBBox]
+    if {$x != [$box xMin] || $y != [$box yMin] || $orient ne [$inst getOrient]} { lappend moved $name }
+    if {$master ne [[$inst getMaster] getName]} { lappend resized "$name ($master to [[$inst getMaster] getName])" }
+}
+foreach name [dict keys $placed] { if {![dict exists $found $name]} { lappend gone "$name (removed)" } }
+verdict [expr {![llength $moved]}] "no spare moved since placement" "[llength $moved] spares moved since placement: [join [lrange $moved 0 4] {, }]"
+verdict [expr {![llength $resized]}] "no spare resized since placement" "[llength $resized] spares resized since placement: [join [lrange $resized 0 4] {, }]"
+verdict [expr {![llength $gone]}] "every spare in both DEFs" "[llength $gone] spares in one DEF only: [join [lrange $gone 0 4] {, }]"
+
+# Find the clock port of every register of the level
+# A clock pin's net leads back through buffers, inverters and clock gates to an input port.
+set roots {}
+proc clock_port {net} {
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen $net]} {
+        if {[dict exists $::roots $net]} { return [dict get $::roots $net] }
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set gate [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|CLKBUF|HB|ICG)} [[$gate getMaster] getName]]} { return "" }
+        set input [expr {[$gate findITerm CLK] ne "NULL" ? [$gate findITerm CLK] : [$gate findITerm A]}]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    return ""
+}
+set spare_names {}
+foreach inst $spares { dict set spare_names $inst 1 }
+set clocks {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $spare_names $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set port [clock_port [$clock getNet]]
+    dict set roots [$clock getNet] $port
+    if {$port ne ""} { dict incr clocks $port }
+}
+puts "check_spares: registers by clock port: $clocks"
+
+# Check that every spare input is tied, and each flop's clock on a clock of the level's registers
+set untied {}
+set unclocked {}
+set domains {}
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
+            set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
+            if {$port eq "" || ![dict exists $clocks $port]} { lappend unclocked $pin } else { dict incr domains $port }
+            continue
+        }
+        if {$net eq "NULL"} { lappend untied "$pin on no net"; continue }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tie [$driver getInst]] || [llength [$net getBTerms]]} { lappend untied "$pin on [$net getName]" }
+    }
+}
+verdict [expr {![llength $untied]}] "every spare input held by a tie cell, but the flops' clocks" \
+    "[llength $untied] spare inputs not held by a tie cell: [join [lrange $untied 0 4] {, }]"
+verdict [expr {![llength $unclocked]}] "spare flops clocked from $domains" \
+    "[llength $unclocked] spare flop clocks off every register clock: [join [lrange $unclocked 0 4] {, }]"
+
+# Check that no spare output is loaded, but the tie cells' own, which may hold spare inputs only
+set loaded {}
+foreach inst $spares {
+    set tie [is_tie $inst]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            if {!$tie || ![dict exists $spare_names [$other getInst]]} { incr loads }
+        }
+        if {$loads} { lappend loaded "[$inst getName]/[[$iterm getMTerm] getName] ($loads)" }
+    }
+}
+verdict [expr {![llength $loaded]}] "no spare output loaded" "[llength $loaded] spare outputs with loads: [join [lrange $loaded 0 4] {, }]"
+
+# Check that no spare flop is on a scan chain
+set chained {}
+set flops 0
+foreach inst $spares {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    incr flops
+    foreach pin {SI SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || ![is_tie [[$net getFirstOutput] getInst]]} { lappend chained "[$inst getName]/$pin" }
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend chained "[$inst getName]/QN" }
+}
+verdict [expr {![llength $chained] && $flops}] "$flops spare flops, none on a scan chain (SI and SE tied, QN open)" \
+    "$flops spare flops, scan pins on a chain: [join [lrange $chained 0 4] {, }]"
+
+# Find the channels between tiles, where the top's repeaters stand
+# Tiles are sorted into columns and rows by their lower left corners, which may differ by a track.
+proc tile_bands {tiles low high} {
+    set bands {}
+    foreach inst [lsort -command [list apply {{low a b} { expr {[[$a getBBox] $low] - [[$b getBBox] $low]} }} $low] $tiles] {
+        set box [$inst getBBox]
+        if {[llength $bands] && [$box $low] < [lindex $bands end 1]} {
+            lset bands end 1 [expr {max([lindex $bands end 1], [$box $high])}]
+            lset bands end 2 [expr {min([lindex $bands end 2], [$box $low])}]
+            lset bands end 3 [expr {max([lindex $bands end 3], [$box $high])}]
+        } else {
+            lappend bands [list [$box $low] [$box $high] [$box $low] [$box $high]]
+        }
+    }
+    return $bands
+}
+set channels {}
+if {[info exists macro_tile]} {
+    set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $macro_tile ? $inst : [continue]} }]
+    if {![llength $tiles]} { fail "no $macro_tile in $def_file" }
+    set columns [tile_bands $tiles xMin xMax]
+    set lines [tile_bands $tiles yMin yMax]
+    set die [$block getDieArea]
+    for {set index 0} {$index < [llength $columns] - 1} {incr index} {
+        lappend channels [list [lindex $columns $index 3] [lindex $lines 0 2] [lindex $columns $index+1 2] [$die yMax]]
+    }
+    for {set index 0} {$index < [llength $lines] - 1} {incr index} {
+        lappend channels [list [lindex $columns 0 2] [lindex $lines $index 3] [$die xMax] [lindex $lines $index+1 2]]
+    }
+    puts "check_spares: [llength $channels] channels between [llength $columns] columns and [llength $lines] rows of tiles"
+}
+proc overlaps {box boxes} {
+    foreach other $boxes {
+        lassign $other x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { return 1 }
+    }
+    return 0
+}
+
+# Check that no spare stands in a channel or in a macro's halo
+if {[info exists floorplan_row_halo]} {
+    set halo [expr {round($floorplan_row_halo * $dbu)}]
+    set halos {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set outside {}
+    foreach inst $spares {
+        if {[overlaps [$inst getBBox] $channels] || [overlaps [$inst getBBox] $halos]} { lappend outside [$inst getName] }
+    }
+    verdict [expr {![llength $outside]}] "no spare in a channel or within $floorplan_row_halo um of a macro" \
+        "[llength $outside] spares in a channel or within $floorplan_row_halo um of a macro: [join [lrange $outside 0 4] {, }]"
+}
+
+# Sum the area of the level's own cells and of the spares
+# Macros, taps, fillers and decaps are left out of both.
+set area 0.0
+set spare_area 0.0
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set area [expr {$area + $cell_area}]
+    if {[dict exists $spare_names $inst]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+        continue
+    }
+    set box [$inst getBBox]
+    if {[regexp {^(BUF|INV|CKINV)} [$master getName]] && [overlaps $box $channels]} continue
+    lappend logic [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set share [expr {$area > 0 ? $spare_area / $area : 1.0}]
+set text [format "spares %.1f um2 of %.1f um2 of cells, %.2f%% (at most %.0f%%)" $spare_area $area [expr {100 * $share}] [expr {100 * $target_share}]]
+verdict [expr {$share <= $target_share}] $text $text
+
+# Check the distance from every logic cell to the nearest group centre
+set centres {}
+set spread 0.0
+foreach group [lsort -integer [dict keys $groups]] {
+    set members [dict get $groups $group]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    foreach inst $members {
+        set box [$inst getBBox]
+        set spread [expr {max($spread, hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y))}]
+    }
+    lappend centres [list $centre_x $centre_y]
+}
+set farthest ""
+set worst -1.0
+foreach cell $logic {
+    lassign $cell name x y
+    set nearest Inf
+    foreach centre $centres {
+        lassign $centre centre_x centre_y
+        set distance [expr {($x - $centre_x) ** 2 + ($y - $centre_y) ** 2}]
+        if {$distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set farthest $name
+    }
+}
+if {![llength $logic]} { fail "no logic cell in $def_file" }
+set worst [um [expr {sqrt($worst)}]]
+puts [format "check_spares: %d logic cells; a group's cells lie within %.1f um of its centre" [llength $logic] [um $spread]]
+set text [format "farthest logic cell %s, %.1f um from a group centre (at most %.0f um)" $farthest $worst $target_reach]
+verdict [expr {$worst <= $target_reach}] $text $text
+
+# Judge
+if {[llength $failures]} {
+    puts "check_spares: FAIL ([join $failures {; }])"
+    exit 1
+}
+puts "check_spares: PASS"
