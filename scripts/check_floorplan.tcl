@@ -119,8 +119,13 @@ proc chain_next {net} {
     }
     return $found
 }
+# Spare flops stay off the chains, and the spare check holds them
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
 set chained 0
 set seen [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -145,7 +150,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     verdict [expr {$problem eq "" && $flops > 0 && $end eq "${scan_out_port}\[$chain\]"}] "chain $chain: $flops flops from ${scan_in_port}\[$chain\] to $end"
     verdict [expr {[dict size $clocks] == 1 && ![dict exists $clocks ""]}] "chain $chain clock domains: $clocks"
 }
-verdict [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in $scan_chains chains"
+verdict [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in $scan_chains chains, $spare_flops spare flops left out"
 
 puts "check: [expr {$failures ? "$failures failed" : "all passed"}]"
 exit [expr {$failures ? 1 : 0}]

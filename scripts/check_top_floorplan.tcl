@@ -287,14 +287,20 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     verdict $ok [format "chain %d: %d top flops on %s, %d tile, ends on %s%s" $chain $flops [dict keys $domains] $tiles_passed $last \
         [expr {$reached ? "" : ", open after $step links with $forks ways on"}]]
 }
+# Spare flops stay off the chains, and the spare check holds them
 set loose 0
+set spare_flops 0
 set in_chain_sync 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] && ![dict exists $stitched [$inst getName]]} { incr loose }
+    if {[string match SDFH* $master_name] && [string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master_name] && ![dict exists $stitched [$inst getName]]} {
+        incr loose
+    }
     if {[string match DFFASR* $master_name] && [$inst findITerm SI] ne "NULL"} { incr in_chain_sync }
 }
-verdict [expr {$loose == 0}] "$loose scan flops outside every chain"
+verdict [expr {$loose == 0}] "$loose scan flops outside every chain, $spare_flops spare flops left out"
 verdict [expr {$in_chain_sync == 0}] "$in_chain_sync reset synchronizer flops with a scan input"
 
 puts "check: $failures failed"

@@ -38,8 +38,10 @@ refused_case = echo "$(1): $(2) case"; \
 # Scan shift
 # Each chain is traced in the netlist, compared with the stitching record and shifted in simulation.
 # The top's chains 0 to 7 run on core_clk and chain 8 on apb_clk (Kamacite-NPU interfaces, Cluster top, Ports).
+# Spare flops, named by the prefix of the levels' settings, stay off the chains and are left to check-spares.
+CHECKS_SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/mac_tile/settings.tcl)
 CHECKS_SCAN = python3 scripts/scan_shift.py --simulator "$(SIM_CMD)" $(addprefix --source ,$(CHECKS_GATE_MODELS)) \
-	--source tests/scan/scan_shifter.sv
+	--source tests/scan/scan_shifter.sv --spare-prefix "$(CHECKS_SPARE_PREFIX)"
 CHECKS_TILE_CHAINS ?= $(BUILD)/mac_tile/place/scan_chains.txt
 CHECKS_TOP_CHAINS ?= $(BUILD)/npu_cluster/place/scan_chains.txt
 CHECKS_SCAN_TILE_NETLISTS ?= $(BUILD)/mac_tile/place/mac_tile.v $(BUILD)/mac_tile/final/mac_tile.v

@@ -216,10 +216,14 @@ def main():
     parser.add_argument("--testbench-top", required=True)
     parser.add_argument("--source", action="append", default=[], help="cell models and macro models")
     parser.add_argument("--simulator", required=True)
+    parser.add_argument("--spare-prefix", help="instance name prefix of spare flops, which stay off the chains")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     started = time.time()
+    if arguments.spare_prefix is not None and not arguments.spare_prefix:
+        print(f"scan {arguments.name}: FAIL, an empty spare prefix would leave every flop out")
+        return 1
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     problems = []
@@ -319,9 +323,12 @@ def main():
     for module_name in [arguments.top] + sorted(blocks):
         module = modules[module_name]
         scan_flops = {name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)}
+        spares = {name for name in scan_flops if arguments.spare_prefix and name.startswith(arguments.spare_prefix)}
+        scan_flops -= spares
         left_out = sorted(name for name in scan_flops if (module_name, name) not in on_chain)
         other_flops = sorted(name for name, (cell, _) in module.instances.items() if OTHER_FLOP.match(cell))
         print(f"scan {arguments.name}: {module_name} has {len(scan_flops)} scan flops, {len(left_out)} on no chain, "
+              f"{len(spares)} spare flops left out, "
               f"and {len(other_flops)} flops without scan{': ' + ', '.join(other_flops[:8]) if other_flops else ''}",
               flush=True)
         if left_out:
