@@ -167,6 +167,7 @@ puts "check_spares: registers by clock port: $clocks"
 # Check that every spare input is tied, and each flop's clock on a clock of the level's registers
 set untied {}
 set unclocked {}
+set group_clocks {}
 set domains {}
 foreach inst $spares {
     foreach iterm [$inst getITerms] {
@@ -175,7 +176,10 @@ foreach inst $spares {
         set net [$iterm getNet]
         if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
             set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
-            if {$port eq "" || ![dict exists $clocks $port]} { lappend unclocked $pin } else { dict incr domains $port }
+            if {$port eq "" || ![dict exists $clocks $port]} { lappend unclocked $pin; continue }
+            dict incr domains $port
+            regexp "^[string map {. \\.} $spare_prefix](\[0-9\]+)_" [$inst getName] -> group
+            dict lappend group_clocks $group $port
             continue
         }
         if {$net eq "NULL"} { lappend untied "$pin on no net"; continue }
@@ -318,6 +322,8 @@ foreach group [lsort -integer [dict keys $groups]] {
         set spread [expr {max($spread, hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y))}]
     }
     lappend centres [list $centre_x $centre_y]
+    set clock [expr {[dict exists $group_clocks $group] ? [lsort -unique [dict get $group_clocks $group]] : "none"}]
+    puts [format "check_spares: group %d, %d cells, centre %.1f %.1f um, clock %s" $group [llength $members] [um $centre_x] [um $centre_y] $clock]
 }
 set farthest ""
 set worst -1.0
