@@ -115,9 +115,9 @@ $(MAC_TILE)/final/mac_tile.gds: $(MAC_TILE)/final/mac_tile.sum $(MAC_TILE_GDS_KE
 	@$(call logged,$(@D)/gds.log,python3 flow/common/gds.py $(@D)/mac_tile.def $@ mac_tile)
 	@tail -1 $(@D)/gds.log
 
-# Picture of the routed tile at 0.2 um a pixel, small enough for the run records
+# Picture of the routed tile at 0.2 um a pixel, small enough for the run records, with the spare groups in yellow
 $(MAC_TILE)/final/mac_tile.png: $(MAC_TILE)/final/mac_tile.sum flow/common/picture.tcl
-	@$(call logged,$(@D)/picture.log,PICTURE_RESOLUTION=0.2 PICTURE_DEF=$(@D)/mac_tile.def PICTURE_PNG=$@ $(PICTURE_CMD) flow/common/picture.tcl)
+	@$(call logged,$(@D)/picture.log,PICTURE_RESOLUTION=0.2 PICTURE_SPARES=mac_tile PICTURE_DEF=$(@D)/mac_tile.def PICTURE_PNG=$@ $(PICTURE_CMD) flow/common/picture.tcl)
 
 # Abstract and timing views for the top, each corner in its own session
 MAC_TILE_VIEWS := $(MAC_TILE)/views/mac_tile.lef $(foreach corner,ss tt ff,$(MAC_TILE)/views/mac_tile_$(corner).lib)

@@ -99,9 +99,10 @@ $(NPU_CLUSTER)/final/npu_cluster.gds: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU
 	@$(call logged,$(@D)/gds.log,$(NPU_CLUSTER_TILE_VIEWS) python3 flow/npu_cluster/gds.py $(@D)/npu_cluster.def $@ npu_cluster $(BUILD)/mac_tile/final/mac_tile.gds)
 	@tail -1 $(@D)/gds.log
 
-# Picture of the routed top, small enough for the run records
+# Picture of the routed top, small enough for the run records, with the spare groups in yellow
 $(NPU_CLUSTER)/final/npu_cluster.png: $(NPU_CLUSTER)/final/npu_cluster.sum flow/npu_cluster/picture.tcl
-	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ PICTURE_RESOLUTION=0.5 PICTURE_WIRES="M2 M3 M4 M5 M6 M7" $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
+	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ PICTURE_RESOLUTION=0.5 PICTURE_WIRES="M2 M3 M4 M5 M6 M7" \
+		PICTURE_SPARES=1 $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
 
 # Floorplan picture of the final top for the README, with the cells shaded by unit and no routes
 # The GUI leaves out every cell smaller than a pixel, so the picture is drawn at 0.12 um a pixel and

@@ -14,6 +14,7 @@ set picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(P
 set picture_wires [expr {[info exists ::env(PICTURE_WIRES)] ? $::env(PICTURE_WIRES) : {}}]
 set picture_units [expr {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS)}]
 set picture_mark [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : {}}]
+set picture_spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
 set picture_label_size 40
 
 # Units shaded by highlight group, each by the prefixes of its instance names
@@ -62,6 +63,12 @@ proc picture_view {file} {
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             add_label -position [list $x $y] -anchor center -color white -size $::picture_label_size [$inst getName]
         }
+    }
+
+    # Mark the spare cells in yellow
+    if {$::picture_spares} {
+        select -type Inst -name ${::spare_prefix}* -highlight 1
+        gui::clear_selections
     }
 
     # Mark the cells that PICTURE_MARK names, and nothing else
