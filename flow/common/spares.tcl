@@ -87,7 +87,40 @@ proc spares_find_sites {cells pitch reach min_cells} {
         set uncovered [lmap cell $uncovered { expr {[lindex [spares_nearest [list $site] {*}$cell] 1] > $limit ? $cell : [continue]} }]
     }
     puts "spares: $added sites added for logic farther than [format %.1f [expr {$reach / $::spares_dbu}]] um from the others"
-    return $sites
+
+    # Drop every site whose cells all lie within reach of another site, those that serve fewest first
+    # A box edge that cuts one strip of logic leaves two sites a few microns apart.
+    set served {}
+    set cover {}
+    for {set index 0} {$index < [llength $sites]} {incr index} {
+        lassign [lindex $sites $index] site_x site_y
+        set members {}
+        set cell_index 0
+        foreach cell $cells {
+            lassign $cell x y
+            if {abs($x - $site_x) <= $reach && abs($y - $site_y) <= $reach && double($x - $site_x) ** 2 + double($y - $site_y) ** 2 <= $limit} {
+                lappend members $cell_index
+                dict incr cover $cell_index
+            }
+            incr cell_index
+        }
+        lappend served [list $index [llength $members] $members]
+    }
+    set dropped {}
+    foreach entry [lsort -integer -index 1 $served] {
+        lassign $entry index count members
+        set needed 0
+        foreach cell_index $members { if {[dict get $cover $cell_index] < 2} { set needed 1; break } }
+        if {$needed} continue
+        foreach cell_index $members { dict incr cover $cell_index -1 }
+        dict set dropped $index 1
+    }
+    set kept {}
+    for {set index 0} {$index < [llength $sites]} {incr index} {
+        if {![dict exists $dropped $index]} { lappend kept [lindex $sites $index] }
+    }
+    puts "spares: [dict size $dropped] sites dropped whose logic other sites reach, [llength $kept] left"
+    return $kept
 }
 
 # Return the ungated clock net of the register nearest to a site
