@@ -8,9 +8,12 @@ set picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(P
 
 # Take the spare prefix of the level that PICTURE_SPARES names, if any
 set picture_spares [expr {[info exists ::env(PICTURE_SPARES)] ? $::env(PICTURE_SPARES) : ""}]
-if {$picture_spares ne ""} { source flow/$picture_spares/settings.tcl }
+if {$picture_spares ne ""} {
+    source flow/$picture_spares/settings.tcl
+    source flow/common/spares.tcl
+}
 
-# Draw cells, pins, fences and the upper grid, without rails and tracks, with the spares marked
+# Draw cells, pins, fences and the upper grid, without rails and tracks, with the spare groups marked and numbered
 # The picture is drawn in a hidden window, because save_image in a plain -gui session writes nothing.
 proc picture_view {file} {
     gui::set_display_controls "Layers/*" visible true
@@ -20,6 +23,11 @@ proc picture_view {file} {
     if {$::picture_spares ne ""} {
         select -type Inst -name ${::spare_prefix}* -highlight 1
         gui::clear_selections
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        dict for {group centre} [spares_centres [ord::get_db_block] $::spare_prefix] {
+            lassign $centre x y
+            add_label -position [list [expr {$x / $dbu}] [expr {$y / $dbu + 2.0}]] -anchor center -color yellow -size 14 $group
+        }
     }
     gui::fit
     save_image -resolution $::picture_resolution $file

@@ -230,6 +230,24 @@ proc spares_legalize {block spares keepouts margin} {
     foreach inst $spares { $inst setPlacementStatus FIRM }
 }
 
+# Return the centre of each spare group, the mean of its cells' centres, by group number
+proc spares_centres {block prefix} {
+    set sums {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^[string map {. \\.} $prefix](\[0-9\]+)_" [$inst getName] -> group]} continue
+        set box [$inst getBBox]
+        if {![dict exists $sums $group]} { dict set sums $group {0.0 0.0 0} }
+        lassign [dict get $sums $group] sum_x sum_y count
+        dict set sums $group [list [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}] [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}] [incr count]]
+    }
+    set centres {}
+    foreach group [lsort -integer [dict keys $sums]] {
+        lassign [dict get $sums $group] sum_x sum_y count
+        dict set centres $group [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    return $centres
+}
+
 # Add the spare groups to a placed level
 # keepouts are boxes in um that no spare may enter (the top's channels).
 proc spares_insert {keepouts} {
@@ -269,21 +287,8 @@ proc spares_insert {keepouts} {
     spares_legalize $block $spares $boxes [expr {round($spare_keepout_margin * $dbu)}]
 
     # Report the groups, their area and the farthest logic cell from a group's centre
-    set centres {}
+    set centres [dict values [spares_centres $block $spare_prefix]]
     set area 0.0
-    for {set index 0} {$index < $group} {incr index} {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach inst $spares {
-            if {![string match ${spare_prefix}${index}_* [$inst getName]]} continue
-            set box [$inst getBBox]
-            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr count
-        }
-        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
     foreach inst $spares {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]

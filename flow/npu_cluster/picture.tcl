@@ -16,6 +16,8 @@ set picture_units [expr {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UN
 set picture_mark [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : {}}]
 set picture_spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
 set picture_label_size 40
+set picture_spare_label_size 12
+source flow/common/spares.tcl
 
 # Units shaded by highlight group, each by the prefixes of its instance names
 # The GUI has eight highlight groups, of which the dark green one is left out, because it cannot be
@@ -65,10 +67,15 @@ proc picture_view {file} {
         }
     }
 
-    # Mark the spare cells in yellow
+    # Mark the spare cells in yellow, and number each group beside its centre
     if {$::picture_spares} {
         select -type Inst -name ${::spare_prefix}* -highlight 1
         gui::clear_selections
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        dict for {group centre} [spares_centres [ord::get_db_block] $::spare_prefix] {
+            lassign $centre x y
+            add_label -position [list [expr {$x / $dbu}] [expr {$y / $dbu + 3.0}]] -anchor center -color yellow -size $::picture_spare_label_size $group
+        }
     }
 
     # Mark the cells that PICTURE_MARK names, and nothing else
