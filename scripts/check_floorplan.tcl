@@ -119,7 +119,7 @@ proc chain_next {net} {
     }
     return $found
 }
-# Spare flops stay off the chains, and the spare check holds them
+# Spare flops stay off the chains until a change joins one, and the spare check holds them
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
@@ -150,7 +150,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     verdict [expr {$problem eq "" && $flops > 0 && $end eq "${scan_out_port}\[$chain\]"}] "chain $chain: $flops flops from ${scan_in_port}\[$chain\] to $end"
     verdict [expr {[dict size $clocks] == 1 && ![dict exists $clocks ""]}] "chain $chain clock domains: $clocks"
 }
-verdict [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in $scan_chains chains, $spare_flops spare flops left out"
+set spare_chained [llength [lmap inst [dict keys $seen] { expr {[string match ${spare_prefix}* [$inst getName]] ? $inst : [continue]} }]]
+verdict [expr {$chained == $scan_flops + $spare_chained && $scan_flops > 0}] \
+    "$chained of $scan_flops scan flops in $scan_chains chains, with $spare_chained of the $spare_flops spare flops"
 
 puts "check: [expr {$failures ? "$failures failed" : "all passed"}]"
 exit [expr {$failures ? 1 : 0}]
