@@ -565,3 +565,89 @@ M6     14,285            0.0%   0.0%    0          0.00%  0
 M6 is no routing layer of the tile's route, so its demand is zero in every
 gcell. Its gcells counted are fewer than on the other layers, because the
 supply straps leave no free track in some of them.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for metal-only changes (Kamacite-NPU
+cluster plan, Spare cells). Every spare's name starts with ``spare_``, and
+group G holds ``spare_G_inv_0`` to ``_3``, ``spare_G_buf_0`` and ``_1``,
+``spare_G_nand2_0`` and ``_1``, ``spare_G_nor2_0`` and ``_1``,
+``spare_G_aoi21_0``, ``spare_G_oai21_0``, ``spare_G_xor2_0``,
+``spare_G_xnor2_0``, the scan flops ``spare_G_sdfh_0`` and ``_1``, and the
+tie cells ``spare_G_tie_0`` to ``_4``, 21 cells in all. The gates are RVT
+at size x1 (``BUFx2`` for the buffers), the flops ``SDFHx1`` in RVT.
+
+The hand-off netlists, DEFs and GDS files contain them. Their inputs are
+tied low, their outputs are open, and the flops are clocked by the tree but
+are on no scan chain, so an SoC check that reports unloaded outputs, constant
+registers or flops outside the chains will name them. That is expected.
+Each of the eight tile copies holds the tile's nine groups.
+
+The centres below are the means of each group's cell centres, in um from the
+lower left corner of the level's own outline, as ``make check-spares``
+printed them for the final DEFs of runs ``mac_tile-route-5`` and
+``npu_cluster-route-5``. A tile copy at the top is turned as its orientation
+says, so its groups turn with it. The tile's groups (``mac_tile``) stand on
+a 3 x 3 grid over its core.
+
+=====  ==============  ============
+Group  Centre (um)     Clock
+=====  ==============  ============
+0      14.4, 13.1      ``core_clk``
+1      14.3, 35.6      ``core_clk``
+2      14.2, 58.0      ``core_clk``
+3      36.2, 12.3      ``core_clk``
+4      36.1, 35.5      ``core_clk``
+5      35.5, 57.6      ``core_clk``
+6      57.8, 12.6      ``core_clk``
+7      57.6, 36.0      ``core_clk``
+8      56.9, 57.7      ``core_clk``
+=====  ==============  ============
+
+The top's groups (``npu_cluster``) stand in the west band beside the SRAM
+column, in the south band and in the hub's three strips of logic between and
+beside the partial-sum banks. None stands in a channel between tiles or
+within 2 um of a macro.
+
+=====  ==============  ============  ================================
+Group  Centre (um)     Clock         Where
+=====  ==============  ============  ================================
+0      25.3, 19.0      ``core_clk``  south-west corner of the band
+1      20.6, 245.6     ``apb_clk``   west band
+2      39.4, 15.2      ``core_clk``  south-west corner of the band
+3      36.8, 38.5      ``core_clk``  south-west corner of the band
+4      32.5, 66.7      ``core_clk``  west band
+5      32.3, 93.4      ``core_clk``  west band
+6      31.6, 120.1     ``core_clk``  west band
+7      32.7, 146.5     ``core_clk``  west band
+8      32.4, 172.1     ``core_clk``  west band
+9      32.3, 199.1     ``core_clk``  west band
+10     32.3, 216.2     ``core_clk``  west band
+11     65.1, 15.0      ``core_clk``  south band
+12     65.0, 33.3      ``core_clk``  south band
+13     90.6, 14.5      ``core_clk``  south band
+14     90.4, 33.3      ``core_clk``  south band
+15     115.0, 13.8     ``core_clk``  south band
+16     117.0, 33.1     ``core_clk``  south band
+17     125.4, 126.7    ``core_clk``  hub
+18     124.9, 146.4    ``core_clk``  hub
+19     125.5, 172.5    ``core_clk``  hub
+20     143.2, 15.3     ``core_clk``  south band
+21     141.9, 33.1     ``apb_clk``   south band
+22     167.6, 17.6     ``core_clk``  south band
+23     169.6, 32.0     ``core_clk``  south band
+24     157.9, 127.1    ``core_clk``  hub
+25     158.2, 145.9    ``core_clk``  hub
+26     157.9, 173.4    ``core_clk``  hub
+27     194.8, 15.1     ``core_clk``  south band
+28     193.8, 31.8     ``core_clk``  south band
+29     186.5, 127.4    ``core_clk``  hub
+30     185.8, 145.8    ``core_clk``  hub
+31     186.4, 171.9    ``core_clk``  hub
+32     219.9, 14.9     ``core_clk``  south band
+33     219.4, 32.0     ``core_clk``  south band
+34     243.8, 15.5     ``core_clk``  south band
+35     1.9, 261.7      ``apb_clk``   west band, north end
+36     38.7, 261.4     ``apb_clk``   west band, north end
+=====  ==============  ============  ================================

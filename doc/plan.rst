@@ -261,6 +261,127 @@ registers make it the densest area of the top. The feed points are the SoC
 bump sites over the cluster at a 50 um pitch per rail, each given to
 sign-off as points spread over its pad on the M9 straps.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that you can mend a fault found
+late by a change to the metal layers alone. A metal-only change may use M1 to
+M6 at the tile and M1 to M7 at the top. The cells, their places and every
+layer below M1 stay as they are. M6 at the tile holds its supply straps and
+pins, and the top routes over the tile on M6 between the straps, so a tile
+change that adds M6 wires changes the abstract and needs the top's wires over
+the tile checked again.
+
+Each group holds the RVT cells below. Inverters and buffers serve most fixes
+(a polarity, a repeater or a hold delay). NAND2 and NOR2 with the inverters
+give any function of two inputs. AOI21 and OAI21 give an enable or half a
+multiplexer in one cell, XOR2 and XNOR2 a compare or a controlled inversion,
+and the two scan flops a new state bit or pipeline stage. RVT is used because
+a spare leaks for the life of the part and a fix rarely lands on a critical
+path. The x1 sizes keep clear of the barred sizes with poor pin access
+(``*xp*``).
+
+===============  =====  ==============================================
+Cell (RVT)       Count  Inputs held by
+===============  =====  ==============================================
+``INVx1``        4      three ``TIELOx1`` cells shared by the gates,
+``BUFx2``        2      at most eight inputs each
+``NAND2x1``      2
+``NOR2x1``       2
+``AOI21x1``      1
+``OAI21x1``      1
+``XOR2x1``       1
+``XNOR2x1``      1
+``SDFHx1``       2      one ``TIELOx1`` each, on ``D``, ``SI`` and ``SE``
+===============  =====  ==============================================
+
+A group has 21 cells and 2.2 um2 of cell area. Every output is left open.
+The names start with ``spare_``: cell N of one kind in group G is
+``spare_G_KIND_N`` (``spare_4_nand2_1``), and its tie cells are
+``spare_G_tie_N``. The integration notes list the groups of both levels.
+
+Placement
+~~~~~~~~~
+
+The place stage adds the groups after its last timing repair and before the
+clock tree. Every other cell is held while the legalizer sets the spares into
+the free rows nearest their sites, so the placed logic keeps its places. The
+spares are then fixed (``FIRM``), and no later legalization or repair moves
+or resizes them. At the top the channels between tiles, grown by 0.5 um, are
+closed to them, and the macros' halos hold no rows.
+
+Every logic cell must lie within 25 um of the centre of a group, the mean of
+its cells' centres. Taps, fillers, decaps, the spares and the top's channel
+repeaters do not count. The flow meets the rule in two parts:
+
+- The sites reach every logic cell within 21 um. The bounding box of the
+  placed logic is cut into equal boxes of at most 28 um a side, and each box
+  with at least 20 logic cells gets a site at the logic cell nearest its
+  cells' centroid, so that the site stands among the logic that it serves.
+  A cell in a box of 28 um is at most 28 x 0.707 = 19.8 um from the box's
+  middle. Where a box is partly filled and its site stands off the
+  middle, a cell can be farther, and the flow adds a site for each cell that
+  is still more than 21 um from every site. It then drops every site whose
+  cells all lie within 21 um of another site, which removes the pairs that a
+  box edge leaves across one strip of logic.
+- The 4 um from 21 to 25 um are for the group's own spread. Its cells are
+  laid out in three rows around the site and legalized into free rows, which
+  moves the group's centre off its site.
+
+The figures below and under Area come from runs ``mac_tile-route-5`` and
+``npu_cluster-route-5``.
+
+==========================  ======================  ======================
+Figure                      ``mac_tile``            ``npu_cluster``
+==========================  ======================  ======================
+Boxes                       3 x 3, 21.7 x 22.8 um   10 x 10, 25.7 x 26.3 um
+Groups                      9 (``core_clk``)        37 (33 ``core_clk``,
+                                                    4 ``apb_clk``)
+Spare cells                 189                     777
+Farthest logic cell         16.2 um                 20.2 um
+Largest spread of a group   3.1 um                  3.9 um
+==========================  ======================  ======================
+
+Clocks and scan pins
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are clocked by the tree like every register. Before the tree
+is built, each flop's ``CLK`` joins the ungated clock net of its domain:
+``core_clk`` at the tile, and at the top ``core_clk`` or ``apb_clk``, the
+domain of the register nearest to the group's site. A flop with a tied clock
+pin would leave its data pin unconstrained, and the flow's constraint check
+stops on that. The gates, the tie cells and the tie nets are ``dont_touch``.
+The flops are not, because the tree builder must connect their clock pins
+(a ``dont_touch`` flop stops it with ODB-0370).
+
+``D``, ``SI`` and ``SE`` of each flop are held by a tie cell of its own, and
+no spare flop is on a scan chain. To use a flop, take ``D`` off the tie cell
+and join it to the new logic. To join the flop to a chain of its own domain,
+take ``SE`` to the nearest net of the ``scan_en`` buffer tree, take ``SI``
+from the ``QN`` of the flop that is to come before it, and give its ``QN`` to
+the ``SI`` that this flop took over. ``SDFHx1`` has only ``QN``, so the chain
+gets one more inversion. The chain record of the place stage
+(``scan_chains.txt``) must then list the flop, or the scan shift check fails.
+
+Area
+~~~~
+
+The spares may take at most 2% of each level's own cell area (standard cells
+without taps, fillers and decaps). ``make check-spares`` holds each level's
+final DEF to this and to the rules above.
+
+===============================  ============  ===============
+Figure                           ``mac_tile``  ``npu_cluster``
+===============================  ============  ===============
+Cell area without spares         2,711.8 um2   9,293.7 um2
+Spare area                       19.8 um2      81.5 um2
+Share of the level's cell area   0.73%         0.87%
+===============================  ============  ===============
+
+The tile's utilization, with taps counted as the flow's stage reports count
+them against its core of 4,673.6 um2, is 56.6% without and 57.1% with the
+spares at placement, and 58.5% without and 58.9% with them routed.
+
 RTL freeze
 ----------
 
