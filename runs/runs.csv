@@ -13,3 +13,5 @@ npu_cluster-route-3,npu_cluster,route,19.1,0.0,10.1,5,0,9147.7,9a5241a
 mac_tile-route-4,mac_tile,route,33.7,0.0,9.5,0,0,2701.3,fee798c
 npu_cluster-route-4,npu_cluster,route,15.2,0.0,10.1,4,0,9195.7,fee798c
 npu_cluster-eco-1,npu_cluster,eco,13.8,0.0,10.1,0,0,9250.2,6e74d16
+mac_tile-route-5,mac_tile,route,29.1,0.0,9.2,0,-,2731.6,4b60889
+npu_cluster-route-5,npu_cluster,route,17.5,0.0,10.5,2,-,9375.2,4b60889

@@ -138,6 +138,11 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   every layer and side.
 - The flow's stage line without a mode says that it times the test inputs
   free, at the functional period.
+- Both levels carry groups of spare cells for metal-only changes, which the
+  place stage adds and fixes: 9 groups in the tile and 37 at the top, each
+  within 25 um of every logic cell, at 0.73% and 0.87% of the cell area
+  (plan, Spare cells). `make check-spares` holds both final DEFs to the rules
+  (runs `mac_tile-route-5` and `npu_cluster-route-5`, which are not releases).
 - The hand-off SDCs are plain SDC, one a mode and corner, and time both
   final layouts to the same worst slacks as the project's constraints
   (`make handoff-timing`, limit 0.5 ps, difference 0.000 ps). One SPEF
@@ -155,10 +160,17 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   in release 1.2. Which placements make the global route's repair keep its
   first sizing pass is not known.
 - The top's global route ends with 4 edges one or two tracks over the
-  reduced capacity (9 and 3 on two other placements), so the stage lets up
-  to 10 pass, against the rule of starting detailed routing only from zero
-  overflow. Detailed routing leaves no violation. The causes and each change
-  are in runs `npu_cluster-route-3` and `npu_cluster-route-4`.
+  reduced capacity at release 1.2 (9 and 3 on two other placements), and 2
+  with the spare cells (3 and 4 on two others, run `npu_cluster-route-5`),
+  so the stage lets up to 10 pass, against the rule of starting detailed
+  routing only from zero overflow. Detailed routing leaves no violation. The
+  causes and each change are in runs `npu_cluster-route-3` and
+  `npu_cluster-route-4`.
+- The top's tree builder gives trees of very different size for nearly the
+  same sinks: 387 `core_clk` buffers with no spare flop on the clock and 709
+  with one, on one placement, and 369 to 666 without spares over three
+  placements. The trees set the hold repair's buffer count and, through
+  it, the global route's overflow (run `npu_cluster-route-5`).
 - The router's timer reads five setup figures of the final layouts more
   than 2 ps away from sign-off, none of them binding: the tile's output
   port paths at FF and in shift (13 to 23 ps, the router takes a reference
@@ -207,7 +219,7 @@ sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 | `make mac_tile-final` | The tile through clock tree, routing, fill, GDS and its views |
 | `make npu_cluster-final` | The top through clock tree, global and detailed routing, the ECO stage, fill and GDS |
 | `make npu_cluster-draws` | Other placements of the top (`DRAW_SEEDS`, default 2 and 3) through the global route |
-| `make checks` | The project's own checks: scan shift, four-state reset, flat timing, the worst paths and the tile views against flat timing at the tiles' pins, each with its bad cases |
+| `make checks` | The project's own checks: scan shift, four-state reset, flat timing, the worst paths, the tile views against flat timing at the tiles' pins and the spare cells, each with its bad cases |
 | `make handoff-timing` | Each level's final netlist and SPEF timed with the hand-off SDCs against the project's constraints |
 | `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on the tile and the top, the project's own checks, and the hand-off with its checks and timing |
