@@ -44,7 +44,8 @@ proc spares_nearest {points x y} {
 # Find the group sites among the logic
 # The logic's bounding box is cut into equal boxes no wider than the pitch. Each box that holds enough
 # logic gets a site at the logic cell nearest its cells' centroid, so the site stands among its logic.
-# A cell that is still farther than reach from every site starts a site of its own.
+# A cell that is still farther than reach from every site starts a site of its own, and a site whose
+# cells other sites reach is dropped.
 proc spares_find_sites {cells pitch reach min_cells} {
     set xs [lmap cell $cells { lindex $cell 0 }]
     set ys [lmap cell $cells { lindex $cell 1 }]
