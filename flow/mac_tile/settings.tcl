@@ -57,10 +57,10 @@ set place_density 0.60
 set place_fence_density 0.70
 
 # Spare cells
-# Each group holds the cells of spare_cells, in RVT, and its tie cells. Groups stand on a grid of at
-# most spare_pitch among the placed logic; the plan's section on spare cells derives the pitch and the
-# reach from the 25 um rule. Boxes with fewer logic cells than spare_min_cells get no group of their
-# own unless their cells are out of reach of every other group.
+# Each group holds the cells of spare_cells, in RVT, and its tie cells. Groups stand among the placed
+# logic on a grid of at most spare_pitch, whose size and reach the plan derives from the 25 um rule
+# (Kamacite-NPU cluster plan, Spare cells). Boxes with fewer logic cells than spare_min_cells get no
+# group of their own unless their cells are out of reach of every other group.
 set spare_prefix spare_
 set spare_cells {
     INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
