@@ -363,6 +363,13 @@ the ``SI`` that this flop took over. ``SDFHx1`` has only ``QN``, so the chain
 gets one more inversion. The chain record of the place stage
 (``scan_chains.txt``) must then list the flop, or the scan shift check fails.
 
+Note that the database refuses to take a pin off a ``dont_touch`` net or
+cell (ODB-0372), so clear ``dont_touch`` on the tie net and cell that you
+change first. A DEF carries no ``dont_touch``, so a change made from a DEF
+must set it again on the spares that it leaves unused. ``make check-spares``
+holds every cell named ``spare_`` to the rules above, so a change that puts
+spares to use must also rename them or leave them out of that check.
+
 Area
 ~~~~
 
