@@ -7,7 +7,7 @@ MAC_TILE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/sc
 
 MAC_TILE_SYNTH_KEY := $(call content_key,mac_tile-synth,$(MAC_TILE_RTL) tools/synth.tcl tools/tools.mk $(MAC_TILE_SDC),$(TOOL_VERSIONS) $(MAC_TILE_RTL))
 MAC_TILE_FLOORPLAN_KEY := $(call content_key,mac_tile-floorplan,$(MAC_TILE_COMMON) flow/mac_tile/floorplan.tcl flow/mac_tile/pdn.tcl,$(TOOL_VERSIONS))
-MAC_TILE_PLACE_KEY := $(call content_key,mac_tile-place,$(MAC_TILE_COMMON) flow/mac_tile/place.tcl,$(TOOL_VERSIONS))
+MAC_TILE_PLACE_KEY := $(call content_key,mac_tile-place,$(MAC_TILE_COMMON) flow/mac_tile/place.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 MAC_TILE_CTS_KEY := $(call content_key,mac_tile-cts,$(MAC_TILE_COMMON) flow/mac_tile/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 MAC_TILE_GRT_KEY := $(call content_key,mac_tile-grt,$(MAC_TILE_COMMON) flow/mac_tile/grt.tcl,$(TOOL_VERSIONS))
 MAC_TILE_ROUTE_KEY := $(call content_key,mac_tile-route,$(MAC_TILE_COMMON) $(EXTRACT_FILES) flow/common/route.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
@@ -115,9 +115,9 @@ $(MAC_TILE)/final/mac_tile.gds: $(MAC_TILE)/final/mac_tile.sum $(MAC_TILE_GDS_KE
 	@$(call logged,$(@D)/gds.log,python3 flow/common/gds.py $(@D)/mac_tile.def $@ mac_tile)
 	@tail -1 $(@D)/gds.log
 
-# Picture of the routed tile at 0.2 um a pixel, small enough for the run records
+# Picture of the routed tile at 0.2 um a pixel, small enough for the run records, with the spare groups in yellow
 $(MAC_TILE)/final/mac_tile.png: $(MAC_TILE)/final/mac_tile.sum flow/common/picture.tcl
-	@$(call logged,$(@D)/picture.log,PICTURE_RESOLUTION=0.2 PICTURE_DEF=$(@D)/mac_tile.def PICTURE_PNG=$@ $(PICTURE_CMD) flow/common/picture.tcl)
+	@$(call logged,$(@D)/picture.log,PICTURE_RESOLUTION=0.2 PICTURE_SPARES=mac_tile PICTURE_DEF=$(@D)/mac_tile.def PICTURE_PNG=$@ $(PICTURE_CMD) flow/common/picture.tcl)
 
 # Abstract and timing views for the top, each corner in its own session
 MAC_TILE_VIEWS := $(MAC_TILE)/views/mac_tile.lef $(foreach corner,ss tt ff,$(MAC_TILE)/views/mac_tile_$(corner).lib)

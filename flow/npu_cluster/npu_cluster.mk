@@ -21,7 +21,7 @@ NPU_CLUSTER_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common
 
 NPU_CLUSTER_SYNTH_KEY := $(call content_key,npu_cluster-synth,$(NPU_CLUSTER_RTL) tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS),$(TOOL_VERSIONS) $(NPU_CLUSTER_RTL))
 NPU_CLUSTER_FLOORPLAN_KEY := $(call content_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl flow/npu_cluster/channels.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl flow/npu_cluster/channels.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_BACKEND := $(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/backend.tcl flow/npu_cluster/channels.tcl
 NPU_CLUSTER_CTS_KEY := $(call content_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 NPU_CLUSTER_GRT_KEY := $(call content_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
@@ -97,9 +97,10 @@ $(NPU_CLUSTER)/final/npu_cluster.gds: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU
 	@$(call logged,$(@D)/gds.log,$(NPU_CLUSTER_TILE_VIEWS) python3 flow/npu_cluster/gds.py $(@D)/npu_cluster.def $@ npu_cluster $(BUILD)/mac_tile/final/mac_tile.gds)
 	@tail -1 $(@D)/gds.log
 
-# Picture of the routed top, small enough for the run records
+# Picture of the routed top, small enough for the run records, with the spare groups in yellow
 $(NPU_CLUSTER)/final/npu_cluster.png: $(NPU_CLUSTER)/final/npu_cluster.sum flow/npu_cluster/picture.tcl
-	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ PICTURE_RESOLUTION=0.5 PICTURE_WIRES="M2 M3 M4 M5 M6 M7" $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
+	@$(call logged,$(@D)/picture.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$(@D)/npu_cluster.def PICTURE=$@ PICTURE_RESOLUTION=0.5 PICTURE_WIRES="M2 M3 M4 M5 M6 M7" \
+		PICTURE_SPARES=1 $(PICTURE_CMD) flow/npu_cluster/picture.tcl)
 
 # Floorplan picture of the final top for the README, with the cells shaded by unit and no routes
 # The GUI leaves out every cell smaller than a pixel, so the picture is drawn at 0.12 um a pixel and

@@ -14,7 +14,10 @@ set picture_resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(P
 set picture_wires [expr {[info exists ::env(PICTURE_WIRES)] ? $::env(PICTURE_WIRES) : {}}]
 set picture_units [expr {[info exists ::env(PICTURE_UNITS)] && $::env(PICTURE_UNITS)}]
 set picture_mark [expr {[info exists ::env(PICTURE_MARK)] ? $::env(PICTURE_MARK) : {}}]
+set picture_spares [expr {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)}]
 set picture_label_size 40
+set picture_spare_label_size 12
+source flow/common/spares.tcl
 
 # Units shaded by highlight group, each by the prefixes of its instance names
 # The GUI has eight highlight groups, of which the dark green one is left out, because it cannot be
@@ -61,6 +64,17 @@ proc picture_view {file} {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             add_label -position [list $x $y] -anchor center -color white -size $::picture_label_size [$inst getName]
+        }
+    }
+
+    # Mark the spare cells in yellow, and number each group beside its centre
+    if {$::picture_spares} {
+        select -type Inst -name ${::spare_prefix}* -highlight 1
+        gui::clear_selections
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        dict for {group centre} [spares_centres [ord::get_db_block] $::spare_prefix] {
+            lassign $centre x y
+            add_label -position [list [expr {$x / $dbu}] [expr {$y / $dbu + 3.0}]] -anchor center -color yellow -size $::picture_spare_label_size $group
         }
     }
 
