@@ -8,7 +8,9 @@ hazards. Each row below is a fault that was shown with a failing case, the fix
 that the plan took, and the test or run that covers it. A second reading of
 the plan added the rows S1 to S4, a reading of the ECO of release 1.2
 added E1 and E2, and a reading of the plan of release 2.0 (the respin with
-``SAT_COUNT`` in the RTL and spare cells) added P1 to P5.
+``SAT_COUNT`` in the RTL and spare cells) added P1 to P5. That release's own
+change, the spare cells and the global route stage's repair on failing
+paths, was read by one reviewer who had no part in it, which added Q1 to Q6.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +212,59 @@ added E1 and E2, and a reading of the plan of release 2.0 (the respin with
      - low
      - The top's configuration names ``u_control.saturation_count``.
      - The crossings check of the respin's sign-off
+   * - Q1
+     - The global route stage's new second repair calls the channel
+       legalization with a margin variable that the channel change had
+       removed, so the stage on the merged flow stops with a Tcl error
+       before its second route.
+     - high
+     - The call takes the placed channels alone, as the first one does.
+     - The global route stage of release 2.0's development build
+   * - Q2
+     - Each group's two spare flops took the clock of the one register
+       nearest its site, so 33 of 37 groups at the top were on
+       ``core_clk``, and 517 of the 913 ``apb_clk`` registers lay more
+       than 25 um from a spare flop on their own clock (worst
+       ``u_apb.vector_param[0]``, 130 um). A metal-only fix in the APB
+       registers would find only ``core_clk`` flops.
+     - medium
+     - The second flop of a group takes the other clock where a register
+       of it lies within 21 um of the site, and the spare check holds every
+       register within 25 um of a group with a flop on its own clock.
+     - ``make check-spares`` on release 2.0's final DEFs, and its bad case
+       with the APB side's spare flops moved to ``core_clk``
+       (``make check-spares-bad``)
+   * - Q3
+     - The spare check holds every cell named ``spare_`` to the rules of an
+       unused spare (inputs tied, outputs open, not moved), so it refuses
+       every DEF in which a metal-only change has used a spare.
+     - low
+     - None in this release, which uses no spare. The plan states that a
+       change that puts spares to use must rename them or leave them out of
+       the check, and the metal-only ECO gives the check its list of used
+       spares.
+     - None
+   * - Q4
+     - The built spare results came from a version of the spare script that
+       no commit held, and the spare check had not run on the top.
+     - low
+     - The script is committed, and both levels were built again from the
+       commits and checked.
+     - ``make check-spares`` on release 2.0's development and clean builds
+   * - Q5
+     - The settings cited a plan section on spare cells, and the tools notes
+       a run record, that did not exist yet, and the pending row still gave
+       the overflow of an older placement.
+     - low
+     - The plan's section Spare cells, the spare table of the integration
+       notes and the run record ``npu_cluster-grt-5`` are written, and the
+       pending row follows the build.
+     - Reading of the documents at release 2.0
+   * - Q6
+     - The global route change's figures for three placements had no kept
+       builds for two of them, and its SLVT share fell partly because hold
+       buffers joined the count (5,499 to 5,527 SLVT cells on seed 1).
+     - low
+     - The three placements were run again with the change through the
+       global route, and the record gives the counts with the shares.
+     - Run ``npu_cluster-grt-5``

@@ -346,11 +346,16 @@ Clocks and scan pins
 ~~~~~~~~~~~~~~~~~~~~
 
 The spare flops are clocked by the tree like every register. Before the tree
-is built, each flop's ``CLK`` joins the ungated clock net of its domain:
-``core_clk`` at the tile, and at the top ``core_clk`` or ``apb_clk``, the
-domain of the register nearest to the group's site. A flop with a tied clock
-pin would leave its data pin unconstrained, and the flow's constraint check
-stops on that. The gates, the tie cells and the tie nets are ``dont_touch``.
+is built, each flop's ``CLK`` joins the ungated clock net of a domain. At the
+tile both take ``core_clk``. At the top the first flop takes the domain of the
+register nearest to the group's site, and the second flop takes the other
+domain where a register of it lies within 21 um of the site, so that a fix in
+the APB registers, which spread over much of the west and south bands, finds
+an ``apb_clk`` flop as near as a fix in the core finds a ``core_clk`` one.
+``make check-spares`` holds every register to the 25 um rule against the
+groups with a spare flop on its own clock. A flop with a tied clock pin would
+leave its data pin unconstrained, and the flow's constraint check stops on
+that. The gates, the tie cells and the tie nets are ``dont_touch``.
 The flops are not, because the tree builder must connect their clock pins
 (a ``dont_touch`` flop stops it with ODB-0370).
 

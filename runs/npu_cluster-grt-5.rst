@@ -32,16 +32,18 @@ traced release 1.1's 16.2% to it. On the new netlist the same flow gave very
 different shares on three placements, because the repair kept its later
 passes on seed 1, took them all back on seed 2 and some of them on seed 3:
 
-=====  =====  =====  ==========================  ==========================
-Seed   place  cts    grt, flow of ``146b078``    grt, flow of ``5b8d39e``
-=====  =====  =====  ==========================  ==========================
-1      8.4%   8.7%   6.9%, 91.97 uW              8.3%, 104.17 uW
-2      6.2%   8.6%   13.0%, 154.81 uW            8.2%, 107.15 uW
-3      8.4%   8.6%   10.7%, 124.15 uW            8.3%, 103.32 uW
-=====  =====  =====  ==========================  ==========================
+=====  =====  =====  ================================  ================================
+Seed   place  cts    grt, flow of ``146b078``          grt, flow of ``5b8d39e``
+=====  =====  =====  ================================  ================================
+1      8.4%   8.7%   6.9% (4,561 cells), 91.97 uW      8.3% (5,527 cells), 104.17 uW
+2      6.2%   8.6%   13.0% (8,648 cells), 154.81 uW    8.2% (5,477 cells), 107.15 uW
+3      8.4%   8.6%   10.7% (7,008 cells), 124.15 uW    8.3% (5,433 cells), 103.32 uW
+=====  =====  =====  ================================  ================================
 
 The shares are ``make vt-shares``'s count of the top's own cells with their
-leakage at TT. The opening pass resized 7,377 cells on seed 2 (5,081 of them
+leakage at TT. Part of seed 1's fall from 8.7% to 8.3% between the clock tree
+and the global route is the hold buffers that join the count there (its SLVT
+cells went from 5,499 to 5,527). The opening pass resized 7,377 cells on seed 2 (5,081 of them
 to another threshold) although the repair started with every end met by its
 own measure, and it lowered that measure from +14.9 to +4.6 ps. The shift-mode
 repair did the same to the functional paths, which have 10 ns in that mode.

@@ -2,8 +2,9 @@
 
 # The project's rules for the spare groups
 # Every group holds at least this mix of RVT gates and two scan flops, with tie cells, every logic
-# cell lies within target_reach um of a group's centre, and the spares take at most target_share of
-# the level's own cell area.
+# cell lies within target_reach um of a group's centre, every register within target_reach um of a
+# group with a spare flop on its own clock, and the spares take at most target_share of the level's own
+# cell area.
 set target_mix {INV 4 BUF 2 NAND2 2 NOR2 2 AOI21 1 OAI21 1 XOR2 1 XNOR2 1}
 set target_flops 2
 set target_reach 25.0
@@ -155,12 +156,17 @@ proc clock_port {net} {
 set spare_names {}
 foreach inst $spares { dict set spare_names $inst 1 }
 set clocks {}
+set registers {}
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [dict exists $spare_names $inst] || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {[[$inst getMaster] isBlock]} continue
     set port [clock_port [$clock getNet]]
     dict set roots [$clock getNet] $port
-    if {$port ne ""} { dict incr clocks $port }
+    if {$port eq ""} continue
+    dict incr clocks $port
+    set box [$inst getBBox]
+    lappend registers [list [$inst getName] $port [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 puts "check_spares: registers by clock port: $clocks"
 
@@ -345,6 +351,38 @@ set worst [um [expr {sqrt($worst)}]]
 puts [format "check_spares: %d logic cells; a group's cells lie within %.1f um of its centre" [llength $logic] [um $spread]]
 set text [format "farthest logic cell %s, %.1f um from a group centre (at most %.0f um)" $farthest $worst $target_reach]
 verdict [expr {$worst <= $target_reach}] $text $text
+
+# Check the distance from every register to the nearest group with a spare flop on its clock
+set clock_centres {}
+set index 0
+foreach group [lsort -integer [dict keys $groups]] {
+    if {[dict exists $group_clocks $group]} {
+        foreach port [lsort -unique [dict get $group_clocks $group]] { dict lappend clock_centres $port [lindex $centres $index] }
+    }
+    incr index
+}
+if {![llength $registers]} { fail "no register in $def_file" }
+foreach port [lsort [dict keys $clocks]] {
+    set farthest ""
+    set worst -1.0
+    set own [expr {[dict exists $clock_centres $port] ? [dict get $clock_centres $port] : {}}]
+    foreach register $registers {
+        lassign $register name register_port x y
+        if {$register_port ne $port} continue
+        set nearest Inf
+        foreach centre $own {
+            lassign $centre centre_x centre_y
+            set nearest [expr {min($nearest, ($x - $centre_x) ** 2 + ($y - $centre_y) ** 2)}]
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set farthest $name
+        }
+    }
+    set worst [expr {$worst == Inf ? Inf : [um [expr {sqrt($worst)}]]}]
+    set text [format "farthest %s register %s, %.1f um from a group with a spare flop on %s (at most %.0f um)" $port $farthest $worst $port $target_reach]
+    verdict [expr {$worst <= $target_reach}] $text $text
+}
 
 # Judge
 if {[llength $failures]} {

@@ -365,7 +365,8 @@ check-spares:
 	done; \
 	$(call checks_verdict,$@)
 
-# Refused inputs: the tile's final DEF with spare group 1 taken out, and with one spare input on no net
+# Refused inputs: the tile's final DEF with spare group 1 taken out, and with one spare input on no net,
+# and the top's with the APB side's spare flops clocked from core_clk
 CHECK_SPARES_BAD := $(CHECKS)/spares-bad
 
 # $(call spares_bad_case,NAME,REASON)
@@ -382,6 +383,12 @@ check-spares-bad:
 	done; \
 	$(call spares_bad_case,group_removed,groups missing from the final DEF: 1); \
 	$(call spares_bad_case,input_open,spare_1_nand2_0/B on no net); \
+	$(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster CASE_MODE=clock_moved CASE_DEF=$(BUILD)/npu_cluster/final/npu_cluster.def \
+		CASE_OUT=$(CHECK_SPARES_BAD)/clock_moved.def $(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl \
+		> $(CHECK_SPARES_BAD)/clock_moved_case.log 2>&1 || \
+		{ echo "check-spares-bad: the clock_moved case was not made, see $(CHECK_SPARES_BAD)/clock_moved_case.log"; status=1; }; \
+	$(call refused_case,check-spares-bad,clock_moved,$(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$(CHECK_SPARES_BAD)/clock_moved.def \
+		SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def $(CHECK_SPARES),$(CHECK_SPARES_BAD)/clock_moved.log,FAIL farthest apb_clk register); \
 	$(call checks_verdict,$@)
 
 # All of them, each run to its end

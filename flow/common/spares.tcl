@@ -127,15 +127,28 @@ proc spares_find_sites {cells pitch reach min_cells} {
 # Return the ungated clock net of the register nearest to a site
 proc spares_clock_net {block registers x y} {
     set register [lindex [spares_nearest $registers $x $y] 0]
-    set root [scan_clock_root [[lindex $register 2] findITerm CLK]]
-    if {$root eq ""} { error "spares: [[lindex $register 2] getName] has no clock from a port" }
-    return [[$block findBTerm $root] getNet]
+    return [[$block findBTerm [lindex $register 3]] getNet]
+}
+
+# Return the clock nets of a group's two flops
+# The first flop takes the clock of the register nearest the site. Where registers of another clock lie
+# within reach, the second flop takes the nearest of them, so that a change in either domain finds a
+# spare flop on its own clock nearby.
+proc spares_flop_clocks {block registers x y reach} {
+    set first [spares_clock_net $block $registers $x $y]
+    set others [lmap register $registers {
+        expr {[lindex $register 3] ne [$first getName] ? $register : [continue]}
+    }]
+    if {![llength $others]} { return [list $first $first] }
+    lassign [spares_nearest $others $x $y] nearest distance
+    if {$distance > double($reach) ** 2} { return [list $first $first] }
+    return [list $first [[$block findBTerm [lindex $nearest 3]] getNet]]
 }
 
 # Create one group: its cells, their tie cells and the flops' clock
 # The gates' inputs share tie cells, a few loads each. Each flop has a tie cell of its own on D, SI
 # and SE, so that a change can take one flop's pins off it and join the flop to a scan chain.
-proc spares_create_group {block group clock_net} {
+proc spares_create_group {block group clock_nets} {
     global spare_prefix spare_cells spare_tie spare_tie_loads
     set db [ord::get_db]
     set gates {}
@@ -167,7 +180,7 @@ proc spares_create_group {block group clock_net} {
     foreach inst $flops {
         lappend ties [spares_tie $block $tie_master ${spare_prefix}${group}_tie_[llength $ties] \
             [lmap pin {D SI SE} { $inst findITerm $pin }]]
-        [$inst findITerm CLK] connect $clock_net
+        [$inst findITerm CLK] connect [lindex $clock_nets [expr {[lsearch -exact $flops $inst] % [llength $clock_nets]}]]
     }
 
     # Keep the gates and tie cells as they are
@@ -268,8 +281,10 @@ proc spares_insert {keepouts} {
     foreach inst [$block getInsts] {
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+        set root [scan_clock_root $clock]
+        if {$root eq ""} { error "spares: [$inst getName] has no clock from a port" }
         lassign [$inst getLocation] x y
-        lappend registers [list $x $y $inst]
+        lappend registers [list $x $y $inst $root]
     }
 
     # Create and lay out each group
@@ -278,11 +293,11 @@ proc spares_insert {keepouts} {
     set group 0
     foreach site $sites {
         lassign $site x y
-        set clock_net [spares_clock_net $block $registers $x $y]
-        set insts [spares_create_group $block $group $clock_net]
+        set clock_nets [spares_flop_clocks $block $registers $x $y [expr {$spare_site_reach * $dbu}]]
+        set insts [spares_create_group $block $group $clock_nets]
         spares_lay_out $block $insts $x $y $spare_rows
         lappend spares {*}$insts
-        dict incr domains [$clock_net getName]
+        foreach net $clock_nets { dict incr domains [$net getName] }
         incr group
     }
     spares_legalize $block $spares $boxes [expr {round($spare_keepout_margin * $dbu)}]
