@@ -190,9 +190,10 @@ proc spares_create_group {block group clock_nets} {
 }
 
 # Create a tie cell that holds the given input pins
+# The net takes a name of its own, since a Verilog netlist cannot hold a wire and a cell of one name.
 proc spares_tie {block master name iterms} {
     set tie [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_low]
     foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
     foreach iterm $iterms { $iterm connect $net }
     $net setDoNotTouch 1
