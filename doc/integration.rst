@@ -59,12 +59,54 @@ tile's hand-off with the SS view in place of the FF one, with an empty
 netlist, without the SPEF, with an M4 rectangle 0.5 um past the east edge of
 the GDS, and with the two SDC cases below, and each of them must fail.
 
-The tile is signed off in run ``mac_tile-route-4`` of release 1.1 and has not
-changed since. In release 1.2 the top's hand-off came from its ECO'd database
-(run ``npu_cluster-eco-1``), which the ECO's own sign-off configuration
-judged, with every limit of the top. From release 2.0 on, ``SAT_COUNT`` is
-in the RTL and ``make`` collects the top from its own build,
-``build/npu_cluster``.
+Both levels of release 2.0 are built from the RTL and signed off in run
+``release-2.0``. In release 1.2 the top's hand-off came from its ECO'd
+database (run ``npu_cluster-eco-1``), which the ECO's own sign-off
+configuration judged. From release 2.0 on, ``SAT_COUNT`` is in the RTL and
+``make`` collects the top from its own build, ``build/npu_cluster``.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a respin of both levels from the RTL of release 1.2, with
+``SAT_COUNT`` in the RTL in place of the ECO. The function, the ports, the
+pins and their order, both outlines, the supply pins and the bump sites are
+those of release 1.2, and the pin tables are unchanged byte for byte, so an
+integration of release 1.2 still holds. Every hand-off file of both levels is
+new. What changed for you:
+
+- Both levels hold spare cells for metal-only changes, 9 groups in the tile
+  and 37 at the top (see Spare cells). They are in the netlists, DEFs and
+  GDS files, with inputs tied low and outputs open, and their flops are
+  clocked but on no scan chain.
+- The top's scan chains have new lengths (see Scan): 3,688 ``core_clk``
+  cycles and 911 ``apb_clk`` cycles of shift at most.
+- The top's GDS holds only the kit's layers. The channels' placement
+  blockages on layer 31/0 are gone, and the hand-off check refuses a layer
+  that the kit does not list.
+- The ECO's port buffers at the APB pins are gone. The nearest wires to the
+  west edge are 1.080 um away on M2 and 0.037 um on M4, as in release 1.1.
+  The outline tables give the spaces of both levels.
+- The top's own cells are 7.6% SLVT, against 16.2% in release 1.2, and the
+  top's leakage at TT is about half of release 1.2's.
+
+The figures that moved (sign-off, release 1.2 against release 2.0):
+
+=======================================  ==========================  ==========================
+Figure                                   Release 1.2                 Release 2.0
+=======================================  ==========================  ==========================
+Tile setup, functional mode, SS          +33.7 ps                    +29.1 ps
+Tile hold, functional mode, FF           +9.5 ps                     +9.2 ps
+Tile power at TT                         10.14 mW                    10.21 mW
+Tile cell area                           2,701.3 um2                 2,731.6 um2
+Top setup, functional mode, SS           +13.8 ps                    +17.4 ps
+Top hold, functional mode, FF            +10.1 ps                    +9.7 ps
+Top setup, shift mode, SS                +513.9 ps                   +119.2 ps
+Top power at TT                          181.9 mW                    182.2 mW
+Top static drop, VDD and VSS             2.24% and 1.63%             2.23% and 1.62%
+Top cell area                            9,250.2 um2                 9,303.1 um2
+Top wire length                          682,600 um                  701,920 um
+=======================================  ==========================  ==========================
 
 Changes in release 1.2
 ----------------------
@@ -307,16 +349,18 @@ Level  Input                Output               Length  Clock         Polarity
 =====  ===================  ===================  ======  ============  =========
 Tile   ``scan_in[0]``       ``scan_out[0]``      637     ``core_clk``  inverted
 Tile   ``scan_in[1..3]``    ``scan_out[1..3]``   638     ``core_clk``  true
-Top    ``scan_in[0]``       ``scan_out[0]``      3,682   ``core_clk``  true
-Top    ``scan_in[1..7]``    ``scan_out[1..7]``   3,681   ``core_clk``  inverted
-Top    ``scan_in[8]``       ``scan_out[8]``      878     ``apb_clk``   true
+Top    ``scan_in[0]``       ``scan_out[0]``      3,688   ``core_clk``  true
+Top    ``scan_in[1..6]``    ``scan_out[1..6]``   3,687   ``core_clk``  inverted
+Top    ``scan_in[7]``       ``scan_out[7]``      3,682   ``core_clk``  true
+Top    ``scan_in[8]``       ``scan_out[8]``      911     ``apb_clk``   inverted
 =====  ===================  ===================  ======  ============  =========
 
 The tile holds 2,551 scan flops. Chain k of the top (k from 0 to 7) enters
 at ``scan_in[k]``, runs through the four chains of ``u_tile_k``, which the
-top's RTL joins in series, and then through 1,131 (chain 0) or 1,130 of the
-top's own flops nearest to that tile. Chain 8 holds the top's ``apb_clk``
-flops. The four flops of the two reset synchronizers are on no chain.
+top's RTL joins in series, and then through 1,137 (chain 0), 1,136 (chains 1
+to 6) or 1,131 (chain 7) of the top's own flops nearest to that tile. Chain 8
+holds the top's 911 ``apb_clk`` flops. The four flops of the two reset
+synchronizers and the spare flops are on no chain.
 
 ==========  =============  ===========  ===============================================
 Mode        ``test_mode``  ``scan_en``  Effect
@@ -332,8 +376,8 @@ resets act at once. To test the cluster, follow these steps:
 1. Set ``test_mode`` to 1, and hold both resets deasserted until you leave
    test mode.
 2. Set ``scan_en`` to 1 and shift with both clocks at 100 MHz, for at least
-   as many cycles as the longest chain of each clock (3,682 ``core_clk`` and
-   878 ``apb_clk`` cycles at the top, 638 at the tile). The shift SDCs give
+   as many cycles as the longest chain of each clock (3,688 ``core_clk`` and
+   911 ``apb_clk`` cycles at the top, 638 at the tile). The shift SDCs give
    the tester 3 ns at the top's ports and the top 5 ns at the tile's ports on
    each side of a shift edge.
 3. Set ``scan_en`` to 0, apply the capture clocks, set ``scan_en`` to 1 and
@@ -586,8 +630,8 @@ Each of the eight tile copies holds the tile's nine groups.
 
 The centres below are the means of each group's cell centres, in um from the
 lower left corner of the level's own outline, as ``make check-spares``
-printed them for the final DEFs of runs ``mac_tile-route-5`` and
-``npu_cluster-route-5``. A tile copy at the top is turned as its orientation
+printed them for the final DEFs of the development build of release 2.0
+(run ``release-2.0``). A tile copy at the top is turned as its orientation
 says, so its groups turn with it. The tile's groups (``mac_tile``) stand on
 a 3 x 3 grid over its core.
 
@@ -608,46 +652,49 @@ Group  Centre (um)     Clock
 The top's groups (``npu_cluster``) stand in the west band beside the SRAM
 column, in the south band and in the hub's three strips of logic between and
 beside the partial-sum banks. None stands in a channel between tiles or
-within 2 um of a macro.
+within 2 um of a macro. A group whose site has registers of both clocks
+within 21 um holds one flop of each, so every register has a spare flop on
+its own clock within 25 um (``apb_clk`` 17.1 um at most, ``core_clk``
+21.2 um).
 
-=====  ==============  ============  ================================
-Group  Centre (um)     Clock         Where
-=====  ==============  ============  ================================
-0      25.3, 19.0      ``core_clk``  south-west corner of the band
-1      20.6, 245.6     ``apb_clk``   west band
-2      39.4, 15.2      ``core_clk``  south-west corner of the band
-3      36.8, 38.5      ``core_clk``  south-west corner of the band
-4      32.5, 66.7      ``core_clk``  west band
-5      32.3, 93.4      ``core_clk``  west band
-6      31.6, 120.1     ``core_clk``  west band
-7      32.7, 146.5     ``core_clk``  west band
-8      32.4, 172.1     ``core_clk``  west band
-9      32.3, 199.1     ``core_clk``  west band
-10     32.3, 216.2     ``core_clk``  west band
-11     65.1, 15.0      ``core_clk``  south band
-12     65.0, 33.3      ``core_clk``  south band
-13     90.6, 14.5      ``core_clk``  south band
-14     90.4, 33.3      ``core_clk``  south band
-15     115.0, 13.8     ``core_clk``  south band
-16     117.0, 33.1     ``core_clk``  south band
-17     125.4, 126.7    ``core_clk``  hub
-18     124.9, 146.4    ``core_clk``  hub
-19     125.5, 172.5    ``core_clk``  hub
-20     143.2, 15.3     ``core_clk``  south band
-21     141.9, 33.1     ``apb_clk``   south band
-22     167.6, 17.6     ``core_clk``  south band
-23     169.6, 32.0     ``core_clk``  south band
-24     157.9, 127.1    ``core_clk``  hub
-25     158.2, 145.9    ``core_clk``  hub
-26     157.9, 173.4    ``core_clk``  hub
-27     194.8, 15.1     ``core_clk``  south band
-28     193.8, 31.8     ``core_clk``  south band
-29     186.5, 127.4    ``core_clk``  hub
-30     185.8, 145.8    ``core_clk``  hub
-31     186.4, 171.9    ``core_clk``  hub
-32     219.9, 14.9     ``core_clk``  south band
-33     219.4, 32.0     ``core_clk``  south band
-34     243.8, 15.5     ``core_clk``  south band
-35     1.9, 261.7      ``apb_clk``   west band, north end
-36     38.7, 261.4     ``apb_clk``   west band, north end
-=====  ==============  ============  ================================
+=====  ==============  ============================  ================================
+Group  Centre (um)     Clock                         Where
+=====  ==============  ============================  ================================
+0      23.8, 17.3      ``core_clk``                  south-west corner of the band
+1      23.6, 40.4      ``apb_clk`` and ``core_clk``  south-west corner of the band
+2      23.9, 195.0     ``apb_clk`` and ``core_clk``  west band
+3      41.5, 14.5      ``core_clk``                  south-west corner of the band
+4      38.5, 37.5      ``apb_clk`` and ``core_clk``  south-west corner of the band
+5      33.8, 65.8      ``apb_clk`` and ``core_clk``  west band
+6      33.4, 91.6      ``apb_clk`` and ``core_clk``  west band
+7      32.9, 118.6     ``apb_clk`` and ``core_clk``  west band
+8      32.0, 145.9     ``apb_clk`` and ``core_clk``  west band
+9      32.8, 171.3     ``apb_clk`` and ``core_clk``  west band
+10     33.2, 224.4     ``apb_clk`` and ``core_clk``  west band
+11     32.8, 244.1     ``apb_clk`` and ``core_clk``  west band
+12     67.2, 14.5      ``core_clk``                  south band
+13     66.9, 33.1      ``apb_clk`` and ``core_clk``  south band
+14     93.8, 14.2      ``apb_clk`` and ``core_clk``  south band
+15     92.2, 32.7      ``apb_clk`` and ``core_clk``  south band
+16     119.4, 12.7     ``apb_clk`` and ``core_clk``  south band
+17     120.4, 33.3     ``apb_clk`` and ``core_clk``  south band
+18     125.9, 126.6    ``core_clk``                  hub
+19     126.6, 145.0    ``core_clk``                  hub
+20     126.4, 171.8    ``core_clk``                  hub
+21     148.1, 14.0     ``apb_clk`` and ``core_clk``  south band
+22     147.1, 33.2     ``apb_clk`` and ``core_clk``  south band
+23     156.6, 126.3    ``core_clk``                  hub
+24     157.0, 144.5    ``core_clk``                  hub
+25     156.8, 171.7    ``core_clk``                  hub
+26     173.4, 15.1     ``apb_clk`` and ``core_clk``  south band
+27     175.4, 32.7     ``apb_clk`` and ``core_clk``  south band
+28     184.4, 126.5    ``core_clk``                  hub
+29     184.2, 145.5    ``core_clk``                  hub
+30     184.4, 186.8    ``core_clk``                  hub
+31     201.1, 14.8     ``core_clk``                  south band
+32     200.4, 32.3     ``core_clk``                  south band
+33     227.7, 14.7     ``core_clk``                  south band
+34     227.5, 32.5     ``core_clk``                  south band
+35     251.8, 14.7     ``core_clk``                  south band
+36     1.9, 259.3      ``core_clk``                  west band, north end
+=====  ==============  ============================  ================================

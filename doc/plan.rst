@@ -328,18 +328,22 @@ repeaters do not count. The flow meets the rule in two parts:
   laid out in three rows around the site and legalized into free rows, which
   moves the group's centre off its site.
 
-The figures below and under Area come from runs ``mac_tile-route-5`` and
-``npu_cluster-route-5``.
+The figures below and under Area come from the development build of run
+``release-2.0``. The tile's utilization figures come from run
+``mac_tile-route-5``, whose tile has the same spares in the same places.
 
 ==========================  ======================  ======================
 Figure                      ``mac_tile``            ``npu_cluster``
 ==========================  ======================  ======================
-Boxes                       3 x 3, 21.7 x 22.8 um   10 x 10, 25.7 x 26.3 um
-Groups                      9 (``core_clk``)        37 (33 ``core_clk``,
-                                                    4 ``apb_clk``)
+Boxes                       3 x 3, 21.7 x 22.8 um   10 x 10, 26.6 x 26.1 um
+Groups                      9                       37
+Spare flops by clock        18 ``core_clk``         55 ``core_clk``,
+                                                    19 ``apb_clk``
 Spare cells                 189                     777
-Farthest logic cell         16.2 um                 20.2 um
-Largest spread of a group   3.1 um                  3.9 um
+Farthest logic cell         16.2 um                 21.6 um
+Farthest register from a    15.6 um                 21.2 um (``core_clk``),
+spare flop on its clock                             17.1 um (``apb_clk``)
+Largest spread of a group   3.1 um                  4.8 um
 ==========================  ======================  ======================
 
 Clocks and scan pins
@@ -385,9 +389,9 @@ final DEF to this and to the rules above.
 ===============================  ============  ===============
 Figure                           ``mac_tile``  ``npu_cluster``
 ===============================  ============  ===============
-Cell area without spares         2,711.8 um2   9,293.7 um2
+Cell area without spares         2,711.8 um2   9,221.6 um2
 Spare area                       19.8 um2      81.5 um2
-Share of the level's cell area   0.73%         0.87%
+Share of the level's cell area   0.73%         0.88%
 ===============================  ============  ===============
 
 The tile's utilization, with taps counted as the flow's stage reports count

@@ -16,3 +16,5 @@ npu_cluster-eco-1,npu_cluster,eco,13.8,0.0,10.1,0,0,9250.2,6e74d16
 npu_cluster-grt-5,npu_cluster,route,16.1,0.0,9.6,1,-,9220.3,5a18bf0
 mac_tile-route-5,mac_tile,route,29.1,0.0,9.2,0,-,2731.6,4b60889
 npu_cluster-route-5,npu_cluster,route,17.5,0.0,10.5,2,-,9375.2,4b60889
+release-2.0-dev,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,f55e517
+release-2.0-dev,npu_cluster,signoff,17.4,0.0,9.7,3,0,9303.1,f55e517

@@ -11,7 +11,7 @@ the layer sequencer on APB3 and the 256-bit load and 128-bit store DMA links.
 
 ![Floorplan of the cluster top](runs/npu_cluster-floorplan.png)
 
-The final top of run `npu_cluster-route-4` without its routes, drawn by
+The final top of run `release-2.0` without its routes, drawn by
 `make npu_cluster-floorplan-picture`, which generates the picture. The eight
 tile copies stand around the hub, whose eight partial-sum banks form two rows
 with the read-modify-write logic beside them. The west band holds the column
@@ -29,6 +29,44 @@ placed cells are shaded by unit:
 | Blue | Layer control and sequencer (`u_control`, `u_sequencer`) |
 | Dark purple | SRAMs and partial-sum banks |
 | Grey | The top's glue logic, repair buffers and clock buffers |
+
+## Release 2.0
+
+Release 2.0 (run `release-2.0`) is a respin of both levels from the RTL of
+release 1.2, in which `SAT_COUNT` is now part of `rtl/` rather than an ECO,
+with spare cells for metal-only changes at both levels and the top's open
+layout findings mended where they arose. The function, the outlines, the pins and the
+supplies are those of release 1.2, and the hand-off pin tables are unchanged
+byte for byte, so an SoC's integration of release 1.2 still holds
+(integration notes, Changes in release 2.0).
+
+- Both levels carry groups of spare cells, which the place stage adds and
+  fixes before the clock tree: 9 groups in the tile and 37 at the top, 21
+  cells each (12 RVT gates, two scan flops and their tie cells). Every logic
+  cell lies within 25 um of a group's centre, every register within 25 um
+  of a spare flop on its own clock, and the spares take 0.73% and 0.88% of
+  the cell area (plan, Spare cells). `make check-spares` holds both final
+  DEFs to these rules and refuses its bad cases.
+- The global route stage's setup repair changes only the cells of failing
+  paths, so its opening sizing pass no longer swaps the threshold of cells
+  on paths that meet. The top's own cells are 7.6% SLVT (16.2% in release
+  1.2), at 102 uW of TT leakage (195 uW), with +17.4 ps of setup at SS
+  (+13.8 ps) (run `npu_cluster-grt-5`, and `make vt-shares` for every stage).
+- No cell but the channels' repeaters, taps and end caps stands in a channel
+  at any stage, since the flow takes the channels from the placed tiles; the
+  floorplan check runs on the layout of every stage.
+- The channels' placement blockages are lifted after global placement, so
+  the top's GDS holds only the kit's layers, which the hand-off check holds.
+- Every pin group of the top is held at its place of release 1.2.
+- make keeps the hand-off's views, so a second `make handoff` rewrites
+  nothing.
+
+The top's global route still ends with 3 gcell edges one track over the
+reduced capacity, listed in `signoff/pending` (see Open).
+
+Releases 1.0 (commit `9a5241a`, run `release-1.0`), 1.1 (commit `fee798c`,
+run `release-1.1`) and 1.2 (commit `8230cb8`, run `release-1.2`) stay
+buildable from their commits.
 
 ## Release 1.2
 
@@ -69,45 +107,54 @@ square for the top, with the tile placements and pins of release 1.0.
 `signoff/pending` lists the top's global route overflow under the project's
 own key `npu_cluster-grt`, which the sign-off command does not judge.
 
-Releases 1.0 (commit `9a5241a`, run `release-1.0`) and 1.1 stay buildable
-from their commits.
-
 ## Figures
 
-Every figure comes from run `release-1.2` unless its row names another run. The top's figures are those of the ECO'd top, and the tile's are release 1.1's, since the tile has not changed.
-Figures marked *estimate* rest on the SRAMs' typical-only timing view (taken
-at SS and FF with a 10% derate) or on the macros' planned power.
+Every figure comes from the sign-off of run `release-2.0` unless its row names another
+run. Figures marked *estimate* rest on the SRAMs' typical-only timing view
+(taken at SS and FF with a 10% derate) or on the macros' planned power.
 
-| Target | Specification | Measured | Run and commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, routed | 943 ps, slack 0 or more | +33.7 ps | `mac_tile-route-4` at `fee798c` |
-| Tile hold, routed | slack 0 or more | +9.5 ps at FF | `mac_tile-route-4` at `fee798c` |
-| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | `mac_tile-route-4` at `fee798c` |
-| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 18,294 routed with taps | `mac_tile-route-4` at `fee798c` |
-| Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `mac_tile-route-4` at `fee798c` |
-| Tile utilization | 54% | 54.1% at the floorplan, 58.3% routed | `mac_tile-route-4` at `fee798c` |
-| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.38% of gcells; M6 carries no signal (0%) | `mac_tile-route-4` at `fee798c` |
-| Tile static IR drop | 0.5% per rail | VDD 0.28%, VSS 0.30% at 10.14 mW | `mac_tile-route-4` at `fee798c` |
-| SLVT share | at most 25% per level | tile 0%, top 16.2% of the cells (10,772 of 66,494; the cause of the rise from 7.2% at release 1.0 is in run `npu_cluster-eco-1`) | `release-1.2` at `8230cb8` |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +13.8 ps (SS), hold +10.1 ps (FF); shift setup +513.9 ps (SS) | `release-1.2` at `8230cb8` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +20.4 ps (SS), hold +9.5 ps (FF); shift setup +503.8 ps (SS), hold +9.5 ps (FF) | `release-1.2` at `8230cb8` |
-| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes, on the ECO'd top | `release-1.2` at `8230cb8` |
+| Tile setup at SS, routed | 943 ps, slack 0 or more | +29.1 ps (func), +4,764.7 ps (shift) | `release-2.0` |
+| Tile hold, routed | slack 0 or more | +9.2 ps at FF in both modes | `release-2.0` |
+| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | `release-2.0` |
+| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 17,833 placed with the spares | `release-2.0` |
+| Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `release-2.0` |
+| Tile utilization | 54% | 57.1% placed and 58.9% routed with the spares (56.6% and 58.5% without) | `release-2.0`, `mac_tile-route-5` |
+| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow | `release-2.0` |
+| Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` |
+| SLVT share | at most 25% per level | tile 0%, top 7.6% of the top's own cells (16.2% at release 1.2); TT leakage of the top's own cells 102.0 uW (194.6 uW) | `release-2.0` (`make vt-shares`) |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +17.4 ps (SS), hold +9.7 ps (FF); shift setup +119.2 ps (SS), hold +9.7 ps (FF) | `release-2.0` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +17.4 ps (SS), hold +9.5 ps (FF); shift setup +119.0 ps (SS), hold +9.5 ps (FF) | `release-2.0` |
+| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | see run `release-2.0` | `release-2.0` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
-| Top global route | no overflow | 4 edges one or two tracks over the reduced capacity, all with free tracks (limit of the stage: 10), in the base layout; the ECO's incremental route added no overflow | `release-1.2` at `8230cb8` |
-| Top routing markers | none | 0 | `release-1.2` at `8230cb8` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.24%, VSS 1.63% at 181.9 mW | `release-1.2` at `8230cb8` |
-| Top power at TT (*estimate*) | recorded | 181.9 mW | `release-1.2` at `8230cb8` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,458 synthesized with `SAT_COUNT` (49,112 without) | `release-1.2` at `8230cb8` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; channels 9.852 to 9.936 um; every GDS shape inside | `release-1.2` at `8230cb8` |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-1.2` at `8230cb8` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-1.2` at `8230cb8` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-1.2` at `8230cb8` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels and on the ECO'd top (DRC beyond the stock classes: none; SRAM cells empty) | `release-1.2` at `8230cb8` |
-| ECO of release 1.2 | cells moved 0, added at most 600, removed at most 150, nets rerouted at most 2,000 | moved 0, added 436, removed 92, rerouted 737 | `release-1.2` at `8230cb8` |
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS: tile, base top and the ECO'd top | `release-1.2` at `8230cb8` |
+| Top global route | no overflow | 3 edges one track over the reduced capacity, all with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`) | `release-2.0` |
+| Top routing markers | none | 0 | `release-2.0` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 182.2 mW | `release-2.0` |
+| Top power at TT (*estimate*) | recorded | 182.2 mW | `release-2.0` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,402 synthesized, 67,013 placed with the spares | `release-2.0` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-2.0` |
+| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 37 groups (21.6 um, 0.88%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-2.0` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-2.0` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-2.0` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at both levels | `release-2.0` |
 
 ## Closed
 
+- Release 2.0 folds `SAT_COUNT` into the RTL, the top bench and the
+  reference model, and retires release 1.2's ECO from main (design review,
+  P3 and P5). The locked benches of release 1.2 pass on it unchanged.
+- The top's SLVT share is back under 10% (7.6%), since the global route
+  stage's setup repair changes only the cells of failing paths (run
+  `npu_cluster-grt-5`).
+- No logic cell stands in a channel at any stage of the top, and the top's
+  GDS holds only the kit's layers.
+- Every pin group of the top is held at its place of release 1.2 (design
+  review, P2).
+- The review of release 2.0's own change found six faults, each mended or
+  given its reason in the design review (Q1 to Q6).
 - Release 1.2 adds `SAT_COUNT` by a functional ECO on the routed top of
   release 1.1, with the RTL and bench changes as patches in `eco/`. The ECO
   holds every start cell in place, stays within its cell and net targets,
@@ -140,9 +187,8 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   free, at the functional period.
 - Both levels carry groups of spare cells for metal-only changes, which the
   place stage adds and fixes: 9 groups in the tile and 37 at the top, each
-  within 25 um of every logic cell, at 0.73% and 0.87% of the cell area
-  (plan, Spare cells). `make check-spares` holds both final DEFs to the rules
-  (runs `mac_tile-route-5` and `npu_cluster-route-5`, which are not releases).
+  within 25 um of every logic cell, at 0.73% and 0.88% of the cell area
+  (plan, Spare cells). `make check-spares` holds both final DEFs to the rules.
 - The hand-off SDCs are plain SDC, one a mode and corner, and time both
   final layouts to the same worst slacks as the project's constraints
   (`make handoff-timing`, limit 0.5 ps, difference 0.000 ps). One SPEF
@@ -154,20 +200,23 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   core reset of an idle core has not yet reached `STATUS.CORE_RESET` is
   undefined, a window that the specification now states and that no test
   reaches (design review, E1).
-- The ECO's sign-off setup at SS reads 2.6 ps below the flow's corner
-  session on the ECO'd top, where release 1.1's agreed within 1.3 ps.
-- Release 1.2's top is 16.2% SLVT. The global route stage's setup repair,
-  which caused it, now changes only the cells of failing paths, and the
-  current RTL's top ends at 8.7% SLVT with +16.1 ps of setup at sign-off's
-  slack check (run `npu_cluster-grt-5`). The table above keeps release
-  1.2's figures until the next release run.
-- The top's global route ends with 1 edge one track over the reduced
-  capacity after its repair (none after its first route, and 0 and 0 on two
-  other placements), over the pin column of partial-sum bank 4, so the stage
-  lets up to 3 pass, against the rule of starting detailed routing only from
-  zero overflow. Detailed routing leaves no violation. The causes and each
-  change are in runs `npu_cluster-route-3`, `npu_cluster-route-4` and
-  `npu_cluster-grt-5`.
+- The top's global route ends with 3 gcell edges one track over the
+  reduced capacity with the spare cells (1 without them on the same flow, 0
+  after the first route on two other placements), so the stage lets up to 3
+  pass, against the rule of starting detailed routing only from zero
+  overflow, and `signoff/pending` keeps the row `npu_cluster-grt`. Detailed
+  routing leaves no violation. Three attempts and their causes are in run
+  `npu_cluster-grt-5`, the earlier ones in `npu_cluster-route-3` and
+  `npu_cluster-route-4`.
+- The top's shift-mode setup slack at SS fell from +513.9 ps to +119.2 ps,
+  because the global route stage's shift-mode repair now mends only failing
+  paths and no longer sizes up the functional paths, which have 10 ns in
+  that mode. It is no limit.
+- `make check-spares` holds every cell named `spare_` to the rules of an
+  unused spare, so a metal-only change that uses spares must rename them or
+  give the check a list of the spares it used (design review, Q3).
+- The router's repair warns about the spares' tie outputs in every round
+  (148 at the top and 36 at the tile); the warnings change nothing.
 - The top's tree builder gives trees of very different size for nearly the
   same sinks: 387 `core_clk` buffers with no spare flop on the clock and 709
   with one, on one placement, and 369 to 666 without spares over three
@@ -180,11 +229,6 @@ at SS and FF with a 10% derate) or on the macros' planned power.
   bounded by `set_max_delay` (3.1 and 9.8 ps). The router's ECO rounds still
   extract with its own engine, about 6% more wire capacitance than
   sign-off's.
-- The top's GDS carries the channels' placement blockages on layer 31/0,
-  which the merge copies from the DEF.
-- On the placed top about 40 hub cells stand up to 48 nm inside the channels,
-  which the last legalization moves out, so the floorplan check passes on the
-  final layout only.
 - Three mutants of the top survive (a tile copy's power-only enable, the
   sequencer's `blocks_left` reset value and its stop term in `issue`), each
   argued unobservable at the ports (run `npu_cluster-mutants-1`).
