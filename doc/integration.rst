@@ -261,30 +261,29 @@ them and once with the hand-off SDCs. It fails if a worst setup or hold
 slack differs by more than 0.5 ps, if the count of untimed register inputs
 differs, or if any result is missing. ``make handoff-timing-bad`` shows it
 failing on a hand-off SDC whose tile inputs arrive 10 ps later, and on a
-missing shift SDC. The figures below are worst slacks in ps from the run of
-release 1.1 (run ``release-1.1``) on the final layouts that the hand-off
-holds. Every figure of the hand-off SDCs equals that of the project's
+missing shift SDC. The figures below are worst slacks in ps from the
+development build of release 2.0 (run ``release-2.0``) on the final layouts
+that the hand-off holds. Every figure of the hand-off SDCs equals that of the project's
 constraints to the last digit, on the port paths too.
 
 ===============  ======  ======  ==============  ==============  ==============  ==============
 Level            Mode    Corner  Setup, project  Setup,          Hold, project   Hold,
                                                  hand-off                        hand-off
 ===============  ======  ======  ==============  ==============  ==============  ==============
-``mac_tile``     func    SS      +33.661         +33.661         +21.229         +21.229
-``mac_tile``     func    FF      +217.007        +217.007        +9.476          +9.476
-``mac_tile``     shift   SS      +4,770.689      +4,770.689      +21.229         +21.229
-``mac_tile``     shift   FF      +4,874.006      +4,874.006      +9.476          +9.476
-``npu_cluster``  func    SS      +15.243         +15.243         +28.330         +28.330
-``npu_cluster``  func    FF      +243.693        +243.693        +10.105         +10.105
-``npu_cluster``  shift   SS      +552.849        +552.849        +28.330         +28.330
-``npu_cluster``  shift   FF      +708.339        +708.339        +10.105         +10.105
+``mac_tile``     func    SS      +29.112         +29.112         +15.975         +15.975
+``mac_tile``     func    FF      +214.113        +214.113        +9.175          +9.175
+``mac_tile``     shift   SS      +4,764.702      +4,764.702      +15.975         +15.975
+``mac_tile``     shift   FF      +4,871.113      +4,871.113      +9.175          +9.175
+``npu_cluster``  func    SS      +17.421         +17.421         +28.584         +28.584
+``npu_cluster``  func    FF      +246.850        +246.850        +9.690          +9.690
+``npu_cluster``  shift   SS      +119.164        +119.164        +28.584         +28.584
+``npu_cluster``  shift   FF      +506.023        +506.023        +9.690          +9.690
 ===============  ======  ======  ==============  ==============  ==============  ==============
 
 The hand-off SPEF is extracted as sign-off extracts it, with OpenROAD's
 extraction, the kit's rules and its via resistances, and it equals sign-off's
 own SPEF but for its date line. These figures are therefore sign-off's own
-worst slacks of each mode and corner (runs ``mac_tile-route-4`` and
-``npu_cluster-route-4``).
+worst slacks of each mode and corner (run ``release-2.0``).
 
 Parasitics
 ----------
@@ -438,9 +437,10 @@ sign-off does, and again with every tile copy flat on the tile's netlist and
 sign-off's SPEFs of both levels. It takes the worst setup at SS and hold at
 FF of the paths into and out of the tile copies, in both modes, and fails
 where a view reads more than 1 ps better than flat. The table below is that
-of release 1.1. No view figure reads more than 0.2 ps better than flat, so
-you need no margin on paths that start or end at a tile's pins when you keep
-the tiles as views. Hold into a tile reads 7.4 ps worse on the views.
+of release 2.0 (run ``release-2.0``). No view figure reads more than 0.2 ps
+better than flat, so you need no margin on paths that start or end at a
+tile's pins when you keep the tiles as views. Setup out of a tile reads
+1.2 ps worse on the views.
 
 The paths between the top's ports and the tiles are shown apart, in
 brackets, and not judged. With the tiles flat, the top's port budgets count
@@ -593,16 +593,16 @@ no overflow and at most 1% of gcells above 90% of their tracks on each of M2
 to M6. The global route stage checks each layer on its own routes
 (``scripts/check_congestion.tcl``). It counts the tracks that the supply grid
 blocks as taken, and a gcell with no free track as neither full nor free. The
-figures are those of the layout of run ``mac_tile-route-3``
+figures are those of the layout of run ``release-2.0``, with the spare cells
 (``build/mac_tile/grt/congestion.txt``).
 
 =====  ================  =====  ======  =========  =====  ========
 Layer  Gcells counted    Usage  Peak    Above 90%  Share  Overflow
 =====  ================  =====  ======  =========  =====  ========
-M2     15,126            20.2%  100.0%  58         0.38%  0
-M3     15,184            27.9%  90.9%   1          0.01%  0
-M4     15,222            37.3%  100.0%  14         0.09%  0
-M5     15,237            23.7%  80.0%   0          0.00%  0
+M2     15,126            21.0%  100.0%  55         0.36%  0
+M3     15,184            28.3%  91.7%   5          0.03%  0
+M4     15,222            37.8%  100.0%  15         0.10%  0
+M5     15,237            23.9%  100.0%  1          0.01%  0
 M6     14,285            0.0%   0.0%    0          0.00%  0
 =====  ================  =====  ======  =========  =====  ========
 

@@ -170,6 +170,22 @@ registers at the pins. The APB delays are 2.5 ns on each side of a 5 ns
 period, so APB reads take one wait state and ``apb_prdata`` and
 ``apb_pready`` leave registers.
 
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps both levels to LVT and RVT cells, and the layout's timing
+repairs may also use SLVT. The specification allows 25% SLVT at each level,
+and the top aims at 10% or less of its own cells, because an SLVT cell leaks
+about nine times an LVT one at TT (the top's 5,107 SLVT cells of release 2.0
+leak 73 uW of the 102 uW of its own cells). The setup repair on the global
+routes is limited to the cells of failing paths, in both modes and once more
+on the new routes of the repaired nets, because the router's full repair
+opens with a pass that sizes every cell of the top, threshold swaps
+included, also on paths that meet, and that pass stands when the repair
+takes its later passes back. It left 16.2% of the top's cells SLVT in
+releases 1.1 and 1.2 (runs ``npu_cluster-eco-1`` and ``npu_cluster-grt-5``).
+``make vt-shares`` counts the flavours of every stage's layout.
+
 Memories
 --------
 

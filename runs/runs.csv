@@ -18,3 +18,5 @@ mac_tile-route-5,mac_tile,route,29.1,0.0,9.2,0,-,2731.6,4b60889
 npu_cluster-route-5,npu_cluster,route,17.5,0.0,10.5,2,-,9375.2,4b60889
 release-2.0-dev,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,f55e517
 release-2.0-dev,npu_cluster,signoff,17.4,0.0,9.7,3,0,9303.1,f55e517
+release-2.0,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,de6fc49
+release-2.0,npu_cluster,signoff,17.4,0.0,9.7,3,0,9303.1,de6fc49

@@ -32,11 +32,15 @@ placed cells are shaded by unit:
 
 ## Release 2.0
 
-Release 2.0 (run `release-2.0`) is a respin of both levels from the RTL of
-release 1.2, in which `SAT_COUNT` is now part of `rtl/` rather than an ECO,
-with spare cells for metal-only changes at both levels and the top's open
-layout findings mended where they arose. The function, the outlines, the pins and the
-supplies are those of release 1.2, and the hand-off pin tables are unchanged
+Release 2.0 is commit `de6fc49` (run `release-2.0`). A `make signoff` from
+a clean checkout of it with an empty build folder rebuilt both levels in 80
+minutes as one command, ended in `SIGNOFF PASS` at both, and passed the
+project's checks and the hand-off checks, and the release runs of the
+sign-off command passed at both levels. It is a respin of both levels from
+the RTL of release 1.2, in which `SAT_COUNT` is now part of `rtl/` rather
+than an ECO, with spare cells for metal-only changes at both levels and the
+top's open layout findings mended where they arose. The function, the
+outlines, the pins and the supplies are those of release 1.2, and the hand-off pin tables are unchanged
 byte for byte, so an SoC's integration of release 1.2 still holds
 (integration notes, Changes in release 2.0).
 
@@ -121,12 +125,12 @@ run. Figures marked *estimate* rest on the SRAMs' typical-only timing view
 | Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 17,833 placed with the spares | `release-2.0` |
 | Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `release-2.0` |
 | Tile utilization | 54% | 57.1% placed and 58.9% routed with the spares (56.6% and 58.5% without) | `release-2.0`, `mac_tile-route-5` |
-| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow | `release-2.0` |
+| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.36% of gcells; M6 carries no signal (0%) | `release-2.0` |
 | Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` |
 | SLVT share | at most 25% per level | tile 0%, top 7.6% of the top's own cells (16.2% at release 1.2); TT leakage of the top's own cells 102.0 uW (194.6 uW) | `release-2.0` (`make vt-shares`) |
 | Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +17.4 ps (SS), hold +9.7 ps (FF); shift setup +119.2 ps (SS), hold +9.7 ps (FF) | `release-2.0` |
 | Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +17.4 ps (SS), hold +9.5 ps (FF); shift setup +119.0 ps (SS), hold +9.5 ps (FF) | `release-2.0` |
-| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | see run `release-2.0` | `release-2.0` |
+| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-2.0` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
 | Top global route | no overflow | 3 edges one track over the reduced capacity, all with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`) | `release-2.0` |
 | Top routing markers | none | 0 | `release-2.0` |
@@ -269,6 +273,6 @@ sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 | `make handoff-timing` | Each level's final netlist and SPEF timed with the hand-off SDCs against the project's constraints |
 | `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder |
 | `make vt-shares` | The cells, area and TT leakage of each threshold-voltage flavour in every stage's DEF of both levels, with `make vt-shares-bad` for its refused inputs |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on the tile and the top, the project's own checks, and the hand-off with its checks and timing |
+| `make signoff` | Every level from a clean checkout to GDS, the floorplan check on every stage of the top, then the sign-off command on the tile and the top, the project's own checks, and the hand-off with its checks and timing |
 
 Results go to `build/`, which you can make a link to a cache folder.
