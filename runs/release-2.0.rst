@@ -176,9 +176,13 @@ and each group numbered beside its centre.
 Not done or left open
 ---------------------
 
-- The top's global route ends with 3 gcell edges over the reduced capacity,
-  so the pending row ``npu_cluster-grt`` stays with its figure and cause
-  (run ``npu_cluster-grt-5``).
+- The top's global route ends with 3 gcell edges one track over the
+  reduced capacity, so the pending row ``npu_cluster-grt`` stays with its
+  figure and cause. Two are vertical edges in the west band at x 31.4 um, y
+  199 to 200 um, on feeder, load and APB nets, and one is a horizontal edge
+  in the hub at x 133.4 um, y 168.2 um. Without the spares the same flow
+  ended with 1 edge, and the three attempts are in run
+  ``npu_cluster-grt-5``. No attempt was made on the layout with the spares.
 - The spare check treats every ``spare_`` cell as unused, so the metal-only
   ECO that follows must give it the list of the spares that it uses (design
   review, Q3).
