@@ -17,8 +17,9 @@ $(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(N
 $(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 
 # Keep the views that the hand-off copies
-# Reached only through the hand-off's pattern rules, a view is an intermediate file, which make deletes
-# after the copy and writes again at the next make handoff.
+# make deletes a file that only pattern rules reach as an intermediate after the copy, as it deleted
+# the views of release 1.2's ECO build, and writes it again at the next make handoff. The views stay
+# here whichever rules reach them.
 .NOTINTERMEDIATE: $(MAC_TILE_VIEWS) $(NPU_CLUSTER_VIEWS)
 
 # Timing set-up of the hand-off constraints

@@ -97,15 +97,22 @@ def read_outline(path, level):
 
 
 def kit_layers(platform):
-    """Layer and datatype of each layer that the kit's KLayout layer properties list"""
+    """Each layer that the kit's KLayout layer properties list, by layer and datatype, with the name that
+    the list gives it, or None"""
     properties = Path(platform) / "KLayout" / "asap7.lyp"
     if not properties.is_file():
         raise Refused(f"no kit layers, {properties} missing")
-    layers = set()
+    layers = {}
     for entry in ElementTree.parse(properties).getroot().iter("properties"):
         source = re.match(r"(\d+)/(\d+)", entry.findtext("source") or "")
-        if source:
-            layers.add((int(source.group(1)), int(source.group(2))))
+        label = re.match(r"\s*\d+\s*/\s*\d+\s+(\S.*)", entry.findtext("name") or "")
+        if not source:
+            continue
+        key = (int(source.group(1)), int(source.group(2)))
+        if label:
+            layers[key] = label.group(1).strip()
+        else:
+            layers.setdefault(key, None)
     if not layers:
         raise Refused(f"no layers in {properties}")
     return layers
@@ -118,12 +125,7 @@ def layer_names(platform):
     for path in (properties, technology):
         if not path.is_file():
             raise Refused(f"no layer names, {path} missing")
-    names = {}
-    for entry in ElementTree.parse(properties).getroot().iter("properties"):
-        source = re.match(r"(\d+)/(\d+)", entry.findtext("source") or "")
-        label = re.match(r"\s*\d+\s*/\s*\d+\s+(\S.*)", entry.findtext("name") or "")
-        if source and label:
-            names[(int(source.group(1)), int(source.group(2)))] = label.group(1).strip()
+    names = {layer: name for layer, name in kit_layers(platform).items() if name}
     for name, layer, datatype in re.findall(r"'([\w.]+)\s*:\s*(\d+)/(\d+)'", technology.read_text()):
         names.setdefault((int(layer), int(datatype)), name)
     if not names:

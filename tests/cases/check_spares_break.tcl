@@ -6,6 +6,7 @@
 # for its own reason.
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mac_tile"}]
 source flow/$level/settings.tcl
+source flow/common/scan.tcl
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt $flow_vt_list { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -44,19 +45,11 @@ switch $::env(CASE_MODE) {
     clock_moved {
         # Clock the APB side's spare flops from core_clk's port net
         set core [[$block findBTerm core_clk] getNet]
-        set apb [[$block findBTerm apb_clk] getNet]
         set moved 0
         foreach inst [$block getInsts] {
             if {![string match ${spare_prefix}* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
             set clock [$inst findITerm CLK]
-            set net [$clock getNet]
-            while {$net ne "NULL" && $net ne $apb && $net ne $core} {
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} break
-                set input [[$driver getInst] findITerm A]
-                set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-            }
-            if {$net ne $apb} continue
+            if {[scan_clock_root $clock] ne "apb_clk"} continue
             $clock disconnect
             $clock connect $core
             incr moved
