@@ -113,37 +113,37 @@ own key `npu_cluster-grt`, which the sign-off command does not judge.
 
 ## Figures
 
-Every figure comes from the sign-off of run `release-2.0` unless its row names another
-run. Figures marked *estimate* rest on the SRAMs' typical-only timing view
+Every figure comes from the sign-off of run `release-2.0` at `de6fc49` unless its row
+names another run. What is open is listed under Open below. Figures marked *estimate* rest on the SRAMs' typical-only timing view
 (taken at SS and FF with a 10% derate) or on the macros' planned power.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Tile setup at SS, routed | 943 ps, slack 0 or more | +29.1 ps (func), +4,764.7 ps (shift) | `release-2.0` |
-| Tile hold, routed | slack 0 or more | +9.2 ps at FF in both modes | `release-2.0` |
-| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | `release-2.0` |
-| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 17,833 placed with the spares | `release-2.0` |
-| Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `release-2.0` |
-| Tile utilization | 54% | 57.1% placed and 58.9% routed with the spares (56.6% and 58.5% without) | `release-2.0`, `mac_tile-route-5` |
-| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.36% of gcells; M6 carries no signal (0%) | `release-2.0` |
-| Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` |
-| SLVT share | at most 25% per level | tile 0%, top 7.6% of the top's own cells (16.2% at release 1.2); TT leakage of the top's own cells 102.0 uW (194.6 uW) | `release-2.0` (`make vt-shares`) |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +17.4 ps (SS), hold +9.7 ps (FF); shift setup +119.2 ps (SS), hold +9.7 ps (FF) | `release-2.0` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +17.4 ps (SS), hold +9.5 ps (FF); shift setup +119.0 ps (SS), hold +9.5 ps (FF) | `release-2.0` |
-| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-2.0` |
+| Tile setup at SS, routed | 943 ps, slack 0 or more | +29.1 ps (func), +4,764.7 ps (shift) | `release-2.0` at `de6fc49` |
+| Tile hold, routed | slack 0 or more | +9.2 ps at FF in both modes | `release-2.0` at `de6fc49` |
+| Tile latency, pins to pins | at most 8 cycles | 8 cycles (`bench_latency_cycles`) | `release-2.0` at `de6fc49` |
+| Tile cells | 52,000 at most (26,000 planned) | 15,451 synthesized, 17,833 placed with the spares | `release-2.0` at `de6fc49` |
+| Tile outline | near square, aspect at most 1.10; die at most 4,973.59 um2 | 70.308 x 70.740 um (1.006), 4,973.59 um2 | `release-2.0` at `de6fc49` |
+| Tile utilization | 54% | 57.1% placed and 58.9% routed with the spares (56.6% and 58.5% without) | `release-2.0` at `de6fc49`, `mac_tile-route-5` at `4b60889` |
+| Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.36% of gcells; M6 carries no signal (0%) | `release-2.0` at `de6fc49` |
+| Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` at `de6fc49` |
+| SLVT share | at most 25% per level | tile 0%, top 7.6% of the top's own cells (16.2% at release 1.2); TT leakage of the top's own cells 102.0 uW (194.6 uW) | `release-2.0` at `de6fc49` (`make vt-shares`) |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +17.4 ps (SS), hold +9.7 ps (FF); shift setup +119.2 ps (SS), hold +9.7 ps (FF) | `release-2.0` at `de6fc49` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +17.4 ps (SS), hold +9.5 ps (FF); shift setup +119.0 ps (SS), hold +9.5 ps (FF) | `release-2.0` at `de6fc49` |
+| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-2.0` at `de6fc49` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
-| Top global route | no overflow | 3 edges one track over the reduced capacity, all with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`) | `release-2.0` |
-| Top routing markers | none | 0 | `release-2.0` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 182.2 mW | `release-2.0` |
-| Top power at TT (*estimate*) | recorded | 182.2 mW | `release-2.0` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,402 synthesized, 67,013 placed with the spares | `release-2.0` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-2.0` |
-| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 37 groups (21.6 um, 0.88%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-2.0` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-2.0` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-2.0` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` |
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at both levels | `release-2.0` |
+| Top global route | no overflow | 3 edges one track over the reduced capacity, all with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`) | `release-2.0` at `de6fc49` |
+| Top routing markers | none | 0 | `release-2.0` at `de6fc49` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 182.2 mW | `release-2.0` at `de6fc49` |
+| Top power at TT (*estimate*) | recorded | 182.2 mW | `release-2.0` at `de6fc49` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,402 synthesized, 67,013 placed with the spares | `release-2.0` at `de6fc49` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-2.0` at `de6fc49` |
+| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 37 groups (21.6 um, 0.88%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-2.0` at `de6fc49` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-2.0` at `de6fc49` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-2.0` at `de6fc49` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at both levels | `release-2.0` at `de6fc49` |
 
 ## Closed
 
