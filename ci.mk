@@ -13,6 +13,10 @@ ci-bench-mac_tile:
 ci-bench-npu_cluster:
 	$(call function_checks,npu_cluster,lock$(comma)design$(comma)bench)
 
+# The ECO configuration's function checks, on the copy of the sources with the ECO's patches applied
+ci-bench-npu_cluster_eco: npu_cluster_eco-source
+	$(call function_checks,npu_cluster_eco,lock$(comma)design$(comma)bench)
+
 ci-coverage-mac_tile:
 	$(call function_checks,mac_tile,coverage)
 
@@ -32,10 +36,10 @@ ci-tile-flow: mac_tile mac_tile-check-floorplan-bad mac_tile-equiv
 # Place the top on the tile's views and run early sign-off on the placed DEF
 ci-top-early: npu_cluster-early
 
-test: ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
-	@echo "landing: 8 passed, 0 failed"
+test: ci-bench-mac_tile ci-bench-npu_cluster ci-bench-npu_cluster_eco ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
+	@echo "landing: 9 passed, 0 failed"
 
-.PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
+.PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-bench-npu_cluster_eco ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
 
 # Rebuild every level to GDS, run the whole sign-off of each, tile first, then the project's own
 # checks, and collect, check and time the hand-off of both levels
