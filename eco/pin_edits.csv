@@ -18,3 +18,23 @@ spare_7_nor2_0,Y,,eco_counts_readable
 u_apb._0875_,A,u_apb._0085_,eco_counts_readable
 u_apb._0877_,B,u_apb._0085_,eco_counts_readable
 u_apb._1415_,E,u_apb._0085_,eco_counts_readable
+spare_9_nor2_0,A,spare_9_tie_1_low,net6427
+spare_9_nor2_0,B,spare_9_tie_1_low,_04315_
+spare_9_nor2_0,Y,,eco_counts_running
+spare_9_inv_1,A,spare_9_tie_0_low,eco_counts_running
+spare_9_inv_1,Y,,eco_counts_stopped
+rebuffer20249,A,net6427,eco_counts_stopped
+spare_9_inv_2,A,spare_9_tie_0_low,net6427
+spare_9_inv_2,Y,,eco_control_running
+u_control._1411_,A2,net19052,eco_control_running
+u_control._1641_,A1,net19052,eco_control_running
+u_control._1641_,B1,net19052,eco_control_running
+u_control._1866_,A3,net19052,eco_control_running
+u_control._1869_,A1,net19052,eco_control_running
+remap20874,B,net6427,eco_counts_stopped
+u_control._1026_,A,net6427,eco_counts_stopped
+u_control._1104_,B,net6427,eco_counts_stopped
+u_control._1114_,A,net6427,eco_counts_stopped
+u_control._1124_,A,net6427,eco_counts_stopped
+u_control._1129_,A,net6427,eco_counts_stopped
+u_control._1232_,B,net6427,eco_counts_stopped

@@ -901,5 +901,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 16
-max = 16
+min = 22
+max = 22

@@ -33,3 +33,43 @@ $(NPU_CLUSTER_ECO)/synth/npu_cluster.v: $(NPU_CLUSTER_ECO_SYNTH_KEY) $(NPU_CLUST
 npu_cluster_eco-synth: $(NPU_CLUSTER_ECO)/synth/npu_cluster.v
 
 .PHONY: npu_cluster_eco-synth
+
+# Pin edits on the final top of release 2.0
+NPU_CLUSTER_ECO_EDITS := eco/pin_edits.csv
+NPU_CLUSTER_ECO_EDIT_KEY := $(call content_key,npu_cluster_eco-edit,$(NPU_CLUSTER_BACKEND) flow/npu_cluster_eco/edit.tcl $(NPU_CLUSTER_ECO_EDITS),$(TOOL_VERSIONS))
+$(NPU_CLUSTER_ECO)/edit/npu_cluster.def: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_ECO_EDIT_KEY)
+	@$(call logged,$(@D)/edit.log,$(NPU_CLUSTER_TILE_VIEWS) ECO_EDITS=$(NPU_CLUSTER_ECO_EDITS) STAGE_IN=$(NPU_CLUSTER)/final/npu_cluster.odb \
+		STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/npu_cluster_eco/edit.tcl)
+	@grep -h "^edit:" $(@D)/edit.log | tail -1
+
+# Route of the edited nets alone, in a scratch session with every other net held as special wiring
+NPU_CLUSTER_ECO_ROUTE_KEY := $(call content_key,npu_cluster_eco-route,flow/npu_cluster_eco/route.tcl flow/npu_cluster_eco/held_patches.py flow/npu_cluster/settings.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
+$(NPU_CLUSTER_ECO)/route/scratch.def: $(NPU_CLUSTER_ECO)/edit/npu_cluster.def $(NPU_CLUSTER_ECO_ROUTE_KEY)
+	@mkdir -p $(@D)
+	@python3 flow/npu_cluster_eco/held_patches.py $< $(<D)/nets.txt $(@D)/patches.txt
+	@$(call logged,$(@D)/route.log,$(NPU_CLUSTER_TILE_VIEWS) ECO_DEF=$< ECO_NETS=$(<D)/nets.txt ECO_PATCHES=$(@D)/patches.txt \
+		STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster_eco/route.tcl)
+	@grep -h "^route:" $(@D)/route.log
+
+# Splice the routed nets into the edited DEF, and write the final database, netlist and SPEF
+NPU_CLUSTER_ECO_FINAL_KEY := $(call content_key,npu_cluster_eco-final,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/npu_cluster_eco/splice.py flow/npu_cluster_eco/final.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+$(NPU_CLUSTER_ECO)/final/npu_cluster.odb: $(NPU_CLUSTER_ECO)/route/scratch.def $(NPU_CLUSTER_ECO_FINAL_KEY)
+	@mkdir -p $(@D)
+	@python3 flow/npu_cluster_eco/splice.py $(NPU_CLUSTER_ECO)/edit/npu_cluster.def $< $(NPU_CLUSTER_ECO)/edit/nets.txt $(@D)/npu_cluster.def
+	@$(call logged,$(@D)/final.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/npu_cluster_eco/final.tcl)
+	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt $(@D)/shift/summary.txt
+	@$(call corner_timing,npu_cluster,$(@D),$(NPU_CLUSTER_TILE_VIEWS))
+
+$(NPU_CLUSTER_ECO)/final/npu_cluster.sum: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb
+	@cd $(@D) && md5sum npu_cluster.def npu_cluster.v npu_cluster.spef > npu_cluster.sum.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NPU_CLUSTER_ECO)/final/npu_cluster.gds: $(NPU_CLUSTER_ECO)/final/npu_cluster.sum $(NPU_CLUSTER_GDS_KEY) $(BUILD)/mac_tile/final/mac_tile.gds
+	@$(call logged,$(@D)/gds.log,$(NPU_CLUSTER_TILE_VIEWS) python3 flow/npu_cluster/gds.py $(@D)/npu_cluster.def $@ npu_cluster $(BUILD)/mac_tile/final/mac_tile.gds)
+	@tail -1 $(@D)/gds.log
+
+npu_cluster_eco-edit: $(NPU_CLUSTER_ECO)/edit/npu_cluster.def
+npu_cluster_eco-route: $(NPU_CLUSTER_ECO)/route/scratch.def
+npu_cluster_eco-final: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb $(NPU_CLUSTER_ECO)/final/npu_cluster.gds
+
+.PHONY: npu_cluster_eco-edit npu_cluster_eco-route npu_cluster_eco-final
