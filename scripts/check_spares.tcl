@@ -29,6 +29,40 @@ proc fail {text} {
     exit 1
 }
 
+# Read the list of used spares
+# A metal-only change names every pin that it moves in a list of instance,pin,old_net,new_net, with an
+# empty old_net for an output that had no net. Rows on cells other than spares are the change's own
+# logic and are only counted here.
+set used {}
+set used_file [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+if {$used_file ne ""} {
+    if {![file readable $used_file]} { fail "cannot read $used_file" }
+    set channel [open $used_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    if {[string trim [lindex $lines 0]] ne "instance,pin,old_net,new_net"} { fail "$used_file does not begin with instance,pin,old_net,new_net" }
+    set others 0
+    foreach line [lrange $lines 1 end] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        set fields [split $line ,]
+        if {[llength $fields] != 4 || [lindex $fields 0] eq "" || [lindex $fields 1] eq ""} { fail "unparsed line in $used_file: $line" }
+        lassign $fields name pin old new
+        if {![string match ${spare_prefix}* $name]} {
+            incr others
+            continue
+        }
+        if {[dict exists $used $name $pin]} { fail "$name/$pin listed twice in $used_file" }
+        dict set used $name $pin [list $old $new]
+    }
+    set listed [tcl::mathop::+ 0 {*}[lmap name [dict keys $used] { dict size [dict get $used $name] }]]
+    puts "check_spares: [dict size $used] spares used by $listed pin edits of $used_file ([join [lsort [dict keys $used]] {, }]),\
+        $others edits on other cells not checked here"
+} else {
+    puts "check_spares: no list of used spares, so every spare is held as unused"
+}
+proc is_listed {inst pin} { dict exists $::used [$inst getName] $pin }
+
 # Read the level
 foreach file [list $def_file $placed_file] { if {![file readable $file]} { fail "cannot read $file" } }
 set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
@@ -68,8 +102,23 @@ foreach statement [split $components ";"] {
     if {![dict exists $orients $orient]} { fail "$name has an unknown orientation $orient in $placed_file" }
     dict set placed $name [list $master $x $y [dict get $orients $orient]]
 }
-unset text components
 puts "check_spares: [dict size $placed] spares in the placed DEF"
+
+# Read the used spares' nets in the placing stage's DEF
+set placed_nets {}
+if {[dict size $used]} {
+    set first [string first "\nNETS " $text]
+    set last [string first "\nEND NETS" $text]
+    if {$first < 0 || $last < $first} { fail "no NETS section in $placed_file" }
+    foreach statement [split [string range $text [string first ";" $text $first]+1 $last] ";"] {
+        if {[string first "( $spare_prefix" $statement] < 0} continue
+        if {![regexp {^\s*-\s+(\S+)} $statement -> net]} { fail "unparsed net in $placed_file: [string range [string trim $statement] 0 80]" }
+        foreach {match name pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $statement] {
+            if {[dict exists $used $name]} { dict set placed_nets $name/$pin $net }
+        }
+    }
+}
+unset text components
 
 # Sort the spares into groups
 set groups {}
@@ -88,27 +137,45 @@ set spares [concat {*}[dict values $groups]]
 puts "check_spares: [dict size $groups] groups, [llength $spares] cells"
 
 # Check each group's mix
+# Used spares count, because the rule holds what the release placed, and a metal-only change neither
+# adds nor removes a cell. What a group has left unused is reported beside it for the next change.
 set short {}
+set used_groups {}
 foreach group [lsort -integer [dict keys $groups]] {
     set counts {}
+    set unused {}
     foreach inst [dict get $groups $group] {
         set master [[$inst getMaster] getName]
-        if {[regexp {^([A-Z0-9]+?)x[0-9p]+_ASAP7_75t_R$} $master -> kind] && [dict exists $target_mix $kind]} {
-            dict incr counts $kind
-        } elseif {[string match SDFH* $master]} {
-            dict incr counts flop
+        if {[string match SDFH* $master]} {
+            set kind flop
         } elseif {[is_tie $inst]} {
-            dict incr counts tie
+            set kind tie
+        } elseif {![regexp {^([A-Z0-9]+?)x[0-9p]+_ASAP7_75t_R$} $master -> kind] || ![dict exists $target_mix $kind]} {
+            continue
+        }
+        dict incr counts $kind
+        if {[dict exists $used [$inst getName]]} {
+            dict lappend used_groups $group [$inst getName]
+        } else {
+            dict incr unused $kind
         }
     }
     set missing {}
+    set missing_unused {}
     foreach {kind wanted} [concat $target_mix [list flop $target_flops tie 1]] {
         set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
         if {$found < $wanted} { lappend missing "$kind $found of $wanted" }
+        set left [expr {[dict exists $unused $kind] ? [dict get $unused $kind] : 0}]
+        if {$left < $wanted && $found >= $wanted} { lappend missing_unused "$kind $left of $wanted" }
     }
     if {[llength $missing]} { lappend short "$group ([join $missing {, }])" }
+    if {[dict exists $used_groups $group]} {
+        puts "check_spares: group $group uses [join [dict get $used_groups $group] {, }], unused left short:\
+            [expr {[llength $missing_unused] ? [join $missing_unused {, }] : "none"}]"
+    }
 }
-verdict [expr {![llength $short]}] "every group holds 4 INV, 2 BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, XOR2, XNOR2 (RVT), 2 scan flops and ties" \
+set used_text [expr {[dict size $used] ? ", [dict size $used] of them used in [dict size $used_groups] groups" : ""}]
+verdict [expr {![llength $short]}] "every group holds 4 INV, 2 BUF, 2 NAND2, 2 NOR2, AOI21, OAI21, XOR2, XNOR2 (RVT), 2 scan flops and ties$used_text" \
     "[llength $short] groups short of their mix: [join [lrange $short 0 4] {, }]"
 
 # Check the groups and cells against the placing stage
@@ -171,6 +238,8 @@ foreach inst [$block getInsts] {
 puts "check_spares: registers by clock port: $clocks"
 
 # Check that every spare input is tied, and each flop's clock on a clock of the level's registers
+# The pins that the list moves are left to the check of the used spares, but a used flop's clock is
+# held to a register clock here as well.
 set untied {}
 set unclocked {}
 set group_clocks {}
@@ -188,6 +257,7 @@ foreach inst $spares {
             dict lappend group_clocks $group $port
             continue
         }
+        if {[is_listed $inst [[$iterm getMTerm] getName]]} continue
         if {$net eq "NULL"} { lappend untied "$pin on no net"; continue }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![is_tie [$driver getInst]] || [llength [$net getBTerms]]} { lappend untied "$pin on [$net getName]" }
@@ -198,12 +268,61 @@ verdict [expr {![llength $untied]}] "every spare input held by a tie cell, but t
 verdict [expr {![llength $unclocked]}] "spare flops clocked from $domains" \
     "[llength $unclocked] spare flop clocks off every register clock: [join [lrange $unclocked 0 4] {, }]"
 
-# Check that no spare output is loaded, but the tie cells' own, which may hold spare inputs only
+# Check the used spares against the list
+# Each listed pin must be on its new net, and every other input but a flop's clock on the net that it
+# had at placement, its tie net. The list's old nets must match the placement, so that a list made for
+# another database is refused.
+if {[dict size $used]} {
+    set unknown {}
+    set wrong {}
+    set joined 0
+    foreach name [lsort [dict keys $used]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend unknown "$name (no such cell)"
+            continue
+        }
+        set flop [string match SDFH* [[$inst getMaster] getName]]
+        dict for {pin nets} [dict get $used $name] {
+            lassign $nets old new
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                lappend unknown "$name/$pin (no such pin)"
+                continue
+            }
+            set before [expr {[dict exists $placed_nets $name/$pin] ? [dict get $placed_nets $name/$pin] : ""}]
+            if {$old ne $before} {
+                lappend unknown "$name/$pin listed from [expr {$old eq "" ? "no net" : $old}], on [expr {$before eq "" ? "no net" : $before}] at placement"
+            }
+            if {$new eq "" && [$iterm isInputSignal]} { lappend unknown "$name/$pin, an input, listed for no net" }
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [expr {[$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+            if {[dict exists $used $name $pin]} {
+                set wanted [lindex [dict get $used $name $pin] 1]
+                set wanted [expr {$wanted eq "" ? "no net" : $wanted}]
+                if {$net ne $wanted} { lappend wrong "$name/$pin on $net, listed for $wanted" } else { incr joined }
+            } elseif {[$iterm isInputSignal] && !($flop && $pin eq "CLK")} {
+                set wanted [expr {[dict exists $placed_nets $name/$pin] ? [dict get $placed_nets $name/$pin] : "no net"}]
+                if {$net ne $wanted} { lappend wrong "$name/$pin on $net, not listed and on $wanted at placement" }
+            }
+        }
+    }
+    verdict [expr {![llength $unknown]}] "$used_file names $listed pins of [dict size $used] spares, each from its net at placement" \
+        "[llength $unknown] rows of $used_file that do not fit the design or its placement: [join [lrange $unknown 0 4] {, }]"
+    verdict [expr {![llength $wrong]}] "[dict size $used] used spares joined as $used_file gives ($joined pins), their other inputs as placed" \
+        "[llength $wrong] used spare pins not as $used_file gives: [join [lrange $wrong 0 4] {, }]"
+}
+
+# Check that no spare output is loaded, but the listed ones and the tie cells' own, which may hold
+# spare inputs only
 set loaded {}
 foreach inst $spares {
     set tie [is_tie $inst]
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [is_listed $inst [[$iterm getMTerm] getName]]} continue
         set net [$iterm getNet]
         set loads [llength [$net getBTerms]]
         foreach other [$net getITerms] {
@@ -222,11 +341,12 @@ foreach inst $spares {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     incr flops
     foreach pin {SI SE} {
+        if {[is_listed $inst $pin]} continue
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || ![is_tie [[$net getFirstOutput] getInst]]} { lappend chained "[$inst getName]/$pin" }
     }
     set net [[$inst findITerm QN] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend chained "[$inst getName]/QN" }
+    if {![is_listed $inst QN] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend chained "[$inst getName]/QN" }
 }
 verdict [expr {![llength $chained] && $flops}] "$flops spare flops, none on a scan chain (SI and SE tied, QN open)" \
     "$flops spare flops, scan pins on a chain: [join [lrange $chained 0 4] {, }]"
@@ -288,9 +408,10 @@ if {[info exists floorplan_row_halo]} {
 }
 
 # Sum the area of the level's own cells and of the spares
-# Macros, taps, fillers and decaps are left out of both.
+# Macros, taps, fillers and decaps are left out of both. Used spares still count as spares.
 set area 0.0
 set spare_area 0.0
+set used_area 0.0
 set logic {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -299,6 +420,7 @@ foreach inst [$block getInsts] {
     set area [expr {$area + $cell_area}]
     if {[dict exists $spare_names $inst]} {
         set spare_area [expr {$spare_area + $cell_area}]
+        if {[dict exists $used [$inst getName]]} { set used_area [expr {$used_area + $cell_area}] }
         continue
     }
     set box [$inst getBBox]
@@ -307,9 +429,11 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$area > 0 ? $spare_area / $area : 1.0}]
 set text [format "spares %.1f um2 of %.1f um2 of cells, %.2f%% (at most %.0f%%)" $spare_area $area [expr {100 * $share}] [expr {100 * $target_share}]]
+if {[dict size $used]} { append text [format ", %.1f um2 of them in %d used spares" $used_area [dict size $used]] }
 verdict [expr {$share <= $target_share}] $text $text
 
 # Check the distance from every logic cell to the nearest group centre
+# A group's centre takes its used cells too, since they stay where they were placed.
 set centres {}
 set spread 0.0
 foreach group [lsort -integer [dict keys $groups]] {
@@ -329,7 +453,8 @@ foreach group [lsort -integer [dict keys $groups]] {
     }
     lappend centres [list $centre_x $centre_y]
     set clock [expr {[dict exists $group_clocks $group] ? [lsort -unique [dict get $group_clocks $group]] : "none"}]
-    puts [format "check_spares: group %d, %d cells, centre %.1f %.1f um, clock %s" $group [llength $members] [um $centre_x] [um $centre_y] $clock]
+    set used_count [expr {[dict exists $used_groups $group] ? [llength [dict get $used_groups $group]] : 0}]
+    puts [format "check_spares: group %d, %d cells (%d used), centre %.1f %.1f um, clock %s" $group [llength $members] $used_count [um $centre_x] [um $centre_y] $clock]
 }
 set farthest ""
 set worst -1.0
