@@ -351,18 +351,28 @@ vt-shares-bad:
 # Spare cells
 # Each level's final DEF is held to the spare rules, against the DEF of the place stage, which placed
 # and fixed the spares. The top's settings name the tile's views, so they are given to both levels.
+# A metal-only change's DEF is checked with its pin edit list, which names the spares that it uses:
+# make check-spares CHECK_SPARES_LEVELS=npu_cluster SPARES_DEF=DEF SPARES_PLACED_DEF=DEF SPARES_USED=LIST
 CHECK_SPARES = $(OPENROAD) -no_splash -no_init -exit scripts/check_spares.tcl
 CHECK_SPARES_LEVELS := mac_tile npu_cluster
 CHECK_SPARES_OUT := $(CHECKS)/spares
+SPARES_DEF :=
+SPARES_PLACED_DEF :=
+SPARES_USED :=
+
+# $(call check_spares_level,LEVEL,DEF,PLACED_DEF,USED_LIST,LOG)
+check_spares_level = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) SPARES_DEF=$(2) SPARES_PLACED_DEF=$(3) SPARES_USED=$(4) \
+	$(CHECK_SPARES) > $(5) 2>&1 || status=1; \
+	grep -v '^\[INFO' $(5)
+
+CHECK_SPARES_ONE_LEVEL := $(and $(SPARES_DEF)$(SPARES_PLACED_DEF)$(SPARES_USED),$(word 2,$(CHECK_SPARES_LEVELS)))
 
 check-spares:
+	$(if $(CHECK_SPARES_ONE_LEVEL),$(error check-spares: SPARES_DEF, SPARES_PLACED_DEF and SPARES_USED are one level's, so give one level in CHECK_SPARES_LEVELS))
 	@status=0; \
 	mkdir -p $(CHECK_SPARES_OUT); \
-	for level in $(CHECK_SPARES_LEVELS); do \
-		$(NPU_CLUSTER_TILE_VIEWS) LEVEL=$$level SPARES_DEF=$(BUILD)/$$level/final/$$level.def \
-			SPARES_PLACED_DEF=$(BUILD)/$$level/place/$$level.def $(CHECK_SPARES) > $(CHECK_SPARES_OUT)/$$level.log 2>&1 || status=1; \
-		grep -v '^\[INFO' $(CHECK_SPARES_OUT)/$$level.log; \
-	done; \
+	$(foreach level,$(CHECK_SPARES_LEVELS),$(call check_spares_level,$(level),$(or $(SPARES_DEF),$(BUILD)/$(level)/final/$(level).def),$(strip \
+		$(or $(SPARES_PLACED_DEF),$(BUILD)/$(level)/place/$(level).def)),$(SPARES_USED),$(CHECK_SPARES_OUT)/$(level).log);) \
 	$(call checks_verdict,$@)
 
 # Refused inputs: the tile's final DEF with spare group 1 taken out, and with one spare input on no net,
@@ -371,7 +381,7 @@ CHECK_SPARES_BAD := $(CHECKS)/spares-bad
 
 # $(call spares_bad_case,NAME,REASON)
 spares_bad_case = $(call refused_case,check-spares-bad,$(1),LEVEL=mac_tile SPARES_DEF=$(CHECK_SPARES_BAD)/$(1).def \
-	SPARES_PLACED_DEF=$(BUILD)/mac_tile/place/mac_tile.def $(CHECK_SPARES),$(CHECK_SPARES_BAD)/$(1).log,$(2))
+	SPARES_PLACED_DEF=$(BUILD)/mac_tile/place/mac_tile.def SPARES_USED= $(CHECK_SPARES),$(CHECK_SPARES_BAD)/$(1).log,$(2))
 
 check-spares-bad:
 	@status=0; \
@@ -388,7 +398,7 @@ check-spares-bad:
 		> $(CHECK_SPARES_BAD)/clock_moved_case.log 2>&1 || \
 		{ echo "check-spares-bad: the clock_moved case was not made, see $(CHECK_SPARES_BAD)/clock_moved_case.log"; status=1; }; \
 	$(call refused_case,check-spares-bad,clock_moved,$(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$(CHECK_SPARES_BAD)/clock_moved.def \
-		SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def $(CHECK_SPARES),$(CHECK_SPARES_BAD)/clock_moved.log,FAIL farthest apb_clk register); \
+		SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def SPARES_USED= $(CHECK_SPARES),$(CHECK_SPARES_BAD)/clock_moved.log,FAIL farthest apb_clk register); \
 	$(call checks_verdict,$@)
 
 # All of them, each run to its end

@@ -33,3 +33,17 @@ $(NPU_CLUSTER_ECO)/synth/npu_cluster.v: $(NPU_CLUSTER_ECO_SYNTH_KEY) $(NPU_CLUST
 npu_cluster_eco-synth: $(NPU_CLUSTER_ECO)/synth/npu_cluster.v
 
 .PHONY: npu_cluster_eco-synth
+
+# Spare check of the ECO'd top, with the spares that the pin edits use
+# The spares are held to the base top's place stage, which placed and fixed them.
+NPU_CLUSTER_ECO_PIN_EDITS := eco/pin_edits.csv
+NPU_CLUSTER_ECO_DEF := $(NPU_CLUSTER_ECO)/final/npu_cluster.def
+
+npu_cluster_eco-check-spares:
+	@status=0; \
+	mkdir -p $(NPU_CLUSTER_ECO)/checks; \
+	$(call check_spares_level,npu_cluster,$(NPU_CLUSTER_ECO_DEF),$(NPU_CLUSTER)/place/npu_cluster.def,$(NPU_CLUSTER_ECO_PIN_EDITS),$(strip \
+		$(NPU_CLUSTER_ECO)/checks/spares.log)); \
+	$(call checks_verdict,$@)
+
+.PHONY: npu_cluster_eco-check-spares
