@@ -376,29 +376,51 @@ check-spares:
 	$(call checks_verdict,$@)
 
 # Refused inputs: the tile's final DEF with spare group 1 taken out, and with one spare input on no net,
-# and the top's with the APB side's spare flops clocked from core_clk
+# the top's with the APB side's spare flops clocked from core_clk, and the metal-only change's DEF with
+# a used spare's input back on its tie net, with an unused spare's input on logic, and without its list.
+# Where the change's DEF is not built yet, the released top with the pin edits applied stands in for it.
 CHECK_SPARES_BAD := $(CHECKS)/spares-bad
+CHECK_SPARES_ECO_DEF := $(NPU_CLUSTER_ECO_DEF)
 
-# $(call spares_bad_case,NAME,REASON)
-spares_bad_case = $(call refused_case,check-spares-bad,$(1),LEVEL=mac_tile SPARES_DEF=$(CHECK_SPARES_BAD)/$(1).def \
-	SPARES_PLACED_DEF=$(BUILD)/mac_tile/place/mac_tile.def SPARES_USED= $(CHECK_SPARES),$(CHECK_SPARES_BAD)/$(1).log,$(2))
+# $(call spares_break,LEVEL,MODE,DEF) writes the case's DEF as $(CHECK_SPARES_BAD)/MODE.def
+spares_break = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) CASE_MODE=$(2) CASE_DEF=$(3) CASE_EDITS=$(NPU_CLUSTER_ECO_PIN_EDITS) \
+	CASE_OUT=$(CHECK_SPARES_BAD)/$(2).def $(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl \
+	> $(CHECK_SPARES_BAD)/$(2)_case.log 2>&1 || \
+	{ echo "check-spares-bad: the $(2) case was not made, see $(CHECK_SPARES_BAD)/$(2)_case.log"; status=1; }
+
+# $(call spares_bad_case,LEVEL,NAME,DEF,USED_LIST,REASON)
+spares_bad_case = $(call refused_case,check-spares-bad,$(2),$(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) SPARES_DEF=$(3) \
+	SPARES_PLACED_DEF=$(BUILD)/$(1)/place/$(1).def SPARES_USED=$(4) $(CHECK_SPARES),$(CHECK_SPARES_BAD)/$(2).log,$(5))
 
 check-spares-bad:
 	@status=0; \
 	mkdir -p $(CHECK_SPARES_BAD); \
-	for case in group_removed input_open; do \
-		CASE_MODE=$$case CASE_DEF=$(BUILD)/mac_tile/final/mac_tile.def CASE_OUT=$(CHECK_SPARES_BAD)/$$case.def \
-			$(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl > $(CHECK_SPARES_BAD)/$${case}_case.log 2>&1 || \
-			{ echo "check-spares-bad: the $$case case was not made, see $(CHECK_SPARES_BAD)/$${case}_case.log"; status=1; }; \
-	done; \
-	$(call spares_bad_case,group_removed,groups missing from the final DEF: 1); \
-	$(call spares_bad_case,input_open,spare_1_nand2_0/B on no net); \
-	$(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster CASE_MODE=clock_moved CASE_DEF=$(BUILD)/npu_cluster/final/npu_cluster.def \
-		CASE_OUT=$(CHECK_SPARES_BAD)/clock_moved.def $(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl \
-		> $(CHECK_SPARES_BAD)/clock_moved_case.log 2>&1 || \
-		{ echo "check-spares-bad: the clock_moved case was not made, see $(CHECK_SPARES_BAD)/clock_moved_case.log"; status=1; }; \
-	$(call refused_case,check-spares-bad,clock_moved,$(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$(CHECK_SPARES_BAD)/clock_moved.def \
-		SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def SPARES_USED= $(CHECK_SPARES),$(CHECK_SPARES_BAD)/clock_moved.log,FAIL farthest apb_clk register); \
+	$(call spares_break,mac_tile,group_removed,$(BUILD)/mac_tile/final/mac_tile.def); \
+	$(call spares_break,mac_tile,input_open,$(BUILD)/mac_tile/final/mac_tile.def); \
+	$(call spares_bad_case,mac_tile,group_removed,$(CHECK_SPARES_BAD)/group_removed.def,,groups missing from the final DEF: 1); \
+	$(call spares_bad_case,mac_tile,input_open,$(CHECK_SPARES_BAD)/input_open.def,,spare_1_nand2_0/B on no net); \
+	$(call spares_break,npu_cluster,clock_moved,$(BUILD)/npu_cluster/final/npu_cluster.def); \
+	$(call spares_bad_case,npu_cluster,clock_moved,$(CHECK_SPARES_BAD)/clock_moved.def,,FAIL farthest apb_clk register); \
+	eco_def=$(CHECK_SPARES_ECO_DEF); \
+	if [ ! -f $$eco_def ]; then \
+		echo "check-spares-bad: no $$eco_def, so the released top with $(NPU_CLUSTER_ECO_PIN_EDITS) applied stands in for it"; \
+		$(call spares_break,npu_cluster,pin_edits,$(BUILD)/npu_cluster/final/npu_cluster.def); \
+		eco_def=$(CHECK_SPARES_BAD)/pin_edits.def; \
+	fi; \
+	if $(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$$eco_def SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def \
+		SPARES_USED=$(NPU_CLUSTER_ECO_PIN_EDITS) $(CHECK_SPARES) > $(CHECK_SPARES_BAD)/listed.log 2>&1; then \
+		grep -F "used spares joined" $(CHECK_SPARES_BAD)/listed.log | cut -c1-160 | sed 's/^/  /'; \
+		echo "check-spares-bad: $$eco_def passes with $(NPU_CLUSTER_ECO_PIN_EDITS)"; \
+	else \
+		echo "check-spares-bad: $$eco_def fails with $(NPU_CLUSTER_ECO_PIN_EDITS), see $(CHECK_SPARES_BAD)/listed.log"; status=1; \
+	fi; \
+	$(call spares_bad_case,npu_cluster,list_missing,$$eco_def,,6 spare inputs not held by a tie cell); \
+	$(call spares_break,npu_cluster,used_tied,$$eco_def); \
+	$(call spares_bad_case,npu_cluster,used_tied,$(CHECK_SPARES_BAD)/used_tied.def,$(NPU_CLUSTER_ECO_PIN_EDITS),$(strip \
+		not as $(NPU_CLUSTER_ECO_PIN_EDITS) gives: spare_9_inv_0/A on spare_9_tie_0_low)); \
+	$(call spares_break,npu_cluster,unused_joined,$$eco_def); \
+	$(call spares_bad_case,npu_cluster,unused_joined,$(CHECK_SPARES_BAD)/unused_joined.def,$(NPU_CLUSTER_ECO_PIN_EDITS),$(strip \
+		not held by a tie cell: spare_9_nand2_0/A on u_control._0050_)); \
 	$(call checks_verdict,$@)
 
 # All of them, each run to its end

@@ -4,6 +4,9 @@
 # (CASE_MODE group_removed), leave input B of its first NAND2 on no net (CASE_MODE input_open), or move
 # every spare flop on apb_clk to core_clk (CASE_MODE clock_moved, the top). check_spares must refuse each
 # for its own reason.
+# On the top, CASE_MODE pin_edits applies the pin edit list named by CASE_EDITS, and its DEF stands in for
+# the metal-only change's DEF while that is not built. On either DEF, used_tied puts a used spare's input
+# back on its tie net, and unused_joined joins an unused spare's input to logic.
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "mac_tile"}]
 source flow/$level/settings.tcl
 source flow/common/scan.tcl
@@ -56,6 +59,49 @@ switch $::env(CASE_MODE) {
         }
         if {!$moved} { error "case: no spare flop on apb_clk" }
         puts "case: $moved spare flops moved from apb_clk to core_clk"
+    }
+    pin_edits {
+        # Move each listed pin from its old net to its new one
+        set channel [open $::env(CASE_EDITS)]
+        set lines [split [string trim [read $channel]] \n]
+        close $channel
+        if {[string trim [lindex $lines 0]] ne "instance,pin,old_net,new_net"} { error "case: $::env(CASE_EDITS) has no header" }
+        set created 0
+        foreach line [lrange $lines 1 end] {
+            lassign [split [string trim $line] ,] name pin old new
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} { error "case: no pin $name/$pin" }
+            set iterm [$inst findITerm $pin]
+            set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+            if {$net ne $old} { error "case: $name/$pin is on '$net', not on '$old'" }
+            $iterm disconnect
+            if {$new eq ""} continue
+            set target [$block findNet $new]
+            if {$target eq "NULL"} {
+                set target [odb::dbNet_create $block $new]
+                incr created
+            }
+            $iterm connect $target
+        }
+        puts "case: [expr {[llength $lines] - 1}] pin edits of $::env(CASE_EDITS) applied, $created nets created"
+    }
+    used_tied {
+        # Put the used inverter's input back on its tie net
+        set inst [$block findInst ${spare_prefix}9_inv_0]
+        set tie [$block findNet ${spare_prefix}9_tie_0_low]
+        if {$inst eq "NULL" || $tie eq "NULL"} { error "case: no cell ${spare_prefix}9_inv_0 or net ${spare_prefix}9_tie_0_low" }
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $tie
+        puts "case: ${spare_prefix}9_inv_0/A back on ${spare_prefix}9_tie_0_low"
+    }
+    unused_joined {
+        # Join an unused NAND2 input to the net that the used inverter takes
+        set inst [$block findInst ${spare_prefix}9_nand2_0]
+        set net [$block findNet u_control._0050_]
+        if {$inst eq "NULL" || $net eq "NULL"} { error "case: no cell ${spare_prefix}9_nand2_0 or net u_control._0050_" }
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $net
+        puts "case: ${spare_prefix}9_nand2_0/A joined to u_control._0050_"
     }
     default { error "case: unknown CASE_MODE $::env(CASE_MODE)" }
 }
