@@ -239,11 +239,13 @@ paths, was read by one reviewer who had no part in it, which added Q1 to Q6.
        unused spare (inputs tied, outputs open, not moved), so it refuses
        every DEF in which a metal-only change has used a spare.
      - low
-     - None in this release, which uses no spare. The plan states that a
-       change that puts spares to use must rename them or leave them out of
-       the check, and the metal-only ECO gives the check its list of used
-       spares.
-     - None
+     - The check takes the change's pin edit list. It holds each listed
+       spare pin to its new net, the used spares' other inputs to their tie
+       nets, and every other spare to the rules of an unused one.
+     - ``make check-spares-bad`` on the released top with
+       ``eco/pin_edits.csv`` applied: it passes with the list, and fails
+       without it, with a used input back on its tie net, and with an
+       unused input on logic
    * - Q4
      - The built spare results came from a version of the spare script that
        no commit held, and the spare check had not run on the top.

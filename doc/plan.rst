@@ -391,9 +391,30 @@ gets one more inversion. The chain record of the place stage
 Note that the database refuses to take a pin off a ``dont_touch`` net or
 cell (ODB-0372), so clear ``dont_touch`` on the tie net and cell that you
 change first. A DEF carries no ``dont_touch``, so a change made from a DEF
-must set it again on the spares that it leaves unused. ``make check-spares``
-holds every cell named ``spare_`` to the rules above, so a change that puts
-spares to use must also rename them or leave them out of that check.
+must set it again on the spares that it leaves unused.
+
+A change that puts spares to use lists every pin that it moves, one row a
+pin with the columns ``instance,pin,old_net,new_net`` (``eco/pin_edits.csv``).
+The old net of a spare output that had no net is left empty. Give that list
+to ``make check-spares`` as ``SPARES_USED``, with one level in
+``CHECK_SPARES_LEVELS`` and its DEFs in ``SPARES_DEF`` and
+``SPARES_PLACED_DEF``, and the check holds each spare that the list names to
+it:
+
+- every listed pin is on its new net,
+- every other input but a flop's clock is on its net at placement, its tie
+  net, and every other output is left open,
+- the old net of each listed pin is the one that it had at placement.
+
+Every spare that the list does not name is held to the rules of an unused
+spare, and rows on other cells are counted only. Without a list, every spare
+is held as unused, so a DEF in which a change has used spares fails. The
+mix, reach and share rules count the used spares as placed spares, because
+they state what the release placed and a metal-only change neither adds nor
+removes a cell. The check reports how many are used and which cells of the
+mix each group has left unused (after the pin edits of release 2.1, group 9
+has no unused ``OAI21x1``). ``make npu_cluster_eco-check-spares`` runs the
+check on the ECO'd top with its list.
 
 Area
 ~~~~

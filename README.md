@@ -216,9 +216,10 @@ names another run. What is open is listed under Open below. Figures marked *esti
   because the global route stage's shift-mode repair now mends only failing
   paths and no longer sizes up the functional paths, which have 10 ns in
   that mode. It is no limit.
-- `make check-spares` holds every cell named `spare_` to the rules of an
-  unused spare, so a metal-only change that uses spares must rename them or
-  give the check a list of the spares it used (design review, Q3).
+- `make npu_cluster_eco-check-spares` holds the ECO'd top's final DEF to
+  the spare rules with the pin edit list of release 2.1, but fails until the
+  ECO stage writes that DEF. Until then the spare check's bad cases run on
+  the released top with the pin edits applied (design review, Q3).
 - The router's repair warns about the spares' tie outputs in every round
   (148 at the top and 36 at the tile); the warnings change nothing.
 - The top's tree builder gives trees of very different size for nearly the
@@ -270,6 +271,7 @@ sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 | `make npu_cluster-final` | The top through clock tree, global and detailed routing, the ECO stage, fill and GDS |
 | `make npu_cluster-draws` | Other placements of the top (`DRAW_SEEDS`, default 2 and 3) through the global route |
 | `make checks` | The project's own checks: scan shift, four-state reset, flat timing, the worst paths, the tile views against flat timing at the tiles' pins and the spare cells, each with its bad cases |
+| `make npu_cluster_eco-check-spares` | The spare cells of the ECO'd top, with the spares that its pin edit list uses (plan, Spare cells) |
 | `make handoff-timing` | Each level's final netlist and SPEF timed with the hand-off SDCs against the project's constraints |
 | `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder |
 | `make vt-shares` | The cells, area and TT leakage of each threshold-voltage flavour in every stage's DEF of both levels, with `make vt-shares-bad` for its refused inputs |
