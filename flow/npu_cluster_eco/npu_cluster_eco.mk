@@ -73,3 +73,16 @@ npu_cluster_eco-route: $(NPU_CLUSTER_ECO)/route/scratch.def
 npu_cluster_eco-final: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb $(NPU_CLUSTER_ECO)/final/npu_cluster.gds
 
 .PHONY: npu_cluster_eco-edit npu_cluster_eco-route npu_cluster_eco-final
+
+# Spare check of the ECO'd top, with the spares that the pin edits use
+# The spares are held to the base top's place stage, which placed and fixed them.
+NPU_CLUSTER_ECO_DEF := $(NPU_CLUSTER_ECO)/final/npu_cluster.def
+
+npu_cluster_eco-check-spares: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb
+	@status=0; \
+	mkdir -p $(NPU_CLUSTER_ECO)/checks; \
+	$(call check_spares_level,npu_cluster,$(NPU_CLUSTER_ECO_DEF),$(NPU_CLUSTER)/place/npu_cluster.def,$(NPU_CLUSTER_ECO_EDITS),$(strip \
+		$(NPU_CLUSTER_ECO)/checks/spares.log)); \
+	$(call checks_verdict,$@)
+
+.PHONY: npu_cluster_eco-check-spares
