@@ -41,8 +41,8 @@ test: ci-bench-mac_tile ci-bench-npu_cluster ci-bench-npu_cluster_eco ci-coverag
 
 .PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-bench-npu_cluster_eco ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
 
-# Rebuild every level to GDS, run the whole sign-off of each, tile first, then the project's own
-# checks, and collect, check and time the hand-off of both levels
-signoff: mac_tile-signoff npu_cluster-signoff checks handoff handoff-check-bad handoff-timing handoff-timing-bad
+# Rebuild every level to GDS, the ECO'd top included, run the whole sign-off of each, tile first, then
+# the project's own checks, and collect, check and time the hand-off of the tile and the ECO'd top
+signoff: mac_tile-signoff npu_cluster-signoff npu_cluster_eco-signoff checks handoff handoff-check-bad handoff-timing handoff-timing-bad
 
 .PHONY: signoff

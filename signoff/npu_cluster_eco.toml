@@ -879,7 +879,9 @@ sources.VSS = [
 [frozen]
 start = "build/npu_cluster/final/npu_cluster.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+# The layers named here are held unchanged. Wires and vias may change from M1 to M7 only, so the list
+# holds every layer above M7, and base_layers holds the cells, fill included, and all below M1.
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change: the spare cells of release 2.0 take the new logic, and only wires and vias from M1 to M7 may change"
 
 # The ECO's own targets

@@ -86,3 +86,41 @@ npu_cluster_eco-check-spares: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb
 	$(call checks_verdict,$@)
 
 .PHONY: npu_cluster_eco-check-spares
+
+# The project's own checks on the ECO'd top: scan shift through the unchanged chains, the four-state
+# reset of the patched RTL and of the ECO's netlists, flat timing with every tile copy, the worst paths
+# of the ECO's sign-off folder, the floorplan check on the ECO'd layout, and the spares with their list
+NPU_CLUSTER_ECO_CHECKS := CHECKS=$(NPU_CLUSTER_ECO)/checks \
+	CHECKS_SCAN_TOP_NETLISTS=$(NPU_CLUSTER_ECO)/final/npu_cluster.v \
+	CHECKS_RESET_DESIGN=designs/npu_cluster_eco.json \
+	CHECKS_RESET_TOP_NETLISTS="synth:$(NPU_CLUSTER_ECO)/synth/npu_cluster.v:$(BUILD)/mac_tile/synth/mac_tile.v final:$(NPU_CLUSTER_ECO)/final/npu_cluster.v:$(BUILD)/mac_tile/final/mac_tile.v" \
+	CHECKS_FLAT_TOP=$(NPU_CLUSTER_ECO)/final WORST_PATHS_OUT=$(NPU_CLUSTER_ECO)/checks/worst_paths
+NPU_CLUSTER_ECO_CHECK_TARGETS := check-scan-top check-reset-x check-flat-timing
+
+npu_cluster_eco-checks: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb $(NPU_CLUSTER_ECO)/synth/npu_cluster.v $(NPU_CLUSTER_ECO_SOURCE)/applied
+	@status=0; failed=""; \
+	for target in $(NPU_CLUSTER_ECO_CHECK_TARGETS); do \
+		echo "npu_cluster_eco-checks: $$target"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(NPU_CLUSTER_ECO_CHECKS) || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	for target in npu_cluster_eco-check-final npu_cluster_eco-check-spares; do \
+		echo "npu_cluster_eco-checks: $$target"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "npu_cluster_eco-checks: PASS"; else echo "npu_cluster_eco-checks: FAIL ($${failed# })"; fi; exit $$status
+
+# The top's floorplan check on the ECO'd layout, routes included
+npu_cluster_eco-check-final: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb
+	@mkdir -p $(NPU_CLUSTER_ECO)/checks
+	@CHECK_DEF=$(NPU_CLUSTER_ECO)/final/npu_cluster.def $(NPU_CLUSTER_CHECK) > $(NPU_CLUSTER_ECO)/checks/floorplan.log 2>&1; \
+		status=$$?; grep -v "^\[INFO\|^read " $(NPU_CLUSTER_ECO)/checks/floorplan.log; exit $$status
+
+# Whole sign-off of the ECO'd top, with its frozen table and goals, then the project's checks and the
+# worst paths of the sign-off folder
+npu_cluster_eco-signoff: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb $(NPU_CLUSTER_ECO)/final/npu_cluster.gds \
+		$(NPU_CLUSTER_ECO)/synth/npu_cluster.v $(NPU_CLUSTER_ECO_SOURCE)/applied $(NPU_CLUSTER_TILE_LIB_TT)
+	$(SIGNOFF) run signoff/npu_cluster_eco.toml --out $(NPU_CLUSTER_ECO)/so_full
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) npu_cluster_eco-checks
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) worst-paths LEVEL=npu_cluster SIGNOFF_DIR=$(NPU_CLUSTER_ECO)/so_full $(NPU_CLUSTER_ECO_CHECKS)
+
+.PHONY: npu_cluster_eco-checks npu_cluster_eco-check-final npu_cluster_eco-signoff
