@@ -493,6 +493,161 @@ whatever ``STATUS.BUSY`` is.
 ``SAT_COUNT`` crosses to ``apb_clk`` as ``ACCUM_CYCLES`` does: it is frozen
 while ``STATUS.BUSY`` is 0, and the read register loads it only while
 ``STATUS.BUSY`` is 0, which the synchronized busy level sets. The crossing is
-listed in the top's sign-off configuration. A core reset while the core is
-idle clears the count before the APB side sees the reset, so a read in that
-window is undefined (Kamacite-NPU interfaces, APB registers).
+listed in the top's sign-off configuration. In release 2.0 a core reset while
+the core is idle clears the count before the APB side sees the reset, so a
+read in that window is undefined. Release 2.1 closes that window, as the next
+section describes.
+
+Counters at a core reset
+------------------------
+
+Release 2.1 changes how ``ACCUM_CYCLES``, ``ARRAY_BEATS`` and ``SAT_COUNT``
+behave at a core reset, so that an APB read never samples a counter while it
+changes (design review, E1). The change is made on release 2.0's signed-off
+top in the metal layers alone, with its spare cells. The RTL change is
+``eco/rtl.patch``, which make applies to a copy of ``rtl/``. ``rtl/`` itself
+stays release 2.0's.
+
+Behaviour
+~~~~~~~~~
+
+The counters, and the flag that marks an accumulating block, hold their
+values while the core's reset is asserted. They clear in the core's first
+cycle out of reset, in which ``alive`` is still 0, so the clear lands at the
+``core_clk`` edge at which ``alive`` rises. They still clear when the core
+takes a start. The APB side reads ``ACCUM_CYCLES`` and ``ARRAY_BEATS`` as 0
+while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is 1, and the ``SAT_COUNT``
+read register loads the count only while both are 0.
+
+A read sampled between the fall of ``core_rst_n`` and ``CORE_RESET`` reading
+1 therefore returns the held counts, and one sampled while ``CORE_RESET`` is
+1 returns 0. ``CORE_RESET`` falls only after the APB side's two-flop
+synchronizer has taken ``alive`` at 1, which is at least one full ``apb_clk``
+cycle after the clear, at any clock ratio. A read after it returns 0 until
+the next layer. The saturation total keeps adding the vector engine's count
+of clipped outputs while the reset is asserted, but that count clears at the
+reset's first edge, so the total holds from then on. A reset in the middle of
+a layer stops the counts at the edge at which the core's busy level falls,
+which is also the edge that the APB side's busy synchronizer starts from.
+
+These behaviours were weighed against it:
+
+- Clearing during the reset as before and reading 0 from the fall of
+  ``core_rst_n``. The APB side sees the pin only through a synchronizer,
+  which is as slow as the alive synchronizer, and a read gated by the pin
+  itself can mix bits of the count and 0 in one word. It does not close the
+  window.
+- Holding through the reset and never clearing on it. That needs one term
+  fewer, but a core reset is the documented way to clear the counters, and a
+  read after a reset would return the last layer's counts.
+- Clearing once the APB side acknowledges the reset. That needs a crossing
+  back to ``core_clk``, a spare flop in each domain and new scan links, where
+  the chosen behaviour adds no register and no crossing.
+- Gating the counters' clock during the reset. No spare is a clock gate.
+
+Power-up, an APB reset alone and back-to-back resets need nothing more.
+During a power-up reset the counters hold whatever they started with, and
+the first cycle out of reset clears them while ``CORE_RESET`` still reads 1.
+``apb_rst_n`` alone resets neither the counters nor the alive synchronizer,
+so reads after it are as before. Every rise of ``alive`` comes with a clear,
+so a second core reset before the APB side has seen the first one end can
+only leave the counters at 0. The ``SAT_COUNT`` read register's rules of
+release 2.0 (design review, E2) stay as they were, with ``CORE_RESET`` added
+to its load condition.
+
+Logic and spares
+~~~~~~~~~~~~~~~~
+
+In release 2.0's netlist the counters' clear and count terms are shared with
+the control state machine: one gate forms ``reset_n and not take`` and
+another ``not (state is RUN and reset_n)``, and both also feed ``state``,
+``ack``, ``error``, ``error_code``, ``outputs_done`` and
+``request_seen_low``. So the counters get new copies of these terms, and the
+state machine's loads that share a net with the counters move to copies of
+the old terms. Six spares in two groups carry the logic:
+
+=====================  ==========  ==========================================
+Spare                  Cell        Function
+=====================  ==========  ==========================================
+``spare_9_oai21_0``    OAI21x1     ``not ((not alive or take) and reset_n)``,
+                                   the counters' keep term, which replaces
+                                   ``reset_n and not take``
+``spare_9_nor2_0``     NOR2x1      ``state is RUN and reset_n and alive``,
+                                   the counters' count term
+``spare_9_inv_1``      INVx1       its inverse, for the gates that take the
+                                   count term inverted
+``spare_9_inv_2``      INVx1       ``state is RUN and reset_n`` again, for the
+                                   five state machine pins that shared the
+                                   count term's net
+``spare_9_inv_0``      INVx1       ``not reset_n or take`` again, for
+                                   ``request_seen_low``, which shared the
+                                   keep term's inverted net
+``spare_7_nor2_0``     NOR2x1      ``not busy and not core_reset``, the read
+                                   enable of the three counters
+=====================  ==========  ==========================================
+
+Group 9 lies 1.9 um from the middle of the counters' clear logic in the
+north-west hub, and ``alive`` is 19 um south of it. The APB read enable joins
+the busy and alive synchronizers near y = 152 um to the read multiplexer near
+y = 81 um, so no group lies within 25 um of both ends, and group 7 at y =
+118 um takes the middle. No spare flop is used, so the scan chains stay as
+they are.
+
+``eco/pin_edits.csv`` lists the 39 pin edits, one row a pin with its old and
+new net, on 22 nets (six of them new, three of them spare tie nets). The
+patched netlist is proved equal to the synthesis of the patched RTL by
+sign-off's ``equiv`` check. The count term is needed although a reset puts
+the state machine in ``IDLE``: the proof takes every state, and with only the
+keep term changed (the first trial) 64 counter bits counted where the RTL
+clears them, with ``state`` at ``RUN`` in the first cycle out of reset. A
+second trial, which left seven gates on the old inverted count term, failed
+on 12 bits.
+
+Timing near the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst slack of any path through each group of changed
+nets, in the functional mode, before and after the change (run
+npu_cluster_eco-1, flow timing on the extracted wires, setup at SS and hold
+at FF). The shift mode's worst paths through these nets have more slack.
+
+============================  ==============  ==============  ==============================
+Nets                          Setup (ps)      Hold (ps)       Spare that would serve
+============================  ==============  ==============  ==============================
+Count term (``net6427``,      142.1 to 23.0   77.9 to 73.9    ``spare_9_buf_0`` takes the
+``net19052``, new nets)                                       seven gates off
+                                                              ``spare_9_inv_1``
+Keep term (``_0048_``,        154.3 to 69.9   68.1 to 68.1    ``spare_9_buf_1`` between the
+``_0049_``, ``net7856``,                                      keep term and ``rebuffer7856``
+new net)
+``alive`` (``_04315_``)       790.3 to 76.1   19.9 to 40.6    none needed, hold rose
+State machine's copies        181.1 to 491.8  91.4 to 76.8    ``spare_9_inv_3`` and
+(``_0050_``, new nets)                                        ``spare_8_inv_0`` as a delay
+                                                              pair on ``outputs_done``
+APB read enable               3,474.8 to      161.4 to 164.6  none needed
+(``_0085_``, ``_0209_``,      3,492.1
+``_0016_``, new net)
+============================  ==============  ==============  ==============================
+
+The count term's paths lost most, because ``state`` now reaches the counters
+through a NOR2 and an inverter before the INVx11 that drove them. They keep
+23 ps at SS, more than the top's worst path (18.3 ps), so no repair was
+needed.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make npu_cluster_eco-final`` runs three steps on release 2.0's final top.
+The edit step applies the pin edits by database calls, checks each pin's old
+net first, clears ``dont_touch`` only on the spares and tie nets that it
+touches and sets it again, and takes the wires of the 22 nets. It uses no
+netlist import, legalization, repair or filler step. The route step reads
+the edited DEF in a scratch session, holds every other net as special wiring
+shape by shape (the min-area patches are read from the DEF, which the wire
+walk does not return), and routes the 22 nets alone on M2 to M7. The final
+step splices their routes into the edited DEF, so every other net's lines
+stay as they were, and writes the database, netlist, SPEF and GDS.
+``signoff/npu_cluster_eco.toml`` holds the result to release 2.0's final top
+with ``[frozen]``: the cells and every layer below M1 (``base_layers``), the
+pins and the outline, and every layer above M7 (``layers``, which names the
+layers that must stay unchanged).
