@@ -11,6 +11,10 @@ added E1 and E2, and a reading of the plan of release 2.0 (the respin with
 ``SAT_COUNT`` in the RTL and spare cells) added P1 to P5. That release's own
 change, the spare cells and the global route stage's repair on failing
 paths, was read by one reviewer who had no part in it, which added Q1 to Q6.
+The plan of release 2.1's metal-only ECO was reviewed before it was written
+down, which added T1 to T5, and the plan as written (behaviour, pin edits and
+ECO stage) was read before the release's layout was signed off by one
+reviewer who had no part in it, which added the rows from U1.
 
 .. list-table::
    :header-rows: 1
@@ -145,11 +149,16 @@ paths, was read by one reviewer who had no part in it, which added Q1 to Q6.
        ``ACCUM_CYCLES`` and ``ARRAY_BEATS`` of release 1.1 have the same
        window.
      - medium
-     - Specified: a read of the three counters sampled from the fall of
-       ``core_rst_n`` until ``STATUS.CORE_RESET`` reads 1 returns an
-       undefined value. The logic is left as it is, and release 2.0 keeps
-       release 1.2's logic unchanged.
-     - None; the bench reads the counters only after the reset has ended
+     - Releases 1.2 and 2.0 specified a read in that window as undefined.
+       Release 2.1 fixes it by a metal-only ECO on release 2.0's top: the
+       counters hold through a core reset, clear in the core's first cycle
+       out of it, and read as 0 while ``STATUS.CORE_RESET`` is 1
+       (Kamacite-NPU interfaces, Counters at a core reset; plan, Counters at
+       a core reset).
+     - The patched bench's window test in the ``reset_core`` run and one
+       other reset run at another clock ratio, seen failing on release
+       2.0's RTL; its hand mutants; sign-off of the ECO'd top (bench,
+       gatesim, equiv, rtl)
    * - E2
      - The plan defined ``SAT_COUNT``'s read register only by when it loads
        the count, which leaves open what a later read, a read while busy
@@ -270,3 +279,56 @@ paths, was read by one reviewer who had no part in it, which added Q1 to Q6.
      - The three placements were run again with the change through the
        global route, and the record gives the counts with the shares.
      - Run ``npu_cluster-grt-5``
+   * - T1
+     - The router's netlist take-over of release 1.2 builds new cells near
+       the loads, sweeps unloaded gates and turns scan flops back into plain
+       flops from a resynthesized netlist, and a spare with tied inputs
+       matches no net of the new netlist, so a spare-only change fails the
+       goals of no cell added, removed or resized.
+     - high
+     - The ECO stage applies a committed list of pin edits by database
+       calls, frees only the spares and tie nets that it touches, and runs
+       no netlist import, legalization, repair or filler step.
+     - ``[frozen]`` with ``base_layers`` and the goals of the ECO's
+       sign-off (0 cells added, removed, moved or resized), and
+       ``make npu_cluster_eco-check-spares`` with the pin edit list
+   * - T2
+     - The router moves neighbouring nets and clock trunks even when they
+       are fixed, and the top signs off with 9.7 ps of hold at FF, so a moved
+       trunk could fail an unrelated path that a metal-only change cannot
+       repair.
+     - high
+     - The 22 nets of the pin edits are routed alone in a scratch session
+       with every other net held as special wiring, and spliced into the
+       edited DEF. The goal on ``nets_rerouted`` is exactly 22, and the plan
+       names the paths near the changed nets and the spare for each.
+     - The ``nets_rerouted`` goal and the slack check at every corner and
+       mode of the ECO's sign-off
+   * - T3
+     - A mutant that drops the ``CORE_RESET`` term from a counter's read
+       survives a test that stops once ``CORE_RESET`` reads 1, since every
+       later read returns 0 anyway.
+     - medium
+     - After a layer that leaves every counter non-zero, the test reads
+       each counter in the window, while ``CORE_RESET`` is 1 (after the
+       core's first cycle out of reset among them) and in the first access
+       after it falls. The hand mutants include the dropped term and the old
+       clear during the reset.
+     - The patched bench and ``make npu_cluster_eco-mutants``
+   * - T4
+     - The top's design file lists 12 runs and the design check allows
+       twelve, so a new run for the window fails the ECO configuration's
+       design and bench checks.
+     - medium
+     - The window test goes into the ``reset_core`` run, and one other
+       reset run takes another clock ratio set inside the run.
+     - The design and bench checks of the ECO's configuration (CI and
+       sign-off)
+   * - T5
+     - A project script that refuses a shape changed below M1 would repeat
+       what ``[frozen]`` already judges.
+     - low
+     - The release record lists the GDS layers that differ as a figure of
+       the change's cost in masks, with no verdict of its own.
+     - ``[frozen]`` in the ECO's sign-off; the layer table of the release
+       record

@@ -198,8 +198,9 @@ first beat of a block's first pass is sent to the tiles to the one in which
 the last beat of its last pass is sent, both included, summed over the blocks
 of the layer. ``ARRAY_BEATS`` counts the activation beats sent to the tiles.
 Both are cleared when the core takes a start and are frozen when the layer
-ends, and they can be read only while ``STATUS.BUSY`` is 0 (a read while it is
-1 returns 0). A beat carries 16 x ``ROWS`` multiplications in
+ends, and they can be read only while ``STATUS.BUSY`` and
+``STATUS.CORE_RESET`` are 0 (a read while either is 1 returns 0). A core
+reset clears them as the core leaves it (see Counters at a core reset below). A beat carries 16 x ``ROWS`` multiplications in
 INT8 and 8 x ``ROWS`` in INT13.
 
 ``SAT_COUNT`` counts the output values of
@@ -232,16 +233,41 @@ has at most 65,535 x 65,535 = 4,294,836,225 outputs (a vector layer of the
 largest ``COUNT`` and ``LENGTH``) and so cannot overflow it. A convolution
 layer has at most 65,535 blocks of 128 x 16 outputs, which is 134,215,680.
 Like ``ACCUM_CYCLES``, it is cleared when the core takes a start and frozen
-when the layer ends, it can be read only while ``STATUS.BUSY`` is 0 (a read
-while it is 1 returns 0), and a write completes with ``apb_pslverr`` at 1 and
-changes nothing. The count lives in the ``core_clk`` domain. ``core_rst_n``
-alone clears it to 0, also in the middle of a layer. A read of
-``SAT_COUNT``, ``ACCUM_CYCLES`` or ``ARRAY_BEATS`` sampled from the fall of
-``core_rst_n`` until ``STATUS.CORE_RESET`` reads 1 returns an undefined
-value, because the counters clear in ``core_clk`` before the APB side can
-see the reset. ``apb_rst_n`` alone
-leaves it as it is, so a read after an APB reset returns the count of the last
-layer (or 0 while a layer that the core has already taken is still running).
+when the layer ends, it can be read only while ``STATUS.BUSY`` and
+``STATUS.CORE_RESET`` are 0 (a read while either is 1 returns 0), and a write
+completes with ``apb_pslverr`` at 1 and changes nothing. The count lives in
+the ``core_clk`` domain. ``apb_rst_n`` alone leaves it as it is, so a read
+after an APB reset returns the count of the last layer (or 0 while a layer
+that the core has already taken is still running).
+
+Counters at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ACCUM_CYCLES``, ``ARRAY_BEATS`` and ``SAT_COUNT`` hold their values while
+the core is in reset and clear in the core's first cycle out of it, before
+``STATUS.CORE_RESET`` can read 0. A read always returns a whole word that the
+counter held in one ``core_clk`` cycle. The table gives what a read returns,
+by the point of a core reset at which the access is sampled:
+
+=============================================  ==========================================
+Sampled                                        Read value of each counter
+=============================================  ==========================================
+Before ``core_rst_n`` falls                    as without a reset
+From the fall of ``core_rst_n`` until          0 while ``STATUS.BUSY`` reads 1, else the
+``CORE_RESET`` reads 1                         count of the last layer
+While ``CORE_RESET`` reads 1                   0
+After ``CORE_RESET`` falls                     0 until the core takes a start, then as
+                                               without a reset
+=============================================  ==========================================
+
+A reset during a layer stops the counts at the ``core_clk`` edge at which
+the core's busy level falls, so once ``STATUS.BUSY`` reads 0 a read returns
+the counts of the cut-off layer up to that edge, or 0 once ``CORE_RESET``
+reads 1. A power-up reset of the core needs no more: the counters are
+cleared in its first cycle out of reset, while ``CORE_RESET`` still reads 1.
+A build of release 2.0's RTL without the change of release 2.1 clears the
+counters during the reset instead, and a read sampled from the fall of
+``core_rst_n`` until ``CORE_RESET`` reads 1 returns an undefined value.
 
 ============  =========================================================
 Error code    Cause

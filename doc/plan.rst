@@ -483,8 +483,9 @@ still leave registers through one gate and a buffer each, well inside their
 2.5 ns budget.
 
 The read register takes a new value at the sample edge of every access:
-the count for a read of ``0x018`` while ``STATUS.BUSY`` is 0, and 0 for
-every other access, a read while busy included. It returns to 0 in the cycle
+the count for a read of ``0x018`` while ``STATUS.BUSY`` is 0 (and, from
+release 2.1, ``STATUS.CORE_RESET`` is 0), and 0 for every other access, a
+read while busy included. It returns to 0 in the cycle
 after ``apb_pready``, ``apb_rst_n`` clears it, and it decodes the word
 address from ``apb_paddr[11:2]``, as the multiplexer does. The one-bit flag
 that clears ``apb_pslverr`` follows the same rules for a read of ``0x018``
