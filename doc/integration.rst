@@ -60,10 +60,45 @@ netlist, without the SPEF, with an M4 rectangle 0.5 um past the east edge of
 the GDS, and with the two SDC cases below, and each of them must fail.
 
 Both levels of release 2.0 are built from the RTL and signed off in run
-``release-2.0``. In release 1.2 the top's hand-off came from its ECO'd
-database (run ``npu_cluster-eco-1``), which the ECO's own sign-off
-configuration judged. From release 2.0 on, ``SAT_COUNT`` is in the RTL and
-``make`` collects the top from its own build, ``build/npu_cluster``.
+``release-2.0``. Release 2.1 hands off release 2.0's tile and the top of
+release 2.0 changed by a metal-only ECO, which ``make`` collects from
+``build/npu_cluster_eco`` and which the ECO's own sign-off configuration
+judges. In release 1.2 the top's hand-off also came from an ECO'd database
+(run ``npu_cluster-eco-1``).
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 changes the top's metal layers from M1 to M7 and nothing else.
+The tile, every cell of the top and its place, the fill, the layers below M1
+and above M7, the pins and their order, the outlines, the supplies and the
+bump sites are those of release 2.0, and the pin and outline tables are
+unchanged byte for byte, so an integration of release 2.0 still holds. The
+top's netlist, SPEF, Liberty views and GDS are new. What changed for you:
+
+- ``ACCUM_CYCLES``, ``ARRAY_BEATS`` and ``SAT_COUNT`` hold their values
+  through a core reset and clear as the core leaves it, and read as 0 while
+  ``STATUS.CORE_RESET`` is 1. A read at any point of a core reset now returns
+  a defined value (Kamacite-NPU interfaces, Counters at a core reset).
+  Software that reads the counters right after a core reset gets 0, as
+  before.
+- Six spare cells of the top are in use (groups 9 and 7, see Spare cells),
+  and 22 nets were routed again. The netlist names the six new nets of the
+  change ``eco_*``, and every other net keeps its name.
+
+The figures that moved (sign-off, release 2.0 against release 2.1, run
+``npu_cluster_eco-1``):
+
+=======================================  ==========================  ==========================
+Figure                                   Release 2.0                 Release 2.1
+=======================================  ==========================  ==========================
+Top setup, functional mode, SS           +17.4 ps                    +19.8 ps
+Top hold, functional mode, FF            +9.7 ps                     +9.7 ps
+Top setup, shift mode, SS                +119.2 ps                   +119.0 ps
+Top power at TT                          182.2 mW                    182.2 mW
+Top static drop, VDD and VSS             2.23% and 1.62%             2.23% and 1.62%
+Top wire length                          701,920 um                  702,079 um
+=======================================  ==========================  ==========================
 
 Changes in release 2.0
 ----------------------
