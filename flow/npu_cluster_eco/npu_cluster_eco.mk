@@ -2,7 +2,7 @@
 
 NPU_CLUSTER_ECO := $(BUILD)/npu_cluster_eco
 NPU_CLUSTER_ECO_SOURCE := $(NPU_CLUSTER_ECO)/src
-NPU_CLUSTER_ECO_PATCHES := eco/rtl.patch
+NPU_CLUSTER_ECO_PATCHES := eco/rtl.patch eco/bench.patch
 NPU_CLUSTER_ECO_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/npu_cluster_eco.json"))["files"]))')
 NPU_CLUSTER_ECO_SOURCE_KEY := $(call content_key,npu_cluster_eco-source,$(NPU_CLUSTER_ECO_PATCHES) $(sort $(wildcard rtl/*/*.sv model/*.sv tb/*/*.sv)),)
 
