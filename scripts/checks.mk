@@ -414,7 +414,7 @@ check-spares-bad:
 	else \
 		echo "check-spares-bad: $$eco_def fails with $(NPU_CLUSTER_ECO_PIN_EDITS), see $(CHECK_SPARES_BAD)/listed.log"; status=1; \
 	fi; \
-	$(call spares_bad_case,npu_cluster,list_missing,$$eco_def,,6 spare inputs not held by a tie cell); \
+	$(call spares_bad_case,npu_cluster,list_missing,$$eco_def,,10 spare inputs not held by a tie cell); \
 	$(call spares_break,npu_cluster,used_tied,$$eco_def); \
 	$(call spares_bad_case,npu_cluster,used_tied,$(CHECK_SPARES_BAD)/used_tied.def,$(NPU_CLUSTER_ECO_PIN_EDITS),$(strip \
 		not as $(NPU_CLUSTER_ECO_PIN_EDITS) gives: spare_9_inv_0/A on spare_9_tie_0_low)); \
