@@ -45,19 +45,19 @@ npu_cluster_eco,bench_macs_per_cycle_conv1x1,253.4
 npu_cluster_eco,bench_macs_per_cycle_conv3x3,256
 npu_cluster_eco,bench_macs_per_cycle_int13,128
 npu_cluster_eco,bench_peak_macs_per_cycle,256
-npu_cluster_eco,cell_area_um2,9250.24
+npu_cluster_eco,cell_area_um2,9303.12
 npu_cluster_eco,core_area_um2,73338.1
 npu_cluster_eco,die_area_um2,74218.1
 npu_cluster_eco,die_aspect_ratio,1
-npu_cluster_eco,excepted_endpoints,3736
+npu_cluster_eco,excepted_endpoints,3738
 npu_cluster_eco,exceptions,14
-npu_cluster_eco,hold_slack_ns,0.010105
+npu_cluster_eco,hold_slack_ns,0.009736
 npu_cluster_eco,mac_rate_ratio,0.989844
 npu_cluster_eco,mac_rate_ratio_int13,0.5
 npu_cluster_eco,max_delays_ns,0.943
 npu_cluster_eco,period_ns,0.943
-npu_cluster_eco,power_mw,181.876
-npu_cluster_eco,setup_slack_ns,0.013832
-npu_cluster_eco,synth_cells,49458
-npu_cluster_eco,timed_endpoints,45886
-npu_cluster_eco,wire_length_um,682600
+npu_cluster_eco,power_mw,182.218
+npu_cluster_eco,setup_slack_ns,0.019795
+npu_cluster_eco,synth_cells,49477
+npu_cluster_eco,timed_endpoints,45887
+npu_cluster_eco,wire_length_um,702079
