@@ -154,8 +154,12 @@ Cells added, removed, moved, resized          (start)           0, 0, 0, 0
 Nets rerouted                                 (start)           22
 ============================================  ================  ================
 
-The worst functional setup path at SS (``u_control.block_shape[14]`` to
-``u_control.pixel_product[14]``) reads 19.8 ps. The counters' count term lost the most: its paths
+The worst functional setup path at SS is release 2.0's
+(``u_control.block_shape[14]`` to ``u_control.pixel_product[14]``, 15
+stages, 735.6 ps of cells). Its clock skew moved from -132.0 to -129.6 ps,
+which took its slack from 17.4 to 19.8 ps. No clock net was routed again, so
+the move comes from the extracted wires around the clock nets, which the new
+routes changed (not traced further). The counters' count term lost the most: its paths
 keep 23.0 ps at SS in the flow's timing, down from 142.1 ps (plan, Counters
 at a core reset).
 
