@@ -876,13 +876,21 @@ sources.VSS = [
 # Feed points end
 
 # The ECO's start: the final routed top of release 2.0, which make rebuilds from the released scripts
+# and holds to the digests in eco/base.md5. Every metal and via layer is held, from M1 to the pads, but
+# for the nets of the pin edits, which are routed again on M1 to M7; base_layers holds the cells, fill
+# included, and every layer below M1.
 [frozen]
 start = "build/npu_cluster/final/npu_cluster.def"
 keep = ["base_layers", "pins", "outline"]
-# The layers named here are held unchanged. Wires and vias may change from M1 to M7 only, so the list
-# holds every layer above M7, and base_layers holds the cells, fill included, and all below M1.
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change: the spare cells of release 2.0 take the new logic, and only wires and vias from M1 to M7 may change"
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = [
+    "_04315_", "eco_control_running", "eco_counts_kept", "eco_counts_readable",
+    "eco_counts_running", "eco_counts_stopped", "eco_take_or_reset", "net11243", "net11375",
+    "net19052", "net6427", "net7856", "spare_7_tie_1_low", "spare_9_tie_0_low", "spare_9_tie_1_low",
+    "spare_9_tie_2_low", "u_apb._0016_", "u_apb._0085_", "u_apb._0209_", "u_control._0048_",
+    "u_control._0049_", "u_control._0050_",
+]
+reason = "a metal-only change: six spare cells of release 2.0 take the new logic by the 39 pin edits of eco/pin_edits.csv, and the 22 nets that the edits touch, listed here, are the only ones routed again"
 
 # The ECO's own targets
 [[goal]]

@@ -79,10 +79,18 @@ npu_cluster_eco-synth: $(NPU_CLUSTER_ECO)/synth/npu_cluster.v
 
 .PHONY: npu_cluster_eco-synth
 
+# The ECO's base: the final DEFs of both levels must be those of release 2.0, by their digests
+# $(call eco_base_check,BUILD FOLDER)
+NPU_CLUSTER_ECO_BASE := eco/base.md5
+eco_base_check = (cd $(1) && md5sum --check --strict $(abspath $(NPU_CLUSTER_ECO_BASE)))
+
 # Pin edits on the final top of release 2.0
 NPU_CLUSTER_ECO_EDITS := eco/pin_edits.csv
-NPU_CLUSTER_ECO_EDIT_KEY := $(call content_key,npu_cluster_eco-edit,$(NPU_CLUSTER_BACKEND) flow/npu_cluster_eco/edit.tcl $(NPU_CLUSTER_ECO_EDITS),$(TOOL_VERSIONS))
-$(NPU_CLUSTER_ECO)/edit/npu_cluster.def: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_ECO_EDIT_KEY)
+NPU_CLUSTER_ECO_EDIT_KEY := $(call content_key,npu_cluster_eco-edit,$(NPU_CLUSTER_BACKEND) flow/npu_cluster_eco/edit.tcl $(NPU_CLUSTER_ECO_EDITS) $(NPU_CLUSTER_ECO_BASE),$(TOOL_VERSIONS))
+$(NPU_CLUSTER_ECO)/edit/npu_cluster.def: $(NPU_CLUSTER)/final/npu_cluster.sum $(BUILD)/mac_tile/final/mac_tile.sum $(NPU_CLUSTER_ECO_EDIT_KEY)
+	@mkdir -p $(@D)
+	@$(call eco_base_check,$(BUILD)) > $(@D)/base.log 2>&1 || { cat $(@D)/base.log; echo "edit: the base is not release 2.0's final layout, see $(NPU_CLUSTER_ECO_BASE)"; exit 1; }
+	@echo "edit: the base's final DEFs are release 2.0's ($(NPU_CLUSTER_ECO_BASE))"
 	@$(call logged,$(@D)/edit.log,$(NPU_CLUSTER_TILE_VIEWS) ECO_EDITS=$(NPU_CLUSTER_ECO_EDITS) STAGE_IN=$(NPU_CLUSTER)/final/npu_cluster.odb \
 		STAGE_OUT=$(@D) LEVEL=npu_cluster $(PNR_CMD) flow/npu_cluster_eco/edit.tcl)
 	@grep -h "^edit:" $(@D)/edit.log | tail -1
@@ -119,6 +127,31 @@ npu_cluster_eco-final: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb $(NPU_CLUSTER_EC
 
 .PHONY: npu_cluster_eco-edit npu_cluster_eco-route npu_cluster_eco-final
 
+# Refused inputs of the stage: a base top with one cell moved one site, and a scratch layout whose
+# routes name a via that the edited DEF does not define
+NPU_CLUSTER_ECO_BAD := $(NPU_CLUSTER_ECO)/stage-bad
+
+npu_cluster_eco-stage-bad: $(NPU_CLUSTER_ECO)/route/scratch.def
+	@rm -rf $(NPU_CLUSTER_ECO_BAD) && mkdir -p $(NPU_CLUSTER_ECO_BAD)/mac_tile/final $(NPU_CLUSTER_ECO_BAD)/npu_cluster/final
+	@status=0; \
+	cp $(BUILD)/mac_tile/final/mac_tile.def $(NPU_CLUSTER_ECO_BAD)/mac_tile/final/; \
+	python3 tests/cases/eco_base_moved_cell.py $(NPU_CLUSTER)/final/npu_cluster.def $(NPU_CLUSTER_ECO_BAD)/npu_cluster/final/npu_cluster.def || status=1; \
+	if $(call eco_base_check,$(NPU_CLUSTER_ECO_BAD)) > $(NPU_CLUSTER_ECO_BAD)/base.log 2>&1; then \
+		echo "npu_cluster_eco-stage-bad: the base with a moved cell passed"; status=1; \
+	elif grep -q "^npu_cluster/final/npu_cluster.def: FAILED" $(NPU_CLUSTER_ECO_BAD)/base.log; then \
+		echo "  refused: $$(grep FAILED $(NPU_CLUSTER_ECO_BAD)/base.log | head -1)"; \
+	else echo "npu_cluster_eco-stage-bad: the base check failed for another reason, see $(NPU_CLUSTER_ECO_BAD)/base.log"; status=1; fi; \
+	sed '0,/^    - via1_/s/^    - via1_/    - renamed_via1_/' $(NPU_CLUSTER_ECO)/route/scratch.def > $(NPU_CLUSTER_ECO_BAD)/scratch.def; \
+	if python3 flow/npu_cluster_eco/splice.py $(NPU_CLUSTER_ECO)/edit/npu_cluster.def $(NPU_CLUSTER_ECO_BAD)/scratch.def \
+		$(NPU_CLUSTER_ECO)/edit/nets.txt $(NPU_CLUSTER_ECO_BAD)/spliced.def > $(NPU_CLUSTER_ECO_BAD)/splice.log 2>&1; then \
+		echo "npu_cluster_eco-stage-bad: the scratch layout with a via of its own was spliced"; status=1; \
+	elif grep -q "VIAS sections .* differ" $(NPU_CLUSTER_ECO_BAD)/splice.log; then \
+		echo "  refused: $$(tail -1 $(NPU_CLUSTER_ECO_BAD)/splice.log)"; \
+	else echo "npu_cluster_eco-stage-bad: the splice failed for another reason, see $(NPU_CLUSTER_ECO_BAD)/splice.log"; status=1; fi; \
+	if [ $$status = 0 ]; then echo "npu_cluster_eco-stage-bad: PASS"; else echo "npu_cluster_eco-stage-bad: FAIL"; fi; exit $$status
+
+.PHONY: npu_cluster_eco-stage-bad
+
 # Spare check of the ECO'd top, with the spares that the pin edits use
 # The spares are held to the base top's place stage, which placed and fixed them.
 NPU_CLUSTER_ECO_DEF := $(NPU_CLUSTER_ECO)/final/npu_cluster.def
@@ -148,7 +181,7 @@ npu_cluster_eco-checks: $(NPU_CLUSTER_ECO)/final/npu_cluster.odb $(NPU_CLUSTER_E
 		echo "npu_cluster_eco-checks: $$target"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target $(NPU_CLUSTER_ECO_CHECKS) || { status=1; failed="$$failed $$target"; }; \
 	done; \
-	for target in npu_cluster_eco-check-final npu_cluster_eco-check-spares; do \
+	for target in npu_cluster_eco-check-final npu_cluster_eco-check-spares npu_cluster_eco-stage-bad; do \
 		echo "npu_cluster_eco-checks: $$target"; \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \

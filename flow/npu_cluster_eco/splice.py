@@ -22,6 +22,13 @@ def net_statements(text, path):
     return statements
 
 
+def section(text, name):
+    first = text.find(f"\n{name} ")
+    if first < 0:
+        return ""
+    return text[first:text.find(f"\nEND {name}", first)]
+
+
 def pins(statement):
     head = statement.split("+")[0]
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
@@ -32,6 +39,9 @@ def main():
     names = open(nets_file).read().split()
     edited = open(edited_file).read()
     scratch = open(scratch_file).read()
+    # Refuse a scratch layout with vias of its own, which the spliced routes would name without a definition
+    if section(edited, "VIAS") != section(scratch, "VIAS"):
+        sys.exit(f"splice: the VIAS sections of {edited_file} and {scratch_file} differ")
     edited_nets = net_statements(edited, edited_file)
     scratch_nets = net_statements(scratch, scratch_file)
 
