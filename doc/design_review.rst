@@ -332,3 +332,60 @@ reviewer who had no part in it, which added the rows from U1.
        the change's cost in masks, with no verdict of its own.
      - ``[frozen]`` in the ECO's sign-off; the layer table of the release
        record
+   * - U1
+     - With ``core_clk`` stopped while ``core_rst_n`` is low for 20 core
+       periods, the reset pipeline takes the reset only once the clock
+       starts, ``alive`` is low for about 1.9 ns, less than an ``apb_clk``
+       cycle, and the counters clear while ``BUSY`` and ``CORE_RESET`` both
+       read 0 (30 of 30 such resets in simulation, on release 2.0's and
+       2.1's RTL). Power-up has the same gap until ``core_clk`` has run.
+     - medium
+     - The interface states that both clocks must run while ``core_rst_n``
+       is low (16 rising edges of ``core_clk`` and 4 of ``apb_clk``, at
+       power-up too), that a read after power-up is undefined until
+       ``CORE_RESET`` has read 1 once, and what a stopped clock leaves; the
+       integration notes qualify their sentence.
+     - Reading of the interface at release 2.1. The bench assertion that
+       would count the clock edges while the reset is low, with a stopped
+       clock as its bad case, is not written (README, Open).
+   * - U2
+     - The ECO stage and ``[frozen]`` both start from whatever make rebuilt
+       in ``build/npu_cluster/final``, so a rebuilt base with a moved cell
+       but the same net names would pass the pin edits' old-net checks and
+       ``[frozen]`` against itself.
+     - medium
+     - ``eco/base.md5`` holds the digests of release 2.0's final DEFs of
+       both levels, and the edit step refuses a base that differs. The
+       merged GDS files carry a date, so only the DEFs are held.
+     - ``make npu_cluster_eco-stage-bad``: a copy of the base top with one
+       spare cell moved one site is refused for its digest
+   * - U3
+     - ``[frozen]`` held only the layers above M7, so a change to another
+       net on M1 to M7, a supply strap shortened on M5 for one, passed it
+       and was caught only by the count of rerouted nets.
+     - low
+     - ``layers`` holds every layer from M1 to the pads, and ``except``
+       names the 22 nets of the pin edits, with its reason.
+     - ``frozen`` in the ECO's sign-off (23 items, each changed layer's
+       count of allowed changes in its notes)
+   * - U4
+     - The stage could finish on faults that only sign-off would see: the
+       splice took a scratch layout whose routes name a via that the edited
+       DEF does not define, the route step counts markers but not open pins,
+       and the scratch session has none of the route stage's steering
+       obstructions.
+     - low
+     - The splice refuses a scratch layout whose via definitions differ
+       from the edited DEF's. The open pins and the obstructions are left
+       to sign-off's routing and DRC checks; this change's wires lie 0.85 um
+       or more from the nearest tile (README, Open).
+     - ``make npu_cluster_eco-stage-bad``: a scratch layout with a renamed
+       via is refused
+   * - U5
+     - The plan named three spare tie nets among the 22 (there are four),
+       its timing table left out two rerouted nets, and the interface said
+       that a read after a reset during a layer returns the cut-off counts,
+       which the start request's withdrawal prevents but after an APB reset.
+     - low
+     - Mended in the plan and the interface.
+     - Reading of the documents at release 2.1

@@ -78,8 +78,9 @@ top's netlist, SPEF, Liberty views and GDS are new. What changed for you:
 
 - ``ACCUM_CYCLES``, ``ARRAY_BEATS`` and ``SAT_COUNT`` hold their values
   through a core reset and clear as the core leaves it, and read as 0 while
-  ``STATUS.CORE_RESET`` is 1. A read at any point of a core reset now returns
-  a defined value (Kamacite-NPU interfaces, Counters at a core reset).
+  ``STATUS.CORE_RESET`` is 1. With both clocks running through the reset, a
+  read at any point of a core reset now returns a defined value
+  (Kamacite-NPU interfaces, Counters at a core reset).
   Software that reads the counters right after a core reset gets 0, as
   before.
 - Six spare cells of the top are in use (groups 9 and 7, see Spare cells),

@@ -245,9 +245,11 @@ Counters at a core reset
 
 ``ACCUM_CYCLES``, ``ARRAY_BEATS`` and ``SAT_COUNT`` hold their values while
 the core is in reset and clear in the core's first cycle out of it, before
-``STATUS.CORE_RESET`` can read 0. A read always returns a whole word that the
-counter held in one ``core_clk`` cycle. The table gives what a read returns,
-by the point of a core reset at which the access is sampled:
+``STATUS.CORE_RESET`` can read 0. Both clocks must run while ``core_rst_n``
+is low, for at least 16 rising edges of ``core_clk`` and 4 of ``apb_clk``,
+at power-up too. A read then always returns a whole word that the counter
+held in one ``core_clk`` cycle. The table gives what a read returns, by the
+point of a core reset at which the access is sampled:
 
 =============================================  ==========================================
 Sampled                                        Read value of each counter
@@ -258,13 +260,20 @@ From the fall of ``core_rst_n`` until          0 while ``STATUS.BUSY`` reads 1, 
 While ``CORE_RESET`` reads 1                   0
 After ``CORE_RESET`` falls                     0 until the core takes a start, then as
                                                without a reset
+After power-up, until ``CORE_RESET`` has       undefined
+read 1 once
 =============================================  ==========================================
 
 A reset during a layer stops the counts at the ``core_clk`` edge at which
-the core's busy level falls, so once ``STATUS.BUSY`` reads 0 a read returns
-the counts of the cut-off layer up to that edge, or 0 once ``CORE_RESET``
-reads 1. A power-up reset of the core needs no more: the counters are
-cleared in its first cycle out of reset, while ``CORE_RESET`` still reads 1.
+the core's busy level falls. ``STATUS.BUSY`` reads 1 until ``CORE_RESET``
+reads 1, because the start request is withdrawn only then, so every read
+returns 0. Only after an APB reset during the layer, which withdraws the
+request, can ``BUSY`` fall one ``apb_clk`` edge before ``CORE_RESET`` rises,
+and a read in that cycle returns the counts as they stood when the reset
+reached the core. If ``core_clk`` is stopped while ``core_rst_n`` is low, the
+core's reset pipeline takes the reset only once the clock starts, ``alive``
+can be low for less than an ``apb_clk`` cycle, and a read can then meet the
+counters clearing with ``CORE_RESET`` at 0, as in release 2.0.
 A build of release 2.0's RTL without the change of release 2.1 clears the
 counters during the reset instead, and a read sampled from the fall of
 ``core_rst_n`` until ``CORE_RESET`` reads 1 returns an undefined value.

@@ -595,7 +595,7 @@ y = 81 um, so no group lies within 25 um of both ends, and group 7 at y =
 they are.
 
 ``eco/pin_edits.csv`` lists the 39 pin edits, one row a pin with its old and
-new net, on 22 nets (six of them new, three of them spare tie nets). The
+new net, on 22 nets (six of them new, four of them spare tie nets). The
 patched netlist is proved equal to the synthesis of the patched RTL by
 sign-off's ``equiv`` check. The count term is needed although a reset puts
 the state machine in ``IDLE``: the proof takes every state, and with only the
@@ -622,6 +622,9 @@ Keep term (``_0048_``,        154.3 to 69.9   68.1 to 68.1    ``spare_9_buf_1`` 
 ``_0049_``, ``net7856``,                                      keep term and ``rebuffer7856``
 new net)
 ``alive`` (``_04315_``)       790.3 to 76.1   19.9 to 40.6    none needed, hold rose
+``reset_n`` copy and the      184.9 to 132.1  63.7 to 64.5    none needed
+inverted keep term
+(``net11243``, ``net11375``)
 State machine's copies        181.1 to 491.8  91.4 to 76.8    ``spare_9_inv_3`` and
 (``_0050_``, new nets)                                        ``spare_8_inv_0`` as a delay
                                                               pair on ``outputs_done``

@@ -31,8 +31,10 @@ Spare                         Function                               Edits
 ============================  =====================================  ======
 
 The edits column gives the spare's own pins and the load pins moved to its
-output, 39 in all (``eco/pin_edits.csv``), on 22 nets: 6 new, 3 spare tie
-nets that lose loads, and 13 existing nets that gain or lose a pin.
+output. With the two state machine pins that move from the keep term's
+buffered net back to the old term (``u_control._0050_``) they make the 39
+edits of ``eco/pin_edits.csv``, on 22 nets: 6 new, 4 spare tie nets that
+lose loads, and 12 existing nets that gain or lose a pin.
 
 Two trials failed ``equiv`` before the list was right. With only the keep
 term changed, 64 bits of ``ACCUM_CYCLES`` and ``ARRAY_BEATS`` differed from
