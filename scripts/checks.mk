@@ -383,7 +383,7 @@ CHECK_SPARES_BAD := $(CHECKS)/spares-bad
 CHECK_SPARES_ECO_DEF := $(NPU_CLUSTER_ECO_DEF)
 
 # $(call spares_break,LEVEL,MODE,DEF) writes the case's DEF as $(CHECK_SPARES_BAD)/MODE.def
-spares_break = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) CASE_MODE=$(2) CASE_DEF=$(3) CASE_EDITS=$(NPU_CLUSTER_ECO_PIN_EDITS) \
+spares_break = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) CASE_MODE=$(2) CASE_DEF=$(3) CASE_EDITS=$(NPU_CLUSTER_ECO_EDITS) \
 	CASE_OUT=$(CHECK_SPARES_BAD)/$(2).def $(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl \
 	> $(CHECK_SPARES_BAD)/$(2)_case.log 2>&1 || \
 	{ echo "check-spares-bad: the $(2) case was not made, see $(CHECK_SPARES_BAD)/$(2)_case.log"; status=1; }
@@ -403,23 +403,23 @@ check-spares-bad:
 	$(call spares_bad_case,npu_cluster,clock_moved,$(CHECK_SPARES_BAD)/clock_moved.def,,FAIL farthest apb_clk register); \
 	eco_def=$(CHECK_SPARES_ECO_DEF); \
 	if [ ! -f $$eco_def ]; then \
-		echo "check-spares-bad: no $$eco_def, so the released top with $(NPU_CLUSTER_ECO_PIN_EDITS) applied stands in for it"; \
+		echo "check-spares-bad: no $$eco_def, so the released top with $(NPU_CLUSTER_ECO_EDITS) applied stands in for it"; \
 		$(call spares_break,npu_cluster,pin_edits,$(BUILD)/npu_cluster/final/npu_cluster.def); \
 		eco_def=$(CHECK_SPARES_BAD)/pin_edits.def; \
 	fi; \
 	if $(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$$eco_def SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def \
-		SPARES_USED=$(NPU_CLUSTER_ECO_PIN_EDITS) $(CHECK_SPARES) > $(CHECK_SPARES_BAD)/listed.log 2>&1; then \
+		SPARES_USED=$(NPU_CLUSTER_ECO_EDITS) $(CHECK_SPARES) > $(CHECK_SPARES_BAD)/listed.log 2>&1; then \
 		grep -F "used spares joined" $(CHECK_SPARES_BAD)/listed.log | cut -c1-160 | sed 's/^/  /'; \
-		echo "check-spares-bad: $$eco_def passes with $(NPU_CLUSTER_ECO_PIN_EDITS)"; \
+		echo "check-spares-bad: $$eco_def passes with $(NPU_CLUSTER_ECO_EDITS)"; \
 	else \
-		echo "check-spares-bad: $$eco_def fails with $(NPU_CLUSTER_ECO_PIN_EDITS), see $(CHECK_SPARES_BAD)/listed.log"; status=1; \
+		echo "check-spares-bad: $$eco_def fails with $(NPU_CLUSTER_ECO_EDITS), see $(CHECK_SPARES_BAD)/listed.log"; status=1; \
 	fi; \
 	$(call spares_bad_case,npu_cluster,list_missing,$$eco_def,,10 spare inputs not held by a tie cell); \
 	$(call spares_break,npu_cluster,used_tied,$$eco_def); \
-	$(call spares_bad_case,npu_cluster,used_tied,$(CHECK_SPARES_BAD)/used_tied.def,$(NPU_CLUSTER_ECO_PIN_EDITS),$(strip \
-		not as $(NPU_CLUSTER_ECO_PIN_EDITS) gives: spare_9_inv_0/A on spare_9_tie_0_low)); \
+	$(call spares_bad_case,npu_cluster,used_tied,$(CHECK_SPARES_BAD)/used_tied.def,$(NPU_CLUSTER_ECO_EDITS),$(strip \
+		not as $(NPU_CLUSTER_ECO_EDITS) gives: spare_9_inv_0/A on spare_9_tie_0_low)); \
 	$(call spares_break,npu_cluster,unused_joined,$$eco_def); \
-	$(call spares_bad_case,npu_cluster,unused_joined,$(CHECK_SPARES_BAD)/unused_joined.def,$(NPU_CLUSTER_ECO_PIN_EDITS),$(strip \
+	$(call spares_bad_case,npu_cluster,unused_joined,$(CHECK_SPARES_BAD)/unused_joined.def,$(NPU_CLUSTER_ECO_EDITS),$(strip \
 		not held by a tie cell: spare_9_nand2_0/A on u_control._0050_)); \
 	$(call checks_verdict,$@)
 
