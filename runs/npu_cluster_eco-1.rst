@@ -1,5 +1,5 @@
 Run npu_cluster_eco-1: metal-only ECO of release 2.0's top
-=========================================================
+==========================================================
 
 Release 2.1 closes finding E1 (design review) on release 2.0's signed-off
 top with a metal-only change: the counters hold through a core reset, clear

@@ -30,6 +30,38 @@ placed cells are shaded by unit:
 | Dark purple | SRAMs and partial-sum banks |
 | Grey | The top's glue logic, repair buffers and clock buffers |
 
+## Release 2.1
+
+Release 2.1 is commit `7061e22` (run `release-2.1`). It is release 2.0's tile
+and release 2.0's top changed by a metal-only ECO that closes the counters'
+read window at a core reset (design review, E1): `ACCUM_CYCLES`,
+`ARRAY_BEATS` and `SAT_COUNT` hold through a core reset, clear in the core's
+first cycle out of it, and read as 0 while `STATUS.CORE_RESET` is 1
+(Kamacite-NPU interfaces, Counters at a core reset). The change is `eco/rtl.patch` and
+`eco/bench.patch`, which make applies to a copy of `rtl/`, `tb/` and
+`model/`; those folders stay release 2.0's. Six spare cells carry the new
+logic through 39 pin edits on 22 nets (`eco/pin_edits.csv`; plan, Counters
+at a core reset), which the ECO stage applies by database calls and routes
+alone with every other net held (run `npu_cluster_eco-1`). The ECO's own
+sign-off configuration (`signoff/npu_cluster_eco.toml`) holds the result to
+release 2.0's top with a `[frozen]` table: no cell added, removed, moved or
+resized, fill included, no layer below M1 or above M7 changed, the pins and
+the outline kept, and exactly the 22 nets routed again. `make` hands off the
+ECO'd top beside release 2.0's tile; the pins, outlines and supplies are
+those of release 2.0 (integration notes, Changes in release 2.1).
+
+A `make signoff` from a clean checkout of `7061e22` with an empty build
+folder rebuilt release 2.0's tile and top (their final DEFs held to release
+2.0's by digest) and the ECO'd top as one command in 120 minutes, ended in
+`SIGNOFF PASS` for the tile (28), the base top (30) and the ECO'd top (31,
+its record compared), and passed the project's checks and the hand-off
+checks; the release runs of all three passed. The ECO'd top's DEF, netlist
+and SPEF equal the development build's byte for byte. It gains 2.4 ps of
+setup at SS (+19.8 ps) with hold unchanged (+9.7 ps), and 13 masks change
+(M1 to M7, V1 to V6; `make npu_cluster_eco-layers`). The ECO'd region, with
+the used spares and the rerouted nets, is drawn in
+`runs/npu_cluster_eco-1.png` (`make npu_cluster_eco-picture`).
+
 ## Release 2.0
 
 Release 2.0 is commit `de6fc49` (run `release-2.0`). A `make signoff` from
@@ -69,8 +101,8 @@ The top's global route still ends with 3 gcell edges one track over the
 reduced capacity, listed in `signoff/pending` (see Open).
 
 Releases 1.0 (commit `9a5241a`, run `release-1.0`), 1.1 (commit `fee798c`,
-run `release-1.1`) and 1.2 (commit `8230cb8`, run `release-1.2`) stay
-buildable from their commits.
+run `release-1.1`), 1.2 (commit `8230cb8`, run `release-1.2`) and 2.0
+(commit `de6fc49`, run `release-2.0`) stay buildable from their commits.
 
 ## Release 1.2
 
@@ -114,7 +146,8 @@ own key `npu_cluster-grt`, which the sign-off command does not judge.
 ## Figures
 
 Every figure comes from the sign-off of run `release-2.0` at `de6fc49` unless its row
-names another run. What is open is listed under Open below. Figures marked *estimate* rest on the SRAMs' typical-only timing view
+names another run. The top's rows that name run `release-2.1` are those of the ECO'd top, which
+release 2.1 hands off. What is open is listed under Open below. Figures marked *estimate* rest on the SRAMs' typical-only timing view
 (taken at SS and FF with a 10% derate) or on the macros' planned power.
 
 | Target | Specification | Measured | Run and commit |
@@ -128,25 +161,33 @@ names another run. What is open is listed under Open below. Figures marked *esti
 | Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.36% of gcells; M6 carries no signal (0%) | `release-2.0` at `de6fc49` |
 | Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` at `de6fc49` |
 | SLVT share | at most 25% per level | tile 0%, top 7.6% of the top's own cells (16.2% at release 1.2); TT leakage of the top's own cells 102.0 uW (194.6 uW) | `release-2.0` at `de6fc49` (`make vt-shares`) |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +17.4 ps (SS), hold +9.7 ps (FF); shift setup +119.2 ps (SS), hold +9.7 ps (FF) | `release-2.0` at `de6fc49` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +17.4 ps (SS), hold +9.5 ps (FF); shift setup +119.0 ps (SS), hold +9.5 ps (FF) | `release-2.0` at `de6fc49` |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +19.8 ps (SS), hold +9.7 ps (FF); shift setup +119.0 ps (SS), hold +9.7 ps (FF) | `release-2.1` at `7061e22` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +18.3 ps (SS), hold +9.5 ps (FF); shift setup +118.8 ps (SS), hold +9.5 ps (FF) | `release-2.1` at `7061e22` |
 | Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-2.0` at `de6fc49` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
 | Top global route | no overflow | 3 edges one track over the reduced capacity, all with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`) | `release-2.0` at `de6fc49` |
-| Top routing markers | none | 0 | `release-2.0` at `de6fc49` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 182.2 mW | `release-2.0` at `de6fc49` |
-| Top power at TT (*estimate*) | recorded | 182.2 mW | `release-2.0` at `de6fc49` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,402 synthesized, 67,013 placed with the spares | `release-2.0` at `de6fc49` |
+| Top routing markers | none | 0 | `release-2.1` at `7061e22` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 2.23%, VSS 1.62% at 182.2 mW | `release-2.1` at `7061e22` |
+| Top power at TT (*estimate*) | recorded | 182.2 mW | `release-2.1` at `7061e22` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,402 synthesized, 67,013 placed with the spares (49,477 in the synthesis of the patched RTL, which the ECO'd netlist is proved equal to) | `release-2.0` at `de6fc49`, `release-2.1` at `7061e22` |
 | Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-2.0` at `de6fc49` |
 | Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 37 groups (21.6 um, 0.88%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` |
+| Metal-only ECO of release 2.1 | no cell added, removed, moved or resized; wires on M1 to M7 only; the pin edits' nets alone routed again | 0, 0, 0, 0 cells; 22 nets rerouted; 13 masks changed (M1 to M7, V1 to V6); 6 spares used, every other spare as placed (`make npu_cluster_eco-check-spares`) | `release-2.1` at `7061e22` |
 | INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-2.0` at `de6fc49` (top bench `workload` run) |
 | INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-2.0` at `de6fc49` (top bench `workload` run) |
 | Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-2.0` at `de6fc49` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` |
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at both levels | `release-2.0` at `de6fc49` |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49`, `release-2.1` at `7061e22` (ECO'd top) |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at the tile, the base top and the ECO'd top | `release-2.1` at `7061e22` |
 
 ## Closed
 
+- Release 2.1 closes E1 by a metal-only ECO on release 2.0's top with six
+  spares: a read of the three counters at any point of a core reset returns
+  a defined whole word. The patched bench's window test fails on release
+  2.0's RTL and passes on the patched RTL and on the ECO'd netlist, and
+  catches nine hand mutants (run `npu_cluster_eco-bench-1`).
+- The spare check takes the pin edit list of a change that uses spares and
+  holds each used spare to its edits (design review, Q3).
 - Release 2.0 folds `SAT_COUNT` into the RTL, the top bench and the
   reference model, and retires release 1.2's ECO from main (design review,
   P3 and P5). The locked benches of release 1.2 pass on it unchanged.
@@ -200,10 +241,6 @@ names another run. What is open is listed under Open below. Figures marked *esti
 
 ## Open
 
-- A read of `SAT_COUNT`, `ACCUM_CYCLES` or `ARRAY_BEATS` sampled while a
-  core reset of an idle core has not yet reached `STATUS.CORE_RESET` is
-  undefined, a window that the specification now states and that no test
-  reaches (design review, E1).
 - The top's global route ends with 3 gcell edges one track over the
   reduced capacity with the spare cells (1 without them on the same flow, 0
   after the first route on two other placements), so the stage lets up to 3
@@ -212,14 +249,26 @@ names another run. What is open is listed under Open below. Figures marked *esti
   routing leaves no violation. Three attempts and their causes are in run
   `npu_cluster-grt-5`, the earlier ones in `npu_cluster-route-3` and
   `npu_cluster-route-4`.
+- Both clocks must run through a core reset for the counters' reads to be
+  defined (design review, U1); no bench assertion counts the clock edges
+  while `core_rst_n` is low, and a stopped `core_clk` during the reset is
+  not tested.
+- The ECO stage holds its base to release 2.0's final DEFs by their digests
+  (`eco/base.md5`), but not the tile's GDS, whose merge writes a date, so a
+  rebuilt tile GDS with other shapes under the same cell would reach the
+  ECO'd top's GDS unseen by the stage (design review, U2). Its route step
+  counts the router's markers but does not look for open pins, and its
+  scratch session has none of the route stage's steering obstructions; both
+  are left to sign-off's routing and DRC checks (design review, U4).
+- The window test reads each counter at every third `apb_clk` edge, with the
+  phase swept over 24 resets a run, on resets of an idle core; a reset in
+  the middle of a layer is checked only by the reads after it, and
+  `ACCUM_CYCLES` and `ARRAY_BEATS` are equal in every reset that it checks
+  (run `npu_cluster_eco-bench-1`).
 - The top's shift-mode setup slack at SS fell from +513.9 ps to +119.2 ps,
   because the global route stage's shift-mode repair now mends only failing
   paths and no longer sizes up the functional paths, which have 10 ns in
   that mode. It is no limit.
-- `make npu_cluster_eco-check-spares` holds the ECO'd top's final DEF to
-  the spare rules with the pin edit list of release 2.1, but fails until the
-  ECO stage writes that DEF. Until then the spare check's bad cases run on
-  the released top with the pin edits applied (design review, Q3).
 - The router's repair warns about the spares' tie outputs in every round
   (148 at the top and 36 at the tile); the warnings change nothing.
 - The top's tree builder gives trees of very different size for nearly the
@@ -271,10 +320,14 @@ sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 | `make npu_cluster-final` | The top through clock tree, global and detailed routing, the ECO stage, fill and GDS |
 | `make npu_cluster-draws` | Other placements of the top (`DRAW_SEEDS`, default 2 and 3) through the global route |
 | `make checks` | The project's own checks: scan shift, four-state reset, flat timing, the worst paths, the tile views against flat timing at the tiles' pins and the spare cells, each with its bad cases |
+| `make npu_cluster_eco-final` | Release 2.1's metal-only ECO on the final top: the pin edits, the route of the changed nets alone, the final database, netlist, SPEF and GDS in `build/npu_cluster_eco` |
+| `make npu_cluster_eco-signoff` | The ECO'd top's sign-off with its frozen table and goals, then its scan shift, four-state reset, flat timing, floorplan and spare checks and its worst paths |
 | `make npu_cluster_eco-check-spares` | The spare cells of the ECO'd top, with the spares that its pin edit list uses (plan, Spare cells) |
+| `make npu_cluster_eco-mutants` | The hand mutants of the ECO's logic, each of which the patched bench must fail, with `make npu_cluster_eco-mutants-bad` |
+| `make npu_cluster_eco-picture`, `make npu_cluster_eco-layers` | The ECO'd region's picture with the used spares and rerouted nets, and the GDS layers that differ from release 2.0 |
 | `make handoff-timing` | Each level's final netlist and SPEF timed with the hand-off SDCs against the project's constraints |
 | `make worst-paths LEVEL=npu_cluster SIGNOFF_DIR=DIR` | The ten worst setup paths at SS and five worst hold paths at FF of each mode in a sign-off folder |
 | `make vt-shares` | The cells, area and TT leakage of each threshold-voltage flavour in every stage's DEF of both levels, with `make vt-shares-bad` for its refused inputs |
-| `make signoff` | Every level from a clean checkout to GDS, the floorplan check on every stage of the top, then the sign-off command on the tile and the top, the project's own checks, and the hand-off with its checks and timing |
+| `make signoff` | Every level from a clean checkout to GDS and the ECO'd top, the floorplan check on every stage of the top, then the sign-off command on the tile, the top and the ECO'd top, the project's own checks, and the hand-off with its checks and timing |
 
 Results go to `build/`, which you can make a link to a cache folder.
