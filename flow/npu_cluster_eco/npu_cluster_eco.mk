@@ -136,19 +136,13 @@ npu_cluster_eco-stage-bad: $(NPU_CLUSTER_ECO)/route/scratch.def
 	@status=0; \
 	cp $(BUILD)/mac_tile/final/mac_tile.def $(NPU_CLUSTER_ECO_BAD)/mac_tile/final/; \
 	python3 tests/cases/eco_base_moved_cell.py $(NPU_CLUSTER)/final/npu_cluster.def $(NPU_CLUSTER_ECO_BAD)/npu_cluster/final/npu_cluster.def || status=1; \
-	if $(call eco_base_check,$(NPU_CLUSTER_ECO_BAD)) > $(NPU_CLUSTER_ECO_BAD)/base.log 2>&1; then \
-		echo "npu_cluster_eco-stage-bad: the base with a moved cell passed"; status=1; \
-	elif grep -q "^npu_cluster/final/npu_cluster.def: FAILED" $(NPU_CLUSTER_ECO_BAD)/base.log; then \
-		echo "  refused: $$(grep FAILED $(NPU_CLUSTER_ECO_BAD)/base.log | head -1)"; \
-	else echo "npu_cluster_eco-stage-bad: the base check failed for another reason, see $(NPU_CLUSTER_ECO_BAD)/base.log"; status=1; fi; \
+	$(call refused_case,$@,moved_cell,$(call eco_base_check,$(NPU_CLUSTER_ECO_BAD)),$(NPU_CLUSTER_ECO_BAD)/base.log,$(strip \
+		npu_cluster/final/npu_cluster.def: FAILED)); \
 	sed '0,/^    - via1_/s/^    - via1_/    - renamed_via1_/' $(NPU_CLUSTER_ECO)/route/scratch.def > $(NPU_CLUSTER_ECO_BAD)/scratch.def; \
-	if python3 flow/npu_cluster_eco/splice.py $(NPU_CLUSTER_ECO)/edit/npu_cluster.def $(NPU_CLUSTER_ECO_BAD)/scratch.def \
-		$(NPU_CLUSTER_ECO)/edit/nets.txt $(NPU_CLUSTER_ECO_BAD)/spliced.def > $(NPU_CLUSTER_ECO_BAD)/splice.log 2>&1; then \
-		echo "npu_cluster_eco-stage-bad: the scratch layout with a via of its own was spliced"; status=1; \
-	elif grep -q "VIAS sections .* differ" $(NPU_CLUSTER_ECO_BAD)/splice.log; then \
-		echo "  refused: $$(tail -1 $(NPU_CLUSTER_ECO_BAD)/splice.log)"; \
-	else echo "npu_cluster_eco-stage-bad: the splice failed for another reason, see $(NPU_CLUSTER_ECO_BAD)/splice.log"; status=1; fi; \
-	if [ $$status = 0 ]; then echo "npu_cluster_eco-stage-bad: PASS"; else echo "npu_cluster_eco-stage-bad: FAIL"; fi; exit $$status
+	$(call refused_case,$@,renamed_via,python3 flow/npu_cluster_eco/splice.py $(NPU_CLUSTER_ECO)/edit/npu_cluster.def \
+		$(NPU_CLUSTER_ECO_BAD)/scratch.def $(NPU_CLUSTER_ECO)/edit/nets.txt $(NPU_CLUSTER_ECO_BAD)/spliced.def,$(NPU_CLUSTER_ECO_BAD)/splice.log,$(strip \
+		the VIAS sections of $(NPU_CLUSTER_ECO)/edit/npu_cluster.def and $(NPU_CLUSTER_ECO_BAD)/scratch.def differ)); \
+	$(call checks_verdict,$@)
 
 .PHONY: npu_cluster_eco-stage-bad
 
