@@ -546,8 +546,134 @@ package npu_cluster_model_pkg;
       return longint'(blocks) * fills * passes() * pixels();
     endfunction
 
+    // ACCUM_CYCLES where the specification fixes it. A block of one pixel, one pass and one fill sends a single
+    // beat, which is both its first and its last, so it counts one cycle. Elsewhere the count depends on the
+    // schedule and -1 is returned.
+    function longint accum_cycles();
+      if (kind != KIND_CONVOLUTION)
+        return 0;
+      if (pixels() == 1 && passes() == 1 && fills == 1)
+        return blocks;
+      return -1;
+    endfunction
+
     function int macs_per_beat(input int rows);
       return act_int13 ? 8 * rows : 16 * rows;
+    endfunction
+  endclass
+
+  // Counters around a core reset of the idle core
+
+  localparam int COUNTERS = 3;
+  localparam int COUNTER_ACCUM_CYCLES = 0;
+  localparam int COUNTER_ARRAY_BEATS = 1;
+  localparam int COUNTER_SAT_COUNT = 2;
+
+  function automatic logic [11:0] counter_address(input int counter);
+    case (counter)
+      COUNTER_ACCUM_CYCLES: return ADDR_ACCUM_CYCLES;
+      COUNTER_ARRAY_BEATS: return ADDR_ARRAY_BEATS;
+      default: return ADDR_SAT_COUNT;
+    endcase
+  endfunction
+
+  function automatic string counter_name(input int counter);
+    case (counter)
+      COUNTER_ACCUM_CYCLES: return "ACCUM_CYCLES";
+      COUNTER_ARRAY_BEATS: return "ARRAY_BEATS";
+      default: return "SAT_COUNT";
+    endcase
+  endfunction
+
+  // What an access sampled at a given time reads, from the times of the core reset and the two clocks' edges.
+  // The core's logic enters reset at the third core_clk edge after core_rst_n falls and leaves it at the fifth
+  // after it rises, where alive falls and rises. The APB side takes alive through two flops, so CORE_RESET
+  // changes for an access sampled at the third apb_clk edge after alive. The counters hold through the reset
+  // and clear at the edge where alive rises, and a read sampled while CORE_RESET is 1 returns 0.
+  class core_reset_reads;
+    real core_edge_ns;
+    real core_period_ns;
+    real apb_edge_ns;
+    real apb_period_ns;
+    real fall_ns;
+    real rise_ns;
+    longint held[COUNTERS];
+
+    function new(input real core_edge, input real core_period, input real apb_edge, input real apb_period);
+      core_edge_ns = core_edge;
+      core_period_ns = core_period;
+      apb_edge_ns = apb_edge;
+      apb_period_ns = apb_period;
+    endfunction
+
+    // Rising edges strictly after a time. Times are whole picoseconds, so half of one absorbs rounding.
+    function real edge_after(input real reference_ns, input real period, input real time_ns, input int count);
+      return reference_ns + period * ($floor((time_ns - reference_ns + 0.0005) / period) + count);
+    endfunction
+
+    function real core_edge_after(input real time_ns, input int count);
+      return edge_after(core_edge_ns, core_period_ns, time_ns, count);
+    endfunction
+
+    function real apb_edge_after(input real time_ns, input int count);
+      return edge_after(apb_edge_ns, apb_period_ns, time_ns, count);
+    endfunction
+
+    function real alive_fall_ns();
+      return core_edge_after(fall_ns, 3);
+    endfunction
+
+    function real alive_rise_ns();
+      return core_edge_after(rise_ns, 5);
+    endfunction
+
+    function real core_reset_set_ns();
+      return apb_edge_after(alive_fall_ns(), 3);
+    endfunction
+
+    function real core_reset_clear_ns();
+      return apb_edge_after(alive_rise_ns(), 3);
+    endfunction
+
+    // Distance of an event from the nearest edge that samples it
+    function real edge_distance(input real reference_ns, input real period, input real time_ns);
+      real next;
+      real previous;
+
+      next = edge_after(reference_ns, period, time_ns, 1);
+      previous = next - period;
+      return (next - time_ns < time_ns - previous) ? next - time_ns : time_ns - previous;
+    endfunction
+
+    // The outcome is not defined where two of these edges meet
+    function real margin_ns();
+      real margin;
+      real distance;
+
+      margin = edge_distance(core_edge_ns, core_period_ns, fall_ns);
+      distance = edge_distance(core_edge_ns, core_period_ns, rise_ns);
+      if (distance < margin)
+        margin = distance;
+      distance = edge_distance(apb_edge_ns, apb_period_ns, alive_fall_ns());
+      if (distance < margin)
+        margin = distance;
+      distance = edge_distance(apb_edge_ns, apb_period_ns, alive_rise_ns());
+      if (distance < margin)
+        margin = distance;
+      return margin;
+    endfunction
+
+    function bit core_reset_read(input real sample_ns);
+      return sample_ns > core_reset_set_ns() - 0.0005 && sample_ns < core_reset_clear_ns() - 0.0005;
+    endfunction
+
+    // The count as the core holds it, and as a read returns it
+    function longint counter_value(input int counter, input real sample_ns);
+      return sample_ns < alive_rise_ns() - 0.0005 ? held[counter] : 0;
+    endfunction
+
+    function longint counter_read(input int counter, input real sample_ns);
+      return core_reset_read(sample_ns) ? 0 : counter_value(counter, sample_ns);
     endfunction
   endclass
 

@@ -267,15 +267,15 @@ module apb_registers #(
   assign status_value = {23'd0, core_reset, 2'd0, error_code, 1'b0, error, done, busy};
 
   // The counters are read directly from the core. They are frozen while
-  // BUSY is 0, and while it is 1 the read returns 0 so that no moving value
-  // is sampled.
+  // BUSY and CORE_RESET are 0, and while either is 1 the read returns 0 so
+  // that no moving value is sampled.
   always_comb begin
     case (index)
       INDEX_STATUS:       read_value = status_value;
       INDEX_IRQ_ENABLE:   read_value = {30'd0, irq_enable};
       INDEX_CONFIG:       read_value = 32'(ROWS);
-      INDEX_ACCUM_CYCLES: read_value = busy ? 32'd0 : accum_cycles;
-      INDEX_ARRAY_BEATS:  read_value = busy ? 32'd0 : array_beats;
+      INDEX_ACCUM_CYCLES: read_value = (busy | core_reset) ? 32'd0 : accum_cycles;
+      INDEX_ARRAY_BEATS:  read_value = (busy | core_reset) ? 32'd0 : array_beats;
       INDEX_LAYER_MODE:   read_value = {24'd0, layer_mode};
       INDEX_BLOCK_SHAPE:  read_value = {12'd0, block_shape};
       INDEX_BLOCK_COUNT:  read_value = block_count;
@@ -298,7 +298,7 @@ module apb_registers #(
       saturation_value <= 32'd0;
     end else begin
       saturation_read <= access & ~pwrite & (index == INDEX_SAT_COUNT);
-      saturation_value <= (access & ~pwrite & ~busy & (index == INDEX_SAT_COUNT)) ? saturation_count : 32'd0;
+      saturation_value <= (access & ~pwrite & ~busy & ~core_reset & (index == INDEX_SAT_COUNT)) ? saturation_count : 32'd0;
     end
   end
 

@@ -251,12 +251,13 @@ module layer_control (
   end
 
   // Count the array's cycles and beats
+  // The counts hold through a core reset and clear in the core's first cycle
+  // out of it, while alive is still 0. The APB side reads them as 0 until it
+  // has seen alive rise, so a read never meets a count that is changing.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
-      accum_cycles <= 32'd0;
-      array_beats <= 32'd0;
-      accumulating <= 1'b0;
-    end else if (take) begin
+      // Hold
+    end else if (!alive | take) begin
       accum_cycles <= 32'd0;
       array_beats <= 32'd0;
       accumulating <= 1'b0;
@@ -276,10 +277,10 @@ module layer_control (
   end
 
   // Count the clipped outputs of the layer
+  // The vector engine's count of clipped outputs clears with the core reset,
+  // so the total holds through it and clears with the other counts.
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      saturation_count <= 32'd0;
-    end else if (take) begin
+    if (reset_n & (!alive | take)) begin
       saturation_count <= 32'd0;
     end else begin
       saturation_count <= saturation_count + 32'(clipped_count);
