@@ -15,7 +15,7 @@ help:
 	@echo "  mac_tile-synth mac_tile-floorplan mac_tile-place mac_tile-picture"
 	@echo "  mac_tile-check-floorplan mac_tile-check-floorplan-bad mac_tile-equiv mac_tile-early mac_tile"
 	@echo "  mac_tile-cts mac_tile-grt mac_tile-route mac_tile-final mac_tile-final-picture mac_tile-views"
-	@echo "  mac_tile-checks mac_tile-checks-bad mac_tile-check-congestion-bad mac_tile-signoff"
+	@echo "  mac_tile-checks mac_tile-checks-bad mac_tile-check-congestion-bad mac_tile-check-digests mac_tile-check-digests-bad mac_tile-signoff"
 	@echo "  npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps"
 	@echo "  npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-early npu_cluster"
 	@echo "  npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-final npu_cluster-final-picture npu_cluster-floorplan-picture npu_cluster-views"

@@ -46,7 +46,8 @@ $(NPU_CLUSTER)/synth/npu_cluster.v: $(NPU_CLUSTER_SYNTH_KEY) $(NPU_CLUSTER_TILE_
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Floorplan, power grid, pins and scan flops
-$(NPU_CLUSTER)/floorplan/npu_cluster.odb: $(NPU_CLUSTER)/synth/npu_cluster.v $(NPU_CLUSTER_FLOORPLAN_KEY) $(NPU_CLUSTER_TILE_FILES)
+# The tile's digest check is order-only, so it runs first every time but redoes nothing by itself.
+$(NPU_CLUSTER)/floorplan/npu_cluster.odb: $(NPU_CLUSTER)/synth/npu_cluster.v $(NPU_CLUSTER_FLOORPLAN_KEY) $(NPU_CLUSTER_TILE_FILES) | mac_tile-check-digests
 	@$(call logged,$(@D)/floorplan.log,$(NPU_CLUSTER_TILE_VIEWS) STAGE_IN=$< STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/floorplan.tcl)
 	@cat $(@D)/summary.txt
 

@@ -135,7 +135,8 @@ npu_cluster_eco-stage-bad: $(NPU_CLUSTER_ECO)/route/scratch.def
 	@rm -rf $(NPU_CLUSTER_ECO_BAD) && mkdir -p $(NPU_CLUSTER_ECO_BAD)/mac_tile/final $(NPU_CLUSTER_ECO_BAD)/npu_cluster/final
 	@status=0; \
 	cp $(BUILD)/mac_tile/final/mac_tile.def $(NPU_CLUSTER_ECO_BAD)/mac_tile/final/; \
-	python3 tests/cases/eco_base_moved_cell.py $(NPU_CLUSTER)/final/npu_cluster.def $(NPU_CLUSTER_ECO_BAD)/npu_cluster/final/npu_cluster.def || status=1; \
+	python3 tests/cases/moved_cell.py --def $(NPU_CLUSTER)/final/npu_cluster.def --cell spare_0_inv_0 \
+		--out $(NPU_CLUSTER_ECO_BAD)/npu_cluster/final/npu_cluster.def || status=1; \
 	$(call refused_case,$@,moved_cell,$(call eco_base_check,$(NPU_CLUSTER_ECO_BAD)),$(NPU_CLUSTER_ECO_BAD)/base.log,$(strip \
 		npu_cluster/final/npu_cluster.def: FAILED)); \
 	sed '0,/^    - via1_/s/^    - via1_/    - renamed_via1_/' $(NPU_CLUSTER_ECO)/route/scratch.def > $(NPU_CLUSTER_ECO_BAD)/scratch.def; \
