@@ -96,14 +96,14 @@ reason = "the error code is set before the error level and stays until a core re
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.accum_cycles", "u_control.array_beats"]
-gated_by = ["u_apb.u_sync_busy.stage_2"]
-reason = "the counters are frozen while the core is not busy, and a read returns them only while the synchronized busy level is low"
+gated_by = ["u_apb.u_sync_busy.stage_2", "u_apb.u_sync_alive.stage_2"]
+reason = "the counters are frozen while the core is neither busy nor in reset, hold through a core reset and clear as alive rises, and a read returns them only while the synchronized busy level is low and the synchronized alive level is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.saturation_count"]
-gated_by = ["u_apb.u_sync_busy.stage_2"]
-reason = "SAT_COUNT is frozen while the core is not busy, and its read register loads it only while the synchronized busy level is low"
+gated_by = ["u_apb.u_sync_busy.stage_2", "u_apb.u_sync_alive.stage_2"]
+reason = "SAT_COUNT is frozen while the core is neither busy nor in reset, holds through a core reset and clears as alive rises, and its read register loads it only while the synchronized busy level is low and the synchronized alive level is high"
 
 # Unread inputs
 [[allow]]
