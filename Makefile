@@ -53,7 +53,6 @@ corner_timing = for mode in func shift; do for corner in ss ff; do \
 include tools/tools.mk
 include flow/mac_tile/mac_tile.mk
 include flow/npu_cluster/npu_cluster.mk
-include flow/npu_cluster_eco/npu_cluster_eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include ci.mk

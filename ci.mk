@@ -13,10 +13,6 @@ ci-bench-mac_tile:
 ci-bench-npu_cluster:
 	$(call function_checks,npu_cluster,lock$(comma)design$(comma)bench)
 
-# The ECO configuration's function checks, on the copy of the sources with the ECO's patches applied
-ci-bench-npu_cluster_eco: npu_cluster_eco-source
-	$(call function_checks,npu_cluster_eco,lock$(comma)design$(comma)bench)
-
 ci-coverage-mac_tile:
 	$(call function_checks,mac_tile,coverage)
 
@@ -37,14 +33,13 @@ ci-tile-flow: mac_tile mac_tile-check-floorplan-bad mac_tile-equiv
 # on the placed DEF, and see the digest check refuse a tile with one cell moved
 ci-top-early: npu_cluster-early mac_tile-check-digests-bad
 
-test: ci-bench-mac_tile ci-bench-npu_cluster ci-bench-npu_cluster_eco ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
-	@echo "landing: 9 passed, 0 failed"
+test: ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
+	@echo "landing: 8 passed, 0 failed"
 
-.PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-bench-npu_cluster_eco ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
+.PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
 
-# Rebuild every level to GDS, the ECO'd top included, run the whole sign-off of each, tile first, hold the
-# final tile to release 2.0's digests, run the project's own checks, and collect, check and time the
-# hand-off of the tile and the ECO'd top
-signoff: mac_tile-signoff mac_tile-check-digests mac_tile-check-digests-bad npu_cluster-signoff npu_cluster_eco-signoff checks handoff handoff-check-bad handoff-timing handoff-timing-bad
+# Rebuild every level to GDS, run the whole sign-off of each, tile first, hold the final tile to release
+# 2.0's digests, run the project's own checks, and collect, check and time the hand-off of both levels
+signoff: mac_tile-signoff mac_tile-check-digests mac_tile-check-digests-bad npu_cluster-signoff checks handoff handoff-check-bad handoff-timing handoff-timing-bad
 
 .PHONY: signoff

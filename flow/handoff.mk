@@ -8,26 +8,19 @@ HANDOFF_SDC_CORNERS := ss ff
 # Top abstract and timing views, each corner in its own session, on the final database and its SPEF
 # The tile's TT view is read only here, so it is an order-only prerequisite, and the key follows its content.
 NPU_CLUSTER_VIEWS_KEY := $(call content_key,npu_cluster-views,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) $(NPU_CLUSTER_TILE_LIB_TT) flow/npu_cluster/abstract.tcl,$(TOOL_VERSIONS))
-# $(call top_views_rules,BUILD FOLDER)
-define top_views_rules
-$(1)/views/npu_cluster_%.lib: $(1)/final/npu_cluster.sum $$(NPU_CLUSTER_VIEWS_KEY) | $$(NPU_CLUSTER_TILE_LIB_TT)
-	@$$(call logged,$$(@D)/views_$$*.log,$$(NPU_CLUSTER_TILE_VIEWS) TILE_LIB_TT=$$(NPU_CLUSTER_TILE_LIB_TT) VIEW_CORNER=$$* STAGE_IN=$(1)/final/npu_cluster.odb STAGE_OUT=$$(@D) $$(PNR_CMD) flow/npu_cluster/abstract.tcl)
-	@grep "^views:" $$(@D)/views_$$*.log
-
-$(1)/views/npu_cluster.lef: $(1)/views/npu_cluster_ss.lib
-endef
-
-# The base top's views, and those of the ECO'd top, which release 2.1 hands off
 NPU_CLUSTER_VIEWS := $(NPU_CLUSTER)/views/npu_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(NPU_CLUSTER)/views/npu_cluster_$(corner).lib)
-NPU_CLUSTER_ECO_VIEWS := $(NPU_CLUSTER_ECO)/views/npu_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(NPU_CLUSTER_ECO)/views/npu_cluster_$(corner).lib)
-$(eval $(call top_views_rules,$(NPU_CLUSTER)))
-$(eval $(call top_views_rules,$(NPU_CLUSTER_ECO)))
+
+$(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_VIEWS_KEY) | $(NPU_CLUSTER_TILE_LIB_TT)
+	@$(call logged,$(@D)/views_$*.log,$(NPU_CLUSTER_TILE_VIEWS) TILE_LIB_TT=$(NPU_CLUSTER_TILE_LIB_TT) VIEW_CORNER=$* STAGE_IN=$(NPU_CLUSTER)/final/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/abstract.tcl)
+	@grep "^views:" $(@D)/views_$*.log
+
+$(NPU_CLUSTER)/views/npu_cluster.lef: $(NPU_CLUSTER)/views/npu_cluster_ss.lib
 
 # Keep the views that the hand-off copies
 # make deletes a file that only pattern rules reach as an intermediate after the copy, as it deleted
 # the views of release 1.2's ECO build, and writes it again at the next make handoff. The views stay
 # here whichever rules reach them.
-.NOTINTERMEDIATE: $(MAC_TILE_VIEWS) $(NPU_CLUSTER_VIEWS) $(NPU_CLUSTER_ECO_VIEWS)
+.NOTINTERMEDIATE: $(MAC_TILE_VIEWS) $(NPU_CLUSTER_VIEWS)
 
 # Timing set-up of the hand-off constraints
 # Each level's SDC is read as sign-off reads it, at SS and at FF on the final netlist and SPEF, and the
@@ -60,9 +53,8 @@ $(HANDOFF_SEQUENTIAL): scripts/clock_gate_liberty.py
 
 # Collect a level's files from its stage results
 # The netlist and SPEF come out of the final stage beside its database, so they follow its content sum.
-# The top is handed off from its ECO'd build, which release 2.1 makes on release 2.0's top.
 mac_tile_HANDOFF_BUILD := $(BUILD)/mac_tile
-npu_cluster_HANDOFF_BUILD := $(NPU_CLUSTER_ECO)
+npu_cluster_HANDOFF_BUILD := $(NPU_CLUSTER)
 
 # $(call handoff_rules,LEVEL)
 define handoff_rules
