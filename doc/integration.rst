@@ -60,11 +60,12 @@ netlist, without the SPEF, with an M4 rectangle 0.5 um past the east edge of
 the GDS, and with the two SDC cases below, and each of them must fail.
 
 Both levels of release 2.0 are built from the RTL and signed off in run
-``release-2.0``. Release 2.1 hands off release 2.0's tile and the top of
-release 2.0 changed by a metal-only ECO, which ``make`` collects from
-``build/npu_cluster_eco`` and which the ECO's own sign-off configuration
-judges. In release 1.2 the top's hand-off also came from an ECO'd database
-(run ``npu_cluster-eco-1``).
+``release-2.0``. Release 2.1 handed off release 2.0's tile and the top of
+release 2.0 changed by a metal-only ECO, which the ECO's own sign-off
+configuration judged. In release 1.2 the top's hand-off also came from an
+ECO'd database (run ``npu_cluster-eco-1``). From release 3.0 on, the change
+of release 2.1 is in the RTL, and ``make`` collects the top from its own
+build (``build/npu_cluster``) again.
 
 Changes in release 2.1
 ----------------------

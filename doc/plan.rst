@@ -394,7 +394,7 @@ change first. A DEF carries no ``dont_touch``, so a change made from a DEF
 must set it again on the spares that it leaves unused.
 
 A change that puts spares to use lists every pin that it moves, one row a
-pin with the columns ``instance,pin,old_net,new_net`` (``eco/pin_edits.csv``).
+pin with the columns ``instance,pin,old_net,new_net``.
 The old net of a spare output that had no net is left empty. Give that list
 to ``make check-spares`` as ``SPARES_USED``, with one level in
 ``CHECK_SPARES_LEVELS`` and its DEFs in ``SPARES_DEF`` and
@@ -413,8 +413,7 @@ mix, reach and share rules count the used spares as placed spares, because
 they state what the release placed and a metal-only change neither adds nor
 removes a cell. The check reports how many are used and which cells of the
 mix each group has left unused (after the pin edits of release 2.1, group 9
-has no unused ``OAI21x1``). ``make npu_cluster_eco-check-spares`` runs the
-check on the ECO'd top with its list.
+had no unused ``OAI21x1``).
 
 Area
 ~~~~
@@ -504,10 +503,10 @@ Counters at a core reset
 
 Release 2.1 changes how ``ACCUM_CYCLES``, ``ARRAY_BEATS`` and ``SAT_COUNT``
 behave at a core reset, so that an APB read never samples a counter while it
-changes (design review, E1). The change is made on release 2.0's signed-off
-top in the metal layers alone, with its spare cells. The RTL change is
-``eco/rtl.patch``, which make applies to a copy of ``rtl/``. ``rtl/`` itself
-stays release 2.0's.
+changes (design review, E1). Release 2.1 made the change on release 2.0's
+signed-off top in the metal layers alone, with its spare cells, and kept the
+RTL change as a patch. From release 3.0 on the change is part of ``rtl/``,
+and the top is synthesized and laid out from it.
 
 Behaviour
 ~~~~~~~~~
@@ -594,10 +593,10 @@ y = 81 um, so no group lies within 25 um of both ends, and group 7 at y =
 118 um takes the middle. No spare flop is used, so the scan chains stay as
 they are.
 
-``eco/pin_edits.csv`` lists the 39 pin edits, one row a pin with its old and
-new net, on 22 nets (six of them new, four of them spare tie nets). The
-patched netlist is proved equal to the synthesis of the patched RTL by
-sign-off's ``equiv`` check. The count term is needed although a reset puts
+Release 2.1's list (``eco/pin_edits.csv`` at commit ``7061e22``) gives the
+39 pin edits, one row a pin with its old and new net, on 22 nets (six of
+them new, four of them spare tie nets). The patched netlist was proved equal
+to the synthesis of the patched RTL by sign-off's ``equiv`` check. The count term is needed although a reset puts
 the state machine in ``IDLE``: the proof takes every state, and with only the
 keep term changed (the first trial) 64 counter bits counted where the RTL
 clears them, with ``state`` at ``RUN`` in the first cycle out of reset. A
@@ -641,17 +640,10 @@ needed.
 The ECO stage
 ~~~~~~~~~~~~~
 
-``make npu_cluster_eco-final`` runs three steps on release 2.0's final top.
-The edit step applies the pin edits by database calls, checks each pin's old
-net first, clears ``dont_touch`` only on the spares and tie nets that it
-touches and sets it again, and takes the wires of the 22 nets. It uses no
-netlist import, legalization, repair or filler step. The route step reads
-the edited DEF in a scratch session, holds every other net as special wiring
-shape by shape (the min-area patches are read from the DEF, which the wire
-walk does not return), and routes the 22 nets alone on M2 to M7. The final
-step splices their routes into the edited DEF, so every other net's lines
-stay as they were, and writes the database, netlist, SPEF and GDS.
-``signoff/npu_cluster_eco.toml`` holds the result to release 2.0's final top
-with ``[frozen]``: the cells and every layer below M1 (``base_layers``), the
-pins and the outline, and every layer above M7 (``layers``, which names the
-layers that must stay unchanged).
+Release 2.1 made the change with a stage of its own on release 2.0's final
+top. It applied the pin edits by database calls, routed the 22 changed nets
+alone with every other net held as it was, and spliced their routes into the
+edited DEF. A sign-off configuration of its own held the result to release
+2.0's final top with ``[frozen]``. The stage and its configuration stay at
+commit ``7061e22``. From release 3.0 on, the change is in the RTL and make
+has no ECO stage.
