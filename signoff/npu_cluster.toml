@@ -7,6 +7,8 @@ patience = 3
 [vars]
 tile_views = "build/mac_tile/views"
 tile_final = "build/mac_tile/final"
+# make npu_cluster-signoff gives the same build's folder
+tile_signoff = "build/mac_tile/so_full"
 
 [files]
 synth = "build/npu_cluster/synth/npu_cluster.v"
@@ -28,7 +30,7 @@ name = "mac_tile"
 lef = "$tile_views/mac_tile.lef"
 gds = "$tile_final/mac_tile.gds"
 lib = { slow = "$tile_views/mac_tile_ss.lib", typical = "$tile_views/mac_tile_tt.lib", fast = "$tile_views/mac_tile_ff.lib" }
-report = "build/mac_tile/so_full/report.json"
+report = "$tile_signoff/report.json"
 
 # The kit's SRAMs, simulated by the project's models
 [[macro]]

@@ -183,8 +183,10 @@ mac_tile-checks-bad: $(MAC_TILE)/final/mac_tile.odb mac_tile-check-congestion-ba
 	@echo "check_cells refused too many SLVT cells and a half-empty core, as it must"
 
 # Whole sign-off of the final tile
+MAC_TILE_SIGNOFF := $(MAC_TILE)/so_full
+
 mac_tile-signoff: mac_tile-final mac_tile-views mac_tile-checks
-	$(SIGNOFF) run signoff/mac_tile.toml --out $(MAC_TILE)/so_full
+	$(SIGNOFF) run signoff/mac_tile.toml --out $(MAC_TILE_SIGNOFF)
 
 mac_tile-synth: $(MAC_TILE)/synth/mac_tile.v
 mac_tile-floorplan: $(MAC_TILE)/floorplan/mac_tile.odb

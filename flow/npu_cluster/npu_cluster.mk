@@ -115,10 +115,12 @@ $(NPU_CLUSTER_FLOORPLAN_PICTURE): $(NPU_CLUSTER)/final/npu_cluster.sum flow/npu_
 	@echo "picture: wrote $@"
 
 # Whole sign-off of the final top
-# The floorplan check runs on the layout of every stage from placement on here.
+# The floorplan check runs on the layout of every stage from placement on here. The top's levels check
+# reads the tile's sign-off report, so the tile's sign-off runs first in the same make, and its folder
+# is given to the configuration's tile_signoff.
 npu_cluster-signoff: $(NPU_CLUSTER)/final/npu_cluster.odb $(NPU_CLUSTER)/final/npu_cluster.gds $(NPU_CLUSTER_TILE_LIB_TT) \
-		npu_cluster-check-floorplan npu_cluster-check-stages npu_cluster-check-final npu_cluster-check-final-bad
-	$(SIGNOFF) run signoff/npu_cluster.toml --out $(NPU_CLUSTER)/so_full
+		npu_cluster-check-floorplan npu_cluster-check-stages npu_cluster-check-final npu_cluster-check-final-bad mac_tile-signoff
+	$(SIGNOFF) run signoff/npu_cluster.toml -D tile_signoff=$(MAC_TILE_SIGNOFF) --out $(NPU_CLUSTER)/so_full
 
 # Feed points of the bumps for the drop analysis, from the placed grid into the sign-off configuration
 npu_cluster-bumps: $(NPU_CLUSTER)/place/npu_cluster.odb
