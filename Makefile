@@ -34,6 +34,24 @@ content_key = $(shell mkdir -p $(BUILD)/keys && \
 	if cmp -s $(BUILD)/keys/$(1).new $(BUILD)/keys/$(1); then rm $(BUILD)/keys/$(1).new; \
 	else mv $(BUILD)/keys/$(1).new $(BUILD)/keys/$(1); fi; echo $(BUILD)/keys/$(1))
 
+# $(call product_key,NAME,FILES,WORDS) is the same key for a file list that holds build products, such
+# as the tile's views under the top. A rule writes it once FILES are made, not the parse. A sub-make
+# parses again after the products exist, so a key taken at parse time before they did would move in the
+# middle of a build and redo every stage behind it. The rule runs at every make, and the key's time
+# still moves only when its content does. Its lines also run under make -n, which then shows the
+# stages that the key would really redo.
+product_key = $(eval $(call product_key_rule,$(1),$(2),$(3)))$(BUILD)/keys/$(1)
+
+define product_key_rule
+$(BUILD)/keys/$(1): $(2) FORCE
+	+@mkdir -p $$(@D) && { md5sum $(2) 2>&1; echo '$(subst $$,$$$$,$(3))'; } | md5sum > $$@.new
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FORCE:
+
+.PHONY: FORCE
+
 # Run a stage's command with its output in a log, and show the end of the log if it fails
 # $(call logged,LOG,COMMAND)
 logged = mkdir -p $(dir $(1)) && echo "$(2)" > $(1) && ( $(2) ) >> $(1) 2>&1 || { tail -30 $(1); echo "failed: see $(1)"; exit 1; }

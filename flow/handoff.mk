@@ -7,7 +7,7 @@ HANDOFF_SDC_CORNERS := ss ff
 
 # Top abstract and timing views, each corner in its own session, on the final database and its SPEF
 # The tile's TT view is read only here, so it is an order-only prerequisite, and the key follows its content.
-NPU_CLUSTER_VIEWS_KEY := $(call content_key,npu_cluster-views,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) $(NPU_CLUSTER_TILE_LIB_TT) flow/npu_cluster/abstract.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_VIEWS_KEY := $(call product_key,npu_cluster-views,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) $(NPU_CLUSTER_TILE_LIB_TT) flow/npu_cluster/abstract.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_VIEWS := $(NPU_CLUSTER)/views/npu_cluster.lef $(foreach corner,$(HANDOFF_CORNERS),$(NPU_CLUSTER)/views/npu_cluster_$(corner).lib)
 
 $(NPU_CLUSTER)/views/npu_cluster_%.lib: $(NPU_CLUSTER)/final/npu_cluster.sum $(NPU_CLUSTER_VIEWS_KEY) | $(NPU_CLUSTER_TILE_LIB_TT)

@@ -19,16 +19,16 @@ NPU_CLUSTER_MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fak
 NPU_CLUSTER_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common/scan.tcl \
 	flow/npu_cluster/settings.tcl flow/npu_cluster/views.tcl flow/npu_cluster/geometry.tcl $(NPU_CLUSTER_SDC)
 
-NPU_CLUSTER_SYNTH_KEY := $(call content_key,npu_cluster-synth,$(NPU_CLUSTER_RTL) tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS),$(TOOL_VERSIONS) $(NPU_CLUSTER_RTL))
-NPU_CLUSTER_FLOORPLAN_KEY := $(call content_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_PLACE_KEY := $(call content_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl flow/npu_cluster/channels.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_SYNTH_KEY := $(call product_key,npu_cluster-synth,$(NPU_CLUSTER_RTL) tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS),$(TOOL_VERSIONS) $(NPU_CLUSTER_RTL))
+NPU_CLUSTER_FLOORPLAN_KEY := $(call product_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_PLACE_KEY := $(call product_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl flow/npu_cluster/channels.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_BACKEND := $(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/backend.tcl flow/npu_cluster/channels.tcl
-NPU_CLUSTER_CTS_KEY := $(call content_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
-NPU_CLUSTER_GRT_KEY := $(call content_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_ROUTE_KEY := $(call content_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/route.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
-NPU_CLUSTER_ECO_KEY := $(call content_key,npu_cluster-eco,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/eco.tcl constraints/npu_cluster_shift.sdc $(PNR_HOOKS),$(TOOL_VERSIONS) $(EXTRACT_VERSION))
-NPU_CLUSTER_FINAL_KEY := $(call content_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/final.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
-NPU_CLUSTER_GDS_KEY := $(call content_key,npu_cluster-gds,flow/npu_cluster/gds.py $(BUILD)/mac_tile/final/mac_tile.gds,$(shell python3 -c "import klayout; print(klayout.__version__)" 2>&1))
+NPU_CLUSTER_CTS_KEY := $(call product_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
+NPU_CLUSTER_GRT_KEY := $(call product_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_ROUTE_KEY := $(call product_key,npu_cluster-route,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/route.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+NPU_CLUSTER_ECO_KEY := $(call product_key,npu_cluster-eco,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/eco.tcl constraints/npu_cluster_shift.sdc $(PNR_HOOKS),$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+NPU_CLUSTER_FINAL_KEY := $(call product_key,npu_cluster-final,$(NPU_CLUSTER_BACKEND) $(EXTRACT_FILES) flow/common/final.tcl,$(TOOL_VERSIONS) $(EXTRACT_VERSION))
+NPU_CLUSTER_GDS_KEY := $(call product_key,npu_cluster-gds,flow/npu_cluster/gds.py $(BUILD)/mac_tile/final/mac_tile.gds,$(shell python3 -c "import klayout; print(klayout.__version__)" 2>&1))
 
 # Content sums of the stages' results, so that a stage run again to the same result redoes nothing after it
 $(NPU_CLUSTER)/%/npu_cluster.sum: $(NPU_CLUSTER)/%/npu_cluster.odb
