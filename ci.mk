@@ -38,8 +38,8 @@ test: ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-np
 
 .PHONY: test ci-bench-mac_tile ci-bench-npu_cluster ci-coverage-mac_tile ci-coverage-npu_cluster ci-mutants-mac_tile ci-mutants-npu_cluster ci-tile-flow ci-top-early
 
-# Rebuild every level to GDS, run the whole sign-off of each, tile first, hold the final tile to release
-# 2.0's digests, run the project's own checks, and collect, check and time the hand-off of both levels
-signoff: mac_tile-signoff mac_tile-check-digests mac_tile-check-digests-bad npu_cluster-signoff checks handoff handoff-check-bad handoff-timing handoff-timing-bad
+# Rebuild every level to GDS, hold the final tile to release 2.0's digests, run the whole sign-off of each
+# level, tile first, run the project's own checks, and collect, check and time the hand-off of both levels
+signoff: mac_tile-check-digests mac_tile-check-digests-bad mac_tile-signoff npu_cluster-signoff checks handoff handoff-check-bad handoff-timing handoff-timing-bad
 
 .PHONY: signoff
