@@ -142,7 +142,7 @@ mac_tile-check-digests: $(MAC_TILE)/final/mac_tile.sum
 	@status=0; \
 	$(call tile_digests_check,$(BUILD)) > $(MAC_TILE)/check/digests.log 2>&1 || status=1; \
 	sed 's/^/  /' $(MAC_TILE)/check/digests.log; \
-	[ $$status = 0 ] || echo "$@: the final tile is not release 2.0's, see $(MAC_TILE_DIGESTS)"; \
+	[ $$status = 0 ] || echo "$@: the final tile is not release 2.0's ($(MAC_TILE_DIGESTS)), which its layout repeats only at THREADS=8"; \
 	$(call checks_verdict,$@)
 
 # The check on a copy of the final tile with spare_0_inv_0 one site east, which must fail on the DEF
