@@ -376,16 +376,20 @@ check-spares:
 	$(call checks_verdict,$@)
 
 # Refused inputs: the tile's final DEF with spare group 1 taken out, and with one spare input on no net,
-# the top's with the APB side's spare flops clocked from core_clk, and the metal-only change's DEF with
-# a used spare's input back on its tie net, with an unused spare's input on logic, and without its list.
-# Where the change's DEF is not built yet, the released top with the pin edits applied stands in for it.
+# and the top's with the APB side's spare flops clocked from core_clk.
+# The used-spare cases run on the top's final DEF with one spare buffer put in front of a load of a
+# logic net near it. The case script finds both by query and writes the pin edit list and its choice
+# into the case folder, so the cases follow whatever top the build holds. The changed DEF must pass with
+# the list, and be refused without it, with the buffer's input back on its tie net, and with an unused
+# gate of its group joined to the buffer's net.
 CHECK_SPARES_BAD := $(CHECKS)/spares-bad
-CHECK_SPARES_ECO_DEF := $(NPU_CLUSTER_ECO_DEF)
+CHECK_SPARES_EDITS := $(CHECK_SPARES_BAD)/used_spares.csv
+CHECK_SPARES_CHOICE := $(CHECK_SPARES_BAD)/used_choice.txt
 
 # $(call spares_break,LEVEL,MODE,DEF) writes the case's DEF as $(CHECK_SPARES_BAD)/MODE.def
-spares_break = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) CASE_MODE=$(2) CASE_DEF=$(3) CASE_EDITS=$(NPU_CLUSTER_ECO_EDITS) \
-	CASE_OUT=$(CHECK_SPARES_BAD)/$(2).def $(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl \
-	> $(CHECK_SPARES_BAD)/$(2)_case.log 2>&1 || \
+spares_break = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) CASE_MODE=$(2) CASE_DEF=$(3) CASE_EDITS=$(CHECK_SPARES_EDITS) \
+	CASE_CHOICE=$(CHECK_SPARES_CHOICE) CASE_OUT=$(CHECK_SPARES_BAD)/$(2).def \
+	$(OPENROAD) -no_splash -no_init -exit tests/cases/check_spares_break.tcl > $(CHECK_SPARES_BAD)/$(2)_case.log 2>&1 || \
 	{ echo "check-spares-bad: the $(2) case was not made, see $(CHECK_SPARES_BAD)/$(2)_case.log"; status=1; }
 
 # $(call spares_bad_case,LEVEL,NAME,DEF,USED_LIST,REASON)
@@ -401,26 +405,36 @@ check-spares-bad:
 	$(call spares_bad_case,mac_tile,input_open,$(CHECK_SPARES_BAD)/input_open.def,,spare_1_nand2_0/B on no net); \
 	$(call spares_break,npu_cluster,clock_moved,$(BUILD)/npu_cluster/final/npu_cluster.def); \
 	$(call spares_bad_case,npu_cluster,clock_moved,$(CHECK_SPARES_BAD)/clock_moved.def,,FAIL farthest apb_clk register); \
-	eco_def=$(CHECK_SPARES_ECO_DEF); \
-	if [ ! -f $$eco_def ]; then \
-		echo "check-spares-bad: no $$eco_def, so the released top with $(NPU_CLUSTER_ECO_EDITS) applied stands in for it"; \
-		$(call spares_break,npu_cluster,pin_edits,$(BUILD)/npu_cluster/final/npu_cluster.def); \
-		eco_def=$(CHECK_SPARES_BAD)/pin_edits.def; \
-	fi; \
-	if $(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$$eco_def SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def \
-		SPARES_USED=$(NPU_CLUSTER_ECO_EDITS) $(CHECK_SPARES) > $(CHECK_SPARES_BAD)/listed.log 2>&1; then \
-		grep -F "used spares joined" $(CHECK_SPARES_BAD)/listed.log | cut -c1-160 | sed 's/^/  /'; \
-		echo "check-spares-bad: $$eco_def passes with $(NPU_CLUSTER_ECO_EDITS)"; \
+	rm -f $(CHECK_SPARES_EDITS) $(CHECK_SPARES_CHOICE) $(CHECK_SPARES_BAD)/used_chosen.def; \
+	$(call spares_break,npu_cluster,used_chosen,$(BUILD)/npu_cluster/final/npu_cluster.def); \
+	if [ -f $(CHECK_SPARES_CHOICE) ]; then \
+		grep '^case:' $(CHECK_SPARES_BAD)/used_chosen_case.log | sed 's/^/  /'; \
+		spare=$$(sed -n 's/^spare //p' $(CHECK_SPARES_CHOICE)); \
+		tie=$$(sed -n 's/^tie //p' $(CHECK_SPARES_CHOICE)); \
+		net=$$(sed -n 's/^net //p' $(CHECK_SPARES_CHOICE)); \
+		unused=$$(sed -n 's/^unused //p' $(CHECK_SPARES_CHOICE)); \
+		echo "check-spares-bad: listed case"; \
+		if $(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$(CHECK_SPARES_BAD)/used_chosen.def \
+			SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def SPARES_USED=$(CHECK_SPARES_EDITS) \
+			$(CHECK_SPARES) > $(CHECK_SPARES_BAD)/listed.log 2>&1; then \
+			grep -F -e "spares used by" -e "used spares joined" $(CHECK_SPARES_BAD)/listed.log | cut -c1-160 | sed 's/^/  /'; \
+			echo "check-spares-bad: the listed case passed as expected"; \
+		else \
+			echo "check-spares-bad: the listed case failed, see $(CHECK_SPARES_BAD)/listed.log"; status=1; \
+		fi; \
+		$(call spares_bad_case,npu_cluster,list_missing,$(CHECK_SPARES_BAD)/used_chosen.def,,$(strip \
+			1 spare inputs not held by a tie cell: $$spare/A on $$net)); \
+		$(call spares_break,npu_cluster,used_tied,$(CHECK_SPARES_BAD)/used_chosen.def); \
+		$(call spares_bad_case,npu_cluster,used_tied,$(CHECK_SPARES_BAD)/used_tied.def,$(CHECK_SPARES_EDITS),$(strip \
+			1 used spare pins not as $(CHECK_SPARES_EDITS) gives: $$spare/A on $$tie)); \
+		$(call spares_break,npu_cluster,unused_joined,$(CHECK_SPARES_BAD)/used_chosen.def); \
+		$(call spares_bad_case,npu_cluster,unused_joined,$(CHECK_SPARES_BAD)/unused_joined.def,$(CHECK_SPARES_EDITS),$(strip \
+			1 spare inputs not held by a tie cell: $$unused/A on $$net)); \
 	else \
-		echo "check-spares-bad: $$eco_def fails with $(NPU_CLUSTER_ECO_EDITS), see $(CHECK_SPARES_BAD)/listed.log"; status=1; \
+		grep -e '^case:' -e '^Error' $(CHECK_SPARES_BAD)/used_chosen_case.log | cut -c1-160 | sed 's/^/  /'; \
+		echo "check-spares-bad: no spare buffer and logic net chosen in the top's final DEF, so the used-spare cases cannot run"; \
+		status=1; \
 	fi; \
-	$(call spares_bad_case,npu_cluster,list_missing,$$eco_def,,10 spare inputs not held by a tie cell); \
-	$(call spares_break,npu_cluster,used_tied,$$eco_def); \
-	$(call spares_bad_case,npu_cluster,used_tied,$(CHECK_SPARES_BAD)/used_tied.def,$(NPU_CLUSTER_ECO_EDITS),$(strip \
-		not as $(NPU_CLUSTER_ECO_EDITS) gives: spare_9_inv_0/A on spare_9_tie_0_low)); \
-	$(call spares_break,npu_cluster,unused_joined,$$eco_def); \
-	$(call spares_bad_case,npu_cluster,unused_joined,$(CHECK_SPARES_BAD)/unused_joined.def,$(NPU_CLUSTER_ECO_EDITS),$(strip \
-		not held by a tie cell: spare_9_nand2_0/A on u_control._0050_)); \
 	$(call checks_verdict,$@)
 
 # All of them, each run to its end
