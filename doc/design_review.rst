@@ -251,10 +251,12 @@ reviewer who had no part in it, which added the rows from U1.
      - The check takes the change's pin edit list. It holds each listed
        spare pin to its new net, the used spares' other inputs to their tie
        nets, and every other spare to the rules of an unused one.
-     - ``make check-spares-bad`` on the released top with
-       ``eco/pin_edits.csv`` applied: it passes with the list, and fails
-       without it, with a used input back on its tie net, and with an
-       unused input on logic
+     - ``make check-spares-bad`` on the build's final top DEF, in which
+       the case script finds a spare buffer and a logic net near it and
+       puts the buffer in front of one load by a pin edit list of its
+       own. The DEF passes with the list, and fails without it, with the
+       buffer's input back on its tie net, and with an unused spare of the
+       group on the net
    * - Q4
      - The built spare results came from a version of the spare script that
        no commit held, and the spare check had not run on the top.
