@@ -394,8 +394,8 @@ change first. A DEF carries no ``dont_touch``, so a change made from a DEF
 must set it again on the spares that it leaves unused.
 
 A change that puts spares to use lists every pin that it moves, one row a
-pin with the columns ``instance,pin,old_net,new_net`` (``eco/pin_edits.csv``).
-The old net of a spare output that had no net is left empty. Give that list
+pin with the columns ``instance,pin,old_net,new_net``. The old net of a
+spare output that had no net is left empty. Give that list
 to ``make check-spares`` as ``SPARES_USED``, with one level in
 ``CHECK_SPARES_LEVELS`` and its DEFs in ``SPARES_DEF`` and
 ``SPARES_PLACED_DEF``, and the check holds each spare that the list names to
@@ -412,9 +412,13 @@ is held as unused, so a DEF in which a change has used spares fails. The
 mix, reach and share rules count the used spares as placed spares, because
 they state what the release placed and a metal-only change neither adds nor
 removes a cell. The check reports how many are used and which cells of the
-mix each group has left unused (after the pin edits of release 2.1, group 9
-has no unused ``OAI21x1``). ``make npu_cluster_eco-check-spares`` runs the
-check on the ECO'd top with its list.
+mix each group has left unused.
+
+``make check-spares-bad`` finds a spare buffer and a logic net driven near it
+in the top's final DEF, puts the buffer in front of one load of the net by a
+list of its own, and sees the check pass with the list. It must refuse the
+same DEF without the list, with the buffer's input back on its tie net, and
+with an unused spare of the group joined to the net.
 
 Area
 ~~~~
