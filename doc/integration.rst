@@ -59,12 +59,24 @@ tile's hand-off with the SS view in place of the FF one, with an empty
 netlist, without the SPEF, with an M4 rectangle 0.5 um past the east edge of
 the GDS, and with the two SDC cases below, and each of them must fail.
 
-Both levels of release 2.0 are built from the RTL and signed off in run
-``release-2.0``. Release 2.1 hands off release 2.0's tile and the top of
-release 2.0 changed by a metal-only ECO, which ``make`` collects from
-``build/npu_cluster_eco`` and which the ECO's own sign-off configuration
-judges. In release 1.2 the top's hand-off also came from an ECO'd database
-(run ``npu_cluster-eco-1``).
+Changes in release 3.0
+----------------------
+
+Release 3.0 lays out the top again from RTL that holds release 2.1's change
+to the counters, in place of release 2.1's metal-only ECO, so the top's
+netlist, SPEF, Liberty views and GDS are new, and every layer of the top's
+GDS has changed. The function is that of release 2.1, the counters at a
+core reset included (Kamacite-NPU interfaces, Counters at a core reset). The
+pins and their order, the outline, the supply pins and the bump sites are
+those of release 2.1, and the pin tables are unchanged byte for byte, so an
+integration of release 2.1 still holds. The tile and its views are those of
+release 2.0. The hand-off's top is again the flow's own final top, and no
+ECO'd database is handed off.
+
+.. Outline spaces of release 3.0: fill in the sentence below from the top's new outline table.
+
+The spaces between the top's outline and its layers that changed from
+release 2.1 are (to be filled in from the top's new outline table).
 
 Changes in release 2.1
 ----------------------
