@@ -562,7 +562,7 @@ package npu_cluster_model_pkg;
     endfunction
   endclass
 
-  // Counters around a core reset of the idle core
+  // Counters around a core reset
 
   localparam int COUNTERS = 3;
   localparam int COUNTER_ACCUM_CYCLES = 0;
@@ -590,6 +590,8 @@ package npu_cluster_model_pkg;
   // after it rises, where alive falls and rises. The APB side takes alive through two flops, so CORE_RESET
   // changes for an access sampled at the third apb_clk edge after alive. The counters hold through the reset
   // and clear at the edge where alive rises, and a read sampled while CORE_RESET is 1 returns 0.
+  // In a reset during a layer the start request stays high until the APB side has seen CORE_RESET, so BUSY
+  // reads 1 up to the first access that reads CORE_RESET 1, and a read sampled while BUSY is 1 returns 0 too.
   class core_reset_reads;
     real core_edge_ns;
     real core_period_ns;
@@ -597,6 +599,7 @@ package npu_cluster_model_pkg;
     real apb_period_ns;
     real fall_ns;
     real rise_ns;
+    bit layer_running;
     longint held[COUNTERS];
 
     function new(input real core_edge, input real core_period, input real apb_edge, input real apb_period);
@@ -604,6 +607,7 @@ package npu_cluster_model_pkg;
       core_period_ns = core_period;
       apb_edge_ns = apb_edge;
       apb_period_ns = apb_period;
+      layer_running = 1'b0;
     endfunction
 
     // Rising edges strictly after a time. Times are whole picoseconds, so half of one absorbs rounding.
@@ -667,13 +671,17 @@ package npu_cluster_model_pkg;
       return sample_ns > core_reset_set_ns() - 0.0005 && sample_ns < core_reset_clear_ns() - 0.0005;
     endfunction
 
+    function bit busy_read(input real sample_ns);
+      return layer_running && sample_ns < core_reset_set_ns() + apb_period_ns - 0.0005;
+    endfunction
+
     // The count as the core holds it, and as a read returns it
     function longint counter_value(input int counter, input real sample_ns);
       return sample_ns < alive_rise_ns() - 0.0005 ? held[counter] : 0;
     endfunction
 
     function longint counter_read(input int counter, input real sample_ns);
-      return core_reset_read(sample_ns) ? 0 : counter_value(counter, sample_ns);
+      return core_reset_read(sample_ns) || busy_read(sample_ns) ? 0 : counter_value(counter, sample_ns);
     endfunction
   endclass
 

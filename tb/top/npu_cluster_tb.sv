@@ -11,6 +11,8 @@ module npu_cluster_tb;
   localparam real APB_HALF_NS = 2.5;
   localparam real APB_FIRST_EDGE_NS = 1.3;
   localparam real RESET_MIN_NS = 20.0;
+  localparam int RESET_CORE_EDGES = 16;
+  localparam int RESET_APB_EDGES = 4;
   localparam real SETTLE_NS = 0.010;
   localparam real QUIET_NS = 0.150;
   localparam real EDGE_MARGIN_NS = 0.020;
@@ -23,6 +25,7 @@ module npu_cluster_tb;
   localparam longint WATCHDOG_CYCLES = 1_500_000;
   localparam real SLOW_CORE_PERIOD_NS = 6.173;
   localparam int WINDOW_POINTS = 24;
+  localparam int LAYER_POINTS = 12;
   localparam int WINDOW_REGIONS = 7;
   localparam int WINDOW_EDGES = 16;
   localparam real READ_NS = 15.0;
@@ -88,6 +91,7 @@ module npu_cluster_tb;
   real period_ns;
   real high_ns;
   int reset_cycles;
+  real core_reset_floor_ns;
   int rows;
 
   random_source data_source;
@@ -149,6 +153,30 @@ module npu_cluster_tb;
       @(posedge core_clk);
     $display("[%0.3f ns] core_clk period %0.3f ns", $realtime, period_ns);
   endtask
+
+  // Count both clocks' rising edges while core_rst_n is low
+  int core_edges_in_reset = 0;
+  int apb_edges_in_reset = 0;
+
+  always @(negedge core_rst_n) begin
+    core_edges_in_reset = 0;
+    apb_edges_in_reset = 0;
+  end
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b0)
+      core_edges_in_reset++;
+
+  always @(posedge apb_clk)
+    if (core_rst_n === 1'b0)
+      apb_edges_in_reset++;
+
+  always @(posedge core_rst_n) begin : core_reset_length
+    assert (core_edges_in_reset >= RESET_CORE_EDGES && apb_edges_in_reset >= RESET_APB_EDGES)
+    else
+      fail($sformatf("core_rst_n was low for %0d rising edges of core_clk and %0d of apb_clk, below the minimum of %0d and %0d",
+                     core_edges_in_reset, apb_edges_in_reset, RESET_CORE_EDGES, RESET_APB_EDGES));
+  end
 
   // Watchdog
   initial begin
@@ -670,8 +698,14 @@ module npu_cluster_tb;
     repeat (2)
       @(negedge core_clk);
     reset_cycles = $rtoi($ceil(RESET_MIN_NS / period_ns));
-    if (reset_cycles < 16)
-      reset_cycles = 16;
+    if (reset_cycles < RESET_CORE_EDGES)
+      reset_cycles = RESET_CORE_EDGES;
+    core_reset_floor_ns = RESET_MIN_NS;
+
+    // Shorten every core reset to a given number of cycles. Only the bench's own bad case does this, to see the
+    // reset length assertion fail.
+    if ($value$plusargs("core_reset_cycles=%d", reset_cycles))
+      core_reset_floor_ns = 0.0;
     links_armed = 1'b1;
     release_resets(1'b1, 1'b1);
     apb_armed = 1'b1;
@@ -690,7 +724,7 @@ module npu_cluster_tb;
         int held;
 
         held = 0;
-        while (held < reset_cycles || !quiet_point() || $realtime - reset_asserted_at < RESET_MIN_NS) begin
+        while (held < reset_cycles || !quiet_point() || $realtime - reset_asserted_at < core_reset_floor_ns) begin
           @(negedge core_clk);
           held++;
         end
@@ -1069,7 +1103,7 @@ module npu_cluster_tb;
     apb_penable = 1'b0;
   endtask
 
-  // Counter reads through a core reset of the idle core
+  // Counter reads through a core reset
 
   function automatic string window_region_name(input int region);
     case (region)
@@ -1083,14 +1117,17 @@ module npu_cluster_tb;
     endcase
   endfunction
 
-  // Each point runs a layer of one-beat blocks with every output clipped, which leaves ACCUM_CYCLES and
-  // ARRAY_BEATS at the block count and SAT_COUNT at 16 per block, and then resets the idle core at its minimum
-  // length. Reads of ACCUM_CYCLES, ARRAY_BEATS, SAT_COUNT and STATUS run in that order, from a slot that the point
-  // picks, back to back from 15 to 30 ns before the fall of core_rst_n until a whole turn after CORE_RESET falls.
-  // A read is sampled at every third rising edge of apb_clk, and the fall comes 4, 5 or 6 edges after the first
-  // sample, so 12 points sample every counter at every edge after the fall. The first 12 points put the fall 0.3
-  // to 1.7 ns before an apb_clk edge and early in a core_clk cycle, where the most apb_clk edges pass before
-  // CORE_RESET reads 1. The other 12 spread it over the apb_clk cycle and hold the reset 7 ns longer. Every read is
+  // The first points each run a layer of one-beat blocks with every output clipped and then reset the idle core at
+  // its minimum length. Even points send one pass a block, which leaves ACCUM_CYCLES and ARRAY_BEATS at the block
+  // count, and odd points two, which leaves ACCUM_CYCLES above ARRAY_BEATS. SAT_COUNT is 16 per block. The last
+  // LAYER_POINTS points reset the core during a clipping layer whose store link is held after its first beat, so
+  // that every counter is non-zero and the layer still runs at the fall.
+  // Reads of ACCUM_CYCLES, ARRAY_BEATS, SAT_COUNT and STATUS run in that order, from a slot that the point picks,
+  // back to back from 15 to 30 ns before the fall of core_rst_n until a whole turn after CORE_RESET falls. A read is
+  // sampled at every third rising edge of apb_clk, and the fall comes 4, 5 or 6 edges after the first sample, so 12
+  // points sample every counter at every edge after the fall. The first 12 points of each kind put the fall 0.3 to
+  // 1.7 ns before an apb_clk edge and early in a core_clk cycle, where the most apb_clk edges pass before CORE_RESET
+  // reads 1. The other idle points spread it over the apb_clk cycle and hold the reset 7 ns longer. Every read is
   // checked against core_reset_reads, and the test fails if a counter was never read in one of the windows.
   task automatic counter_window_body(input string label, input int points, input real core_period_ns);
     real nominal_period_ns;
@@ -1114,20 +1151,28 @@ module npu_cluster_tb;
     int most_window_edges;
     int first_status;
     int last_status;
+    int kind;
+    int kind_point;
+    int unequal_points;
     bit moved;
     string moved_text;
+    string kind_text;
     bit cleared_seen;
-    int hits[COUNTERS + 1][WINDOW_REGIONS];
+    int hits[2][COUNTERS + 1][WINDOW_REGIONS];
+    int unmasked_hits[COUNTERS];
     bit edge_hits[COUNTERS][WINDOW_EDGES];
 
     nominal_period_ns = period_ns;
     if (core_period_ns != period_ns)
       set_core_period(core_period_ns);
-    foreach (hits[i, j])
-      hits[i][j] = 0;
+    foreach (hits[i, j, k])
+      hits[i][j][k] = 0;
+    foreach (unmasked_hits[i])
+      unmasked_hits[i] = 0;
     foreach (edge_hits[i, j])
       edge_hits[i][j] = 1'b0;
     most_window_edges = 0;
+    unequal_points = 0;
 
     // Cut a block in mid-accumulation. Fill 2 takes the activation bank of fill 0, so once its first beat is
     // taken the first pass of the block has been sent and the last has not.
@@ -1141,34 +1186,54 @@ module npu_cluster_tb;
     core_reset();
     wait_idle({label, ": after the core reset in mid-accumulation"});
 
-    for (int point = 0; point < points; point++) begin
-      // Leave every counter non-zero
-      d = builder.convolution_descriptor(1, 1, 1, 1, 1'b0, 1, 1 + point % 5);
-      layer = builder.clipping_convolution(d);
-      if (layer.saturation_count() != layer.output_count())
-        fail($sformatf("%s: the model clips %0d of %0d outputs", label, layer.saturation_count(),
-                       layer.output_count()));
-      run_convolution($sformatf("%s: layer %0d before a core reset", label, point), layer, 0);
-      model = new(core_edge_ns, period_ns, APB_FIRST_EDGE_NS, 2.0 * APB_HALF_NS);
-      model.held[COUNTER_ACCUM_CYCLES] = d.accum_cycles();
-      model.held[COUNTER_ARRAY_BEATS] = d.array_beats();
-      model.held[COUNTER_SAT_COUNT] = layer.saturation_count();
-      foreach (model.held[counter])
-        if (model.held[counter] <= 0)
-          fail($sformatf("%s: %s is %0d before the reset", label, counter_name(counter), model.held[counter]));
+    for (int point = 0; point < points + LAYER_POINTS; point++) begin
+      kind = point < points ? 0 : 1;
+      kind_point = kind == 0 ? point : point - points;
+      set_link_behaviour(0, 100);
+      if (kind == 0) begin
+        // Leave every counter non-zero, and ACCUM_CYCLES above ARRAY_BEATS after two passes a block
+        d = builder.convolution_descriptor(1, 1, 1 + point % 2, 1, 1'b0, 1, 1 + point % 5);
+        layer = builder.clipping_convolution(d);
+        if (layer.saturation_count() != layer.output_count())
+          fail($sformatf("%s: the model clips %0d of %0d outputs", label, layer.saturation_count(),
+                         layer.output_count()));
+        run_convolution($sformatf("%s: layer %0d before a core reset", label, point), layer, 0);
+        model = new(core_edge_ns, period_ns, APB_FIRST_EDGE_NS, 2.0 * APB_HALF_NS);
+        model.held[COUNTER_ACCUM_CYCLES] = d.accum_cycles() >= 0 ? d.accum_cycles() : layer_accum_cycles;
+        model.held[COUNTER_ARRAY_BEATS] = d.array_beats();
+        model.held[COUNTER_SAT_COUNT] = layer.saturation_count();
+        foreach (model.held[counter])
+          if (model.held[counter] <= 0)
+            fail($sformatf("%s: %s is %0d before the reset", label, counter_name(counter), model.held[counter]));
+        if (d.passes() > 1 && model.held[COUNTER_ACCUM_CYCLES] <= model.held[COUNTER_ARRAY_BEATS])
+          fail($sformatf("%s: ACCUM_CYCLES %0d is not above ARRAY_BEATS %0d after two passes a block", label,
+                         model.held[COUNTER_ACCUM_CYCLES], model.held[COUNTER_ARRAY_BEATS]));
+        if (model.held[COUNTER_ACCUM_CYCLES] != model.held[COUNTER_ARRAY_BEATS])
+          unequal_points++;
+      end else begin
+        // Hold the store link once the first beat has moved, so that the layer is still running at the fall
+        d = builder.convolution_descriptor(2, 2, 1, 1, 1'b0, 1, 3);
+        layer = builder.clipping_convolution(d);
+        begin_layer($sformatf("%s: layer %0d under a core reset", label, kind_point), d, layer, null, load_total,
+                    store_total);
+        wait_store_beats(1);
+        set_link_behaviour(0, 0);
+        model = new(core_edge_ns, period_ns, APB_FIRST_EDGE_NS, 2.0 * APB_HALF_NS);
+        model.layer_running = 1'b1;
+      end
 
-      // Place the reset. The first 12 points wait for an apb_clk cycle in which the fall comes early in a core_clk
-      // cycle, so the core takes nearly three cycles to enter reset and the most apb_clk edges pass meanwhile.
-      fall_edge = 4 + point % 3;
-      start_slot = (point / 3) % (COUNTERS + 1);
-      if (point < 12) begin
-        lead_ns = 0.3 + 0.12 * point;
+      // Place the reset. The first 12 points of a kind wait for an apb_clk cycle in which the fall comes early in a
+      // core_clk cycle, so the core takes nearly three cycles to enter reset and the most apb_clk edges pass meanwhile.
+      fall_edge = 4 + kind_point % 3;
+      start_slot = (kind_point / 3) % (COUNTERS + 1);
+      if (kind_point < 12) begin
+        lead_ns = 0.3 + 0.12 * kind_point;
         length_ns = 0.0;
       end else begin
-        lead_ns = 0.2 + 4.6 * ((point * 0.618034) - $floor(point * 0.618034));
+        lead_ns = 0.2 + 4.6 * ((kind_point * 0.618034) - $floor(kind_point * 0.618034));
         length_ns = 7.0;
       end
-      length_ns += (RESET_MIN_NS > 16.0 * period_ns) ? RESET_MIN_NS : 16.0 * period_ns;
+      length_ns += (RESET_MIN_NS > RESET_CORE_EDGES * period_ns) ? RESET_MIN_NS : RESET_CORE_EDGES * period_ns;
       wait (!apb_request);
       for (int cycle = 0; cycle < 200; cycle++) begin
         real core_phase;
@@ -1178,7 +1243,7 @@ module npu_cluster_tb;
         model.fall_ns = first_sample_ns + 2.0 * APB_HALF_NS * fall_edge - lead_ns;
         core_phase = (model.fall_ns - model.core_edge_ns) / period_ns;
         core_phase -= $floor(core_phase);
-        if (point >= 12 || (core_phase >= 0.05 && core_phase <= 0.25))
+        if (kind_point >= 12 || (core_phase >= 0.05 && core_phase <= 0.25))
           break;
       end
       model.rise_ns = model.fall_ns + length_ns;
@@ -1201,6 +1266,8 @@ module npu_cluster_tb;
         read_burst(addresses);
         begin
           #(model.fall_ns - $realtime);
+          if (kind == 1 && store_last_seen)
+            fail($sformatf("%s: layer %0d ended before the core reset", label, kind_point));
           core_rst_n = 1'b0;
           model.fall_ns = $realtime;
           reset_asserted_at = $realtime;
@@ -1220,7 +1287,7 @@ module npu_cluster_tb;
       window_edges = 0;
       while (model.apb_edge_after(model.fall_ns, window_edges + 1) < model.core_reset_set_ns() - 0.0005)
         window_edges++;
-      if (window_edges > most_window_edges)
+      if (kind == 0 && window_edges > most_window_edges)
         most_window_edges = window_edges;
       foreach (burst_sample_ns[k]) begin
         sample_ns = burst_sample_ns[k];
@@ -1237,22 +1304,25 @@ module npu_cluster_tb;
           region = cleared_seen ? 6 : 5;
         if (region == 5)
           cleared_seen = 1'b1;
-        hits[slot][region]++;
+        hits[kind][slot][region]++;
         if (burst_error[k] !== 1'b0)
           fail($sformatf("%s: read %0d of %h completed with pslverr", label, k, addresses[k]));
         if (slot == COUNTERS) begin
-          expected = {23'd0, model.core_reset_read(sample_ns), 8'd0};
+          expected = {23'd0, model.core_reset_read(sample_ns), 7'd0, model.busy_read(sample_ns)};
           if (burst_data[k][8:0] !== expected[8:0])
-            fail($sformatf("%s: STATUS %s sampled at %0.3f ns %s, expected CORE_RESET %b", label,
-                           status_text(burst_data[k]), sample_ns, window_region_name(region), expected[8]));
+            fail($sformatf("%s: STATUS %s sampled at %0.3f ns %s, expected BUSY %b and CORE_RESET %b", label,
+                           status_text(burst_data[k]), sample_ns, window_region_name(region), expected[0],
+                           expected[8]));
         end else begin
           expected = 32'(model.counter_read(slot, sample_ns));
           if (burst_data[k] !== expected)
             fail($sformatf("%s: %s %0d sampled at %0.3f ns %s, expected %0d", label, counter_name(slot),
                            burst_data[k], sample_ns, window_region_name(region), expected));
           edge_index = int'((sample_ns - model.apb_edge_after(model.fall_ns, 1)) / (2.0 * APB_HALF_NS)) + 1;
-          if (region >= 1 && region <= 2 && edge_index < WINDOW_EDGES)
+          if (kind == 0 && region >= 1 && region <= 2 && edge_index < WINDOW_EDGES)
             edge_hits[slot][edge_index] = 1'b1;
+          if (kind == 1 && region == 3 && !model.busy_read(sample_ns))
+            unmasked_hits[slot]++;
         end
         if (model.core_reset_read(sample_ns)) begin
           if (first_status < 0)
@@ -1261,26 +1331,50 @@ module npu_cluster_tb;
         end
       end
       moved_text = moved ? " (moved off an edge)" : "";
-      $display("[%0.3f ns] %s: core reset %0d, %0.3f ns before an apb_clk edge%s, %0.3f ns long: %0d reads, %s",
-               $realtime, label, point, lead_ns, moved_text, model.rise_ns - model.fall_ns, addresses.size(),
-               $sformatf("CORE_RESET 1 at reads %0d to %0d", first_status, last_status));
+      if (kind == 0)
+        kind_text = $sformatf("of the idle core (ACCUM_CYCLES %0d, ARRAY_BEATS %0d, SAT_COUNT %0d)",
+                              model.held[COUNTER_ACCUM_CYCLES], model.held[COUNTER_ARRAY_BEATS],
+                              model.held[COUNTER_SAT_COUNT]);
+      else
+        kind_text = $sformatf("during a layer, after %0d of %0d store beats", stores_taken, store_total);
+      $display("[%0.3f ns] %s: core reset %0d %s, %0.3f ns before an apb_clk edge%s, %0.3f ns long: %0d reads, %s",
+               $realtime, label, kind_point, kind_text, lead_ns, moved_text, model.rise_ns - model.fall_ns,
+               addresses.size(), $sformatf("CORE_RESET 1 at reads %0d to %0d", first_status, last_status));
     end
 
-    // Every counter read in every window and at every edge before CORE_RESET reads 1
+    // Every counter read in every window, and at every edge before CORE_RESET reads 1 of an idle core's reset
     for (int counter = 0; counter < COUNTERS; counter++) begin
-      for (region = 1; region <= 5; region++)
-        if (hits[counter][region] == 0)
-          fail($sformatf("%s: %s was never read %s", label, counter_name(counter), window_region_name(region)));
+      for (kind = 0; kind < 2; kind++) begin
+        if (kind == 0)
+          kind_text = "of the idle core";
+        else
+          kind_text = "during a layer";
+        for (region = 1; region <= 5; region++)
+          if (hits[kind][counter][region] == 0)
+            fail($sformatf("%s: %s was never read %s in a reset %s", label, counter_name(counter),
+                           window_region_name(region), kind_text));
+      end
       for (int e = 1; e <= most_window_edges; e++)
         if (!edge_hits[counter][e])
           fail($sformatf("%s: %s was never sampled at apb_clk edge %0d after the fall of core_rst_n", label,
                          counter_name(counter), e));
+      if (unmasked_hits[counter] == 0)
+        fail($sformatf("%s: %s was never read with CORE_RESET at 1 and BUSY at 0 before alive rises in a reset during a layer",
+                       label, counter_name(counter)));
       $display("[%0.3f ns] %s: %s read %0d, %0d, %0d, %0d, %0d and %0d times in the six windows, %s", $realtime,
-               label, counter_name(counter), hits[counter][0], hits[counter][1], hits[counter][2], hits[counter][3],
-               hits[counter][4], hits[counter][5],
+               label, counter_name(counter), hits[0][counter][0], hits[0][counter][1], hits[0][counter][2],
+               hits[0][counter][3], hits[0][counter][4], hits[0][counter][5],
                $sformatf("at every apb_clk edge 1 to %0d after the fall", most_window_edges));
+      $display("[%0.3f ns] %s: %s read %0d, %0d, %0d, %0d, %0d and %0d times in the six windows during a layer, %0d of them with BUSY at 0 before alive rises",
+               $realtime, label, counter_name(counter), hits[1][counter][0], hits[1][counter][1], hits[1][counter][2],
+               hits[1][counter][3], hits[1][counter][4], hits[1][counter][5], unmasked_hits[counter]);
     end
+    if (unequal_points == 0)
+      fail($sformatf("%s: ACCUM_CYCLES equalled ARRAY_BEATS before every reset", label));
+    $display("[%0.3f ns] %s: ACCUM_CYCLES differed from ARRAY_BEATS before %0d of %0d resets of the idle core", $realtime,
+             label, unequal_points, points);
 
+    set_link_behaviour(0, 100);
     wait_idle({label, ": after the counter reads"});
     if (nominal_period_ns != period_ns)
       set_core_period(nominal_period_ns);
