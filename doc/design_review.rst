@@ -150,15 +150,18 @@ reviewer who had no part in it, which added the rows from U1.
        window.
      - medium
      - Releases 1.2 and 2.0 specified a read in that window as undefined.
-       Release 2.1 fixes it by a metal-only ECO on release 2.0's top: the
-       counters hold through a core reset, clear in the core's first cycle
-       out of it, and read as 0 while ``STATUS.CORE_RESET`` is 1
+       Release 2.1 fixed it by a metal-only ECO on release 2.0's top, and
+       release 3.0 carries the fix in the RTL: ``layer_control`` holds the
+       counters through a core reset and clears them in the core's first
+       cycle out of it, while ``alive`` is still 0, and ``apb_registers``
+       reads them as 0 while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is 1
        (Kamacite-NPU interfaces, Counters at a core reset; plan, Counters at
        a core reset).
-     - The patched bench's window test in the ``reset_core`` run and one
-       other reset run at another clock ratio, seen failing on release
-       2.0's RTL; its hand mutants; sign-off of the ECO'd top (bench,
-       gatesim, equiv, rtl)
+     - The window test of the top bench's ``reset_core`` run and, at a slow
+       ``core_clk``, its ``reset_both`` run: 24 resets of the idle core and
+       12 during a layer, every read checked against the model. Of the hand
+       mutants of ``make npu_cluster-counter-mutants``, the two that clear
+       the counters during the reset as release 2.0 did fail both runs.
    * - E2
      - The plan defined ``SAT_COUNT``'s read register only by when it loads
        the count, which leaves open what a later read, a read while busy
@@ -312,17 +315,23 @@ reviewer who had no part in it, which added the rows from U1.
      - After a layer that leaves every counter non-zero, the test reads
        each counter in the window, while ``CORE_RESET`` is 1 (after the
        core's first cycle out of reset among them) and in the first access
-       after it falls. The hand mutants include the dropped term and the old
-       clear during the reset.
-     - The patched bench and ``make npu_cluster_eco-mutants``
+       after it falls. Release 3.0 adds resets during a layer, in which
+       ``BUSY`` falls while ``CORE_RESET`` is 1 and the counters still hold
+       the layer's counts, and resets in which ``ACCUM_CYCLES`` differs from
+       ``ARRAY_BEATS``. The hand mutants include the dropped term, the old
+       clear during the reset and a swap of the two reads.
+     - The top bench's ``reset_core`` and ``reset_both`` runs, and
+       ``make npu_cluster-counter-mutants`` (10 of 10 caught) with its bad
+       cases in ``make npu_cluster-counter-mutants-bad``
    * - T4
      - The top's design file lists 12 runs and the design check allows
        twelve, so a new run for the window fails the ECO configuration's
        design and bench checks.
      - medium
      - The window test goes into the ``reset_core`` run, and one other
-       reset run takes another clock ratio set inside the run.
-     - The design and bench checks of the ECO's configuration (CI and
+       reset run takes another clock ratio set inside the run. The resets
+       during a layer of release 3.0 join the same two runs.
+     - The design and bench checks of the top's configuration (CI and
        sign-off)
    * - T5
      - A project script that refuses a shape changed below M1 would repeat
@@ -345,9 +354,12 @@ reviewer who had no part in it, which added the rows from U1.
        power-up too), that a read after power-up is undefined until
        ``CORE_RESET`` has read 1 once, and what a stopped clock leaves; the
        integration notes qualify their sentence.
-     - Reading of the interface at release 2.1. The bench assertion that
-       would count the clock edges while the reset is low, with a stopped
-       clock as its bad case, is not written (README, Open).
+     - An assertion of the top bench counts the rising edges of both
+       clocks while ``core_rst_n`` is low and fails a core reset, at
+       power-up too, with fewer than 16 of ``core_clk`` or 4 of
+       ``apb_clk``. ``make npu_cluster-bench-short-reset-bad`` sees it fail
+       on core resets of 12 cycles (14 and 3 edges at power-up). A stopped
+       clock is not simulated.
    * - U2
      - The ECO stage and ``[frozen]`` both start from whatever make rebuilt
        in ``build/npu_cluster/final``, so a rebuilt base with a moved cell

@@ -265,9 +265,11 @@ read 1 once
 =============================================  ==========================================
 
 A reset during a layer stops the counts at the ``core_clk`` edge at which
-the core's busy level falls. ``STATUS.BUSY`` reads 1 until ``CORE_RESET``
-reads 1, because the start request is withdrawn only then, so every read
-returns 0. Only after an APB reset during the layer, which withdraws the
+the core's busy level falls. ``STATUS.BUSY`` reads 1 up to and including
+the first access that reads ``CORE_RESET`` at 1, because the start request
+is withdrawn only at that access's sample edge, and reads 0 in the accesses
+after it until the next start, so every read of a counter returns 0. Only
+after an APB reset during the layer, which withdraws the
 request, can ``BUSY`` fall one ``apb_clk`` edge before ``CORE_RESET`` rises,
 and a read in that cycle returns the counts as they stood when the reset
 reached the core. If ``core_clk`` is stopped while ``core_rst_n`` is low, the
