@@ -344,6 +344,31 @@ repeaters do not count. The flow meets the rule in two parts:
   laid out in three rows around the site and legalized into free rows, which
   moves the group's centre off its site.
 
+That is the tile's rule, unchanged since release 2.0. From release 3.0 the
+top sites its groups where the routing demand is lowest, because release
+2.0's edges over capacity lay 7 to 9 um from two groups whose sites stood at
+the logic cell nearest the centroid of their box's logic, where pin and wire
+demand peak:
+
+- The place stage routes the placed logic globally once, without the nets
+  of more than 200 pins (the clocks and the unbuffered enables), and takes
+  each gcell's demand as its used tracks over its tracks on M2 to M7. The
+  route is a map only: the clock tree stage starts from the placement, and
+  the global route stage routes every net again.
+- The grid's sites reach every logic cell within 16 um. Each site then
+  moves to the logic cell within 4 um of it whose window of 5 x 5 gcells
+  has the lowest mean demand. A site so reaches its cells within 20 um, and
+  the 4.8 um by which legalization spread the largest group keeps them
+  within 25 um.
+- After the groups are legalized the place stage checks the reach rules on
+  them, every logic cell within 25 um of a group's centre and every register
+  within 25 um of a group with a spare flop on its own clock, and stops on a
+  miss.
+
+The shorter reach gives the top some 60 groups in place of 37 (about 1.5%
+of the cell area), and the moves took the mean demand at the sites from 0.36
+to 0.27 on three draws.
+
 The figures below and under Area come from the development build of run
 ``release-2.0``. The tile's utilization figures come from run
 ``mac_tile-route-5``, whose tile has the same spares in the same places.
@@ -652,3 +677,97 @@ edited DEF. A sign-off configuration of its own held the result to release
 2.0's final top with ``[frozen]``. The stage and its configuration stay at
 commit ``7061e22``. From release 3.0 on, the change is in the RTL and make
 has no ECO stage.
+
+Layout of the top, release 3.0
+-------------------------------
+
+Release 3.0 lays out the top again from the RTL with the counter change, on
+release 2.0's tile. Every change to the layout flow is in the top's own
+scripts and settings. The one shared file that changes is the router hook
+that builds the clock trees, which takes the top's clustering bounds as an
+optional argument that the tile's call leaves out, so the tile's tree is
+built as before.
+
+The tile is held to release 2.0 by the digests of its final DEF, netlist and
+SPEF (``flow/mac_tile/final.md5``). ``make mac_tile-check-digests`` compares
+them before the top's floorplan and at the start of ``make signoff``, and
+``make mac_tile-check-digests-bad`` must see it refuse a tile DEF with one
+cell moved by one site. The tile repeats these files only at the flow's
+thread count of 8.
+
+Global route
+~~~~~~~~~~~~
+
+The global route must end with no gcell edge over the reduced capacity
+(``GRT_OVERFLOW_LIMIT`` of 0). Release 2.0 allowed 3. The records name four
+causes, and each has its own change. Each was judged on three placements
+(placer seeds 1 to 3) with the spares and on the same placements with the
+spares taken out, through the global route, and each change was kept on top
+of the ones before it. The figures are gcell edges over the reduced
+capacity after the stage's repair, seeds 1, 2 and 3 (run
+``npu_cluster-route-6``).
+
+- **Each bank's logic on its own pin side.** Release 2.0's edges over bank
+  4's pin column came from bank 7's wrapper and read-modify-write registers,
+  which sat in the east gap beside bank 4's pins while bank 7's pins face
+  the middle gap. The first global placement now guides each bank's wrapper
+  (``u_psum_bank_N``) and read-modify-write unit (``g_rmw[N]``) into the gap
+  that the bank's pins face, from the bank's row to the middle of the hub.
+  The middle gaps then held the logic of two banks each and the outer gaps
+  that of one, and every edge left lay on the middle gaps' pin columns. The
+  banks are therefore placed with the middle gap of each row twice as wide as
+  each outer gap (17.9 um against 9.0 um, from 11.9 um each).
+- **The west band's vertical demand.** The edges at x = 21 to 32 um and
+  y = 194 to 213 um lay at the west mouth of the channel between tiles 3 and
+  5, where the vertical layers were full across the band's width. The nets
+  through them were chiefly the activation banks' read data to the
+  activation feeder and buffered APB and control nets. Part of that demand
+  was the hub's own logic pulled into the band (90 cells of ``g_rmw[5]`` on
+  one draw), which the bank guidance keeps in the hub. Guiding the feeder's
+  band logic between the two banks' read pin columns was tried and not kept:
+  it moved the edges above its box on one draw and cost 25 to 540 ps of
+  setup at the global route.
+- **Spare sites where the demand is lowest.** See Spare cells, Placement.
+- **The clock tree's size.** See Clock tree below.
+
+==========================================  ============  ==============
+Flow                                        With spares   Without spares
+==========================================  ============  ==============
+Release 2.1's flow                          1, 6, 2       3, 8, 1
+Skew bound 60 ps                            1, 10, 7      3, 8, 7
+And the bank guidance                       4, 3, 1       9, 1, 0
+And spare sites by demand                   3, 0, 0       4, 0, 0
+And leaf clustering bounds                  3, 3, 1       3, 0, 0
+And a middle gap twice as wide              1, 0, 0       2, 0, 0
+Feeder guidance on the skew bound (not      8, 4, 84      10, 7, 1
+kept)
+==========================================  ============  ==============
+
+These figures come from scratch runs at two threads a job. The flow's own
+draw runs at eight threads and is another draw of the same flow, so its
+figure and that of ``make npu_cluster-draws`` are given in the release
+record beside these.
+
+Clock tree
+~~~~~~~~~~
+
+Release 2.0's ``core_clk`` tree took 369 to 709 buffers on nearly the same
+registers. Built alone on three placements of the folded netlist, it took
+395, 528 and 575 buffers. Two causes were found in the builder's messages:
+
+- The skew bound of 30 ps lay below the 44 to 52 ps that the builder keeps
+  back for legalizing and routing (CTS-0911), so it added levels to balance
+  within less than its own reserve: 11 levels where a bound of 40 ps or more
+  gave 9, and 395 to 575 buffers where it gave 395 to 452. The top's bound is
+  60 ps. The tree's own skew stayed between 20 and 33 ps.
+- Each leaf took registers until its slew aim bound. On one draw most leaves
+  stopped at 14 to 18 registers, on another they reached 40, so the leaf
+  count alone went from 356 to 501 on the bound of 60 ps. The top now bounds
+  each leaf at 32 registers within 20 um, so the count binds before the slew
+  and the tree follows the number of registers: 693 to 708 buffers on three
+  draws, against 633 to 719 with 24 registers within 30 um and 415 to 557
+  unbounded.
+
+The larger tree costs clock power and some hold buffers. The release record
+gives the ``core_clk`` tree's buffers, levels, skew and insertion delay at SS
+on the three placements.

@@ -69,14 +69,17 @@ foreach inst $tiles slot $tile_slots {
 }
 
 # Place the partial-sum banks in the hub
-# Each row is two back-to-back pairs with equal gaps around them. The west bank of a pair is R0 with
-# its pins west, the east one MY with its pins east. The two banks of a pair stand a little apart,
-# because each moves onto the tracks by its own amount, and abutting banks ended 8 nm apart.
+# Each row is two back-to-back pairs. The west bank of a pair is R0 with its pins west, the east one MY
+# with its pins east, so the middle gap takes the pins and the logic of two banks and each outer gap
+# those of one. The middle gap is twice as wide as each outer one: with three equal gaps its logic
+# stood twice as dense, and every gcell edge over the global route's capacity lay at its pin columns.
+# The two banks of a pair stand a little apart, because each moves onto the tracks by its own amount,
+# and abutting banks ended 8 nm apart.
 lassign $hub_box hub_x hub_y
 set bank_master [$db findMaster $floorplan_bank]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set bank_gap [expr {($tile_width - 4 * $bank_width - 2 * $floorplan_bank_pair_gap) / 3}]
+set bank_gap [expr {($tile_width - 4 * $bank_width - 2 * $floorplan_bank_pair_gap) / 4}]
 set banks [macro_instances $floorplan_bank]
 if {[llength $banks] != [llength $bank_places]} {
     error "floorplan: [llength $banks] instances of $floorplan_bank for [llength $bank_places] places"
@@ -84,7 +87,7 @@ if {[llength $banks] != [llength $bank_places]} {
 foreach inst $banks place $bank_places {
     lassign $place side position
     set pair [expr {$position / 2}]
-    set x [expr {$hub_x + $bank_gap + $pair * (2 * $bank_width + $floorplan_bank_pair_gap + $bank_gap) + \
+    set x [expr {$hub_x + $bank_gap + $pair * (2 * $bank_width + $floorplan_bank_pair_gap + 2 * $bank_gap) + \
         ($position % 2) * ($bank_width + $floorplan_bank_pair_gap)}]
     set y [expr {$side eq "south" ? $hub_y : $hub_y + $tile_height - $bank_height}]
     set orient [expr {$position % 2 ? "MY" : "R0"}]

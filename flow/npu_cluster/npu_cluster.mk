@@ -21,7 +21,7 @@ NPU_CLUSTER_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/common
 
 NPU_CLUSTER_SYNTH_KEY := $(call product_key,npu_cluster-synth,$(NPU_CLUSTER_RTL) tools/synth.tcl tools/tools.mk $(NPU_CLUSTER_SDC) $(NPU_CLUSTER_MACRO_LIBS),$(TOOL_VERSIONS) $(NPU_CLUSTER_RTL))
 NPU_CLUSTER_FLOORPLAN_KEY := $(call product_key,npu_cluster-floorplan,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/floorplan.tcl flow/npu_cluster/pdn.tcl,$(TOOL_VERSIONS))
-NPU_CLUSTER_PLACE_KEY := $(call product_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl flow/npu_cluster/channels.tcl flow/common/spares.tcl,$(TOOL_VERSIONS))
+NPU_CLUSTER_PLACE_KEY := $(call product_key,npu_cluster-place,$(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/place.tcl flow/npu_cluster/scan.tcl flow/npu_cluster/channels.tcl flow/common/spares.tcl flow/npu_cluster/spares.tcl,$(TOOL_VERSIONS))
 NPU_CLUSTER_BACKEND := $(NPU_CLUSTER_COMMON) $(NPU_CLUSTER_TILE_FILES) flow/npu_cluster/backend.tcl flow/npu_cluster/channels.tcl
 NPU_CLUSTER_CTS_KEY := $(call product_key,npu_cluster-cts,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/cts.tcl $(PNR_HOOKS),$(TOOL_VERSIONS))
 NPU_CLUSTER_GRT_KEY := $(call product_key,npu_cluster-grt,$(NPU_CLUSTER_BACKEND) flow/npu_cluster/grt.tcl,$(TOOL_VERSIONS))
@@ -65,12 +65,10 @@ $(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_C
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 	@tail -1 $(@D)/scan_enable_tree.txt
 
-# Global route and its repair, stopped by more overflow than GRT_OVERFLOW_LIMIT allows
-# With the placer's routability pass aimed at the global route's share of the tracks, the first route
-# of the flow's draw ends with no gcell edge over the reduced capacity, and 1 is left after the repair
-# (0 and 0 on two other draws), over the pin column of partial-sum bank 4 in the hub. It has free
-# tracks in the 25% reserve, so the stage lets up to 3 pass, and stops on more.
-GRT_OVERFLOW_LIMIT ?= 3
+# Global route and its repair, stopped by any gcell edge over the reduced capacity
+# GRT_OVERFLOW_LIMIT lets a trial draw (npu_cluster-draws) or a look at a failed route go on; the
+# flow itself allows none.
+GRT_OVERFLOW_LIMIT ?= 0
 $(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLUSTER_GRT_KEY)
 	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
 	@grep -h "^grt:" $(@D)/grt.log

@@ -5,6 +5,7 @@ source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/spares.tcl
+source flow/npu_cluster/spares.tcl
 source flow/npu_cluster/views.tcl
 source flow/npu_cluster/scan.tcl
 source flow/npu_cluster/channels.tcl
@@ -61,12 +62,59 @@ foreach pass {1 2 3} {
 }
 foreach inst $loose { dict set side $inst band }
 
+# Send each partial-sum bank's own logic to the gap that its pins face
+# A bank's wrapper and read-modify-write unit talk to the bank alone. Left to the hub as a whole, bank
+# 7's logic settled in the east gap, beside bank 4's pins, and its wires to bank 7's pins crossed bank
+# 4's pin column, where the global route overflowed. An unmirrored bank has its pins on the west edge,
+# a mirrored one on the east edge. A gap reaches to the next bank or the hub's edge, and from the
+# bank's row to the middle of the hub, and two banks that face one gap share it.
+set bank_gaps {}
+lassign $hub_box hub_x0 hub_y0 hub_x1 hub_y1
+set hub_middle [expr {($hub_y0 + $hub_y1) / 2}]
+set bank_boxes {}
+foreach inst [macro_instances $floorplan_bank] {
+    set box [$inst getBBox]
+    lappend bank_boxes [list $inst [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+foreach entry $bank_boxes {
+    lassign $entry inst x0 y0 x1 y1
+    if {![regexp {u_psum_bank_([0-9]+)\.} [$inst getName] -> index]} { error "place: no bank index in [$inst getName]" }
+    set south [expr {$y0 < $hub_middle}]
+    if {[$inst getOrient] in {R0 MX}} {
+        set gap_x0 $hub_x0
+        set gap_x1 $x0
+        foreach other $bank_boxes {
+            lassign $other - ox0 oy0 ox1 -
+            if {[expr {$oy0 < $hub_middle}] == $south && $ox1 <= $x0} { set gap_x0 [expr {max($gap_x0, $ox1)}] }
+        }
+    } else {
+        set gap_x0 $x1
+        set gap_x1 $hub_x1
+        foreach other $bank_boxes {
+            lassign $other - ox0 oy0 ox1 -
+            if {[expr {$oy0 < $hub_middle}] == $south && $ox0 >= $x1} { set gap_x1 [expr {min($gap_x1, $ox0)}] }
+        }
+    }
+    set gap [list $gap_x0 [expr {$south ? $hub_y0 : $hub_middle}] $gap_x1 [expr {$south ? $hub_middle : $hub_y1}]]
+    set gap_name gap_[format %.0f $gap_x0]_[expr {$south ? "south" : "north"}]
+    dict set bank_gaps $gap_name $gap
+    dict set bank_gap_of $index $gap_name
+    puts [format "place: bank %s guided into %s, x %.1f to %.1f um, y %.1f to %.1f um" $index $gap_name \
+        [lindex $gap 0] [lindex $gap 2] [lindex $gap 1] [lindex $gap 3]]
+}
+dict for {inst name} $side {
+    if {$name ne "hub"} continue
+    set cell_name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^(?:g_rmw\[|u_psum_bank_)([0-9]+)} $cell_name -> index]} { dict set side $inst [dict get $bank_gap_of $index] }
+}
+
 # Guide each side into its boxes
 # The regions hold for the first global placement only. A region shuts out every cell that it does not
 # hold, so the buffers of timing-driven placement and of repair would find no rows; the second
 # placement goes on from the first one's places without them.
 set regions {}
-foreach {name boxes} [list hub [list $hub_box] band $band_boxes drain [list $drain_box]] {
+foreach {name boxes} [list hub [list $hub_box] band $band_boxes drain [list $drain_box] {*}[concat {*}[lmap {gap_name gap} $bank_gaps { list $gap_name [list $gap] }]]] {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
@@ -77,7 +125,7 @@ foreach {name boxes} [list hub [list $hub_box] band $band_boxes drain [list $dra
     dict set regions $name [list $region $group]
 }
 dict for {inst name} $side { [lindex [dict get $regions $name] 1] addInst $inst }
-foreach name {hub band drain} {
+foreach name [dict keys $regions] {
     puts "place: [llength [[lindex [dict get $regions $name] 1] getInsts]] cells guided into the $name"
 }
 
@@ -168,6 +216,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 spares_insert $channel_boxes
+spares_check_reach $channel_boxes $spare_reach_limit
 foreach blockage $hard_blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $held { $inst setPlacementStatus PLACED }
 puts "place: [llength $held] repeaters stay in the channels"

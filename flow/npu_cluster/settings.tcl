@@ -167,8 +167,17 @@ set spare_cells {
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_loads 8
 set spare_pitch 28.0
-set spare_site_reach 21.0
+set spare_site_reach 16.0
 set spare_min_cells 20
+# A site moves to the least crowded logic cell within spare_demand_shift um, judged by the mean demand of
+# the gcells within spare_demand_window gcells of it in a trial route of the placed logic without the
+# clock nets (fanout over spare_demand_fanout). The grid's reach, the shift and the 4.8 um by which
+# legalization spread the largest group add up to under the check's 25 um, which the place stage
+# checks on the legalized groups.
+set spare_demand_shift 4.0
+set spare_demand_window 2
+set spare_demand_fanout 200
+set spare_reach_limit 25.0
 set spare_rows 3
 # The channels are closed to the spares with a margin of 0.5 um, since the tiles moved onto the tracks
 # by up to 48 nm and a fixed spare on a channel's edge would stay there.
