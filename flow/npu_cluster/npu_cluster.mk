@@ -203,11 +203,24 @@ npu_cluster-grt: $(NPU_CLUSTER)/grt/npu_cluster.odb
 npu_cluster-route: $(NPU_CLUSTER)/route/npu_cluster.odb
 npu_cluster-eco: $(NPU_CLUSTER)/eco/npu_cluster.odb
 npu_cluster-final: $(NPU_CLUSTER)/final/npu_cluster.odb $(NPU_CLUSTER)/final/npu_cluster.gds
+# Congestion map of a global route, each gcell painted by its fuller direction's demand over its free
+# tracks, with the blocks' outlines and the congestion report's edges ringed (CONGESTION_MAP_DIR, the
+# build's global route stage by default)
+CONGESTION_MAP_DIR ?= $(NPU_CLUSTER)/grt
+CONGESTION_MAP_LEFS := $(NPU_CLUSTER_TILE_LEF) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+npu_cluster-congestion-map:
+	@MAP_ODB=$(CONGESTION_MAP_DIR)/npu_cluster.odb MAP_OUT=$(CONGESTION_MAP_DIR)/gcell_map.csv MAP_LAYERS="M2 M3 M4 M5 M6 M7" \
+		$(PNR_CMD) scripts/gcell_map.tcl > $(CONGESTION_MAP_DIR)/gcell_map.log 2>&1 || { tail -5 $(CONGESTION_MAP_DIR)/gcell_map.log; exit 1; }
+	@grep "^gcell_map:" $(CONGESTION_MAP_DIR)/gcell_map.log
+	@python3 scripts/congestion_map.py --map $(CONGESTION_MAP_DIR)/gcell_map.csv --def $(CONGESTION_MAP_DIR)/npu_cluster.def \
+		--lef $(CONGESTION_MAP_LEFS) $$(ls $(CONGESTION_MAP_DIR)/congestion.rpt 2>/dev/null | sed 's/^/--report /') \
+		--out $(CONGESTION_MAP_DIR)/congestion_map.png
+
 npu_cluster-final-picture: $(NPU_CLUSTER)/final/npu_cluster.png
 npu_cluster-floorplan-picture: $(NPU_CLUSTER_FLOORPLAN_PICTURE)
 npu_cluster-picture: $(NPU_CLUSTER)/place/npu_cluster.png
 npu_cluster: npu_cluster-place npu_cluster-check-floorplan npu_cluster-early
 
 .PHONY: npu_cluster npu_cluster-synth npu_cluster-floorplan npu_cluster-place npu_cluster-picture npu_cluster-bumps npu_cluster-draws
-.PHONY: npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-eco npu_cluster-final npu_cluster-final-picture npu_cluster-floorplan-picture npu_cluster-signoff
+.PHONY: npu_cluster-cts npu_cluster-grt npu_cluster-route npu_cluster-eco npu_cluster-final npu_cluster-final-picture npu_cluster-congestion-map npu_cluster-floorplan-picture npu_cluster-signoff
 .PHONY: npu_cluster-check-floorplan npu_cluster-check-floorplan-bad npu_cluster-check-stages npu_cluster-check-final npu_cluster-check-final-bad npu_cluster-early
