@@ -129,15 +129,16 @@ $(MAC_TILE)/views/mac_tile_%.lib: $(MAC_TILE)/final/mac_tile.sum $(MAC_TILE_VIEW
 $(MAC_TILE)/views/mac_tile.lef: $(MAC_TILE)/views/mac_tile_ss.lib
 
 # Digests of release 2.0's final tile
-# The top is built on release 2.0's tile, so the tile's final DEF, netlist and SPEF must keep the
-# digests in flow/mac_tile/final.md5. The top's floorplan waits for this check. The layout repeats
-# these files exactly only at the thread count of the recorded runs (THREADS=8).
+# The top is built on release 2.0's tile, so the tile's final DEF, netlist, SPEF and its abstract and
+# timing views must keep the digests in flow/mac_tile/final.md5. The GDS is left out, since the merge
+# writes the date into it. The top's floorplan waits for this check. The layout repeats these files
+# exactly only at the thread count of the recorded runs (THREADS=8).
 MAC_TILE_DIGESTS := flow/mac_tile/final.md5
 
 # $(call tile_digests_check,BUILD FOLDER)
 tile_digests_check = (cd $(1) && md5sum --check --strict $(abspath $(MAC_TILE_DIGESTS)))
 
-mac_tile-check-digests: $(MAC_TILE)/final/mac_tile.sum
+mac_tile-check-digests: $(MAC_TILE)/final/mac_tile.sum $(MAC_TILE_VIEWS)
 	@mkdir -p $(MAC_TILE)/check
 	@status=0; \
 	$(call tile_digests_check,$(BUILD)) > $(MAC_TILE)/check/digests.log 2>&1 || status=1; \
@@ -148,10 +149,11 @@ mac_tile-check-digests: $(MAC_TILE)/final/mac_tile.sum
 # The check on a copy of the final tile with spare_0_inv_0 one site east, which must fail on the DEF
 MAC_TILE_DIGESTS_BAD := $(MAC_TILE)/check/digests-bad
 
-mac_tile-check-digests-bad: $(MAC_TILE)/final/mac_tile.sum
-	@rm -rf $(MAC_TILE_DIGESTS_BAD) && mkdir -p $(MAC_TILE_DIGESTS_BAD)/mac_tile/final
+mac_tile-check-digests-bad: $(MAC_TILE)/final/mac_tile.sum $(MAC_TILE_VIEWS)
+	@rm -rf $(MAC_TILE_DIGESTS_BAD) && mkdir -p $(MAC_TILE_DIGESTS_BAD)/mac_tile/final $(MAC_TILE_DIGESTS_BAD)/mac_tile/views
 	@status=0; \
 	cp $(MAC_TILE)/final/mac_tile.v $(MAC_TILE)/final/mac_tile.spef $(MAC_TILE_DIGESTS_BAD)/mac_tile/final/ || status=1; \
+	cp $(MAC_TILE_VIEWS) $(MAC_TILE_DIGESTS_BAD)/mac_tile/views/ || status=1; \
 	python3 tests/cases/moved_cell.py --def $(MAC_TILE)/final/mac_tile.def --cell spare_0_inv_0 \
 		--out $(MAC_TILE_DIGESTS_BAD)/mac_tile/final/mac_tile.def || status=1; \
 	$(call refused_case,$@,moved_cell,$(call tile_digests_check,$(MAC_TILE_DIGESTS_BAD)),$(MAC_TILE_DIGESTS_BAD)/check.log,$(strip \

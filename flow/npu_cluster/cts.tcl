@@ -35,8 +35,8 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock nets"
 # Build the trees within their skew and slew bounds
 source $::env(PNR_HOOKS)
 hook_no_noise_cures
-hook_clock_tree $cts_buffers $cts_root_buffer $cts_max_skew $cts_max_slew \
-    [list -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter]
+set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+hook_clock_tree $cts_buffers $cts_root_buffer $cts_max_skew $cts_max_slew
 
 # Hang each SRAM on the register tree, beside the leaf of its nearest register
 # A register qualifies if buffers alone lead from its clock net up to the net that the SRAM was on,
