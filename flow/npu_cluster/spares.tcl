@@ -2,8 +2,8 @@
 
 # Return the routing demand of each gcell from a global route of the placed logic
 # The demand of a gcell is its used tracks over its tracks, summed over the routing layers. The clock
-# nets are not built yet and are left out. The route is only a map: the clock tree stage starts from
-# the placement, and the global route stage routes every net anew.
+# nets are not built yet and are left out. The route is only a map, whose guides and grid are dropped
+# once it is read, and the global route stage routes every net anew.
 proc spares_demand_map {} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -32,6 +32,15 @@ proc spares_demand_map {} {
         }
     }
     puts [format "spares: trial route on a %d x %d gcell grid, %d gcells at 90%% of their tracks or more" [llength $xs] [llength $ys] $full]
+
+    # Drop the trial route's guides and grid, so that the placement goes on without them
+    set guides 0
+    foreach net [$block getNets] {
+        incr guides [llength [$net getGuides]]
+        $net clearGuides
+    }
+    $grid resetGrid
+    puts "spares: $guides guides of the trial route dropped"
     return [list $xs $ys $demand]
 }
 
@@ -84,6 +93,7 @@ proc spares_find_sites {cells pitch reach min_cells} {
         set after [expr {$after + $best_demand}]
         lappend sites $best
     }
+    set ::spare_sites $sites
     puts [format "spares: %d of %d sites moved to less crowded logic within %.1f um, mean demand %.2f to %.2f" \
         $moved [llength $sites] $::spare_demand_shift [expr {$before / max(1, [llength $sites])}] [expr {$after / max(1, [llength $sites])}]]
     return $sites
@@ -104,6 +114,12 @@ proc spares_check_reach {keepouts limit} {
         if {$clock eq "NULL"} continue
         dict lappend clock_centres [scan_clock_root $clock] [dict get $centres $group]
     }
+    set shift 0.0
+    dict for {group centre} $centres {
+        lassign [lindex $::spare_sites $group] site_x site_y
+        set shift [expr {max($shift, hypot([lindex $centre 0] - $site_x, [lindex $centre 1] - $site_y) / $dbu)}]
+    }
+    puts [format "spares: legalized group centres lie up to %.1f um from their sites" $shift]
     set worst 0.0
     set worst_name ""
     foreach inst [$block getInsts] {
