@@ -14,7 +14,12 @@ paths, was read by one reviewer who had no part in it, which added Q1 to Q6.
 The plan of release 2.1's metal-only ECO was reviewed before it was written
 down, which added T1 to T5, and the plan as written (behaviour, pin edits and
 ECO stage) was read before the release's layout was signed off by one
-reviewer who had no part in it, which added the rows from U1.
+reviewer who had no part in it, which added the rows from U1. The plan of
+release 3.0 (the counter change folded into the RTL and the top laid out
+again with no global route overflow) was reviewed before it was written
+down, which added V1 to V5, and the plan as written, with its trial
+layouts, was read by one reviewer with no part in it before the release
+build of the top, which added W1 to W7.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +408,119 @@ reviewer who had no part in it, which added the rows from U1.
      - low
      - Mended in the plan and the interface.
      - Reading of the documents at release 2.1
+   * - V1
+     - The respin's spare siting and tree mend would go into files that the
+       tile's stages also read (the shared spare script and the router hook),
+       so the tile's DEF, views and the top's timing would change, and the
+       only digest check (the ECO's, DEFs only) left with the ECO.
+     - high
+     - The top's changes are in its own scripts and settings (its clustering
+       bounds by ``set_cts_config``); the tile's final DEF, netlist, SPEF and
+       views are held by ``flow/mac_tile/final.md5``, checked before the top's
+       floorplan and in ``make signoff``.
+     - ``make mac_tile-check-digests`` and its bad case ``mac_tile-check-
+       digests-bad`` (one cell moved one site)
+   * - V2
+     - The outline table gives each layer's space to each edge, which follows
+       the layout, so a respun top fails ``outline-tables-check`` if the table
+       is to stay byte for byte.
+     - high
+     - The pin table stays byte for byte; the outline table is written again
+       from the respun GDS and committed, and the integration notes say which
+       spaces changed.
+     - ``make outline-tables-check`` in the hand-off of the release build
+   * - V3
+     - ``check-spares-bad`` read the ECO's pin-edit list and expected release
+       2.0's names, so with the ECO gone its listed cases ran on an empty name
+       and ``make checks`` failed.
+     - medium
+     - The case script chooses a spare buffer and a logic net driven near it
+       by query on the build's final top, writes its own pin-edit list and
+       expects messages built from that choice; it fails when nothing can be
+       chosen.
+     - ``make check-spares-bad`` in ``make checks``
+   * - V4
+     - The top's configuration described the counters' crossings as before the
+       fold (gated by the busy synchronizer alone).
+     - medium
+     - Both counter entries of the ECO's configuration, gated by the busy and
+       the alive synchronizers with their reasons, are in
+       ``signoff/npu_cluster.toml``.
+     - The crossings check of the respin's sign-off
+   * - V5
+     - Re-siting the spares alone aims at a cause that the records rule out
+       (the flow without spares still overflowed), and a site chosen for low
+       demand lies at the rim of its reach, so the final spare check could
+       fail after the whole flow.
+     - medium
+     - Each named cause got its own change, judged on three placements beside
+       a control without spares; demand-chosen sites reach their cells within
+       20 um, and the place stage checks the reach on the legalized groups.
+     - Run ``npu_cluster-route-6`` (attempts table), the place stage's reach
+       line and ``make check-spares`` on the final DEF
+   * - W1
+     - The spare siting's trial route left 1.1 million guides and its gcell
+       grid in the placed database, and two controls with the same cells in
+       the same places ended with different hold buffers and edges, so the
+       table could credit the siting with a change it did not make.
+     - high
+     - The guides and the grid are dropped once the map is read. A trial route
+       run and dropped on one placement left its control's clock tree stage
+       unchanged (410 buffers, 2,746 hold buffers), so the controls differ by
+       the spares created and removed before them. The plan states that spread
+       and reads the table for where the edges lie, not for differences of a
+       few edges.
+     - The place stage's line on the dropped guides; the plan's Layout of the
+       top, Global route
+   * - W2
+     - Zero overflow was not shown for the kept flow at the flow's own thread
+       count, and the limit of 0 makes a build stop on a draw that overflows.
+     - high
+     - (see the release record)
+     - The global route of the development build and of ``make npu_cluster-
+       draws``, and the clean ``make signoff``
+   * - W3
+     - The clustering argument added to the shared router hook changed the
+       tile's stage keys, so every build reran the tile's clock tree and
+       views, and the digests left out the views that the top reads.
+     - medium
+     - The hook is release 2.0's again and the top sets its bounds by
+       ``set_cts_config``; the views are added to the digests (the GDS holds
+       the merge's date and is left out).
+     - ``make mac_tile-check-digests`` (seven files) and its bad case
+   * - W4
+     - The plan quoted the tree figures of an earlier trial and said the count
+       of 32 binds, while the span of 20 um binds (13 registers a leaf on
+       average) and the kept flow's tree is 755 to 816 buffers with 11 levels.
+     - medium
+     - The plan gives the kept flow's figures and names the span as the
+       binding bound, and the record gives the tree's cost in hold buffers.
+     - The release record's tree table on three placements
+   * - W5
+     - A skew bound of 60 ps was not checked against sign-off's port skew and
+       hold, and the trees' own skew read 37 to 40 ps, not 20 to 33.
+     - medium
+     - With the leaf bounds the bound of 30, 40 or 60 ps gave trees within 7%,
+       so it stays at release 2.0's 30 ps.
+     - The clocks and slack checks of the respin's sign-off, and flat timing
+       with every tile copy
+   * - W6
+     - The banks move inside the hub and the tree and hold buffers grow, which
+       changes the drawn supply grid over the hub and the hub's drop (2.23% of
+       2.5% at release 2.0, at bank 0), and the global route then keeps M5 off
+       the pin columns of 6 SRAMs, not 8.
+     - medium
+     - The plan says that the drawn grid changes with the banks; M5 is left
+       open only where an M5 strap already covers a pin column.
+     - The ir, drc and routing checks of the respin's sign-off, and the
+       outline table written again
+   * - W7
+     - The budget's 4.8 um was the group's spread about its centre, not the
+       move of the centre off its site, which is what the reach budget needs;
+       the place stage and the spare check also take the channels from two
+       derivations.
+     - low
+     - The place stage reports the largest move of a centre off its site (1.3
+       um on the flow's draw). The two derivations of the channels stay apart
+       on purpose, so that a fault in the flow's is not shared by the check.
+     - The place stage's log and ``make check-spares`` on the final DEF

@@ -353,17 +353,18 @@ demand peak:
 - The place stage routes the placed logic globally once, without the nets
   of more than 200 pins (the clocks and the unbuffered enables), and takes
   each gcell's demand as its used tracks over its tracks on M2 to M7. The
-  route is a map only: the clock tree stage starts from the placement, and
+  route is a map only. Its guides and grid are dropped once it is read, and
   the global route stage routes every net again.
 - The grid's sites reach every logic cell within 16 um. Each site then
   moves to the logic cell within 4 um of it whose window of 5 x 5 gcells
-  has the lowest mean demand. A site so reaches its cells within 20 um, and
-  the 4.8 um by which legalization spread the largest group keeps them
-  within 25 um.
+  has the lowest mean demand. A site so reaches its cells within 20 um.
+  Legalization moves a group's centre off its site (the place stage reports
+  the largest such move), which the 5 um left to 25 um must cover.
 - After the groups are legalized the place stage checks the reach rules on
   them, every logic cell within 25 um of a group's centre and every register
   within 25 um of a group with a spare flop on its own clock, and stops on a
-  miss.
+  miss. Cells that later stages add (clock and hold buffers) are judged by
+  the spare check on the final DEF alone.
 
 The shorter reach gives the top some 60 groups in place of 37 (about 1.5%
 of the cell area), and the moves took the mean demand at the sites from 0.36
@@ -683,17 +684,18 @@ Layout of the top, release 3.0
 
 Release 3.0 lays out the top again from the RTL with the counter change, on
 release 2.0's tile. Every change to the layout flow is in the top's own
-scripts and settings. The one shared file that changes is the router hook
-that builds the clock trees, which takes the top's clustering bounds as an
-optional argument that the tile's call leaves out, so the tile's tree is
-built as before.
+scripts and settings: the tree's clustering bounds are set by
+``set_cts_config`` in the top's clock tree stage, so the router hook that
+both levels share is unchanged.
 
 The tile is held to release 2.0 by the digests of its final DEF, netlist and
-SPEF (``flow/mac_tile/final.md5``). ``make mac_tile-check-digests`` compares
-them before the top's floorplan and at the start of ``make signoff``, and
-``make mac_tile-check-digests-bad`` must see it refuse a tile DEF with one
-cell moved by one site. The tile repeats these files only at the flow's
-thread count of 8.
+SPEF and of its abstract and timing views (``flow/mac_tile/final.md5``). The
+GDS is left out because the merge writes the date into it. ``make
+mac_tile-check-digests`` compares them before the top's floorplan and at
+the start of ``make signoff``, and ``make mac_tile-check-digests-bad`` must
+see it refuse a tile DEF with one cell moved by one site. The tile repeats
+these files only at the flow's thread count of 8, so a build at another
+count stops at the check.
 
 Global route
 ~~~~~~~~~~~~
@@ -714,9 +716,14 @@ capacity after the stage's repair, seeds 1, 2 and 3 (run
   (``u_psum_bank_N``) and read-modify-write unit (``g_rmw[N]``) into the gap
   that the bank's pins face, from the bank's row to the middle of the hub.
   The middle gaps then held the logic of two banks each and the outer gaps
-  that of one, and every edge left lay on the middle gaps' pin columns. The
-  banks are therefore placed with the middle gap of each row twice as wide as
-  each outer gap (17.9 um against 9.0 um, from 11.9 um each).
+  that of one, and every edge left in the hub lay on the middle gaps' pin
+  columns. The banks are therefore placed with the middle gap of each row
+  twice as wide as each outer gap (17.9 um against 9.0 um, from 11.9 um
+  each). The banks move within the hub, so the drawn supply grid over the
+  hub (the macro grids' vias and the straps that cross the banks' pin
+  columns) changes with them, while the grid's rules, the outline, the pins
+  and the bumps stay. The global route stage keeps M5 off a bank's pin
+  column only where no M5 strap covers it already.
 - **The west band's vertical demand.** The edges at x = 21 to 32 um and
   y = 194 to 213 um lay at the west mouth of the channel between tiles 3 and
   5, where the vertical layers were full across the band's width. The nets
@@ -743,31 +750,43 @@ Feeder guidance on the skew bound (not      8, 4, 84      10, 7, 1
 kept)
 ==========================================  ============  ==============
 
-These figures come from scratch runs at two threads a job. The flow's own
-draw runs at eight threads and is another draw of the same flow, so its
-figure and that of ``make npu_cluster-draws`` are given in the release
-record beside these.
+These figures come from scratch runs at two threads a job. A control is not
+fixed by its logic alone: the two controls of the bank guidance and of the
+demand sites hold the same cells in the same places, and yet their clock
+tree stages inserted 2,746 and 2,668 hold buffers and their global routes
+ended with 9, 1, 0 and 4, 0, 0 edges, because the spares that the place
+stage had created and removed changed the order of the database's objects.
+The trial route of the spare siting was ruled out as the cause (a trial
+route run and removed on the first placement left its control's clock tree
+stage unchanged). A difference of a few edges between two rows is within
+that spread. What the table does show is where the edges lie: in the hub at
+the bank pin columns, in the west band at the channel mouth, and on the
+last row only in the south band, which none of the four causes names. The
+flow's own draw runs at eight threads and is another draw of the same flow,
+so its figure and those of ``make npu_cluster-draws`` are given in the
+release record.
 
 Clock tree
 ~~~~~~~~~~
 
 Release 2.0's ``core_clk`` tree took 369 to 709 buffers on nearly the same
 registers. Built alone on three placements of the folded netlist, it took
-395, 528 and 575 buffers. Two causes were found in the builder's messages:
+395, 528 and 575 buffers. The builder fills each leaf with registers until
+the leaf's slew aim binds. On one draw most leaves stopped at 14 to 18
+registers, on another they reached 40, so the leaf count alone went from
+356 to 501 on three draws. The top now bounds each leaf at 32 registers
+within a span of 20 um. The span binds first (13 registers a leaf on
+average), so the leaves follow where the registers lie, and on the three
+placements of the kept flow the tree took 760, 813 and 799 buffers
+(within 7%), built alone at the skew bound of 30 ps.
 
-- The skew bound of 30 ps lay below the 44 to 52 ps that the builder keeps
-  back for legalizing and routing (CTS-0911), so it added levels to balance
-  within less than its own reserve: 11 levels where a bound of 40 ps or more
-  gave 9, and 395 to 575 buffers where it gave 395 to 452. The top's bound is
-  60 ps. The tree's own skew stayed between 20 and 33 ps.
-- Each leaf took registers until its slew aim bound. On one draw most leaves
-  stopped at 14 to 18 registers, on another they reached 40, so the leaf
-  count alone went from 356 to 501 on the bound of 60 ps. The top now bounds
-  each leaf at 32 registers within 20 um, so the count binds before the slew
-  and the tree follows the number of registers: 693 to 708 buffers on three
-  draws, against 633 to 719 with 24 registers within 30 um and 415 to 557
-  unbounded.
+The skew bound of 30 ps lies below the 44 to 52 ps that the builder keeps
+back for legalizing and routing (CTS-0911), and without the leaf bounds it
+added levels there (11 against 9 at 40 ps). With the leaf bounds the bound
+of 30, 40 or 60 ps gave trees within 7% of each other, so it stays at 30 ps,
+which keeps the ports' clock skew and the hold margins of release 2.0.
 
-The larger tree costs clock power and some hold buffers. The release record
-gives the ``core_clk`` tree's buffers, levels, skew and insertion delay at SS
-on the three placements.
+The bounded tree is larger, about 800 buffers where release 2.0's had 647,
+and costs clock power and hold buffers. The release record gives the
+``core_clk`` tree's buffers, levels, skew and insertion delay at SS on the
+three placements, and the hold buffers of each.
