@@ -476,7 +476,11 @@ build of the top, which added W1 to W7.
      - Zero overflow was not shown for the kept flow at the flow's own thread
        count, and the limit of 0 makes a build stop on a draw that overflows.
      - high
-     - (see the release record)
+     - The flow's own draw at 8 threads, the build's count (which the tile's
+       digests need too), ends with 3 edges in the south band under
+       ``u_tile_0``, and the two other draws with none. The pending row
+       ``npu_cluster-grt`` stays with that figure and cause, and the stage
+       lets 3 pass.
      - The global route of the development build and of ``make npu_cluster-
        draws``, and the clean ``make signoff``
    * - W3
