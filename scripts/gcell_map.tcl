@@ -32,6 +32,26 @@ if {[llength [$grid getGridX]] != [llength $xs] || [llength [$grid getGridY]] !=
     exit 1
 }
 
+# Count each layer's gcells above 90% of their free tracks
+# A gcell that the supply grid or a macro blocks whole has no free track and is not counted.
+foreach name $layers {
+    set layer [$tech findLayer $name]
+    set counted 0
+    set above 0
+    for {set x 0} {$x < [llength $xs]} {incr x} {
+        for {set y 0} {$y < [llength $ys]} {incr y} {
+            lassign [dict get $routed $name $x,$y] capacity usage
+            set blocked [$grid getUsage $layer $x $y]
+            set free [expr {$capacity - $blocked}]
+            if {$free <= 0} continue
+            incr counted
+            if {max(0, $usage - $blocked) > 0.9 * $free} { incr above }
+        }
+    }
+    puts [format "gcell_map: %s, %d of %d gcells with free tracks above 90%% of them (%.2f%%)" $name $above $counted \
+        [expr {$counted ? 100.0 * $above / $counted : 0}]]
+}
+
 # Write each gcell's demand over its free tracks, horizontal and vertical layers apart
 set dbu [$block getDbUnitsPerMicron]
 set channel [open $out_file w]
