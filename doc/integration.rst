@@ -81,10 +81,17 @@ integration of release 2.1 still holds. The tile and its views are those of
 release 2.0. The hand-off's top is again the flow's own final top, and no
 ECO'd database is handed off.
 
-.. Outline spaces of release 3.0: fill in the sentence below from the top's new outline table.
-
-The spaces between the top's outline and its layers that changed from
-release 2.1 are (to be filled in from the top's new outline table).
+The outline table of the top (Outlines and pins) is written again from the
+new GDS. Nine rows changed from release 2.1, all of them the top's own
+wiring and cells near the west and south edges: M2 now comes to 0.535 um of
+the west edge and 0.036 um of the south edge (1.080 and 0.072 um), M3 to
+0.031 um of the south edge (0.043 um), V2 and M3 to 0.540 um of the west
+edge (1.224 um), V3 to 0.540 um of it (1.260 um), the M2 pins to 3.899 um of
+the west edge and 1.567 um of the east edge (1.403 and 3.527 um), and the
+SLVT layer to 1.404 um of the west edge and 9.720 um of the north edge
+(19.926 and 16.740 um). The well and P_SUB pins and the east spaces of V2
+to V3 and M4 moved by less than 0.15 um. Keep the SoC's own shapes clear of
+these spaces by the kit's rules, as before.
 
 Changes in release 2.1
 ----------------------

@@ -14,8 +14,27 @@ them in this way.
 Release 3.0
 -----------
 
-Release 3.0 folds release 2.1's counter change into the RTL and lays out the
-top again.
+Release 3.0 (run ``release-3.0``) folds
+release 2.1's counter change into the RTL and lays out the top again, on
+release 2.0's tile, which the tile's digests hold. ``rtl/`` is release
+2.1's patched RTL, ``tb/`` and ``model/`` take its bench patch, and the ECO's
+patches, stage, configuration and make rules are gone (commit ``7061e22``
+keeps them). The bench now also reads the counters through a core reset in
+the middle of a layer, has resets in which ``ACCUM_CYCLES`` and
+``ARRAY_BEATS`` differ, and counts both clocks' edges while ``core_rst_n``
+is low (design review, U1); ten hand mutants of the counters, the swap of
+the two reads among them, are all caught.
+
+The top's layout aims at the causes of release 2.0's global route overflow
+and clock tree swing (run ``npu_cluster-route-6``): each partial-sum bank's
+logic is guided to the gap its pins face, each hub row's middle gap is twice
+as wide as the outer ones, the spare groups are sited where a trial route's
+demand is lowest (64 groups) and their reach is checked in the place stage,
+and the clock tree's leaves are bounded at 32 registers within 20 um. The
+hub and the west band end with no edge over capacity on three draws, and
+the ``core_clk`` tree takes 760 to 813 buffers on them. The flow's own draw
+still ends with 3 edges in the south band under ``u_tile_0``, so the pending
+row ``npu_cluster-grt`` stays with that figure.
 
 Release 2.1
 -----------
