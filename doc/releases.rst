@@ -14,7 +14,7 @@ them in this way.
 Release 3.0
 -----------
 
-Release 3.0 (run ``release-3.0``) folds
+Release 3.0 is commit ``f6a5e95`` (run ``release-3.0``). It folds
 release 2.1's counter change into the RTL and lays out the top again, on
 release 2.0's tile, which the tile's digests hold. ``rtl/`` is release
 2.1's patched RTL, ``tb/`` and ``model/`` take its bench patch, and the ECO's

@@ -20,3 +20,8 @@ release-2.0-dev,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,f55e517
 release-2.0-dev,npu_cluster,signoff,17.4,0.0,9.7,3,0,9303.1,f55e517
 release-2.0,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,de6fc49
 release-2.0,npu_cluster,signoff,17.4,0.0,9.7,3,0,9303.1,de6fc49
+npu_cluster-route-6,npu_cluster,grt,18.2,0.0,1.2,3,-,-,efc9777
+release-3.0-dev,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,efc9777
+release-3.0-dev,npu_cluster,signoff,5.8,0.0,9.7,3,0,9409.4,efc9777
+release-3.0,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,f6a5e95
+release-3.0,npu_cluster,signoff,5.8,0.0,9.7,3,0,9409.4,f6a5e95

@@ -17,7 +17,7 @@ numbered in yellow at its centre. The tile copies stand around the hub of
 partial-sum banks, the west band holds the four SRAMs, and the south band
 the DMA interfaces and most of the vector engine.
 
-Release 3.0 (run `release-3.0`) folds release 2.1's
+Release 3.0 (commit `f6a5e95`, run `release-3.0`) folds release 2.1's
 counter change into the RTL and lays out the top again on release 2.0's
 tile. Every release, with its commit, run and change, is described in the
 [release history](doc/releases.rst).
@@ -41,24 +41,24 @@ the macros' planned power.
 | Tile utilization | 54% | 57.1% placed and 58.9% routed with the spares (56.6% and 58.5% without) | `release-2.0` at `de6fc49`, `mac_tile-route-5` at `4b60889` |
 | Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.36% of gcells; M6 carries no signal (0%) | `release-2.0` at `de6fc49` |
 | Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` at `de6fc49` |
-| SLVT share | at most 25% per level | tile 0%, top 9.6% of the top's own cells (7.6% at release 2.0); TT leakage of the top's own cells 122.9 uW (102.0 uW) | `release-3.0` (`make vt-shares`) |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +23.1 ps (SS), hold +9.7 ps (FF); shift setup +5.8 ps (SS), hold +9.7 ps (FF) | `release-3.0` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +16.8 ps (SS), hold +9.5 ps (FF); shift setup +6.1 ps (SS), hold +9.5 ps (FF) | `release-3.0` |
-| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-3.0` |
+| SLVT share | at most 25% per level | tile 0%, top 9.6% of the top's own cells (7.6% at release 2.0); TT leakage of the top's own cells 122.9 uW (102.0 uW) | `release-3.0` at `f6a5e95` (`make vt-shares`) |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +23.1 ps (SS), hold +9.7 ps (FF); shift setup +5.8 ps (SS), hold +9.7 ps (FF) | `release-3.0` at `f6a5e95` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +16.8 ps (SS), hold +9.5 ps (FF); shift setup +6.1 ps (SS), hold +9.5 ps (FF) | `release-3.0` at `f6a5e95` |
+| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-3.0` at `f6a5e95` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
-| Top global route | no overflow | 3 edges one track over the reduced capacity on the flow's own draw, all in the south band's top rows, each with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`); none on the two other draws; 0.57% to 3.36% of gcells above 90% of their free tracks per layer on M2 to M7 | `release-3.0`, `npu_cluster-route-6` |
-| Top clock tree | the same size on every draw | `core_clk` 799 buffers, 11 levels; 760 to 813 on three draws (369 to 709 at release 2.0) | `npu_cluster-route-6` |
-| Top routing markers | none | 0 | `release-3.0` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 1.93%, VSS 1.85% at 182.8 mW | `release-3.0` |
-| Top power at TT (*estimate*) | recorded | 182.8 mW | `release-3.0` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,477 synthesized, 69,187 placed and routed with the spares | `release-3.0` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-3.0` |
-| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 64 groups (17.9 um, 1.50%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` (tile), `release-3.0` (top) |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-3.0` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-3.0` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-3.0` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` (tile), `release-3.0` (top) |
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at the tile and the top | `release-3.0` |
+| Top global route | no overflow | 3 edges one track over the reduced capacity on the flow's own draw, all in the south band's top rows, each with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`); none on the two other draws; 0.57% to 3.36% of gcells above 90% of their free tracks per layer on M2 to M7 | `release-3.0` at `f6a5e95`, `npu_cluster-route-6` at `efc9777` |
+| Top clock tree | the same size on every draw | `core_clk` 799 buffers, 11 levels; 760 to 813 on three draws (369 to 709 at release 2.0) | `npu_cluster-route-6` at `efc9777` |
+| Top routing markers | none | 0 | `release-3.0` at `f6a5e95` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 1.93%, VSS 1.85% at 182.8 mW | `release-3.0` at `f6a5e95` |
+| Top power at TT (*estimate*) | recorded | 182.8 mW | `release-3.0` at `f6a5e95` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,477 synthesized, 69,187 placed and routed with the spares | `release-3.0` at `f6a5e95` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-3.0` at `f6a5e95` |
+| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 64 groups (17.9 um, 1.50%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` (tile), `release-3.0` at `f6a5e95` (top) |
+| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-3.0` at `f6a5e95` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-3.0` at `f6a5e95` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-3.0` at `f6a5e95` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` (tile), `release-3.0` at `f6a5e95` (top) |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at the tile and the top | `release-3.0` at `f6a5e95` |
 
 ## Open
 
