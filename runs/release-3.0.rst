@@ -26,9 +26,10 @@ Development build
 
 The plan of the layout (Kamacite-NPU cluster plan, Layout of the top,
 release 3.0) was read by one reviewer with no part in it before the
-development build's top was laid out by make (design review, W1 to W7).
-The trial layouts behind the plan ran before the review, in scratch
-folders. The review's findings changed the flow before the build: the
+development build's top was laid out by make with the planned flow (design
+review, W1 to W7). The trial layouts behind the plan ran before the review:
+the attempts in scratch folders, and a first make run of release 2.1's flow
+on the new netlist in the development build, as the baseline. The review's findings changed the flow before the build: the
 clustering bounds moved out of the shared router hook into the top's clock
 tree stage, the skew bound stayed at 30 ps, the trial route's guides are
 dropped, and the tile's views joined its digests.
@@ -190,8 +191,9 @@ Not done or left open
 - The flow's own draw ends with 3 edges over capacity in the south band, a
   cause that none of the attempts aimed at; the row ``npu_cluster-grt``
   stays (run ``npu_cluster-route-6``).
-- The trial layouts behind the plan ran before the plan's review; the
-  review preceded the development build's layout by make.
+- The trial layouts behind the plan, and a baseline make run of release
+  2.1's flow on the new netlist, ran before the plan's review; the review
+  preceded the development build's layout with the planned flow.
 - The figures of the attempts table come from scratch runs at two threads,
   and two controls of one logic differ by as much as two rows of the table
   (run ``npu_cluster-route-6``).
