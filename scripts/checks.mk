@@ -360,9 +360,11 @@ SPARES_DEF :=
 SPARES_PLACED_DEF :=
 SPARES_USED :=
 
+# $(call check_spares_run,LEVEL,DEF,PLACED_DEF,USED_LIST) is the check's command line
+check_spares_run = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) SPARES_DEF=$(2) SPARES_PLACED_DEF=$(3) SPARES_USED=$(4) $(CHECK_SPARES)
+
 # $(call check_spares_level,LEVEL,DEF,PLACED_DEF,USED_LIST,LOG)
-check_spares_level = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) SPARES_DEF=$(2) SPARES_PLACED_DEF=$(3) SPARES_USED=$(4) \
-	$(CHECK_SPARES) > $(5) 2>&1 || status=1; \
+check_spares_level = $(call check_spares_run,$(1),$(2),$(3),$(4)) > $(5) 2>&1 || status=1; \
 	grep -v '^\[INFO' $(5)
 
 CHECK_SPARES_ONE_LEVEL := $(and $(SPARES_DEF)$(SPARES_PLACED_DEF)$(SPARES_USED),$(word 2,$(CHECK_SPARES_LEVELS)))
@@ -393,8 +395,8 @@ spares_break = $(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) CASE_MODE=$(2) CASE_DEF=$(3)
 	{ echo "check-spares-bad: the $(2) case was not made, see $(CHECK_SPARES_BAD)/$(2)_case.log"; status=1; }
 
 # $(call spares_bad_case,LEVEL,NAME,DEF,USED_LIST,REASON)
-spares_bad_case = $(call refused_case,check-spares-bad,$(2),$(NPU_CLUSTER_TILE_VIEWS) LEVEL=$(1) SPARES_DEF=$(3) \
-	SPARES_PLACED_DEF=$(BUILD)/$(1)/place/$(1).def SPARES_USED=$(4) $(CHECK_SPARES),$(CHECK_SPARES_BAD)/$(2).log,$(5))
+spares_bad_case = $(call refused_case,check-spares-bad,$(2),$(call check_spares_run,$(1),$(3),$(BUILD)/$(1)/place/$(1).def,$(4)),$(strip \
+	$(CHECK_SPARES_BAD)/$(2).log),$(5))
 
 check-spares-bad:
 	@status=0; \
@@ -414,9 +416,8 @@ check-spares-bad:
 		net=$$(sed -n 's/^net //p' $(CHECK_SPARES_CHOICE)); \
 		unused=$$(sed -n 's/^unused //p' $(CHECK_SPARES_CHOICE)); \
 		echo "check-spares-bad: listed case"; \
-		if $(NPU_CLUSTER_TILE_VIEWS) LEVEL=npu_cluster SPARES_DEF=$(CHECK_SPARES_BAD)/used_chosen.def \
-			SPARES_PLACED_DEF=$(BUILD)/npu_cluster/place/npu_cluster.def SPARES_USED=$(CHECK_SPARES_EDITS) \
-			$(CHECK_SPARES) > $(CHECK_SPARES_BAD)/listed.log 2>&1; then \
+		if $(call check_spares_run,npu_cluster,$(CHECK_SPARES_BAD)/used_chosen.def,$(strip \
+			$(BUILD)/npu_cluster/place/npu_cluster.def),$(CHECK_SPARES_EDITS)) > $(CHECK_SPARES_BAD)/listed.log 2>&1; then \
 			grep -F -e "spares used by" -e "used spares joined" $(CHECK_SPARES_BAD)/listed.log | cut -c1-160 | sed 's/^/  /'; \
 			echo "check-spares-bad: the listed case passed as expected"; \
 		else \
