@@ -21,6 +21,7 @@ module apb_registers #(
   output logic              start_request,
   input  logic              core_ack,
   input  logic              core_busy,
+  input  logic              core_finished,
   input  logic              core_error,
   input  logic              core_alive,
   input  logic [1:0]        core_error_code,
@@ -52,6 +53,7 @@ module apb_registers #(
 
   logic        ack_synced;
   logic        busy_synced;
+  logic        busy_seen;
   logic        error_synced;
   logic        error;
   logic        ready;
@@ -102,14 +104,30 @@ module apb_registers #(
   );
 
   assign core_reset = ~alive_synced;
-  assign busy = start_request | ack_synced | busy_synced;
 
-  // The code is stable while the core holds its error state, so it is taken
-  // only while the synchronized error flag is 1. The flag that STATUS shows
-  // is registered along with the code, so that both appear together.
+  // Keep the synchronized busy level for one more cycle, so that BUSY falls
+  // at the edge at which DONE is set
+  always_ff @(posedge apb_clk) begin
+    if (!reset_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= busy_synced;
+    end
+  end
+
+  assign busy = start_request | ack_synced | busy_synced | busy_seen;
+
+  // Load the code as the synchronized error level rises and hold it until
+  // the level falls. The core sets the code with its error level and keeps
+  // both until a core reset, so the code is stable when it is loaded, and
+  // STATUS shows the flag and the code together.
   always_ff @(posedge apb_clk) begin
     error <= error_synced;
-    error_code <= error_synced ? core_error_code : 2'd0;
+    if (!error_synced) begin
+      error_code <= 2'd0;
+    end else if (!error) begin
+      error_code <= core_error_code;
+    end
   end
 
   // Decode the access in its first cycle
@@ -157,7 +175,11 @@ module apb_registers #(
   assign write = access & pwrite & ~refused;
   assign start_write = write & (index == INDEX_CTRL) & pwdata[0];
   assign done_clear = write & (index == INDEX_STATUS) & pwdata[1];
-  assign done_set = start_request & ack_synced & ~core_reset;
+
+  // Set DONE as the busy level falls after a layer that ended without error.
+  // The core's finished level is stable from before its busy level falls
+  // until the next start, and it is 0 after a core reset.
+  assign done_set = busy_seen & ~busy_synced & core_finished & ~core_reset;
 
   // Complete every access after one wait state
   always_ff @(posedge apb_clk) begin

@@ -8,6 +8,7 @@ module layer_control (
   input  logic              start_request,
   output logic              ack,
   output logic              busy,
+  output logic              finished,
   output logic              error,
   output logic              alive,
   output logic [1:0]        error_code,
@@ -172,6 +173,7 @@ module layer_control (
       request_seen_low <= 1'b0;
       ack <= 1'b0;
       busy <= 1'b0;
+      finished <= 1'b0;
       error <= 1'b0;
       error_code <= 2'd0;
       outputs_done <= 1'b0;
@@ -191,6 +193,7 @@ module layer_control (
             state <= CHECK_SIDES;
             request_seen_low <= 1'b0;
             busy <= 1'b1;
+            finished <= 1'b0;
             outputs_done <= 1'b0;
           end
         end
@@ -221,8 +224,12 @@ module layer_control (
             error <= 1'b1;
             error_code <= load_error_code;
           end else if (outputs_done & store_empty & ~engine_busy) begin
+            // Hold finished until the next start, because an APB reset can
+            // withdraw the request before the acknowledge is seen, and the
+            // APB side sets DONE from finished as the busy level falls.
             state <= ACKNOWLEDGE;
             ack <= 1'b1;
+            finished <= 1'b1;
           end
         end
         ACKNOWLEDGE: begin

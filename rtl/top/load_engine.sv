@@ -15,6 +15,7 @@ module load_engine (
   input  logic [31:0]   vector_shape,
 
   output logic          accepting,
+  input  logic          pin_taken,
   input  logic          pin_last_taken,
 
   input  logic          head_valid,
@@ -73,6 +74,9 @@ module load_engine (
   logic         last_block;
   logic         fill_end;
   logic         program_last;
+  logic         final_sweep;
+  logic         second_last;
+  logic         pin_program_last;
   logic         odd_phase;
   logic         beat_has_one_word;
   logic         last_part;
@@ -114,9 +118,31 @@ module load_engine (
     if (conv_layer) begin
       program_last = weight_phase & last_beat_of_phase & last_fill & last_block;
     end else begin
-      program_last = last_beat_of_phase & last_fill & (sweep | ~loaded_twice) & last_block;
+      program_last = last_beat_of_phase & last_fill & final_sweep & last_block;
     end
   end
+
+  // Find the program's second-to-last beat. A convolution layer's program
+  // ends in a weight phase of 8 beats or more. A vector layer's can end in a
+  // fill of one beat, which follows the head when the head ends a fill.
+  assign final_sweep = sweep | ~loaded_twice;
+
+  always_comb begin
+    if (conv_layer) begin
+      second_last = weight_phase & (beats_left == 8'd1) & last_fill & last_block;
+    end else if (last_beat_of_phase) begin
+      second_last = (last_fill_beats_less_1 == 8'd0)
+                  & (last_fill ? (~loaded_twice & (blocks_left == 16'd1))
+                               : ((fills_left == 16'd1) & final_sweep & last_block));
+    end else begin
+      second_last = (beats_left == 8'd1) & last_fill & final_sweep & last_block;
+    end
+  end
+
+  // Tell whether the beat taken at the pins is the program's last. The
+  // input buffer holds the head and at most one beat after it when it can
+  // take one, so the beat at the pins is the head's place or the next.
+  assign pin_program_last = pin_taken & (head_valid ? second_last : program_last);
 
   // Only the last beat of an odd fill carries a single word
   assign odd_phase = conv_layer ? act_phase_odd : (last_fill & last_fill_odd);
@@ -225,13 +251,14 @@ module load_engine (
     end
   end
 
-  // Take beats at the pins until the program's last one
+  // Take beats at the pins until the program's last one, or one that
+  // carries the last flag early
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       accepting <= 1'b0;
     end else if (start) begin
       accepting <= 1'b1;
-    end else if (pin_last_taken | stop | mismatch) begin
+    end else if (pin_program_last | pin_last_taken | stop | mismatch) begin
       accepting <= 1'b0;
     end
   end

@@ -95,6 +95,7 @@ module npu_cluster (
   logic              start_request;
   logic              core_ack;
   logic              core_busy;
+  logic              core_finished;
   logic              core_error;
   logic              core_alive;
   logic [1:0]        core_error_code;
@@ -128,6 +129,7 @@ module npu_cluster (
     .start_request  (start_request),
     .core_ack       (core_ack),
     .core_busy      (core_busy),
+    .core_finished  (core_finished),
     .core_error     (core_error),
     .core_alive     (core_alive),
     .core_error_code(core_error_code),
@@ -188,6 +190,7 @@ module npu_cluster (
     .start_request   (start_request),
     .ack             (core_ack),
     .busy            (core_busy),
+    .finished        (core_finished),
     .error           (core_error),
     .alive           (core_alive),
     .error_code      (core_error_code),
@@ -291,6 +294,7 @@ module npu_cluster (
     .pass_count       (pass_count),
     .vector_shape     (vector_shape),
     .accepting        (load_accepting),
+    .pin_taken        (dma_ld_valid & dma_ld_ready),
     .pin_last_taken   (dma_ld_valid & dma_ld_ready & dma_ld_last),
     .head_valid       (load_head_valid),
     .head_data        (load_head[255:0]),
