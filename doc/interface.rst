@@ -109,7 +109,8 @@ Cluster top
 The cluster takes a layer descriptor over APB, streams the layer's
 activations and weights in over the load link, and streams its results out
 over the store link. ``core_clk`` runs every unit except the APB register
-block, which runs on ``apb_clk``. The two clocks are asynchronous.
+block, which runs on ``apb_clk``. The two clocks are asynchronous, and
+``core_clk`` must run at least as fast as ``apb_clk``.
 
 Ports
 ~~~~~
@@ -160,7 +161,8 @@ the access phase. Sample ``apb_prdata`` and ``apb_pslverr`` only in that
 cycle. Both can change in the next cycle, while ``apb_pready`` is 0. An access to an address that the table does not list, a
 write to a read-only register, and a write to a descriptor register or to
 ``CTRL`` while ``STATUS.BUSY`` is 1 complete with ``apb_pslverr`` at 1 and
-change nothing. Reads of write-only bits return 0.
+change nothing. A write takes effect at its sample edge. Reads of write-only
+bits return 0, and bits that the table does not list read as 0.
 
 =========  ================  ======  ========  ===============================================
 Address    Name              Access  Reset     Fields
@@ -177,18 +179,24 @@ Address    Name              Access  Reset     Fields
 ``0x048``  ``BLOCK_COUNT``   R/W     none      descriptor
 ``0x04C``  ``VECTOR_SHAPE``  R/W     none      descriptor
 ``0x050``  ``VECTOR_PARAM``  R/W     none      descriptor
-``0x080``  ``CHANNEL[0]``    R/W     none      bits 15 to 0 scale (signed), bits 21 to 16 shift
+``0x080``  ``CHANNEL[0]``    R/W     none      descriptor: bits 15 to 0 scale (signed), bits 21 to 16 shift
 ...        ...               ...     ...       ...
 ``0x0FC``  ``CHANNEL[31]``   R/W     none      channel 31
 =========  ================  ======  ========  ===============================================
 
 ``STATUS.BUSY`` is 1 from a write of ``START`` until the core has finished
-the layer and its acknowledge has returned, and while the core is in its error
-state. ``DONE`` is set when a layer ends without error, which is once its last
-beat has left on the store link. A write of ``START`` while
-``STATUS.CORE_RESET`` is 1 raises no request and completes without an
-error. ``ERROR`` and
-``ERROR_CODE`` show the core's error state and clear only with a core reset.
+the layer, and while the core is in its error state. ``DONE`` is set when a
+layer ends without error, which is once its last beat has left on the store
+link, also after an APB reset during the layer. It is set no later than the
+``apb_clk`` edge at which ``BUSY`` falls, so no access after such a layer
+reads ``BUSY`` and ``DONE`` both at 0. ``DONE`` is free for a layer whose last
+store beat leaves less than 20 ``apb_clk`` cycles before ``core_rst_n`` or
+``apb_rst_n`` is asserted, or while ``apb_rst_n`` is low. ``START`` leaves
+``DONE`` as it is, and a write that clears ``DONE`` at the edge at which
+``DONE`` is set leaves it set. A write of ``START`` while
+``STATUS.CORE_RESET`` is 1 and ``STATUS.BUSY`` is 0 raises no request and
+completes without an error. ``ERROR`` and ``ERROR_CODE`` show the core's
+error state and clear only with a core reset.
 ``CORE_RESET`` is 1 while the core is in reset, as seen through the
 synchronizer. ``irq`` is ``(DONE and IRQ_ENABLE[0]) or (ERROR and
 IRQ_ENABLE[1])``.
@@ -200,8 +208,9 @@ of the layer. ``ARRAY_BEATS`` counts the activation beats sent to the tiles.
 Both are cleared when the core takes a start and are frozen when the layer
 ends, and they can be read only while ``STATUS.BUSY`` and
 ``STATUS.CORE_RESET`` are 0 (a read while either is 1 returns 0). A core
-reset clears them as the core leaves it (see Counters at a core reset below). A beat carries 16 x ``ROWS`` multiplications in
-INT8 and 8 x ``ROWS`` in INT13.
+reset clears them as the core leaves it (see Counters at a core reset
+below). A beat carries 16 x ``ROWS`` multiplications in INT8 and 8 x ``ROWS``
+in INT13. A vector layer sends no beat to the tiles, so both read 0 after it.
 
 ``SAT_COUNT`` counts the output values of
 the last layer that the output stage clipped: values whose rounded result lay
@@ -265,14 +274,12 @@ read 1 once
 =============================================  ==========================================
 
 A reset during a layer stops the counts at the ``core_clk`` edge at which
-the core's busy level falls. ``STATUS.BUSY`` reads 1 up to and including
-the first access that reads ``CORE_RESET`` at 1, because the start request
-is withdrawn only at that access's sample edge, and reads 0 in the accesses
-after it until the next start, so every read of a counter returns 0. Only
-after an APB reset during the layer, which withdraws the
-request, can ``BUSY`` fall one ``apb_clk`` edge before ``CORE_RESET`` rises,
-and a read in that cycle returns the counts as they stood when the reset
-reached the core. If ``core_clk`` is stopped while ``core_rst_n`` is low, the
+the core's busy level falls. At a core reset while ``STATUS.BUSY`` is 1,
+during a layer or in the error state, the start request is withdrawn at the
+``apb_clk`` edge after ``CORE_RESET`` rises. ``BUSY`` reads 1 in every access
+that reads ``CORE_RESET`` at 0, 1 or 0 in the first access that reads it at 1,
+and 0 after it until the next start, so every read of a counter returns 0
+until then. If ``core_clk`` is stopped while ``core_rst_n`` is low, the
 core's reset pipeline takes the reset only once the clock starts, ``alive``
 can be low for less than an ``apb_clk`` cycle, and a read can then meet the
 counters clearing with ``CORE_RESET`` at 0, as in release 2.0.
@@ -310,7 +317,8 @@ Register         Bits      Field
 
 ``VECTOR_SHAPE`` and ``VECTOR_PARAM`` serve the vector layers and the SiLU
 and GELU drains, and are given in the vector engine guide (Vector functions).
-Unused bits of the descriptor registers are not stored and read as 0.
+Unused bits of the descriptor registers are not stored and read as 0,
+except in ``VECTOR_PARAM``, which stores all 32 bits.
 
 Convolution layers
 ~~~~~~~~~~~~~~~~~~
@@ -318,9 +326,9 @@ Convolution layers
 A block is W x H output pixels of G output groups (G is 1 or 2) of 16
 channels. Pixel p = y W + x. Its limits are W H G of at most 128, R of at most
 256 and TX TY G of at most 8, where R = (H + TY - 1)(W + TX - 1) is the size of
-an activation fill in words. W, H, TX, TY, NF and NB must be 1 or more, and a
-vector layer's ``LENGTH`` and ``COUNT`` too. A descriptor out of these limits
-ends the layer at once with error code 3.
+an activation fill in words. W, H, TX, TY, NF and NB of a convolution
+layer, and ``LENGTH`` and ``COUNT`` of a vector layer, must be 1 or more. A
+descriptor out of these limits ends the layer at once with error code 3.
 
 Each block is computed as NF fills. A fill loads R activation words into an
 activation bank and TX TY G passes of weights into a weight bank. The passes
@@ -375,7 +383,10 @@ length, ``CORE_RESET`` reads 1 in an access sampled from the rise of
 ``core_rst_n`` up to the third rising edge of ``apb_clk`` that follows the
 fifth rising edge of ``core_clk``, and reads 0 in one sampled at or after that
 edge. In silicon the ``apb_clk`` synchronizer can resolve one edge later, so
-this timing holds only in simulation with ideal clocks.
+this timing holds only in simulation with ideal clocks. A core reset asserted
+again within 5 ``core_clk`` edges of a release can let the core out of reset
+for one cycle, and one access can then read ``CORE_RESET`` at 0 before it
+reads 1.
 
 ``apb_rst_n`` alone clears ``STATUS.DONE``, ``IRQ_ENABLE`` and the APB
 outputs. The descriptor registers have no reset. A start that the core has
@@ -384,7 +395,9 @@ reset no new request is raised until the synchronized acknowledge is low. The
 minimum length of ``apb_rst_n`` is 4 ``apb_clk`` cycles. The APB side leaves
 reset at the second rising edge of ``apb_clk`` after ``apb_rst_n`` rises and
 samples an access first at the third, so an access held in its access phase
-across the release completes at the fourth edge.
+across the release completes at the fourth edge. An access whose sample edge
+has passed when ``apb_rst_n`` is asserted has taken effect, and if it is held
+over the release it is carried out again as a new access.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``dma_ld_ready`` is 0 and ``dma_st_valid`` is 0 during a core reset, and an
@@ -394,6 +407,11 @@ Load link errors
 ~~~~~~~~~~~~~~~~
 
 A ``dma_ld_last`` that does not match the load program (error codes 1 and 2)
-stops the layer. ``dma_ld_ready`` stays 0, no further store beat is started,
-and ``STATUS.BUSY`` and ``STATUS.ERROR`` stay 1 until a core reset, which the
-SoC applies together with resets of both DMA channels.
+stops the layer. From the cycle after the beat that carries the wrong
+``dma_ld_last``, or the program's last beat that lacks it, has moved,
+``dma_ld_ready`` stays 0 until a core reset. The cluster checks
+``dma_ld_last`` as it writes the beat into its bank, which waits while the
+bank is in use, and sets ``ERROR`` then. Until then the blocks loaded before
+the beat compute and store as usual. Once ``ERROR`` is set, no further store
+beat is started, and ``STATUS.BUSY`` and ``STATUS.ERROR`` stay 1 until a core
+reset, which the SoC applies together with resets of both DMA channels.

@@ -116,7 +116,12 @@ Clocks and resets
 runs on ``apb_clk`` (5 ns). The clocks are asynchronous. Each crossing uses a
 two-flop synchronizer behind a wrapper. The layer start is a four-phase
 request and acknowledge handshake whose data (the descriptor registers) is
-held stable while the request is high.
+held stable while the request is high. The end of a layer does not depend on
+the request, which an APB reset clears: the core holds a finished level from
+the end of a layer without error until the next start, and the APB side sets
+``DONE`` from it in the cycle after its synchronized busy level falls.
+``ERROR_CODE`` is loaded as the synchronized error level rises and held until
+it falls.
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Only the synchronizer flops have an asynchronous reset. Every
