@@ -124,3 +124,10 @@ verdict counts as signed off.
 
 Results go to `build/`, which you can make a link to a cache folder. The
 documents are in `doc/`, and the run table and run records in `runs/`.
+
+The scripts and patches of release 2.1's metal-only ECO on release 2.0's top
+(`eco/`, `flow/npu_cluster_eco/`, `signoff/npu_cluster_eco.toml`,
+`designs/npu_cluster_eco.json`, `scripts/gds_layers.py` and
+`tests/cases/eco_base_moved_cell.py`) stay in the tree, outside the build and
+CI, since the top is now laid out from RTL that holds the change. They run at
+commit `7061e22` (`make npu_cluster_eco-final` and `make signoff` there).
