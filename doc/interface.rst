@@ -191,7 +191,8 @@ link, also after an APB reset during the layer. It is set no later than the
 ``apb_clk`` edge at which ``BUSY`` falls, so no access after such a layer
 reads ``BUSY`` and ``DONE`` both at 0. ``DONE`` is free for a layer whose last
 store beat leaves less than 20 ``apb_clk`` cycles before ``core_rst_n`` or
-``apb_rst_n`` is asserted, or while ``apb_rst_n`` is low. ``START`` leaves
+``apb_rst_n`` is asserted, or from then until the APB side has left an APB
+reset (see Resets). ``START`` leaves
 ``DONE`` as it is, and a write that clears ``DONE`` at the edge at which
 ``DONE`` is set leaves it set. A write of ``START`` while
 ``STATUS.CORE_RESET`` is 1 and ``STATUS.BUSY`` is 0 raises no request and

@@ -121,7 +121,9 @@ the request, which an APB reset clears: the core holds a finished level from
 the end of a layer without error until the next start, and the APB side sets
 ``DONE`` from it in the cycle after its synchronized busy level falls.
 ``ERROR_CODE`` is loaded as the synchronized error level rises and held until
-it falls.
+it falls. The finished level and the core's error code hold through a core
+reset and clear in the core's first cycle out of it, like the counters, so
+neither changes while the APB side reads it.
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Only the synchronizer flops have an asynchronous reset. Every

@@ -93,13 +93,13 @@ reason = "the descriptor registers are held stable while the request is high, an
 scheme = "qualified"
 from = ["u_control.error_code"]
 gated_by = ["u_apb.u_sync_error.stage_2"]
-reason = "the error code is set with the error level and stays until a core reset, and the APB side loads it when the synchronized error level rises and holds it until the level falls"
+reason = "the error code is set with the error level, holds through a core reset and clears as alive rises, and the APB side loads it when the synchronized error level rises and holds it until the level falls"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.finished"]
 gated_by = ["u_apb.u_sync_busy.stage_2"]
-reason = "finished is set before the busy level falls at the end of a layer and holds until the next start, which needs a new request, and the APB side reads it only in the cycle after its synchronized busy level falls"
+reason = "finished is set no later than the busy level falls at the end of a layer, holds until the next start, which needs a new request, holds through a core reset and clears as alive rises, and the APB side reads it only in the cycle after its synchronized busy level falls"
 
 [[crossing]]
 scheme = "qualified"

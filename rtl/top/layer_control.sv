@@ -173,9 +173,7 @@ module layer_control (
       request_seen_low <= 1'b0;
       ack <= 1'b0;
       busy <= 1'b0;
-      finished <= 1'b0;
       error <= 1'b0;
-      error_code <= 2'd0;
       outputs_done <= 1'b0;
       conv_start <= 1'b0;
       vector_start <= 1'b0;
@@ -193,7 +191,6 @@ module layer_control (
             state <= CHECK_SIDES;
             request_seen_low <= 1'b0;
             busy <= 1'b1;
-            finished <= 1'b0;
             outputs_done <= 1'b0;
           end
         end
@@ -212,7 +209,6 @@ module layer_control (
           end else begin
             state <= FAILED;
             error <= 1'b1;
-            error_code <= 2'd3;
           end
         end
         RUN: begin
@@ -222,14 +218,9 @@ module layer_control (
           if (load_error) begin
             state <= FAILED;
             error <= 1'b1;
-            error_code <= load_error_code;
           end else if (outputs_done & store_empty & ~engine_busy) begin
-            // Hold finished until the next start, because an APB reset can
-            // withdraw the request before the acknowledge is seen, and the
-            // APB side sets DONE from finished as the busy level falls.
             state <= ACKNOWLEDGE;
             ack <= 1'b1;
-            finished <= 1'b1;
           end
         end
         ACKNOWLEDGE: begin
@@ -247,6 +238,34 @@ module layer_control (
   end
 
   assign stop = error;
+
+  // Keep the end of the layer and the error code for the APB side
+  // The APB side sets DONE from finished as its synchronized busy level
+  // falls, because an APB reset can withdraw the request before the
+  // acknowledge is seen, and it loads the code as its synchronized error
+  // level rises. Both hold through a core reset and clear in the core's first
+  // cycle out of it, like the counts, so neither changes while it is read.
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      // Hold
+    end else if (!alive | take) begin
+      finished <= 1'b0;
+    end else if (state == ACKNOWLEDGE) begin
+      finished <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      // Hold
+    end else if (!alive) begin
+      error_code <= 2'd0;
+    end else if ((state == CHECK_LIMITS) & ~limits_met) begin
+      error_code <= 2'd3;
+    end else if ((state == RUN) & load_error) begin
+      error_code <= load_error_code;
+    end
+  end
 
   // Report that the core is out of reset
   always_ff @(posedge core_clk) begin
