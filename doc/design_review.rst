@@ -19,7 +19,12 @@ release 3.0 (the counter change folded into the RTL and the top laid out
 again with no global route overflow) was reviewed before it was written
 down, which added V1 to V5, and the plan as written, with its trial
 layouts, was read by one reviewer with no part in it before the release
-build of the top, which added W1 to W7.
+build of the top, which added W1 to W7. The mends of three faults of the
+top's RTL in release 3.1 (``DONE`` after an APB reset, a load beat taken
+after error code 2, and ``ERROR_CODE`` cleared ahead of ``ERROR``) were read
+by one reviewer with no part in them while the first development layout of
+the mended RTL ran, which added X1 to X3. Their fixes changed the RTL before
+the layout that was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -528,3 +533,38 @@ build of the top, which added W1 to W7.
        um on the flow's draw). The two derivations of the channels stay apart
        on purpose, so that a fault in the flow's is not shared by the check.
      - The place stage's log and ``make check-spares`` on the final DEF
+   * - X1
+     - A core reset that reaches the core just after its busy level falls at
+       the end of a layer cleared the finished level 57 to 189 ps before the
+       APB side sampled it in the cycle after its synchronized busy level
+       fell, so ``DONE``'s register could go metastable, while the crossing
+       entry said that the level held until the next start.
+     - medium
+     - The finished level holds through a core reset and clears in the
+       core's first cycle out of it, while ``alive`` is 0, like the counters;
+       it is set while the core is in its acknowledge state, no later than
+       its busy level falls. The crossing entry says so.
+     - The crossings check of the top's sign-off, and the top bench's
+       ``reset_core`` and ``reset_apb`` runs
+   * - X2
+     - A core reset within about 12 ns of the core's error level rising
+       cleared the core's code before the APB side loaded it as its
+       synchronized error level rose, so ``STATUS`` read ``ERROR`` 1 with code
+       0 (92 of 300 trials in a scratch simulation), as release 3.0 also did.
+     - low
+     - The core's error code holds through a core reset and clears in the
+       core's first cycle out of it.
+     - The crossings check of the top's sign-off, and the top bench's
+       ``errors`` runs
+   * - X3
+     - An APB reset during a layer whose busy level falls at the edge at
+       which the APB side leaves the reset: the registered busy level is held
+       at 0 until then, so ``DONE`` is never set, while the guide left
+       ``DONE`` free only for a last store beat that left while ``apb_rst_n``
+       was low.
+     - low
+     - The guide leaves ``DONE`` free for a last store beat that leaves from
+       20 ``apb_clk`` cycles before an assertion until the APB side has left
+       the reset.
+     - The guide (APB registers); the top bench's ``reset_apb`` run checks
+       ``DONE`` after APB resets that end well before the layer does
