@@ -205,7 +205,9 @@ module npu_cluster_tb;
   // Load link
   logic [255:0] load_data_queue[$];
   bit load_last_queue[$];
+  bit load_final_queue[$];
   bit load_presenting;
+  bit load_closed;
   int load_gap_percent;
   int stall_watch_beat;
   bit stall_watch_seen;
@@ -239,12 +241,16 @@ module npu_cluster_tb;
   bit irq_low_watch;
   longint last_progress_cycle;
   longint error_stop_cycle;
+  bit ready_stop_armed;
+  longint ready_stop_cycle;
 
   // Reset the SoC's side of both links
   function automatic void flush_links();
     load_data_queue.delete();
     load_last_queue.delete();
+    load_final_queue.delete();
     load_presenting = 1'b0;
+    load_closed = 1'b0;
     dma_ld_valid = 1'b0;
     store_expect_queue.delete();
     store_last_expect_queue.delete();
@@ -310,16 +316,28 @@ module npu_cluster_tb;
         fail("store beat with unknown bits");
       if (error_stop_cycle >= 0 && core_cycle > error_stop_cycle && dma_ld_ready === 1'b1)
         fail("dma_ld_ready is 1 after a load link error");
+      if (ready_stop_cycle >= 0 && core_cycle >= ready_stop_cycle && dma_ld_ready === 1'b1)
+        fail($sformatf("dma_ld_ready is 1 %0d cycles after the beat that ended the load program moved",
+                       core_cycle - ready_stop_cycle + 1));
     end
 
     // Note a refusal of the watched beat
     if (load_presenting && dma_ld_ready === 1'b0 && core_rst_n === 1'b1 && loads_accepted == stall_watch_beat)
       stall_watch_seen = 1'b1;
 
-    // Load handshake
+    // Load handshake. Once the program's last beat or a beat with dma_ld_last has moved, no beat may move until the
+    // next start.
     if (load_presenting && dma_ld_ready === 1'b1 && core_rst_n === 1'b1) begin
+      if (links_armed && load_closed)
+        fail($sformatf("load beat %0d moved after the end of the load program", loads_accepted));
+      if (load_last_queue[0] || load_final_queue[0]) begin
+        load_closed = 1'b1;
+        if (ready_stop_armed && ready_stop_cycle < 0)
+          ready_stop_cycle = core_cycle + 1;
+      end
       void'(load_data_queue.pop_front());
       void'(load_last_queue.pop_front());
+      void'(load_final_queue.pop_front());
       load_presenting = 1'b0;
       loads_accepted++;
       load_accept_cycle.push_back(core_cycle + 1);
@@ -335,7 +353,8 @@ module npu_cluster_tb;
       store_new_beats++;
       store_new_beat_cycle = core_cycle;
       if (error_stop_cycle >= 0 && core_cycle > error_stop_cycle)
-        fail("a store beat started after a load link error");
+        fail($sformatf("store beat %0d of the layer started %0d cycles after the load link error", stores_taken,
+                       core_cycle - error_stop_cycle + ERROR_WINDOW));
     end
 
     // Store handshake and comparison
@@ -546,6 +565,7 @@ module npu_cluster_tb;
     foreach (load_beats[i]) begin
       load_data_queue.push_back(load_beats[i]);
       load_last_queue.push_back(mark_last && i == load_beats.size() - 1);
+      load_final_queue.push_back(i == load_beats.size() - 1);
     end
     foreach (store_beats[i]) begin
       store_expect_queue.push_back(store_beats[i]);
@@ -567,6 +587,7 @@ module npu_cluster_tb;
   endfunction
 
   task automatic start_layer(output longint start_cycle);
+    load_closed = 1'b0;
     write_register(ADDR_CTRL, 32'd1);
     start_cycle = core_cycle;
     last_progress_cycle = core_cycle;
@@ -808,6 +829,8 @@ module npu_cluster_tb;
     flush_links();
     layer_active = 1'b0;
     error_stop_cycle = -1;
+    ready_stop_armed = 1'b0;
+    ready_stop_cycle = -1;
     #(SETTLE_NS);
     if (dma_ld_ready !== 1'b0 || dma_st_valid !== 1'b0)
       fail($sformatf("dma_ld_ready %b and dma_st_valid %b at the assertion of core_rst_n", dma_ld_ready, dma_st_valid));
@@ -1004,7 +1027,7 @@ module npu_cluster_tb;
         run_queued_layer_body(layer_request_name, layer_request_descriptor);
       default:
         expect_error_body(layer_request_name, layer_request_code, layer_request_descriptor, layer_request_convolution,
-                          layer_request_bad_beat, layer_request_missing_last);
+                          layer_request_vector, layer_request_bad_beat, layer_request_missing_last);
     endcase
     layer_request = 1'b0;
   end
@@ -1038,11 +1061,11 @@ module npu_cluster_tb;
   endtask
 
   task automatic expect_error(input string name, input int code, input layer_descriptor d, input convolution_layer conv,
-                              input int bad_beat, input bit missing_last);
+                              input int bad_beat, input bit missing_last, input vector_layer vec = null);
     layer_request_code = code;
     layer_request_bad_beat = bad_beat;
     layer_request_missing_last = missing_last;
-    serve_layer(LAYER_EXPECT_ERROR, name, d, conv, null);
+    serve_layer(LAYER_EXPECT_ERROR, name, d, conv, vec);
   endtask
 
   bit reset_request = 1'b0;
@@ -1813,20 +1836,22 @@ module npu_cluster_tb;
       run_convolution("random layer under backpressure", builder.random_convolution(4));
   endtask
 
-  // Start a layer that must end in the given error, and check its aftermath
+  // Start a layer that must end in the given error, and check its aftermath. A program without its dma_ld_last is
+  // followed at once by the next layer's program, so that a ready after the error would take a beat.
   task automatic expect_error_body(input string name, input int code, input layer_descriptor d,
-                              input convolution_layer conv, input int bad_beat, input bit missing_last);
+                                   input convolution_layer conv, input vector_layer vec, input int bad_beat,
+                                   input bit missing_last);
     logic [255:0] load_beats[$];
     logic [127:0] store_beats[$];
+    logic [255:0] next_beats[$];
     logic [31:0] status;
+    convolution_layer next_layer;
     longint start_cycle;
     longint beats_before;
     int stop_beat;
 
-    if (conv != null) begin
-      conv.load_program(load_beats);
-      conv.store_program(store_beats);
-    end
+    if (conv != null || vec != null)
+      layer_programs(d, conv, vec, load_beats, store_beats);
     program_descriptor(d);
     write_register(ADDR_IRQ_ENABLE, 32'd2);
     write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
@@ -1834,16 +1859,25 @@ module npu_cluster_tb;
     if (bad_beat >= 0)
       load_last_queue[bad_beat] = 1'b1;
     if (missing_last) begin
-      load_data_queue.push_back({data_source.word(), data_source.word()});
-      load_last_queue.push_back(1'b1);
+      next_layer = builder.build_convolution(builder.convolution_descriptor(2, 2, 1, 1, 1'b0, 1, 1), STYLE_RANDOM);
+      next_layer.load_program(next_beats);
+      foreach (next_beats[i]) begin
+        load_data_queue.push_back(next_beats[i]);
+        load_last_queue.push_back(i == next_beats.size() - 1);
+        load_final_queue.push_back(i == next_beats.size() - 1);
+      end
     end
     loads_accepted = 0;
+    stores_taken = 0;
     load_accept_cycle.delete();
     beats_before = store_new_beats;
+    ready_stop_armed = code != ERROR_DESCRIPTOR;
+    ready_stop_cycle = -1;
     start_layer(start_cycle);
     layer_active = 1'b0;
 
-    // Past a few cycles for the pin registers, the error stops both links
+    // dma_ld_ready falls in the cycle after the beat that ends the program, and past a few cycles for the pin
+    // registers no store beat starts
     stop_beat = bad_beat >= 0 ? bad_beat : (missing_last ? load_beats.size() - 1 : -1);
     if (stop_beat >= 0) begin
       wait_loads(stop_beat + 1);
@@ -1861,7 +1895,7 @@ module npu_cluster_tb;
     read_status(status);
     if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_ERROR] !== 1'b1 || status[7:4] !== 4'(code))
       fail($sformatf("%s: STATUS later %s", name, status_text(status)));
-    if (stop_beat >= 0 && loads_accepted > stop_beat + 1 + ERROR_WINDOW)
+    if (stop_beat >= 0 && loads_accepted > stop_beat + 1)
       fail($sformatf("%s: %0d load beats taken after the error", name, loads_accepted - stop_beat - 1));
     if (code == ERROR_DESCRIPTOR && store_new_beats != beats_before)
       fail($sformatf("%s: store beats after a descriptor error", name));
@@ -1889,6 +1923,7 @@ module npu_cluster_tb;
 
   task automatic test_errors();
     convolution_layer layer;
+    vector_layer vec;
     layer_descriptor d;
     logic [31:0] value;
     logic [31:0] written;
@@ -2060,6 +2095,38 @@ module npu_cluster_tb;
       layer.load_program(load_beats);
       expect_error("missing dma_ld_last", ERROR_MISSING_LAST, layer.descriptor, layer, -1, 1'b1);
     end
+
+    // Programs without dma_ld_last that end in a short fill, with the link free and stalled
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        set_link_behaviour(0, 100);
+      else
+        set_link_behaviour(40, 50, 20, 10, 60);
+      layer = builder.build_convolution(builder.convolution_descriptor(2, 2, 1, 1, 1'b0, 1, 1), STYLE_RANDOM);
+      expect_error("missing dma_ld_last on a program of 10 beats", ERROR_MISSING_LAST, layer.descriptor, layer, -1,
+                   1'b1);
+      layer = builder.build_convolution(builder.convolution_descriptor(3, 1, 2, 1, 1'b1, 1, 2), STYLE_RANDOM);
+      expect_error("missing dma_ld_last after two blocks of two groups", ERROR_MISSING_LAST, layer.descriptor, layer,
+                   -1, 1'b1);
+      vec = builder.build_vector(KIND_SOFTMAX, 4128, 1, 1'b0, 1'b0, softmax_param(0.3, 7), STYLE_RANDOM, 40);
+      expect_error("missing dma_ld_last on softmax loaded twice, ending in a fill of one beat", ERROR_MISSING_LAST,
+                   vec.descriptor, null, -1, 1'b1, vec);
+      vec = builder.build_vector(KIND_LAYER_NORM, 2056, 2, 1'b1, 1'b0, norm_param(66, 5), STYLE_RANDOM, 2000);
+      expect_error("missing dma_ld_last on two layer norms loaded twice, each ending in a fill of one word",
+                   ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1, vec);
+      vec = builder.build_vector(KIND_GROUP_NORM, 4800, 1, 1'b0, 1'b1, norm_param(16, 8), STYLE_RANDOM, 60);
+      expect_error("missing dma_ld_last on group norm loaded twice, ending in a fill of 22 beats", ERROR_MISSING_LAST,
+                   vec.descriptor, null, -1, 1'b1, vec);
+      vec = builder.build_vector(KIND_SOFTMAX, 9, 1, 1'b0, 1'b0, softmax_param(0.7, 7), STYLE_RANDOM, 100);
+      expect_error("missing dma_ld_last on a program of one beat", ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1,
+                   vec);
+      vec = builder.build_vector(KIND_LAYER_NORM, 40, 1, 1'b0, 1'b0, norm_param(0, 5), STYLE_RANDOM, 60);
+      expect_error("missing dma_ld_last on a fill of two beats", ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1,
+                   vec);
+      vec = builder.build_vector(KIND_GROUP_NORM, 5, 2, 1'b1, 1'b1, norm_param(3, 9), STYLE_RANDOM, 1000);
+      expect_error("missing dma_ld_last on two fills of one beat", ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1,
+                   vec);
+    end
     error_stop_cycle = -1;
 
     // dma_ld_last early inside a pass of 128 pixels. The first beat of fill 2 needs the activation bank of fill
@@ -2229,7 +2296,10 @@ module npu_cluster_tb;
     layer_active = 1'b0;
     irq_low_watch = 1'b0;
     error_stop_cycle = -1;
+    ready_stop_armed = 1'b0;
+    ready_stop_cycle = -1;
     load_presenting = 1'b0;
+    load_closed = 1'b0;
     stall_watch_beat = -1;
     stall_watch_seen = 1'b0;
     loads_accepted = 0;
