@@ -2158,6 +2158,18 @@ module npu_cluster_tb;
 
     set_link_behaviour(10, 80);
     run_convolution("layer after the errors", builder.random_convolution(), 3);
+
+    // A program of four reductions of one beat each that ends without dma_ld_last. The layer must store nothing
+    // after the error, also none of the outputs of the reductions loaded before it.
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        set_link_behaviour(0, 100);
+      else
+        set_link_behaviour(40, 50, 20, 10, 60);
+      vec = builder.build_vector(KIND_GROUP_NORM, 20, 4, 1'b0, 1'b0, norm_param(4, 6), STYLE_RANDOM, 50);
+      expect_error("missing dma_ld_last after three fills of one beat", ERROR_MISSING_LAST, vec.descriptor, null, -1,
+                   1'b1, vec);
+    end
   endtask
 
   task automatic test_short_blocks();
