@@ -29,6 +29,10 @@ module npu_cluster_tb;
   localparam int WINDOW_REGIONS = 7;
   localparam int WINDOW_EDGES = 16;
   localparam real READ_NS = 15.0;
+  localparam int DONE_POINTS = 12;
+  localparam int DONE_READS = 12;
+  localparam int DONE_LOAD_BEATS[8] = '{5, 1, 2, 9, 16, 17, 24, 31};
+  localparam int DONE_STORE_BEATS[4] = '{1, 6, 11, 14};
 
   // Cluster pins
   logic core_clk;
@@ -1640,6 +1644,85 @@ module npu_cluster_tb;
     counter_window("counters at a core reset", WINDOW_POINTS, period_ns);
   endtask
 
+  // Hold apb_rst_n low for its minimum length once the given load or store beat of a layer has moved, enable the
+  // done interrupt, and expect DONE and irq once the layer has ended
+  task automatic done_after_apb_reset(input int point);
+    convolution_layer layer;
+    logic [11:0] addresses[$];
+    logic [31:0] status;
+    logic [31:0] value;
+    int load_total;
+    int store_total;
+    int busy_reads;
+    string name;
+    string moment;
+
+    set_link_behaviour(0, 100);
+    layer = builder.build_convolution(builder.convolution_descriptor(4, 4, 1, 1, 1'b0, 1, 2), STYLE_RANDOM);
+    name = $sformatf("layer under an APB reset, point %0d", point);
+    write_register(ADDR_IRQ_ENABLE, 32'd0);
+    begin_layer(name, layer.descriptor, layer, null, load_total, store_total);
+    if (point < $size(DONE_LOAD_BEATS)) begin
+      wait_loads(DONE_LOAD_BEATS[point]);
+      moment = $sformatf("load beat %0d of %0d", DONE_LOAD_BEATS[point], load_total);
+    end else begin
+      wait_store_beats(DONE_STORE_BEATS[point - $size(DONE_LOAD_BEATS)]);
+      moment = $sformatf("store beat %0d of %0d", DONE_STORE_BEATS[point - $size(DONE_LOAD_BEATS)], store_total);
+    end
+    repeat (point % 5)
+      @(negedge core_clk);
+    apb_reset();
+    write_register(ADDR_IRQ_ENABLE, 32'd1, 1'b0, 1'b0);
+    if (store_last_seen)
+      fail($sformatf("%s: the layer ended before IRQ_ENABLE was written after the APB reset", name));
+    irq_low_watch = 1'b1;
+
+    // Read STATUS back to back across the end of the layer. DONE is set by the first read that shows BUSY at 0.
+    fork
+      begin
+        wait_stores(name);
+        irq_low_watch = 1'b0;
+      end
+      begin
+        wait_store_beats(store_total - 2);
+        wait (!apb_request);
+        repeat (1 + point % 3)
+          @(negedge apb_clk);
+        addresses.delete();
+        repeat (DONE_READS)
+          addresses.push_back(ADDR_STATUS);
+        read_burst(addresses);
+      end
+    join
+    layer_active = 1'b0;
+    busy_reads = 0;
+    foreach (burst_data[k]) begin
+      if (burst_data[k][STATUS_BUSY] === 1'b1) begin
+        busy_reads++;
+        if (busy_reads <= k)
+          fail($sformatf("%s: BUSY rose again in read %0d", name, k));
+      end else if (burst_data[k][STATUS_DONE] !== 1'b1 || burst_data[k][STATUS_ERROR] !== 1'b0) begin
+        fail($sformatf("%s: read %0d at the end of the layer shows %s", name, k, status_text(burst_data[k])));
+      end
+    end
+    if (busy_reads == 0 || busy_reads == DONE_READS)
+      fail($sformatf("%s: the %0d reads did not span the fall of BUSY (%0d with BUSY at 1)", name, DONE_READS,
+                     busy_reads));
+    wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", status);
+    if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0 || status[7:4] !== 4'd0)
+      fail($sformatf("%s: STATUS after the layer: %s", name, status_text(status)));
+    check_irq(1'b1, {name, " after the layer"});
+    read_register(ADDR_ARRAY_BEATS, value);
+    if (value !== 32'(layer.descriptor.array_beats()))
+      fail($sformatf("%s: ARRAY_BEATS %0d, expected %0d", name, value, layer.descriptor.array_beats()));
+    saturation_expected = layer.saturation_count();
+    check_saturation(name);
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    check_irq(1'b0, {name, " after DONE was cleared"});
+    $display("[%0.3f ns] %s: APB reset after %s and %0d core_clk cycles, BUSY fell after read %0d of %0d", $realtime,
+             name, moment, point % 5, busy_reads - 1, DONE_READS);
+  endtask
+
   task automatic test_reset_apb();
     convolution_layer layer;
     logic [255:0] load_beats[$];
@@ -1724,6 +1807,10 @@ module npu_cluster_tb;
       end
       layer_active = 1'b0;
       wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset", status);
+      if (loads_accepted > 0 && status[STATUS_DONE] !== 1'b1)
+        fail($sformatf("the layer that ran after an APB reset %0d cycles into the start ended with %s", point,
+                       status_text(status)));
+      write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
       if (loads_accepted > 0)
         saturation_expected = layer.saturation_count();
       check_saturation($sformatf("APB reset %0d cycles into the start", point));
@@ -1767,10 +1854,17 @@ module npu_cluster_tb;
     wait_stores("layer under an APB reset in mid-store");
     layer_active = 1'b0;
     wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset in mid-layer", status);
+    if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0)
+      fail($sformatf("layer under an APB reset in mid-store: STATUS after the layer: %s", status_text(status)));
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
     saturation_expected = layer.saturation_count();
     check_saturation("layer under an APB reset in mid-store");
     $display("[%0.3f ns] SAT_COUNT kept through APB resets while idle and in mid-layer: %0d", $realtime,
              saturation_expected);
+
+    // DONE and irq at the end of a layer that an APB reset met after the core had taken it
+    for (int point = 0; point < DONE_POINTS; point++)
+      done_after_apb_reset(point);
 
     // Access held across the release of apb_rst_n
     foreach (HELD_ACCESS_PHASES[index])
