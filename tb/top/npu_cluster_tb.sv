@@ -33,6 +33,7 @@ module npu_cluster_tb;
   localparam int DONE_READS = 12;
   localparam int DONE_LOAD_BEATS[8] = '{5, 1, 2, 9, 16, 17, 24, 31};
   localparam int DONE_STORE_BEATS[4] = '{1, 6, 11, 14};
+  localparam int ERROR_RESET_POINTS = 24;
 
   // Cluster pins
   logic core_clk;
@@ -2015,6 +2016,166 @@ module npu_cluster_tb;
     check_irq(1'b0, {name, " after the core reset"});
   endtask
 
+  // Read STATUS back to back through core resets of the error state. Every read shows the error with its code or
+  // neither, BUSY and CORE_RESET as at a reset during a layer, and the error is gone once CORE_RESET has fallen.
+  // The falls spread over the apb_clk cycle and over the three slots of the reads, so that across the points every
+  // apb_clk edge after the core enters reset is sampled.
+  task automatic error_reset_window(input int points);
+    layer_descriptor d;
+    convolution_layer layer;
+    core_reset_reads model;
+    logic [255:0] load_beats[$];
+    logic [127:0] store_beats[$];
+    logic [11:0] addresses[$];
+    logic [31:0] status;
+    logic [31:0] expected;
+    longint start_cycle;
+    real first_sample_ns;
+    real lead_ns;
+    real length_ns;
+    real sample_ns;
+    int code;
+    int fall_edge;
+    int edge_index;
+    int first_clear;
+    int first_reset;
+    int last_reset;
+    bit edge_hits[5];
+    int code_points[4];
+
+    foreach (edge_hits[i])
+      edge_hits[i] = 1'b0;
+    foreach (code_points[i])
+      code_points[i] = 0;
+    set_link_behaviour(0, 100);
+    for (int point = 0; point < points; point++) begin
+      case (point % 6)
+        4: code = ERROR_EARLY_LAST;
+        5: code = ERROR_MISSING_LAST;
+        default: code = ERROR_DESCRIPTOR;
+      endcase
+      code_points[code]++;
+
+      // Enter the error state
+      if (code == ERROR_DESCRIPTOR) begin
+        d = builder.convolution_descriptor(0, 1 + point % 4, 1, 1, 1'b0, 1, 1);
+        program_descriptor(d);
+      end else begin
+        d = builder.convolution_descriptor(1, 1, 1, 1, 1'b0, 1, 1);
+        layer = builder.build_convolution(d, STYLE_RANDOM);
+        layer.load_program(load_beats);
+        layer.store_program(store_beats);
+        program_descriptor(d);
+        queue_programs("layer ended by a load link error", load_beats, store_beats, code != ERROR_MISSING_LAST);
+        if (code == ERROR_EARLY_LAST)
+          load_last_queue[point % (load_beats.size() - 1)] = 1'b1;
+      end
+      start_layer(start_cycle);
+      layer_active = 1'b0;
+      wait_status(32'd1 << STATUS_ERROR, 32'd1 << STATUS_ERROR, "the error state", status);
+      expected = {23'd0, 1'b0, 4'(code), 1'b0, 1'b1, 1'b0, 1'b1};
+      if (status[8:0] !== expected[8:0])
+        fail($sformatf("error reset point %0d: STATUS %h (%s) in the error state, expected %h", point, status[8:0],
+                       status_text(status), expected[8:0]));
+
+      // Place the fall after two to four reads, at a spread of points in the apb_clk cycle
+      model = new(core_edge_ns, period_ns, APB_FIRST_EDGE_NS, 2.0 * APB_HALF_NS);
+      model.layer_running = 1'b1;
+      fall_edge = 2 + point % 3;
+      lead_ns = 0.2 + 4.6 * ((point * 0.618034) - $floor(point * 0.618034));
+      length_ns = ((RESET_MIN_NS > RESET_CORE_EDGES * period_ns) ? RESET_MIN_NS : RESET_CORE_EDGES * period_ns) + 0.5 +
+                  6.5 * ((point * 0.381966) - $floor(point * 0.381966));
+      wait (!apb_request);
+      @(negedge apb_clk);
+      first_sample_ns = $realtime + 3.0 * APB_HALF_NS;
+      model.fall_ns = first_sample_ns + 2.0 * APB_HALF_NS * fall_edge - lead_ns;
+      model.rise_ns = model.fall_ns + length_ns;
+      for (int step = 0; step < 40 && model.margin_ns() < EDGE_MARGIN_NS; step++) begin
+        model.fall_ns += 2.0 * EDGE_MARGIN_NS;
+        model.rise_ns += 2.0 * EDGE_MARGIN_NS;
+      end
+      if (model.margin_ns() < EDGE_MARGIN_NS)
+        fail($sformatf("error reset point %0d: no reset point clear of both clocks' edges", point));
+
+      // Read until two reads after CORE_RESET falls
+      addresses.delete();
+      while (first_sample_ns + READ_NS * (addresses.size() - 2) < model.core_reset_clear_ns() - 0.0005)
+        addresses.push_back(ADDR_STATUS);
+      fork
+        read_burst(addresses);
+        begin
+          #(model.fall_ns - $realtime);
+          core_rst_n = 1'b0;
+          model.fall_ns = $realtime;
+          reset_asserted_at = $realtime;
+          flush_links();
+          layer_active = 1'b0;
+          error_stop_cycle = -1;
+          ready_stop_armed = 1'b0;
+          ready_stop_cycle = -1;
+          saturation_expected = 0;
+          #(model.rise_ns - $realtime);
+          core_rst_n = 1'b1;
+          model.rise_ns = $realtime;
+        end
+      join
+
+      // Check every read
+      first_clear = -1;
+      first_reset = -1;
+      last_reset = -1;
+      foreach (burst_sample_ns[k]) begin
+        sample_ns = burst_sample_ns[k];
+        status = burst_data[k];
+        if (burst_error[k] !== 1'b0)
+          fail($sformatf("error reset point %0d: read %0d of STATUS completed with pslverr", point, k));
+        if (status[STATUS_CORE_RESET] !== model.core_reset_read(sample_ns) ||
+            status[STATUS_BUSY] !== model.busy_read(sample_ns) || status[STATUS_DONE] !== 1'b0)
+          fail($sformatf("error reset point %0d: STATUS %s sampled at %0.3f ns, expected BUSY %b and CORE_RESET %b",
+                         point, status_text(status), sample_ns, model.busy_read(sample_ns),
+                         model.core_reset_read(sample_ns)));
+        if (status[STATUS_ERROR] === 1'b1 && status[7:4] === 4'(code)) begin
+          if (first_clear >= 0)
+            fail($sformatf("error reset point %0d: the error returned in read %0d: %s", point, k,
+                           status_text(status)));
+          if (sample_ns > model.core_reset_clear_ns() - 0.0005)
+            fail($sformatf("error reset point %0d: the error still shows after CORE_RESET fell: %s", point,
+                           status_text(status)));
+        end else if (status[STATUS_ERROR] === 1'b0 && status[7:4] === 4'd0) begin
+          if (sample_ns < model.fall_ns)
+            fail($sformatf("error reset point %0d: the error cleared before the core reset: %s", point,
+                           status_text(status)));
+          if (first_clear < 0)
+            first_clear = k;
+        end else begin
+          fail($sformatf("error reset point %0d: STATUS %h sampled at %0.3f ns shows %s, expected ERROR 1 and code %0d or neither",
+                         point, status[8:0], sample_ns, status_text(status), code));
+        end
+        if (status[STATUS_CORE_RESET] === 1'b1) begin
+          if (first_reset < 0)
+            first_reset = k;
+          last_reset = k;
+        end
+        edge_index = int'((sample_ns - model.apb_edge_after(model.alive_fall_ns(), 1)) / (2.0 * APB_HALF_NS)) + 1;
+        if (edge_index >= 0 && edge_index < $size(edge_hits))
+          edge_hits[edge_index] = 1'b1;
+      end
+      if (first_clear < 0)
+        fail($sformatf("error reset point %0d: the error never cleared in %0d reads", point, addresses.size()));
+      $display("[%0.3f ns] core reset %0d of the error state of code %0d, %0.3f ns before an apb_clk edge, %0.3f ns long: %0d reads, ERROR and code cleared from read %0d, CORE_RESET 1 at reads %0d to %0d",
+               $realtime, point, code, lead_ns, model.rise_ns - model.fall_ns, addresses.size(), first_clear,
+               first_reset, last_reset);
+      wait_idle($sformatf("after core reset %0d of the error state", point));
+    end
+
+    // Every apb_clk edge from the last one before the core enters reset to the fourth after it
+    foreach (edge_hits[i])
+      if (!edge_hits[i])
+        fail($sformatf("STATUS was never sampled at apb_clk edge %0d of the core's entry into reset from an error", i));
+    $display("[%0.3f ns] STATUS read through %0d core resets of the error state (%0d of code 1, %0d of code 2, %0d of code 3)",
+             $realtime, points, code_points[1], code_points[2], code_points[3]);
+  endtask
+
   task automatic test_errors();
     convolution_layer layer;
     vector_layer vec;
@@ -2222,6 +2383,9 @@ module npu_cluster_tb;
                    vec);
     end
     error_stop_cycle = -1;
+
+    // ERROR and its code through core resets of the error state
+    error_reset_window(ERROR_RESET_POINTS);
 
     // dma_ld_last early inside a pass of 128 pixels. The first beat of fill 2 needs the activation bank of fill
     // 0, so a refusal of that beat shows that the pass of fill 0 still holds it. Fill 1 is whole and in the same
