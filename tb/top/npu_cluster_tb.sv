@@ -1433,10 +1433,12 @@ module npu_cluster_tb;
     convolution_layer conv3x3;
     convolution_layer conv1x1;
     convolution_layer conv_int13;
+    convolution_layer conv1x1_one_group;
     layer_descriptor d;
     real rate_3x3;
     real rate_1x1;
     real rate_int13;
+    real rate_1x1_one_group;
     real peak;
     longint total_macs;
     longint total_cycles;
@@ -1467,10 +1469,20 @@ module npu_cluster_tb;
     total_macs += layer_array_beats * 8 * rows;
     total_cycles += layer_cycles;
 
+    // A 1 x 1 layer of one output group has a pass of 128 cycles for each fill of 64 activation and 8 weight
+    // beats. Its rate is reported alone and stays out of macs_per_cycle.
+    d = builder.convolution_descriptor(16, 8, 1, 1, 1'b0, 8, 2);
+    conv1x1_one_group = builder.build_convolution(d, STYLE_RANDOM);
+    run_convolution("workload 1x1 INT8, one group", conv1x1_one_group, 1);
+    rate_1x1_one_group = real'(layer_array_beats) * 16.0 * rows / real'(layer_accum_cycles);
+    total_macs += layer_array_beats * 16 * rows;
+    total_cycles += layer_cycles;
+
     $display("FIGURE macs_per_cycle_conv3x3 %0.2f", rate_3x3);
     $display("FIGURE macs_per_cycle_conv1x1 %0.2f", rate_1x1);
     $display("FIGURE macs_per_cycle %0.2f", rate_3x3 < rate_1x1 ? rate_3x3 : rate_1x1);
     $display("FIGURE macs_per_cycle_int13 %0.2f", rate_int13);
+    $display("FIGURE macs_per_cycle_conv1x1_one_group %0.2f", rate_1x1_one_group);
     $display("FIGURE peak_macs_per_cycle %0.0f", peak);
     $display("FIGURE layer_macs_per_cycle %0.2f", real'(total_macs) / real'(total_cycles));
     $display("FIGURE cycles %0d", total_cycles);
