@@ -34,6 +34,8 @@ module npu_cluster_tb;
   localparam int DONE_LOAD_BEATS[8] = '{5, 1, 2, 9, 16, 17, 24, 31};
   localparam int DONE_STORE_BEATS[4] = '{1, 6, 11, 14};
   localparam int ERROR_RESET_POINTS = 24;
+  localparam int START_RESET_POINTS = 24;
+  localparam int START_RESET_READS = 8;
 
   // Cluster pins
   logic core_clk;
@@ -2188,6 +2190,102 @@ module npu_cluster_tb;
              $realtime, points, code_points[1], code_points[2], code_points[3]);
   endtask
 
+  // Reset the core 0.3 to 24.3 ns after a START with a descriptor out of its limits is sampled, while the error
+  // crosses to the APB side, and read STATUS back to back from the end of the write. Each read shows the error with
+  // code 3 or neither, the error shows at most once, and it is gone once CORE_RESET has fallen.
+  task automatic error_reset_at_start(input int points);
+    layer_descriptor d;
+    core_reset_reads model;
+    logic [11:0] addresses[$];
+    logic [31:0] status;
+    longint start_cycle;
+    real delay_ns;
+    real sample_ns;
+    int phase;
+    int shown;
+    int after_clear;
+
+    d = builder.convolution_descriptor(0, 1, 1, 1, 1'b0, 1, 1);
+    program_descriptor(d);
+    set_link_behaviour(0, 100);
+    shown = 0;
+    for (int point = 0; point < points; point++) begin
+      delay_ns = 0.3 + 24.0 * ((point * 0.618034) - $floor(point * 0.618034));
+      model = new(core_edge_ns, period_ns, APB_FIRST_EDGE_NS, 2.0 * APB_HALF_NS);
+      addresses.delete();
+      repeat (START_RESET_READS)
+        addresses.push_back(ADDR_STATUS);
+      wait (!apb_request);
+      fork
+        begin
+          start_layer(start_cycle);
+          layer_active = 1'b0;
+          read_burst(addresses);
+        end
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && apb_paddr == ADDR_CTRL);
+          model.fall_ns = $realtime + APB_HALF_NS + delay_ns;
+          model.rise_ns = model.fall_ns + RESET_MIN_NS + 0.5;
+          for (int step = 0; step < 40 && model.margin_ns() < EDGE_MARGIN_NS; step++) begin
+            model.fall_ns += 2.0 * EDGE_MARGIN_NS;
+            model.rise_ns += 2.0 * EDGE_MARGIN_NS;
+          end
+          #(model.fall_ns - $realtime);
+          core_rst_n = 1'b0;
+          model.fall_ns = $realtime;
+          reset_asserted_at = $realtime;
+          flush_links();
+          layer_active = 1'b0;
+          error_stop_cycle = -1;
+          ready_stop_armed = 1'b0;
+          ready_stop_cycle = -1;
+          saturation_expected = 0;
+          #(model.rise_ns - $realtime);
+          core_rst_n = 1'b1;
+          model.rise_ns = $realtime;
+        end
+      join
+
+      // Check every read: no error, then the error, then none again
+      phase = 0;
+      after_clear = 0;
+      foreach (burst_sample_ns[k]) begin
+        sample_ns = burst_sample_ns[k];
+        status = burst_data[k];
+        if (burst_error[k] !== 1'b0 || status[STATUS_CORE_RESET] !== model.core_reset_read(sample_ns) ||
+            status[STATUS_DONE] !== 1'b0)
+          fail($sformatf("reset %0.3f ns after START: STATUS %s sampled at %0.3f ns, expected CORE_RESET %b", delay_ns,
+                         status_text(status), sample_ns, model.core_reset_read(sample_ns)));
+        if (status[STATUS_ERROR] === 1'b1 && status[7:4] === 4'(ERROR_DESCRIPTOR)) begin
+          if (phase == 2)
+            fail($sformatf("reset %0.3f ns after START: the error returned in read %0d", delay_ns, k));
+          phase = 1;
+        end else if (status[STATUS_ERROR] === 1'b0 && status[7:4] === 4'd0) begin
+          if (phase == 1)
+            phase = 2;
+        end else begin
+          fail($sformatf("reset %0.3f ns after START: STATUS %h sampled at %0.3f ns shows %s, expected ERROR 1 and code 3 or neither",
+                         delay_ns, status[8:0], sample_ns, status_text(status)));
+        end
+        if (sample_ns > model.core_reset_clear_ns() - 0.0005) begin
+          after_clear++;
+          if (status[STATUS_ERROR] !== 1'b0 || status[STATUS_BUSY] !== 1'b0)
+            fail($sformatf("reset %0.3f ns after START: STATUS %s after CORE_RESET fell", delay_ns,
+                           status_text(status)));
+        end
+      end
+      if (after_clear == 0)
+        fail($sformatf("reset %0.3f ns after START: no read after CORE_RESET fell", delay_ns));
+      if (phase > 0)
+        shown++;
+      wait_idle($sformatf("after a core reset %0.3f ns after START", delay_ns));
+    end
+    if (shown == 0)
+      fail("no core reset met the error state after a START");
+    $display("[%0.3f ns] core reset 0.3 to 24.3 ns after START at %0d points, the error read at %0d", $realtime, points,
+             shown);
+  endtask
+
   task automatic test_errors();
     convolution_layer layer;
     vector_layer vec;
@@ -2396,8 +2494,9 @@ module npu_cluster_tb;
     end
     error_stop_cycle = -1;
 
-    // ERROR and its code through core resets of the error state
+    // ERROR and its code through core resets of the error state, and as the error rises
     error_reset_window(ERROR_RESET_POINTS);
+    error_reset_at_start(START_RESET_POINTS);
 
     // dma_ld_last early inside a pass of 128 pixels. The first beat of fill 2 needs the activation bank of fill
     // 0, so a refusal of that beat shows that the pass of fill 0 still holds it. Fill 1 is whole and in the same
