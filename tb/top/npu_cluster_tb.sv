@@ -652,6 +652,8 @@ module npu_cluster_tb;
     $display("[%0.3f ns] %s: %0d load beats, %0d store beats, irq enable %0d", $realtime, name, load_beats.size(),
              store_beats.size(), enable);
 
+    // Offer the load program while the descriptor is written, so that no beat may move before the start
+    queue_programs(name, load_beats, store_beats);
     program_descriptor(d);
     write_register(ADDR_IRQ_ENABLE, enable);
     write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
@@ -661,7 +663,6 @@ module npu_cluster_tb;
     check_irq(1'b0, {name, " before the start"});
     irq_low_watch = 1'b1;
 
-    queue_programs(name, load_beats, store_beats);
     start_layer(start_cycle);
 
     read_status(status);
