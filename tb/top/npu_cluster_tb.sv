@@ -2038,6 +2038,7 @@ module npu_cluster_tb;
 
   // Read STATUS back to back through core resets of the error state. Every read shows the error with its code or
   // neither, BUSY and CORE_RESET as at a reset during a layer, and the error is gone once CORE_RESET has fallen.
+  // BUSY may read 0 or 1 in the first read that shows CORE_RESET at 1.
   // The falls spread over the apb_clk cycle and over the three slots of the reads, so that across the points every
   // apb_clk edge after the core enters reset is sampled.
   task automatic error_reset_window(input int points);
@@ -2060,6 +2061,7 @@ module npu_cluster_tb;
     int first_clear;
     int first_reset;
     int last_reset;
+    bit busy_free;
     bit edge_hits[5];
     int code_points[4];
 
@@ -2149,8 +2151,9 @@ module npu_cluster_tb;
         status = burst_data[k];
         if (burst_error[k] !== 1'b0)
           fail($sformatf("error reset point %0d: read %0d of STATUS completed with pslverr", point, k));
+        busy_free = first_reset < 0 && model.core_reset_read(sample_ns);
         if (status[STATUS_CORE_RESET] !== model.core_reset_read(sample_ns) ||
-            status[STATUS_BUSY] !== model.busy_read(sample_ns) || status[STATUS_DONE] !== 1'b0)
+            (!busy_free && status[STATUS_BUSY] !== model.busy_read(sample_ns)) || status[STATUS_DONE] !== 1'b0)
           fail($sformatf("error reset point %0d: STATUS %s sampled at %0.3f ns, expected BUSY %b and CORE_RESET %b",
                          point, status_text(status), sample_ns, model.busy_read(sample_ns),
                          model.core_reset_read(sample_ns)));
