@@ -29,6 +29,13 @@ module npu_cluster_tb;
   localparam int WINDOW_REGIONS = 7;
   localparam int WINDOW_EDGES = 16;
   localparam real READ_NS = 15.0;
+  localparam int DONE_POINTS = 12;
+  localparam int DONE_READS = 12;
+  localparam int DONE_LOAD_BEATS[8] = '{5, 1, 2, 9, 16, 17, 24, 31};
+  localparam int DONE_STORE_BEATS[4] = '{1, 6, 11, 14};
+  localparam int ERROR_RESET_POINTS = 24;
+  localparam int START_RESET_POINTS = 24;
+  localparam int START_RESET_READS = 8;
 
   // Cluster pins
   logic core_clk;
@@ -205,7 +212,9 @@ module npu_cluster_tb;
   // Load link
   logic [255:0] load_data_queue[$];
   bit load_last_queue[$];
+  bit load_final_queue[$];
   bit load_presenting;
+  bit load_closed;
   int load_gap_percent;
   int stall_watch_beat;
   bit stall_watch_seen;
@@ -224,6 +233,7 @@ module npu_cluster_tb;
   longint stores_taken;
   longint store_new_beats;
   longint store_new_beat_cycle;
+  real store_new_beat_ns;
   longint last_store_cycle;
   bit store_last_seen;
   bit previous_store_valid;
@@ -239,12 +249,16 @@ module npu_cluster_tb;
   bit irq_low_watch;
   longint last_progress_cycle;
   longint error_stop_cycle;
+  bit ready_stop_armed;
+  longint ready_stop_cycle;
 
   // Reset the SoC's side of both links
   function automatic void flush_links();
     load_data_queue.delete();
     load_last_queue.delete();
+    load_final_queue.delete();
     load_presenting = 1'b0;
+    load_closed = 1'b0;
     dma_ld_valid = 1'b0;
     store_expect_queue.delete();
     store_last_expect_queue.delete();
@@ -310,16 +324,28 @@ module npu_cluster_tb;
         fail("store beat with unknown bits");
       if (error_stop_cycle >= 0 && core_cycle > error_stop_cycle && dma_ld_ready === 1'b1)
         fail("dma_ld_ready is 1 after a load link error");
+      if (ready_stop_cycle >= 0 && core_cycle >= ready_stop_cycle && dma_ld_ready === 1'b1)
+        fail($sformatf("dma_ld_ready is 1 %0d cycles after the beat that ended the load program moved",
+                       core_cycle - ready_stop_cycle + 1));
     end
 
     // Note a refusal of the watched beat
     if (load_presenting && dma_ld_ready === 1'b0 && core_rst_n === 1'b1 && loads_accepted == stall_watch_beat)
       stall_watch_seen = 1'b1;
 
-    // Load handshake
+    // Load handshake. Once the program's last beat or a beat with dma_ld_last has moved, no beat may move until the
+    // next start.
     if (load_presenting && dma_ld_ready === 1'b1 && core_rst_n === 1'b1) begin
+      if (links_armed && load_closed)
+        fail($sformatf("load beat %0d moved after the end of the load program", loads_accepted));
+      if (load_last_queue[0] || load_final_queue[0]) begin
+        load_closed = 1'b1;
+        if (ready_stop_armed && ready_stop_cycle < 0)
+          ready_stop_cycle = core_cycle + 1;
+      end
       void'(load_data_queue.pop_front());
       void'(load_last_queue.pop_front());
+      void'(load_final_queue.pop_front());
       load_presenting = 1'b0;
       loads_accepted++;
       load_accept_cycle.push_back(core_cycle + 1);
@@ -334,8 +360,10 @@ module npu_cluster_tb;
     if (links_armed && dma_st_valid === 1'b1 && !store_held) begin
       store_new_beats++;
       store_new_beat_cycle = core_cycle;
+      store_new_beat_ns = $realtime;
       if (error_stop_cycle >= 0 && core_cycle > error_stop_cycle)
-        fail("a store beat started after a load link error");
+        fail($sformatf("store beat %0d of the layer started %0d cycles after ERROR was read", stores_taken,
+                       core_cycle - error_stop_cycle));
     end
 
     // Store handshake and comparison
@@ -546,6 +574,7 @@ module npu_cluster_tb;
     foreach (load_beats[i]) begin
       load_data_queue.push_back(load_beats[i]);
       load_last_queue.push_back(mark_last && i == load_beats.size() - 1);
+      load_final_queue.push_back(i == load_beats.size() - 1);
     end
     foreach (store_beats[i]) begin
       store_expect_queue.push_back(store_beats[i]);
@@ -567,6 +596,7 @@ module npu_cluster_tb;
   endfunction
 
   task automatic start_layer(output longint start_cycle);
+    load_closed = 1'b0;
     write_register(ADDR_CTRL, 32'd1);
     start_cycle = core_cycle;
     last_progress_cycle = core_cycle;
@@ -624,6 +654,8 @@ module npu_cluster_tb;
     $display("[%0.3f ns] %s: %0d load beats, %0d store beats, irq enable %0d", $realtime, name, load_beats.size(),
              store_beats.size(), enable);
 
+    // Offer the load program while the descriptor is written, so that no beat may move before the start
+    queue_programs(name, load_beats, store_beats);
     program_descriptor(d);
     write_register(ADDR_IRQ_ENABLE, enable);
     write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
@@ -633,7 +665,6 @@ module npu_cluster_tb;
     check_irq(1'b0, {name, " before the start"});
     irq_low_watch = 1'b1;
 
-    queue_programs(name, load_beats, store_beats);
     start_layer(start_cycle);
 
     read_status(status);
@@ -808,6 +839,8 @@ module npu_cluster_tb;
     flush_links();
     layer_active = 1'b0;
     error_stop_cycle = -1;
+    ready_stop_armed = 1'b0;
+    ready_stop_cycle = -1;
     #(SETTLE_NS);
     if (dma_ld_ready !== 1'b0 || dma_st_valid !== 1'b0)
       fail($sformatf("dma_ld_ready %b and dma_st_valid %b at the assertion of core_rst_n", dma_ld_ready, dma_st_valid));
@@ -1004,7 +1037,7 @@ module npu_cluster_tb;
         run_queued_layer_body(layer_request_name, layer_request_descriptor);
       default:
         expect_error_body(layer_request_name, layer_request_code, layer_request_descriptor, layer_request_convolution,
-                          layer_request_bad_beat, layer_request_missing_last);
+                          layer_request_vector, layer_request_bad_beat, layer_request_missing_last);
     endcase
     layer_request = 1'b0;
   end
@@ -1038,11 +1071,11 @@ module npu_cluster_tb;
   endtask
 
   task automatic expect_error(input string name, input int code, input layer_descriptor d, input convolution_layer conv,
-                              input int bad_beat, input bit missing_last);
+                              input int bad_beat, input bit missing_last, input vector_layer vec = null);
     layer_request_code = code;
     layer_request_bad_beat = bad_beat;
     layer_request_missing_last = missing_last;
-    serve_layer(LAYER_EXPECT_ERROR, name, d, conv, null);
+    serve_layer(LAYER_EXPECT_ERROR, name, d, conv, vec);
   endtask
 
   bit reset_request = 1'b0;
@@ -1405,10 +1438,12 @@ module npu_cluster_tb;
     convolution_layer conv3x3;
     convolution_layer conv1x1;
     convolution_layer conv_int13;
+    convolution_layer conv1x1_one_group;
     layer_descriptor d;
     real rate_3x3;
     real rate_1x1;
     real rate_int13;
+    real rate_1x1_one_group;
     real peak;
     longint total_macs;
     longint total_cycles;
@@ -1439,10 +1474,20 @@ module npu_cluster_tb;
     total_macs += layer_array_beats * 8 * rows;
     total_cycles += layer_cycles;
 
+    // A 1 x 1 layer of one output group has a pass of 128 cycles for each fill of 64 activation and 8 weight
+    // beats. Its rate is reported alone and stays out of macs_per_cycle.
+    d = builder.convolution_descriptor(16, 8, 1, 1, 1'b0, 8, 2);
+    conv1x1_one_group = builder.build_convolution(d, STYLE_RANDOM);
+    run_convolution("workload 1x1 INT8, one group", conv1x1_one_group, 1);
+    rate_1x1_one_group = real'(layer_array_beats) * 16.0 * rows / real'(layer_accum_cycles);
+    total_macs += layer_array_beats * 16 * rows;
+    total_cycles += layer_cycles;
+
     $display("FIGURE macs_per_cycle_conv3x3 %0.2f", rate_3x3);
     $display("FIGURE macs_per_cycle_conv1x1 %0.2f", rate_1x1);
     $display("FIGURE macs_per_cycle %0.2f", rate_3x3 < rate_1x1 ? rate_3x3 : rate_1x1);
     $display("FIGURE macs_per_cycle_int13 %0.2f", rate_int13);
+    $display("FIGURE macs_per_cycle_conv1x1_one_group %0.2f", rate_1x1_one_group);
     $display("FIGURE peak_macs_per_cycle %0.0f", peak);
     $display("FIGURE layer_macs_per_cycle %0.2f", real'(total_macs) / real'(total_cycles));
     $display("FIGURE cycles %0d", total_cycles);
@@ -1617,6 +1662,85 @@ module npu_cluster_tb;
     counter_window("counters at a core reset", WINDOW_POINTS, period_ns);
   endtask
 
+  // Hold apb_rst_n low for its minimum length once the given load or store beat of a layer has moved, enable the
+  // done interrupt, and expect DONE and irq once the layer has ended
+  task automatic done_after_apb_reset(input int point);
+    convolution_layer layer;
+    logic [11:0] addresses[$];
+    logic [31:0] status;
+    logic [31:0] value;
+    int load_total;
+    int store_total;
+    int busy_reads;
+    string name;
+    string moment;
+
+    set_link_behaviour(0, 100);
+    layer = builder.build_convolution(builder.convolution_descriptor(4, 4, 1, 1, 1'b0, 1, 2), STYLE_RANDOM);
+    name = $sformatf("layer under an APB reset, point %0d", point);
+    write_register(ADDR_IRQ_ENABLE, 32'd0);
+    begin_layer(name, layer.descriptor, layer, null, load_total, store_total);
+    if (point < $size(DONE_LOAD_BEATS)) begin
+      wait_loads(DONE_LOAD_BEATS[point]);
+      moment = $sformatf("load beat %0d of %0d", DONE_LOAD_BEATS[point], load_total);
+    end else begin
+      wait_store_beats(DONE_STORE_BEATS[point - $size(DONE_LOAD_BEATS)]);
+      moment = $sformatf("store beat %0d of %0d", DONE_STORE_BEATS[point - $size(DONE_LOAD_BEATS)], store_total);
+    end
+    repeat (point % 5)
+      @(negedge core_clk);
+    apb_reset();
+    write_register(ADDR_IRQ_ENABLE, 32'd1, 1'b0, 1'b0);
+    if (store_last_seen)
+      fail($sformatf("%s: the layer ended before IRQ_ENABLE was written after the APB reset", name));
+    irq_low_watch = 1'b1;
+
+    // Read STATUS back to back across the end of the layer. DONE is set by the first read that shows BUSY at 0.
+    fork
+      begin
+        wait_stores(name);
+        irq_low_watch = 1'b0;
+      end
+      begin
+        wait_store_beats(store_total - 2);
+        wait (!apb_request);
+        repeat (1 + point % 3)
+          @(negedge apb_clk);
+        addresses.delete();
+        repeat (DONE_READS)
+          addresses.push_back(ADDR_STATUS);
+        read_burst(addresses);
+      end
+    join
+    layer_active = 1'b0;
+    busy_reads = 0;
+    foreach (burst_data[k]) begin
+      if (burst_data[k][STATUS_BUSY] === 1'b1) begin
+        busy_reads++;
+        if (busy_reads <= k)
+          fail($sformatf("%s: BUSY rose again in read %0d", name, k));
+      end else if (burst_data[k][STATUS_DONE] !== 1'b1 || burst_data[k][STATUS_ERROR] !== 1'b0) begin
+        fail($sformatf("%s: read %0d at the end of the layer shows %s", name, k, status_text(burst_data[k])));
+      end
+    end
+    if (busy_reads == 0 || busy_reads == DONE_READS)
+      fail($sformatf("%s: the %0d reads did not span the fall of BUSY (%0d with BUSY at 1)", name, DONE_READS,
+                     busy_reads));
+    wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after the layer", status);
+    if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0 || status[7:4] !== 4'd0)
+      fail($sformatf("%s: STATUS after the layer: %s", name, status_text(status)));
+    check_irq(1'b1, {name, " after the layer"});
+    read_register(ADDR_ARRAY_BEATS, value);
+    if (value !== 32'(layer.descriptor.array_beats()))
+      fail($sformatf("%s: ARRAY_BEATS %0d, expected %0d", name, value, layer.descriptor.array_beats()));
+    saturation_expected = layer.saturation_count();
+    check_saturation(name);
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
+    check_irq(1'b0, {name, " after DONE was cleared"});
+    $display("[%0.3f ns] %s: APB reset after %s and %0d core_clk cycles, BUSY fell after read %0d of %0d", $realtime,
+             name, moment, point % 5, busy_reads - 1, DONE_READS);
+  endtask
+
   task automatic test_reset_apb();
     convolution_layer layer;
     logic [255:0] load_beats[$];
@@ -1701,6 +1825,10 @@ module npu_cluster_tb;
       end
       layer_active = 1'b0;
       wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset", status);
+      if (loads_accepted > 0 && status[STATUS_DONE] !== 1'b1)
+        fail($sformatf("the layer that ran after an APB reset %0d cycles into the start ended with %s", point,
+                       status_text(status)));
+      write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
       if (loads_accepted > 0)
         saturation_expected = layer.saturation_count();
       check_saturation($sformatf("APB reset %0d cycles into the start", point));
@@ -1744,10 +1872,17 @@ module npu_cluster_tb;
     wait_stores("layer under an APB reset in mid-store");
     layer_active = 1'b0;
     wait_status(32'd1 << STATUS_BUSY, 32'd0, "idle after an APB reset in mid-layer", status);
+    if (status[STATUS_DONE] !== 1'b1 || status[STATUS_ERROR] !== 1'b0)
+      fail($sformatf("layer under an APB reset in mid-store: STATUS after the layer: %s", status_text(status)));
+    write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
     saturation_expected = layer.saturation_count();
     check_saturation("layer under an APB reset in mid-store");
     $display("[%0.3f ns] SAT_COUNT kept through APB resets while idle and in mid-layer: %0d", $realtime,
              saturation_expected);
+
+    // DONE and irq at the end of a layer that an APB reset met after the core had taken it
+    for (int point = 0; point < DONE_POINTS; point++)
+      done_after_apb_reset(point);
 
     // Access held across the release of apb_rst_n
     foreach (HELD_ACCESS_PHASES[index])
@@ -1813,20 +1948,22 @@ module npu_cluster_tb;
       run_convolution("random layer under backpressure", builder.random_convolution(4));
   endtask
 
-  // Start a layer that must end in the given error, and check its aftermath
+  // Start a layer that must end in the given error, and check its aftermath. A program without its dma_ld_last is
+  // followed at once by the next layer's program, so that a ready after the error would take a beat.
   task automatic expect_error_body(input string name, input int code, input layer_descriptor d,
-                              input convolution_layer conv, input int bad_beat, input bit missing_last);
+                                   input convolution_layer conv, input vector_layer vec, input int bad_beat,
+                                   input bit missing_last);
     logic [255:0] load_beats[$];
     logic [127:0] store_beats[$];
+    logic [255:0] next_beats[$];
     logic [31:0] status;
+    convolution_layer next_layer;
     longint start_cycle;
     longint beats_before;
     int stop_beat;
 
-    if (conv != null) begin
-      conv.load_program(load_beats);
-      conv.store_program(store_beats);
-    end
+    if (conv != null || vec != null)
+      layer_programs(d, conv, vec, load_beats, store_beats);
     program_descriptor(d);
     write_register(ADDR_IRQ_ENABLE, 32'd2);
     write_register(ADDR_STATUS, 32'd1 << STATUS_DONE);
@@ -1834,22 +1971,34 @@ module npu_cluster_tb;
     if (bad_beat >= 0)
       load_last_queue[bad_beat] = 1'b1;
     if (missing_last) begin
-      load_data_queue.push_back({data_source.word(), data_source.word()});
-      load_last_queue.push_back(1'b1);
+      next_layer = builder.build_convolution(builder.convolution_descriptor(2, 2, 1, 1, 1'b0, 1, 1), STYLE_RANDOM);
+      next_layer.load_program(next_beats);
+      foreach (next_beats[i]) begin
+        load_data_queue.push_back(next_beats[i]);
+        load_last_queue.push_back(i == next_beats.size() - 1);
+        load_final_queue.push_back(i == next_beats.size() - 1);
+      end
     end
     loads_accepted = 0;
+    stores_taken = 0;
     load_accept_cycle.delete();
     beats_before = store_new_beats;
+    ready_stop_armed = code != ERROR_DESCRIPTOR;
+    ready_stop_cycle = -1;
     start_layer(start_cycle);
     layer_active = 1'b0;
 
-    // Past a few cycles for the pin registers, the error stops both links
+    // dma_ld_ready falls in the cycle after the beat that ends the program. Blocks loaded before that beat may
+    // still store until ERROR is set as the beat is written into its bank, so no store beat may start once a read
+    // has shown ERROR.
     stop_beat = bad_beat >= 0 ? bad_beat : (missing_last ? load_beats.size() - 1 : -1);
-    if (stop_beat >= 0) begin
+    if (stop_beat >= 0)
       wait_loads(stop_beat + 1);
-      error_stop_cycle = load_accept_cycle[stop_beat] + ERROR_WINDOW;
-    end
     wait_status(32'd1 << STATUS_ERROR, 32'd1 << STATUS_ERROR, {name, " error"}, status);
+    if (store_new_beats != beats_before && store_new_beat_ns > apb_sample_ns)
+      fail($sformatf("%s: a store beat started at %0.3f ns, after ERROR was read at %0.3f ns", name,
+                     store_new_beat_ns, apb_sample_ns));
+    error_stop_cycle = core_cycle;
     if (status[STATUS_BUSY] !== 1'b1 || status[7:4] !== 4'(code) || status[STATUS_DONE] !== 1'b0)
       fail($sformatf("%s: STATUS %s, expected BUSY and error code %0d", name, status_text(status), code));
     check_irq(1'b1, name);
@@ -1861,7 +2010,7 @@ module npu_cluster_tb;
     read_status(status);
     if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_ERROR] !== 1'b1 || status[7:4] !== 4'(code))
       fail($sformatf("%s: STATUS later %s", name, status_text(status)));
-    if (stop_beat >= 0 && loads_accepted > stop_beat + 1 + ERROR_WINDOW)
+    if (stop_beat >= 0 && loads_accepted > stop_beat + 1)
       fail($sformatf("%s: %0d load beats taken after the error", name, loads_accepted - stop_beat - 1));
     if (code == ERROR_DESCRIPTOR && store_new_beats != beats_before)
       fail($sformatf("%s: store beats after a descriptor error", name));
@@ -1887,8 +2036,268 @@ module npu_cluster_tb;
     check_irq(1'b0, {name, " after the core reset"});
   endtask
 
+  // Read STATUS back to back through core resets of the error state. Every read shows the error with its code or
+  // neither, BUSY and CORE_RESET as at a reset during a layer, and the error is gone once CORE_RESET has fallen.
+  // BUSY may read 0 or 1 in the first read that shows CORE_RESET at 1.
+  // The falls spread over the apb_clk cycle and over the three slots of the reads, so that across the points every
+  // apb_clk edge after the core enters reset is sampled.
+  task automatic error_reset_window(input int points);
+    layer_descriptor d;
+    convolution_layer layer;
+    core_reset_reads model;
+    logic [255:0] load_beats[$];
+    logic [127:0] store_beats[$];
+    logic [11:0] addresses[$];
+    logic [31:0] status;
+    logic [31:0] expected;
+    longint start_cycle;
+    real first_sample_ns;
+    real lead_ns;
+    real length_ns;
+    real sample_ns;
+    int code;
+    int fall_edge;
+    int edge_index;
+    int first_clear;
+    int first_reset;
+    int last_reset;
+    bit busy_free;
+    bit edge_hits[5];
+    int code_points[4];
+
+    foreach (edge_hits[i])
+      edge_hits[i] = 1'b0;
+    foreach (code_points[i])
+      code_points[i] = 0;
+    set_link_behaviour(0, 100);
+    for (int point = 0; point < points; point++) begin
+      case (point % 6)
+        4: code = ERROR_EARLY_LAST;
+        5: code = ERROR_MISSING_LAST;
+        default: code = ERROR_DESCRIPTOR;
+      endcase
+      code_points[code]++;
+
+      // Enter the error state
+      if (code == ERROR_DESCRIPTOR) begin
+        d = builder.convolution_descriptor(0, 1 + point % 4, 1, 1, 1'b0, 1, 1);
+        program_descriptor(d);
+      end else begin
+        d = builder.convolution_descriptor(1, 1, 1, 1, 1'b0, 1, 1);
+        layer = builder.build_convolution(d, STYLE_RANDOM);
+        layer.load_program(load_beats);
+        layer.store_program(store_beats);
+        program_descriptor(d);
+        queue_programs("layer ended by a load link error", load_beats, store_beats, code != ERROR_MISSING_LAST);
+        if (code == ERROR_EARLY_LAST)
+          load_last_queue[point % (load_beats.size() - 1)] = 1'b1;
+      end
+      start_layer(start_cycle);
+      layer_active = 1'b0;
+      wait_status(32'd1 << STATUS_ERROR, 32'd1 << STATUS_ERROR, "the error state", status);
+      expected = {23'd0, 1'b0, 4'(code), 1'b0, 1'b1, 1'b0, 1'b1};
+      if (status[8:0] !== expected[8:0])
+        fail($sformatf("error reset point %0d: STATUS %h (%s) in the error state, expected %h", point, status[8:0],
+                       status_text(status), expected[8:0]));
+
+      // Place the fall after two to four reads, at a spread of points in the apb_clk cycle
+      model = new(core_edge_ns, period_ns, APB_FIRST_EDGE_NS, 2.0 * APB_HALF_NS);
+      model.layer_running = 1'b1;
+      fall_edge = 2 + point % 3;
+      lead_ns = 0.2 + 4.6 * ((point * 0.618034) - $floor(point * 0.618034));
+      length_ns = ((RESET_MIN_NS > RESET_CORE_EDGES * period_ns) ? RESET_MIN_NS : RESET_CORE_EDGES * period_ns) + 0.5 +
+                  6.5 * ((point * 0.381966) - $floor(point * 0.381966));
+      wait (!apb_request);
+      @(negedge apb_clk);
+      first_sample_ns = $realtime + 3.0 * APB_HALF_NS;
+      model.fall_ns = first_sample_ns + 2.0 * APB_HALF_NS * fall_edge - lead_ns;
+      model.rise_ns = model.fall_ns + length_ns;
+      for (int step = 0; step < 40 && model.margin_ns() < EDGE_MARGIN_NS; step++) begin
+        model.fall_ns += 2.0 * EDGE_MARGIN_NS;
+        model.rise_ns += 2.0 * EDGE_MARGIN_NS;
+      end
+      if (model.margin_ns() < EDGE_MARGIN_NS)
+        fail($sformatf("error reset point %0d: no reset point clear of both clocks' edges", point));
+
+      // Read until two reads after CORE_RESET falls
+      addresses.delete();
+      while (first_sample_ns + READ_NS * (addresses.size() - 2) < model.core_reset_clear_ns() - 0.0005)
+        addresses.push_back(ADDR_STATUS);
+      fork
+        read_burst(addresses);
+        begin
+          #(model.fall_ns - $realtime);
+          core_rst_n = 1'b0;
+          model.fall_ns = $realtime;
+          reset_asserted_at = $realtime;
+          flush_links();
+          layer_active = 1'b0;
+          error_stop_cycle = -1;
+          ready_stop_armed = 1'b0;
+          ready_stop_cycle = -1;
+          saturation_expected = 0;
+          #(model.rise_ns - $realtime);
+          core_rst_n = 1'b1;
+          model.rise_ns = $realtime;
+        end
+      join
+
+      // Check every read
+      first_clear = -1;
+      first_reset = -1;
+      last_reset = -1;
+      foreach (burst_sample_ns[k]) begin
+        sample_ns = burst_sample_ns[k];
+        status = burst_data[k];
+        if (burst_error[k] !== 1'b0)
+          fail($sformatf("error reset point %0d: read %0d of STATUS completed with pslverr", point, k));
+        busy_free = first_reset < 0 && model.core_reset_read(sample_ns);
+        if (status[STATUS_CORE_RESET] !== model.core_reset_read(sample_ns) ||
+            (!busy_free && status[STATUS_BUSY] !== model.busy_read(sample_ns)) || status[STATUS_DONE] !== 1'b0)
+          fail($sformatf("error reset point %0d: STATUS %s sampled at %0.3f ns, expected BUSY %b and CORE_RESET %b",
+                         point, status_text(status), sample_ns, model.busy_read(sample_ns),
+                         model.core_reset_read(sample_ns)));
+        if (status[STATUS_ERROR] === 1'b1 && status[7:4] === 4'(code)) begin
+          if (first_clear >= 0)
+            fail($sformatf("error reset point %0d: the error returned in read %0d: %s", point, k,
+                           status_text(status)));
+          if (sample_ns > model.core_reset_clear_ns() - 0.0005)
+            fail($sformatf("error reset point %0d: the error still shows after CORE_RESET fell: %s", point,
+                           status_text(status)));
+        end else if (status[STATUS_ERROR] === 1'b0 && status[7:4] === 4'd0) begin
+          if (sample_ns < model.fall_ns)
+            fail($sformatf("error reset point %0d: the error cleared before the core reset: %s", point,
+                           status_text(status)));
+          if (first_clear < 0)
+            first_clear = k;
+        end else begin
+          fail($sformatf("error reset point %0d: STATUS %h sampled at %0.3f ns shows %s, expected ERROR 1 and code %0d or neither",
+                         point, status[8:0], sample_ns, status_text(status), code));
+        end
+        if (status[STATUS_CORE_RESET] === 1'b1) begin
+          if (first_reset < 0)
+            first_reset = k;
+          last_reset = k;
+        end
+        edge_index = int'((sample_ns - model.apb_edge_after(model.alive_fall_ns(), 1)) / (2.0 * APB_HALF_NS)) + 1;
+        if (edge_index >= 0 && edge_index < $size(edge_hits))
+          edge_hits[edge_index] = 1'b1;
+      end
+      if (first_clear < 0)
+        fail($sformatf("error reset point %0d: the error never cleared in %0d reads", point, addresses.size()));
+      $display("[%0.3f ns] core reset %0d of the error state of code %0d, %0.3f ns before an apb_clk edge, %0.3f ns long: %0d reads, ERROR and code cleared from read %0d, CORE_RESET 1 at reads %0d to %0d",
+               $realtime, point, code, lead_ns, model.rise_ns - model.fall_ns, addresses.size(), first_clear,
+               first_reset, last_reset);
+      wait_idle($sformatf("after core reset %0d of the error state", point));
+    end
+
+    // Every apb_clk edge from the last one before the core enters reset to the fourth after it
+    foreach (edge_hits[i])
+      if (!edge_hits[i])
+        fail($sformatf("STATUS was never sampled at apb_clk edge %0d of the core's entry into reset from an error", i));
+    $display("[%0.3f ns] STATUS read through %0d core resets of the error state (%0d of code 1, %0d of code 2, %0d of code 3)",
+             $realtime, points, code_points[1], code_points[2], code_points[3]);
+  endtask
+
+  // Reset the core 0.3 to 24.3 ns after a START with a descriptor out of its limits is sampled, while the error
+  // crosses to the APB side, and read STATUS back to back from the end of the write. Each read shows the error with
+  // code 3 or neither, the error shows at most once, and it is gone once CORE_RESET has fallen.
+  task automatic error_reset_at_start(input int points);
+    layer_descriptor d;
+    core_reset_reads model;
+    logic [11:0] addresses[$];
+    logic [31:0] status;
+    longint start_cycle;
+    real delay_ns;
+    real sample_ns;
+    int phase;
+    int shown;
+    int after_clear;
+
+    d = builder.convolution_descriptor(0, 1, 1, 1, 1'b0, 1, 1);
+    program_descriptor(d);
+    set_link_behaviour(0, 100);
+    shown = 0;
+    for (int point = 0; point < points; point++) begin
+      delay_ns = 0.3 + 24.0 * ((point * 0.618034) - $floor(point * 0.618034));
+      model = new(core_edge_ns, period_ns, APB_FIRST_EDGE_NS, 2.0 * APB_HALF_NS);
+      addresses.delete();
+      repeat (START_RESET_READS)
+        addresses.push_back(ADDR_STATUS);
+      wait (!apb_request);
+      fork
+        begin
+          start_layer(start_cycle);
+          layer_active = 1'b0;
+          read_burst(addresses);
+        end
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && apb_paddr == ADDR_CTRL);
+          model.fall_ns = $realtime + APB_HALF_NS + delay_ns;
+          model.rise_ns = model.fall_ns + RESET_MIN_NS + 0.5;
+          for (int step = 0; step < 40 && model.margin_ns() < EDGE_MARGIN_NS; step++) begin
+            model.fall_ns += 2.0 * EDGE_MARGIN_NS;
+            model.rise_ns += 2.0 * EDGE_MARGIN_NS;
+          end
+          #(model.fall_ns - $realtime);
+          core_rst_n = 1'b0;
+          model.fall_ns = $realtime;
+          reset_asserted_at = $realtime;
+          flush_links();
+          layer_active = 1'b0;
+          error_stop_cycle = -1;
+          ready_stop_armed = 1'b0;
+          ready_stop_cycle = -1;
+          saturation_expected = 0;
+          #(model.rise_ns - $realtime);
+          core_rst_n = 1'b1;
+          model.rise_ns = $realtime;
+        end
+      join
+
+      // Check every read: no error, then the error, then none again
+      phase = 0;
+      after_clear = 0;
+      foreach (burst_sample_ns[k]) begin
+        sample_ns = burst_sample_ns[k];
+        status = burst_data[k];
+        if (burst_error[k] !== 1'b0 || status[STATUS_CORE_RESET] !== model.core_reset_read(sample_ns) ||
+            status[STATUS_DONE] !== 1'b0)
+          fail($sformatf("reset %0.3f ns after START: STATUS %s sampled at %0.3f ns, expected CORE_RESET %b", delay_ns,
+                         status_text(status), sample_ns, model.core_reset_read(sample_ns)));
+        if (status[STATUS_ERROR] === 1'b1 && status[7:4] === 4'(ERROR_DESCRIPTOR)) begin
+          if (phase == 2)
+            fail($sformatf("reset %0.3f ns after START: the error returned in read %0d", delay_ns, k));
+          phase = 1;
+        end else if (status[STATUS_ERROR] === 1'b0 && status[7:4] === 4'd0) begin
+          if (phase == 1)
+            phase = 2;
+        end else begin
+          fail($sformatf("reset %0.3f ns after START: STATUS %h sampled at %0.3f ns shows %s, expected ERROR 1 and code 3 or neither",
+                         delay_ns, status[8:0], sample_ns, status_text(status)));
+        end
+        if (sample_ns > model.core_reset_clear_ns() - 0.0005) begin
+          after_clear++;
+          if (status[STATUS_ERROR] !== 1'b0 || status[STATUS_BUSY] !== 1'b0)
+            fail($sformatf("reset %0.3f ns after START: STATUS %s after CORE_RESET fell", delay_ns,
+                           status_text(status)));
+        end
+      end
+      if (after_clear == 0)
+        fail($sformatf("reset %0.3f ns after START: no read after CORE_RESET fell", delay_ns));
+      if (phase > 0)
+        shown++;
+      wait_idle($sformatf("after a core reset %0.3f ns after START", delay_ns));
+    end
+    if (shown == 0)
+      fail("no core reset met the error state after a START");
+    $display("[%0.3f ns] core reset 0.3 to 24.3 ns after START at %0d points, the error read at %0d", $realtime, points,
+             shown);
+  endtask
+
   task automatic test_errors();
     convolution_layer layer;
+    vector_layer vec;
     layer_descriptor d;
     logic [31:0] value;
     logic [31:0] written;
@@ -2060,7 +2469,46 @@ module npu_cluster_tb;
       layer.load_program(load_beats);
       expect_error("missing dma_ld_last", ERROR_MISSING_LAST, layer.descriptor, layer, -1, 1'b1);
     end
+
+    // Programs without dma_ld_last that end in a short fill, with the link free and stalled
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0)
+        set_link_behaviour(0, 100);
+      else
+        set_link_behaviour(40, 50, 20, 10, 60);
+      layer = builder.build_convolution(builder.convolution_descriptor(2, 2, 1, 1, 1'b0, 1, 1), STYLE_RANDOM);
+      expect_error("missing dma_ld_last on a program of 10 beats", ERROR_MISSING_LAST, layer.descriptor, layer, -1,
+                   1'b1);
+      layer = builder.build_convolution(builder.convolution_descriptor(3, 1, 2, 1, 1'b1, 1, 2), STYLE_RANDOM);
+      expect_error("missing dma_ld_last after two blocks of two groups", ERROR_MISSING_LAST, layer.descriptor, layer,
+                   -1, 1'b1);
+      vec = builder.build_vector(KIND_SOFTMAX, 4128, 1, 1'b0, 1'b0, softmax_param(0.3, 7), STYLE_RANDOM, 40);
+      expect_error("missing dma_ld_last on softmax loaded twice, ending in a fill of one beat", ERROR_MISSING_LAST,
+                   vec.descriptor, null, -1, 1'b1, vec);
+      vec = builder.build_vector(KIND_LAYER_NORM, 2056, 2, 1'b1, 1'b0, norm_param(66, 5), STYLE_RANDOM, 2000);
+      expect_error("missing dma_ld_last on two layer norms loaded twice, each ending in a fill of one word",
+                   ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1, vec);
+      vec = builder.build_vector(KIND_GROUP_NORM, 4800, 1, 1'b0, 1'b1, norm_param(16, 8), STYLE_RANDOM, 60);
+      expect_error("missing dma_ld_last on group norm loaded twice, ending in a fill of 22 beats", ERROR_MISSING_LAST,
+                   vec.descriptor, null, -1, 1'b1, vec);
+      vec = builder.build_vector(KIND_GROUP_NORM, 20, 4, 1'b0, 1'b0, norm_param(4, 6), STYLE_RANDOM, 50);
+      expect_error("missing dma_ld_last after three fills of one beat", ERROR_MISSING_LAST, vec.descriptor, null, -1,
+                   1'b1, vec);
+      vec = builder.build_vector(KIND_SOFTMAX, 9, 1, 1'b0, 1'b0, softmax_param(0.7, 7), STYLE_RANDOM, 100);
+      expect_error("missing dma_ld_last on a program of one beat", ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1,
+                   vec);
+      vec = builder.build_vector(KIND_LAYER_NORM, 40, 1, 1'b0, 1'b0, norm_param(0, 5), STYLE_RANDOM, 60);
+      expect_error("missing dma_ld_last on a fill of two beats", ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1,
+                   vec);
+      vec = builder.build_vector(KIND_GROUP_NORM, 5, 2, 1'b1, 1'b1, norm_param(3, 9), STYLE_RANDOM, 1000);
+      expect_error("missing dma_ld_last on two fills of one beat", ERROR_MISSING_LAST, vec.descriptor, null, -1, 1'b1,
+                   vec);
+    end
     error_stop_cycle = -1;
+
+    // ERROR and its code through core resets of the error state, and as the error rises
+    error_reset_window(ERROR_RESET_POINTS);
+    error_reset_at_start(START_RESET_POINTS);
 
     // dma_ld_last early inside a pass of 128 pixels. The first beat of fill 2 needs the activation bank of fill
     // 0, so a refusal of that beat shows that the pass of fill 0 still holds it. Fill 1 is whole and in the same
@@ -2229,12 +2677,16 @@ module npu_cluster_tb;
     layer_active = 1'b0;
     irq_low_watch = 1'b0;
     error_stop_cycle = -1;
+    ready_stop_armed = 1'b0;
+    ready_stop_cycle = -1;
     load_presenting = 1'b0;
+    load_closed = 1'b0;
     stall_watch_beat = -1;
     stall_watch_seen = 1'b0;
     loads_accepted = 0;
     stores_taken = 0;
     store_new_beats = 0;
+    store_new_beat_ns = 0.0;
     store_stall_left = 0;
     store_last_seen = 1'b0;
     previous_store_valid = 1'b0;
