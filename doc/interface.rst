@@ -349,6 +349,12 @@ last beat of the layer carries ``dma_ld_last``. The SoC can send the whole
 program without a pause, and the cluster holds ``dma_ld_ready`` low while a
 bank that the next beat needs is still in use.
 
+A 1 x 1 layer (TX and TY 1) keeps the array's full rate only with two output
+groups of 64 pixels. With one group of 128 pixels the cluster writes each
+fill's activation beats only after the previous fill's weight beats, and the
+layer runs at about 0.83 of the full rate over accumulation (``ARRAY_BEATS``
+against ``ACCUM_CYCLES``), and lower with fewer pixels.
+
 After the last pass of a block, the sums are drained, requantized, passed
 through ``FUNCTION`` and stored. The first pass of the next block starts only
 after the drain has read every sum of the banks. The store program

@@ -95,19 +95,31 @@ Throughput
 The array performs 16 x ``ROWS`` = 256 INT8 multiplications per cycle, about
 271 G/s at 1.06 GHz, and half that in INT13.
 
-A 1 x 1 layer with no activation reuse is the hardest case for the load link.
-With two groups of 64 pixels a fill of 64 words serves two passes of 64 cycles
-each. The fill takes 32 activation beats, each written as two words in 2
-cycles, and 16 weight beats, each written over 4 cycles into the 64-bit weight
-bank on its own write path. The load engine thus needs about 124 of the 128
-cycles that the two passes take, and the array keeps its full rate.
+A 1 x 1 layer with no activation reuse loads the most per pass. With two
+groups of 64 pixels a fill of 64 words serves two passes of 64 cycles each.
+The fill takes 32 activation beats, each written as two words in 2 cycles,
+and 16 weight beats, each written over 4 cycles into the 64-bit weight bank
+on its own write path. The load engine thus needs about 124 of the 128 cycles
+that the two passes take, and the array keeps its full rate.
+
+The hardest case is a 1 x 1 layer with one group of 128 pixels. A fill of 128
+words serves one pass of 128 cycles, and takes 64 activation beats and 8
+weight beats. The load engine takes the beats in the program's order, so the
+next fill's activation beats wait behind the weight beats, and a fill takes
+about 154 cycles. Such a layer runs at 0.83 of the array's rate over
+accumulation, and lower still with fewer pixels. The activation bank's port
+is busy for the whole pass, so the full rate would need about nine beats of
+buffering ahead of the banks (some 2,300 flops), more than the top's cell
+limit leaves.
 
 The drain of a full block reads 2,048 accumulators at 4 a cycle, which takes
 512 cycles, and the next block's first pass waits until the drain has read
 every sum. A block of 16 passes of 128 cycles therefore runs at about
 2,048 / (2,048 + 512) = 80% of the array's rate over the whole layer. The
 figure ``macs_per_cycle`` is the array's rate over accumulation, and
-``layer_macs_per_cycle`` includes the drains and stores.
+``layer_macs_per_cycle`` includes the drains and stores. The 1 x 1 layer of
+one group has its own figure, ``macs_per_cycle_conv1x1_one_group``, which
+``macs_per_cycle`` leaves out.
 
 Clocks and resets
 -----------------
