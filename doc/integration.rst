@@ -67,6 +67,54 @@ ECO'd database (run ``npu_cluster-eco-1``). From release 3.0 on, the change
 of release 2.1 is in the RTL, and ``make`` collects the top from its own
 build (``build/npu_cluster``) again.
 
+Changes in release 3.1
+----------------------
+
+Release 3.1 lays out the top again from RTL that mends three faults, so the
+top's netlist, SPEF, Liberty views and GDS are new. The pins and their order,
+the outline, the supply pins and the bump sites are those of release 3.0, and
+the pin tables are unchanged byte for byte. The tile and its views are those
+of release 2.0. What changed for you (Kamacite-NPU interfaces, APB registers
+and Load link errors):
+
+- A layer that the core has taken sets ``DONE`` when it ends without error,
+  also after an APB reset during the layer, so a driver that waits for the
+  done interrupt after an APB-domain reset now gets it. ``DONE`` is set no
+  later than ``BUSY`` falls.
+- ``dma_ld_ready`` stays 0 from the cycle after the load program's last beat
+  has moved, whether or not that beat carries ``dma_ld_last``, so the cluster
+  no longer takes a beat of the next program after error code 2.
+- ``STATUS`` shows ``ERROR`` 1 only with its code, and ``ERROR`` and
+  ``ERROR_CODE`` clear together at a core reset.
+
+The outline table of the top (Outlines and pins) is written again from the
+new GDS, and eight rows changed from release 3.0, all of them the top's own
+wiring and cells. M2 now comes to 0.103 um of the west edge (0.535 um) and
+0.072 um of the south edge (0.036 um), V2, M3 and V3 to 0.108 um of the west
+edge (0.540 um), V2 and M3 to 0.072 and 0.043 um of the south edge (0.036 and
+0.031 um), and the SLVT layer to 1.188 um of the west edge and 9.180 um
+of the north edge (1.404 and 9.720 um). The M2 pins lie 9.245 um from the
+west edge and 3.523 um from the east edge (3.899 and 1.567 um), and the east
+spaces of V2 to M4 and of the well pins grew by up to 0.13 um. Keep the SoC's
+own shapes clear of these spaces by the kit's rules, as before.
+
+The figures that moved (sign-off, release 3.0 against release 3.1, run
+``release-3.1``):
+
+=======================================  ==========================  ==========================
+Figure                                   Release 3.0                 Release 3.1
+=======================================  ==========================  ==========================
+Top setup, functional mode, SS           +23.1 ps                    +25.0 ps
+Top hold, both modes, FF                 +9.7 ps                     +6.3 ps
+Top setup, shift mode, SS                +5.8 ps                     +97.2 ps
+Top power at TT                          182.8 mW                    182.3 mW
+Top static drop, VDD and VSS             1.93% and 1.85%             1.93% and 1.85%
+Top wire length                          740,893 um                  722,510 um
+=======================================  ==========================  ==========================
+
+The power figures rest on the bench's workload run, which holds one more
+layer at release 3.1.
+
 Changes in release 3.0
 ----------------------
 

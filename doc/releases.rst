@@ -11,6 +11,27 @@ build. Each release has a run of its own name (``release-2.1`` for release
 Every release stays buildable from its commit, so you can rebuild any of
 them in this way.
 
+Release 3.1
+-----------
+
+Release 3.1 (run ``release-3.1``) mends three
+faults of the top's RTL and lays out the top again, on release 2.0's tile,
+which the tile's digests hold. A layer that runs through an APB reset now
+sets ``DONE`` when it ends: the core keeps a finished level until the next
+start, and the APB side sets ``DONE`` from it as its synchronized busy level
+falls, so ``DONE`` no longer depends on the start request. The load engine
+stops taking beats once the program's last beat has moved, whether or not it
+carries ``dma_ld_last``, so no beat of the next program is taken after error
+code 2. ``ERROR_CODE`` is loaded as the synchronized error level rises and
+held until it falls, and the core's code and finished level hold through a
+core reset, so ``STATUS`` never shows ``ERROR`` 1 with code 0 (Kamacite-NPU
+interfaces, APB registers and Load link errors; design review, X1 to X3).
+The top bench tests each fault, and its ``workload`` run gives the rate of
+a 1 x 1 layer with one output group, which stays below the specification's
+0.95 (plan, Throughput). The global route of the new top ends with no edge
+over capacity, so the stage stops on any overflow again and the pending row
+``npu_cluster-grt`` is gone.
+
 Release 3.0
 -----------
 

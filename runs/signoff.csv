@@ -15,29 +15,30 @@ mac_tile,synth_cells,15451
 mac_tile,tile_aspect_ratio,1.00614
 mac_tile,timed_endpoints,10326
 mac_tile,wire_length_um,112088
-npu_cluster,bench_cycles,15463
-npu_cluster,bench_layer_macs_per_cycle,167.41
+npu_cluster,bench_cycles,19156
+npu_cluster,bench_layer_macs_per_cycle,162.51
 npu_cluster,bench_macs_per_cycle,253.4
 npu_cluster,bench_macs_per_cycle_conv1x1,253.4
+npu_cluster,bench_macs_per_cycle_conv1x1_one_group,212.61
 npu_cluster,bench_macs_per_cycle_conv3x3,256
 npu_cluster,bench_macs_per_cycle_int13,128
 npu_cluster,bench_peak_macs_per_cycle,256
-npu_cluster,cell_area_um2,9409.42
+npu_cluster,cell_area_um2,9344.29
 npu_cluster,core_area_um2,73338.1
 npu_cluster,die_area_um2,74218.1
 npu_cluster,die_aspect_ratio,1
-npu_cluster,excepted_endpoints,3736
+npu_cluster,excepted_endpoints,3742
 npu_cluster,exceptions,14
-npu_cluster,hold_slack_ns,0.009698
+npu_cluster,hold_slack_ns,0.006344
 npu_cluster,mac_rate_ratio,0.989844
 npu_cluster,mac_rate_ratio_int13,0.5
 npu_cluster,max_delays_ns,0.943
 npu_cluster,period_ns,0.943
-npu_cluster,power_mw,182.795
-npu_cluster,setup_slack_ns,0.00576
-npu_cluster,synth_cells,49477
-npu_cluster,timed_endpoints,45886
-npu_cluster,wire_length_um,740893
+npu_cluster,power_mw,182.265
+npu_cluster,setup_slack_ns,0.024968
+npu_cluster,synth_cells,49502
+npu_cluster,timed_endpoints,45894
+npu_cluster,wire_length_um,722512
 npu_cluster_eco,bench_cycles,15463
 npu_cluster_eco,bench_layer_macs_per_cycle,167.41
 npu_cluster_eco,bench_macs_per_cycle,253.4

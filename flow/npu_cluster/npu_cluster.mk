@@ -65,13 +65,9 @@ $(NPU_CLUSTER)/cts/npu_cluster.odb: $(NPU_CLUSTER)/place/npu_cluster.sum $(NPU_C
 	@cat $(@D)/summary.txt $(@D)/signoff/summary.txt
 	@tail -1 $(@D)/scan_enable_tree.txt
 
-# Global route and its repair, stopped by more overflow than GRT_OVERFLOW_LIMIT allows
-# With each bank's logic at its own pins, the wider middle gaps, the spares sited by demand and the
-# bounded clock leaves, the two other draws end with no gcell edge over the reduced capacity, and the
-# flow's own draw with 3 after the repair (7 after the first route), one track over in the south band
-# under u_tile_0 and at x 235 um, each with free tracks. The stage lets those 3 pass and stops on more
-# (pending row npu_cluster-grt, run npu_cluster-route-6).
-GRT_OVERFLOW_LIMIT ?= 3
+# Global route and its repair, stopped by any gcell edge over the reduced capacity
+# A trial of other placements can let a number pass (GRT_OVERFLOW_LIMIT), as make npu_cluster-draws does.
+GRT_OVERFLOW_LIMIT ?= 0
 $(NPU_CLUSTER)/grt/npu_cluster.odb: $(NPU_CLUSTER)/cts/npu_cluster.sum $(NPU_CLUSTER_GRT_KEY)
 	@$(call logged,$(@D)/grt.log,$(NPU_CLUSTER_TILE_VIEWS) GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) STAGE_IN=$(<D)/npu_cluster.odb STAGE_OUT=$(@D) $(PNR_CMD) flow/npu_cluster/grt.tcl)
 	@grep -h "^grt:" $(@D)/grt.log

@@ -9,24 +9,25 @@ top (`npu_cluster`) with two ping-pong activation SRAMs, two ping-pong weight
 SRAMs, the feeders, the read-modify-write units, a four-lane vector engine,
 the layer sequencer on APB3 and the 256-bit load and 128-bit store DMA links.
 
-![Final layout of the cluster top](runs/release-3.0-npu_cluster.png)
+![Final layout of the cluster top](runs/release-3.1-npu_cluster.png)
 
-The final top of run `release-3.0` (`make npu_cluster-final-picture`): its
-cells and its wires from M4 up, with each of the 64 spare cell groups
+The final top of run `release-3.1` (`make npu_cluster-final-picture`): its
+cells and its wires from M4 up, with each of the 61 spare cell groups
 numbered in yellow at its centre. The tile copies stand around the hub of
 partial-sum banks, the west band holds the four SRAMs, and the south band
 the DMA interfaces and most of the vector engine.
 
-Release 3.0 (commit `f6a5e95`, run `release-3.0`) folds release 2.1's
-counter change into the RTL and lays out the top again on release 2.0's
-tile. Every release, with its commit, run and change, is described in the
+Release 3.1 (run `release-3.1`) mends three faults of
+the top's RTL (`DONE` after an APB reset, a load beat taken after error code
+2, and `ERROR_CODE` cleared ahead of `ERROR`) and lays out the top again on
+release 2.0's tile. Every release, with its commit, run and change, is described in the
 [release history](doc/releases.rst).
 
-## Targets and results of release 3.0
+## Targets and results of release 3.1
 
 The tile is release 2.0's, held to its digests, so its rows name run
 `release-2.0`. The top's rows come from the development build of release
-3.0, whose sign-off was recorded, and from the clean build of the release
+3.1, whose sign-off was recorded, and from the clean build of the release
 commit, which rebuilt the same files. Figures marked *estimate* rest on the
 SRAMs' typical-only timing view (taken at SS and FF with a 10% derate) or on
 the macros' planned power.
@@ -41,44 +42,57 @@ the macros' planned power.
 | Tile utilization | 54% | 57.1% placed and 58.9% routed with the spares (56.6% and 58.5% without) | `release-2.0` at `de6fc49`, `mac_tile-route-5` at `4b60889` |
 | Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.36% of gcells; M6 carries no signal (0%) | `release-2.0` at `de6fc49` |
 | Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` at `de6fc49` |
-| SLVT share | at most 25% per level | tile 0%, top 9.6% of the top's own cells (7.6% at release 2.0); TT leakage of the top's own cells 122.9 uW (102.0 uW) | `release-3.0` at `f6a5e95` (`make vt-shares`) |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +23.1 ps (SS), hold +9.7 ps (FF); shift setup +5.8 ps (SS), hold +9.7 ps (FF) | `release-3.0` at `f6a5e95` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +16.8 ps (SS), hold +9.5 ps (FF); shift setup +6.1 ps (SS), hold +9.5 ps (FF) | `release-3.0` at `f6a5e95` |
-| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-3.0` at `f6a5e95` |
+| SLVT share | at most 25% per level | tile 0%, top 9.0% of the top's own cells (9.6% at release 3.0); TT leakage of the top's own cells 117.6 uW (122.9 uW) | `release-3.1` (`make vt-shares`) |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +25.0 ps (SS), hold +6.3 ps (FF); shift setup +97.2 ps (SS), hold +6.3 ps (FF) | `release-3.1` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +24.2 ps (SS), hold +6.4 ps (FF); shift setup +97.3 ps (SS), hold +6.4 ps (FF) | `release-3.1` |
+| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-3.1` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
-| Top global route | no overflow | 3 edges one track over the reduced capacity on the flow's own draw, all in the south band's top rows, each with free tracks (limit of the stage: 3; pending row `npu_cluster-grt`); none on the two other draws; 0.57% to 3.36% of gcells above 90% of their free tracks per layer on M2 to M7 | `release-3.0` at `f6a5e95`, `npu_cluster-route-6` at `efc9777` |
-| Top clock tree | the same size on every draw | `core_clk` 799 buffers, 11 levels; 760 to 813 on three draws (369 to 709 at release 2.0) | `npu_cluster-route-6` at `efc9777` |
-| Top routing markers | none | 0 | `release-3.0` at `f6a5e95` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 1.93%, VSS 1.85% at 182.8 mW | `release-3.0` at `f6a5e95` |
-| Top power at TT (*estimate*) | recorded | 182.8 mW | `release-3.0` at `f6a5e95` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,477 synthesized, 69,187 placed and routed with the spares | `release-3.0` at `f6a5e95` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-3.0` at `f6a5e95` |
-| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 64 groups (17.9 um, 1.50%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` (tile), `release-3.0` at `f6a5e95` (top) |
-| INT8 rate over accumulation | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-3.0` at `f6a5e95` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-3.0` at `f6a5e95` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 167.41 MACs a cycle | `release-3.0` at `f6a5e95` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` (tile), `release-3.0` at `f6a5e95` (top) |
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at the tile and the top | `release-3.0` at `f6a5e95` |
+| Top global route | no overflow | 0 overflow on the flow's own draw (the stage stops on any); 1 and 3 edges one track over on the two other draws of `make npu_cluster-draws`; 0.48% to 2.31% of gcells above 90% of their free tracks per layer on M2 to M7 | `release-3.1` |
+| Top clock tree | the same size on every draw | `core_clk` 730 buffers, 10 levels, with 3,642 hold buffers from the clock tree stage; 827 and 857 buffers on the two other draws (release 3.0: 799, and 760 to 813 on three draws) | `release-3.1` |
+| Top routing markers | none | 0 | `release-3.1` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 1.93%, VSS 1.85% at 182.3 mW | `release-3.1` |
+| Top power at TT (*estimate*) | recorded | 182.3 mW | `release-3.1` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,502 synthesized, 68,391 placed and routed with the spares | `release-3.1` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-3.1` |
+| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 61 groups (18.2 um, 1.44%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` (tile), `release-3.1` (top) |
+| INT8 rate over accumulation, 3 x 1 and two-group 1 x 1 layers | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-3.1` (top bench `workload` run) |
+| INT8 rate over accumulation, 1 x 1 layer with one group of 128 pixels | at least 0.95 of 16 x ROWS | 212.6 of 256 (0.830), missed (see Open) | `release-3.1` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-3.1` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 162.51 MACs a cycle over the four layers of the run | `release-3.1` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` (tile), `release-3.1` (top) |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at the tile and the top | `release-3.1` |
 
 ## Open
 
-- The top's global route ends with 3 gcell edges one track over the reduced
-  capacity on the flow's own draw, in the south band's top rows under
-  `u_tile_0` (x 64 to 71 um) and at x 235 um, and the stage lets up to 3
-  pass against the rule of starting detailed routing only from zero
-  overflow, so `signoff/pending` keeps the row `npu_cluster-grt`. The hub
-  and the west band, where release 2.0's edges lay, end with none on three
-  draws, and the two other draws end with none at all. The attempts and
-  their figures are in run `npu_cluster-route-6`.
-- The bounded clock tree is larger than release 2.0's (799 `core_clk`
-  buffers against 530 on the flow's draw) and the clock tree stage inserts
-  more hold buffers (3,668 against 3,140), which cost clock power and some
-  leakage (run `npu_cluster-route-6`).
-- The top's shift-mode setup slack at SS is +5.8 ps, on the path from
-  `apb_rst_n` to the `SAT_COUNT` read register `u_apb.saturation_value`,
-  which the placement now puts in the south band far from the APB pins
-  (+119.0 ps at release 2.1). It is no limit of the specification's, but it
-  is the top's smallest margin.
+- The INT8 rate of a 1 x 1 layer with one output group of 128 pixels is
+  212.6 MACs a cycle over accumulation, 0.830 of 16 x `ROWS`, below the
+  specification's 0.95, and lower with fewer pixels. The load engine takes
+  the program's beats in order, so each fill's activation beats wait behind
+  the previous fill's weight beats, and the buffering that would hide them
+  does not fit the top's cell limit (plan, Throughput). With two groups of 64
+  pixels the same layer reaches 0.990, which the goal's figure
+  `macs_per_cycle` measures; the one-group layer has its own figure,
+  `macs_per_cycle_conv1x1_one_group`.
+- The top's global route ends with no overflow on the flow's own draw, but
+  the two other draws of `make npu_cluster-draws` end with 1 and 3 gcell
+  edges one track over (in the south band, and in the hub at y 144 um), so
+  the margin is thin and a change of the netlist or the thread count can
+  bring edges back.
+- The bounded clock tree is larger than release 2.0's (730 `core_clk`
+  buffers against 530 on release 2.0's draw) and the clock tree stage
+  inserts more hold buffers (3,642 against 3,140), which cost clock power and
+  some leakage (run `npu_cluster-route-6`). On the new netlist it also
+  spreads more between draws, 730 to 857 buffers on three (within 7% at
+  release 3.0).
+- The top's hold slack at FF is +6.3 ps in both modes (+9.7 ps at release
+  3.0), on a scan link inside the vector engine's reader. It meets the
+  specification, but it is the top's smallest margin.
+- The top bench checks the store link after a load link error only against
+  its own reads of `STATUS`: a store beat may start until a read shows
+  `ERROR`, and the reads come about 20 ns apart, so it gives no exact bound.
+  Its load link monitor starts at a write of `START`, not when the core takes
+  the start, and the phase between the reads and the fall of `BUSY` in the
+  test of `DONE` after an APB reset is not swept.
 - The counters' reads are defined through a core reset only while both
   clocks run (design review, U1). The bench fails any core reset with fewer
   than 16 `core_clk` or 4 `apb_clk` edges, but a reset with `core_clk`
