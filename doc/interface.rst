@@ -184,20 +184,20 @@ Address    Name              Access  Reset     Fields
 ``0x0FC``  ``CHANNEL[31]``   R/W     none      channel 31
 =========  ================  ======  ========  ===============================================
 
-``STATUS.BUSY`` is 1 from a write of ``START`` until the core has finished
-the layer, and while the core is in its error state. ``DONE`` is set when a
-layer ends without error, which is once its last beat has left on the store
-link, also after an APB reset during the layer. It is set no later than the
+``STATUS.BUSY`` is 1 from a write of ``START`` until the core has finished the
+layer, and while the core is in its error state. ``DONE`` is set when a layer
+ends without error, which is once its last beat has left on the store link,
+also after an APB reset during the layer. It is set no later than the
 ``apb_clk`` edge at which ``BUSY`` falls, so no access between the layer's
-``START`` and the setting of ``DONE`` reads ``BUSY`` at 0. ``DONE`` is free for a layer whose last store beat
-leaves less than 20 ``apb_clk`` cycles before ``core_rst_n`` or
-``apb_rst_n`` is asserted, or while an APB reset lasts, up to the edge at
-which the APB side leaves it (see Resets). ``START`` leaves ``DONE`` as it
-is, and a write that clears ``DONE`` at the edge at which ``DONE`` is set
-leaves it set. A write of ``START`` while
+``START`` and the setting of ``DONE`` reads ``BUSY`` at 0. ``DONE`` is free
+for a layer whose last store beat leaves less than 20 ``apb_clk`` cycles
+before ``core_rst_n`` or ``apb_rst_n`` is asserted, or while an APB reset
+lasts, up to the edge at which the APB side leaves it (see Resets). ``START``
+leaves ``DONE`` as it is, and a write that clears ``DONE`` at the edge at
+which ``DONE`` is set leaves it set. A write of ``START`` while
 ``STATUS.CORE_RESET`` is 1 and ``STATUS.BUSY`` is 0 raises no request and
-completes without an error. ``ERROR`` and ``ERROR_CODE`` show the core's
-error state and clear only with a core reset.
+completes without an error. ``ERROR`` and ``ERROR_CODE`` show the core's error
+state and clear only with a core reset.
 ``CORE_RESET`` is 1 while the core is in reset, as seen through the
 synchronizer. ``irq`` is ``(DONE and IRQ_ENABLE[0]) or (ERROR and
 IRQ_ENABLE[1])``.
