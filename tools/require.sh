@@ -10,4 +10,12 @@ for command in gatesyn laypnr poppy eqcheck openroad verilator signoff; do
         status=1
     fi
 done
+
+# Find the kit's platform files of the open flow, which synthesis and layout read through FLOW_HOME
+if [ -d "${FLOW_HOME:-}/platforms/asap7" ]; then
+    echo "found the asap7 platform: ${FLOW_HOME}/platforms/asap7"
+else
+    echo "missing the asap7 platform: FLOW_HOME is '${FLOW_HOME:-}'"
+    status=1
+fi
 exit "${status}"
