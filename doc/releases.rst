@@ -14,7 +14,7 @@ them in this way.
 Release 3.1
 -----------
 
-Release 3.1 (run ``release-3.1``) mends three
+Release 3.1 is commit ``4ab6dce`` (run ``release-3.1``). It mends three
 faults of the top's RTL and lays out the top again, on release 2.0's tile,
 which the tile's digests hold. A layer that runs through an APB reset now
 sets ``DONE`` when it ends: the core keeps a finished level until the next

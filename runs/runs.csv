@@ -27,3 +27,5 @@ release-3.0,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,f6a5e95
 release-3.0,npu_cluster,signoff,5.8,0.0,9.7,3,0,9409.4,f6a5e95
 release-3.1-dev,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,c05dd2c
 release-3.1-dev,npu_cluster,signoff,25.0,0.0,6.3,0,0,9344.3,c05dd2c
+release-3.1,mac_tile,signoff,29.1,0.0,9.2,0,0,2731.6,4ab6dce
+release-3.1,npu_cluster,signoff,25.0,0.0,6.3,0,0,9344.3,4ab6dce

@@ -11,13 +11,13 @@ the layer sequencer on APB3 and the 256-bit load and 128-bit store DMA links.
 
 ![Final layout of the cluster top](runs/release-3.1-npu_cluster.png)
 
-The final top of run `release-3.1` (`make npu_cluster-final-picture`): its
+The final top of run `release-3.1` at `4ab6dce` (`make npu_cluster-final-picture`): its
 cells and its wires from M4 up, with each of the 61 spare cell groups
 numbered in yellow at its centre. The tile copies stand around the hub of
 partial-sum banks, the west band holds the four SRAMs, and the south band
 the DMA interfaces and most of the vector engine.
 
-Release 3.1 (run `release-3.1`) mends three faults of
+Release 3.1 (commit `4ab6dce`, run `release-3.1`) mends three faults of
 the top's RTL (`DONE` after an APB reset, a load beat taken after error code
 2, and `ERROR_CODE` cleared ahead of `ERROR`) and lays out the top again on
 release 2.0's tile. Every release, with its commit, run and change, is described in the
@@ -42,25 +42,25 @@ the macros' planned power.
 | Tile utilization | 54% | 57.1% placed and 58.9% routed with the spares (56.6% and 58.5% without) | `release-2.0` at `de6fc49`, `mac_tile-route-5` at `4b60889` |
 | Tile global route | no overflow, at most 1% of gcells above 90% on M2 to M6 | 0 overflow; worst M2, 0.36% of gcells; M6 carries no signal (0%) | `release-2.0` at `de6fc49` |
 | Tile static IR drop | 0.5% per rail | VDD 0.27%, VSS 0.27% at 10.21 mW | `release-2.0` at `de6fc49` |
-| SLVT share | at most 25% per level | tile 0%, top 9.0% of the top's own cells (9.6% at release 3.0); TT leakage of the top's own cells 117.6 uW (122.9 uW) | `release-3.1` (`make vt-shares`) |
-| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +25.0 ps (SS), hold +6.3 ps (FF); shift setup +97.2 ps (SS), hold +6.3 ps (FF) | `release-3.1` |
-| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +24.2 ps (SS), hold +6.4 ps (FF); shift setup +97.3 ps (SS), hold +6.4 ps (FF) | `release-3.1` |
-| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-3.1` |
+| SLVT share | at most 25% per level | tile 0%, top 9.0% of the top's own cells (9.6% at release 3.0); TT leakage of the top's own cells 117.6 uW (122.9 uW) | `release-3.1` at `4ab6dce` (`make vt-shares`) |
+| Top setup and hold, routed (*estimate*) | slack 0 or more in every mode | func setup +25.0 ps (SS), hold +6.3 ps (FF); shift setup +97.2 ps (SS), hold +6.3 ps (FF) | `release-3.1` at `4ab6dce` |
+| Top with all tile copies, flat, on sign-off's extraction (`make check-flat-timing`, *estimate*) | slack 0 or more at SS and FF in both modes | func setup +24.2 ps (SS), hold +6.4 ps (FF); shift setup +97.3 ps (SS), hold +6.4 ps (FF) | `release-3.1` at `4ab6dce` |
+| Tile views against flat timing at the tiles' pins (`make check-view-boundary`) | no figure more than 1 ps optimistic | at most 0.2 ps better on the views (hold out of a tile), in both modes | `release-3.1` at `4ab6dce` |
 | Flow's extraction against sign-off's | within 1% of wire capacitance, slacks within 2 ps | equal SPEF but the date line at both levels; flow's slack within 1.3 ps where it binds, up to 23 ps off on port and bounded paths (see Open) | `npu_cluster-route-4` at `fee798c` |
-| Top global route | no overflow | 0 overflow on the flow's own draw (the stage stops on any); 1 and 3 edges one track over on the two other draws of `make npu_cluster-draws`; 0.48% to 2.31% of gcells above 90% of their free tracks per layer on M2 to M7 | `release-3.1` |
-| Top clock tree | the same size on every draw | `core_clk` 730 buffers, 10 levels, with 3,642 hold buffers from the clock tree stage; 827 and 857 buffers on the two other draws (release 3.0: 799, and 760 to 813 on three draws) | `release-3.1` |
-| Top routing markers | none | 0 | `release-3.1` |
-| Top static IR drop (*estimate*) | 2.5% per rail | VDD 1.93%, VSS 1.85% at 182.3 mW | `release-3.1` |
-| Top power at TT (*estimate*) | recorded | 182.3 mW | `release-3.1` |
-| Top own cells | 51,000 at most (17,000 planned) | 49,502 synthesized, 68,391 placed and routed with the spares | `release-3.1` |
-| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-3.1` |
-| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 61 groups (18.2 um, 1.44%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` (tile), `release-3.1` (top) |
-| INT8 rate over accumulation, 3 x 1 and two-group 1 x 1 layers | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-3.1` (top bench `workload` run) |
-| INT8 rate over accumulation, 1 x 1 layer with one group of 128 pixels | at least 0.95 of 16 x ROWS | 212.6 of 256 (0.830), missed (see Open) | `release-3.1` (top bench `workload` run) |
-| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-3.1` (top bench `workload` run) |
-| Layer rate with drains and stores | recorded | 162.51 MACs a cycle over the four layers of the run | `release-3.1` (top bench `workload` run) |
-| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` (tile), `release-3.1` (top) |
-| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at the tile and the top | `release-3.1` |
+| Top global route | no overflow | 0 overflow on the flow's own draw (the stage stops on any); 1 and 3 edges one track over on the two other draws of `make npu_cluster-draws`; 0.48% to 2.31% of gcells above 90% of their free tracks per layer on M2 to M7 | `release-3.1` at `4ab6dce` |
+| Top clock tree | the same size on every draw | `core_clk` 730 buffers, 10 levels, with 3,642 hold buffers from the clock tree stage; 827 and 857 buffers on the two other draws (release 3.0: 799, and 760 to 813 on three draws) | `release-3.1` at `4ab6dce` |
+| Top routing markers | none | 0 | `release-3.1` at `4ab6dce` |
+| Top static IR drop (*estimate*) | 2.5% per rail | VDD 1.93%, VSS 1.85% at 182.3 mW | `release-3.1` at `4ab6dce` |
+| Top power at TT (*estimate*) | recorded | 182.3 mW | `release-3.1` at `4ab6dce` |
+| Top own cells | 51,000 at most (17,000 planned) | 49,502 synthesized, 68,391 placed and routed with the spares | `release-3.1` at `4ab6dce` |
+| Top outline | square, aspect at most 1.001; die at most 74,218.11 um2 | 272.430 um square, 74,218.10 um2; every GDS shape inside, on the kit's layers only | `release-3.1` at `4ab6dce` |
+| Spare cells | groups within 25 um of every logic cell, at most 2% of the cell area | tile 9 groups (16.2 um, 0.73%), top 61 groups (18.2 um, 1.44%); every register within 25 um of a spare flop on its clock (`make check-spares`) | `release-2.0` at `de6fc49` (tile), `release-3.1` at `4ab6dce` (top) |
+| INT8 rate over accumulation, 3 x 1 and two-group 1 x 1 layers | at least 0.95 of 16 x ROWS | 253.4 of 256 (0.990) | `release-3.1` at `4ab6dce` (top bench `workload` run) |
+| INT8 rate over accumulation, 1 x 1 layer with one group of 128 pixels | at least 0.95 of 16 x ROWS | 212.6 of 256 (0.830), missed (see Open) | `release-3.1` at `4ab6dce` (top bench `workload` run) |
+| INT13 rate | at least 0.475 of 16 x ROWS | 128 of 256 (0.500) | `release-3.1` at `4ab6dce` (top bench `workload` run) |
+| Layer rate with drains and stores | recorded | 162.51 MACs a cycle over the four layers of the run | `release-3.1` at `4ab6dce` (top bench `workload` run) |
+| DRC, LVS | clean | pass at both levels (DRC beyond the stock classes: none; SRAM cells empty) | `release-2.0` at `de6fc49` (tile), `release-3.1` at `4ab6dce` (top) |
+| Sign-off | SIGNOFF PASS at every level, release bars | SIGNOFF PASS at the tile and the top | `release-3.1` at `4ab6dce` |
 
 ## Open
 
