@@ -232,7 +232,6 @@ module npu_cluster_tb;
   int store_stall_left;
   longint stores_taken;
   longint store_new_beats;
-  longint store_new_beat_cycle;
   real store_new_beat_ns;
   longint last_store_cycle;
   bit store_last_seen;
@@ -359,7 +358,6 @@ module npu_cluster_tb;
         fail("store beat changed or was withdrawn before it moved");
     if (links_armed && dma_st_valid === 1'b1 && !store_held) begin
       store_new_beats++;
-      store_new_beat_cycle = core_cycle;
       store_new_beat_ns = $realtime;
       if (error_stop_cycle >= 0 && core_cycle > error_stop_cycle)
         fail($sformatf("store beat %0d of the layer started %0d cycles after ERROR was read", stores_taken,
